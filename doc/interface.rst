@@ -1,0 +1,400 @@
+Interface
+=========
+
+Manresa-RXBB is seen from outside through its ADC port, two MAC streams, two resets, four clocks and the scan pins.
+This manual gives what is seen at those ports and in the registers, fully enough to verify the block from them.
+How the results are computed is given in the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - ``clk_fs``
+     - in
+     - 1
+     -
+     - 124.8 MHz ADC word clock, full rate
+   * - ``clk_fs2``
+     - in
+     - 1
+     -
+     - 62.4 MHz ADC word clock, narrow rate
+   * - ``clk_sys``
+     - in
+     - 1
+     -
+     - 38.4 MHz system clock from the MAC, asynchronous to the others
+   * - ``clk_scan``
+     - in
+     - 1
+     -
+     - 25 MHz scan shift clock
+   * - ``rst_smp_n``
+     - in
+     - 1
+     - asynchronous
+     - reset of the sample domain, active low
+   * - ``rst_sys_n``
+     - in
+     - 1
+     - asynchronous
+     - reset of the system domain, active low
+   * - ``adc_data``
+     - in
+     - 64
+     - sample clock
+     - four samples a clock, sample ``p`` in ``[16p+15:16p]``, I in the low byte and Q in the high byte
+   * - ``cmd_data``
+     - in
+     - 16
+     - ``clk_sys``
+     - command stream word
+   * - ``cmd_valid``
+     - in
+     - 1
+     - ``clk_sys``
+     - command word offered
+   * - ``cmd_ready``
+     - out
+     - 1
+     - ``clk_sys``
+     - command word accepted when ``cmd_valid`` and ``cmd_ready`` are high at a rising edge
+   * - ``rx_data``
+     - out
+     - 32
+     - ``clk_sys``
+     - receive stream word
+   * - ``rx_valid``
+     - out
+     - 1
+     - ``clk_sys``
+     - receive word offered
+   * - ``rx_ready``
+     - in
+     - 1
+     - ``clk_sys``
+     - receive word taken when ``rx_valid`` and ``rx_ready`` are high at a rising edge
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - selects ``clk_scan`` for every flop
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk_scan``
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 8
+     - ``clk_scan``
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - ``clk_scan``
+     - scan chain outputs
+
+The sample clock is ``clk_fs`` or ``clk_fs2``, as the rate register selects. The ADC data are sampled on its rising
+edge. Samples are two's complement. A sample's index is ``n = 4m + p`` for word ``m`` and phase ``p`` (0 to 3).
+
+The two streams follow the usual valid and ready rules. A word, once offered, is held with its valid high until it is
+taken. The block never lowers ``cmd_ready`` and raises it again in a way that loses an accepted word.
+
+Word index
+----------
+
+Every ADC word has an index, counted by a 40-bit counter that wraps. The word captured at the third rising edge of
+the sample clock after ``rst_smp_n`` rises has index 0, and each later word one more. Word indices are used in the
+status words and in the timestamp. They do not depend on the rate.
+
+Command stream
+--------------
+
+The MAC sends packets of 16-bit words. Bit 15 marks a header, and a data word never sets it.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15
+     - 1
+   * - 14:12
+     - opcode
+   * - 11:8
+     - 0
+   * - 7:0
+     - address
+
+.. list-table:: Opcodes
+   :header-rows: 1
+
+   * - Opcode
+     - Name
+     - Words that follow
+     - Action
+   * - 1
+     - ``WRITE``
+     - one data word, bits 14:0 the value
+     - write the register at the address
+   * - 2
+     - ``READ``
+     - none
+     - send the register's value as a register word
+   * - 3
+     - ``EST_READ``
+     - none
+     - read word ``address`` of the tap memory and send it as four estimate words
+   * - 0, 4 to 7
+     - reserved
+     - none
+     - the header is taken and ignored
+
+A data word that arrives with no ``WRITE`` waiting for it is discarded. A header that arrives while a ``WRITE`` waits
+for its data word drops that write and is decoded. After ``rst_sys_n``, words are discarded until a header arrives, so
+the rest of a packet cut by the reset is never taken as a header.
+
+A ``WRITE`` takes effect in the register at the edge that accepts its data word. A ``READ`` holds ``cmd_ready`` low
+until its register word has entered the receive stream's output stage. An ``EST_READ`` holds ``cmd_ready`` low until
+its four estimate words have been written into the receive FIFO. A ``READ`` returns the register's value after every
+write that was accepted before it.
+
+Receive stream
+--------------
+
+Every receive word carries a tag in bits 31:28.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tag
+     - Word
+     - Bits 27:0
+   * - 1
+     - soft symbol
+     - 27:16 data symbol number (0 for the first after the SFD), 15:0 soft value, signed
+   * - 2
+     - timestamp, low
+     - 27:0 timestamp bits 27:0
+   * - 3
+     - timestamp, high
+     - 27:12 zero, 11:0 timestamp bits 39:28
+   * - 4
+     - status
+     - 27:24 event, 23:0 as the event table gives
+   * - 5
+     - register
+     - 27:24 zero, 23:16 address, 15 zero, 14:0 value
+   * - 6
+     - estimate
+     - 27:20 tap memory address, 19:18 lane ``p``, 17:16 zero, 15:8 Q, 7:0 I (two's complement)
+
+Tags 0 and 7 to 15 are never sent.
+
+.. list-table:: Status events
+   :header-rows: 1
+
+   * - Event
+     - Name
+     - Bits 23:0
+   * - 1
+     - ``DETECT``
+     - 23:9 index of the block's first correlated word, bits 14:0; 8:0 peak lag
+   * - 2
+     - ``ESTIMATE``
+     - 23 tap memory buffer; 22:16 window start group; 15:9 first path group offset; 8:7 first path lane; 6:0 zero
+   * - 3
+     - ``FINGER``
+     - 23:21 finger number; 20:9 zero; 8:0 finger offset ``4u + p`` from the window start
+   * - 4
+     - ``SFD``
+     - 23:12 zero; 11:0 demodulated symbol number of the last SFD symbol
+   * - 5
+     - ``SFD_TIMEOUT``
+     - 23:12 zero; 11:0 the timeout in symbols
+   * - 6
+     - ``END``
+     - 23:8 zero; 7:0 receive words dropped since the detection, saturated at 255
+   * - 7
+     - ``ABORT``
+     - zero
+
+The order of the words of one packet is ``DETECT``, ``ESTIMATE``, one ``FINGER`` word for each finger (finger 0
+first), ``SFD``, timestamp low, timestamp high, one soft symbol for each data symbol in order, and ``END``. A reception
+that finds no SFD sends ``SFD_TIMEOUT`` in place of everything from ``SFD`` on. Clearing ``RX_EN`` while the
+receiver is not idle, also while it searches, sends ``ABORT`` in place of the rest.
+
+Words from the receiver keep the order of their events. Estimate words of an ``EST_READ`` follow in lane order 0 to 3
+and are written into the receive FIFO in cycles when the receiver writes no word, so they may fall between the
+words of a packet. A register word goes into the output stage ahead of any word waiting in the receive FIFO. Beyond
+these rules the order of register words, estimate words and packet words is free.
+
+The receive FIFO holds 16 words. When it is full, a soft symbol, timestamp or status word that the receiver produces
+is dropped and counted for the ``END`` word. Estimate words are never dropped; they wait for room.
+
+Registers
+---------
+
+Registers are 15 bits wide or less, written and read over the command stream, and held in the system domain. Bits
+that a register does not have read as 0. A write to a read-only or unused address is ignored, and a read of an unused
+address returns 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - ``ID``
+     - 14:0
+     - read
+     - 0x5231
+     - block identifier
+   * - 0x01
+     - ``CTRL``
+     - 0 ``RX_EN``, 1 ``RATE``, 2 ``DC_EN``
+     - read, write
+     - 0x4
+     - receiver enable; 0 full rate (``clk_fs``), 1 narrow rate (``clk_fs2``); DC removal enable
+   * - 0x02
+     - ``CODE_LO``
+     - 14:0
+     - read, write
+     - 0x4D21
+     - code bits 14:0
+   * - 0x03
+     - ``CODE_MID``
+     - 14:0
+     - read, write
+     - 0x5D8F
+     - code bits 29:15
+   * - 0x04
+     - ``CODE_HI``
+     - 0
+     - read, write
+     - 0x0
+     - code bit 30
+   * - 0x05
+     - ``BLOCK_N``
+     - 6:0
+     - read, write
+     - 8
+     - symbols a block, 2 to 64; a write below 2 stores 2 and one above 64 stores 64
+   * - 0x06
+     - ``ACC_SHIFT``
+     - 2:0
+     - read, write
+     - 0
+     - right shift of the correlator output before accumulation
+   * - 0x07
+     - ``DET_FACTOR``
+     - 7:0
+     - read, write
+     - 32
+     - detection factor
+   * - 0x08
+     - ``FP_FACTOR``
+     - 7:0
+     - read, write
+     - 64
+     - first-path threshold as a fraction of the peak, in 1/256
+   * - 0x09
+     - ``WIN_BACK``
+     - 6:0
+     - read, write
+     - 16
+     - window start, in lag groups before the peak; a write above 123 stores 123
+   * - 0x0A
+     - ``SOFT_SHIFT``
+     - 3:0
+     - read, write
+     - 8
+     - right shift of the combined symbol
+   * - 0x0B
+     - ``SFD_PATTERN``
+     - 7:0
+     - read, write
+     - 0x35
+     - signs of the eight SFD symbols, bit 7 the first sent, 1 for a positive symbol
+   * - 0x0C
+     - ``PAYLOAD_LEN``
+     - 11:0
+     - read, write
+     - 16
+     - data symbols a packet, 1 to 4095; a write of 0 stores 1
+   * - 0x0D
+     - ``SFD_TIMEOUT``
+     - 7:0
+     - read, write
+     - 64
+     - symbols the RAKE demodulates while it looks for the SFD
+   * - 0x0E
+     - ``FINGERS``
+     - 2:0
+     - read
+     - ``RAKE_FINGERS``
+     - number of RAKE fingers
+   * - 0x0F
+     - ``SCRATCH``
+     - 14:0
+     - read, write
+     - 0
+     - no function
+
+The code bit ``k`` is chip ``k`` of the preamble code. A 0 stands for +1 and a 1 for -1.
+
+The receiver takes a copy of every register but ``RX_EN`` only while it is idle, so a change never reaches a
+reception in progress. ``RX_EN`` itself is seen at once: clearing it stops a reception, which then sends ``ABORT``.
+Setting it starts the receiver only once the copy holds every write accepted before the write that set it.
+
+Rate switching
+--------------
+
+The rate changes only while the receiver is idle. The MAC clears ``RX_EN``, writes ``RATE`` and sets ``RX_EN``
+again. While idle the receiver applies the new rate, which stops the sample clock for a few cycles of each ADC
+clock, and it starts no reception until 16 cycles of the new clock have passed. Both ADC clocks must run whenever
+the block is out of reset. The sample clock never shows a high or low pulse shorter than 4.0 ns.
+
+Resets
+------
+
+Each reset is asserted asynchronously and must stay low for at least 210 ns (eight cycles of ``clk_sys``, more than
+three of ``clk_fs2``). Release is synchronized in each domain. Both ADC clocks and ``clk_sys`` must run during a
+reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Outcome
+   * - ``rst_smp_n`` alone
+     - The receiver stops and returns to idle, and its copy of the registers, ``RATE`` aside, returns to the reset values. The
+       receive FIFO is emptied on both sides. ``cmd_ready`` is low and no new receive word is offered until both
+       domains are out of reset. A word already offered on ``rx_data`` stays until it is taken. An ``EST_READ``
+       in progress is dropped and sends nothing. The registers keep their values, and the receiver takes a new copy
+       of them before it can start. The tap memory and the sample buffer keep their contents, but the next estimate
+       goes to tap memory buffer 0. The sample clock keeps its rate, and the word index restarts at 0.
+   * - ``rst_sys_n`` alone
+     - Every register returns to its reset value, so ``RX_EN`` clears and a reception in progress stops. Its
+       ``ABORT`` word is dropped. The receive FIFO is emptied on both sides, ``rx_valid`` falls, and the command
+       decoder waits for a header. ``cmd_ready`` is low and no new receive word is offered until both domains are
+       out of reset. An ``EST_READ`` in progress is dropped. The sample clock keeps its rate until the receiver is
+       idle and has taken the new copy of ``RATE``, which is full rate.
+   * - both together
+     - Everything above, and the rate mux returns to full rate.
+
+A reset of either domain that ends lets the other keep running. The first command word can be accepted at the
+first rising edge of ``clk_sys`` at which ``cmd_ready`` is high again. No word is lost or taken twice by a
+reset of either domain, except those the table drops.

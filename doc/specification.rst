@@ -1,0 +1,484 @@
+Specification
+=============
+
+Manresa-RXBB is the receive baseband of a UWB ranging and data radio in IHP SG13G2. It takes four 8-bit I/Q samples
+a clock from the on-die ADC, finds the 31-chip preamble in a bank of four correlator slices, measures the channel and
+the first path, demodulates the payload in a RAKE combiner and sends soft symbols, a timestamp, status and register
+data to the MAC. What is seen at the ports and in the registers is given in the interface manual (Interface), and
+this manual gives how the results are formed, the clocking, the floorplan and the budgets. The reference model in
+``model/`` follows this text bit for bit.
+
+Levels and units
+----------------
+
+The block has two levels. The correlator slice ``corr_slice`` is hardened once and placed four times in the top
+``rxbb`` as ``u_slice0`` to ``u_slice3``, slice ``p`` taking sample phase ``p``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - ADC front end
+     - ``adc_frontend``
+     - sample
+     - capture, DC removal, word index
+   * - distribution
+     - ``rx_core``
+     - sample
+     - one register for each slice in the band below it
+   * - correlator slice
+     - ``corr_slice``
+     - sample
+     - delay line, matched filter, accumulator, energy, noise sum
+   * - sequencer
+     - ``rx_sequencer``
+     - sample
+     - receiver states, block schedule, slice controls
+   * - peak detector
+     - ``peak_detector``
+     - sample
+     - running maximum, detection, first path, fingers
+   * - tap memory
+     - ``tap_memory``
+     - sample
+     - channel estimate store and its port arbiter
+   * - sample buffer
+     - ``sample_buffer``
+     - sample
+     - last 512 sample words
+   * - RAKE
+     - ``rake`` and ``rake_finger``
+     - sample
+     - despreading, weighting, combining, SFD, timestamp
+   * - receive word merge
+     - ``rx_word_merge``
+     - sample
+     - orders receiver and estimate words into the receive FIFO
+   * - command decoder and registers
+     - ``cmd_decoder``, ``reg_file``
+     - system
+     - command packets, register file
+   * - register copy
+     - ``cfg_transfer``
+     - both
+     - the receiver's copy of the registers
+   * - receive FIFO and output
+     - ``async_fifo``, ``rx_output``
+     - both
+     - 16-word FIFO to ``clk_sys`` and the output stage
+   * - clocks and resets
+     - ``rate_clock_mux``, ``clock_mux2``, ``reset_sync``
+     - all
+     - glitch-free rate mux, scan muxes, reset synchronizers
+
+SRAMs, clock gates and synchronizers sit behind the wrappers ``sram_2p_256x32``, ``sram_1p_256x64``,
+``clock_gate`` and ``sync_bit``.
+
+Sample path
+-----------
+
+The word index ``m`` (Interface, Word index) labels every word from its capture on. The path from the ADC pins to the
+accumulator write is counted in edges of the sample clock, with edge 0 capturing the word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 0
+     - ADC capture registers at the southwest corner
+   * - 1
+     - DC removal
+   * - 2
+     - distribution register below each slice, and the sample buffer write
+   * - 3
+     - slice input register, delay-line stage 0
+   * - 4, 5
+     - adder trees, two stages; accumulator read at edge 4, read data registered at edge 5
+   * - 6
+     - accumulator add and saturation
+   * - 7
+     - accumulator write
+
+That is 7 edges of the 8 allowed, equal for all four slices and both rates. The spare edge is kept for a second
+distribution register, which every slice would then get.
+
+DC removal
+~~~~~~~~~~
+
+Each component (I and Q) has one running sum ``acc`` of 19 bits, signed, for all four phases. For each word from
+index 0 on, the mean ``M = acc >>> 10`` is taken first, each of the word's four components of that kind becomes
+``sat8(x - M)``, and then ``acc`` becomes ``acc + (x0 + x1 + x2 + x3) - (acc >>> 8)``. Here ``>>>`` is an arithmetic
+shift (rounding towards minus infinity) and ``sat8`` saturates to -128 and 127. The sum is 0 at reset. While the
+receiver's copy of ``DC_EN`` is 0, the samples pass unchanged and ``acc`` is held at 0. The result ``x'`` is what the
+slices and the sample buffer see.
+
+Lags
+~~~~
+
+A preamble symbol is 31 chips at a spacing of 16 samples, 496 samples or 124 words. Slice ``p`` sees only phase
+``p``, so chip ``k`` of a symbol lies four words after chip ``k - 1`` in the same slice.
+
+The correlator output of slice ``p`` when word ``m`` is in stage 0 is, for each component,
+``y = sum over k of s_k * x'(m - 120 + 4k, p)`` with ``s_k = +1`` where code bit ``k`` is 0 and -1 where it is 1.
+It correlates a symbol whose chip 0 is word ``m - 120``. Its lag group is ``j = (m - 120) mod 124`` and its lag is
+``L = 4j + p``. A lag is therefore the sample index of chip 0 modulo 496. The outputs are 13-bit signed values.
+
+Correlator slice
+----------------
+
+The slice holds a 121-stage delay line of 16-bit words, stage 0 being its input register. The 31 taps sit on every
+fourth stage, stage ``120 - 4k`` for chip ``k``, and each is a conditional negation by the broadcast code. Two 31-input
+adder trees, one for I and one for Q, take two pipeline stages.
+
+The accumulator is one ``RM_IHPSG13_2P_256x32_c2_bm_bist`` with address ``{buffer, j}`` and word ``{Q[15:0], I[15:0]}``.
+Port B reads, port A writes. With the slice input edge called ``c``, port B reads lag group ``j`` at edge ``c + 1``,
+the read data are registered at ``c + 2``, the sum is formed at ``c + 3`` and port A writes it at ``c + 4``, three edges
+after the read and far ahead of the next read of that group 124 clocks later. In the first symbol of a block the sum
+is ``sat16(y >>> ACC_SHIFT)`` and no read is made. In the later symbols it is ``sat16(a + (y >>> ACC_SHIFT))``, ``a`` being
+the value read, with saturation at -32768 and 32767 in each step.
+
+Energy is ``I*I + Q*Q`` of a 16-bit pair, an unsigned 32-bit number. In pass 1 the slice sends the energy of each sum it
+writes in the last symbol of a block, with its lag group, and adds it into its noise sum of 38 bits. In pass 2 it
+reads a held buffer and sends the energy and the rounded value ``r = clip((a + 128) >>> 8, -127, 127)`` of each
+component. Rounding before clipping keeps a saturated sum from wrapping to -128. Results of both passes leave the
+slice 8 edges after the controls that asked for them were registered at its input. The noise sum is sent one edge
+after the block's last pass-1 energy.
+
+Slice ports
+~~~~~~~~~~~
+
+Every slice input and output is registered at the slice edge. The top drives the inputs from the distribution
+registers and captures the outputs in the band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - sample clock
+   * - ``rst_n``
+     - in
+     - 1
+     - sample-domain reset, asynchronous assertion, synchronized release
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1 each
+     - test mode and shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2 each
+     - the slice's two scan chains
+   * - ``smp_data``
+     - in
+     - 16
+     - phase sample ``{Q, I}``
+   * - ``cfg_code``
+     - in
+     - 31
+     - preamble code, static while the slice runs
+   * - ``cfg_shift``
+     - in
+     - 3
+     - ``ACC_SHIFT``, static while the slice runs
+   * - ``ctl_run``
+     - in
+     - 1
+     - slice active, opens its clock gate
+   * - ``ctl_acc``, ``ctl_first``, ``ctl_last``, ``ctl_end``
+     - in
+     - 1 each
+     - accumulate, first symbol, last symbol (pass 1), last cycle of the block
+   * - ``ctl_buf``, ``ctl_lag``
+     - in
+     - 1, 7
+     - accumulator buffer and lag group of this cycle's output
+   * - ``ctl_p2``, ``ctl_p2_buf``, ``ctl_p2_lag``
+     - in
+     - 1, 1, 7
+     - pass-2 read, its buffer and lag group
+   * - ``eng_valid``, ``eng_pass2``, ``eng_lag``
+     - out
+     - 1, 1, 7
+     - result valid, pass, lag group
+   * - ``eng_energy``
+     - out
+     - 32
+     - energy
+   * - ``eng_i``, ``eng_q``
+     - out
+     - 8 each
+     - pass-2 rounded value, 0 in pass 1
+   * - ``eng_noise_valid``, ``eng_noise``
+     - out
+     - 1, 38
+     - noise sum of the block
+
+The slice port budgets are 3.0 ns of input delay and 3.0 ns of output delay at both rates, counted from the mean clock
+arrival. An input leaves a band flop (0.4 ns clock to output at the slow corner) and crosses up to 1 mm of buffered
+wire (about 1.2 ns with repeaters), which leaves 1.4 ns of margin. The same holds for the outputs, and the band flop
+that captures them keeps 8.013 - 0.241 - 3.0 - 0.4 = 4.4 ns for the top's own logic. In scan shift the chain ports
+have 10 ns.
+
+Receiver
+--------
+
+States
+~~~~~~
+
+The sequencer is idle while ``RX_EN`` is 0. When ``RX_EN`` is set (Interface, Registers) it starts the search at word
+time ``T`` and opens the slices' clock gates. A block may start only once every delay-line stage holds a new sample,
+so the first block starts at ``S0``, the smallest multiple of 256 that is at least ``T + 128``. The multiple of 256
+makes the start independent of the few cycles that the crossing of ``RX_EN`` may take.
+
+Block ``k`` of ``N`` symbols (``BLOCK_N``, 2 to 64) correlates the words ``S_k`` to ``E_k = S_k + 124N - 1`` in stage 0,
+in accumulator buffer ``k mod 2``. Blocks are separated by a gap of ``G = 32`` words whose outputs are not accumulated,
+so ``S_(k+1) = E_k + 1 + G`` and a block may start at any lag group. ``N = 1`` is not possible, because the symbol after
+a detection would then carry both pass 2 of one block and pass 1 of the next.
+
+The gap covers the decision. The last pass-1 energy leaves the slices at ``E_k + 8`` and the decision, with the window
+start, is in the sequencer by ``E_k + 20``, twelve words ahead of the next block.
+
+Pass 1 and detection
+~~~~~~~~~~~~~~~~~~~~
+
+In the last symbol of each block the peak detector takes the four energy streams, reduces the four candidates of a
+cycle in a pipelined compare and keeps the running maximum ``E_max`` and its lag in a loop of one 32-bit compare and
+select. A candidate replaces the maximum only if it is larger, so among equal energies the earlier word wins, and
+within a word the lower phase. The noise sum ``P`` of the block is the sum of the four slices' noise sums.
+
+The block is detected when ``E_max * 512 > DET_FACTOR * P``. The peak is at lag ``L = 4j + p``, and the window start is
+the lag group ``w = (j - WIN_BACK) mod 124``. A detection sends ``DETECT`` with ``S_k`` and ``L``.
+
+Pass 2, first path and fingers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Pass 2 runs in the slot of the next block. It reads the held buffer of block ``k`` in window order, group
+``(w + u) mod 124`` at word ``S_(k+1) + u`` for ``u = 0`` to 123, so that all 124 groups are read within one symbol time.
+No accumulation runs in that slot. Results are numbered by their window position ``u`` and never modulo 496, so a first
+path just before the lag wrap stays ahead of the peak.
+
+The first path is the first lag in window order (``u`` rising, then ``p`` rising) whose pass-2 energy is at least
+``(E_max * FP_FACTOR) >> 8``. The peak itself always qualifies.
+
+The fingers are the ``RAKE_FINGERS`` strongest lag groups of the window, at most one finger a group. A group's energy is
+the largest energy of its four lags, and its finger lane is the lowest ``p`` that reaches it. Groups are ranked by
+energy, ties going to the lower ``u``, and finger 0 is the strongest. A finger's offset is ``4u + p`` from the window
+start. The symbol timing is the offset of finger 0.
+
+The tap memory writer stores the four rounded values of group ``u`` as tap memory word ``{b, u}``, lane ``p`` in bits
+``16p + 15`` to ``16p`` as ``{Q, I}``. The buffer ``b`` is 0 for the first estimate after a sample reset and alternates.
+Pass 2 ends with ``ESTIMATE`` and one ``FINGER`` word for each finger.
+
+Once an estimate is accepted, its weights, finger lags and symbol timing hold until the reception ends. No pass 1
+runs in that time, so no detection during the payload can replace the estimate or reverse the soft symbols.
+
+RAKE
+~~~~
+
+The RAKE reads its finger weights ``h_f`` from the tap memory and demodulates from the sample buffer. It starts on the
+last symbol of the detected block, which the buffer still holds, so that the estimate describes the samples it
+combines. Its first symbol starts at ``R0``, the one word from ``E_k - 243`` to ``E_k - 120`` with
+``R0 mod 124 = w``. Symbol ``s`` of finger ``f`` despreads the 31 chips at words ``R0 + 124s + u_f + 4k``, lane
+``p_f``, to ``d_f = sum over k of s_k * x'``, for each component. The combined value is
+``z = sum over f of (h_f,I * d_f,I + h_f,Q * d_f,Q)``, the real part of the conjugate-weighted sum, and the soft
+value is ``v = sat16(z >>> SOFT_SHIFT)``.
+
+The RAKE reads word ``R0 + t`` at word time ``E_k + 200 + t``. The read delay of the sample buffer is then 321 to 444
+words, inside the 512 it holds, and a read never meets the write address.
+
+A symbol is positive when ``v >= 0``. The SFD is found at the first symbol ``s >= 7`` whose sign and the seven before
+it equal ``SFD_PATTERN``, bit 7 the oldest. Symbols 0 to ``SFD_TIMEOUT - 1`` are searched, and without a match the
+reception ends with ``SFD_TIMEOUT``. After the SFD at symbol ``s_sfd`` the next ``PAYLOAD_LEN`` symbols are data
+symbols, sent as soft symbols numbered from 0. Data and SFD symbols carry one BPSK bit, a 1 as the code and a 0 as its
+negation. Preamble symbols are the code.
+
+The reception ends at word time ``E_k + 200 + 124 (s_last + 2)``, where ``s_last`` is the last symbol demodulated,
+with ``END`` or ``SFD_TIMEOUT``. The search then starts again at that word time, which is its ``T``.
+
+Timestamp
+~~~~~~~~~
+
+The timestamp is the sample index of chip 0 of the first path in the last SFD symbol,
+``4 (R0 + 124 s_sfd + u_fp) + p_fp`` modulo 2^40. The latency constant between the word counter and the correlator is
+123 words: a word is counted at edge 0 and reaches stage 0 three edges later, and its correlation describes the
+symbol whose chip 0 entered 120 words before it. The sequencer subtracts this constant once, when it forms the block
+bounds from the counter, and every later figure is exact in word indices.
+
+Memories and their users
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Count
+     - Use
+   * - sample buffer
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 4 (top)
+     - 512 words of 64 bits, two banks of two macros, bank by address bit 8; port A writes word ``m`` at address
+       ``m mod 512`` at edge 2, port B reads for the RAKE
+   * - accumulator
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 1 a slice
+     - two buffers of 124 lag groups
+   * - tap memory
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 1 (top)
+     - two estimates of 124 words in window order
+
+Each wrapper ties the BIST inputs off, ties ``A_DLY`` and ``B_DLY`` to 1 and registers the read data in the first flop
+after the macro.
+
+The tap memory has one port and three users. The pass-2 writer is never stalled. The RAKE's weight load comes next,
+and an ``EST_READ`` waits for a cycle that neither uses. An ``EST_READ`` of a word that pass 2 is writing is therefore
+served after that write and returns the new value. An ``EST_READ`` of a group offset of 124 to 127 returns zeros without
+using the port.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source and entry
+     - Domain
+   * - ``clk_fs``
+     - 124.8 MHz
+     - clock generator, southwest corner
+     - sample domain, full rate
+   * - ``clk_fs2``
+     - 62.4 MHz
+     - same generator, southwest corner
+     - sample domain, narrow rate
+   * - ``clk_sys``
+     - 38.4 MHz
+     - MAC, east edge
+     - system domain
+   * - ``clk_scan``
+     - 25 MHz
+     - test pad, southwest corner
+     - every flop in scan shift
+
+The rate mux at the southwest corner is built from one latch-based clock gate (``sg13g2_lgcp_1``) for each source and an
+OR, followed by a buffer. Each gate's enable comes from a two-stage falling-edge synchronizer in its own clock, and is
+held off by both stages of the other side, so a select that reverses during a switch cannot open both gates. The
+select is the receiver's copy of ``RATE``. The synchronizers and the copy are reset only when both resets are low
+together, so a reset of one domain never reverses a switch in progress.
+
+The half period of ``clk_fs`` is 4.006 ns, 6 ps above the 4.0 ns pulse limit. The cells of the mux path are chosen so
+that their fall and rise delays cancel to within 5 ps at every corner, and the switching simulation runs with
+annotated delays at the three corners and reports the narrowest high and low pulse at the mux output.
+
+A scan mux after the rate mux, and one at the root of the system tree, select ``clk_scan`` while ``scan_mode`` is high.
+Sign-off times each mode (``full``, ``narrow``, ``shift``) with its own constraints and case analysis on the mux
+selects. The flow carries one set of constraints in which the clocks behind each mux are physically exclusive, so that
+one tree is built behind the mux for all three modes.
+
+Resets and crossings
+--------------------
+
+Each domain has its own reset, ``rst_smp_n`` and ``rst_sys_n``, asserted asynchronously and released through a
+two-stage synchronizer in its domain. Each reset is also synchronized into the other domain for the crossing logic
+only: the receive FIFO, the register copy handshake, the estimate read handshake and ``cmd_ready``. The outcome of each
+reset is given in the interface manual (Interface, Resets).
+
+Every crossing is a listed scheme:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Direction
+     - Scheme
+   * - receive FIFO pointers
+     - both
+     - Gray-coded pointers through two-stage synchronizers
+   * - receive FIFO words
+     - sample to system
+     - written before the pointer that covers them, read after it
+   * - register copy request and acknowledge
+     - both
+     - toggles through two-stage synchronizers
+   * - register copy data
+     - system to sample
+     - held stable from the request until its acknowledge
+   * - ``RX_EN``
+     - system to sample
+     - level through a two-stage synchronizer
+   * - estimate read request, address and acknowledge
+     - both
+     - toggle handshake, address held stable
+   * - resets into the other domain
+     - both
+     - reset synchronizer, asynchronous assertion
+
+Every crossing is bounded by a maximum delay of 8 ns.
+
+Timing budgets
+--------------
+
+At the slow corner a stage has 8.013 ns less 0.241 ns of uncertainty, the 5% derate and setup, so logic is planned to
+6.5 ns. The SRAM read takes 5.3 ns to its data pins, so read data go straight into a flop beside the macro. The SRAM's
+data and mask pins need 1.03 to 1.05 ns of hold at the slow corner and its address pins 0.85 ns, so each data pin gets
+about 0.75 ns of delay cells beyond a flop's clock-to-output. ADC capture hold is the tightest check: the data are
+held 0.3 ns after the edge at the pin, while the capture flop sees that edge one insertion delay later, so the capture
+flops sit next to the pins and the 64 inputs are delayed for hold at the fast corner.
+
+Floorplan
+---------
+
+The slice is a 3:2 rectangle at 52% utilization of its synthesized cells and macro. The accumulator macro lies along
+the north edge with its pins facing south into the logic, the delay line and adder trees fill the middle, and all
+signal pins and the clock pin are on the south edge. Its outline is fixed from the first synthesis and recorded in
+the run records.
+
+The top places the four slices in one row along the north, west to east in phase order, with channels of at most
+40 um, so that every slice faces the band of top logic below it. The band holds, from west to east, the ADC corner
+(clock muxes, capture, DC removal, reset synchronizers), the sample-buffer macros in a row along the south edge with
+their pins facing north, the peak detector under the middle slices, then the tap memory, RAKE, command decoder,
+registers and FIFO at the east end beside the MAC pins. The ADC pins lie on the south edge within 250 um of the
+southwest corner, the clock pins at that corner, and the MAC pins on the east edge.
+
+Power grid
+----------
+
+The slice has Metal1 rails, Metal5 straps that also cross the macro's Metal4 supply pins, and TopMetal1 straps that are
+its supply pins. The top has its own Metal5 and TopMetal1 straps over the band and its macros, and TopMetal2 straps over
+the whole die that join the slices' TopMetal1 pins. The 3% static drop is shared as 1.5% in the slice and 1.5% in the
+top, since the drops add. ``VDDARRAY`` is joined to VDD.
+
+Clock tree
+----------
+
+One tree behind the rate mux feeds the band and the four slice clock pins. It runs as a trunk along the band with a
+tap below each slice and is balanced against the latency that each slice view reports, so that insertion from the
+corner pins stays at or below 4.6 ns and skew across the sample domain, slices included, at or below 0.6 ns in both
+rates. The system domain has its own small tree at the east end.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop, except those of the rate mux's synchronizers and the reset synchronizers, which are kept
+out of the chains so that shifting never disturbs the clock select or a reset. The top has eight chains, chains
+``2s`` and ``2s + 1`` running through slice ``s``, and the top's own flops are shared among the eight by clock tree,
+with a lockup latch wherever a chain passes from one tree to the other. Clock gates (``sg13g2_slgcp_1``, test enable
+on ``scan_en``) stop the delay line, trees and accumulator of an idle slice, idle RAKE fingers and register banks.
+
+Size
+----
+
+The plan gives about 15,000 cells a slice and 16,000 of the top's own, about 76,000 placed cells in all. The RAKE
+finger count ``RAKE_FINGERS`` (2 to 6) is set after the first synthesis to bring the total nearest that figure.
