@@ -1,0 +1,2 @@
+include tools/tools.mk
+include flow/corr_slice.mk
