@@ -1,0 +1,101 @@
+module async_fifo (
+    input  wire        scan_en,
+    input  wire        wr_clk,
+    input  wire        wr_rst_n,
+    input  wire        wr_en,
+    input  wire [31:0] wr_data,
+    output wire        full,
+    input  wire        rd_clk,
+    input  wire        rd_rst_n,
+    input  wire        rd_en,
+    output wire [31:0] rd_data,
+    output wire        empty
+);
+
+    reg  [4:0]   wr_binary;
+    reg  [4:0]   wr_gray;
+    reg  [4:0]   rd_binary;
+    reg  [4:0]   rd_gray;
+    wire [4:0]   wr_binary_next;
+    wire [4:0]   rd_binary_next;
+    wire [4:0]   rd_gray_at_wr;
+    wire [4:0]   wr_gray_at_rd;
+    wire         push;
+    wire         pop;
+    wire [511:0] words;
+
+    // write pointer
+    assign full = wr_gray == {~rd_gray_at_wr[4:3], rd_gray_at_wr[2:0]};
+    assign push = wr_en && !full;
+    assign wr_binary_next = wr_binary + 5'd1;
+
+    always @(posedge wr_clk or negedge wr_rst_n) begin
+        if (!wr_rst_n) begin
+            wr_binary <= 5'd0;
+            wr_gray <= 5'd0;
+        end else if (push) begin
+            wr_binary <= wr_binary_next;
+            wr_gray <= wr_binary_next ^ {1'b0, wr_binary_next[4:1]};
+        end
+    end
+
+    // storage, one gated word each
+    genvar i;
+    generate
+        for (i = 0; i < 16; i = i + 1) begin : gen_word
+            localparam [3:0] INDEX = i;
+            wire       word_clk;
+            reg [31:0] word;
+
+            clock_gate u_gate (
+                .clk_in      (wr_clk),
+                .enable      (push && wr_binary[3:0] == INDEX),
+                .test_enable (scan_en),
+                .clk_out     (word_clk)
+            );
+
+            always @(posedge word_clk) begin
+                word <= wr_data;
+            end
+
+            assign words[32*i+31:32*i] = word;
+        end
+    endgenerate
+
+    // read pointer
+    assign empty = rd_gray == wr_gray_at_rd;
+    assign pop = rd_en && !empty;
+    assign rd_binary_next = rd_binary + 5'd1;
+
+    always @(posedge rd_clk or negedge rd_rst_n) begin
+        if (!rd_rst_n) begin
+            rd_binary <= 5'd0;
+            rd_gray <= 5'd0;
+        end else if (pop) begin
+            rd_binary <= rd_binary_next;
+            rd_gray <= rd_binary_next ^ {1'b0, rd_binary_next[4:1]};
+        end
+    end
+
+    assign rd_data = words[{rd_binary[3:0], 5'd0} +: 32];
+
+    // pointer synchronizers
+    generate
+        for (i = 0; i < 5; i = i + 1) begin : gen_sync
+            sync_bit u_rd_to_wr (
+                .clk      (wr_clk),
+                .rst_n    (wr_rst_n),
+                .data_in  (rd_gray[i]),
+                .data_out (rd_gray_at_wr[i])
+            );
+
+            sync_bit u_wr_to_rd (
+                .clk      (rd_clk),
+                .rst_n    (rd_rst_n),
+                .data_in  (wr_gray[i]),
+                .data_out (wr_gray_at_rd[i])
+            );
+        end
+    endgenerate
+
+endmodule
