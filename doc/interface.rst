@@ -130,7 +130,7 @@ The MAC sends packets of 16-bit words. Bit 15 marks a header, and a data word ne
    * - 14:12
      - opcode
    * - 11:8
-     - 0
+     - ignored
    * - 7:0
      - address
 
@@ -243,9 +243,10 @@ is dropped and counted for the ``END`` word. Estimate words are never dropped; t
 Registers
 ---------
 
-Registers are 15 bits wide or less, written and read over the command stream, and held in the system domain. Bits
-that a register does not have read as 0. A write to a read-only or unused address is ignored, and a read of an unused
-address returns 0.
+Registers are 15 bits wide or less, written and read over the command stream, and held in the system domain. A
+write keeps the bits that the register has and drops the others, except where the table gives a range: there the
+whole 15-bit value is clipped to the range. Bits that a register does not have read as 0. A write to a read-only or
+unused address is ignored, and a read of an unused address returns 0.
 
 .. list-table::
    :header-rows: 1
@@ -333,7 +334,7 @@ address returns 0.
      - 11:0
      - read, write
      - 16
-     - data symbols a packet, 1 to 4095; a write of 0 stores 1
+     - data symbols a packet, 1 to 4095; a write of 0 stores 1 and one above 4095 stores 4095
    * - 0x0D
      - ``SFD_TIMEOUT``
      - 7:0

@@ -373,14 +373,20 @@ Clocks
      - every flop in scan shift
 
 The rate mux at the southwest corner is built from one latch-based clock gate (``sg13g2_lgcp_1``) for each source and an
-OR, followed by a buffer. Each gate's enable comes from a two-stage falling-edge synchronizer in its own clock, and is
-held off by both stages of the other side, so a select that reverses during a switch cannot open both gates. The
-select is the receiver's copy of ``RATE``. The synchronizers and the copy are reset only when both resets are low
-together, so a reset of one domain never reverses a switch in progress.
+OR, followed by an output stage. Each gate's enable comes from a two-stage falling-edge synchronizer in its own clock,
+and is held off by both stages of the other side, so a select that reverses during a switch cannot open both gates.
+The select is the receiver's copy of ``RATE``. The copy and the narrow-rate synchronizer are reset only when both
+resets are low together, through a reset synchronizer of their own, so a reset of one domain never reverses a switch
+in progress. The full-rate synchronizer has no reset: after a joint reset the narrow-rate gate closes and the full-rate
+gate reopens through the same break-before-make sequence as a switch, which takes about 50 ns. Forcing the full-rate
+gate open at the reset instead gave a 2.7 ns low pulse when the joint reset came during narrow rate.
 
 The half period of ``clk_fs`` is 4.006 ns, 6 ps above the 4.0 ns pulse limit. The cells of the mux path are chosen so
-that their fall and rise delays cancel to within 5 ps at every corner, and the switching simulation runs with
-annotated delays at the three corners and reports the narrowest high and low pulse at the mux output.
+that their fall and rise delays cancel to within 5 ps at every corner. ``clk_fs`` enters the OR on its A pin, and the
+output stage is a NAND with one input tied high followed by an inverter, which from the Liberty tables gives a fall
+minus rise of -3.6 to +2.7 ps on the ``clk_fs`` path at the three corners, where no single buffer came within 8 ps.
+The switching simulation runs with annotated delays at the three corners and reports the narrowest high and low
+pulse at the mux output.
 
 A scan mux after the rate mux, and one at the root of the system tree, select ``clk_scan`` while ``scan_mode`` is high.
 Sign-off times each mode (``full``, ``narrow``, ``shift``) with its own constraints and case analysis on the mux
@@ -480,5 +486,9 @@ on ``scan_en``) stop the delay line, trees and accumulator of an idle slice, idl
 Size
 ----
 
-The plan gives about 15,000 cells a slice and 16,000 of the top's own, about 76,000 placed cells in all. The RAKE
-finger count ``RAKE_FINGERS`` (2 to 6) is set after the first synthesis to bring the total nearest that figure.
+The plan gave about 15,000 cells a slice and 16,000 of the top's own, about 76,000 placed cells in all. The first
+synthesis of the complete slice gave 7,937 cells (2,660 registers, 280,750 um2 with its macro), and the complete top
+about 14,000 of its own, so the planned size is corrected to about 8,000 cells a slice and 14,000 for the top's own
+logic, near 46,000 in all before placement. Nothing was padded or cut to reach the old figure. The slice is placed at
+913 x 609 um, not the planned 1,030 x 690 um. The RAKE finger count ``RAKE_FINGERS`` (2 to 6) brings the total nearest
+76,000 at its largest value, so it is 6. Each finger adds about 390 cells.

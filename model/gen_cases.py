@@ -8,7 +8,7 @@ import rxbb_model as model
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
-FINGERS = 4
+FINGERS = 6
 DEFAULT_CODE = 0x4D21 | (0x5D8F << 15)
 HEADER = 0x8000
 MASK_64 = (1 << 64) - 1
@@ -604,7 +604,7 @@ def readme(cases):
         "",
         "Every ``RX_EN`` is set at a word ``W`` with ``(W + 128) mod 256`` between 4 and 100, so that the search",
         "start can follow ``W`` by up to 42 words without moving ``S0``. The generator checks this by running",
-        "the model again with a search start 42 words late. All cases use ``RAKE_FINGERS`` = 4.",
+        "the model again with a search start 42 words late. All cases use ``RAKE_FINGERS`` = %d." % FINGERS,
         "",
         "Cases",
         "-----",

@@ -318,12 +318,13 @@ class RegisterFile:
         if address not in REGISTERS or not REGISTERS[address][2]:
             return
         name = REGISTERS[address][0]
+        # the clipped registers clip the whole 15-bit value
         if name == "BLOCK_N":
-            value = min(64, max(2, data & 0x7F))
+            value = min(64, max(2, data))
         elif name == "WIN_BACK":
-            value = min(123, data & 0x7F)
+            value = min(123, data)
         elif name == "PAYLOAD_LEN":
-            value = max(1, data & 0xFFF)
+            value = min(4095, max(1, data))
         else:
             value = data & FIELD_MASK[name]
         self.values[name] = value

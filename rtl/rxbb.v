@@ -1,5 +1,5 @@
 module rxbb #(
-    parameter RAKE_FINGERS = 4
+    parameter RAKE_FINGERS = 6
 ) (
     input  wire        clk_fs,
     input  wire        clk_fs2,

@@ -889,8 +889,8 @@ module rxbb_tb
       detect_of[index] = last_detect;
     end
 
-    // every case is generated with four fingers, which a case without a packet cannot show
-    if (expected_fingers == 15'd0) expected_fingers = 15'd4;
+    // every case is generated with six fingers, which a case without a packet cannot show
+    if (expected_fingers == 15'd0) expected_fingers = 15'd6;
     $display("case %s: %0d command words, %0d expected receive words", test, command_count, expected_count);
   endtask
 
