@@ -54,6 +54,9 @@
       "tb/rxbb_tb.sv"
     ],
     "inc": [],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",

@@ -9,6 +9,10 @@ gds = "build/corr_slice/final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# the top's tap memory, which the bench simulates around the slice
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 # one SDC a mode, each with the clock that the top's muxes pass
 [[mode]]
 name = "full"

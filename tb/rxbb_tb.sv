@@ -137,6 +137,7 @@ module rxbb_tb
   int          expected_count;
   int          last_estimate [2];
   logic [14:0] expected_fingers;
+  logic        steps_done;
 
   // adc driver
   logic   adc_narrow;
@@ -1003,10 +1004,16 @@ module rxbb_tb
       default: ;
     endcase
 
+    // join_none and a flag: the simulator's split code loses the sync object of a plain join
+    steps_done = 1'b0;
     fork
-      run_case_commands();
-      case_steps();
-    join
+      begin
+        case_steps();
+        steps_done = 1'b1;
+      end
+    join_none
+    run_case_commands();
+    wait (steps_done);
 
     while (expected_pointer < expected_count || register_reads.size() != 0 || estimate_reads.size() != 0)
       @(posedge clk_sys);
