@@ -148,6 +148,12 @@ component. Rounding before clipping keeps a saturated sum from wrapping to -128.
 slice 8 edges after the controls that asked for them were registered at its input. The noise sum is sent one edge
 after the block's last pass-1 energy.
 
+The slice's clock gate stops the delay line, the adder trees and the accumulator datapath while ``ctl_run`` is low and
+no result is in flight. A result that was asked for completes even if ``ctl_run`` falls in the meantime, and a pass-2
+read needs no ``ctl_run`` of its own. While the slice is stopped its outputs hold their values. Reset clears
+``eng_valid``, ``eng_pass2``, ``eng_noise_valid``, ``eng_i``, ``eng_q`` and the noise sum; ``eng_energy`` and ``eng_lag``
+carry a value only with ``eng_valid``, and ``eng_noise`` only with ``eng_noise_valid``.
+
 Slice ports
 ~~~~~~~~~~~
 

@@ -1,0 +1,3 @@
+# the stitched netlist of a placed database, for the shift simulation
+read_db $::env(SCAN_DB)
+write_verilog $::env(SCAN_NETLIST)
