@@ -1,0 +1,74 @@
+# clocks; both sample clocks run at their ports whatever the rate
+create_clock -name clk_fs -period 8.013 [get_ports clk_fs]
+create_clock -name clk_fs2 -period 16.026 [get_ports clk_fs2]
+create_clock -name clk_sys -period 26.042 [get_ports clk_sys]
+
+set_clock_uncertainty -setup 0.241 [get_clocks clk_fs]
+set_clock_uncertainty -setup 0.481 [get_clocks clk_fs2]
+set_clock_uncertainty -setup 0.782 [get_clocks clk_sys]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# functional mode: both scan muxes pass their functional clock, and nothing shifts
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# the tester holds its clock and scan data low outside scan
+set_case_analysis 0 [get_ports {clk_scan scan_in*}]
+
+# narrow rate: the full-rate gate of the rate mux is closed, so its or passes clk_fs2 alone
+set full_gate [get_pins -of_objects [get_cells u_rate_mux*u_gate_fs.*] -filter "direction == output"]
+set_case_analysis 0 [get_pins -of_objects [get_nets -of_objects $full_gate] -filter "direction == input"]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# design rules
+set_max_fanout 8 [current_design]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ADC, source-synchronous to clk_fs2 and timed at its pin
+set adc [get_ports adc_data*]
+set_input_delay -clock clk_fs2 -max 5.6 $adc
+set_input_delay -clock clk_fs2 -min 0.3 $adc
+
+# MAC streams, from the mean clock arrival
+set mac_inputs [get_ports {cmd_data* cmd_valid rx_ready}]
+set mac_outputs [get_ports {cmd_ready rx_data* rx_valid}]
+set system [at_mean_arrival clk_sys]
+set_input_delay {*}$system -max 13.0 $mac_inputs
+set_input_delay {*}$system -min 0.0 $mac_inputs
+set_output_delay {*}$system -max 11.7 $mac_outputs
+set_output_delay {*}$system -min 0.0 $mac_outputs
+
+# the chain ends show functional flops, which nothing outside samples in this mode: they keep the
+# scan budget and are then left out of timing
+set chain_ends [get_ports scan_out*]
+set_output_delay -clock clk_fs2 -max 10.0 $chain_ends
+set_output_delay -clock clk_fs2 -min 0.0 $chain_ends
+set_false_path -to $chain_ends
+
+# asynchronous resets, bounded like the crossings
+set resets [get_ports {rst_smp_n rst_sys_n}]
+set_max_delay 8.0 -from $resets
+set_false_path -hold -from $resets
+
+# crossings between the system and the sample clock, each through a synchronizer or a handshake
+# that holds the data, are bounded rather than timed against either clock
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_sys] -to [get_clocks clk_fs2]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_fs2] -to [get_clocks clk_sys]
+set_false_path -hold -from [get_clocks clk_sys] -to [get_clocks clk_fs2]
+set_false_path -hold -from [get_clocks clk_fs2] -to [get_clocks clk_sys]
+
+# the rate select, clocked behind the mux, and the other side's enable reach each side's first
+# synchronizer stage asynchronously
+set rate_sync [get_pins -of_objects [get_cells u_rate_mux*stage1*] -filter "direction == input && name == D"]
+set_max_delay 8.0 -ignore_clock_latency -to $rate_sync
+set_false_path -hold -to $rate_sync

@@ -1,0 +1,172 @@
+source [file dirname [info script]]/open_design.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+foreach lib [$db getLibs] {
+    set site [$lib findSite CoreSite]
+    if {$site ne "NULL"} break
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
+proc instances_of {master_name} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} { dict set found [$inst getName] $inst }
+    }
+    lmap name [lsort -dictionary [dict keys $found]] { dict get $found $name }
+}
+
+proc width_of {inst} { expr {double([[$inst getMaster] getWidth]) / $::dbu} }
+proc height_of {inst} { expr {double([[$inst getMaster] getHeight]) / $::dbu} }
+proc snap {value step} { expr {ceil($value / $step - 1e-9) * $step} }
+
+# the slices in phase order, the sample buffer in bank order, the tap memory
+set slices [instances_of corr_slice]
+set buffers [instances_of RM_IHPSG13_2P_256x32_c2_bm_bist]
+set taps [instances_of RM_IHPSG13_1P_256x64_c2_bm_bist]
+if {[llength $slices] != 4 || [llength $buffers] != 4 || [llength $taps] != 1} {
+    error "expected 4 slices, 4 sample-buffer macros and 1 tap memory, found [llength $slices], [llength $buffers], [llength $taps]"
+}
+set tap [lindex $taps 0]
+
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set cell_area [expr {$cell_area + [width_of $inst] * [height_of $inst]}]
+}
+
+# core width from the wider of the slice row and the south row (ADC corner, sample buffer, tap
+# memory); the band holds the top's own cells at their target density beside the south row, and
+# the pocket east of the slices takes the rest
+set channel $::env(CHANNEL)
+set halo $::env(MACRO_HALO)
+set spacing $::env(MACRO_SPACING)
+set slice_width [width_of [lindex $slices 0]]
+set slice_height [height_of [lindex $slices 0]]
+set slice_row [expr {4 * $slice_width + 3 * $channel}]
+set south_row [expr {$::env(ADC_CORNER) + $::env(TAP_GAP) + [width_of $tap] - $spacing}]
+set macro_area 0.0
+set macro_height 0.0
+foreach inst [concat $buffers $tap] {
+    if {$inst ne $tap} { set south_row [expr {$south_row + [width_of $inst] + $spacing}] }
+    set macro_area [expr {$macro_area + ([width_of $inst] + $spacing) * ([height_of $inst] + $halo)}]
+    set macro_height [expr {max($macro_height, [height_of $inst])}]
+}
+set core_width [snap [expr {max($slice_row, $south_row)}] $site_width]
+set pocket_area [expr {max(0.0, $core_width - $slice_row - $halo) * $slice_height}]
+set band_height [expr {($macro_area + $cell_area / $::env(BAND_UTILIZATION) - $pocket_area) / $core_width + $halo}]
+set band_height [snap [expr {max($band_height, $macro_height + 2 * $halo + 20 * $row_height)}] $row_height]
+set core_height [expr {$band_height + [snap $slice_height $row_height]}]
+
+set margin_x [snap $::env(CORE_MARGIN) $site_width]
+set margin_y [snap $::env(CORE_MARGIN) $row_height]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+puts [format "top cells %.0f um2, slice %.2f x %.2f um, band %.2f um, core %.2f x %.2f um, die %.2f x %.2f um" \
+    $cell_area $slice_width $slice_height $band_height $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+# tracks on the cells' own grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+set_routing_layers -signal $::env(ROUTING_LAYERS)
+
+# slices in one row against the north edge, west to east in phase order, pins facing south
+set core [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+set slice_y [expr {$core_y1 - $slice_height}]
+set x $core_x0
+foreach inst $slices {
+    place_macro -macro_name [$inst getName] -location [list $x $slice_y] -orientation R0 -exact
+    $inst setPlacementStatus FIRM
+    set x [expr {floor(($x + $slice_width + $channel) / $site_width) * $site_width}]
+}
+
+# sample buffer along the south edge after the ADC corner, the tap memory at the east end; all
+# turned over so that their pins, on the bottom edge in R0, face north into the band
+set x [snap [expr {$core_x0 + $::env(ADC_CORNER)}] $site_width]
+foreach inst $buffers {
+    place_macro -macro_name [$inst getName] -location [list $x $core_y0] -orientation MX -exact
+    $inst setPlacementStatus FIRM
+    set x [snap [expr {$x + [width_of $inst] + $spacing}] $site_width]
+}
+set x [expr {floor(($core_x1 - [width_of $tap]) / $site_width) * $site_width}]
+place_macro -macro_name [$tap getName] -location [list $x $core_y0] -orientation MX -exact
+$tap setPlacementStatus FIRM
+
+foreach inst [concat $slices $buffers $tap] {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+        error "[$inst getName] lies outside the core"
+    }
+}
+
+# the rate mux, the sample scan mux and the sample-side reset synchronizers stay at the ADC
+# corner, beside the clock and reset pins, so that the tree and the scan-mode reset start there
+set corner [odb::dbRegion_create $block adc_corner]
+$corner setRegionType INCLUSIVE
+set corner_x1 [expr {[[[lindex $buffers 0] getBBox] xMin] - round($halo * $dbu)}]
+odb::dbBox_create $corner [$core xMin] [$core yMin] $corner_x1 [expr {round(($slice_y - $halo) * $dbu)}]
+set corner_group [odb::dbGroup_create $corner adc_corner]
+set members {}
+foreach inst [$block getInsts] {
+    foreach pattern $::env(CORNER_CELLS) {
+        if {[string match $pattern [$inst getName]]} {
+            $corner_group addInst $inst
+            lappend members [$inst getName]
+            break
+        }
+    }
+}
+puts "[llength $members] cells kept at the ADC corner: [lsort $members]"
+
+# rows in the band and in the pocket east of the slices, clear of every block by the halo
+cut_rows -halo_width_x $halo -halo_width_y $halo
+set band_top [expr {round(($slice_y - $halo) * $dbu)}]
+set row_end [expr {round(($core_x0 + $slice_row + $halo) * $dbu)}]
+set removed 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] > $band_top && [$box xMax] <= $row_end} {
+        odb::dbRow_destroy $row
+        incr removed
+    }
+}
+puts "$removed row pieces in the channels removed"
+
+# ties fan out by place
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
+
+# ADC pins on the south edge near the corner; sample clocks, sample reset and test pins on the
+# west edge at the corner; system clock, system reset and both MAC streams on the east edge
+proc port_names {patterns} {
+    set names {}
+    foreach bterm [$::block getBTerms] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} {
+                lappend names [$bterm getName]
+                break
+            }
+        }
+    }
+    return $names
+}
+set reach $::env(CORNER_PINS)
+set_io_pin_constraint -pin_names [port_names {adc_*}] -region bottom:$core_x0-$reach
+set_io_pin_constraint -pin_names [port_names {clk_fs clk_fs2 clk_scan rst_smp_n scan_*}] -region left:$core_y0-$reach
+set_io_pin_constraint -pin_names [port_names {clk_sys rst_sys_n cmd_* rx_*}] -region right:*
+place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance $core_x0 -exclude top:*
+
+save_stage
