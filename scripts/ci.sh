@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# Runs every check that a landing must pass and ends with one line of counts.
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=""
+mkdir -p build/ci
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    local start=$SECONDS
+    if "$@" > "build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "--- $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "--- $name FAILED in $((SECONDS - start)) s; last lines of build/ci/$name.log:"
+        tail -n 30 "build/ci/$name.log"
+    fi
+    grep -E "^(PASS|FAIL|ERROR|SIGNOFF|figures)" "build/ci/$name.log" || true
+}
+
+# model and generated cases
+step model-self-check python3 model/test_model.py
+step cases-regenerate bash -c 'python3 model/gen_cases.py > build/ci/gen_cases.out && git diff --exit-code --stat -- tests/cases'
+
+# function at both levels: lock, design, bench and mutants
+step slice-function signoff run signoff/corr_slice.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff_corr_slice
+step top-function signoff run signoff/rxbb.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff_rxbb
+
+# slice flow through global placement, equivalence, floorplan and scan targets
+step slice-place make corr_slice-place
+step slice-equivalence make corr_slice-lec
+step slice-floorplan make corr_slice-check-floorplan
+
+# constraints of every level before routing
+step slice-early make corr_slice-early
+step top-early make rxbb-early
+
+echo "$passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+    echo "failed:$failures"
+    exit 1
+fi
