@@ -20,6 +20,28 @@ CORR_SLICE_LAYOUT := DESIGN=corr_slice SDC=$(CORR_SLICE_SDC) \
     PIN_EDGES=bottom PLACE_DENSITY=0.65 SCAN_COLUMN=40 \
     EQUIVALENCE_NETLIST=$(CORR_SLICE_BUILD)/eq/net.v
 
+# the other corners, for repair from the clock tree on and for the timing views
+CORR_SLICE_LIBS_slow := $(CORR_SLICE_LIBS)
+CORR_SLICE_LIBS_typ := $(CORR_SLICE_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $(CORR_SLICE_SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+CORR_SLICE_LIBS_fast := $(CORR_SLICE_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(CORR_SLICE_SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+
+# the layouts that the GDS takes its cells from; the memory's GDS holds empty placeholders
+CORR_SLICE_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+    $(CORR_SLICE_SRAM)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+CORR_SLICE_GDS_EMPTY := RM_IHPSG13_2P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+# from the clock tree on, each stage repairs at the slow and the fast corner
+CORR_SLICE_CORNERS := LIBS= SLOW_LIBS='$(CORR_SLICE_LIBS_slow)' FAST_LIBS='$(CORR_SLICE_LIBS_fast)' \
+    RCX_RULES=$(CORR_SLICE_PLATFORM)/IHP_rcx_patterns.rules \
+    DONT_USE='sg13g2_sighold sg13g2_fill_* sg13g2_decap_* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlh* sg13g2_dll* sg13g2_dfrbp_* sg13g2_sdfrbp_* sg13g2_sdfbbp_1'
+
+CORR_SLICE_CTS := CTS_CLUSTER_SIZE=8 CTS_BUF_DISTANCE=600 CTS_MAX_SKEW=0.05 SETUP_MARGIN=0.1 HOLD_MARGIN=0.1
+
+CORR_SLICE_GLOBAL_ROUTE := METAL1_ADJUSTMENT=0.9 METAL2_ADJUSTMENT=0.65 METAL3_ADJUSTMENT=0.5 UPPER_ADJUSTMENT=0.15 \
+    SETUP_MARGIN=0.1 HOLD_MARGIN=0.1 ANTENNA_MARGIN=10
+
 # a failing step shows the end of its log
 corr_slice_log = > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
 
@@ -50,6 +72,40 @@ $(CORR_SLICE_BUILD)/5_detail_place.odb: $(CORR_SLICE_BUILD)/4_global_place.odb f
 	$(CORR_SLICE_LAYOUT) STAGE_IN=$< STAGE_OUT=$(basename $@) $(call pnr,flow/detail_place.tcl) \
 	    $(call corr_slice_log,$(basename $@).log)
 
+$(CORR_SLICE_BUILD)/6_cts.odb: $(CORR_SLICE_BUILD)/5_detail_place.odb flow/corr_slice_cts.tcl flow/open_corners.tcl flow/open_design.tcl
+	$(CORR_SLICE_LAYOUT) $(CORR_SLICE_CORNERS) $(CORR_SLICE_CTS) STAGE_IN=$< STAGE_OUT=$(basename $@) \
+	    $(call pnr,flow/corr_slice_cts.tcl) $(call corr_slice_log,$(basename $@).log)
+
+$(CORR_SLICE_BUILD)/7_global_route.odb: $(CORR_SLICE_BUILD)/6_cts.odb flow/corr_slice_global_route.tcl flow/open_corners.tcl flow/open_design.tcl
+	$(CORR_SLICE_LAYOUT) $(CORR_SLICE_CORNERS) $(CORR_SLICE_GLOBAL_ROUTE) STAGE_IN=$< STAGE_OUT=$(basename $@) \
+	    $(call pnr,flow/corr_slice_global_route.tcl) $(call corr_slice_log,$(basename $@).log)
+
+$(CORR_SLICE_BUILD)/8_detail_route.odb: $(CORR_SLICE_BUILD)/7_global_route.odb flow/corr_slice_route.tcl flow/open_corners.tcl flow/open_design.tcl
+	$(CORR_SLICE_LAYOUT) $(CORR_SLICE_CORNERS) STAGE_IN=$< STAGE_OUT=$(basename $@) \
+	    $(call pnr,flow/corr_slice_route.tcl) $(call corr_slice_log,$(basename $@).log)
+
+$(CORR_SLICE_BUILD)/final.odb: $(CORR_SLICE_BUILD)/8_detail_route.odb flow/corr_slice_finish.tcl flow/open_corners.tcl flow/open_design.tcl
+	$(CORR_SLICE_LAYOUT) $(CORR_SLICE_CORNERS) FILL_CELLS='sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1' \
+	    STAGE_IN=$< STAGE_OUT=$(basename $@) $(call pnr,flow/corr_slice_finish.tcl) $(call corr_slice_log,$(basename $@).log)
+
+$(CORR_SLICE_BUILD)/final.gds: $(CORR_SLICE_BUILD)/final.odb flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py --def $(CORR_SLICE_BUILD)/final.def --lef $(CORR_SLICE_LEFS) \
+	    --gds $(CORR_SLICE_GDS) --map $(CORR_SLICE_PLATFORM)/sg13g2.map --allow-empty '$(CORR_SLICE_GDS_EMPTY)' \
+	    --output $@ $(call corr_slice_log,$(basename $@).gds.log)
+
+# views for the top: the abstract, and the timing model of each corner in a session of its own
+corr_slice_view = VIEW=$(1) CORNER_LIBS='$(CORR_SLICE_LIBS_$(2))' LEFS='$(CORR_SLICE_LEFS)' SDC=$(CORR_SLICE_SDC) \
+    SPEF=$(CORR_SLICE_BUILD)/final.spef VIEW_DIR=$(CORR_SLICE_BUILD)/views STAGE_IN=$(CORR_SLICE_BUILD)/final.odb \
+    $(call pnr,flow/corr_slice_views.tcl) $(call corr_slice_log,$(CORR_SLICE_BUILD)/views/corr_slice_$(1).log)
+
+$(CORR_SLICE_BUILD)/views/corr_slice.lef: $(CORR_SLICE_BUILD)/final.odb flow/corr_slice_views.tcl
+	mkdir -p $(@D)
+	$(call corr_slice_view,abstract,slow)
+
+$(CORR_SLICE_BUILD)/views/corr_slice_%.lib: $(CORR_SLICE_BUILD)/final.odb $(CORR_SLICE_SDC) flow/corr_slice_views.tcl
+	mkdir -p $(@D)
+	$(call corr_slice_view,$*,$*)
+
 # placed timing of each sign-off mode at the slow corner
 $(CORR_SLICE_BUILD)/timing_%.rpt: $(CORR_SLICE_BUILD)/5_detail_place.odb constraints/corr_slice_%.sdc flow/report_timing.tcl
 	$(CORR_SLICE_LAYOUT) SDC=constraints/corr_slice_$*.sdc STAGE_IN=$< STAGE_OUT=$(basename $@) \
@@ -65,7 +121,7 @@ $(CORR_SLICE_BUILD)/eq/job.yaml: tools/corr_slice_lec.yaml
 	mkdir -p $(@D)
 	sed -e 's|@CELLS@|$(word 1,$(CORR_SLICE_LIBS))|' -e 's|@MEMORY@|$(word 2,$(CORR_SLICE_LIBS))|' $< > $@
 
-.PHONY: corr_slice-synth corr_slice-place corr_slice-detail corr_slice-timing corr_slice-lec \
+.PHONY: corr_slice-synth corr_slice-place corr_slice-detail corr_slice-cts corr_slice-global-route corr_slice-route corr_slice-final corr_slice-gds corr_slice-views corr_slice-timing corr_slice-lec \
     corr_slice-early corr_slice-check-floorplan corr_slice-ci
 
 corr_slice-synth: $(CORR_SLICE_BUILD)/synth.v
@@ -74,6 +130,18 @@ corr_slice-synth: $(CORR_SLICE_BUILD)/synth.v
 corr_slice-place: $(CORR_SLICE_BUILD)/4_global_place.odb
 
 corr_slice-detail: $(CORR_SLICE_BUILD)/5_detail_place.odb
+
+corr_slice-cts: $(CORR_SLICE_BUILD)/6_cts.odb
+
+corr_slice-global-route: $(CORR_SLICE_BUILD)/7_global_route.odb
+
+corr_slice-route: $(CORR_SLICE_BUILD)/8_detail_route.odb
+
+corr_slice-final: $(CORR_SLICE_BUILD)/final.odb
+
+corr_slice-gds: $(CORR_SLICE_BUILD)/final.gds
+
+corr_slice-views: $(CORR_SLICE_BUILD)/views/corr_slice.lef $(addprefix $(CORR_SLICE_BUILD)/views/corr_slice_,slow.lib typ.lib fast.lib)
 
 corr_slice-timing: $(CORR_SLICE_BUILD)/timing_full.rpt $(CORR_SLICE_BUILD)/timing_narrow.rpt $(CORR_SLICE_BUILD)/timing_shift.rpt
 	grep -H -A1 'worst slack\|tns' $^

@@ -1,0 +1,14 @@
+name,figure,value
+corr_slice,bench_symbol_cycles,123.99
+corr_slice,cell_area_um2,241377
+corr_slice,core_area_um2,541783
+corr_slice,die_area_um2,555554
+corr_slice,excepted_endpoints,0
+corr_slice,exceptions,3
+corr_slice,hold_slack_ns,0.086618
+corr_slice,period_ns,8.013
+corr_slice,power_mw,5.34198
+corr_slice,setup_slack_ns,0.979508
+corr_slice,synth_cells,7936
+corr_slice,timed_endpoints,16626
+corr_slice,wire_length_um,405228
