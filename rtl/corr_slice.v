@@ -225,22 +225,25 @@ module corr_slice (
     );
 
     // output registers
+    // the rounded value is forced to 0 outside pass 2
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             eng_valid <= 1'b0;
             eng_pass2 <= 1'b0;
+            eng_i <= 8'd0;
+            eng_q <= 8'd0;
         end else begin
             eng_valid <= result_valid[7];
             eng_pass2 <= result_pass2[7];
+            eng_i <= result_pass2[7] ? rounded_i : 8'd0;
+            eng_q <= result_pass2[7] ? rounded_q : 8'd0;
         end
     end
 
-    // energy and lag are only meaningful with eng_valid, the rounded value is forced to 0 outside pass 2
+    // energy and lag are only meaningful with eng_valid
     always @(posedge clk) begin
         eng_lag <= result_lag[7];
         eng_energy <= energy;
-        eng_i <= result_pass2[7] ? rounded_i : 8'd0;
-        eng_q <= result_pass2[7] ? rounded_q : 8'd0;
     end
 
     // noise floor

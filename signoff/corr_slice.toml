@@ -54,3 +54,9 @@ reason = "the flops become scan flops after the floorplan and the chains are sti
 what = "unread_input"
 names = ["scan_mode"]
 reason = "no logic of the slice reads it, and the port stays for the scan wiring of the top"
+
+# the slice's own bench, which sees its ports
+[[extra_bench]]
+top = "corr_slice_tb"
+files = ["tb/corr_slice_tb.sv"]
+plusargs = ["+test=blocks", "+test=narrow", "+test=saturate", "+test=reset"]
