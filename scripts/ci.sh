@@ -29,14 +29,16 @@ step() {
 step model-self-check python3 model/test_model.py
 step cases-regenerate bash -c 'python3 model/gen_cases.py > build/ci/gen_cases.out && git diff --exit-code --stat -- tests/cases'
 
-# function at both levels: lock, design, bench and mutants
-step slice-function signoff run signoff/corr_slice.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff_corr_slice
-step top-function signoff run signoff/rxbb.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff_rxbb
+# function at both levels: lock, design, bench, coverage and mutants
+step slice-function signoff run signoff/corr_slice.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_corr_slice
+step top-function signoff run signoff/rxbb.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_rxbb
+step four-state make four-state
 
 # slice flow through global placement, equivalence, floorplan and scan targets
 step slice-place make corr_slice-place
 step slice-equivalence make corr_slice-lec
 step slice-floorplan make corr_slice-check-floorplan
+step slice-scan-shift make corr_slice-scan CORR_SLICE_SCAN_DB=build/corr_slice/4_global_place.odb
 
 # constraints of every level before routing
 step slice-early make corr_slice-early
