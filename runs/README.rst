@@ -19,6 +19,33 @@ something has its own record.
      - DRC
      - Area
      - Record
+   * - ``corr_slice`` trial netlist, placed
+     - detailed placement, ideal clocks
+     - +1.001
+     - 0
+     - -0.608 (slow)
+     - not routed
+     - not routed
+     - 61% with the macro
+     - `Slice trial netlist and placement <corr_slice_placement.rst>`_
+   * - ``rxbb`` band at 0.45
+     - detailed placement, ideal clocks
+     - +0.171
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - not recorded
+     - `Top placement <rxbb_placement.rst>`_
+   * - ``rxbb`` band at 0.38, ADC corner region
+     - detailed placement, ideal clocks
+     - +0.286
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 57.2% of the band rows
+     - `Top placement <rxbb_placement.rst>`_
    * - ``corr_slice`` tree at 160 um
      - clock tree, repaired
      - +0.977
@@ -55,3 +82,6 @@ something has its own record.
      - 0
      - 241,377 (62.3%)
      - `Slice sign-off <corr_slice_signoff.rst>`_
+
+``signoff.csv`` beside this file is written by ``signoff run --record`` and holds the main figures of
+the last recorded sign-off run of each level.
