@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who took no part in it and had only the requirements and the
 plan. Each finding below was shown with a failing case and is fixed in the specification. A second set of cases,
 found by reading the plan, is listed after it. The last column names the test or run that covers each finding, and
-says "not yet run" until that run has passed on the design.
+gives its outcome on the design as it stands, or says "not yet run".
 
 Plan review
 -----------
@@ -25,21 +25,23 @@ Plan review
      - serious
      - Mux path cells chosen so that fall and rise delays cancel to within 5 ps at every corner.
      - Switching simulation of the rate mux netlist, delay-annotated at three corners, both phases, two live
-       switches each way (not yet run).
+       switches each way (``make rate-mux-switch``). On the first placed top it fails at the slow and typical
+       corners (narrowest high pulse 3.992 ns), because the wire from the clock pin to the mux was not matched;
+       listed as open until the mux sits at the pins.
    * - DR-2
      - With one symbol a block, the symbol after a detection is both the pass-2 symbol of one block and the pass-1
        symbol of the next, which needs two energy streams a slice.
      - serious
      - Blocks hold 2 to 64 symbols, and a write outside that range is clipped.
      - Bench runs ``estimate`` (two symbols a block) and ``commands`` (``BLOCK_N`` writes of 0, 1, 65 and 127)
-       (not yet run).
+       (pass).
    * - DR-3
      - Pass 2 started after the decision and covered only about 110 of the 124 lag groups, so the first path was not
        searched over all lags and 14 tap memory words stayed stale.
      - serious
      - A fixed gap of 32 words between blocks holds the decision, so pass 2 reads all 124 groups in the next slot.
      - Bench run ``estimate``: first path in the last groups of the window, and a read-back of all 124 words
-       (not yet run).
+       (pass).
    * - DR-4
      - Peak at lag 9, window start at group 120 and the first path 20 samples earlier at lag 485: numbered modulo
        496, the first path lands after the peak and the timestamp is 993.6 ns late.
@@ -47,14 +49,14 @@ Plan review
      - Pass-2 results are numbered by window position, and the first path, fingers and timing are offsets from the
        window start.
      - Bench run ``narrow`` (first path across the lag wrap), timestamp and soft symbols against the model
-       (not yet run).
+       (pass).
    * - DR-5
      - A sample reset alone left ``cmd_ready`` high, so a channel-estimate read was taken into logic in reset and
        never answered, and the same reset withdrew a word offered on ``rx_data``.
      - serious
      - Each reset is synchronized into the other domain for the crossing logic. Either reset holds ``cmd_ready``
        low and starts no new receive word until both domains are out of reset, and an offered word stays.
-     - Bench runs ``reset_smp``, ``reset_sys`` and ``reset_min`` (not yet run).
+     - Bench runs ``reset_smp``, ``reset_sys`` and ``reset_min`` (pass).
    * - DR-6
      - A sample reset during a switch to narrow rate cleared the select while the other side was already enabled,
        and a 0.99 ns low pulse reached the mux output.
@@ -62,32 +64,36 @@ Plan review
      - Each gate enable is held off by both synchronizer stages of the other side, and the select and the
        synchronizers reset only when both resets are low together.
      - Switching simulation with a reset of each domain alone during each switch, swept over the phase of
-       ``clk_fs2`` and the reset time (not yet run).
+       ``clk_fs2`` and the reset time (``make rate-mux-switch``). On the first placed top the narrowest pulses
+       are the clock's own distorted half periods, not pulses made by a reset or a reversed select, so the run
+       fails only on DR-1 as above.
    * - DR-7
      - A 960 x 640 um slice at 52% cannot hold the 1,936 delay-line scan flops and the rest of the slice.
      - serious
      - The slice outline comes from the synthesized area with scan flops, about 1,030 x 690 um, and the die is about
        4.3 x 1.1 mm.
      - Floorplan check script: aspect 3:2 and starting utilization 52% from the synthesized netlist, channels of at
-       most 40 um (not yet run).
+       most 40 um (``make corr_slice-check-floorplan`` and ``make rxbb-check-channels``, pass: 51.8% at the
+       start, 3:2, channels of 39.93 um).
    * - DR-8
      - The plan gave 0.9 ns of SRAM hold, while the slow corner needs 1.03 to 1.05 ns on data and mask pins and
        0.85 ns on address pins.
      - minor
      - Hold budget per pin from the SRAM's timing model, and its delay cells counted in the slice area.
-     - Hold at the slow and fast corners in sign-off at both levels (not yet run).
+     - Hold at the slow and fast corners in sign-off at both levels (slice: pass, +0.087 ns at the fast corner
+       on the macro's address; top: not yet run).
    * - DR-9
      - A slice whose clock gate reopens, or a rate switch, leaves up to 121 stale delay-line stages, and a block that
        starts at once can detect the old packet's lag.
      - minor
      - The first block starts only after at least 128 words of new samples.
      - Bench run ``back_to_back``: two packets with the receiver searching again between them, and a packet right
-       after a rate switch (not yet run).
+       after a rate switch (pass).
    * - DR-10
      - Rounding a saturated sum to 8 bits gives 128, stored as -128, which reverses the strongest finger's weight.
      - minor
      - Round, then clip to -127 and 127.
-     - Model self-check and bench run ``saturate`` (not yet run).
+     - Model self-check and bench run ``saturate`` (pass).
 
 Further cases
 -------------
@@ -107,16 +113,16 @@ Further cases
      - serious
      - Once an estimate is accepted, no pass 1 runs until the reception ends, so the weights, finger lags and symbol
        timing hold for the packet.
-     - Bench run ``workload``, whose payload holds such a block (not yet run).
+     - Bench run ``workload``, whose payload holds such a block (pass).
    * - R2-2
      - A system reset alone returned the configuration to its reset values under a running receiver.
      - serious
      - The receiver works from its own copy of the registers, taken only while idle, and the system reset clears
        ``RX_EN``, which stops the reception and drops its results.
-     - Bench run ``reset_sys`` (not yet run).
+     - Bench run ``reset_sys`` (pass).
    * - R2-3
      - After a system reset in the middle of a command packet, the pending data word was decoded as a header.
      - serious
      - Bit 15 marks a header and never appears in a data word, and after the reset words are discarded until a
        header arrives.
-     - Bench runs ``reset_sys`` and ``commands`` (not yet run).
+     - Bench runs ``reset_sys`` and ``commands`` (pass).
