@@ -6,7 +6,7 @@ include scripts/timing.mk
 include scripts/checks.mk
 include scripts/switch.mk
 
-.PHONY: ci cases
+.PHONY: ci cases signoff views
 
 # every check a landing must pass
 ci:
@@ -15,3 +15,10 @@ ci:
 # bench cases from the reference model
 cases:
 	python3 model/gen_cases.py
+
+# both levels to GDS, the sign-off command on each, and the project's own checks
+signoff:
+	scripts/signoff.sh
+
+# hand-off views: the slice's abstract and timing models, the top's GDS, LEF, Liberty, netlist, SPEF and SDC
+views: corr_slice-views rxbb-handoff

@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# Rebuilds both levels to GDS, runs the sign-off command on each and the project's own checks,
+# and ends with one line of counts. Each result is kept under build/signoff_run/.
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=""
+out=build/signoff_run
+mkdir -p $out
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    local start=$SECONDS
+    if "$@" > "$out/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "--- $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "--- $name FAILED in $((SECONDS - start)) s; last lines of $out/$name.log:"
+        tail -n 20 "$out/$name.log"
+    fi
+    grep -E "^(FAIL|ERROR|OPEN|SIGNOFF|figures)" "$out/$name.log" || true
+}
+
+# layouts, views and hand-off of both levels
+step slice-build make corr_slice-gds corr_slice-views
+step top-build make rxbb-gds rxbb-handoff rxbb-picture
+
+# the sign-off command, slice first since the top's levels check reads its run
+step slice-signoff signoff run signoff/corr_slice.toml -j 8
+step top-signoff signoff run signoff/rxbb.toml -j 8
+
+# the project's own checks
+step slice-floorplan make corr_slice-check-floorplan
+step top-channels make rxbb-check-channels
+step flat-timing make flat-timing
+step clock-insertion make clock-insertion
+step slice-scan-shift make corr_slice-scan CORR_SLICE_SCAN_DB=build/corr_slice/final.odb
+step top-scan-shift make rxbb-scan RXBB_SCAN_DB=build/rxbb/final.odb CORR_SLICE_SCAN_DB=build/corr_slice/final.odb
+step four-state make four-state
+step netlist-four-state make rxbb-four-state RXBB_SCAN_DB=build/rxbb/final.odb CORR_SLICE_SCAN_DB=build/corr_slice/final.odb
+step rate-mux-switch make rate-mux-switch
+
+echo "$passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+    echo "failed:$failures"
+    exit 1
+fi
