@@ -5,6 +5,7 @@ include flow/rxbb.mk
 include scripts/timing.mk
 include scripts/checks.mk
 include scripts/switch.mk
+include scripts/latency.mk
 
 .PHONY: ci cases signoff views
 

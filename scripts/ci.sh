@@ -33,6 +33,7 @@ step cases-regenerate bash -c 'python3 model/gen_cases.py > build/ci/gen_cases.o
 step slice-function signoff run signoff/corr_slice.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_corr_slice
 step top-function signoff run signoff/rxbb.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_rxbb
 step four-state make four-state
+step latency make latency
 
 # slice flow through global placement, equivalence, floorplan and scan targets
 step slice-place make corr_slice-place
