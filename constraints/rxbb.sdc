@@ -55,6 +55,14 @@ set_input_delay {*}$shift -min 0.0 $scan_inputs
 set_output_delay {*}$shift -max 10.0 [get_ports scan_out*]
 set_output_delay {*}$shift -min 0.0 [get_ports scan_out*]
 
+# in shift the tester also drives and reads the functional ports on clk_scan, whose registers
+# then lie on two trees of unlike latency, so hold on these ports is repaired here too
+set functional_inputs [get_ports {adc_data* cmd_data* cmd_valid rx_ready}]
+set_input_delay {*}$shift -add_delay -max 10.0 $functional_inputs
+set_input_delay {*}$shift -add_delay -min 0.0 $functional_inputs
+set_output_delay {*}$shift -add_delay -max 10.0 $mac_outputs
+set_output_delay {*}$shift -add_delay -min 0.0 $mac_outputs
+
 # asynchronous resets, bounded like the crossings
 set resets [get_ports {rst_smp_n rst_sys_n}]
 set_max_delay 8.0 -from $resets

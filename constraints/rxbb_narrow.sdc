@@ -48,12 +48,10 @@ set_input_delay {*}$system -min 0.0 $mac_inputs
 set_output_delay {*}$system -max 11.7 $mac_outputs
 set_output_delay {*}$system -min 0.0 $mac_outputs
 
-# the chain ends show functional flops, which nothing outside samples in this mode: they keep the
-# scan budget and are then left out of timing
+# the chain ends are gated with scan_mode and stay at 0 in this mode; they keep the scan budget
 set chain_ends [get_ports scan_out*]
 set_output_delay -clock clk_fs2 -max 10.0 $chain_ends
 set_output_delay -clock clk_fs2 -min 0.0 $chain_ends
-set_false_path -to $chain_ends
 
 # asynchronous resets, bounded like the crossings
 set resets [get_ports {rst_smp_n rst_sys_n}]

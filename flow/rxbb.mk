@@ -24,7 +24,7 @@ RXBB_ROUTING_LAYERS := Metal2-TopMetal1
 
 # settings of the layout, by stage
 RXBB_FLOORPLAN := CORE_MARGIN=20 CHANNEL=40 MACRO_HALO=10 MACRO_SPACING=20 ADC_CORNER=450 TAP_GAP=40 \
-    BAND_UTILIZATION=0.38 CORNER_PINS=250 ROUTING_LAYERS=$(RXBB_ROUTING_LAYERS) \
+    BAND_UTILIZATION=0.22 CORNER_PINS=250 ROUTING_LAYERS=$(RXBB_ROUTING_LAYERS) \
     CORNER_CELLS='u_rate_mux.* u_smp_scan_mux.* u_smp_rst_sync.* u_rate_rst_sync.* u_fs2_rst_sync.*'
 RXBB_SCAN := NONSCAN='u_rate_mux.* u_*_rst_sync.*'
 
@@ -33,7 +33,30 @@ RXBB_SCAN := NONSCAN='u_rate_mux.* u_*_rst_sync.*'
 RXBB_GRID := METAL5_WIDTH=2.0 METAL5_PITCH=37.8 METAL5_OFFSET=1.89 \
     TOPMETAL1_WIDTH=2.2 TOPMETAL1_PITCH=75.6 TOPMETAL1_OFFSET=13.6 \
     TOPMETAL2_WIDTH=4.0 TOPMETAL2_PITCH=75.6 TOPMETAL2_OFFSET=30.0
-RXBB_PLACE := PLACE_DENSITY=0.55 SCAN_COLUMN=40
+RXBB_PLACE := PLACE_DENSITY=0.35 SCAN_COLUMN=40
+
+# from the clock tree on, the slice is timed by the views of its finished layout, and each stage
+# repairs at the slow and the fast corner
+RXBB_SLICE_VIEWS := build/corr_slice/views
+rxbb_corner_libs = $(RXBB_PLATFORM)/lib/sg13g2_stdcell_$(1).lib \
+    $(foreach memory,$(RXBB_MEMORIES),$(RXBB_SRAM)/lib/$(memory)_$(2).lib) \
+    $(RXBB_SLICE_VIEWS)/corr_slice_$(3).lib
+RXBB_LIBS_slow := $(call rxbb_corner_libs,slow_1p08V_125C,slow_1p08V_125C,slow)
+RXBB_LIBS_typ := $(call rxbb_corner_libs,typ_1p20V_25C,typ_1p20V_25C,typ)
+RXBB_LIBS_fast := $(call rxbb_corner_libs,fast_1p32V_m40C,fast_1p32V_m55C,fast)
+RXBB_CORNERS := LIBS= SLOW_LIBS='$(RXBB_LIBS_slow)' FAST_LIBS='$(RXBB_LIBS_fast)' \
+    RCX_RULES=$(RXBB_PLATFORM)/IHP_rcx_patterns.rules \
+    DONT_USE='sg13g2_sighold sg13g2_fill_* sg13g2_decap_* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlh* sg13g2_dll* sg13g2_dfrbp_* sg13g2_sdfrbp_* sg13g2_sdfbbp_1'
+
+RXBB_CTS := CTS_CLUSTER_SIZE=8 CTS_MAX_SKEW=0.1 SCAN_BRANCH_CELL=sg13g2_dlygate4sd3_1 SCAN_BRANCH_CELLS=2 \
+    SETUP_MARGIN=0.1 HOLD_MARGIN=0.1
+
+RXBB_GLOBAL_ROUTE := METAL2_ADJUSTMENT=0.4 METAL3_ADJUSTMENT=0.3 UPPER_ADJUSTMENT=0.1 \
+    SETUP_MARGIN=0.1 HOLD_MARGIN=0.1 ANTENNA_CELL=sg13g2_antennanp ANTENNA_MARGIN=10
+
+RXBB_ROUTE := ROUTE_THREADS=4 SETUP_MARGIN=0.05 HOLD_MARGIN=0.1
+
+RXBB_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 RXBB_LAYOUT := DESIGN=rxbb SDC=$(RXBB_SDC) \
     LEFS='$(RXBB_LEFS)' LIBS='$(RXBB_LIBS)' RC_FILE=$(RXBB_PLATFORM)/setRC.tcl \
@@ -76,6 +99,86 @@ $(RXBB_BUILD)/5_detail_place.odb: $(RXBB_BUILD)/4_global_place.odb flow/rxbb_det
 	$(RXBB_LAYOUT) STAGE_IN=$< STAGE_OUT=$(basename $@) $(call pnr,flow/rxbb_detail_place.tcl) \
 	    $(call rxbb_log,$(basename $@).log)
 
+$(RXBB_BUILD)/6_cts.odb: $(RXBB_BUILD)/5_detail_place.odb $(RXBB_LIBS_slow) $(RXBB_LIBS_fast) flow/rxbb_cts.tcl \
+    flow/open_corners.tcl flow/open_design.tcl
+	$(RXBB_LAYOUT) $(RXBB_CORNERS) $(RXBB_CTS) STAGE_IN=$< STAGE_OUT=$(basename $@) \
+	    $(call pnr,flow/rxbb_cts.tcl) $(call rxbb_log,$(basename $@).log)
+
+$(RXBB_BUILD)/7_global_route.odb: $(RXBB_BUILD)/6_cts.odb flow/rxbb_global_route.tcl flow/open_corners.tcl flow/open_design.tcl
+	$(RXBB_LAYOUT) $(RXBB_CORNERS) $(RXBB_GLOBAL_ROUTE) STAGE_IN=$< STAGE_OUT=$(basename $@) \
+	    $(call pnr,flow/rxbb_global_route.tcl) $(call rxbb_log,$(basename $@).log)
+
+$(RXBB_BUILD)/8_detail_route.odb: $(RXBB_BUILD)/7_global_route.odb flow/rxbb_route.tcl flow/open_corners.tcl flow/open_design.tcl
+	$(RXBB_LAYOUT) $(RXBB_CORNERS) $(RXBB_ROUTE) STAGE_IN=$< STAGE_OUT=$(basename $@) \
+	    $(call pnr,flow/rxbb_route.tcl) $(call rxbb_log,$(basename $@).log)
+
+$(RXBB_BUILD)/final.odb: $(RXBB_BUILD)/8_detail_route.odb flow/rxbb_finish.tcl flow/open_corners.tcl flow/open_design.tcl
+	$(RXBB_LAYOUT) $(RXBB_CORNERS) FILL_CELLS='$(RXBB_FILL_CELLS)' STAGE_IN=$< STAGE_OUT=$(basename $@) \
+	    $(call pnr,flow/rxbb_finish.tcl) $(call rxbb_log,$(basename $@).log)
+
+# The top with the four slices merged, where the memories' GDS hold empty placeholders. The
+# slice's GDS comes first, so that the cells and the memory that it holds are taken from it once;
+# listed after the kit's, they were copied a second time under new names. LEF paths are given
+# whole, since the GDS writer reads them from the DEF's folder.
+RXBB_GDS := build/corr_slice/final.gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+    $(foreach memory,$(RXBB_MEMORIES),$(RXBB_SRAM)/gds/$(memory).gds)
+RXBB_GDS_EMPTY := RM_IHPSG13_(1P|2P)_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+RXBB_FINAL_LEFS := $(abspath $(filter-out %/corr_slice.lef,$(RXBB_LEFS)) $(RXBB_SLICE_VIEWS)/corr_slice.lef)
+
+$(RXBB_BUILD)/final.gds: $(RXBB_BUILD)/final.odb $(RXBB_GDS) $(RXBB_SLICE_VIEWS)/corr_slice.lef flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py --def $(RXBB_BUILD)/final.def --lef $(RXBB_FINAL_LEFS) \
+	    --gds $(RXBB_GDS) --map $(RXBB_PLATFORM)/sg13g2.map --allow-empty '$(RXBB_GDS_EMPTY)' \
+	    --output $@ $(call rxbb_log,$(basename $@).gds.log)
+
+# hand-off views for chip integration, each corner in a session of its own; the slow one also
+# writes the abstract
+RXBB_HANDOFF := $(RXBB_BUILD)/handoff
+RXBB_MODES := full narrow shift
+
+$(RXBB_HANDOFF)/rxbb_%.lib: $(RXBB_BUILD)/final.odb $(RXBB_SLICE_VIEWS)/corr_slice_%.lib constraints/rxbb_full.sdc \
+    flow/rxbb_views.tcl
+	mkdir -p $(@D)
+	VIEW_CORNER=$* CORNER_LIBS='$(RXBB_LIBS_$*)' SDC=constraints/rxbb_full.sdc SPEF=$(RXBB_BUILD)/final.spef \
+	    VIEW_DIR=$(@D)/views STAGE_IN=$< $(call pnr,flow/rxbb_views.tcl) $(call rxbb_log,$(@D)/views_$*.log)
+	mv $(@D)/views/rxbb_$*.lib $@
+
+$(RXBB_HANDOFF)/rxbb.lef: $(RXBB_HANDOFF)/rxbb_slow.lib
+	mv $(@D)/views/rxbb.lef $@
+
+$(RXBB_HANDOFF)/rxbb.gds: $(RXBB_BUILD)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(RXBB_HANDOFF)/rxbb.v: $(RXBB_BUILD)/final.odb
+	mkdir -p $(@D)
+	cp $(RXBB_BUILD)/final.v $@
+
+$(RXBB_HANDOFF)/rxbb.spef: $(RXBB_BUILD)/final.odb
+	mkdir -p $(@D)
+	cp $(RXBB_BUILD)/final.spef $@
+
+$(RXBB_HANDOFF)/rxbb_%.sdc: constraints/rxbb_%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# insertion and skew of the sample clock in each functional mode at the slow and the fast corner
+RXBB_MODE_CLOCK_full := clk_fs
+RXBB_MODE_CLOCK_narrow := clk_fs2
+
+$(RXBB_BUILD)/clocks.rpt: $(RXBB_BUILD)/final.odb constraints/rxbb_full.sdc constraints/rxbb_narrow.sdc flow/rxbb_clocks.tcl \
+    $(RXBB_SLICE_VIEWS)/corr_slice_slow.lib $(RXBB_SLICE_VIEWS)/corr_slice_fast.lib
+	$(foreach mode,full narrow,$(foreach corner,slow fast, \
+	    CORNER_LIBS='$(RXBB_LIBS_$(corner))' SLICE_LIB=$(RXBB_SLICE_VIEWS)/corr_slice_$(corner).lib CORNER=$(corner) \
+	    SDC=constraints/rxbb_$(mode).sdc MODE_CLOCK=$(RXBB_MODE_CLOCK_$(mode)) STAGE_IN=$< SPEF=$(RXBB_BUILD)/final.spef \
+	    REPORT=$(RXBB_BUILD)/clocks_$(mode)_$(corner).rpt $(call pnr,flow/rxbb_clocks.tcl) \
+	    $(call rxbb_log,$(RXBB_BUILD)/clocks_$(mode)_$(corner).log);))
+	cat $(foreach mode,full narrow,$(foreach corner,slow fast,$(RXBB_BUILD)/clocks_$(mode)_$(corner).rpt)) > $@
+
+# picture of the top for the documents, from its GDS
+doc/rxbb_layout.png: $(RXBB_BUILD)/final.gds flow/rxbb_picture.py
+	$(PYTHON_EXE) flow/rxbb_picture.py --gds $< --layers $(RXBB_PLATFORM)/sg13g2.lyp --width 1200 --output $@ \
+	    $(call rxbb_log,$(RXBB_BUILD)/picture.log)
+
 # placed timing of each sign-off mode at the slow corner
 $(RXBB_BUILD)/timing_%.rpt: $(RXBB_BUILD)/5_detail_place.odb constraints/rxbb_%.sdc flow/report_timing.tcl
 	$(RXBB_LAYOUT) SDC=constraints/rxbb_$*.sdc STAGE_IN=$< STAGE_OUT=$(basename $@) \
@@ -86,7 +189,8 @@ RXBB_CHECK_DEF ?= $(RXBB_BUILD)/5_detail_place.def
 rxbb_check = CHECK_DEF=$(1) CHECK_LEFS='$(RXBB_LEFS)' CHECK_ROUTING_LAYERS=$(RXBB_ROUTING_LAYERS) \
     openroad -exit -no_init scripts/check_channels.tcl
 
-.PHONY: rxbb-views rxbb-synth rxbb-floorplan rxbb-place rxbb-timing rxbb-early rxbb-check-channels rxbb-ci
+.PHONY: rxbb-views rxbb-synth rxbb-floorplan rxbb-place rxbb-cts rxbb-global-route rxbb-route rxbb-final rxbb-gds \
+    rxbb-handoff rxbb-picture rxbb-clocks rxbb-timing rxbb-early rxbb-check-channels rxbb-ci
 
 rxbb-views: $(RXBB_VIEWS)/corr_slice_slow.lib $(RXBB_VIEWS)/corr_slice_typ.lib $(RXBB_VIEWS)/corr_slice_fast.lib
 
@@ -96,6 +200,24 @@ rxbb-floorplan: $(RXBB_BUILD)/1_floorplan.odb
 
 # the top through detailed placement with the slice's abstract
 rxbb-place: $(RXBB_BUILD)/5_detail_place.odb
+
+rxbb-cts: $(RXBB_BUILD)/6_cts.odb
+
+rxbb-global-route: $(RXBB_BUILD)/7_global_route.odb
+
+rxbb-route: $(RXBB_BUILD)/8_detail_route.odb
+
+rxbb-final: $(RXBB_BUILD)/final.odb
+
+rxbb-gds: $(RXBB_BUILD)/final.gds
+
+rxbb-handoff: $(addprefix $(RXBB_HANDOFF)/,rxbb.gds rxbb.lef rxbb_slow.lib rxbb_typ.lib rxbb_fast.lib rxbb.v rxbb.spef) \
+    $(foreach mode,$(RXBB_MODES),$(RXBB_HANDOFF)/rxbb_$(mode).sdc)
+
+rxbb-picture: doc/rxbb_layout.png
+
+rxbb-clocks: $(RXBB_BUILD)/clocks.rpt
+	cat $<
 
 rxbb-timing: $(RXBB_BUILD)/timing_full.rpt $(RXBB_BUILD)/timing_narrow.rpt $(RXBB_BUILD)/timing_shift.rpt
 	grep -H -A1 'worst slack\|tns' $^

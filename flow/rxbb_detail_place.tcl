@@ -4,6 +4,14 @@ source [file dirname [info script]]/open_design.tcl
 # enable trees, then setup
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# every port but the clocks keeps its own buffer through the later repairs, which otherwise hang
+# logic straight on a port net
+set block [ord::get_db_block]
+foreach port [$block getBTerms] {
+    if {[$port getSigType] ne "SIGNAL" || [$port getName] in {clk_fs clk_fs2 clk_scan clk_sys}} continue
+    [$port getNet] setDoNotTouch 1
+}
 repair_design
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI

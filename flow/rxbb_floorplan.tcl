@@ -169,4 +169,74 @@ set_io_pin_constraint -pin_names [port_names {clk_fs clk_fs2 clk_scan rst_smp_n 
 set_io_pin_constraint -pin_names [port_names {clk_sys rst_sys_n cmd_* rx_*}] -region right:*
 place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance $core_x0 -exclude top:*
 
+# The rate mux's clock path stands against the clk_fs and clk_fs2 pins, one site apart, with the
+# sample scan mux behind it, and every other load of the two clock nets in the next rows. Wire on
+# these nets shortens the high phase of clk_fs: 446 um of it left the narrowest high pulse at
+# 3.992 ns at the slow corner, under the 4.0 ns limit. The cells are fixed and kept from repair,
+# so that the rise and fall delays of the mux path still cancel.
+proc pin_row {port} {
+    set box [[$::block findBTerm $port] getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+    expr {int(floor(($y - $::core_y0) / $::row_height))}
+}
+proc place_chain {row names} {
+    set x $::core_x0
+    set y [expr {round(($::core_y0 + $row * $::row_height) * $::dbu)}]
+    set orient ""
+    foreach candidate [$::block getRows] {
+        set box [$candidate getBBox]
+        if {[$box yMin] == $y && [$box xMin] <= round($x * $::dbu)} { set orient [$candidate getOrient] }
+    }
+    if {$orient eq ""} { error "no row at [expr {$y / $::dbu}] um for the clock cells" }
+    foreach name $names {
+        set inst [$::block findInst $name]
+        if {$inst eq "NULL"} { error "no clock cell $name" }
+        $inst setOrient $orient
+        $inst setLocation [expr {round($x * $::dbu)}] $y
+        $inst setPlacementStatus FIRM
+        $inst setDoNotTouch 1
+        set x [expr {$x + [width_of $inst] + $::site_width}]
+    }
+}
+proc other_loads {port gate} {
+    set names {}
+    foreach iterm [[[$::block findBTerm $port] getNet] getITerms] {
+        set name [[$iterm getInst] getName]
+        if {$name ne $gate} { lappend names $name }
+    }
+    lsort -dictionary $names
+}
+
+# Flops straight on a clock pin's net get a buffer of their own, which stands for their tree:
+# sign-off wants a tree between every clock and its registers, and the tree builder leaves these
+# nets alone.
+proc buffer_registers {port} {
+    set net [[$::block findBTerm $port] getNet]
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {[string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} { lappend registers $iterm }
+    }
+    if {![llength $registers]} { return {} }
+    set buffer [odb::dbInst_create $::block [$::db findMaster sg13g2_buf_2] "${port}_register_buffer"]
+    set branch [odb::dbNet_create $::block "${port}_registers"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    foreach iterm $registers {
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    lsort -dictionary [lmap iterm $registers { [$iterm getInst] getName }]
+}
+
+set fs_row [pin_row clk_fs]
+set fs2_row [expr {max([pin_row clk_fs2], $fs_row + 1)}]
+set gate_fs u_rate_mux.u_gate_fs.u_cell
+set gate_fs2 u_rate_mux.u_gate_fs2.u_cell
+set fs_registers [buffer_registers clk_fs]
+set fs2_registers [buffer_registers clk_fs2]
+place_chain $fs_row [list $gate_fs u_rate_mux.u_or.u_cell u_rate_mux.u_out_buf.u_nand u_rate_mux.u_out_buf.u_inv \
+    u_smp_scan_mux.u_cell]
+place_chain $fs2_row [concat $gate_fs2 [other_loads clk_fs2 $gate_fs2] $fs2_registers]
+place_chain [expr {$fs_row - 1}] [concat [other_loads clk_fs $gate_fs] $fs_registers]
+
 save_stage

@@ -180,6 +180,8 @@ if {[llength $slices] * 2 != $chains} { error "[llength $slices] slices for $cha
 
 set latch [$db findMaster sg13g2_dllrq_1]
 set tie [$db findMaster sg13g2_tiehi]
+set and [$db findMaster sg13g2_and2_1]
+set scan_mode [[$block findBTerm scan_mode] getNet]
 for {set chain 0} {$chain < $chains} {incr chain} {
     set slice [lindex $slices [expr {$chain / 2}]]
     set port [expr {$chain % 2}]
@@ -221,7 +223,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set tail [net_of [$inst findITerm Q] "[$inst getName]_scan"]
     }
 
-    # the tied-off port of the netlist takes the end of the chain through its buffer
+    # the tied-off port of the netlist takes the end of the chain through its buffer. The last
+    # flop of a chain may have no reset, so the end is gated with scan_mode: outside scan the
+    # port then stays at 0, as the source has it, and is never unknown after reset.
     set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     set driver [driver_of $out_net]
     if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
@@ -229,6 +233,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     set end [[$driver getInst] findITerm A]
     release $end
+    set gate [odb::dbInst_create $block $and "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $tail
+    [$gate findITerm B] connect $scan_mode
+    set tail [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm X] connect $tail
+    $gate setLocation {*}[[$driver getInst] getLocation]
     $end connect $tail
     puts "chain $chain: [llength $sample_part] sample flops, [$slice getName] scan_in\[$port\], [llength $system_part] system flops"
 }

@@ -82,6 +82,69 @@ something has its own record.
      - 0
      - 241,377 (62.3%)
      - `Slice sign-off <corr_slice_signoff.rst>`_
+   * - ``rxbb`` band 268 um, tree in two passes
+     - global route
+     - +0.715
+     - 0
+     - +0.095
+     - 6,679
+     - not routed
+     - 437,668 (86.3%)
+     - `Top clock tree and routing <rxbb_back_end.rst>`_
+   * - ``rxbb`` band 397 um, first routed top
+     - final layout, slack and electrical FAIL
+     - +1.289
+     - 0
+     - -0.285
+     - 0
+     - 0
+     - 426,342 (75.0%)
+     - `Top clock tree and routing <rxbb_back_end.rst>`_
+   * - ``rxbb`` port buffers kept, shift port delays in the flow
+     - final layout, slack FAIL
+     - +0.618
+     - 0
+     - -0.037
+     - 0
+     - 0
+     - not kept
+     - `Top clock tree and routing <rxbb_back_end.rst>`_
+   * - ``rxbb`` hold repaired after detailed routing
+     - final layout, slack and electrical PASS
+     - +0.616
+     - 0
+     - +0.014
+     - 0
+     - 0
+     - 432,831 (75.2%)
+     - `Top clock tree and routing <rxbb_back_end.rst>`_
+   * - ``rxbb`` new slice views, placement density 0.40
+     - final layout, slack and electrical PASS
+     - +1.217
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 439,444 (75.0%)
+     - `Top clock tree and routing <rxbb_back_end.rst>`_
+   * - ``rxbb`` second whole sign-off
+     - sign-off, FAIL (equiv, rtl, clocks, levels)
+     - +1.217
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 439,444 (75.0%)
+     - `Top sign-off <rxbb_signoff.rst>`_
+   * - ``rxbb`` third whole sign-off, recorded
+     - sign-off, FAIL (levels)
+     - +1.278
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 433,455 (74.9%)
+     - `Top sign-off <rxbb_signoff.rst>`_
 
 ``signoff.csv`` beside this file is written by ``signoff run --record`` and holds the main figures of
 the last recorded sign-off run of each level.

@@ -4,20 +4,17 @@ Top clock tree and routing
 The top was taken from its placed database through the clock tree, global and detailed routing,
 fill, extraction and the GDS merge with the four slices. The slice is timed from the views of its
 finished layout (``build/corr_slice/views``), whose clock pin carries the slice's own tree as
-clock tree path delays of about 0.9 ns at the slow corner and 0.4 ns at the fast one. The whole flow from synthesis to
-GDS runs in about 45 s on four threads.
+clock tree path delays of about 0.9 ns at the slow corner and 0.4 ns at the fast one. The whole
+flow from synthesis to GDS runs in about 45 s on four threads.
 
 Clock tree
 ----------
 
 The first tree was built on every clock from its port. It balanced the rate mux's synchronizers,
 which sit on ``clk_fs`` and ``clk_fs2`` ahead of the mux, against the sample domain, and hung 24
-levels of buffers on five ``clk_fs2`` sinks. The band's registers spread widely:
-
-.. code-block:: text
-
-   [INFO CTS-0901]  Latency 2055.0 - 3109.4 ps, skew 1054.5 ps, largest slew at a register 94.1 ps, wire 87413 um
-   [INFO CTS-0901]  Latency 256.6 - 3596.3 ps, skew 3339.7 ps, largest slew at a register 87.5 ps, wire 2395 um
+levels of buffers on five ``clk_fs2`` sinks. The band's registers spread widely: the tree builder
+reported latencies of 2.06 to 3.11 ns (1.05 ns of skew) on one tree and 0.26 to 3.60 ns on
+another. Its log lines are kept in ``tools/rxbb_clock_tree.log``.
 
 The trees are now built only on the nets behind the two scan muxes, the gated nets behind them
 and the ``clk_scan`` net. Built on all of these in one pass, the gated branches were not balanced
@@ -43,7 +40,9 @@ in ns, with the slices' registers counted through their models:
      - 2.87 to 2.90
 
 On the routed top, with extracted wires and the 5% derates, ``make rxbb-clocks`` gives the
-following, the slices' registers counted through their models:
+following, the slices' registers counted through their models. The flat check across both levels
+(``make clock-insertion``, with the slices' own netlists and parasitics and the capacitance
+scaled by 1.12 and 0.88) is given beside it:
 
 .. list-table::
    :header-rows: 1
@@ -53,26 +52,31 @@ following, the slices' registers counted through their models:
      - Insertion (ns)
      - Skew, late to late (ns)
      - Skew, late to early (ns)
+     - Flat insertion and skew (ns)
    * - full
      - slow
-     - 3.028
-     - 0.242
-     - 0.507
+     - 3.271
+     - 0.189
+     - 0.496
+     - 3.438, 0.215
    * - full
      - fast
-     - 1.407
-     - 0.169
-     - 0.287
+     - 1.458
+     - 0.121
+     - 0.270
+     - 1.384, 0.142
    * - narrow
      - slow
-     - 3.039
-     - 0.242
-     - 0.508
+     - 3.272
+     - 0.189
+     - 0.496
+     - 3.440, 0.215
    * - narrow
      - fast
-     - 1.411
-     - 0.169
-     - 0.288
+     - 1.459
+     - 0.121
+     - 0.270
+     - 1.385, 0.142
 
 The limits are 4.6 ns of insertion and 0.6 ns of skew.
 
@@ -131,9 +135,58 @@ global route after the two-pass tree:
      - 0.4 / 0.3 / 0.1
      - 0
 
-The flow keeps 0.22 and 0.4 / 0.3 / 0.1. The tightest gcells lie in the peak detector at
+The flow keeps 0.22 and 0.4 / 0.3 / 0.1. The tightest gcells lay in the peak detector at
 (1,656, 360) um, at 105% of what detailed routing can fill, and detailed routing ended with no
 violation. The channels between the slices stay 40 um wide.
+
+After the slice's RTL and layout changed, the same settings left 13 to 17 tracks of overflow in
+the peak detector. The placement density of the band was then lowered, each row again one full
+global route on the new slice views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement density
+     - Overflow (tracks)
+     - Tightest gcells
+     - Setup after the tree, slow (ns)
+   * - 0.55
+     - 17
+     - 103%
+     - +1.486
+   * - 0.45
+     - 3
+     - 102%
+     - +1.189
+   * - 0.40
+     - 0
+     - 99%
+     - +1.511
+
+After the clock changes of the next section, 0.40 left 4 tracks on Metal3 and 0.35 none (tightest
+gcells at 100%, setup +1.49 ns after detailed routing), so the flow keeps 0.35.
+
+Clock checks of the whole sign-off
+----------------------------------
+
+The second whole sign-off (Top sign-off) failed two clock items:
+
+.. code-block:: text
+
+   fail tree/full: clk_fs2: drives 2 registers with no tree between
+   fail port_skew/shift/slow_1p08V_125C/clk_scan: 1.451 ns (at most 1.2), u_reg_file.sfd_timeout[0]$_DFF_PP0_/CLK at 2.219, mean 3.67; 176 of 247 port registers over
+
+The reset synchronizer of the narrow-rate side sits on the ``clk_fs2`` pin net, which gets no
+tree. The floorplan now puts one buffer between that net and the two flops, at the pins and kept
+from repair like the rest of the rate mux's clock cells.
+
+In shift ``clk_scan`` reaches the system tree at the east end 1.45 ns before the mean arrival of
+all its registers, nearly all of which lie on the sample tree. Building the ``clk_scan`` net in a
+third pass, after the roots, was tried: the tree builder then traced through both scan muxes and
+built a new tree over all 3,581 sinks with 1.15 ns of skew, so that was dropped. Two delay cells
+(``sg13g2_dlygate4sd3_1``) now stand on the ``clk_scan`` branch into the system tree's scan mux,
+which no functional mode uses. The worst port register in shift then lies 0.340 ns from the mean
+at the slow corner, 0.205 ns at typical and 0.118 ns at the fast corner.
 
 Ports and hold
 --------------
@@ -182,16 +235,29 @@ routed again; the third check passed.
      - +0.014
      - +0.411 (fast)
      - all
+   * - on the new slice views, density 0.40
+     - +1.217
+     - +0.054
+     - +0.441 (fast)
+     - all
+   * - last layout, density 0.35, whole sign-off
+     - +1.278
+     - +0.064
+     - +0.325 (fast)
+     - all
 
-The worst setup path is now a slice input, ``u_core.u_sequencer.slice_shift[2]`` to
-``u_slice0/cfg_shift[2]``, in full rate. On the flow's extraction at the fast corner the ADC
-capture keeps +0.50 ns of hold in both modes, the slice inputs +0.26 ns and the slice outputs
-+0.15 ns.
+The worst setup path of the last layout lies in the RAKE (``g_finger[5].u_finger.phase[6]`` to
+``despread_q[0]``, full rate, slow corner). Flat timing across both levels (``make flat-timing``)
+passed in every mode at both corners, with +1.188 ns of setup and +0.083 ns of hold at worst,
+both inside the slices. On the flow's extraction at the fast corner the ADC capture keeps
++0.63 ns of hold in both modes, the slice inputs +0.26 ns and the slice outputs +0.23 ns, and the
+ADC inputs keep +2.79 ns of setup at the slow corner in full rate.
 
 Not checked
 -----------
 
-The tree is balanced against the slice views, not against the slices' own netlists and
-parasitics; flat timing across the levels was not run here. The skews above come from the
-views' clock tree path delays at the slew on each slice clock pin. The slice views were rebuilt
-while this work went on, so the top must be rebuilt after any later change to them.
+The tree builder balances against the slice views, not against the slices' own netlists and
+parasitics; the flat check read about 0.17 ns more insertion and 0.03 ns more skew at the slow
+corner than the views did. The repair after detailed routing added 838 hold buffers to the last
+layout, with its margin of 0.1 ns at both corners, and was not tuned further. The slice views
+were rebuilt while this work went on, so the top must be rebuilt after any later change to them.

@@ -41,20 +41,20 @@ two pin nets. ``make rate-mux-switch``, narrowest high and low pulse in ns at th
      - 3.9917 / 4.0204
      - 3.9937 / 4.0186
      - 4.0054 / 4.0067
-     - 4.0054 / 4.0066
+     - 4.0052 / 4.0066
    * - typical
      - 3.9977 / 4.0141
      - 3.9962 / 4.0162
      - 4.0069 / 4.0053
-     - 4.0069 / 4.0051
+     - 4.0071 / 4.0052
    * - fast
      - 4.0025 / 4.0103
      - 3.9989 / 4.0139
      - 4.0040 / 4.0087
-     - 4.0039 / 4.0086
+     - 4.0039 / 4.0088
 
 Every run made about 39,000 switches and 12,096 resets with no switch left incomplete. The last
-column is the routed top with ``build/rxbb/final.spef``.
+column is the last routed top with ``build/rxbb/final.spef``.
 
 Scan outputs after reset
 ------------------------

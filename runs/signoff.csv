@@ -12,3 +12,17 @@ corr_slice,setup_slack_ns,0.979508
 corr_slice,synth_cells,7936
 corr_slice,timed_endpoints,16626
 corr_slice,wire_length_um,405228
+rxbb,bench_symbol_cycles,123.99
+rxbb,cell_area_um2,433455
+rxbb,core_area_um2,4.18463e+06
+rxbb,die_area_um2,4.41523e+06
+rxbb,excepted_endpoints,2496
+rxbb,exceptions,31
+rxbb,hold_slack_ns,0.063697
+rxbb,max_delays_ns,8
+rxbb,period_ns,8.013
+rxbb,power_mw,45.3772
+rxbb,setup_slack_ns,1.27786
+rxbb,synth_cells,15220
+rxbb,timed_endpoints,25997
+rxbb,wire_length_um,2.40232e+06

@@ -8,6 +8,7 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d*'[sS]?[bBhHdDoO][0-9a-fA-F
 BUFFER = re.compile(r"sg13g2_(buf|dlygate4sd\d)_\d+$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
 LATCH = re.compile(r"sg13g2_dl[hl]\w*_\d+$")
+AND2 = re.compile(r"sg13g2_and2_\d+$")
 
 
 class NetlistError(Exception):
@@ -177,8 +178,9 @@ class Parser:
 
 
 class Design:
-    def __init__(self, modules):
+    def __init__(self, modules, held_high=()):
         self.modules = modules
+        self.held_high = set(held_high)
         for module in modules.values():
             for name, (cell, pins) in module.instances.items():
                 if cell in modules:
@@ -234,12 +236,30 @@ class Design:
                 found += self.stops(module, pins.get("X", "<0>"), inverted, seen)
             elif INVERTER.match(cell) and pin == "A":
                 found += self.stops(module, pins.get("Y", "<0>"), not inverted, seen)
+            elif AND2.match(cell) and pin == "A" and self.is_held_high(module, pins.get("B")):
+                found += self.stops(module, pins.get("X", "<0>"), inverted, seen)
             elif LATCH.match(cell) and pin == "D":
                 if "Q" in pins:
                     found += self.stops(module, pins["Q"], inverted, seen)
                 if "Q_N" in pins:
                     found += self.stops(module, pins["Q_N"], not inverted, seen)
         return found
+
+    # a net driven, through buffers, by an input port that the shift holds at 1, such as the
+    # scan_mode gate at the end of each top-level chain
+    def is_held_high(self, module, net):
+        drivers = {}
+        for cell, pins in module.instances.values():
+            if BUFFER.match(cell) and "X" in pins and "A" in pins:
+                drivers[pins["X"]] = pins["A"]
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            names = [net] + module.aliases.get(net, [])
+            if any(module.ports.get(name.split("[")[0]) == "input" and name in self.held_high for name in names):
+                return True
+            net = next((drivers[name] for name in names if name in drivers), None)
+        return False
 
     def trace(self, module, start):
         key = (module.name, start)
@@ -342,7 +362,8 @@ def main():
                 modules.update(Parser(handle.read(), path).modules())
         if arguments.top not in modules:
             raise NetlistError(f"no module {arguments.top} in {' '.join(arguments.netlists)}")
-        design = Design(modules)
+        held_high = [item.partition("=")[0] for item in arguments.set if item.partition("=")[2] == "1"]
+        design = Design(modules, held_high)
         top = modules[arguments.top]
 
         # chains from scan_in[i] to scan_out[i], holding every scan flop between them

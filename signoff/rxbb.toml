@@ -1,6 +1,9 @@
 include = "signoff/rxbb.limits.toml"
 design = "design.json"
 
+# the top with its four slices takes several times a block's time in each tool
+patience = 3
+
 # the slice's views from its finished layout; an early run of the top takes those of its placed
 # database instead (-D slice_views=build/rxbb/views)
 [vars]
@@ -37,9 +40,10 @@ sdc = ["constraints/rxbb_narrow.sdc"]
 name = "shift"
 sdc = ["constraints/rxbb_shift.sdc"]
 
-# scan flops, chains and lockup latches come with the layout
+# scan flops, chains, lockup latches and the gates at the chain ends come with the layout; the
+# slices' chain inputs, tied to 0 in the source, then carry the top's chains, which only shift reads
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops become scan flops after the floorplan and the chains are stitched after placement"
@@ -48,6 +52,33 @@ reason = "the flops become scan flops after the floorplan and the chains are sti
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a chain passes from the sample tree to the system tree"
+
+# crossings between the system and the sample domains, as the specification lists them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_transfer.request", "u_cfg_transfer.acknowledge", "u_cfg_transfer.stale", "u_est_transfer.request",
+        "u_est_transfer.acknowledge", "u_reg_file.ctrl[0]", "u_rx_fifo.wr_gray", "u_rx_fifo.rd_gray"]
+reason = "register copy and estimate read toggles, the RX_EN level and the FIFO's Gray pointers, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_smp_n", "rst_sys_n"]
+reason = "asynchronous resets, released through a reset synchronizer in each domain that they reach"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo.gen_word[*].word", "u_cfg_transfer.snapshot", "u_est_transfer.address"]
+reason = "FIFO words written before the pointer that covers them, register copy data and the estimate read address held stable from the request until its acknowledge"
+
+# Each side of the rate mux samples the select and both stages of the other side in its first
+# stage, so that a select that reverses mid-switch cannot open both gates. The other side's stages
+# change only while this side's gate is closed.
+[[crossing]]
+scheme = "other"
+from = ["u_cfg_transfer.copy_rate", "u_rate_mux.fs_stage1", "u_rate_mux.fs_stage2", "u_rate_mux.fs2_stage1",
+        "u_rate_mux.fs2_stage2"]
+to = ["u_rate_mux.fs_stage1", "u_rate_mux.fs2_stage1"]
+reason = "the glitch-free rate mux's break-before-make enables, which the switching simulation covers"
 
 # both sample clocks run at the rate mux in every mode, the unselected one up to its closed gate
 [[timing.clock]]
