@@ -454,8 +454,8 @@ Floorplan
 
 The slice is a 3:2 rectangle at 52% utilization of its synthesized cells and macro. The accumulator macro lies along
 the north edge with its pins facing south into the logic, the delay line and adder trees fill the middle, and all
-signal pins and the clock pin are on the south edge. Its outline is fixed from the first synthesis and recorded in
-the run records.
+signal pins and the clock pin are on the south edge. From the first synthesis (280,750 um2 of cells and macro at
+51.8%) the slice die is 912.87 x 608.58 um.
 
 The top places the four slices in one row along the north, west to east in phase order, with channels of at most
 40 um, so that every slice faces the band of top logic below it. The band holds, from west to east, the ADC corner
@@ -463,6 +463,15 @@ The top places the four slices in one row along the north, west to east in phase
 their pins facing north, the peak detector under the middle slices, then the tap memory, RAKE, command decoder,
 registers and FIFO at the east end beside the MAC pins. The ADC pins lie on the south edge within 250 um of the
 southwest corner, the clock pins at that corner, and the MAC pins on the east edge.
+
+The top die is 4,186.56 x 1,054.62 um. Its width is set by the south row: the ADC corner of about 450 um, four
+sample-buffer macros of 703 um and the tap memory of 784 um with their halos, which also covers the row of four slices
+with three 39.93 um channels. Its height is the slice height and a band of 397 um below it, taller than the first
+268 um because the band overflowed in global routing at the placement density that the shorter band needed. The peak
+detector is placed where its connections pull it, near x = 935 um, because a fence under the middle slices pulled
+the sample-buffer read flops away from their macros and cost 4.6 ns of setup. Every load of the ``clk_fs`` and
+``clk_fs2`` pins, the rate mux among them, is fixed beside the pins, because 446 um of wire on the ``clk_fs`` net
+stretched the rise against the fall by 15 ps, more than the pulse margin.
 
 Power grid
 ----------
@@ -486,8 +495,10 @@ Scan and clock gating
 Every flop is a scan flop, except those of the rate mux's synchronizers and the reset synchronizers, which are kept
 out of the chains so that shifting never disturbs the clock select or a reset. The top has eight chains, chains
 ``2s`` and ``2s + 1`` running through slice ``s``, and the top's own flops are shared among the eight by clock tree,
-with a lockup latch wherever a chain passes from one tree to the other. Clock gates (``sg13g2_slgcp_1``, test enable
-on ``scan_en``) stop the delay line, trees and accumulator of an idle slice, idle RAKE fingers and register banks.
+with a lockup latch wherever a chain passes from one tree to the other. Each top-level scan output is gated with
+``scan_mode``, so that it reads 0 in functional mode rather than the unreset last flop of its chain. Clock gates
+(``sg13g2_slgcp_1``, test enable on ``scan_en``) stop the delay line, trees and accumulator of an idle slice, idle RAKE
+fingers and register banks.
 
 Size
 ----

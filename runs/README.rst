@@ -145,6 +145,15 @@ something has its own record.
      - 0
      - 433,455 (74.9%)
      - `Top sign-off <rxbb_signoff.rst>`_
+   * - ``corr_slice`` third sign-off, recorded
+     - sign-off, PASS
+     - +1.242
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 240,340
+     - `Slice sign-off <corr_slice_signoff.rst>`_
 
 ``signoff.csv`` beside this file is written by ``signoff run --record`` and holds the main figures of
 the last recorded sign-off run of each level.

@@ -97,3 +97,32 @@ The drop was computed with the supply fed over all 36 TopMetal1 pin shapes of ea
 top will feed them. Density rules were not run. The accumulator macro is a black box for the
 decks. Equivalence rests on random simulation for 86 of 8,384 compare points (the code weight
 register). The slice views were not judged against the layout by sign-off.
+
+Third run
+---------
+
+After the slice's own bench was added and ``eng_i`` and ``eng_q`` were given an asynchronous reset,
+the slice was rebuilt and its whole sign-off run again with ``--record`` (8 cores, 4 min 52 s).
+Every check passed and the verdict was SIGNOFF PASS. Coverage and mutants now pass with both
+benches; by the top's bench alone, which is what a release counts, mutants reach 83.3% of all and
+50% of control mutants, so the release bar is not met yet. The setup slack rose to +1.242 ns and
+the power fell to 4.975 mW with the new layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second run
+     - Third run
+   * - setup slack, slow (ns)
+     - +0.980
+     - +1.242
+   * - hold slack, fast (ns)
+     - +0.087
+     - +0.088
+   * - power (mW)
+     - 5.34
+     - 4.975
+   * - cell area without fill (um2)
+     - 241,377
+     - 240,340

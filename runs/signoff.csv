@@ -1,17 +1,17 @@
 name,figure,value
 corr_slice,bench_symbol_cycles,123.99
-corr_slice,cell_area_um2,241377
+corr_slice,cell_area_um2,240341
 corr_slice,core_area_um2,541783
 corr_slice,die_area_um2,555554
 corr_slice,excepted_endpoints,0
 corr_slice,exceptions,3
-corr_slice,hold_slack_ns,0.086618
+corr_slice,hold_slack_ns,0.088013
 corr_slice,period_ns,8.013
-corr_slice,power_mw,5.34198
-corr_slice,setup_slack_ns,0.979508
-corr_slice,synth_cells,7936
-corr_slice,timed_endpoints,16626
-corr_slice,wire_length_um,405228
+corr_slice,power_mw,4.97457
+corr_slice,setup_slack_ns,1.24171
+corr_slice,synth_cells,7951
+corr_slice,timed_endpoints,16674
+corr_slice,wire_length_um,397297
 rxbb,bench_symbol_cycles,123.99
 rxbb,cell_area_um2,433455
 rxbb,core_area_um2,4.18463e+06
