@@ -509,3 +509,11 @@ about 14,000 of its own, so the planned size is corrected to about 8,000 cells a
 logic, near 46,000 in all before placement. Nothing was padded or cut to reach the old figure. The slice is placed at
 913 x 609 um, not the planned 1,030 x 690 um. The RAKE finger count ``RAKE_FINGERS`` (2 to 6) brings the total nearest
 76,000 at its largest value, so it is 6. Each finger adds about 390 cells.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 1a0cc3e, the last change to ``rtl/`` (an asynchronous reset on the
+slice's ``eng_i`` and ``eng_q``, found by the slice bench). The frozen outlines are the slice die of
+912.87 x 608.58 um and the top die of 4,186.56 x 1,054.62 um. A later change to the RTL needs a
+reason from a report, a review or a failing test.

@@ -29,7 +29,7 @@ step() {
 
 # layouts, views and hand-off of both levels
 step slice-build make corr_slice-gds corr_slice-views
-step top-build make rxbb-gds rxbb-handoff rxbb-picture
+step top-build make rxbb-gds rxbb-views rxbb-handoff rxbb-picture
 
 # the sign-off command, slice first since the top's levels check reads its run
 step slice-signoff signoff run signoff/corr_slice.toml -j 8
