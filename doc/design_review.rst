@@ -25,9 +25,10 @@ Plan review
      - serious
      - Mux path cells chosen so that fall and rise delays cancel to within 5 ps at every corner.
      - Switching simulation of the rate mux netlist, delay-annotated at three corners, both phases, two live
-       switches each way (``make rate-mux-switch``). On the first placed top it fails at the slow and typical
-       corners (narrowest high pulse 3.992 ns), because the wire from the clock pin to the mux was not matched;
-       listed as open until the mux sits at the pins.
+       switches each way (``make rate-mux-switch``). On the first placed top it failed at the slow and typical
+       corners (narrowest high pulse 3.992 ns), because 446 um of wire from the clock pin to the mux was not
+       matched. With every load of the clock pins fixed beside them it passes on the routed top: narrowest
+       pulse 4.004 ns, at the fast corner.
    * - DR-2
      - With one symbol a block, the symbol after a detection is both the pass-2 symbol of one block and the pass-1
        symbol of the next, which needs two energy streams a slice.
@@ -64,9 +65,8 @@ Plan review
      - Each gate enable is held off by both synchronizer stages of the other side, and the select and the
        synchronizers reset only when both resets are low together.
      - Switching simulation with a reset of each domain alone during each switch, swept over the phase of
-       ``clk_fs2`` and the reset time (``make rate-mux-switch``). On the first placed top the narrowest pulses
-       are the clock's own distorted half periods, not pulses made by a reset or a reversed select, so the run
-       fails only on DR-1 as above.
+       ``clk_fs2`` and the reset time (``make rate-mux-switch``): pass on the routed top, with 12,096 resets a
+       corner and no pulse under 4.0 ns.
    * - DR-7
      - A 960 x 640 um slice at 52% cannot hold the 1,936 delay-line scan flops and the rest of the slice.
      - serious
@@ -80,8 +80,8 @@ Plan review
        0.85 ns on address pins.
      - minor
      - Hold budget per pin from the SRAM's timing model, and its delay cells counted in the slice area.
-     - Hold at the slow and fast corners in sign-off at both levels (slice: pass, +0.087 ns at the fast corner
-       on the macro's address; top: not yet run).
+     - Hold at the slow and fast corners in sign-off at both levels (pass: slice +0.088 ns and top +0.064 ns
+       at the fast corner).
    * - DR-9
      - A slice whose clock gate reopens, or a rate switch, leaves up to 121 stale delay-line stages, and a block that
        starts at once can detect the old packet's lag.

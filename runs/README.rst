@@ -154,6 +154,15 @@ something has its own record.
      - 0
      - 240,340
      - `Slice sign-off <corr_slice_signoff.rst>`_
+   * - ``corr_slice`` and ``rxbb``, ``make signoff`` on a clean checkout of 687a91e
+     - sign-off, PASS at both levels
+     - +1.242 and +1.278
+     - 0
+     - +0.088 and +0.064
+     - 0
+     - 0
+     - 240,340 and 433,455
+     - `Top sign-off <rxbb_signoff.rst>`_
 
 ``signoff.csv`` beside this file is written by ``signoff run --record`` and holds the main figures of
 the last recorded sign-off run of each level.

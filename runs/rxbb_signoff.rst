@@ -74,8 +74,10 @@ total negative slack is 0 throughout.
 
    * - Figure
      - Value
-   * - placed cells of the top, and of both levels
-     - 24,584 and 45,879
+   * - placed cells of the top, and of both levels (four slices of 9,804)
+     - 24,584 and 63,800
+   * - logic cells of both levels, as sign-off counts them
+     - 45,879
    * - cell area without fill, utilization of the core
      - 433,455 um2, 74.9%
    * - die
@@ -106,5 +108,21 @@ The top is timed by the slice's Liberty views, not flat; the flat check of the p
 (``make flat-timing``, ``make clock-insertion``) passed on the same layout. The drop was computed
 with the supplies fed over all 39 TopMetal2 pin shapes of each net, and the slices count with the
 power of their own run. The memories are black boxes for the decks, and the slice is taken as
-clean from its own run. Density rules were not run. ``make rxbb-scan`` was not run to a pass,
-since its chain tracer does not follow the gates at the chain ends.
+clean from its own run. Density rules were not run.
+
+Clean rebuild
+-------------
+
+``make signoff`` was then run on clean checkouts, with empty build folders. Both levels were
+rebuilt from the sources to byte-identical DEFs, and the sign-off command gave SIGNOFF PASS for
+the slice (29 checks, the record check included) and for the top (31 checks, levels included),
+since the slice's recorded figures now matched its layout. The first such run, at commit
+c4383b1, passed every sign-off check and 13 of its 14 own checks: the rate mux switching
+simulation stopped because the typical-corner slice view, which only it reads, was not built
+in a clean checkout. The make target was corrected, and the run at commit 687a91e passed
+every check, in about 28 minutes on 8 cores.
+
+.. code-block:: text
+
+   SIGNOFF PASS corr_slice: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS rxbb: 31 passed; not applicable: frozen, rebuilt, faults
