@@ -1,7 +1,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size: about 15,000 cells, held to twice that
+# ceiling on the synthesized size: twice the first estimate of 15,000 cells
 cells = 30000
 
 # 3% static drop per rail, shared 1.5% slice and 1.5% top
@@ -33,3 +33,8 @@ name = "clk_scan"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# outline at RTL freeze: 912.87 x 608.58 um, the 3:2 rectangle at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 555600

@@ -1,7 +1,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size of the top's own logic: about 16,000 cells, held to twice that
+# ceiling on the synthesized size of the top's own logic: twice the estimate of 16,000 cells
 cells = 32000
 
 # 3% static drop per rail, shared 1.5% slice and 1.5% top
@@ -93,3 +93,8 @@ load_ff = 20
 figure = "bench_symbol_cycles"
 min = 123.5
 max = 124.5
+
+# outline at RTL freeze: 4,186.56 x 1,054.62 um
+[[goal]]
+figure = "die_area_um2"
+max = 4415300
