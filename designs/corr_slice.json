@@ -24,51 +24,20 @@
     "sync": false
   },
   "bench": {
-    "top": "rxbb_tb",
+    "top": "corr_slice_tb",
     "files": [
-      "rtl/adc_frontend.v",
-      "rtl/async_fifo.v",
-      "rtl/cfg_transfer.v",
-      "rtl/clock_buffer.v",
-      "rtl/clock_gate_latch.v",
-      "rtl/clock_mux2.v",
-      "rtl/clock_or2.v",
-      "rtl/cmd_decoder.v",
-      "rtl/est_read_transfer.v",
-      "rtl/peak_detector.v",
-      "rtl/rake.v",
-      "rtl/rake_finger.v",
-      "rtl/rate_clock_mux.v",
-      "rtl/reg_file.v",
-      "rtl/reset_sync.v",
-      "rtl/rx_core.v",
-      "rtl/rx_output.v",
-      "rtl/rx_sequencer.v",
-      "rtl/rx_word_merge.v",
-      "rtl/rxbb.v",
-      "rtl/sample_buffer.v",
-      "rtl/sram_1p_256x64.v",
-      "rtl/sync_bit.v",
-      "rtl/tap_memory.v",
-      "tb/rxbb_tb_pkg.sv",
-      "tb/rxbb_tb.sv"
+      "tb/corr_slice_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "instance": "dut.u_slice0",
+    "data": [],
+    "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=blocks",
       "+test=narrow",
-      "+test=commands",
-      "+test=estimate",
       "+test=saturate",
-      "+test=backpressure",
-      "+test=reset_smp",
-      "+test=reset_sys",
-      "+test=reset_min",
-      "+test=back_to_back"
+      "+test=reset",
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/specification.rst",

@@ -9,10 +9,6 @@ gds = "build/corr_slice/final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-# the top's tap memory, which the bench simulates around the slice
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
 # one SDC a mode, each with the clock that the top's muxes pass
 [[mode]]
 name = "full"
@@ -54,9 +50,3 @@ reason = "the flops become scan flops after the floorplan and the chains are sti
 what = "unread_input"
 names = ["scan_mode"]
 reason = "no logic of the slice reads it, and the port stays for the scan wiring of the top"
-
-# the slice's own bench, which sees its ports
-[[extra_bench]]
-top = "corr_slice_tb"
-files = ["tb/corr_slice_tb.sv"]
-plusargs = ["+test=blocks", "+test=narrow", "+test=saturate", "+test=reset"]

@@ -24,6 +24,7 @@ module corr_slice_tb;
   localparam int RESET_AFTER_END = 3;
   localparam int RESET_PASS2 = 4;
   localparam int RESET_STOPPED = 5;
+  localparam int RESET_AFTER_PASS2 = 6;
 
   // design ports
   logic        clk;
@@ -115,6 +116,10 @@ module corr_slice_tb;
   bit          fresh_from_reset;
   bit          holding;
   logic [95:0] held_outputs;
+  bit          reset_holding;
+  longint      reset_hold_first;
+  longint      reset_hold_last;
+  logic [95:0] reset_outputs;
 
   // stimulus state
   int          source;
@@ -125,6 +130,8 @@ module corr_slice_tb;
   bit          next_buffer;
   int          reset_point;
   int          reset_offset;
+  bit          reset_active;
+  int          pause_percent;
   bit          aborted;
   int          turn_symbol;
   int          turn_i;
@@ -140,7 +147,20 @@ module corr_slice_tb;
   int          clipped_low;
   int          hold_cycles;
   int          resets_injected;
+  int          resets_active;
+  int          resets_met_pass1;
+  int          resets_met_pass2;
+  int          resets_met_noise;
+  int          paused_cycles;
+  int          interleaved_reads;
   bit [7:0]    shifts_used;
+
+  // result rate of the pass-1 streams
+  longint      stream_first;
+  longint      stream_last;
+  int          stream_results;
+  longint      stream_cycles;
+  longint      streamed_results;
 
   // scan_out is left out, because in the netlist it follows the last flop of a chain, which may be ungated
   wire [95:0] all_outputs = {eng_valid, eng_pass2, eng_lag, eng_energy, eng_i, eng_q, eng_noise_valid, eng_noise};
@@ -300,6 +320,16 @@ module corr_slice_tb;
 
     if (!checking) return;
     slot = int'(edge_count % 16);
+
+    // the slice takes no control in reset, so from the first edge in reset until the first edge after its
+    // release every output holds, even with the controls active
+    if (reset_holding) begin
+      if (edge_count == reset_hold_first) reset_outputs = all_outputs;
+      else if (all_outputs !== reset_outputs)
+        fail($sformatf("outputs changed in reset: %h, held %h", all_outputs, reset_outputs));
+      if (edge_count >= reset_hold_last) reset_holding = 1'b0;
+    end
+
     if (!rst_n) begin
       check_reset_values("in reset");
       return;
@@ -319,8 +349,14 @@ module corr_slice_tb;
         fail($sformatf("eng_i, eng_q are %0d, %0d, expected %0d, %0d (pass %0d, group %0d)", $signed(eng_i),
                        $signed(eng_q), $signed(expect_i[slot]), $signed(expect_q[slot]), expect_pass2[slot] + 1,
                        expect_lag[slot]));
-      if (expect_pass2[slot]) pass2_results++;
-      else pass1_results++;
+      if (expect_pass2[slot]) begin
+        pass2_results++;
+      end else begin
+        pass1_results++;
+        if (stream_results == 0) stream_first = edge_count;
+        stream_last = edge_count;
+        stream_results++;
+      end
     end
 
     if (eng_noise_valid !== expect_noise_valid[slot]) begin
@@ -329,6 +365,11 @@ module corr_slice_tb;
       if (eng_noise !== expect_noise[slot])
         fail($sformatf("eng_noise is %0d, expected %0d", eng_noise, expect_noise[slot]));
       noise_results++;
+      if (stream_results > 0) begin
+        stream_cycles += stream_last - stream_first + 1;
+        streamed_results += stream_results;
+        stream_results = 0;
+      end
     end
 
     if (fresh_from_reset) begin
@@ -392,9 +433,24 @@ module corr_slice_tb;
     ctl_p2_lag = 7'($urandom_range(0, SYMBOL - 1));
   endtask
 
+  // controls that a reset must ignore
+  task automatic drive_controls_in_reset();
+    ctl_run = $urandom_range(0, 7) != 0;
+    ctl_acc = $urandom_range(0, 3) != 0;
+    ctl_first = 1'($urandom);
+    ctl_last = 1'($urandom);
+    ctl_end = 1'($urandom);
+    ctl_p2 = !ctl_acc && $urandom_range(0, 1);
+    scramble_unused_controls();
+  endtask
+
   task automatic reset_abort(string where);
     realtime delay;
     int length;
+
+    if (eng_valid === 1'b1 && eng_pass2 === 1'b0) resets_met_pass1++;
+    if (eng_valid === 1'b1 && eng_pass2 === 1'b1) resets_met_pass2++;
+    if (eng_noise_valid === 1'b1) resets_met_noise++;
 
     // the assertion is asynchronous, so it falls between edges
     delay = 0.2 + (period / 2.0 - 0.6) * ($urandom_range(0, 1000) / 1000.0);
@@ -402,7 +458,12 @@ module corr_slice_tb;
     rst_n = 1'b0;
     quiet_controls();
     ctl_run = 1'b0;
+    if (reset_active) drive_controls_in_reset();
     holding = 1'b0;
+    reset_holding = 1'b1;
+    reset_hold_first = edge_count + 1;
+    reset_hold_last = edge_count + 1000000;
+    stream_results = 0;
     clear_expected();
     noise_sum = 0;
     for (int buffer = 0; buffer < 2; buffer++)
@@ -413,12 +474,17 @@ module corr_slice_tb;
     #0.1;
     check_reset_values($sformatf("at reset assertion %s", where));
 
-    length = $urandom_range(2, 30);
+    length = reset_active ? $urandom_range(12, 40) : $urandom_range(2, 30);
+    if (reset_active) resets_active++;
     for (int cycle = 0; cycle < length; cycle++) begin
       smp_data = next_sample(edge_count + 1);
+      if (reset_active) drive_controls_in_reset();
       step();
     end
     rst_n = 1'b1;
+    quiet_controls();
+    ctl_run = 1'b0;
+    reset_hold_last = edge_count + 1;
     aborted = 1'b1;
   endtask
 
@@ -433,8 +499,8 @@ module corr_slice_tb;
   endtask
 
   task automatic maybe_reset(int point, int cycle);
-    string names [6] = '{"", "in the first symbol", "in the last symbol", "after the block", "in pass 2",
-                         "while stopped"};
+    string names [7] = '{"", "in the first symbol", "in the last symbol", "after the block", "in pass 2",
+                         "while stopped", "after pass 2"};
     if (reset_point == point && reset_offset == cycle) begin
       reset_point = RESET_NONE;
       reset_abort($sformatf("%s, cycle %0d", names[point], cycle));
@@ -466,6 +532,21 @@ module corr_slice_tb;
         ctl_p2 = 1'b0;
         ctl_p2_buf = 1'($urandom);
         ctl_p2_lag = 7'($urandom_range(0, SYMBOL - 1));
+
+        // a pause skips this cycle's group, and may carry a pass-2 read of the other buffer
+        if (pause_percent > 0 && symbol > 0 && cycle < SYMBOL - 1 && $urandom_range(0, 99) < pause_percent) begin
+          ctl_acc = 1'b0;
+          ctl_first = 1'b0;
+          ctl_last = 1'b0;
+          ctl_end = 1'b0;
+          if (symbol == symbols - 1) paused_cycles++;
+          if ($urandom_range(0, 1) && acc_known[!buffer][ctl_p2_lag]) begin
+            ctl_p2 = 1'b1;
+            ctl_p2_buf = !buffer;
+            interleaved_reads++;
+          end
+        end
+
         smp_data = next_sample(edge_count + 1);
         step();
         if (symbol == 0) maybe_reset(RESET_FIRST_SYMBOL, cycle);
@@ -544,6 +625,12 @@ module corr_slice_tb;
     if (aborted) return;
 
     read_pass2(last_buffer, $urandom_range(0, SYMBOL - 1));
+    if (reset_point == RESET_AFTER_PASS2) begin
+      for (int cycle = 0; cycle < LATENCY + 3 && !aborted; cycle++) begin
+        idle(1);
+        maybe_reset(RESET_AFTER_PASS2, cycle);
+      end
+    end
     if (aborted || !read_both) return;
     if (acc_known[!last_buffer][0]) read_pass2(!last_buffer, $urandom_range(0, SYMBOL - 1));
   endtask
@@ -563,6 +650,7 @@ module corr_slice_tb;
   task automatic test_blocks(int rounds, int shift_base);
     for (int round = 0; round < rounds; round++) begin
       aborted = 1'b0;
+      pause_percent = round % 3 == 0 ? 6 : 0;
       prepare_receive(round % 3 == 1 ? SOURCE_PREAMBLE : (round % 3 == 2 ? SOURCE_FULL_SCALE : SOURCE_RANDOM),
                       round % 2 == 0 ? RESET_CODE : random_code(), 3'(shift_base + round), $urandom_range(200, 400));
       receive($urandom_range(1, 3), 2, 10, round % 4 < 2, round % 2 == 0, round == 0 ? 128 : 0);
@@ -572,6 +660,29 @@ module corr_slice_tb;
         idle(GAP);
         run_block($urandom_range(2, 4), next_buffer);
         next_buffer = !next_buffer;
+        idle(GAP);
+      end
+    end
+    pause_percent = 0;
+  endtask
+
+  // sustained search as the sequencer schedules it: blocks of eight symbols with the gap between them, and the
+  // pass-2 slot of a detection after every third block
+  task automatic test_workload();
+    bit buffer;
+
+    aborted = 1'b0;
+    prepare_receive(SOURCE_PREAMBLE, RESET_CODE, 3'd0, 100);
+    amplitude = 40;
+    ctl_run = 1'b1;
+    idle(128);
+    for (int block = 0; block < 12; block++) begin
+      buffer = next_buffer;
+      next_buffer = !next_buffer;
+      run_block(8, buffer);
+      idle(GAP);
+      if (block % 3 == 2) begin
+        read_pass2(buffer, $urandom_range(0, SYMBOL - 1));
         idle(GAP);
       end
     end
@@ -620,9 +731,11 @@ module corr_slice_tb;
   task automatic test_reset();
     int points [5] = '{RESET_FIRST_SYMBOL, RESET_LAST_SYMBOL, RESET_AFTER_END, RESET_PASS2, RESET_STOPPED};
 
+    // each place once with quiet controls in reset, then once with active ones
     for (int round = 0; round < 10; round++) begin
       aborted = 1'b0;
       reset_point = points[round % 5];
+      reset_active = round >= 5;
       case (reset_point)
         RESET_AFTER_END: reset_offset = $urandom_range(0, LATENCY + 2);
         RESET_STOPPED: reset_offset = $urandom_range(0, 150);
@@ -643,6 +756,31 @@ module corr_slice_tb;
       if (round % 2 == 0) prepare_receive(SOURCE_RANDOM, random_code(), 3'($urandom_range(0, 7)), 200);
       receive(1, 2, 3, 1'b1, 1'b0);
     end
+    reset_active = 1'b0;
+  endtask
+
+  // a reset in every cycle of the flight of the last results of each pass and of the noise sum
+  task automatic test_reset_sweep();
+    int cycles = LATENCY + 3;
+
+    for (int round = 0; round < 4 * cycles; round++) begin
+      aborted = 1'b0;
+      reset_point = (round / cycles) % 2 ? RESET_AFTER_PASS2 : RESET_AFTER_END;
+      reset_offset = round % cycles;
+      reset_active = round >= 2 * cycles;
+      constant_i = 100;
+      constant_q = -100;
+      if (reset_point == RESET_AFTER_PASS2) prepare_receive(SOURCE_CONSTANT, 31'h0, 3'd0, 40);
+      else prepare_receive(SOURCE_RANDOM, random_code(), 3'($urandom_range(0, 7)), 40);
+      receive(1, 2, 2, 1'b1, 1'b0);
+      if (!aborted) fail($sformatf("stimulus: reset point %0d never reached", reset_point));
+      reset_point = RESET_NONE;
+
+      aborted = 1'b0;
+      if (round % 2 == 0) prepare_receive(SOURCE_RANDOM, random_code(), 3'($urandom_range(0, 7)), 40);
+      receive(1, 2, 2, 1'b1, 1'b0);
+    end
+    reset_active = 1'b0;
   endtask
 
   // clock
@@ -685,6 +823,17 @@ module corr_slice_tb;
     clipped_low = 0;
     hold_cycles = 0;
     resets_injected = 0;
+    resets_active = 0;
+    resets_met_pass1 = 0;
+    resets_met_pass2 = 0;
+    resets_met_noise = 0;
+    paused_cycles = 0;
+    interleaved_reads = 0;
+    stream_first = 0;
+    stream_last = 0;
+    stream_results = 0;
+    stream_cycles = 0;
+    streamed_results = 0;
     shifts_used = '0;
     edge_count = 0;
     run_streak = 0;
@@ -692,9 +841,15 @@ module corr_slice_tb;
     last_request = 0;
     next_buffer = 1'b0;
     reset_point = RESET_NONE;
+    reset_active = 1'b0;
+    pause_percent = 0;
     turn_symbol = -1;
     aborted = 1'b0;
     holding = 1'b0;
+    reset_holding = 1'b0;
+    reset_hold_first = 0;
+    reset_hold_last = 0;
+    reset_outputs = '0;
     fresh_from_reset = 1'b0;
     source = SOURCE_RANDOM;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
@@ -735,6 +890,8 @@ module corr_slice_tb;
       "narrow": test_blocks(4, 4);
       "saturate": test_saturate();
       "reset": test_reset();
+      "reset_sweep": test_reset_sweep();
+      "workload": test_workload();
       default: fail($sformatf("unknown test %s", test));
     endcase
     ctl_run = 1'b0;
@@ -743,10 +900,22 @@ module corr_slice_tb;
 
     $display("%s: %0d cycles of %.3f ns, %0d pass-1 and %0d pass-2 results, %0d noise sums, %0d stopped cycles",
              test, edge_count, period, pass1_results, pass2_results, noise_results, hold_cycles);
-    $display("%s: shifts %b, saturated sums %0d high %0d low, clipped values %0d high %0d low, %0d resets", test,
-             shifts_used, saturated_high, saturated_low, clipped_high, clipped_low, resets_injected);
+    $display("%s: shifts %b, saturated sums %0d high %0d low, clipped values %0d high %0d low", test, shifts_used,
+             saturated_high, saturated_low, clipped_high, clipped_low);
+    $display("%s: %0d resets, %0d with active controls, met %0d pass-1 and %0d pass-2 results and %0d noise sums",
+             test, resets_injected, resets_active, resets_met_pass1, resets_met_pass2, resets_met_noise);
+    $display("%s: %0d paused cycles in last symbols, %0d pass-2 reads in pauses", test, paused_cycles,
+             interleaved_reads);
     if (pass1_results == 0 || pass2_results == 0 || noise_results == 0) fail("no result of some kind was checked");
-    if (test == "reset" && resets_injected != 10) fail($sformatf("%0d of 10 resets injected", resets_injected));
+    if ((test == "blocks" || test == "narrow") && (paused_cycles == 0 || interleaved_reads == 0))
+      fail("no pause in a last symbol, or no pass-2 read in a pause");
+    if (test == "reset" && (resets_injected != 10 || resets_active != 5))
+      fail($sformatf("%0d of 10 resets injected, %0d of 5 with active controls", resets_injected, resets_active));
+    if (test == "reset_sweep" && (resets_injected != 4 * (LATENCY + 3) || resets_met_pass1 == 0 ||
+                                  resets_met_pass2 == 0 || resets_met_noise == 0))
+      fail("the sweep missed a reset or met no result of some kind");
+    if (test == "workload" && streamed_results > 0)
+      $display("FIGURE symbol_cycles %0.2f", real'(stream_cycles) * SYMBOL / streamed_results);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s (%0d errors)", first_error, errors);
     $finish;
