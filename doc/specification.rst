@@ -154,6 +154,11 @@ read needs no ``ctl_run`` of its own. While the slice is stopped its outputs hol
 ``eng_valid``, ``eng_pass2``, ``eng_noise_valid``, ``eng_i``, ``eng_q`` and the noise sum; ``eng_energy`` and ``eng_lag``
 carry a value only with ``eng_valid``, and ``eng_noise`` only with ``eng_noise_valid``.
 
+While ``rst_n`` is low the slice takes none of its controls, so it stays stopped, and every output holds from the
+first edge in reset until the first edge after the release, apart from the values that reset clears. The accumulator
+memory and the delay line keep their contents through a reset. The controls of each cycle stand alone: a cycle of a
+block without ``ctl_acc`` writes no sum and sends no energy, and may carry a pass-2 read of the other buffer.
+
 Slice ports
 ~~~~~~~~~~~
 
