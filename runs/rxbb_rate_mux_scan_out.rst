@@ -79,13 +79,28 @@ output delay of 10 ns.
 Not checked
 -----------
 
-``make rxbb-scan`` fails on the gated chains, because the chain tracer follows buffers,
-inverters and latches only:
+At commit 687a91e the chain tracer (``scripts/scan_shift.py``, as committed in 37cb2e5) follows an
+``sg13g2_and2`` from its A pin when its B pin is driven, through buffers, by an input that the
+shift holds at 1. ``make rxbb-scan`` holds ``scan_mode`` at 1 (``--set scan_mode=1`` in
+``scripts/checks.mk``), so every chain is traced through its ``scan_out_gate_N`` to the port.
+On the routed netlists of that commit's layout the trace and the shift simulation of
+``make rxbb-scan`` give:
+
+.. code-block:: text
+
+   chain 0: scan_in[0] to scan_out[0] through 1774 flops
+   chain 7: scan_in[7] to scan_out[7] through 1775 flops
+   14197 of 14197 scan flops in 8 chains
+   SCAN SHIFT PASS
+
+Without ``--set scan_mode=1`` the tracer stops at the gate of chain 0, with the error that the tracer
+of 5f8335b, which followed buffers, inverters and latches only, gave on the gated chains:
 
 .. code-block:: text
 
    error: rxbb: the chain from scan_in[0], after 1774 flops, reaches no scan flop or scan output
 
-A copy of the tracer that also follows an ``sg13g2_and2`` from its A pin traced all eight chains
-(14,197 scan flops) on the routed netlist, and the shift simulation on it ended with ``SCAN SHIFT
-PASS``. The committed tracer was not changed.
+Two things stay unchecked. The shift simulation runs without cell delays, so hold
+along the chains, through the lockup latch of chain 7 too, rests on the shift-mode timing of the
+sign-off alone. The tracer never looks at the gates with ``scan_mode`` low; that the ports then
+hold 0 is shown only by ``make rxbb-four-state`` above.

@@ -1,0 +1,801 @@
+Integration
+===========
+
+Manresa-RXBB (``rxbb``) is a hard block of 4,186.56 x 1,054.62 um in IHP SG13G2. It holds four correlator slices
+(``corr_slice``, hardened once) in a row along its north edge, and below them a band of top logic with the four
+sample-buffer SRAMs and the tap memory along the south edge. The block is placed with its southwest corner at the
+on-die ADC and the clock generator, and its east edge towards the MAC. What is seen at the ports is given in the
+interface manual (Interface), and how the block is built in the specification.
+
+.. image:: rxbb_layout.png
+   :width: 100%
+
+Each figure below is given with the make target or sign-off check that produced it and the commit of the layout.
+Today every figure comes from the layout of commit 687a91e. A row whose source is ``make signoff`` comes from the
+sign-off command's run on that layout, and its check is named.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Source
+   * - Outline
+     - 4,186.56 x 1,054.62 um
+     - ``make rxbb-handoff`` (``rxbb.lef``), 687a91e
+   * - Core, from the outline
+     - 20.16 um west and east, 22.68 um south and north
+     - ``make rxbb-final`` (``final.def``), 687a91e
+   * - Slices, placed R0 from west to east in phase order
+     - 912.87 x 608.58 um each, 39.93 um apart
+     - ``make rxbb-check-channels``, 687a91e
+
+All signal pins are rectangles of 0.20 x 0.72 um at the outline. Positions are measured along the edge from the
+southwest corner (south edge) or from the south edge (west and east edges). The order of the pins within a range is
+the pin placer's, and ``rxbb.lef`` gives each one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Position (um)
+     - Source
+   * - south
+     - ``adc_data[63:0]``
+     - Metal2
+     - 188.54 to 249.22
+     - ``rxbb.lef``, 687a91e
+   * - west
+     - ``clk_fs``, ``clk_fs2``
+     - Metal3
+     - 249.80 to 250.00, 248.96 to 249.16
+     - ``rxbb.lef``, 687a91e
+   * - west
+     - ``clk_scan``, ``rst_smp_n``, ``scan_mode``, ``scan_en``
+     - Metal3
+     - 243.08 to 247.48
+     - ``rxbb.lef``, 687a91e
+   * - west
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - Metal3
+     - 23.00 to 248.32
+     - ``rxbb.lef``, 687a91e
+   * - east
+     - ``clk_sys``, ``rst_sys_n``
+     - Metal3
+     - 275.84 to 276.04, 281.72 to 281.92
+     - ``rxbb.lef``, 687a91e
+   * - east
+     - ``cmd_data[15:0]``, ``cmd_valid``, ``cmd_ready``
+     - Metal3
+     - 329.60 to 367.60
+     - ``rxbb.lef``, 687a91e
+   * - east
+     - ``rx_data[31:0]``, ``rx_valid``, ``rx_ready``
+     - Metal3
+     - 225.44 to 360.88
+     - ``rxbb.lef``, 687a91e
+   * - west and east
+     - ``VDD``, ``VSS``
+     - TopMetal2
+     - 13 straps each (Supplies)
+     - ``rxbb.lef``, 687a91e
+
+The north edge has no pins. The abstract closes Metal1 to TopMetal2 over the whole outline, so no wire of the chip
+crosses the block, and the chip's router keeps its own spacing to the outline on every layer. The block needs no
+keep-out beyond its outline. It holds no cells between its core and its outline, and its TopMetal2 straps run out to
+the west and the east edge.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Clock
+     - Mode
+     - Domain behind it
+   * - ``clk_fs``
+     - 124.8 MHz, 8.013 ns
+     - full
+     - sample domain, through the rate mux and the sample scan mux
+   * - ``clk_fs2``
+     - 62.4 MHz, 16.026 ns
+     - narrow
+     - sample domain, through the rate mux and the sample scan mux
+   * - ``clk_sys``
+     - 38.4 MHz, 26.042 ns
+     - full, narrow
+     - system domain, through the system scan mux
+   * - ``clk_scan``
+     - 25 MHz, 40 ns
+     - shift
+     - every scan flop, through both scan muxes
+
+Both ADC clocks must run whenever the block is out of reset. Every load of the ``clk_fs`` and
+``clk_fs2`` pins stands beside the pins, so the chip sees a short pin net. Its clock route to these pins must keep
+the duty cycle. The switching simulation drives both pins with an exact 50% duty cycle, and its narrowest pulse at
+the rate mux output lies only a few picoseconds above the 4.0 ns limit, so any distortion of the duty cycle of
+``clk_fs`` at the pin is taken from that margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Limit
+     - Source
+   * - narrowest pulse at the rate mux output, two live switches each way, three corners
+     - 4.004 ns (high, fast corner)
+     - 4.0 ns
+     - ``make rate-mux-switch``, 687a91e
+   * - clock slew at the register pins, typical corner
+     - 66.0 ps
+     - 150 ps
+     - ``make signoff``, clocks, 687a91e
+
+The ADC's data are timed at the block's pins against the edge at its clock pin, while the capture registers see that
+edge one insertion delay later. The chip aligns the ADC's word clock with the insertion of the sample tree below.
+Insertion is the latest late arrival at a register or memory of the sample domain, slices included, with the
+constraints' 5% derate. Skew is the spread of late arrivals across the same sinks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Mode
+     - Corner
+     - Insertion (ns)
+     - Skew (ns)
+     - Source
+   * - ``clk_fs``
+     - full
+     - slow
+     - 3.271
+     - 0.189
+     - ``make rxbb-clocks``, 687a91e
+   * - ``clk_fs``
+     - full
+     - typical
+     - 2.102
+     - 0.115
+     - ``flow/rxbb_clocks.tcl`` at the typical corner, 687a91e
+   * - ``clk_fs``
+     - full
+     - fast
+     - 1.458
+     - 0.121
+     - ``make rxbb-clocks``, 687a91e
+   * - ``clk_fs2``
+     - narrow
+     - slow
+     - 3.272
+     - 0.189
+     - ``make rxbb-clocks``, 687a91e
+   * - ``clk_fs2``
+     - narrow
+     - typical
+     - 2.103
+     - 0.115
+     - ``flow/rxbb_clocks.tcl`` at the typical corner, 687a91e
+   * - ``clk_fs2``
+     - narrow
+     - fast
+     - 1.459
+     - 0.121
+     - ``make rxbb-clocks``, 687a91e
+   * - ``clk_scan``
+     - shift
+     - slow
+     - 3.596
+     - 0.189
+     - ``flow/rxbb_clocks.tcl`` with the shift constraints, 687a91e
+   * - ``clk_scan``
+     - shift
+     - typical
+     - 2.326
+     - 0.115
+     - ``flow/rxbb_clocks.tcl`` with the shift constraints, 687a91e
+   * - ``clk_scan``
+     - shift
+     - fast
+     - 1.614
+     - 0.121
+     - ``flow/rxbb_clocks.tcl`` with the shift constraints, 687a91e
+
+These figures take each slice's own tree from its timing model. The flat check reads the slices' routed netlists
+and parasitics, with 12% more capacitance at the slow corner and 12% less at the fast one, counts registers only,
+and is the one held to the specification's 4.6 ns and 0.6 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Mode
+     - Corner
+     - Insertion (ns)
+     - Skew (ns)
+     - Source
+   * - ``clk_fs``
+     - full
+     - slow
+     - 3.438
+     - 0.215
+     - ``make clock-insertion``, 687a91e
+   * - ``clk_fs``
+     - full
+     - fast
+     - 1.384
+     - 0.142
+     - ``make clock-insertion``, 687a91e
+   * - ``clk_fs2``
+     - narrow
+     - slow
+     - 3.440
+     - 0.215
+     - ``make clock-insertion``, 687a91e
+   * - ``clk_fs2``
+     - narrow
+     - fast
+     - 1.385
+     - 0.142
+     - ``make clock-insertion``, 687a91e
+
+The MAC and scan port budgets count from the mean clock arrival at the block's registers, which sign-off measures.
+The spread is the largest distance of a port register's clock from that mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+     - Spread, slow (ns)
+     - Source
+   * - ``clk_fs``
+     - full
+     - 3.216
+     - 2.018
+     - 1.346
+     - 0.040
+     - ``make signoff``, clocks, 687a91e
+   * - ``clk_fs2``
+     - narrow
+     - 3.216
+     - 2.018
+     - 1.346
+     - 0.042
+     - ``make signoff``, clocks, 687a91e
+   * - ``clk_sys``
+     - full, narrow
+     - 1.688
+     - 1.073
+     - 0.721
+     - 0.054
+     - ``make signoff``, clocks, 687a91e
+   * - ``clk_scan``
+     - shift
+     - 3.588
+     - 2.256
+     - 1.507
+     - 0.340
+     - ``make signoff``, clocks, 687a91e
+
+Port timing
+-----------
+
+The block was signed off with the delays below, one set of constraints a mode, at the slow, typical and fast corners
+with 5% derates. Inputs are driven by an ``sg13g2_buf_4`` and outputs load 20 fF. The MAC streams cross the die, so
+the chip must buffer that route near the pins or time the outputs again with its own load. Slack is the worst of the
+group at the corner named, from the sign-off's timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Delay max / min (ns)
+     - Counted from
+     - Setup slack, slow (ns)
+     - Hold slack, fast (ns)
+     - Source
+   * - ``adc_data``
+     - full
+     - 2.8 / 0.3
+     - rising edge at ``clk_fs`` pin
+     - 2.902
+     - 0.610
+     - ``make signoff``, slack, 687a91e
+   * - ``adc_data``
+     - narrow
+     - 5.6 / 0.3
+     - rising edge at ``clk_fs2`` pin
+     - 7.876
+     - 0.610
+     - ``make signoff``, slack, 687a91e
+   * - ``cmd_data``, ``cmd_valid``, ``rx_ready``
+     - full, narrow
+     - 13.0 / 0.0
+     - mean ``clk_sys`` arrival
+     - 9.356
+     - 0.176
+     - ``make signoff``, slack, 687a91e
+   * - ``cmd_ready``, ``rx_data``, ``rx_valid``
+     - full, narrow
+     - 11.7 / 0.0
+     - mean ``clk_sys`` arrival
+     - 11.944
+     - 0.402
+     - ``make signoff``, slack, 687a91e
+   * - ``scan_in``
+     - shift
+     - 10.0 / 0.0
+     - mean ``clk_scan`` arrival
+     - 21.752
+     - 0.233
+     - ``make signoff``, slack, 687a91e
+   * - ``scan_out``
+     - shift
+     - 10.0 / 0.0
+     - mean ``clk_scan`` arrival
+     - 22.794
+     - 0.417
+     - ``make signoff``, slack, 687a91e
+   * - functional ports
+     - shift
+     - 10.0 / 0.0
+     - mean ``clk_scan`` arrival
+     - 23.344
+     - 0.182
+     - ``make signoff``, slack, 687a91e
+   * - ``rst_smp_n``, ``rst_sys_n``
+     - all
+     - maximum delay 8.0
+     - the pin, asynchronous
+     - 3.989
+     - not timed
+     - ``make signoff``, slack, 687a91e
+
+The ADC delays are counted at the pins, so the chip must bring ``adc_data`` and its word clock to the block's pins
+with no more skew between them than the slack above. The data may become valid later than the maximum delay by the
+setup slack, and may change earlier than the minimum delay by the hold slack.
+
+A delay counted from the mean arrival refers to the clock inside the block. Referred to the edge at the ``clk_sys``
+pin, the mean arrival of the corner (Clocks) is added. A MAC input must then arrive within 13.0 ns plus the mean
+arrival after that edge, and an output is valid at the pin within the period less 11.7 ns, plus the mean arrival.
+The minimum delays of 0.0 mean that the MAC holds its inputs until the mean arrival less the hold slack, and that the
+block's outputs change no earlier than the mean arrival.
+
+Supplies
+--------
+
+The supply pins are straps on TopMetal2 across the whole width of the block, from the west edge to the east edge. The
+chip's grid must reach every strap of both nets, because the drop below was computed with every strap held at the
+supply over its whole length. The drop along the straps from the chip's feed points is therefore the chip's.
+``VDDARRAY`` of the memories is joined to ``VDD`` inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Direction
+     - Width (um)
+     - Pitch of one net (um)
+     - Use
+   * - top
+     - TopMetal2
+     - east-west
+     - 4.0
+     - 75.6
+     - supply pins, 13 a net; lower edges at y = 88.48 + 75.6 k (``VDD``) and 50.68 + 75.6 k (``VSS``)
+   * - top
+     - TopMetal1
+     - north-south
+     - 2.2
+     - 75.6
+     - straps over the band and its memories
+   * - top
+     - Metal5
+     - east-west
+     - 2.0
+     - 37.8
+     - straps over the band, crossing the memories' Metal4 supply pins
+   * - top, slice
+     - Metal1
+     - east-west
+     - 0.44
+     - 7.56
+     - cell rails, one on every row edge
+   * - slice
+     - TopMetal1
+     - north-south
+     - 2.2
+     - 75.6
+     - the slice's supply pins, joined by the top's TopMetal2 straps
+   * - slice
+     - Metal5
+     - east-west
+     - 2.0
+     - 20.0
+     - straps over the accumulator memory
+
+The specification allows a static drop of 3% on each rail and shares it as 1.5% for the slice and 1.5% for the top,
+since the drops add, so by its limits the block may take the whole 3%. The block's measured drop is far
+smaller, and the sum of both levels bounds what it takes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``VDD``
+     - ``VSS``
+     - Source
+   * - drop in a slice
+     - 0.0315%
+     - 0.0418%
+     - ``make signoff``, ir (``corr_slice``), 687a91e
+   * - drop in the top, with the slices as loads
+     - 0.0815%
+     - 0.0674%
+     - ``make signoff``, ir (``rxbb``), 687a91e
+   * - drop of the block, both levels
+     - 0.113%
+     - 0.109%
+     - sum of the two rows above
+   * - left to the chip of 3%
+     - 2.887%
+     - 2.891%
+     - 3% less the row above
+   * - power of the block, full-rate workload, typical corner
+     - 45.38 mW
+     -
+     - ``make signoff``, power (``rxbb``), 687a91e
+   * - power of one slice, its own run, typical corner
+     - 4.975 mW
+     -
+     - ``make signoff``, power (``corr_slice``), 687a91e
+
+Resets
+------
+
+Each domain has its own reset, asserted asynchronously and released through a two-stage synchronizer in its domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum low time
+     - Pin
+   * - ``rst_smp_n``
+     - sample
+     - 210 ns
+     - west
+   * - ``rst_sys_n``
+     - system
+     - 210 ns
+     - east
+
+Either reset may be asserted alone, and both may be asserted and released in either order. ``clk_fs``, ``clk_fs2``
+and ``clk_sys`` must run during a reset. A reset of one domain leaves the other running. A sample reset alone keeps
+the rate. A system reset alone returns ``RATE`` to full rate, which the receiver applies once it is idle. The rate
+mux itself is reset only while both resets are low together, and then returns to full rate through the same
+break-before-make sequence as a switch, which takes about 50 ns. The outcome of each reset, and when the first
+command is accepted after it, are given in the interface manual (Interface, Resets).
+
+The rate changes only while the receiver is idle:
+
+#. The MAC clears ``RX_EN``. A receiver that was not idle sends ``ABORT``.
+#. The MAC writes ``CTRL`` with the new ``RATE`` and ``RX_EN`` at 0.
+#. From then on the ADC's words must be timed to the newly selected clock (Interface, Ports).
+#. The MAC sets ``RX_EN``. The receiver applies the new rate while idle and starts no reception until 16 cycles of the
+   new clock have passed.
+
+While the mux switches, the sample clock stops for a few cycles of each ADC clock and never shows a pulse shorter than
+4.0 ns (Clocks).
+
+Scan
+----
+
+The block has eight chains. Chain ``c`` enters at ``scan_in[c]``, passes through the top's own flops of the sample
+tree, then through chain ``c mod 2`` of slice ``c / 2`` (1,330 flops), and leaves through an ``sg13g2_and2_1`` with
+``scan_mode`` (``scan_out_gate_c``) at ``scan_out[c]``. The top's system-tree flops all lie at the end of chain 7,
+after a lockup latch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Top flops before the slice
+     - Slice and its chain
+     - Top flops after the slice
+     - Length
+     - Source
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - 444
+     - ``u_slice0``, 0
+     - 0
+     - 1,774
+     - ``make rxbb-scan``, 687a91e
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - 445
+     - ``u_slice0``, 1
+     - 0
+     - 1,775
+     - ``make rxbb-scan``, 687a91e
+   * - 2
+     - ``scan_in[2]``, ``scan_out[2]``
+     - 444
+     - ``u_slice1``, 0
+     - 0
+     - 1,774
+     - ``make rxbb-scan``, 687a91e
+   * - 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - 445
+     - ``u_slice1``, 1
+     - 0
+     - 1,775
+     - ``make rxbb-scan``, 687a91e
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - 445
+     - ``u_slice2``, 0
+     - 0
+     - 1,775
+     - ``make rxbb-scan``, 687a91e
+   * - 5
+     - ``scan_in[5]``, ``scan_out[5]``
+     - 444
+     - ``u_slice2``, 1
+     - 0
+     - 1,774
+     - ``make rxbb-scan``, 687a91e
+   * - 6
+     - ``scan_in[6]``, ``scan_out[6]``
+     - 445
+     - ``u_slice3``, 0
+     - 0
+     - 1,775
+     - ``make rxbb-scan``, 687a91e
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - 144
+     - ``u_slice3``, 1
+     - 301, after ``scan_lockup_7``
+     - 1,775
+     - ``make rxbb-scan``, 687a91e
+   * - all
+     -
+     - 3,256
+     - 8 chains of 1,330
+     - 301
+     - 14,197, every scan flop
+     - ``make rxbb-scan``, 687a91e
+
+``scan_mode`` is static. High, it selects ``clk_scan`` in both scan muxes (the sample scan mux after the rate mux and
+the system scan mux at the root of the system tree), takes both reset pins past their synchronizers to every flop, so
+that the tester controls each reset, and opens the scan output gates. ``scan_en`` is the shift enable of every scan
+flop and the test enable of every clock gate (``sg13g2_slgcp_1``). The lockup latch ``scan_lockup_7`` is an
+``sg13g2_dllrq_1`` clocked by the slice's clock pin, which holds the last bit of the sample tree through the high phase
+of ``clk_scan`` so that the system tree may capture it up to half a period early or late.
+
+Sixteen flops are kept out of the chains, so that shifting never disturbs the clock select or a reset: the four
+synchronizer flops of the rate mux (``u_rate_mux.fs_stage1``, ``fs_stage2``, ``fs2_stage1``, ``fs2_stage2``) and the
+two stages of each reset synchronizer (``u_smp_rst_sync``, ``u_sys_rst_sync``, ``u_rate_rst_sync``,
+``u_fs2_rst_sync``, ``u_smp_cross_rst_sync``, ``u_sys_cross_rst_sync``).
+
+In functional mode ``scan_mode`` and ``scan_en`` must be low, and the constraints take ``clk_scan`` and ``scan_in`` as
+held at 0. Every ``scan_out`` then reads 0. The shift constraints take ``clk_sys`` as held at 0, with both ADC clocks
+running at the rate mux.
+
+Antennas
+--------
+
+Sign-off found no net that breaks an antenna rule at either level (``make signoff``, antenna, 687a91e). For each
+input, ``rxbb.lef`` gives the gate area that the pin reaches inside the block and the largest ratio already built up
+inside, and for each output the driver's diffusion area, so that the chip's router counts its own wire against them.
+The strict check reads the merged GDS and gives no credit for a driver's diffusion, only for a diode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Gate area (um2)
+     - Diffusion area (um2)
+     - Largest ratio inside, and its layer
+     - Strict check, worst ratio
+     - Source
+   * - ``adc_data``
+     - 0.109
+     -
+     - 194.1, TopMetal1
+     - not run
+     - ``rxbb.lef``, 687a91e; ``make rxbb-antenna``
+   * - ``clk_fs``, ``clk_fs2``
+     - 0.640, 0.853
+     -
+     - 11.9, Metal3
+     - not run
+     - ``rxbb.lef``, 687a91e; ``make rxbb-antenna``
+   * - ``clk_scan``
+     - 0.967
+     -
+     - 122.5, TopMetal1
+     - not run
+     - ``rxbb.lef``, 687a91e; ``make rxbb-antenna``
+   * - ``clk_sys``
+     - 0.226
+     -
+     - 46.5, TopMetal1
+     - not run
+     - ``rxbb.lef``, 687a91e; ``make rxbb-antenna``
+   * - ``rst_smp_n``, ``rst_sys_n``
+     - 0.725
+     -
+     - 9.9, Metal3
+     - not run
+     - ``rxbb.lef``, 687a91e; ``make rxbb-antenna``
+   * - ``cmd_data``, ``cmd_valid``, ``rx_ready``
+     - 0.109 to 0.213
+     -
+     - 55.4, Metal3
+     - not run
+     - ``rxbb.lef``, 687a91e; ``make rxbb-antenna``
+   * - ``scan_mode``, ``scan_en``, ``scan_in``
+     - 0.109 to 0.588
+     -
+     - 131.4, TopMetal1
+     - not run
+     - ``rxbb.lef``, 687a91e; ``make rxbb-antenna``
+   * - ``cmd_ready``, ``rx_data``, ``rx_valid``, ``scan_out``
+     -
+     - 0.677 to 0.709
+     -
+     - not run
+     - ``rxbb.lef``, 687a91e; ``make rxbb-antenna``
+
+Metal fill and density
+----------------------
+
+The block is delivered without metal fill, and its density was not checked. The chip fills the whole die, the
+block's outline included, because the kit's density rules are judged over the whole die and in windows of
+800 x 800 um that cross the block's edges, so they can be met and checked only on the merged chip. Outside its
+memories the block lies below the kit's global minimum on every layer, so fill is needed inside its outline too.
+The memories are left out of the figures below, since the kit's memory layouts hold empty placeholders for their
+arrays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Density outside the memories
+     - Kit's global minimum
+     - Source
+   * - Activ
+     - 29.4%
+     - 35%
+     - KLayout layer area of the top GDS, 687a91e
+   * - Metal1
+     - 21.9%
+     - 35%
+     - KLayout layer area of the top GDS, 687a91e
+   * - Metal2
+     - 5.8%
+     - 35%
+     - KLayout layer area of the top GDS, 687a91e
+   * - Metal3
+     - 9.2%
+     - 35%
+     - KLayout layer area of the top GDS, 687a91e
+   * - Metal4
+     - 2.8%
+     - 35%
+     - KLayout layer area of the top GDS, 687a91e
+   * - Metal5
+     - 9.7%
+     - 35%
+     - KLayout layer area of the top GDS, 687a91e
+   * - TopMetal1
+     - 5.7%
+     - 25%
+     - KLayout layer area of the top GDS, 687a91e
+   * - TopMetal2
+     - 10.1%
+     - 25%
+     - KLayout layer area of the top GDS, 687a91e
+
+The block's parasitics carry no fill. Fill inside the outline adds capacitance to its wires, which is taken from the
+block's timing slack, so the chip's fill must keep the kit's fill spacing to signal wires.
+
+Views
+-----
+
+``make views`` writes the top's views to ``build/rxbb/handoff/`` and the slice's to ``build/corr_slice/views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Built from
+     - Mode and corner
+     - Source
+   * - slice abstract
+     - ``corr_slice.lef``
+     - the slice's final database; signal pins on the south edge, supply pins on TopMetal1, Metal1 to TopMetal1 closed
+     -
+     - ``make corr_slice-views``, 687a91e
+   * - slice timing models
+     - ``corr_slice_slow.lib``, ``corr_slice_typ.lib``, ``corr_slice_fast.lib``
+     - the slice's final database and parasitics, with the flow constraints of the slice less drivers and derates
+     - all three clocks; slow, typical, fast
+     - ``make corr_slice-views``, 687a91e
+   * - top GDS
+     - ``rxbb.gds``
+     - the top's final DEF, merged with the slice's GDS and the kit's cell and memory layouts
+     -
+     - ``make rxbb-handoff``, 687a91e
+   * - top abstract
+     - ``rxbb.lef``
+     - the top's final database; Metal1 to TopMetal2 closed
+     -
+     - ``make rxbb-handoff``, 687a91e
+   * - netlist
+     - ``rxbb.v``
+     - the top's final database, the slices as blocks
+     -
+     - ``make rxbb-handoff``, 687a91e
+   * - parasitics
+     - ``rxbb.spef``
+     - the flow's extraction of the routed top with the flow platform's nominal rules
+     - nominal; sign-off scales its capacitance by 1.12 (slow) and 0.88 (fast)
+     - ``make rxbb-handoff``, 687a91e
+   * - timing models
+     - ``rxbb_slow.lib``, ``rxbb_typ.lib``, ``rxbb_fast.lib``
+     - the top's final database and parasitics, with the full-rate constraints less drivers and derates
+     - full only; slow, typical, fast
+     - ``make rxbb-handoff``, 687a91e
+   * - constraints
+     - ``rxbb_full.sdc``, ``rxbb_narrow.sdc``, ``rxbb_shift.sdc``
+     - copies of the sign-off constraints, which take the MAC and scan references from the sign-off installation
+     - one a mode
+     - ``make rxbb-handoff``, 687a91e
+   * - switching simulation
+     - ``build/switch/``
+     - the rate mux cut from the routed netlist, with delays of the three corners
+     - slow, typical, fast
+     - ``make rate-mux-switch``, 687a91e
+
+At commit 687a91e the timing models hold the full-rate arcs only, with ``scan_mode`` and ``scan_en`` at 0. Against
+``clk_fs2`` they carry only the rate mux's own synchronizer, and they have no arcs for ``clk_scan``, ``scan_in`` or
+``scan_out``. The constraints source a script of the sign-off installation for the MAC and scan port references,
+so a timing tool without it stops at that line.
+
+Estimates
+---------
+
+These figures rest on an abstract or a model of a slice, and are estimates:
+
+- The top's sign-off timing, its port slacks and the top's timing models take each slice from its timing model, not
+  flat. The flat checks (``make flat-timing``, ``make clock-insertion``) confirm them at the slow and fast corners.
+- The insertion and skew from ``flow/rxbb_clocks.tcl`` take each slice's own tree from its timing model, at every
+  corner. At the typical corner no flat figure exists.
+- The top's static drop and power count each slice with the power of its own run (Supplies), and the activity comes
+  from a simulation without cell delays, so glitch power is left out.
+- The top's DRC and LVS take each slice as clean from its own run, and the memories as the kit's black boxes.
+
+Every memory has the kit's slow, typical and fast timing models, so no figure rests on a typical-only SRAM model.
+Power and clock slew are measured at the typical corner only.
