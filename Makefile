@@ -2,6 +2,7 @@
 include tools/tools.mk
 include flow/corr_slice.mk
 include flow/rxbb.mk
+include flow/rxbb_handoff.mk
 include scripts/timing.mk
 include scripts/checks.mk
 include scripts/switch.mk

@@ -130,37 +130,6 @@ $(RXBB_BUILD)/final.gds: $(RXBB_BUILD)/final.odb $(RXBB_GDS) $(RXBB_SLICE_VIEWS)
 	    --gds $(RXBB_GDS) --map $(RXBB_PLATFORM)/sg13g2.map --allow-empty '$(RXBB_GDS_EMPTY)' \
 	    --output $@ $(call rxbb_log,$(basename $@).gds.log)
 
-# hand-off views for chip integration, each corner in a session of its own; the slow one also
-# writes the abstract
-RXBB_HANDOFF := $(RXBB_BUILD)/handoff
-RXBB_MODES := full narrow shift
-
-$(RXBB_HANDOFF)/rxbb_%.lib: $(RXBB_BUILD)/final.odb $(RXBB_SLICE_VIEWS)/corr_slice_%.lib constraints/rxbb_full.sdc \
-    flow/rxbb_views.tcl
-	mkdir -p $(@D)
-	VIEW_CORNER=$* CORNER_LIBS='$(RXBB_LIBS_$*)' SDC=constraints/rxbb_full.sdc SPEF=$(RXBB_BUILD)/final.spef \
-	    VIEW_DIR=$(@D)/views STAGE_IN=$< $(call pnr,flow/rxbb_views.tcl) $(call rxbb_log,$(@D)/views_$*.log)
-	mv $(@D)/views/rxbb_$*.lib $@
-
-$(RXBB_HANDOFF)/rxbb.lef: $(RXBB_HANDOFF)/rxbb_slow.lib
-	mv $(@D)/views/rxbb.lef $@
-
-$(RXBB_HANDOFF)/rxbb.gds: $(RXBB_BUILD)/final.gds
-	mkdir -p $(@D)
-	cp $< $@
-
-$(RXBB_HANDOFF)/rxbb.v: $(RXBB_BUILD)/final.odb
-	mkdir -p $(@D)
-	cp $(RXBB_BUILD)/final.v $@
-
-$(RXBB_HANDOFF)/rxbb.spef: $(RXBB_BUILD)/final.odb
-	mkdir -p $(@D)
-	cp $(RXBB_BUILD)/final.spef $@
-
-$(RXBB_HANDOFF)/rxbb_%.sdc: constraints/rxbb_%.sdc
-	mkdir -p $(@D)
-	cp $< $@
-
 # insertion and skew of the sample clock in each functional mode at the slow and the fast corner
 RXBB_MODE_CLOCK_full := clk_fs
 RXBB_MODE_CLOCK_narrow := clk_fs2
@@ -190,7 +159,7 @@ rxbb_check = CHECK_DEF=$(1) CHECK_LEFS='$(RXBB_LEFS)' CHECK_ROUTING_LAYERS=$(RXB
     openroad -exit -no_init scripts/check_channels.tcl
 
 .PHONY: rxbb-views rxbb-synth rxbb-floorplan rxbb-place rxbb-cts rxbb-global-route rxbb-route rxbb-final rxbb-gds \
-    rxbb-handoff rxbb-picture rxbb-clocks rxbb-timing rxbb-early rxbb-check-channels rxbb-ci
+    rxbb-picture rxbb-clocks rxbb-timing rxbb-early rxbb-check-channels rxbb-ci
 
 rxbb-views: $(RXBB_VIEWS)/corr_slice_slow.lib $(RXBB_VIEWS)/corr_slice_typ.lib $(RXBB_VIEWS)/corr_slice_fast.lib
 
@@ -210,9 +179,6 @@ rxbb-route: $(RXBB_BUILD)/8_detail_route.odb
 rxbb-final: $(RXBB_BUILD)/final.odb
 
 rxbb-gds: $(RXBB_BUILD)/final.gds
-
-rxbb-handoff: $(addprefix $(RXBB_HANDOFF)/,rxbb.gds rxbb.lef rxbb_slow.lib rxbb_typ.lib rxbb_fast.lib rxbb.v rxbb.spef) \
-    $(foreach mode,$(RXBB_MODES),$(RXBB_HANDOFF)/rxbb_$(mode).sdc)
 
 rxbb-picture: doc/rxbb_layout.png
 
