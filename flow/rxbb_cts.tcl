@@ -1,9 +1,9 @@
 source [file dirname [info script]]/open_corners.tcl
 
-# The sample tree starts at the scan mux at the ADC corner and reaches the band, the memories and
-# the four slice clock pins, whose models carry the slice's own tree as clock tree path delays. The
-# system tree starts at its scan mux at the east end. Leaf clusters stay at 8 for the Liberty
-# fanout limit, which holds on clock nets too.
+# The sample tree starts at the root buffer behind the scan mux at the ADC corner and reaches
+# the band, the memories and the four slice clock pins, whose models carry the slice's own tree
+# as clock tree path delays. The system tree starts at its scan mux at the east end. Leaf
+# clusters stay at 8 for the Liberty fanout limit, which holds on clock nets too.
 #
 # The rate mux's synchronizers sit on clk_fs and clk_fs2 ahead of the mux and keep their short
 # clock wires beside the pins, so only the nets behind the scan muxes and the clk_scan net get a
@@ -29,8 +29,8 @@ proc gated_nets {root} {
 }
 set roots [list [[[$block findBTerm clk_scan] getNet] getName]]
 set gated {}
-foreach mux {u_smp_scan_mux.u_cell u_sys_scan_mux.u_cell} {
-    set nets [gated_nets [[[$block findInst $mux] findITerm X] getNet]]
+foreach driver {smp_clock_root u_sys_scan_mux.u_cell} {
+    set nets [gated_nets [[[$block findInst $driver] findITerm X] getNet]]
     lappend roots [lindex $nets 0]
     lappend gated {*}[lrange $nets 1 end]
 }

@@ -228,6 +228,50 @@ proc buffer_registers {port} {
     lsort -dictionary [lmap iterm $registers { [$iterm getInst] getName }]
 }
 
+# The sample scan mux's output falls later than it rises, by 29 ps at the slow corner, 19 ps at
+# the typical and 12 ps at the fast one on a short wire. On the 64 fF of wire to the tree it was
+# still 14 ps, which took the low pulse at the tree root to 3.992 ns against the 4.0 ns limit,
+# since the half period of clk_fs is 4.0065 ns. A nand2_2 with its other input tied high and an
+# inv_1 ahead of the mux fall faster than they rise by about as much at each corner, and the mux
+# drives only a buf_8 beside it, which starts the tree, so that its load stays the one that the
+# pair was sized for. Of the sizes tried in the switching simulation, these left the narrowest
+# pulse at the tree root widest, 4.003 ns at the typical corner. The rate mux output ahead of the
+# pair keeps its own balance.
+proc new_cell {master name} {
+    set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+    if {$inst eq "NULL"} { error "no cell $name of $master" }
+    return $inst
+}
+proc new_net {name} {
+    set net [odb::dbNet_create $::block $name]
+    if {$net eq "NULL"} { error "no net $name" }
+    return $net
+}
+set mux [$block findInst u_smp_scan_mux.u_cell]
+set rate_clock [[$mux findITerm A0] getNet]
+set sample_clock [[$mux findITerm X] getNet]
+set tie [new_cell sg13g2_tiehi smp_clock_balance_tie]
+set balance_nand [new_cell sg13g2_nand2_2 smp_clock_balance_nand]
+set balance_inv [new_cell sg13g2_inv_1 smp_clock_balance_inv]
+set root [new_cell sg13g2_buf_8 smp_clock_root]
+set tie_net [new_net smp_clock_balance_high]
+set inverted [new_net smp_clock_balance_inverted]
+set balanced [new_net smp_clock_balanced]
+set mux_out [new_net smp_clock_mux_out]
+[$tie findITerm L_HI] connect $tie_net
+[$balance_nand findITerm B] connect $tie_net
+[$balance_nand findITerm A] connect $rate_clock
+[$balance_nand findITerm Y] connect $inverted
+[$balance_inv findITerm A] connect $inverted
+[$balance_inv findITerm Y] connect $balanced
+[$mux findITerm A0] disconnect
+[$mux findITerm A0] connect $balanced
+[$mux findITerm X] disconnect
+[$mux findITerm X] connect $mux_out
+[$root findITerm A] connect $mux_out
+[$root findITerm X] connect $sample_clock
+foreach inst [list $tie $balance_nand $balance_inv $root] { $corner_group addInst $inst }
+
 set fs_row [pin_row clk_fs]
 set fs2_row [expr {max([pin_row clk_fs2], $fs_row + 1)}]
 set gate_fs u_rate_mux.u_gate_fs.u_cell
@@ -235,7 +279,7 @@ set gate_fs2 u_rate_mux.u_gate_fs2.u_cell
 set fs_registers [buffer_registers clk_fs]
 set fs2_registers [buffer_registers clk_fs2]
 place_chain $fs_row [list $gate_fs u_rate_mux.u_or.u_cell u_rate_mux.u_out_buf.u_nand u_rate_mux.u_out_buf.u_inv \
-    u_smp_scan_mux.u_cell]
+    smp_clock_balance_nand smp_clock_balance_inv u_smp_scan_mux.u_cell smp_clock_root]
 place_chain $fs2_row [concat $gate_fs2 [other_loads clk_fs2 $gate_fs2] $fs2_registers]
 place_chain [expr {$fs_row - 1}] [concat [other_loads clk_fs $gate_fs] $fs_registers]
 

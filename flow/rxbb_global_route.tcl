@@ -13,7 +13,11 @@ set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
 set diodes 0
 proc add_diode {net x y} {
     set cell [odb::dbInst_create $::block $::diode "slice_antenna_$::diodes"]
+    # a port net is kept from repair, but takes its diode
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$cell findITerm A] connect $net
+    $net setDoNotTouch $kept
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
     incr ::diodes
