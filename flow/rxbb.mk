@@ -54,7 +54,9 @@ RXBB_CTS := CTS_CLUSTER_SIZE=8 CTS_MAX_SKEW=0.1 SCAN_BRANCH_CELL=sg13g2_dlygate4
 RXBB_GLOBAL_ROUTE := METAL2_ADJUSTMENT=0.4 METAL3_ADJUSTMENT=0.3 UPPER_ADJUSTMENT=0.1 \
     SETUP_MARGIN=0.1 HOLD_MARGIN=0.1 ANTENNA_CELL=sg13g2_antennanp ANTENNA_MARGIN=10
 
-RXBB_ROUTE := ROUTE_THREADS=4 SETUP_MARGIN=0.05 HOLD_MARGIN=0.1
+# the repair after routing reads nominal wires, and sign-off reads the minimum RC at the fast
+# corner: a margin of 0.1 ns here left 29 ps of hold in sign-off, and 0.15 ns leaves 77 ps
+RXBB_ROUTE := ROUTE_THREADS=4 SETUP_MARGIN=0.05 HOLD_MARGIN=0.15
 
 RXBB_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
