@@ -132,23 +132,24 @@ $(RXBB_BUILD)/final.gds: $(RXBB_BUILD)/final.odb $(RXBB_GDS) $(RXBB_SLICE_VIEWS)
 	    --gds $(RXBB_GDS) --map $(RXBB_PLATFORM)/sg13g2.map --allow-empty '$(RXBB_GDS_EMPTY)' \
 	    --output $@ $(call rxbb_log,$(basename $@).gds.log)
 
-# insertion and skew of the sample clock in each functional mode at the slow and the fast corner
+# insertion and skew of the sample tree in each mode at the three corners
 RXBB_MODE_CLOCK_full := clk_fs
 RXBB_MODE_CLOCK_narrow := clk_fs2
+RXBB_MODE_CLOCK_shift := clk_scan
+RXBB_CLOCK_MODES := full narrow shift
 
-$(RXBB_BUILD)/clocks.rpt: $(RXBB_BUILD)/final.odb constraints/rxbb_full.sdc constraints/rxbb_narrow.sdc flow/rxbb_clocks.tcl \
-    $(RXBB_SLICE_VIEWS)/corr_slice_slow.lib $(RXBB_SLICE_VIEWS)/corr_slice_fast.lib
-	$(foreach mode,full narrow,$(foreach corner,slow fast, \
+$(RXBB_BUILD)/clocks.rpt: $(RXBB_BUILD)/final.odb $(RXBB_CLOCK_MODES:%=constraints/rxbb_%.sdc) flow/rxbb_clocks.tcl \
+    $(RXBB_SLICE_VIEWS)/corr_slice_slow.lib $(RXBB_SLICE_VIEWS)/corr_slice_typ.lib $(RXBB_SLICE_VIEWS)/corr_slice_fast.lib
+	$(foreach mode,$(RXBB_CLOCK_MODES),$(foreach corner,slow typ fast, \
 	    CORNER_LIBS='$(RXBB_LIBS_$(corner))' SLICE_LIB=$(RXBB_SLICE_VIEWS)/corr_slice_$(corner).lib CORNER=$(corner) \
 	    SDC=constraints/rxbb_$(mode).sdc MODE_CLOCK=$(RXBB_MODE_CLOCK_$(mode)) STAGE_IN=$< SPEF=$(RXBB_BUILD)/final.spef \
 	    REPORT=$(RXBB_BUILD)/clocks_$(mode)_$(corner).rpt $(call pnr,flow/rxbb_clocks.tcl) \
 	    $(call rxbb_log,$(RXBB_BUILD)/clocks_$(mode)_$(corner).log);))
-	cat $(foreach mode,full narrow,$(foreach corner,slow fast,$(RXBB_BUILD)/clocks_$(mode)_$(corner).rpt)) > $@
+	cat $(foreach mode,$(RXBB_CLOCK_MODES),$(foreach corner,slow typ fast,$(RXBB_BUILD)/clocks_$(mode)_$(corner).rpt)) > $@
 
 # picture of the top for the documents, from its GDS
 doc/rxbb_layout.png: $(RXBB_BUILD)/final.gds flow/rxbb_picture.py
-	$(PYTHON_EXE) flow/rxbb_picture.py --gds $< --layers $(RXBB_PLATFORM)/sg13g2.lyp --width 1200 --output $@ \
-	    $(call rxbb_log,$(RXBB_BUILD)/picture.log)
+	$(PYTHON_EXE) flow/rxbb_picture.py --gds $< --width 600 --output $@ $(call rxbb_log,$(RXBB_BUILD)/picture.log)
 
 # placed timing of each sign-off mode at the slow corner
 $(RXBB_BUILD)/timing_%.rpt: $(RXBB_BUILD)/5_detail_place.odb constraints/rxbb_%.sdc flow/report_timing.tcl
