@@ -4,283 +4,165 @@ import re
 import sys
 from pathlib import Path
 
-# instances kept from the top: the rate mux, the sample scan mux, the reset synchronizers in front
-# of the mux and the receiver's copy of RATE, with every gate between them
-SEEDS = ("u_rate_mux.*", "u_smp_scan_mux.*", "u_fs2_rst_sync.*", "u_rate_rst_sync.*", "u_cfg_transfer.copy_rate*")
-COPY = "u_cfg_transfer.copy_rate*"
 
-INPUTS = ("clk_fs", "clk_fs2", "clk_scan", "scan_mode", "scan_en", "rst_smp_n", "rst_sys_n")
-
-# pins of the copy where the cut stops, each driven by the testbench under a port name
-COPY_PINS = {"D": "rate_next", "SCD": "rate_scan_in"}
-
-STATEMENT = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
-CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?:,|$)", re.S)
-
-
-def glob(pattern, name):
-    return re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), name) is not None
-
-
-def plain(name):
-    return name[1:].strip() if name.startswith("\\") else name.strip()
-
-
-def verilog_name(name):
-    if re.fullmatch(r"[A-Za-z_]\w*|\d+'b[01]|\w+\[\d+\]", name):
-        return name
-    return f"\\{name} "
-
-
-def read_liberty(path):
-    cells = {}
-    depth = 0
-    cell = None
-    cell_depth = 0
-    pin = None
-    for line in open(path):
-        match = re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
-        if match and cell is None:
-            cell = {"inputs": set(), "outputs": set(), "sequential": False}
-            cells[match.group(1)] = cell
-            cell_depth = depth
-        elif cell is not None:
-            match = re.match(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", line)
-            if match:
-                pin = match.group(1)
-            match = re.match(r"\s*direction\s*:\s*\"?(\w+)\"?", line)
-            if match and pin:
-                if match.group(1) == "input":
-                    cell["inputs"].add(pin)
-                elif match.group(1) == "output":
-                    cell["outputs"].add(pin)
-            if re.match(r"\s*(ff|latch|statetable|ff_bank|latch_bank)\s*\(", line):
-                cell["sequential"] = True
-        depth += line.count("{") - line.count("}")
-        if cell is not None and depth <= cell_depth:
-            cell = None
-            pin = None
-    return cells
-
-
-def read_netlist(path):
-    text = open(path).read()
-    body = text[text.index(";") + 1:text.rindex("endmodule")]
-    instances = {}
-    for match in STATEMENT.finditer(body):
-        kind, name, pins = match.groups()
-        if kind in ("input", "output", "wire", "inout", "assign", "module"):
-            continue
-        connections = {pin: plain(net) for pin, net in CONNECTION.findall(pins + ",")}
-        instances[plain(name)] = {"cell": kind, "name": name.strip(), "pins": connections}
-    assigned = set(plain(name) for name in re.findall(r"^\s*assign\s+(\\\S+|[\w\[\]]+)\s*=", body, re.M))
-    return instances, assigned
-
-
-def cut(args):
-    cells = read_liberty(args.liberty)
-    instances, assigned = read_netlist(args.netlist)
-
-    drivers = {}
-    for name, instance in instances.items():
-        library = cells.get(instance["cell"])
-        if library is None:
-            continue
-        for pin, net in instance["pins"].items():
-            if pin in library["outputs"] and net:
-                drivers[net] = (name, pin)
-
-    keep = {name for name in instances if any(glob(seed, name) for seed in SEEDS)}
-    missing = [seed for seed in SEEDS if not any(glob(seed, name) for name in keep)]
-    if missing:
-        raise SystemExit(f"no instance matches {', '.join(missing)}")
-
-    # every gate in front of a kept pin, back to a port or a kept register
-    renamed = {}
-    boundary = set()
-    queue = sorted(keep)
-    while queue:
-        name = queue.pop()
-        instance = instances[name]
-        library = cells.get(instance["cell"])
-        if library is None:
-            raise SystemExit(f"{name}: cell {instance['cell']} is not in the Liberty file")
-        for pin in library["inputs"]:
-            net = instance["pins"].get(pin, "")
-            if not net or re.fullmatch(r"\d+'b[01]", net):
-                continue
-            if glob(COPY, name) and pin in COPY_PINS:
-                renamed[net] = COPY_PINS[pin]
-                continue
-            if net in INPUTS:
-                continue
-            if net in assigned:
-                raise SystemExit(f"{name}/{pin}: net {net} is driven by an assign, which the cut does not follow")
-            if net not in drivers:
-                raise SystemExit(f"{name}/{pin}: net {net} has no driver in the netlist")
-            source, _ = drivers[net]
-            if source in keep:
-                continue
-            if cells[instances[source]["cell"]]["sequential"]:
-                boundary.add(f"{name}/{pin} from {source}")
-                continue
-            keep.add(source)
-            queue.append(source)
-    if boundary:
-        raise SystemExit("the cut reaches registers outside it:\n  " + "\n  ".join(sorted(boundary)))
-
-    def net_of(pattern, pin):
-        found = [instances[name]["pins"][pin] for name in keep if glob(pattern, name)]
-        if len(found) != 1:
-            raise SystemExit(f"{pattern}/{pin} names {len(found)} pins")
-        return found[0]
-
-    outputs = {
-        "rate_clock": net_of("u_smp_scan_mux.*", "A0"),
-        "sample_clock": net_of("u_smp_scan_mux.*", "X"),
-        "select": net_of(COPY, "Q"),
-        "fs_enable": net_of("u_rate_mux.u_gate_fs.*", "GATE"),
-        "fs2_enable": net_of("u_rate_mux.u_gate_fs2.*", "GATE"),
-    }
-
-    # netlist of the cut, names as in the top so that its delays apply unchanged
-    nets = set()
-    lines = []
-    for name in sorted(keep):
-        instance = instances[name]
-        pins = []
-        for pin, net in sorted(instance["pins"].items()):
-            net = renamed.get(net, net)
-            if net and not re.fullmatch(r"\d+'b[01]", net) and net not in INPUTS and net not in COPY_PINS.values():
-                nets.add(net)
-            pins.append(f".{pin}({verilog_name(net)})")
-        lines.append(f" {instance['cell']} {instance['name']} ({', '.join(pins)});")
-    ports = list(INPUTS) + list(COPY_PINS.values()) + list(outputs)
-    with open(args.output, "w") as file:
-        file.write(f"// cut from {args.netlist} by {Path(__file__).name}\n")
-        file.write(f"module rate_mux_cut ({', '.join(ports)});\n")
-        for port in list(INPUTS) + list(COPY_PINS.values()):
-            file.write(f" input {port};\n")
-        for port in outputs:
-            file.write(f" output {port};\n")
-        for net in sorted(nets):
-            file.write(f" wire {verilog_name(net)};\n")
-        file.write("\n".join(lines) + "\n")
-        for port, net in outputs.items():
-            file.write(f" assign {port} = {verilog_name(net)};\n")
-        file.write("endmodule\n")
-
-    # delays of the kept cells and of the wires between them
-    kept_names = {plain(instances[name]["name"]) for name in keep}
-    for sdf, target in zip(args.sdf, args.sdf_output):
-        text = open(sdf).read().rstrip()
+def sdf(args):
+    # the slices simulate as their RTL, so the delays of the slice views have nowhere to go
+    for source, target in zip(args.sdf, args.output):
+        text = open(source).read().rstrip()
         if not text.endswith(")"):
-            raise SystemExit(f"{sdf}: file ends early")
+            raise SystemExit(f"{source}: file ends early")
         blocks = re.split(r"\n (?=\(CELL\b)", text[:-1].rstrip())
         header, blocks = blocks[0], blocks[1:]
-        header = header.replace('(DESIGN "rxbb")', '(DESIGN "rate_mux_cut")')
-        written = [header]
-        cells_written = 0
+        kept = [header]
+        dropped = 0
         for block in blocks:
-            instance = re.search(r"\(INSTANCE\s*([^)]*)\)", block).group(1).strip()
-            if instance == "":
-                rows = []
-                for line in block.split("\n"):
-                    row = re.match(r"\s*\(INTERCONNECT\s+(\S+)\s+(\S+)\s", line)
-                    if row and not all(endpoint_kept(point, kept_names) for point in row.groups()):
-                        continue
-                    rows.append(line)
-                written.append("\n".join(rows).replace('(CELLTYPE "rxbb")', '(CELLTYPE "rate_mux_cut")'))
-            elif sdf_plain(instance) in kept_names:
-                written.append(block)
-                cells_written += 1
-        timed = [name for name in keep if cells[instances[name]["cell"]]["inputs"]]
-        if cells_written != len(timed):
-            raise SystemExit(f"{sdf}: delays for {cells_written} of {len(timed)} cells")
-        open(target, "w").write("\n ".join(written) + "\n)\n")
-
-    print(f"cut: {len(keep)} cells, {len(nets)} nets, ports {' '.join(ports)}")
+            cell = re.search(r'\(CELLTYPE\s+"([^"]*)"\)', block)
+            if cell is None:
+                raise SystemExit(f"{source}: a cell without CELLTYPE")
+            if cell.group(1) in args.drop_cell:
+                dropped += 1
+            else:
+                kept.append(block)
+        if dropped != args.expect_dropped:
+            raise SystemExit(f"{source}: {dropped} cells of {', '.join(args.drop_cell)}, {args.expect_dropped} expected")
+        open(target, "w").write("\n ".join(kept) + "\n)\n")
+        print(f"{target}: {len(kept) - 1} cells kept, {dropped} left out")
 
 
-def sdf_plain(name):
-    return re.sub(r"\\(.)", r"\1", name)
-
-
-def endpoint_kept(point, kept_names):
-    point = sdf_plain(point)
-    if "/" not in point:
-        return point in INPUTS
-    return point.rsplit("/", 1)[0] in kept_names
-
+NUMBER = r"(-?[\d.]+)"
 
 FIGURES = {
     "corner": r"corner: (\S+)",
-    "switches": r"switches: (\d+)",
-    "resets": r"resets: (\d+)",
-    "longest": r"longest switch: ([\d.]+) ns",
-    "high": r"rate mux narrowest high: ([\d.]+) ns",
-    "low": r"rate mux narrowest low: ([\d.]+) ns",
-    "scan_high": r"scan mux narrowest high: ([\d.]+) ns",
-    "scan_low": r"scan mux narrowest low: ([\d.]+) ns",
-    "short": r"rate mux pulses under [\d.]+ ns: (\d+)",
-    "scan_short": r"scan mux pulses under [\d.]+ ns: (\d+)",
-    "unknown": r"unknown levels: (\d+)",
+    "value": r"value: (\S+)",
+    "lane": r"lane: (\d+)",
+    "steps": r"steps: (\d+)",
+    "to_full": r"switches: (\d+) to full rate",
+    "to_narrow": r"switches: \d+ to full rate, (\d+) to narrow rate",
+    "sample": r"resets: (\d+) sample",
+    "system": r"resets: \d+ sample, (\d+) system",
+    "joint": r"resets: \d+ sample, \d+ system, (\d+) joint",
+    "longest": rf"longest switch: {NUMBER} ns",
+    "mux_high": rf"rate mux output narrowest: high {NUMBER} ns",
+    "mux_low": rf"rate mux output narrowest: high .* low {NUMBER} ns at",
+    "root_high": rf"tree root narrowest: high {NUMBER} ns",
+    "root_low": rf"tree root narrowest: high .* low {NUMBER} ns at",
+    "full_mux_high": rf"settled full rate: rate mux output high {NUMBER} ns",
+    "full_mux_low": rf"settled full rate: rate mux output high \S+ ns, low {NUMBER} ns",
+    "full_root_high": rf"settled full rate: .* tree root high {NUMBER} ns",
+    "full_root_low": rf"settled full rate: .* tree root high \S+ ns, low {NUMBER} ns",
+    "narrow_mux_high": rf"settled narrow rate: rate mux output high {NUMBER} ns",
+    "narrow_mux_low": rf"settled narrow rate: rate mux output high \S+ ns, low {NUMBER} ns",
+    "narrow_root_high": rf"settled narrow rate: .* tree root high {NUMBER} ns",
+    "narrow_root_low": rf"settled narrow rate: .* tree root high \S+ ns, low {NUMBER} ns",
+    "short_mux": r"pulses under 4\.0 ns: (\d+) at the rate mux output",
+    "short_root": r"pulses under 4\.0 ns: \d+ at the rate mux output, (\d+) at the tree root",
+    "unknown_mux": r"unknown levels: (\d+) at the rate mux output",
+    "unknown_root": r"unknown levels: \d+ at the rate mux output, (\d+) at the tree root",
+    "off_mux": r"pulses off the settled rate: (\d+) at the rate mux output",
+    "off_root": r"pulses off the settled rate: \d+ at the rate mux output, (\d+) at the tree root",
     "incomplete": r"switches not complete: (\d+)",
+    "abort": r"ABORT words missing: (\d+)",
+    "register": r"register words wrong: (\d+)",
+    "unexpected": r"unexpected receive words: (\d+)",
+    "commands": r"command words not taken: (\d+)",
+    "outputs": r"unknown control outputs: (\d+)",
     "verdict": r"RATE MUX SWITCH (PASS|FAIL)",
     "status": r"exit status: (\d+)",
 }
+
+NARROWEST = [key for key in FIGURES if key.endswith(("_high", "_low"))]
+COUNTS = ["steps", "to_full", "to_narrow", "sample", "system", "joint", "short_mux", "short_root", "unknown_mux",
+          "unknown_root", "off_mux", "off_root", "incomplete", "abort", "register", "unexpected", "commands",
+          "outputs"]
+
+
+def table(header, rows):
+    widths = [max(len(row[column]) for row in [header] + rows) for column in range(len(header))]
+    for row in [header] + rows:
+        print("  ".join(cell.rjust(width) for cell, width in zip(row, widths)))
 
 
 def report(args):
     failed = False
     layout = open(args.layout_log).read() if Path(args.layout_log).exists() else ""
     for line in layout.splitlines():
-        if line.startswith(("parasitics:", "sample clock net", "what-if")):
+        if line.startswith("parasitics:"):
             print(line)
     if "parasitics:" not in layout:
         print(f"{args.layout_log}: no parasitics line")
         failed = True
 
-    corners = {}
+    runs = {}
     for log in args.logs:
-        text = open(log).read() if Path(log).exists() else ""
+        if not Path(log).exists():
+            print(f"{log}: missing")
+            failed = True
+            continue
+        text = open(log).read()
         figures = {}
         for key, pattern in FIGURES.items():
-            match = re.search(rf"^{pattern}\b", text, re.M)
+            match = re.search(rf"^{pattern}", text, re.M)
             figures[key] = match.group(1) if match else None
         absent = [key for key, value in figures.items() if value is None]
         if absent:
             print(f"{log}: no {', '.join(absent)}")
             failed = True
             continue
+        if figures["status"] != "0":
+            print(f"{log}: exit status {figures['status']}")
         if figures["verdict"] != "PASS" or figures["status"] != "0":
             failed = True
-        corner = corners.setdefault(figures["corner"], {"logs": 0, "verdicts": set()})
-        corner["logs"] += 1
-        corner["verdicts"].add(figures["verdict"] if figures["status"] == "0" else "CRASH")
-        for key in ("high", "low", "scan_high", "scan_low"):
-            corner[key] = min(corner.get(key, 1.0e9), float(figures[key]))
-        corner["longest"] = max(corner.get("longest", 0.0), float(figures["longest"]))
-        for key in ("switches", "resets", "short", "scan_short", "unknown", "incomplete"):
-            corner[key] = corner.get(key, 0) + int(figures[key])
+        run = runs.setdefault((figures["corner"], figures["value"]), {"lanes": set(), "passed": 0})
+        run["lanes"].add(int(figures["lane"]))
+        run["passed"] += figures["verdict"] == "PASS" and figures["status"] == "0"
+        for key in NARROWEST:
+            run[key] = min(run.get(key, 1.0e9), float(figures[key]))
+        run["longest"] = max(run.get("longest", 0.0), float(figures["longest"]))
+        for key in COUNTS:
+            run[key] = run.get(key, 0) + int(figures[key])
 
-    header = ("corner", "high", "low", "scan high", "scan low", "under 4.0", "not complete", "switches", "resets",
-              "longest switch", "result")
-    rows = []
-    for name in ("slow", "typ", "fast"):
-        corner = corners.get(name)
-        if corner is None or corner["logs"] != args.values:
-            print(f"corner {name}: {0 if corner is None else corner['logs']} of {args.values} runs")
+    order = [(corner, value) for corner in args.corners for value in args.values]
+    for corner, value in order:
+        run = runs.get((corner, value))
+        lanes = 0 if run is None else len(run["lanes"])
+        if lanes != args.lanes:
+            print(f"corner {corner}, {value} delays: {lanes} of {args.lanes} lanes")
             failed = True
-            continue
-        verdict = "PASS" if corner["verdicts"] == {"PASS"} else "FAIL"
-        rows.append((name, f"{corner['high']:.4f}", f"{corner['low']:.4f}", f"{corner['scan_high']:.4f}",
-                     f"{corner['scan_low']:.4f}", str(corner["short"]), str(corner["incomplete"]),
-                     str(corner["switches"]), str(corner["resets"]), f"{corner['longest']:.1f}", verdict))
-    widths = [max(len(row[column]) for row in [header] + rows) for column in range(len(header))]
-    for row in [header] + rows:
-        print("  ".join(cell.rjust(width) for cell, width in zip(row, widths)))
-    print("pulse widths in ns at the rate mux output, and after the scan mux (reported, not judged)")
+    present = [key for key in order if key in runs]
+
+    print("narrowest pulse in ns, at the rate mux output and at the root of the sample clock tree")
+    rows = []
+    for corner, value in present:
+        run = runs[(corner, value)]
+        rows.append((corner, value, str(len(run["lanes"])), f"{run['mux_high']:.4f}", f"{run['mux_low']:.4f}",
+                     f"{run['root_high']:.4f}", f"{run['root_low']:.4f}", str(run["to_full"] + run["to_narrow"]),
+                     str(run["sample"] + run["system"] + run["joint"]), f"{run['longest']:.1f}"))
+    table(("corner", "delays", "lanes", "mux high", "mux low", "root high", "root low", "switches", "resets",
+           "longest switch"), rows)
+
+    print("narrowest pulse in ns while a rate is settled")
+    rows = []
+    for corner, value in present:
+        run = runs[(corner, value)]
+        for rate in ("full", "narrow"):
+            rows.append((corner, value, rate, f"{run[rate + '_mux_high']:.4f}", f"{run[rate + '_mux_low']:.4f}",
+                         f"{run[rate + '_root_high']:.4f}", f"{run[rate + '_root_low']:.4f}"))
+    table(("corner", "delays", "rate", "mux high", "mux low", "root high", "root low"), rows)
+
+    print("failures")
+    rows = []
+    for corner, value in present:
+        run = runs[(corner, value)]
+        counts = (run["short_mux"], run["short_root"], run["unknown_mux"] + run["unknown_root"] + run["outputs"],
+                  run["incomplete"] + run["off_mux"] + run["off_root"], run["abort"],
+                  run["register"] + run["unexpected"], run["commands"])
+        if any(counts) or run["passed"] != len(run["lanes"]):
+            failed = True
+        rows.append((corner, value, *(str(count) for count in counts),
+                     "PASS" if not any(counts) and run["passed"] == len(run["lanes"]) else "FAIL"))
+    table(("corner", "delays", "mux under 4.0", "root under 4.0", "unknown", "not complete", "no ABORT",
+           "wrong words", "commands stuck", "result"), rows)
+
     print("RATE MUX SWITCH " + ("FAIL" if failed else "PASS"))
     return 1 if failed else 0
 
@@ -288,23 +170,24 @@ def report(args):
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
-    command = commands.add_parser("cut")
-    command.add_argument("--liberty", required=True)
-    command.add_argument("--netlist", required=True)
-    command.add_argument("--output", required=True)
+    command = commands.add_parser("sdf")
+    command.add_argument("--drop-cell", nargs="+", required=True)
+    command.add_argument("--expect-dropped", type=int, required=True)
     command.add_argument("--sdf", nargs="+", required=True)
-    command.add_argument("--sdf-output", nargs="+", required=True)
+    command.add_argument("--output", nargs="+", required=True)
     command = commands.add_parser("report")
     command.add_argument("--layout-log", required=True)
-    command.add_argument("--values", type=int, default=2)
+    command.add_argument("--corners", nargs="+", required=True)
+    command.add_argument("--values", nargs="+", required=True)
+    command.add_argument("--lanes", type=int, required=True)
     command.add_argument("logs", nargs="+")
     args = parser.parse_args()
-    if args.command == "report":
-        return report(args)
-    if args.command == "cut":
-        if len(args.sdf) != len(args.sdf_output):
+    if args.command == "sdf":
+        if len(args.sdf) != len(args.output):
             raise SystemExit("one output for each SDF file")
-        cut(args)
+        sdf(args)
+        return 0
+    return report(args)
 
 
 if __name__ == "__main__":

@@ -3,8 +3,26 @@ module rate_mux_switch_tb;
   timeunit 1ns;
   timeprecision 1fs;
 
-  localparam realtime PULSE_LIMIT = 4.0;
+  localparam realtime FS_PERIOD = 8.013;
+  localparam realtime FS2_PERIOD = 16.026;
+  localparam realtime SYS_PERIOD = 26.042;
+  localparam realtime SCAN_PERIOD = 40.0;
+  localparam realtime RESET_LENGTH = 210.0;
+  localparam realtime STAGGER = 37.3;
+  localparam realtime SETTLE = 600.0;
+  localparam realtime WINDOW = 600.0;
+  localparam int      WAIT_CYCLES = 80;
   localparam realtime TIME_LIMIT = 1.0e6;
+  localparam int      MESSAGE_LIMIT = 10;
+  localparam realtime SYS_PHASE_STEP = 7.3117;
+
+  // resets are asserted from half a cycle of clk_sys after the edge that takes the write on, at offsets spread
+  // over RESET_SPAN and shifted in each lane by a fraction of their step, so that the lanes together assert and
+  // release them in every cycle of the handshake
+  localparam realtime RESET_SPAN = 312.5;
+  localparam int      RESET_OFFSETS = 8;
+  localparam int      BOTH_OFFSETS = 4;
+  localparam int      REVERSE_GAPS = 4;
 
   // delay from a rising edge of clk_fs to one of clk_fs2, in sixteen even steps and 20 ps either side of
   // each point where the edges of the two clocks meet
@@ -15,122 +33,447 @@ module rate_mux_switch_tb;
     0.02, 16.006, 3.9865, 4.0265, 7.993, 8.033, 11.9995, 12.0395
   };
 
-  // no reset, sample reset, system reset, both, select reversed
-  localparam int KINDS = 5;
-  localparam int LANES = PHASES * KINDS;
+  localparam int PLAIN = 0;
+  localparam int SAMPLE = 1;
+  localparam int SYSTEM = 2;
+  localparam int BOTH = 3;
+  localparam int REVERSE = 4;
 
-  bit      done [LANES];
-  realtime narrowest_high [LANES];
-  realtime narrowest_low [LANES];
-  realtime narrowest_high_at [LANES];
-  realtime narrowest_low_at [LANES];
-  realtime sample_narrowest_high [LANES];
-  realtime sample_narrowest_low [LANES];
-  realtime longest_switch [LANES];
-  int      switches [LANES];
-  int      resets [LANES];
-  int      short_pulses [LANES];
-  int      sample_short_pulses [LANES];
-  int      unknown_levels [LANES];
-  int      incomplete [LANES];
+  localparam int FULL = 0;
+  localparam int NARROW = 1;
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : lanes
-    rate_mux_lane #(
-      .LANE  (lane),
-      .PHASE (PHASE[lane / KINDS]),
-      .KIND  (lane % KINDS)
-    ) u_lane (
-      .done                  (done[lane]),
-      .narrowest_high        (narrowest_high[lane]),
-      .narrowest_low         (narrowest_low[lane]),
-      .narrowest_high_at     (narrowest_high_at[lane]),
-      .narrowest_low_at      (narrowest_low_at[lane]),
-      .sample_narrowest_high (sample_narrowest_high[lane]),
-      .sample_narrowest_low  (sample_narrowest_low[lane]),
-      .longest_switch        (longest_switch[lane]),
-      .switches              (switches[lane]),
-      .resets                (resets[lane]),
-      .short_pulses          (short_pulses[lane]),
-      .sample_short_pulses   (sample_short_pulses[lane]),
-      .unknown_levels        (unknown_levels[lane]),
-      .incomplete            (incomplete[lane])
-    );
+  // command and receive words
+  localparam logic [15:0] WRITE_CTRL = 16'h9001;
+  localparam logic [15:0] READ_CTRL = 16'hA001;
+  localparam logic [14:0] RX_EN = 15'h1;
+  localparam logic [14:0] DC_EN = 15'h4;
+  localparam logic [31:0] ABORT_WORD = 32'h4700_0000;
+  localparam logic [31:0] CTRL_WORD = 32'h5001_0000;
+
+  logic        clk_fs;
+  logic        clk_fs2;
+  logic        clk_sys;
+  logic        clk_scan;
+  logic        rst_smp_n;
+  logic        rst_sys_n;
+  logic [63:0] adc_data;
+  logic [15:0] cmd_data;
+  logic        cmd_valid;
+  wire         cmd_ready;
+  wire  [31:0] rx_data;
+  wire         rx_valid;
+  logic        rx_ready;
+  logic        scan_mode;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  wire  [7:0]  scan_out;
+
+  rxbb dut (
+    .clk_fs    (clk_fs),
+    .clk_fs2   (clk_fs2),
+    .clk_sys   (clk_sys),
+    .clk_scan  (clk_scan),
+    .rst_smp_n (rst_smp_n),
+    .rst_sys_n (rst_sys_n),
+    .adc_data  (adc_data),
+    .cmd_data  (cmd_data),
+    .cmd_valid (cmd_valid),
+    .cmd_ready (cmd_ready),
+    .rx_data   (rx_data),
+    .rx_valid  (rx_valid),
+    .rx_ready  (rx_ready),
+    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  int      lane;
+  string   corner;
+  string   value;
+  realtime phase;
+  realtime sys_phase;
+  bit      configured;
+
+  initial begin
+    string sdf_file;
+    if (!$value$plusargs("lane=%d", lane) || lane < 0 || lane >= PHASES) $fatal(1, "no lane from 0 to %0d given (+lane=N)", PHASES - 1);
+    if (!$value$plusargs("sdf=%s", sdf_file)) $fatal(1, "no SDF file given (+sdf=FILE)");
+    if (!$value$plusargs("corner=%s", corner)) corner = "unnamed";
+    if (!$value$plusargs("value=%s", value)) value = "unnamed";
+    $sdf_annotate(sdf_file, dut);
+    phase = PHASE[lane];
+    sys_phase = lane * SYS_PHASE_STEP - SYS_PERIOD * $floor(lane * SYS_PHASE_STEP / SYS_PERIOD);
+    configured = 1'b1;
   end
 
-  // summary, one figure a line
+  // both ADC clocks run throughout, clk_fs2 rising PHASE after a rising edge of clk_fs, and clk_sys at a phase of
+  // its own in each lane
   initial begin
-    string   corner;
-    int      high_lane;
-    int      low_lane;
-    realtime high;
-    realtime low;
-    realtime sample_high;
-    realtime sample_low;
-    realtime switch_time;
-    int      switch_count;
-    int      reset_count;
-    int      short_count;
-    int      sample_short_count;
-    int      unknown_count;
-    int      incomplete_count;
-    bit      finished;
+    clk_fs = 1'b0;
+    forever #(FS_PERIOD / 2) clk_fs = !clk_fs;
+  end
 
-    if (!$value$plusargs("corner=%s", corner)) corner = "unnamed";
-    fork
-      begin
-        foreach (done[lane]) wait (done[lane]);
-        finished = 1'b1;
-      end
-      #(TIME_LIMIT);
-    join_any
-
-    high = 1.0e9;
-    low = 1.0e9;
-    sample_high = 1.0e9;
-    sample_low = 1.0e9;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (narrowest_high[lane] < high) begin
-        high = narrowest_high[lane];
-        high_lane = lane;
-      end
-      if (narrowest_low[lane] < low) begin
-        low = narrowest_low[lane];
-        low_lane = lane;
-      end
-      if (sample_narrowest_high[lane] < sample_high) sample_high = sample_narrowest_high[lane];
-      if (sample_narrowest_low[lane] < sample_low) sample_low = sample_narrowest_low[lane];
-      if (longest_switch[lane] > switch_time) switch_time = longest_switch[lane];
-      switch_count += switches[lane];
-      reset_count += resets[lane];
-      short_count += short_pulses[lane];
-      sample_short_count += sample_short_pulses[lane];
-      unknown_count += unknown_levels[lane];
-      incomplete_count += incomplete[lane];
+  initial begin
+    clk_fs2 = 1'b0;
+    wait (configured);
+    #(FS_PERIOD / 2 + phase);
+    forever begin
+      clk_fs2 = !clk_fs2;
+      #(FS2_PERIOD / 2);
     end
+  end
 
-    $display("corner: %s", corner);
-    $display("lanes: %0d (%0d phases of clk_fs2, %0d kinds of reset)", LANES, PHASES, KINDS);
-    $display("switches: %0d", switch_count);
-    $display("resets: %0d", reset_count);
-    $display("longest switch: %0.3f ns", switch_time);
-    $display("rate mux narrowest high: %0.4f ns (phase %0.4f ns, lane %0d, at %0.4f ns)", high,
-             PHASE[high_lane / KINDS], high_lane, narrowest_high_at[high_lane]);
-    $display("rate mux narrowest low: %0.4f ns (phase %0.4f ns, lane %0d, at %0.4f ns)", low,
-             PHASE[low_lane / KINDS], low_lane, narrowest_low_at[low_lane]);
-    $display("scan mux narrowest high: %0.4f ns", sample_high);
-    $display("scan mux narrowest low: %0.4f ns", sample_low);
-    $display("rate mux pulses under %0.1f ns: %0d", PULSE_LIMIT, short_count);
-    $display("scan mux pulses under %0.1f ns: %0d", PULSE_LIMIT, sample_short_count);
-    $display("unknown levels: %0d", unknown_count);
-    $display("switches not complete: %0d", incomplete_count);
-    // the target is set at the rate mux output; the scan mux figures are reported beside it
-    if (finished && short_count == 0 && unknown_count == 0 && incomplete_count == 0 && switch_count > 0) begin
-      $display("RATE MUX SWITCH PASS");
+  initial begin
+    clk_sys = 1'b0;
+    wait (configured);
+    #(1.0 + sys_phase);
+    forever begin
+      clk_sys = !clk_sys;
+      #(SYS_PERIOD / 2);
+    end
+  end
+
+  initial begin
+    clk_scan = 1'b0;
+    forever #(SCAN_PERIOD / 2) clk_scan = !clk_scan;
+  end
+
+  // pulses at the rate mux output and at the root of the sample clock tree
+  bit measuring;
+  int settled_rate = -1;
+
+  clock_pulse_monitor #(
+    .NAME ("rate mux output")
+  ) u_mux_monitor (
+    .clock        (dut.\u_rate_mux.u_out_buf.u_inv .Y),
+    .measuring    (measuring),
+    .settled_rate (settled_rate)
+  );
+
+  clock_pulse_monitor #(
+    .NAME ("tree root")
+  ) u_root_monitor (
+    .clock        (dut.\u_smp_scan_mux.u_cell .X),
+    .measuring    (measuring),
+    .settled_rate (settled_rate)
+  );
+
+  // failures
+  int messages;
+  int incomplete;
+  int aborts_missing;
+  int registers_wrong;
+  int unexpected_words;
+  int command_timeouts;
+  int unknown_outputs;
+
+  function automatic string rate_name(input int rate);
+    return rate == NARROW ? "narrow" : "full";
+  endfunction
+
+  function automatic string kind_name(input int kind);
+    case (kind)
+      PLAIN: return "plain";
+      SAMPLE: return "sample reset";
+      SYSTEM: return "system reset";
+      BOTH: return "joint reset";
+      default: return "reversed";
+    endcase
+  endfunction
+
+  function automatic void report(input string text);
+    if (messages++ < MESSAGE_LIMIT) $display("lane %0d, %0.4f ns: %s", lane, $realtime, text);
+  endfunction
+
+  // receive stream, always ready
+  logic [31:0] received [$];
+
+  always @(posedge clk_sys) begin
+    if (measuring && ($isunknown(cmd_ready) || $isunknown(rx_valid) || (rx_valid === 1'b1 && $isunknown(rx_data)))) begin
+      unknown_outputs++;
+      report($sformatf("cmd_ready %b, rx_valid %b, rx_data %h", cmd_ready, rx_valid, rx_data));
+    end
+    if (rx_valid === 1'b1 && rx_ready) received.push_back(rx_data);
+  end
+
+  task automatic expect_word(input logic [31:0] expected, input string what);
+    int waited;
+    waited = 0;
+    while (received.size() == 0 && waited < WAIT_CYCLES) begin
+      @(posedge clk_sys);
+      #0.1;
+      waited++;
+    end
+    if (received.size() == 0) begin
+      if (expected == ABORT_WORD) aborts_missing++;
+      else registers_wrong++;
+      report($sformatf("%s: no word within %0d cycles of clk_sys", what, WAIT_CYCLES));
+    end else if (received[0] !== expected) begin
+      if (expected == ABORT_WORD) aborts_missing++;
+      else registers_wrong++;
+      report($sformatf("%s: word %h where %h was expected", what, received[0], expected));
+      void'(received.pop_front());
     end else begin
-      if (!finished) $display("time limit of %0.0f ns reached", TIME_LIMIT);
-      $display("RATE MUX SWITCH FAIL");
+      void'(received.pop_front());
     end
+  endtask
+
+  // command stream, words offered at the falling edge of clk_sys as the input budget allows
+  realtime accepted_at;
+
+  task automatic send_word(input logic [15:0] word);
+    int waited;
+    @(negedge clk_sys);
+    cmd_data = word;
+    cmd_valid = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge clk_sys);
+      waited++;
+    end while (cmd_ready !== 1'b1 && waited < WAIT_CYCLES);
+    if (cmd_ready !== 1'b1) begin
+      command_timeouts++;
+      report($sformatf("command word %h not taken within %0d cycles of clk_sys", word, WAIT_CYCLES));
+    end
+    accepted_at = $realtime;
+    @(negedge clk_sys);
+    cmd_valid = 1'b0;
+  endtask
+
+  task automatic write_ctrl(input int rate, input bit enable);
+    send_word(WRITE_CTRL);
+    send_word({1'b0, DC_EN | (rate == NARROW ? 15'h2 : 15'h0) | (enable ? RX_EN : 15'h0)});
+  endtask
+
+  // resets of minimum length
+  int sample_resets;
+  int system_resets;
+  int joint_resets;
+
+  task automatic pulse_reset(input int kind, input bit staggered);
+    case (kind)
+      SAMPLE: begin
+        sample_resets++;
+        rst_smp_n = 1'b0;
+        #(RESET_LENGTH);
+        rst_smp_n = 1'b1;
+      end
+      SYSTEM: begin
+        system_resets++;
+        rst_sys_n = 1'b0;
+        #(RESET_LENGTH);
+        rst_sys_n = 1'b1;
+      end
+      default: begin
+        joint_resets++;
+        rst_smp_n = 1'b0;
+        if (staggered) #(STAGGER);
+        rst_sys_n = 1'b0;
+        #(RESET_LENGTH - (staggered ? STAGGER : 0.0));
+        rst_smp_n = 1'b1;
+        if (staggered) #(STAGGER);
+        rst_sys_n = 1'b1;
+      end
+    endcase
+  endtask
+
+  // time from the edge that takes a plain write to the first period of the new rate at the tree root
+  realtime longest_switch;
+
+  task automatic time_switch(input int rate, input realtime start);
+    realtime last;
+    realtime period;
+    period = rate == NARROW ? FS2_PERIOD : FS_PERIOD;
+    last = 0.0;
+    forever begin
+      @(posedge dut.\u_smp_scan_mux.u_cell .X);
+      if (last > 0.0 && $realtime - last > period - 0.1 && $realtime - last < period + 0.1) break;
+      last = $realtime;
+    end
+    if ($realtime - start > longest_switch) longest_switch = $realtime - start;
+  endtask
+
+  // the outcome of a switch: CTRL read back, then the new rate settled at both points while a short reception runs,
+  // which is stopped and must end with ABORT. the reception is written with the rate read back, so it never
+  // changes the rate itself
+  int steps;
+
+  task automatic check_rate(input int expected, input string label);
+    logic [31:0] ctrl_word;
+    steps++;
+    ctrl_word = CTRL_WORD | DC_EN | (expected == NARROW ? 32'h2 : 32'h0);
+    send_word(READ_CTRL);
+    expect_word(ctrl_word, $sformatf("CTRL after the %s", label));
+    #(SETTLE);
+    settled_rate = expected;
+    write_ctrl(expected, 1'b1);
+    #(WINDOW);
+    if (!u_mux_monitor.runs_at(expected) || !u_root_monitor.runs_at(expected)) begin
+      incomplete++;
+      report($sformatf("%s: %s rate not seen, last pulses %0.4f and %0.4f ns at the mux output, %0.4f and %0.4f ns at the tree root",
+                       label, rate_name(expected), u_mux_monitor.last_high, u_mux_monitor.last_low,
+                       u_root_monitor.last_high, u_root_monitor.last_low));
+    end
+    settled_rate = -1;
+    write_ctrl(expected, 1'b0);
+    expect_word(ABORT_WORD, $sformatf("ABORT after the %s", label));
+    repeat (4) @(posedge clk_sys);
+    if (received.size() != 0) begin
+      unexpected_words += received.size();
+      report($sformatf("%s: %0d receive words more than expected, the first %h", label, received.size(), received[0]));
+      received.delete();
+    end
+  endtask
+
+  // one switch as the MAC makes it, with a reset or a second write where the kind asks for one
+  int rate = FULL;
+  int switches [2];
+
+  task automatic switch_step(input int kind, input int target, input realtime offset, input bit staggered);
+    int expected;
+    realtime wait_time;
+    switches[target]++;
+    write_ctrl(target, 1'b0);
+    case (kind)
+      PLAIN: begin
+        fork
+          time_switch(target, accepted_at);
+        join_none
+      end
+      SAMPLE, SYSTEM, BOTH: begin
+        wait_time = accepted_at + offset - $realtime;
+        if (wait_time > 0.0) #(wait_time);
+        pulse_reset(kind, staggered);
+      end
+      REVERSE: begin
+        repeat (int'(offset)) @(posedge clk_sys);
+        switches[!target]++;
+        write_ctrl(!target, 1'b0);
+      end
+      default: ;
+    endcase
+    case (kind)
+      SYSTEM, BOTH: expected = FULL;
+      REVERSE: expected = !target;
+      default: expected = target;
+    endcase
+    check_rate(expected, $sformatf("%s switch to %s rate, offset %0.3f", kind_name(kind), rate_name(target), offset));
+    disable fork;
+    rate = expected;
+  endtask
+
+  task automatic ensure_rate(input int target);
+    if (rate != target) switch_step(PLAIN, target, 0.0, 1'b0);
+  endtask
+
+  function automatic realtime reset_offset(input int index, input int count);
+    return SYS_PERIOD / 2 + (index + real'(lane) / PHASES) * RESET_SPAN / count;
+  endfunction
+
+  initial begin
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 8'd0;
+    adc_data = 64'd0;
+    cmd_data = 16'd0;
+    cmd_valid = 1'b0;
+    rx_ready = 1'b1;
+
+    // joint reset from an unknown state, then the reset rate checked like a switch
+    rst_smp_n = 1'b0;
+    rst_sys_n = 1'b0;
+    #(RESET_LENGTH);
+    rst_smp_n = 1'b1;
+    rst_sys_n = 1'b1;
+    #(SETTLE);
+    measuring = 1'b1;
+    check_rate(FULL, "joint reset from an unknown state");
+
+    // two live switches each way
+    repeat (2) begin
+      switch_step(PLAIN, NARROW, 0.0, 1'b0);
+      switch_step(PLAIN, FULL, 0.0, 1'b0);
+    end
+
+    // a reset of either domain alone, then of both, at offsets spread over the handshake
+    for (int index = 0; index < RESET_OFFSETS; index++) begin
+      for (int target = 0; target < 2; target++) begin
+        ensure_rate(!target);
+        switch_step(SAMPLE, target, reset_offset(index, RESET_OFFSETS), 1'b0);
+      end
+    end
+    for (int index = 0; index < RESET_OFFSETS; index++) begin
+      for (int target = 0; target < 2; target++) begin
+        ensure_rate(!target);
+        switch_step(SYSTEM, target, reset_offset(index, RESET_OFFSETS), 1'b0);
+      end
+    end
+    for (int index = 0; index < BOTH_OFFSETS; index++) begin
+      for (int target = 0; target < 2; target++) begin
+        ensure_rate(!target);
+        switch_step(BOTH, target, reset_offset(index, BOTH_OFFSETS), index % 2);
+      end
+    end
+
+    // a second write that reverses the first, one to four idle cycles of clk_sys after it
+    for (int gap = 0; gap < REVERSE_GAPS; gap++) begin
+      for (int target = 0; target < 2; target++) begin
+        ensure_rate(!target);
+        switch_step(REVERSE, target, gap, 1'b0);
+      end
+    end
+
+    summary();
     $finish;
   end
+
+  initial begin
+    #(TIME_LIMIT);
+    $display("time limit of %0.0f ns reached", TIME_LIMIT);
+    incomplete++;
+    summary();
+    $finish;
+  end
+
+  function automatic void summary();
+    int failures;
+    failures = u_mux_monitor.short_pulses + u_root_monitor.short_pulses + u_mux_monitor.unknown_levels
+             + u_root_monitor.unknown_levels + u_mux_monitor.off_rate + u_root_monitor.off_rate + incomplete
+             + aborts_missing + registers_wrong + unexpected_words + command_timeouts + unknown_outputs;
+    $display("corner: %s", corner);
+    $display("value: %s", value);
+    $display("lane: %0d", lane);
+    $display("phase of clk_fs2: %0.6f ns", phase);
+    $display("phase of clk_sys: %0.4f ns", sys_phase);
+    $display("steps: %0d", steps);
+    $display("switches: %0d to full rate, %0d to narrow rate", switches[FULL], switches[NARROW]);
+    $display("resets: %0d sample, %0d system, %0d joint", sample_resets, system_resets, joint_resets);
+    $display("longest switch: %0.3f ns", longest_switch);
+    $display("rate mux output narrowest: high %0.4f ns at %0.4f ns, low %0.4f ns at %0.4f ns",
+             u_mux_monitor.narrowest_high, u_mux_monitor.narrowest_high_at, u_mux_monitor.narrowest_low,
+             u_mux_monitor.narrowest_low_at);
+    $display("tree root narrowest: high %0.4f ns at %0.4f ns, low %0.4f ns at %0.4f ns",
+             u_root_monitor.narrowest_high, u_root_monitor.narrowest_high_at, u_root_monitor.narrowest_low,
+             u_root_monitor.narrowest_low_at);
+    for (int settled = 0; settled < 2; settled++) begin
+      $display("settled %s rate: rate mux output high %0.4f ns, low %0.4f ns, tree root high %0.4f ns, low %0.4f ns",
+               rate_name(settled), u_mux_monitor.settled_high[settled], u_mux_monitor.settled_low[settled],
+               u_root_monitor.settled_high[settled], u_root_monitor.settled_low[settled]);
+    end
+    $display("pulses under 4.0 ns: %0d at the rate mux output, %0d at the tree root", u_mux_monitor.short_pulses,
+             u_root_monitor.short_pulses);
+    $display("unknown levels: %0d at the rate mux output, %0d at the tree root", u_mux_monitor.unknown_levels,
+             u_root_monitor.unknown_levels);
+    $display("pulses off the settled rate: %0d at the rate mux output, %0d at the tree root", u_mux_monitor.off_rate,
+             u_root_monitor.off_rate);
+    $display("switches not complete: %0d", incomplete);
+    $display("ABORT words missing: %0d", aborts_missing);
+    $display("register words wrong: %0d", registers_wrong);
+    $display("unexpected receive words: %0d", unexpected_words);
+    $display("command words not taken: %0d", command_timeouts);
+    $display("unknown control outputs: %0d", unknown_outputs);
+    $display("RATE MUX SWITCH %s", failures == 0 ? "PASS" : "FAIL");
+  endfunction
 
 endmodule
