@@ -141,9 +141,28 @@ rise:
 
    (IOPATH A0 X (0.4010::0.4070) (0.4155::0.4200))
 
-That takes the 4.0065 ns half period of ``clk_fs`` to 3.9921 ns. The clock path at the tree root
-must be mended in the layout, and the target takes ``SWITCH_DB``, ``SWITCH_SPEF`` and
-``SWITCH_VIEWS`` so that it can be run on that build.
+That takes the 4.0065 ns half period of ``clk_fs`` to 3.9921 ns.
+
+On the balanced clock path
+--------------------------
+
+The clock path was then mended in the floorplan (`Sample clock at the tree root
+<rxbb_tree_root_pulse.rst>`_). The same target on the routed, extracted top of commit f24afb4
+passed at every corner:
+
+.. code-block:: text
+
+   corner  delays  lanes  mux high  mux low  root high  root low  switches  resets  longest switch
+     slow     min     24    4.0051   4.0079     4.0070    4.0060      1920     960           126.9
+     slow     max     24    4.0046   4.0084     4.0042    4.0088      1920     960           127.0
+      typ     min     24    4.0068   4.0062     4.0101    4.0029      1920     960           126.4
+      typ     max     24    4.0067   4.0063     4.0081    4.0049      1920     960           125.8
+     fast     min     24    4.0033   4.0097     4.0056    4.0074      1920     960           126.3
+     fast     max     24    4.0049   4.0081     4.0059    4.0071      1920     960           126.3
+   RATE MUX SWITCH PASS
+
+The narrowest pulse is 4.0033 ns at the rate mux output and 4.0029 ns at the tree root, both at
+the typical or fast corner in full rate; in narrow rate no pulse is under 8.0059 ns.
 
 Not checked
 -----------

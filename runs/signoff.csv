@@ -1,5 +1,5 @@
 name,figure,value
-corr_slice,bench_symbol_cycles,123.99
+corr_slice,bench_symbol_cycles,124
 corr_slice,cell_area_um2,240341
 corr_slice,core_area_um2,541783
 corr_slice,die_area_um2,555554
@@ -7,7 +7,7 @@ corr_slice,excepted_endpoints,0
 corr_slice,exceptions,3
 corr_slice,hold_slack_ns,0.088013
 corr_slice,period_ns,8.013
-corr_slice,power_mw,4.97457
+corr_slice,power_mw,31.9678
 corr_slice,setup_slack_ns,1.24171
 corr_slice,synth_cells,7951
 corr_slice,timed_endpoints,16674

@@ -6,7 +6,7 @@ SWITCH_SCRIPT ?= scripts/rate_mux_switch.tcl
 # the routed top, its extracted wires and the slice views that it was timed with
 SWITCH_DB ?= build/rxbb/final.odb
 SWITCH_SPEF ?= $(basename $(SWITCH_DB)).spef
-SWITCH_VIEWS ?= $(patsubst %/,%,$(dir $(SWITCH_DB)))/views
+SWITCH_VIEWS ?= $(CORR_SLICE_BUILD)/views
 
 # simulations at once, each on one thread
 SWITCH_JOBS ?= 3
