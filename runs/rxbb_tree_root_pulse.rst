@@ -134,6 +134,6 @@ Not checked
 
 These figures come from the simulation that drove the rate copy flop directly. The simulation
 that drives each switch through the command stream and judges the tree root gave the same
-narrowest pulses on this layout (`Rate switching through the register path
+narrowest pulses on this layout (`Rate mux switching through the register path
 <rxbb_rate_mux_switch.rst>`_). The pulse after the root buffer and inside the tree is not judged;
 a register's own minimum pulse width is timed by sign-off.
