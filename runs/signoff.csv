@@ -13,16 +13,16 @@ corr_slice,synth_cells,7951
 corr_slice,timed_endpoints,16674
 corr_slice,wire_length_um,397297
 rxbb,bench_symbol_cycles,123.99
-rxbb,cell_area_um2,433455
+rxbb,cell_area_um2,450151
 rxbb,core_area_um2,4.18463e+06
 rxbb,die_area_um2,4.41523e+06
 rxbb,excepted_endpoints,2496
 rxbb,exceptions,31
-rxbb,hold_slack_ns,0.063697
+rxbb,hold_slack_ns,0.076507
 rxbb,max_delays_ns,8
 rxbb,period_ns,8.013
-rxbb,power_mw,45.3772
-rxbb,setup_slack_ns,1.27786
+rxbb,power_mw,153.719
+rxbb,setup_slack_ns,1.21996
 rxbb,synth_cells,15220
 rxbb,timed_endpoints,25997
-rxbb,wire_length_um,2.40232e+06
+rxbb,wire_length_um,2.42902e+06
