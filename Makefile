@@ -7,6 +7,7 @@ include scripts/timing.mk
 include scripts/checks.mk
 include scripts/switch.mk
 include scripts/latency.mk
+include scripts/antenna.mk
 
 .PHONY: ci cases signoff views
 

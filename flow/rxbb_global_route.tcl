@@ -1,5 +1,6 @@
 set ::clock_tree_built 1
 source [file dirname [info script]]/open_corners.tcl
+source [file dirname [info script]]/strict_antennas.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -63,6 +64,7 @@ global_route -end_incremental
 # antennas, with the diodes placed and routed at once
 global_route -start_incremental
 repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+add_strict_diodes $::env(ANTENNA_CELL) $::env(ANTENNA_MARGIN) $::env(MAX_FANOUT)
 detailed_placement
 global_route -end_incremental
 check_antennas -report_file $::env(STAGE_OUT).antenna.rpt

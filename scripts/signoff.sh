@@ -29,11 +29,11 @@ step() {
 
 # layouts, views and hand-off of both levels
 step slice-build make corr_slice-gds corr_slice-views
-step top-build make rxbb-gds rxbb-views rxbb-handoff rxbb-picture
+step top-build make rxbb-gds rxbb-views rxbb-handoff rxbb-clocks rxbb-picture
 
-# the sign-off command, slice first since the top's levels check reads its run
-step slice-signoff signoff run signoff/corr_slice.toml -j 8
-step top-signoff signoff run signoff/rxbb.toml -j 8
+# the sign-off command with the release bars, slice first since the top's levels check reads its run
+step slice-signoff signoff run signoff/corr_slice.toml --release -j 8
+step top-signoff signoff run signoff/rxbb.toml --release -j 8
 
 # the project's own checks
 step slice-floorplan make corr_slice-check-floorplan
@@ -46,6 +46,9 @@ step four-state make four-state
 step latency make latency
 step netlist-four-state make rxbb-four-state RXBB_SCAN_DB=build/rxbb/final.odb CORR_SLICE_SCAN_DB=build/corr_slice/final.odb
 step rate-mux-switch make rate-mux-switch
+step antenna-cases make antenna-cases
+step slice-antenna make corr_slice-antenna
+step top-antenna make rxbb-antenna
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
