@@ -11,7 +11,8 @@ interface manual (Interface), and how the block is built in the specification.
    :width: 100%
 
 Each figure below is given with the make target or sign-off check that produced it and the commit of the layout.
-Today every figure comes from the layout of commit 687a91e. A row whose source is ``make signoff`` comes from the
+Every figure comes from the layout of commit cce65fb, except the scan chains and the metal density, which were
+last measured on the layout of commit 687a91e. A row whose source is ``make signoff`` comes from the
 sign-off command's run on that layout, and its check is named.
 
 Outline and pins
@@ -25,13 +26,13 @@ Outline and pins
      - Source
    * - Outline
      - 4,186.56 x 1,054.62 um
-     - ``make rxbb-handoff`` (``rxbb.lef``), 687a91e
+     - ``make rxbb-handoff`` (``rxbb.lef``), cce65fb
    * - Core, from the outline
      - 20.16 um west and east, 22.68 um south and north
-     - ``make rxbb-final`` (``final.def``), 687a91e
+     - ``make rxbb-final`` (``final.def``), cce65fb
    * - Slices, placed R0 from west to east in phase order
      - 912.87 x 608.58 um each, 39.93 um apart
-     - ``make rxbb-check-channels``, 687a91e
+     - ``make rxbb-final`` (``final.def``), cce65fb
 
 All signal pins are rectangles of 0.20 x 0.72 um at the outline. Positions are measured along the edge from the
 southwest corner (south edge) or from the south edge (west and east edges). The order of the pins within a range is
@@ -49,42 +50,42 @@ the pin placer's, and ``rxbb.lef`` gives each one.
      - ``adc_data[63:0]``
      - Metal2
      - 188.54 to 249.22
-     - ``rxbb.lef``, 687a91e
+     - ``rxbb.lef``, cce65fb
    * - west
      - ``clk_fs``, ``clk_fs2``
      - Metal3
      - 249.80 to 250.00, 248.96 to 249.16
-     - ``rxbb.lef``, 687a91e
+     - ``rxbb.lef``, cce65fb
    * - west
      - ``clk_scan``, ``rst_smp_n``, ``scan_mode``, ``scan_en``
      - Metal3
      - 243.08 to 247.48
-     - ``rxbb.lef``, 687a91e
+     - ``rxbb.lef``, cce65fb
    * - west
      - ``scan_in[7:0]``, ``scan_out[7:0]``
      - Metal3
      - 23.00 to 248.32
-     - ``rxbb.lef``, 687a91e
+     - ``rxbb.lef``, cce65fb
    * - east
      - ``clk_sys``, ``rst_sys_n``
      - Metal3
      - 275.84 to 276.04, 281.72 to 281.92
-     - ``rxbb.lef``, 687a91e
+     - ``rxbb.lef``, cce65fb
    * - east
      - ``cmd_data[15:0]``, ``cmd_valid``, ``cmd_ready``
      - Metal3
      - 329.60 to 367.60
-     - ``rxbb.lef``, 687a91e
+     - ``rxbb.lef``, cce65fb
    * - east
      - ``rx_data[31:0]``, ``rx_valid``, ``rx_ready``
      - Metal3
      - 225.44 to 360.88
-     - ``rxbb.lef``, 687a91e
+     - ``rxbb.lef``, cce65fb
    * - west and east
      - ``VDD``, ``VSS``
      - TopMetal2
      - 13 straps each (Supplies)
-     - ``rxbb.lef``, 687a91e
+     - ``rxbb.lef``, cce65fb
 
 The north edge has no pins. The abstract closes Metal1 to TopMetal2 over the whole outline, so no wire of the chip
 crosses the block, and the chip's router keeps its own spacing to the outline on every layer. The block needs no
@@ -120,25 +121,57 @@ Clocks
 
 Both ADC clocks must run whenever the block is out of reset. Every load of the ``clk_fs`` and
 ``clk_fs2`` pins stands beside the pins, so the chip sees a short pin net. Its clock route to these pins must keep
-the duty cycle. The switching simulation drives both pins with an exact 50% duty cycle, and its narrowest pulse at
-the rate mux output lies only a few picoseconds above the 4.0 ns limit, so any distortion of the duty cycle of
-``clk_fs`` at the pin is taken from that margin.
+the duty cycle.
+
+The sample clock passes from the rate mux output through a balance pair (``smp_clock_balance_nand``, an
+``sg13g2_nand2_2`` with its second input tied high, and ``smp_clock_balance_inv``, an ``sg13g2_inv_1``) into the
+sample scan mux (``u_smp_scan_mux.u_cell``). The scan mux output is the root of the sample tree, and it drives only
+the fixed root buffer ``smp_clock_root`` (``sg13g2_buf_8``) beside it, from which the clock tree starts. The pair
+cancels the difference between the scan mux's rise and fall delays, and the root buffer keeps the mux's load at the
+value the pair was sized for. The node between the pair and the mux is deliberately off balance and clocks no
+register.
+
+The switching simulation runs the whole routed netlist at each corner with its minimum and its maximum delays, and
+drives every rate switch through the command stream as the MAC does, in 24 phases of ``clk_fs2`` against
+``clk_fs``. Each corner and delay set makes 1,920 rate writes and 960 resets. It judges the pulses at the rate mux
+output and at the tree root, with an exact 50% duty cycle at both pins. The narrowest pulse at the tree root lies
+2.9 ps above the 4.0 ns limit at the typical corner, so any distortion of the duty cycle of ``clk_fs`` at the pin is
+taken from that margin. The pulse after the root buffer is not simulated, and a register's own minimum pulse width
+is timed by sign-off.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Slow
+     - Typical
+     - Fast
      - Limit
      - Source
-   * - narrowest pulse at the rate mux output, two live switches each way, three corners
-     - 4.004 ns (high, fast corner)
+   * - narrowest pulse at the rate mux output, switches and resets included
+     - 4.0046 ns (high)
+     - 4.0062 ns (low)
+     - 4.0033 ns (high)
      - 4.0 ns
-     - ``make rate-mux-switch``, 687a91e
-   * - clock slew at the register pins, typical corner
-     - 66.0 ps
+     - ``make rate-mux-switch``, cce65fb
+   * - narrowest pulse at the tree root, switches and resets included
+     - 4.0045 ns (high)
+     - 4.0029 ns (low)
+     - 4.0056 ns (high)
+     - 4.0 ns
+     - ``make rate-mux-switch``, cce65fb
+   * - longest switch, from the edge that takes the write to the first full period of the new rate
+     - 127.0 ns
+     - 126.4 ns
+     - 126.3 ns
+     -
+     - ``make rate-mux-switch``, cce65fb
+   * - clock slew at the register pins
+     -
+     - 61.6 ps
+     -
      - 150 ps
-     - ``make signoff``, clocks, 687a91e
+     - ``make signoff``, clocks, cce65fb
 
 The ADC's data are timed at the block's pins against the edge at its clock pin, while the capture registers see that
 edge one insertion delay later. The chip aligns the ADC's word clock with the insertion of the sample tree below.
@@ -157,57 +190,57 @@ constraints' 5% derate. Skew is the spread of late arrivals across the same sink
    * - ``clk_fs``
      - full
      - slow
-     - 3.271
-     - 0.189
-     - ``make rxbb-clocks``, 687a91e
+     - 3.093
+     - 0.221
+     - ``make rxbb-clocks``, cce65fb
    * - ``clk_fs``
      - full
      - typical
-     - 2.102
-     - 0.115
-     - ``flow/rxbb_clocks.tcl`` at the typical corner, 687a91e
+     - 2.022
+     - 0.154
+     - ``make rxbb-clocks``, cce65fb
    * - ``clk_fs``
      - full
      - fast
-     - 1.458
-     - 0.121
-     - ``make rxbb-clocks``, 687a91e
+     - 1.456
+     - 0.174
+     - ``make rxbb-clocks``, cce65fb
    * - ``clk_fs2``
      - narrow
      - slow
-     - 3.272
-     - 0.189
-     - ``make rxbb-clocks``, 687a91e
+     - 3.094
+     - 0.221
+     - ``make rxbb-clocks``, cce65fb
    * - ``clk_fs2``
      - narrow
      - typical
-     - 2.103
-     - 0.115
-     - ``flow/rxbb_clocks.tcl`` at the typical corner, 687a91e
+     - 2.023
+     - 0.154
+     - ``make rxbb-clocks``, cce65fb
    * - ``clk_fs2``
      - narrow
      - fast
-     - 1.459
-     - 0.121
-     - ``make rxbb-clocks``, 687a91e
+     - 1.456
+     - 0.174
+     - ``make rxbb-clocks``, cce65fb
    * - ``clk_scan``
      - shift
      - slow
-     - 3.596
-     - 0.189
-     - ``flow/rxbb_clocks.tcl`` with the shift constraints, 687a91e
+     - 3.205
+     - 0.221
+     - ``make rxbb-clocks``, cce65fb
    * - ``clk_scan``
      - shift
      - typical
-     - 2.326
-     - 0.115
-     - ``flow/rxbb_clocks.tcl`` with the shift constraints, 687a91e
+     - 2.111
+     - 0.154
+     - ``make rxbb-clocks``, cce65fb
    * - ``clk_scan``
      - shift
      - fast
-     - 1.614
-     - 0.121
-     - ``flow/rxbb_clocks.tcl`` with the shift constraints, 687a91e
+     - 1.527
+     - 0.174
+     - ``make rxbb-clocks``, cce65fb
 
 These figures take each slice's own tree from its timing model. The flat check reads the slices' routed netlists
 and parasitics, with 12% more capacitance at the slow corner and 12% less at the fast one, counts registers only,
@@ -225,27 +258,27 @@ and is the one held to the specification's 4.6 ns and 0.6 ns:
    * - ``clk_fs``
      - full
      - slow
-     - 3.438
-     - 0.215
-     - ``make clock-insertion``, 687a91e
+     - 3.233
+     - 0.306
+     - ``make clock-insertion``, cce65fb
    * - ``clk_fs``
      - full
      - fast
-     - 1.384
-     - 0.142
-     - ``make clock-insertion``, 687a91e
+     - 1.388
+     - 0.196
+     - ``make clock-insertion``, cce65fb
    * - ``clk_fs2``
      - narrow
      - slow
-     - 3.440
-     - 0.215
-     - ``make clock-insertion``, 687a91e
+     - 3.235
+     - 0.306
+     - ``make clock-insertion``, cce65fb
    * - ``clk_fs2``
      - narrow
      - fast
-     - 1.385
-     - 0.142
-     - ``make clock-insertion``, 687a91e
+     - 1.388
+     - 0.196
+     - ``make clock-insertion``, cce65fb
 
 The MAC and scan port budgets count from the mean clock arrival at the block's registers, which sign-off measures.
 The spread is the largest distance of a port register's clock from that mean.
@@ -262,32 +295,32 @@ The spread is the largest distance of a port register's clock from that mean.
      - Source
    * - ``clk_fs``
      - full
-     - 3.216
-     - 2.018
-     - 1.346
-     - 0.040
-     - ``make signoff``, clocks, 687a91e
+     - 3.062
+     - 1.977
+     - 1.363
+     - 0.051
+     - ``make signoff``, clocks, cce65fb
    * - ``clk_fs2``
      - narrow
-     - 3.216
-     - 2.018
-     - 1.346
-     - 0.042
-     - ``make signoff``, clocks, 687a91e
+     - 3.063
+     - 1.977
+     - 1.363
+     - 0.049
+     - ``make signoff``, clocks, cce65fb
    * - ``clk_sys``
      - full, narrow
-     - 1.688
-     - 1.073
-     - 0.721
-     - 0.054
-     - ``make signoff``, clocks, 687a91e
+     - 1.604
+     - 1.004
+     - 0.652
+     - 0.057
+     - ``make signoff``, clocks, cce65fb
    * - ``clk_scan``
      - shift
-     - 3.588
-     - 2.256
-     - 1.507
-     - 0.340
-     - ``make signoff``, clocks, 687a91e
+     - 3.271
+     - 2.117
+     - 1.466
+     - 0.112
+     - ``make signoff``, clocks, cce65fb
 
 Port timing
 -----------
@@ -295,7 +328,8 @@ Port timing
 The block was signed off with the delays below, one set of constraints a mode, at the slow, typical and fast corners
 with 5% derates. Inputs are driven by an ``sg13g2_buf_4`` and outputs load 20 fF. The MAC streams cross the die, so
 the chip must buffer that route near the pins or time the outputs again with its own load. Slack is the worst of the
-group at the corner named, from the sign-off's timing.
+group at the corner named, from the sign-off's timing. Hold was repaired after routing with a margin of 0.15 ns in
+the flow's own timing.
 
 .. list-table::
    :header-rows: 1
@@ -311,58 +345,61 @@ group at the corner named, from the sign-off's timing.
      - full
      - 2.8 / 0.3
      - rising edge at ``clk_fs`` pin
-     - 2.902
-     - 0.610
-     - ``make signoff``, slack, 687a91e
+     - 2.695
+     - 0.527
+     - ``make signoff``, slack, cce65fb
    * - ``adc_data``
      - narrow
      - 5.6 / 0.3
      - rising edge at ``clk_fs2`` pin
-     - 7.876
-     - 0.610
-     - ``make signoff``, slack, 687a91e
+     - 7.671
+     - 0.526
+     - ``make signoff``, slack, cce65fb
    * - ``cmd_data``, ``cmd_valid``, ``rx_ready``
      - full, narrow
      - 13.0 / 0.0
      - mean ``clk_sys`` arrival
-     - 9.356
-     - 0.176
-     - ``make signoff``, slack, 687a91e
+     - 9.125
+     - 0.329
+     - ``make signoff``, slack, cce65fb
    * - ``cmd_ready``, ``rx_data``, ``rx_valid``
      - full, narrow
      - 11.7 / 0.0
      - mean ``clk_sys`` arrival
-     - 11.944
-     - 0.402
-     - ``make signoff``, slack, 687a91e
+     - 11.993
+     - 0.394
+     - ``make signoff``, slack, cce65fb
    * - ``scan_in``
      - shift
      - 10.0 / 0.0
      - mean ``clk_scan`` arrival
-     - 21.752
-     - 0.233
-     - ``make signoff``, slack, 687a91e
+     - 22.457
+     - 0.188
+     - ``make signoff``, slack, cce65fb
    * - ``scan_out``
      - shift
      - 10.0 / 0.0
      - mean ``clk_scan`` arrival
-     - 22.794
-     - 0.417
-     - ``make signoff``, slack, 687a91e
+     - 21.245
+     - 0.389
+     - ``make signoff``, slack, cce65fb
    * - functional ports
      - shift
      - 10.0 / 0.0
      - mean ``clk_scan`` arrival
-     - 23.344
-     - 0.182
-     - ``make signoff``, slack, 687a91e
+     - 23.293
+     - 0.320
+     - ``make signoff``, slack, cce65fb
    * - ``rst_smp_n``, ``rst_sys_n``
      - all
      - maximum delay 8.0
      - the pin, asynchronous
-     - 3.989
+     - 4.120
      - not timed
-     - ``make signoff``, slack, 687a91e
+     - ``make signoff``, slack, cce65fb
+
+The timer also takes the antenna diodes on the reset nets as endpoints of the maximum delay. The worst of them
+(3.786 ns, shift mode) is left out of the reset row, which gives the worst register or slice pin.
 
 The ADC delays are counted at the pins, so the chip must bring ``adc_data`` and its word clock to the block's pins
 with no more skew between them than the slack above. The data may become valid later than the maximum delay by the
@@ -440,29 +477,31 @@ smaller, and the sum of both levels bounds what it takes:
      - ``VSS``
      - Source
    * - drop in a slice
-     - 0.0315%
-     - 0.0418%
-     - ``make signoff``, ir (``corr_slice``), 687a91e
+     - 0.079%
+     - 0.090%
+     - ``make signoff``, ir (``corr_slice``), cce65fb
    * - drop in the top, with the slices as loads
-     - 0.0815%
-     - 0.0674%
-     - ``make signoff``, ir (``rxbb``), 687a91e
+     - 0.075%
+     - 0.077%
+     - ``make signoff``, ir (``rxbb``), cce65fb
    * - drop of the block, both levels
-     - 0.113%
-     - 0.109%
+     - 0.154%
+     - 0.167%
      - sum of the two rows above
    * - left to the chip of 3%
-     - 2.887%
-     - 2.891%
+     - 2.846%
+     - 2.833%
      - 3% less the row above
    * - power of the block, full-rate workload, typical corner
-     - 45.38 mW
+     - 153.8 mW
      -
-     - ``make signoff``, power (``rxbb``), 687a91e
-   * - power of one slice, its own run, typical corner
-     - 4.975 mW
+     - ``make signoff``, power (``rxbb``), cce65fb
+   * - power of one slice, its own workload, typical corner
+     - 31.98 mW
      -
-     - ``make signoff``, power (``corr_slice``), 687a91e
+     - ``make signoff``, power (``corr_slice``), cce65fb
+
+The top's power counts each slice with the 31.98 mW of its own workload run.
 
 Resets
 ------
@@ -604,10 +643,12 @@ running at the rate mux.
 Antennas
 --------
 
-Sign-off found no net that breaks an antenna rule at either level (``make signoff``, antenna, 687a91e). For each
-input, ``rxbb.lef`` gives the gate area that the pin reaches inside the block and the largest ratio already built up
-inside, and for each output the driver's diffusion area, so that the chip's router counts its own wire against them.
-The strict check reads the merged GDS and gives no credit for a driver's diffusion, only for a diode.
+Antenna diodes (``sg13g2_antennanp``) are placed at global routing beside every load whose net breaks the
+cumulative ratio with the driver's diffusion left out, and the router's own repair runs before them. Sign-off's
+antenna check, which takes the router's rules and counts a driver's diffusion, found no net that breaks a rule at
+either level (``make signoff``, antenna, cce65fb). For each input, ``rxbb.lef`` gives the gate area that the pin
+reaches inside the block and the largest ratio already built up inside, and for each output, or an input with a
+diode on its net inside, the diffusion area, so that the chip's router counts its own wire against them.
 
 .. list-table::
    :header-rows: 1
@@ -616,56 +657,78 @@ The strict check reads the merged GDS and gives no credit for a driver's diffusi
      - Gate area (um2)
      - Diffusion area (um2)
      - Largest ratio inside, and its layer
-     - Strict check, worst ratio
      - Source
    * - ``adc_data``
      - 0.109
-     -
-     - 194.1, TopMetal1
-     - not run
-     - ``rxbb.lef``, 687a91e; ``make rxbb-antenna``
+     - 
+     - 195.5, TopMetal1
+     - ``make rxbb-handoff`` (``rxbb.lef``), cce65fb
    * - ``clk_fs``, ``clk_fs2``
      - 0.640, 0.853
-     -
-     - 11.9, Metal3
-     - not run
-     - ``rxbb.lef``, 687a91e; ``make rxbb-antenna``
+     - 
+     - 11.5, Metal3
+     - ``make rxbb-handoff`` (``rxbb.lef``), cce65fb
    * - ``clk_scan``
      - 0.967
-     -
-     - 122.5, TopMetal1
-     - not run
-     - ``rxbb.lef``, 687a91e; ``make rxbb-antenna``
+     - 
+     - 97.2, Metal5
+     - ``make rxbb-handoff`` (``rxbb.lef``), cce65fb
    * - ``clk_sys``
      - 0.226
-     -
-     - 46.5, TopMetal1
-     - not run
-     - ``rxbb.lef``, 687a91e; ``make rxbb-antenna``
+     - 2.015, on Metal5
+     - 822.0, Metal5
+     - ``make rxbb-handoff`` (``rxbb.lef``), cce65fb
    * - ``rst_smp_n``, ``rst_sys_n``
-     - 0.725
-     -
-     - 9.9, Metal3
-     - not run
-     - ``rxbb.lef``, 687a91e; ``make rxbb-antenna``
+     - 1.451, 0.725
+     - 
+     - 10.3, Metal3
+     - ``make rxbb-handoff`` (``rxbb.lef``), cce65fb
    * - ``cmd_data``, ``cmd_valid``, ``rx_ready``
      - 0.109 to 0.213
-     -
+     - 
      - 55.4, Metal3
-     - not run
-     - ``rxbb.lef``, 687a91e; ``make rxbb-antenna``
+     - ``make rxbb-handoff`` (``rxbb.lef``), cce65fb
    * - ``scan_mode``, ``scan_en``, ``scan_in``
      - 0.109 to 0.588
-     -
-     - 131.4, TopMetal1
-     - not run
-     - ``rxbb.lef``, 687a91e; ``make rxbb-antenna``
+     - 
+     - 178.8, TopMetal1
+     - ``make rxbb-handoff`` (``rxbb.lef``), cce65fb
    * - ``cmd_ready``, ``rx_data``, ``rx_valid``, ``scan_out``
-     -
-     - 0.677 to 0.709
-     -
-     - not run
-     - ``rxbb.lef``, 687a91e; ``make rxbb-antenna``
+     - 
+     - 0.709
+     - 
+     - ``make rxbb-handoff`` (``rxbb.lef``), cce65fb
+
+The strict check reads the merged GDS with the kit's antenna rules, but gives no credit for a driver's diffusion,
+only for a diode joined to the gate through the layer checked or the ones below. The limits are the kit's, 200
+without a diode and 20,000 with one for the cumulative metal ratio. The slice passes it. The top does not, because
+clock tree nets, nets rebuilt by the hold repair after detailed routing and nets whose routed metal exceeds the
+global route's estimate have no diode beside their gates yet. This is a known miss of the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Nets over a limit
+     - Worst ratio without a diode, and its layer
+     - Worst ratio with a diode, and its layer
+     - Result
+     - Source
+   * - ``corr_slice``
+     - 0
+     - 182.6, Metal3 to TopMetal2
+     - 564.1, Metal5 to TopMetal2
+     - pass
+     - ``make corr_slice-antenna``, cce65fb
+   * - ``rxbb``, the slices included
+     - 86
+     - 1,505.2, Metal5 to TopMetal2
+     - 1,610.8, Metal5 to TopMetal2
+     - fail
+     - ``make rxbb-antenna``, cce65fb
+
+The via ratios stay far below their limits at both levels (at most 3.7 of 20 without a diode and 2.3 of 500 with
+one).
 
 Metal fill and density
 ----------------------
@@ -723,7 +786,9 @@ block's timing slack, so the chip's fill must keep the kit's fill spacing to sig
 Views
 -----
 
-``make views`` writes the top's views to ``build/rxbb/handoff/`` and the slice's to ``build/corr_slice/views/``.
+``make rxbb-handoff`` writes the top's views to ``build/rxbb/handoff/``, with copies of the slice's abstract and
+timing models, and lists every file with its source and checksum in ``MANIFEST.rst``. A file of no hand-off rule in
+that folder stops the target. ``make corr_slice-views`` writes the slice's own views to ``build/corr_slice/views/``.
 
 .. list-table::
    :header-rows: 1
@@ -732,57 +797,81 @@ Views
      - File
      - Built from
      - Mode and corner
-     - Source
-   * - slice abstract
-     - ``corr_slice.lef``
-     - the slice's final database; signal pins on the south edge, supply pins on TopMetal1, Metal1 to TopMetal1 closed
-     -
-     - ``make corr_slice-views``, 687a91e
-   * - slice timing models
-     - ``corr_slice_slow.lib``, ``corr_slice_typ.lib``, ``corr_slice_fast.lib``
-     - the slice's final database and parasitics, with the flow constraints of the slice less drivers and derates
-     - all three clocks; slow, typical, fast
-     - ``make corr_slice-views``, 687a91e
-   * - top GDS
+   * - GDS
      - ``rxbb.gds``
      - the top's final DEF, merged with the slice's GDS and the kit's cell and memory layouts
      -
-     - ``make rxbb-handoff``, 687a91e
-   * - top abstract
+   * - abstract
      - ``rxbb.lef``
-     - the top's final database; Metal1 to TopMetal2 closed
+     - the top's final database, Metal1 to TopMetal2 closed
      -
-     - ``make rxbb-handoff``, 687a91e
    * - netlist
      - ``rxbb.v``
      - the top's final database, the slices as blocks
      -
-     - ``make rxbb-handoff``, 687a91e
    * - parasitics
-     - ``rxbb.spef``
-     - the flow's extraction of the routed top with the flow platform's nominal rules
-     - nominal; sign-off scales its capacitance by 1.12 (slow) and 0.88 (fast)
-     - ``make rxbb-handoff``, 687a91e
-   * - timing models
-     - ``rxbb_slow.lib``, ``rxbb_typ.lib``, ``rxbb_fast.lib``
-     - the top's final database and parasitics, with the full-rate constraints less drivers and derates
-     - full only; slow, typical, fast
-     - ``make rxbb-handoff``, 687a91e
-   * - constraints
-     - ``rxbb_full.sdc``, ``rxbb_narrow.sdc``, ``rxbb_shift.sdc``
-     - copies of the sign-off constraints, which take the MAC and scan references from the sign-off installation
-     - one a mode
-     - ``make rxbb-handoff``, 687a91e
-   * - switching simulation
-     - ``build/switch/``
-     - the rate mux cut from the routed netlist, with delays of the three corners
+     - ``rxbb_slow.spef``, ``rxbb_typ.spef``, ``rxbb_fast.spef``
+     - the flow's extraction of the routed top with the kit's nominal rules, capacitance scaled by 1.12, 1 and 0.88
      - slow, typical, fast
-     - ``make rate-mux-switch``, 687a91e
+   * - constraints
+     - ``rxbb_{full,narrow,shift}_{slow,typ,fast}.sdc``
+     - the mode's constraints, resolved on the final database with the corner's tree and SPEF into plain SDC
+     - each mode at each corner
+   * - timing models
+     - ``rxbb_{full,narrow,shift}_{slow,typ,fast}.lib``
+     - the final database and the corner's SPEF, with the SDC of the same mode and corner less drivers and derates
+     - each mode at each corner
+   * - slice abstract and timing models
+     - ``corr_slice.lef``, ``corr_slice_slow.lib``, ``corr_slice_typ.lib``, ``corr_slice_fast.lib``
+     - copies of the slice's views, from its final database and parasitics
+     - all modes; slow, typical, fast
+   * - list of files
+     - ``MANIFEST.rst``
+     - the commit, the sources' checksums and the results of the checks below
+     -
 
-At commit 687a91e the timing models hold the full-rate arcs only, with ``scan_mode`` and ``scan_en`` at 0. Against
-``clk_fs2`` they carry only the rate mux's own synchronizer, and they have no arcs for ``clk_scan``, ``scan_in`` or
-``scan_out``. The constraints source a script of the sign-off installation for the MAC and scan port references,
-so a timing tool without it stops at that line.
+The constraints are standalone. The MAC and scan port budgets, which count from the mean clock arrival, are written
+with the clock pin of one register as their reference pin (``-reference_pin``), chosen on that corner's tree, so
+each SDC holds for its own corner only. The full and
+narrow models carry the ADC arcs against ``clk_fs`` and ``clk_fs2`` and the MAC arcs against ``clk_sys``. The shift
+models carry ``scan_in``, ``scan_out`` and the functional inputs against ``clk_scan``. The resets are bounded by
+``set_max_delay`` alone and have no arc.
+
+Each SDC and model was read with the netlist and the SPEF of its corner in a fresh timing session, which checks that
+every port of the mode has its arc and times the block once more. Every check passed
+(``make rxbb-handoff``, cce65fb, 2026-12-23):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup slack, slow (ns)
+     - Setup slack, typical (ns)
+     - Setup slack, fast (ns)
+     - Hold slack, slow (ns)
+     - Hold slack, typical (ns)
+     - Hold slack, fast (ns)
+   * - full
+     - 1.123
+     - 3.032
+     - 3.284
+     - 0.287
+     - 0.263
+     - 0.166
+   * - narrow
+     - 3.071
+     - 3.348
+     - 3.502
+     - 0.287
+     - 0.263
+     - 0.166
+   * - shift
+     - 3.071
+     - 3.348
+     - 3.502
+     - 0.287
+     - 0.245
+     - 0.166
 
 Estimates
 ---------
@@ -791,11 +880,14 @@ These figures rest on an abstract or a model of a slice, and are estimates:
 
 - The top's sign-off timing, its port slacks and the top's timing models take each slice from its timing model, not
   flat. The flat checks (``make flat-timing``, ``make clock-insertion``) confirm them at the slow and fast corners.
-- The insertion and skew from ``flow/rxbb_clocks.tcl`` take each slice's own tree from its timing model, at every
+  The flat worst setup slack is 1.123 ns (full mode, slow corner) and the worst hold slack 0.087 ns (fast corner,
+  inside a slice, every mode).
+- The insertion and skew from ``make rxbb-clocks`` take each slice's own tree from its timing model, at every
   corner. At the typical corner no flat figure exists.
-- The top's static drop and power count each slice with the power of its own run (Supplies), and the activity comes
-  from a simulation without cell delays, so glitch power is left out.
+- The top's static drop and power count each slice with the 31.98 mW of its own workload run (Supplies), and the
+  activity comes from a simulation without cell delays, so glitch power is left out.
 - The top's DRC and LVS take each slice as clean from its own run, and the memories as the kit's black boxes.
+- The switching simulation runs the slices as their RTL, and judges the sample clock up to the tree root only.
 
 Every memory has the kit's slow, typical and fast timing models, so no figure rests on a typical-only SRAM model.
 Power and clock slew are measured at the typical corner only.

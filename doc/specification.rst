@@ -396,8 +396,11 @@ The half period of ``clk_fs`` is 4.006 ns, 6 ps above the 4.0 ns pulse limit. Th
 that their fall and rise delays cancel to within 5 ps at every corner. ``clk_fs`` enters the OR on its A pin, and the
 output stage is a NAND with one input tied high followed by an inverter, which from the Liberty tables gives a fall
 minus rise of -3.6 to +2.7 ps on the ``clk_fs`` path at the three corners, where no single buffer came within 8 ps.
-The switching simulation runs with annotated delays at the three corners and reports the narrowest high and low
-pulse at the mux output.
+The sample scan mux that follows falls up to 29 ps later than it rises, so a second NAND with one input tied high and
+an inverter stand ahead of it and cancel that, and the mux drives only a fixed buffer beside it, which starts the
+tree. The switching simulation drives each switch through the command stream, runs with annotated delays at the
+three corners, and judges the narrowest high and low pulse both at the rate mux output and at the root of the
+sample tree.
 
 A scan mux after the rate mux, and one at the root of the system tree, select ``clk_scan`` while ``scan_mode`` is high.
 Sign-off times each mode (``full``, ``narrow``, ``shift``) with its own constraints and case analysis on the mux

@@ -164,5 +164,51 @@ something has its own record.
      - 240,340 and 433,455
      - `Top sign-off <rxbb_signoff.rst>`_
 
+   * - ``rxbb`` root buffer and balance pair beside the scan mux, hold margin 0.1
+     - sign-off timing, PASS
+     - +1.220
+     - 0
+     - +0.029
+     - 0
+     - not run
+     - not recorded
+     - `Sample clock at the tree root <rxbb_tree_root_pulse.rst>`_
+   * - ``rxbb`` the same, hold margin 0.15 after routing, recorded
+     - sign-off, PASS
+     - +1.220
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 450,150
+     - `Sample clock at the tree root <rxbb_tree_root_pulse.rst>`_
+   * - ``corr_slice`` own bench as design bench, release bars
+     - sign-off, PASS with ``--release``
+     - +1.242
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 240,340
+     - no record; the bench change is in the commit that made it
+   * - ``corr_slice`` and ``rxbb`` with diodes at global route, recorded
+     - sign-off, PASS at both levels; strict antenna check of the top FAIL (86 nets)
+     - +1.244 and +1.103
+     - 0
+     - +0.090 and +0.099
+     - 0
+     - 0
+     - 241,332 and 466,970
+     - `Antennas under the kit's strict rule <rxbb_antenna.rst>`_
+   * - ``corr_slice`` and ``rxbb``, ``make signoff`` on a clean checkout of d2a0ead (release 1.0)
+     - sign-off with ``--release``, PASS at both levels; 16 of 17 own checks, strict antenna check of the top FAIL (86 nets)
+     - +1.244 and +1.103
+     - 0
+     - +0.090 and +0.099
+     - 0
+     - 0
+     - 241,332 and 466,970
+     - this table and ``README.rst``
+
 ``signoff.csv`` beside this file is written by ``signoff run --record`` and holds the main figures of
 the last recorded sign-off run of each level.
