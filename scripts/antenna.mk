@@ -27,27 +27,35 @@ corr_slice-antenna: $(ANTENNA_SCRIPTS)
 	$(antenna_derive)
 	$(antenna_check) $(ANTENNA_DECK) $(ANTENNA_SLICE_GDS) corr_slice $(ANTENNA_BUILD)/corr_slice
 
-# test layouts and the exit status that each must give, 1 for violations
-ANTENNA_CASES := antenna_bare:1 antenna_protected:0 antenna_late_diode:1
+# test layouts, the exit status that each must give (1 for violations) and the rule that it must break
+ANTENNA_CASES := antenna_bare:1:Ant.b_Metal2 antenna_driver_low:0 antenna_driver_high:1:Ant.b_Metal2 \
+    antenna_protected:0 antenna_late_diode:1:Ant.b_Metal2
 ANTENNA_CASE_DIR := $(ANTENNA_BUILD)/cases
 
-# The kit's own deck must pass the bare case, since it counts the driver as a diode. A cut report
-# and a deck that is already strict must be refused.
+# The kit's own deck must pass the driver joined through Metal3, since it joins the whole net
+# before it looks. A cut report and a deck that is already strict must be refused.
 antenna-cases: $(ANTENNA_SCRIPTS) tests/antenna/antenna_cases.py
 	$(antenna_derive)
 	$(PYTHON_EXE) tests/antenna/antenna_cases.py --output $(ANTENNA_CASE_DIR)
 	for case in $(ANTENNA_CASES); do \
-	    name=$${case%:*}; \
+	    name=$${case%%:*}; \
+	    expected=$${case#*:}; \
+	    rule=$${expected#*:}; \
+	    expected=$${expected%%:*}; \
 	    $(antenna_check) $(ANTENNA_DECK) $(ANTENNA_CASE_DIR)/$$name.gds $$name $(ANTENNA_CASE_DIR)/$$name \
 	        > $(ANTENNA_CASE_DIR)/$$name.txt 2>&1; \
 	    status=$$?; \
 	    grep -H '^ANTENNA\|^violation' $(ANTENNA_CASE_DIR)/$$name.txt; \
-	    test $$status -eq $${case#*:} || { echo "antenna-cases: $$name ended with $$status"; exit 1; }; \
+	    test $$status -eq $$expected || { echo "antenna-cases: $$name ended with $$status"; exit 1; }; \
+	    if [ $$expected -eq 1 ]; then \
+	        grep -q "^violation.* $$rule " $(ANTENNA_CASE_DIR)/$$name.txt \
+	            || { echo "antenna-cases: $$name does not break $$rule"; exit 1; }; \
+	    fi; \
 	done
-	$(antenna_check) $(ANTENNA_KIT_DECK) $(ANTENNA_CASE_DIR)/antenna_bare.gds antenna_bare \
-	    $(ANTENNA_CASE_DIR)/kit_antenna_bare --kit-deck > $(ANTENNA_CASE_DIR)/kit_antenna_bare.txt 2>&1 \
-	    || { cat $(ANTENNA_CASE_DIR)/kit_antenna_bare.txt; echo "antenna-cases: the kit's deck fails the bare case"; exit 1; }
-	grep -H '^ANTENNA' $(ANTENNA_CASE_DIR)/kit_antenna_bare.txt
+	$(antenna_check) $(ANTENNA_KIT_DECK) $(ANTENNA_CASE_DIR)/antenna_driver_high.gds antenna_driver_high \
+	    $(ANTENNA_CASE_DIR)/kit_antenna_driver_high --kit-deck > $(ANTENNA_CASE_DIR)/kit_antenna_driver_high.txt 2>&1 \
+	    || { cat $(ANTENNA_CASE_DIR)/kit_antenna_driver_high.txt; echo "antenna-cases: the kit's deck fails the late driver"; exit 1; }
+	grep -H '^ANTENNA' $(ANTENNA_CASE_DIR)/kit_antenna_driver_high.txt
 	head -c 4000 $(ANTENNA_CASE_DIR)/antenna_bare/antenna.lyrdb > $(ANTENNA_CASE_DIR)/cut.lyrdb
 	python3 scripts/antenna_report.py --report $(ANTENNA_CASE_DIR)/cut.lyrdb --top antenna_bare; \
 	    test $$? -eq 2 || { echo "antenna-cases: the cut report was not refused"; exit 1; }

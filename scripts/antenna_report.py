@@ -128,11 +128,13 @@ def judge():
 
     nets, worst_at = read_items(root)
 
+    # worst ratio of every rule, and the nets that break it
     if worst:
-        print(f"{'rule':<18} {'limit':>8} {'worst':>10}  net at")
+        print(f"{'rule':<18} {'limit':>8} {'worst':>10} {'nets':>6}  net at")
     for rule, ratio in worst.items():
         at = where(*worst_at[rule]) if rule in worst_at else "-"
-        print(f"{rule:<18} {limits[rule]:>8.0f} {'none' if ratio is None else figure(ratio):>10}  {at}")
+        count = sum(1 for net in nets.values() if rule in net["rules"])
+        print(f"{rule:<18} {limits[rule]:>8.0f} {'none' if ratio is None else figure(ratio):>10} {count:>6}  {at}")
 
     # violations, the worst first, one line a net
     violations = sorted(nets.values(), key=lambda net: -max(ratio or 0.0 for ratio in net["rules"].values()))
@@ -149,11 +151,11 @@ def judge():
         if diode is None:
             note = ""
         elif not diode:
-            note = ", no diode on the net"
+            note = ", no diffusion on the net"
         elif first.startswith(("Ant.b", "Ant.d")):
-            note = f", a diode on the net joined only above {STEPS[first][0]}"
+            note = f", a driver or diode on the net joined only above {STEPS[first][0]}"
         else:
-            note = ", with a diode"
+            note = ", with a driver or diode"
         print(f"violation at {where(net['cell'], net['location'])}, {len(net['gates'])} gates, {layers}: {ratios}{note}")
         rows.append((net["cell"], f"{net['location'][0]:.3f}", f"{net['location'][1]:.3f}", str(len(net["gates"])),
                      first, layers, ratios, "" if diode is None else str(int(diode))))

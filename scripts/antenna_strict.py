@@ -7,10 +7,12 @@ parser.add_argument("--deck", required=True, help="the kit's antenna deck")
 parser.add_argument("--output", required=True)
 arguments = parser.parse_args()
 
-# The kit flags a net as protected when any diffusion of more than 0.16 um2 is on it, anywhere,
-# so a driver joined only through TopMetal2 protects the gate at Metal1 already. Here only the
-# diode layers (diffusion under the diode recognition layer) count, and a diode protects a layer
-# only when it is joined through that layer or the ones below it.
+# The kit counts any contacted diffusion of more than 0.16 um2 on a gate's net as its protection,
+# a driver's drain included, but it joins the net through every layer up to TopMetal2 before it
+# looks, so a driver or diode that only a higher metal joins protects the gate at Metal1 already.
+# Here the same diffusion protects a layer only when it is joined through that layer or the ones
+# below it, which is the order in which the layers are etched. The layout rules (section 7.1,
+# Antenna Rules) name the driver's output at a low metal level as a protection, as the deck does.
 FLAG = "diode_#{ratio_name}"
 STEP_FLAG = "diode_#{step[:add] || ratio}"
 edits = [
@@ -18,13 +20,8 @@ edits = [
         "diode flag of each layer, with the net as it stands when that layer is etched",
         """{ var => eval(layer.to_s) },
     "put('#{ratio_name}', area(#{var}) / area)\"""",
-        f"""{{ var => eval(layer.to_s), 'dn' => dantenna, 'dp' => dpantenna }},
-    "put('#{{ratio_name}}', area(#{{var}}) / area); put('{FLAG}', area(dn) + area(dp) > 0.16 ? 1 : 0)\"""",
-    ),
-    (
-        "diode on the whole net, kept for the report only",
-        """evaluate_nets(gate, { 'd' => diode }, "put('has_diode', area(d) > 0.16 ? 1 : 0)")""",
-        """evaluate_nets(gate, { 'dn' => dantenna, 'dp' => dpantenna }, "put('has_diode', area(dn) + area(dp) > 0.16 ? 1 : 0)")""",
+        f"""{{ var => eval(layer.to_s), 'd' => diode }},
+    "put('#{{ratio_name}}', area(#{{var}}) / area); put('{FLAG}', area(d) > 0.16 ? 1 : 0)\"""",
     ),
 ]
 for flag, ratio in (("0", "ant_b_ratio"), ("1", "ant_e_ratio"), ("0", "ant_d_ratio"), ("1", "ant_f_ratio")):

@@ -18,6 +18,7 @@ METAL3 = (30, 0)
 # pin centres from the cells' LEF, in um from the cell origin
 INVERTER_INPUT = (0.4675, 1.685)
 INVERTER_OUTPUT = (0.97, 1.685)
+BUFFER_OUTPUT = (1.505, 1.685)
 DIODE_PIN = (0.7275, 0.865)
 
 WIRE = 0.2
@@ -87,12 +88,33 @@ def diode(case, x):
     return pin
 
 
+def load_wire(case):
+    # the load's input with 500 um of Metal2 towards the split
+    load = (LOAD_X + INVERTER_INPUT[0], INVERTER_INPUT[1])
+    case.place("sg13g2_inv_1", LOAD_X)
+    case.via(VIA1, METAL1, METAL2, *load)
+    case.wire(METAL2, SPLIT_X, load[1], load[0], load[1])
+    return load
+
+
 os.makedirs(arguments.output, exist_ok=True)
 
-# no diode: the driver's diffusion is the only discharge path
+# a gate with its wire and nothing else on the net
 bare = Case("antenna_bare")
-route(bare)
+load_wire(bare)
 print(bare.write(arguments.output))
+
+# a buffer drives the same wire, joined on Metal1 and Metal2
+driven = Case("antenna_driver_low")
+load = load_wire(driven)
+driven.place("sg13g2_buf_1", SPLIT_X - BUFFER_OUTPUT[0])
+driven.via(VIA1, METAL1, METAL2, SPLIT_X, BUFFER_OUTPUT[1])
+print(driven.write(arguments.output))
+
+# the driver is joined only through Metal3, so the load's Metal2 is etched unprotected
+high = Case("antenna_driver_high")
+route(high)
+print(high.write(arguments.output))
 
 # a diode beside the load, joined on Metal2
 protected = Case("antenna_protected")
@@ -102,7 +124,7 @@ protected.wire(METAL2, load[0], load[1], pin[0], load[1])
 protected.wire(METAL2, pin[0], pin[1], pin[0], load[1])
 print(protected.write(arguments.output))
 
-# a diode beside the driver, joined only on Metal3, so that the load's Metal2 is etched unprotected
+# a diode beside the driver, joined only on Metal3, which comes too late for the Metal2 below
 late = Case("antenna_late_diode")
 route(late)
 pin = diode(late, DRIVER_X - 3.0)
