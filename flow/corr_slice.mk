@@ -40,7 +40,7 @@ CORR_SLICE_CORNERS := LIBS= SLOW_LIBS='$(CORR_SLICE_LIBS_slow)' FAST_LIBS='$(COR
 CORR_SLICE_CTS := CTS_CLUSTER_SIZE=8 CTS_BUF_DISTANCE=600 CTS_MAX_SKEW=0.05 SETUP_MARGIN=0.1 HOLD_MARGIN=0.1
 
 CORR_SLICE_GLOBAL_ROUTE := METAL1_ADJUSTMENT=0.9 METAL2_ADJUSTMENT=0.65 METAL3_ADJUSTMENT=0.5 UPPER_ADJUSTMENT=0.15 \
-    SETUP_MARGIN=0.1 HOLD_MARGIN=0.1 ANTENNA_MARGIN=10 MAX_FANOUT=8
+    SETUP_MARGIN=0.1 HOLD_MARGIN=0.1 ANTENNA_MARGIN=10
 
 # a failing step shows the end of its log
 corr_slice_log = > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
@@ -76,13 +76,13 @@ $(CORR_SLICE_BUILD)/6_cts.odb: $(CORR_SLICE_BUILD)/5_detail_place.odb flow/corr_
 	$(CORR_SLICE_LAYOUT) $(CORR_SLICE_CORNERS) $(CORR_SLICE_CTS) STAGE_IN=$< STAGE_OUT=$(basename $@) \
 	    $(call pnr,flow/corr_slice_cts.tcl) $(call corr_slice_log,$(basename $@).log)
 
-$(CORR_SLICE_BUILD)/7_global_route.odb: $(CORR_SLICE_BUILD)/6_cts.odb flow/corr_slice_global_route.tcl flow/strict_antennas.tcl \
+$(CORR_SLICE_BUILD)/7_global_route.odb: $(CORR_SLICE_BUILD)/6_cts.odb flow/corr_slice_global_route.tcl \
     flow/open_corners.tcl flow/open_design.tcl
 	$(CORR_SLICE_LAYOUT) $(CORR_SLICE_CORNERS) $(CORR_SLICE_GLOBAL_ROUTE) STAGE_IN=$< STAGE_OUT=$(basename $@) \
 	    $(call pnr,flow/corr_slice_global_route.tcl) $(call corr_slice_log,$(basename $@).log)
 
 $(CORR_SLICE_BUILD)/8_detail_route.odb: $(CORR_SLICE_BUILD)/7_global_route.odb flow/corr_slice_route.tcl flow/open_corners.tcl flow/open_design.tcl
-	$(CORR_SLICE_LAYOUT) $(CORR_SLICE_CORNERS) STAGE_IN=$< STAGE_OUT=$(basename $@) \
+	$(CORR_SLICE_LAYOUT) $(CORR_SLICE_CORNERS) ANTENNA_MARGIN=10 STAGE_IN=$< STAGE_OUT=$(basename $@) \
 	    $(call pnr,flow/corr_slice_route.tcl) $(call corr_slice_log,$(basename $@).log)
 
 $(CORR_SLICE_BUILD)/final.odb: $(CORR_SLICE_BUILD)/8_detail_route.odb flow/corr_slice_finish.tcl flow/open_corners.tcl flow/open_design.tcl

@@ -1,6 +1,5 @@
 set ::clock_tree_built 1
 source [file dirname [info script]]/open_corners.tcl
-source [file dirname [info script]]/strict_antennas.tcl
 
 # routing capacity by layer: Metal2 kept light, since crowding it slows detailed routing most,
 # and Metal1 left to the rails and cell pins
@@ -23,7 +22,6 @@ global_route -end_incremental
 # antennas, with the diodes placed and routed at once
 global_route -start_incremental
 repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_MARGIN)
-add_strict_diodes sg13g2_antennanp $::env(ANTENNA_MARGIN) $::env(MAX_FANOUT)
 detailed_placement
 global_route -end_incremental
 check_antennas -report_file $::env(STAGE_OUT).antenna.rpt

@@ -3,7 +3,7 @@ define_corners slow fast
 foreach view $::env(SLOW_LIBS) { read_liberty -corner slow $view }
 foreach view $::env(FAST_LIBS) { read_liberty -corner fast $view }
 source [file dirname [info script]]/open_design.tcl
-set_extraction_rules_file $::env(RCX_RULES)
+use_extraction_rules $::env(RCX_RULES)
 
 # no repair may use cells that serve only fill, test or other flows
 set_dont_use $::env(DONT_USE)

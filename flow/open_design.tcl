@@ -1,4 +1,5 @@
 set_thread_count 4
+source $::env(PNR_HOOKS)
 
 foreach view $::env(LEFS) { read_lef $view }
 foreach view $::env(LIBS) { read_liberty $view }

@@ -52,11 +52,11 @@ RXBB_CTS := CTS_CLUSTER_SIZE=8 CTS_MAX_SKEW=0.1 SCAN_BRANCH_CELL=sg13g2_dlygate4
     SETUP_MARGIN=0.1 HOLD_MARGIN=0.1
 
 RXBB_GLOBAL_ROUTE := METAL2_ADJUSTMENT=0.4 METAL3_ADJUSTMENT=0.3 UPPER_ADJUSTMENT=0.1 \
-    SETUP_MARGIN=0.1 HOLD_MARGIN=0.1 ANTENNA_CELL=sg13g2_antennanp ANTENNA_MARGIN=10 MAX_FANOUT=8
+    SETUP_MARGIN=0.1 HOLD_MARGIN=0.1 ANTENNA_CELL=sg13g2_antennanp ANTENNA_MARGIN=10
 
 # the repair after routing reads nominal wires, and sign-off reads the minimum RC at the fast
 # corner: a margin of 0.1 ns here left 29 ps of hold in sign-off, and 0.15 ns leaves 77 ps
-RXBB_ROUTE := ROUTE_THREADS=4 SETUP_MARGIN=0.05 HOLD_MARGIN=0.15
+RXBB_ROUTE := ROUTE_THREADS=4 SETUP_MARGIN=0.05 HOLD_MARGIN=0.15 ANTENNA_CELL=sg13g2_antennanp ANTENNA_MARGIN=10
 
 RXBB_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
@@ -106,9 +106,10 @@ $(RXBB_BUILD)/6_cts.odb: $(RXBB_BUILD)/5_detail_place.odb $(RXBB_LIBS_slow) $(RX
 	$(RXBB_LAYOUT) $(RXBB_CORNERS) $(RXBB_CTS) STAGE_IN=$< STAGE_OUT=$(basename $@) \
 	    $(call pnr,flow/rxbb_cts.tcl) $(call rxbb_log,$(basename $@).log)
 
-$(RXBB_BUILD)/7_global_route.odb: $(RXBB_BUILD)/6_cts.odb flow/rxbb_global_route.tcl flow/strict_antennas.tcl \
+$(RXBB_BUILD)/7_global_route.odb: $(RXBB_BUILD)/6_cts.odb $(RXBB_SLICE_VIEWS)/corr_slice.lef flow/rxbb_global_route.tcl \
     flow/open_corners.tcl flow/open_design.tcl
-	$(RXBB_LAYOUT) $(RXBB_CORNERS) $(RXBB_GLOBAL_ROUTE) STAGE_IN=$< STAGE_OUT=$(basename $@) \
+	$(RXBB_LAYOUT) $(RXBB_CORNERS) $(RXBB_GLOBAL_ROUTE) SLICE_LEF=$(RXBB_SLICE_VIEWS)/corr_slice.lef \
+	    STAGE_IN=$< STAGE_OUT=$(basename $@) \
 	    $(call pnr,flow/rxbb_global_route.tcl) $(call rxbb_log,$(basename $@).log)
 
 $(RXBB_BUILD)/8_detail_route.odb: $(RXBB_BUILD)/7_global_route.odb flow/rxbb_route.tcl flow/open_corners.tcl flow/open_design.tcl

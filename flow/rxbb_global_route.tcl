@@ -1,49 +1,53 @@
 set ::clock_tree_built 1
 source [file dirname [info script]]/open_corners.tcl
-source [file dirname [info script]]/strict_antennas.tcl
 
+# The slice in the database is the abstract of its placed layout, which has no antenna values, so
+# the router would see neither the gates behind its inputs nor the drivers behind its outputs.
+# Each pin takes the values of the routed slice's abstract.
 set db [ord::get_db]
-set block [ord::get_db_block]
-set dbu [$block getDefUnits]
-
-# The slice's abstract in the database carries no antenna values, so the antenna check sees
-# neither the gates behind its inputs nor the drivers behind its outputs. A diode goes beside each
-# slice input and beside each gate that a slice output drives.
-set diode [$db findMaster $::env(ANTENNA_CELL)]
-set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
-set diodes 0
-proc add_diode {net x y} {
-    set cell [odb::dbInst_create $::block $::diode "slice_antenna_$::diodes"]
-    # a port net is kept from repair, but takes its diode
-    set kept [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    [$cell findITerm A] connect $net
-    $net setDoNotTouch $kept
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
-    incr ::diodes
-}
-foreach slice [$block getInsts] {
-    if {[[$slice getMaster] getName] ne "corr_slice"} continue
-    set slice_bottom [[$slice getBBox] yMin]
-    foreach iterm [$slice getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
-        if {[$iterm isInputSignal]} {
-            lassign [$iterm getAvgXY] found x y
-            add_diode $net $x [expr {$slice_bottom - $halo}]
-            continue
-        }
-        foreach load [$net getITerms] {
-            set inst [$load getInst]
-            if {$inst eq $slice || ![$load isInputSignal] || [[$inst getMaster] isBlock]} continue
-            add_diode $net {*}[$inst getLocation]
-        }
+set tech [$db getTech]
+set slice [$db findMaster corr_slice]
+set lef [open $::env(SLICE_LEF)]
+set pin ""
+set pins 0
+foreach line [split [read $lef] \n] {
+    set words [string map {";" ""} [string trim $line]]
+    lassign $words keyword value on layer_name
+    if {$keyword eq "PIN"} {
+        set pin [$slice findMTerm $value]
+        if {$pin eq "NULL"} { error "slice pin $value of $::env(SLICE_LEF) is not in the database" }
+        set model NULL
+        incr pins
+        continue
+    }
+    if {$keyword eq "END" && $pin ne ""} {
+        if {$value eq [$pin getName]} { set pin "" }
+        continue
+    }
+    if {$pin eq "" || ![string match ANTENNA* $keyword]} continue
+    if {$keyword eq "ANTENNAMODEL"} {
+        if {$value ne "OXIDE1"} { error "antenna model $value on [$pin getName]" }
+        set model [$pin createDefaultAntennaModel]
+        continue
+    }
+    if {$on ne "LAYER"} { error "$keyword without a layer on [$pin getName]" }
+    set layer [$tech findLayer $layer_name]
+    switch $keyword {
+        ANTENNAPARTIALMETALAREA { $pin addPartialMetalAreaEntry $value $layer }
+        ANTENNAPARTIALMETALSIDEAREA { $pin addPartialMetalSideAreaEntry $value $layer }
+        ANTENNAPARTIALCUTAREA { $pin addPartialCutAreaEntry $value $layer }
+        ANTENNADIFFAREA { $pin addDiffAreaEntry $value $layer }
+        ANTENNAGATEAREA { $model addGateAreaEntry $value $layer }
+        ANTENNAMAXAREACAR { $model addMaxAreaCAREntry $value $layer }
+        ANTENNAMAXSIDEAREACAR { $model addMaxSideAreaCAREntry $value $layer }
+        ANTENNAMAXCUTCAR { $model addMaxCutCAREntry $value $layer }
+        default { error "unknown antenna value $keyword on [$pin getName]" }
     }
 }
-puts "$diodes diodes at the slice edges"
-global_connect
-detailed_placement
+close $lef
+if {$pins != [llength [$slice getMTerms]]} {
+    error "$pins pins in $::env(SLICE_LEF), [llength [$slice getMTerms]] in the database"
+}
 
 # routing capacity by layer: Metal2 kept light, since crowding it slows detailed routing most
 set_global_routing_layer_adjustment Metal2 $::env(METAL2_ADJUSTMENT)
@@ -64,7 +68,6 @@ global_route -end_incremental
 # antennas, with the diodes placed and routed at once
 global_route -start_incremental
 repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
-add_strict_diodes $::env(ANTENNA_CELL) $::env(ANTENNA_MARGIN) $::env(MAX_FANOUT)
 detailed_placement
 global_route -end_incremental
 check_antennas -report_file $::env(STAGE_OUT).antenna.rpt
