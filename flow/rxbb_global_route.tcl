@@ -56,10 +56,11 @@ set_global_routing_layer_adjustment Metal4-TopMetal1 $::env(UPPER_ADJUSTMENT)
 
 global_route -verbose -congestion_report_file $::env(STAGE_OUT).congestion.rpt
 
-# repair on routed wires, then route what changed
+# Repair on routed wires, then route what changed. Sign-off reads 1.12 times the extracted
+# capacitance at the slow corner, so loads keep that share of each limit in hand.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
