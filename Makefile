@@ -4,6 +4,7 @@ include flow/corr_slice.mk
 include flow/rxbb.mk
 include flow/rxbb_handoff.mk
 include scripts/timing.mk
+include scripts/path_classes.mk
 include scripts/checks.mk
 include scripts/switch.mk
 include scripts/latency.mk

@@ -71,7 +71,7 @@ $(FLAT_BUILD)/extracted/%.spef: scripts/flat_timing.tcl flat-fresh
 
 # one session for each mode and corner, which also reads the sample tree in full and narrow; the
 # scaled copies of the parasitics go with the session
-$(FLAT_RUN)/%.timing.rpt: $(FLAT_INPUTS) $(FLAT_MODES:%=constraints/rxbb_%.sdc) scripts/flat_timing.tcl \
+$(FLAT_RUN)/%.timing.rpt: $(FLAT_INPUTS) $(FLAT_MODES:%=constraints/rxbb_%.sdc) scripts/flat_timing.tcl scripts/flat_session.tcl \
         scripts/clock_insertion.tcl scripts/timing.mk
 	mkdir -p $(@D)
 	rm -f $(FLAT_RUN)/$*.timing.rpt $(FLAT_RUN)/$*.clock.rpt
