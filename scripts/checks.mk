@@ -73,3 +73,15 @@ four-state: $(CHECKS_RTL) tests/four_state/four_state_tb.sv
 # the same on the placed netlists, where each scan_out is driven by the last flop of its chain
 rxbb-four-state: $(RXBB_SCAN_NETLIST) $(CORR_SLICE_SCAN_NETLIST) tests/four_state/four_state_tb.sv
 	$(call four_state,rxbb_four_state,$(wordlist 1,2,$^),simulate_netlist)
+
+# cells, diodes, hold buffers and cell area of both finished levels
+CENSUS_DIODE := sg13g2_antennanp
+
+.PHONY: census
+
+census: $(CORR_SLICE_BUILD)/final.odb $(RXBB_BUILD)/final.odb scripts/cell_census.tcl
+	for db in $(CORR_SLICE_BUILD)/final.odb $(RXBB_BUILD)/final.odb; do \
+	    CENSUS_DB=$$db CENSUS_DIODE=$(CENSUS_DIODE) $(call pnr,scripts/cell_census.tcl) > $$db.census.log 2>&1 \
+	        || { tail -n 20 $$db.census.log; exit 1; }; \
+	    grep '^census' $$db.census.log; \
+	done
