@@ -98,7 +98,8 @@ about 2 ps at the typical one.
 Before and after
 ----------------
 
-Narrowest pulse in ns, routed and extracted top, from ``make rate-mux-switch``:
+Narrowest pulse in ns, routed and extracted top, from ``make rate-mux-switch``. The later figures
+come from the layout of commit 950568f, which added the pair and the root buffer.
 
 .. list-table::
    :header-rows: 1
@@ -106,8 +107,8 @@ Narrowest pulse in ns, routed and extracted top, from ``make rate-mux-switch``:
    * - Corner
      - Rate mux output, 687a91e
      - Tree root, 687a91e
-     - Rate mux output, f2b0025
-     - Tree root, f2b0025
+     - Rate mux output, 950568f
+     - Tree root, 950568f
    * - slow
      - 4.0052
      - 3.9921
