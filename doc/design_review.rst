@@ -147,7 +147,7 @@ These cases were found by reading the signed-off layout of commit 687a91e agains
      - serious
      - A tied nand and a small inverter ahead of the scan mux cancel its fall delay, and a fixed buffer beside
        the mux starts the tree, so that the mux's load stays what the pair was sized for.
-     - ``make rate-mux-switch``, judged at the rate mux output and at the tree root: narrowest pulse 4.0029 ns at the tree root (typical corner) and 4.0033 ns at the rate mux output (fast corner) on the release layout (pass).
+     - ``make rate-mux-switch``, judged at the rate mux output and at the tree root: narrowest pulse 4.0028 ns at the tree root (typical corner) and 4.0033 ns at the rate mux output (fast corner) on the layout of release 1.1 (pass).
    * - R3-2
      - The switching simulation drove the rate copy flop's input directly, so the register path, the copy handshake
        across ``clk_sys`` and the select applied while idle were never simulated with delays.
@@ -167,15 +167,18 @@ These cases were found by reading the signed-off layout of commit 687a91e agains
      - The slice's abstract has no antenna values, and the kit's deck counts a driver that only a higher metal
        joins, so a net across a slice edge could break the antenna rule in the top's GDS while sign-off passed.
      - serious
-     - A diode goes beside each gate whose net breaks the ratio with drivers left out, at global route at both levels.
-     - ``make rxbb-antenna`` and ``make corr_slice-antenna``, the kit's antenna rules with the driver's
-       diffusion not counted: the slice passes; the top breaks the rule on 86 nets, worst 1505 on Metal5, mostly clock-tree nets and nets rebuilt by the last repair (open, in ``signoff/pending``).
+     - The top's router takes each slice pin's antenna values from the routed slice's abstract, and the router's
+       own repair places diodes, judging in layer order with the driver counted, at global route and again after
+       the last repair.
+     - ``make rxbb-antenna`` and ``make corr_slice-antenna``, the kit's antenna rules with a driver's or diode's
+       diffusion counted only where it is joined through the layer judged or those below: no net over a limit at
+       either level on the layout of release 1.1 (pass).
    * - R3-5
      - Hold at the top's fast corner was +0.064 ns, and after the new tree root +0.029 ns, since the last hold
        repair reads nominal wires where sign-off reads the minimum RC.
      - minor
      - The repair after routing keeps a hold margin of 0.15 ns.
-     - Sign-off, slack, and ``make flat-timing``: top +0.099 ns, slice +0.090 ns, flat +0.087 ns at the fast corner (pass).
+     - Sign-off, slack, and ``make flat-timing``: top +0.077 ns, slice +0.088 ns, flat +0.083 ns at the fast corner on the layout of release 1.1 (pass).
    * - R3-6
      - The hand-off SDCs sourced the sign-off installation's helper, and the timing model covered full rate only,
        with no arcs for the scan ports or ``clk_fs2``.

@@ -11,9 +11,9 @@ interface manual (Interface), and how the block is built in the specification.
    :width: 100%
 
 Each figure below is given with the make target or sign-off check that produced it and the commit of the layout.
-Every figure comes from the layout of commit cce65fb, except the scan chains and the metal density, which were
-last measured on the layout of commit 687a91e. A row whose source is ``make signoff`` comes from the
-sign-off command's run on that layout, and its check is named.
+Every figure comes from one ``make signoff`` run on a clean checkout of commit 1eb006a, except the metal
+density, which was last measured by hand on the layout of commit 687a91e and not on this one. A row whose source is
+``make signoff`` comes from the sign-off command's run on that layout, and its check is named.
 
 Outline and pins
 ----------------
@@ -26,13 +26,13 @@ Outline and pins
      - Source
    * - Outline
      - 4,186.56 x 1,054.62 um
-     - ``make rxbb-handoff`` (``rxbb.lef``), cce65fb
+     - ``make rxbb-handoff`` (``rxbb.lef``), 1eb006a
    * - Core, from the outline
      - 20.16 um west and east, 22.68 um south and north
-     - ``make rxbb-final`` (``final.def``), cce65fb
+     - ``make rxbb-final`` (``final.def``), 1eb006a
    * - Slices, placed R0 from west to east in phase order
      - 912.87 x 608.58 um each, 39.93 um apart
-     - ``make rxbb-final`` (``final.def``), cce65fb
+     - ``make rxbb-final`` (``final.def``), 1eb006a
 
 All signal pins are rectangles of 0.20 x 0.72 um at the outline. Positions are measured along the edge from the
 southwest corner (south edge) or from the south edge (west and east edges). The order of the pins within a range is
@@ -50,42 +50,42 @@ the pin placer's, and ``rxbb.lef`` gives each one.
      - ``adc_data[63:0]``
      - Metal2
      - 188.54 to 249.22
-     - ``rxbb.lef``, cce65fb
+     - ``rxbb.lef``, 1eb006a
    * - west
      - ``clk_fs``, ``clk_fs2``
      - Metal3
      - 249.80 to 250.00, 248.96 to 249.16
-     - ``rxbb.lef``, cce65fb
+     - ``rxbb.lef``, 1eb006a
    * - west
      - ``clk_scan``, ``rst_smp_n``, ``scan_mode``, ``scan_en``
      - Metal3
      - 243.08 to 247.48
-     - ``rxbb.lef``, cce65fb
+     - ``rxbb.lef``, 1eb006a
    * - west
      - ``scan_in[7:0]``, ``scan_out[7:0]``
      - Metal3
      - 23.00 to 248.32
-     - ``rxbb.lef``, cce65fb
+     - ``rxbb.lef``, 1eb006a
    * - east
      - ``clk_sys``, ``rst_sys_n``
      - Metal3
      - 275.84 to 276.04, 281.72 to 281.92
-     - ``rxbb.lef``, cce65fb
+     - ``rxbb.lef``, 1eb006a
    * - east
      - ``cmd_data[15:0]``, ``cmd_valid``, ``cmd_ready``
      - Metal3
      - 329.60 to 367.60
-     - ``rxbb.lef``, cce65fb
+     - ``rxbb.lef``, 1eb006a
    * - east
      - ``rx_data[31:0]``, ``rx_valid``, ``rx_ready``
      - Metal3
      - 225.44 to 360.88
-     - ``rxbb.lef``, cce65fb
+     - ``rxbb.lef``, 1eb006a
    * - west and east
      - ``VDD``, ``VSS``
      - TopMetal2
      - 13 straps each (Supplies)
-     - ``rxbb.lef``, cce65fb
+     - ``rxbb.lef``, 1eb006a
 
 The north edge has no pins. The abstract closes Metal1 to TopMetal2 over the whole outline, so no wire of the chip
 crosses the block, and the chip's router keeps its own spacing to the outline on every layer. The block needs no
@@ -135,9 +135,9 @@ The switching simulation runs the whole routed netlist at each corner with its m
 drives every rate switch through the command stream as the MAC does, in 24 phases of ``clk_fs2`` against
 ``clk_fs``. Each corner and delay set makes 1,920 rate writes and 960 resets. It judges the pulses at the rate mux
 output and at the tree root, with an exact 50% duty cycle at both pins. The narrowest pulse at the tree root lies
-2.9 ps above the 4.0 ns limit at the typical corner, so any distortion of the duty cycle of ``clk_fs`` at the pin is
-taken from that margin. The pulse after the root buffer is not simulated, and a register's own minimum pulse width
-is timed by sign-off.
+4.2 ps, 2.8 ps and 5.5 ps above the 4.0 ns limit at the slow, typical and fast corners, and at the rate mux output
+4.6 ps, 6.2 ps and 3.3 ps. Any distortion of the duty cycle of ``clk_fs`` at the pin is taken from that margin.
+The pulse after the root buffer is not simulated, and a register's own minimum pulse width is timed by sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -153,25 +153,25 @@ is timed by sign-off.
      - 4.0062 ns (low)
      - 4.0033 ns (high)
      - 4.0 ns
-     - ``make rate-mux-switch``, cce65fb
+     - ``make rate-mux-switch``, 1eb006a
    * - narrowest pulse at the tree root, switches and resets included
-     - 4.0045 ns (high)
-     - 4.0029 ns (low)
-     - 4.0056 ns (high)
+     - 4.0042 ns (high)
+     - 4.0028 ns (low)
+     - 4.0055 ns (high)
      - 4.0 ns
-     - ``make rate-mux-switch``, cce65fb
+     - ``make rate-mux-switch``, 1eb006a
    * - longest switch, from the edge that takes the write to the first full period of the new rate
      - 127.0 ns
      - 126.4 ns
      - 126.3 ns
      -
-     - ``make rate-mux-switch``, cce65fb
+     - ``make rate-mux-switch``, 1eb006a
    * - clock slew at the register pins
      -
-     - 61.6 ps
+     - 62.3 ps
      -
      - 150 ps
-     - ``make signoff``, clocks, cce65fb
+     - ``make signoff``, clocks, 1eb006a
 
 The ADC's data are timed at the block's pins against the edge at its clock pin, while the capture registers see that
 edge one insertion delay later. The chip aligns the ADC's word clock with the insertion of the sample tree below.
@@ -190,57 +190,57 @@ constraints' 5% derate. Skew is the spread of late arrivals across the same sink
    * - ``clk_fs``
      - full
      - slow
-     - 3.093
-     - 0.221
-     - ``make rxbb-clocks``, cce65fb
+     - 3.125
+     - 0.250
+     - ``make rxbb-clocks``, 1eb006a
    * - ``clk_fs``
      - full
      - typical
-     - 2.022
-     - 0.154
-     - ``make rxbb-clocks``, cce65fb
+     - 2.018
+     - 0.158
+     - ``make rxbb-clocks``, 1eb006a
    * - ``clk_fs``
      - full
      - fast
-     - 1.456
-     - 0.174
-     - ``make rxbb-clocks``, cce65fb
+     - 1.439
+     - 0.168
+     - ``make rxbb-clocks``, 1eb006a
    * - ``clk_fs2``
      - narrow
      - slow
-     - 3.094
-     - 0.221
-     - ``make rxbb-clocks``, cce65fb
+     - 3.127
+     - 0.250
+     - ``make rxbb-clocks``, 1eb006a
    * - ``clk_fs2``
      - narrow
      - typical
-     - 2.023
-     - 0.154
-     - ``make rxbb-clocks``, cce65fb
+     - 2.019
+     - 0.158
+     - ``make rxbb-clocks``, 1eb006a
    * - ``clk_fs2``
      - narrow
      - fast
-     - 1.456
-     - 0.174
-     - ``make rxbb-clocks``, cce65fb
+     - 1.440
+     - 0.168
+     - ``make rxbb-clocks``, 1eb006a
    * - ``clk_scan``
      - shift
      - slow
-     - 3.205
-     - 0.221
-     - ``make rxbb-clocks``, cce65fb
+     - 3.268
+     - 0.250
+     - ``make rxbb-clocks``, 1eb006a
    * - ``clk_scan``
      - shift
      - typical
-     - 2.111
-     - 0.154
-     - ``make rxbb-clocks``, cce65fb
+     - 2.128
+     - 0.158
+     - ``make rxbb-clocks``, 1eb006a
    * - ``clk_scan``
      - shift
      - fast
-     - 1.527
-     - 0.174
-     - ``make rxbb-clocks``, cce65fb
+     - 1.525
+     - 0.168
+     - ``make rxbb-clocks``, 1eb006a
 
 These figures take each slice's own tree from its timing model. The flat check reads the slices' routed netlists
 and parasitics, with 12% more capacitance at the slow corner and 12% less at the fast one, counts registers only,
@@ -258,27 +258,27 @@ and is the one held to the specification's 4.6 ns and 0.6 ns:
    * - ``clk_fs``
      - full
      - slow
-     - 3.233
-     - 0.306
-     - ``make clock-insertion``, cce65fb
+     - 3.259
+     - 0.341
+     - ``make clock-insertion``, 1eb006a
    * - ``clk_fs``
      - full
      - fast
-     - 1.388
-     - 0.196
-     - ``make clock-insertion``, cce65fb
+     - 1.371
+     - 0.186
+     - ``make clock-insertion``, 1eb006a
    * - ``clk_fs2``
      - narrow
      - slow
-     - 3.235
-     - 0.306
-     - ``make clock-insertion``, cce65fb
+     - 3.261
+     - 0.341
+     - ``make clock-insertion``, 1eb006a
    * - ``clk_fs2``
      - narrow
      - fast
-     - 1.388
-     - 0.196
-     - ``make clock-insertion``, cce65fb
+     - 1.371
+     - 0.186
+     - ``make clock-insertion``, 1eb006a
 
 The MAC and scan port budgets count from the mean clock arrival at the block's registers, which sign-off measures.
 The spread is the largest distance of a port register's clock from that mean.
@@ -295,32 +295,32 @@ The spread is the largest distance of a port register's clock from that mean.
      - Source
    * - ``clk_fs``
      - full
-     - 3.062
-     - 1.977
-     - 1.363
-     - 0.051
-     - ``make signoff``, clocks, cce65fb
+     - 3.090
+     - 2.000
+     - 1.377
+     - 0.018
+     - ``make signoff``, clocks, 1eb006a
    * - ``clk_fs2``
      - narrow
-     - 3.063
-     - 1.977
-     - 1.363
-     - 0.049
-     - ``make signoff``, clocks, cce65fb
+     - 3.091
+     - 2.000
+     - 1.377
+     - 0.020
+     - ``make signoff``, clocks, 1eb006a
    * - ``clk_sys``
      - full, narrow
-     - 1.604
-     - 1.004
-     - 0.652
-     - 0.057
-     - ``make signoff``, clocks, cce65fb
+     - 1.627
+     - 1.021
+     - 0.667
+     - 0.055
+     - ``make signoff``, clocks, 1eb006a
    * - ``clk_scan``
      - shift
-     - 3.271
-     - 2.117
-     - 1.466
-     - 0.112
-     - ``make signoff``, clocks, cce65fb
+     - 3.329
+     - 2.158
+     - 1.489
+     - 0.099
+     - ``make signoff``, clocks, 1eb006a
 
 Port timing
 -----------
@@ -345,61 +345,62 @@ the flow's own timing.
      - full
      - 2.8 / 0.3
      - rising edge at ``clk_fs`` pin
-     - 2.695
-     - 0.527
-     - ``make signoff``, slack, cce65fb
+     - 2.781
+     - 0.463
+     - ``make signoff``, slack, 1eb006a
    * - ``adc_data``
      - narrow
      - 5.6 / 0.3
      - rising edge at ``clk_fs2`` pin
-     - 7.671
-     - 0.526
-     - ``make signoff``, slack, cce65fb
+     - 7.756
+     - 0.462
+     - ``make signoff``, slack, 1eb006a
    * - ``cmd_data``, ``cmd_valid``, ``rx_ready``
      - full, narrow
      - 13.0 / 0.0
      - mean ``clk_sys`` arrival
-     - 9.125
-     - 0.329
-     - ``make signoff``, slack, cce65fb
+     - 8.654
+     - 0.356
+     - ``make signoff``, slack, 1eb006a
    * - ``cmd_ready``, ``rx_data``, ``rx_valid``
      - full, narrow
      - 11.7 / 0.0
      - mean ``clk_sys`` arrival
-     - 11.993
-     - 0.394
-     - ``make signoff``, slack, cce65fb
+     - 12.208
+     - 0.342
+     - ``make signoff``, slack, 1eb006a
    * - ``scan_in``
      - shift
      - 10.0 / 0.0
      - mean ``clk_scan`` arrival
-     - 22.457
-     - 0.188
-     - ``make signoff``, slack, cce65fb
+     - 22.348
+     - 0.220
+     - ``make signoff``, slack, 1eb006a
    * - ``scan_out``
      - shift
      - 10.0 / 0.0
      - mean ``clk_scan`` arrival
-     - 21.245
-     - 0.389
-     - ``make signoff``, slack, cce65fb
+     - 22.581
+     - 0.399
+     - ``make signoff``, slack, 1eb006a
    * - functional ports
      - shift
      - 10.0 / 0.0
      - mean ``clk_scan`` arrival
-     - 23.293
-     - 0.320
-     - ``make signoff``, slack, cce65fb
+     - 23.345
+     - 0.287
+     - ``make signoff``, slack, 1eb006a
    * - ``rst_smp_n``, ``rst_sys_n``
      - all
      - maximum delay 8.0
      - the pin, asynchronous
-     - 4.120
+     - 4.309
      - not timed
-     - ``make signoff``, slack, cce65fb
+     - ``make signoff``, slack, 1eb006a
 
-The timer also takes the antenna diodes on the reset nets as endpoints of the maximum delay. The worst of them
-(3.786 ns, shift mode) is left out of the reset row, which gives the worst register or slice pin.
+Sign-off keeps only the worst path into each endpoint, so a port whose paths are never the worst into their
+endpoints is bounded by those endpoints' slack rather than listed. The hold of ``cmd_valid`` is such a case, and is
+no less than 0.263 ns at the fast corner.
 
 The ADC delays are counted at the pins, so the chip must bring ``adc_data`` and its word clock to the block's pins
 with no more skew between them than the slack above. The data may become valid later than the maximum delay by the
@@ -479,29 +480,29 @@ smaller, and the sum of both levels bounds what it takes:
    * - drop in a slice
      - 0.079%
      - 0.090%
-     - ``make signoff``, ir (``corr_slice``), cce65fb
+     - ``make signoff``, ir (``corr_slice``), 1eb006a
    * - drop in the top, with the slices as loads
      - 0.075%
-     - 0.077%
-     - ``make signoff``, ir (``rxbb``), cce65fb
+     - 0.081%
+     - ``make signoff``, ir (``rxbb``), 1eb006a
    * - drop of the block, both levels
      - 0.154%
-     - 0.167%
+     - 0.171%
      - sum of the two rows above
    * - left to the chip of 3%
      - 2.846%
-     - 2.833%
+     - 2.829%
      - 3% less the row above
    * - power of the block, full-rate workload, typical corner
-     - 153.8 mW
+     - 153.7 mW
      -
-     - ``make signoff``, power (``rxbb``), cce65fb
+     - ``make signoff``, power (``rxbb``), 1eb006a
    * - power of one slice, its own workload, typical corner
-     - 31.98 mW
+     - 31.97 mW
      -
-     - ``make signoff``, power (``corr_slice``), cce65fb
+     - ``make signoff``, power (``corr_slice``), 1eb006a
 
-The top's power counts each slice with the 31.98 mW of its own workload run.
+The top's power counts each slice with the 31.97 mW of its own workload run.
 
 Resets
 ------
@@ -566,63 +567,63 @@ after a lockup latch.
      - ``u_slice0``, 0
      - 0
      - 1,774
-     - ``make rxbb-scan``, 687a91e
+     - ``make rxbb-scan``, 1eb006a
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - 445
      - ``u_slice0``, 1
      - 0
      - 1,775
-     - ``make rxbb-scan``, 687a91e
+     - ``make rxbb-scan``, 1eb006a
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - 444
      - ``u_slice1``, 0
      - 0
      - 1,774
-     - ``make rxbb-scan``, 687a91e
+     - ``make rxbb-scan``, 1eb006a
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - 445
      - ``u_slice1``, 1
      - 0
      - 1,775
-     - ``make rxbb-scan``, 687a91e
+     - ``make rxbb-scan``, 1eb006a
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - 445
      - ``u_slice2``, 0
      - 0
      - 1,775
-     - ``make rxbb-scan``, 687a91e
+     - ``make rxbb-scan``, 1eb006a
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
      - 444
      - ``u_slice2``, 1
      - 0
      - 1,774
-     - ``make rxbb-scan``, 687a91e
+     - ``make rxbb-scan``, 1eb006a
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - 445
      - ``u_slice3``, 0
      - 0
      - 1,775
-     - ``make rxbb-scan``, 687a91e
+     - ``make rxbb-scan``, 1eb006a
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - 144
      - ``u_slice3``, 1
      - 301, after ``scan_lockup_7``
      - 1,775
-     - ``make rxbb-scan``, 687a91e
+     - ``make rxbb-scan``, 1eb006a
    * - all
      -
      - 3,256
      - 8 chains of 1,330
      - 301
      - 14,197, every scan flop
-     - ``make rxbb-scan``, 687a91e
+     - ``make rxbb-scan``, 1eb006a
 
 ``scan_mode`` is static. High, it selects ``clk_scan`` in both scan muxes (the sample scan mux after the rate mux and
 the system scan mux at the root of the system tree), takes both reset pins past their synchronizers to every flop, so
@@ -643,12 +644,18 @@ running at the rate mux.
 Antennas
 --------
 
-Antenna diodes (``sg13g2_antennanp``) are placed at global routing beside every load whose net breaks the
-cumulative ratio with the driver's diffusion left out, and the router's own repair runs before them. Sign-off's
-antenna check, which takes the router's rules and counts a driver's diffusion, found no net that breaks a rule at
-either level (``make signoff``, antenna, cce65fb). For each input, ``rxbb.lef`` gives the gate area that the pin
-reaches inside the block and the largest ratio already built up inside, and for each output, or an input with a
-diode on its net inside, the diffusion area, so that the chip's router counts its own wire against them.
+The flow places no antenna diodes of its own. The top's global routing copies each slice pin's antenna values (the
+gate area behind each input and the diffusion area of each output) from the abstract of the routed slice, so that the
+router sees the gates and drivers inside the slices. The router's repair judges each net in the order the layers are
+made, counts a driver's diffusion, and places a diode (``sg13g2_antennanp``) only where a ratio is still broken, at
+global routing and again after the repair that follows detailed routing. It placed three diodes at the top, on the
+nets of three slice outputs (``u_slice1/eng_energy[4]``, ``u_slice2/eng_energy[0]`` and ``u_slice2/eng_noise[31]``),
+and one in the slice, on its clock input. Sign-off's antenna check found no net that breaks a rule at either level
+(``make signoff``, antenna, 1eb006a).
+
+For each input, ``rxbb.lef`` gives the gate area that the pin reaches inside the block and the largest cumulative
+ratio already built up inside, and for each output the diffusion area of its driver, so that the chip's router counts
+its own wire against them. No input has a diode on its net inside the block.
 
 .. list-table::
    :header-rows: 1
@@ -660,75 +667,79 @@ diode on its net inside, the diffusion area, so that the chip's router counts it
      - Source
    * - ``adc_data``
      - 0.109
-     - 
-     - 195.5, TopMetal1
-     - ``make rxbb-handoff`` (``rxbb.lef``), cce65fb
+     -
+     - 196.6, Metal5
+     - ``make rxbb-handoff`` (``rxbb.lef``), 1eb006a
    * - ``clk_fs``, ``clk_fs2``
      - 0.640, 0.853
-     - 
+     -
      - 11.5, Metal3
-     - ``make rxbb-handoff`` (``rxbb.lef``), cce65fb
+     - ``make rxbb-handoff`` (``rxbb.lef``), 1eb006a
    * - ``clk_scan``
      - 0.967
-     - 
-     - 97.2, Metal5
-     - ``make rxbb-handoff`` (``rxbb.lef``), cce65fb
+     -
+     - 96.5, Metal5
+     - ``make rxbb-handoff`` (``rxbb.lef``), 1eb006a
    * - ``clk_sys``
      - 0.226
-     - 2.015, on Metal5
-     - 822.0, Metal5
-     - ``make rxbb-handoff`` (``rxbb.lef``), cce65fb
+     -
+     - 45.3, TopMetal1
+     - ``make rxbb-handoff`` (``rxbb.lef``), 1eb006a
    * - ``rst_smp_n``, ``rst_sys_n``
      - 1.451, 0.725
-     - 
+     -
      - 10.3, Metal3
-     - ``make rxbb-handoff`` (``rxbb.lef``), cce65fb
+     - ``make rxbb-handoff`` (``rxbb.lef``), 1eb006a
    * - ``cmd_data``, ``cmd_valid``, ``rx_ready``
-     - 0.109 to 0.213
-     - 
-     - 55.4, Metal3
-     - ``make rxbb-handoff`` (``rxbb.lef``), cce65fb
+     - 0.109 to 0.181
+     -
+     - 59.6, Metal3
+     - ``make rxbb-handoff`` (``rxbb.lef``), 1eb006a
    * - ``scan_mode``, ``scan_en``, ``scan_in``
      - 0.109 to 0.588
-     - 
-     - 178.8, TopMetal1
-     - ``make rxbb-handoff`` (``rxbb.lef``), cce65fb
+     -
+     - 158.5, TopMetal1
+     - ``make rxbb-handoff`` (``rxbb.lef``), 1eb006a
    * - ``cmd_ready``, ``rx_data``, ``rx_valid``, ``scan_out``
-     - 
-     - 0.709
-     - 
-     - ``make rxbb-handoff`` (``rxbb.lef``), cce65fb
+     -
+     - 0.632 to 0.709
+     -
+     - ``make rxbb-handoff`` (``rxbb.lef``), 1eb006a
 
-The strict check reads the merged GDS with the kit's antenna rules, but gives no credit for a driver's diffusion,
-only for a diode joined to the gate through the layer checked or the ones below. The limits are the kit's, 200
-without a diode and 20,000 with one for the cumulative metal ratio. The slice passes it. The top does not, because
-clock tree nets, nets rebuilt by the hold repair after detailed routing and nets whose routed metal exceeds the
-global route's estimate have no diode beside their gates yet. This is a known miss of the release.
+The ADC inputs already reach 196.6 of the kit's limit of 200 without protection inside the block (``adc_data[45]``,
+Metal5). The chip's route from the ADC's drivers to these pins must therefore join each driver through Metal5 or a
+layer below it, or the net needs a diode at the chip level.
+
+The strict check reads the merged GDS flat with the kit's antenna rules and limits, 200 for the cumulative metal
+ratio without protection and 20,000 with it. It judges each metal and via layer on the part of the net that is joined
+through that layer and those below, as the kit's layout rules require (section 7.1, Antenna Rules), and counts a
+contacted diffusion of more than 0.16 um2 (a driver's or a diode's) as protection only where it lies on that part.
+Both levels pass it.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Nets over a limit
-     - Worst ratio without a diode, and its layer
-     - Worst ratio with a diode, and its layer
+     - Worst ratio without protection, and its layer
+     - Worst ratio with a driver or diode, and its layer
      - Result
      - Source
    * - ``corr_slice``
      - 0
-     - 182.6, Metal3 to TopMetal2
-     - 564.1, Metal5 to TopMetal2
+     - 167.1, Metal2
+     - 392.6, Metal5 to TopMetal2
      - pass
-     - ``make corr_slice-antenna``, cce65fb
+     - ``make corr_slice-antenna``, 1eb006a
    * - ``rxbb``, the slices included
-     - 86
-     - 1,505.2, Metal5 to TopMetal2
-     - 1,610.8, Metal5 to TopMetal2
-     - fail
-     - ``make rxbb-antenna``, cce65fb
+     - 0
+     - 197.6, Metal3
+     - 1,587.0, Metal5 to TopMetal2
+     - pass
+     - ``make rxbb-antenna``, 1eb006a
 
-The via ratios stay far below their limits at both levels (at most 3.7 of 20 without a diode and 2.3 of 500 with
-one).
+The via ratios stay far below their limits at both levels (at most 2.9 of 20 without protection and 2.9 of 500 with
+it).
 
 Metal fill and density
 ----------------------
@@ -738,7 +749,8 @@ block's outline included, because the kit's density rules are judged over the wh
 800 x 800 um that cross the block's edges, so they can be met and checked only on the merged chip. Outside its
 memories the block lies below the kit's global minimum on every layer, so fill is needed inside its outline too.
 The memories are left out of the figures below, since the kit's memory layouts hold empty placeholders for their
-arrays.
+arrays. No make target measures density. These figures were measured by hand on the top GDS of commit 687a91e and
+were not measured again on the layout of commit 1eb006a.
 
 .. list-table::
    :header-rows: 1
@@ -829,6 +841,10 @@ that folder stops the target. ``make corr_slice-views`` writes the slice's own v
      - ``MANIFEST.rst``
      - the commit, the sources' checksums and the results of the checks below
      -
+   * - read-back reports
+     - ``work/``
+     - the logs and reports of the timing sessions below
+     - each mode at each corner
 
 The constraints are standalone. The MAC and scan port budgets, which count from the mean clock arrival, are written
 with the clock pin of one register as their reference pin (``-reference_pin``), chosen on that corner's tree, so
@@ -839,7 +855,7 @@ models carry ``scan_in``, ``scan_out`` and the functional inputs against ``clk_s
 
 Each SDC and model was read with the netlist and the SPEF of its corner in a fresh timing session, which checks that
 every port of the mode has its arc and times the block once more. Every check passed
-(``make rxbb-handoff``, cce65fb, 2026-12-23):
+(``make rxbb-handoff``, 1eb006a, 2026-12-23):
 
 .. list-table::
    :header-rows: 1
@@ -852,25 +868,25 @@ every port of the mode has its arc and times the block once more. Every check pa
      - Hold slack, typical (ns)
      - Hold slack, fast (ns)
    * - full
-     - 1.123
-     - 3.032
-     - 3.284
-     - 0.287
-     - 0.263
+     - 1.263
+     - 2.985
+     - 3.235
+     - 0.332
+     - 0.259
      - 0.166
    * - narrow
-     - 3.071
-     - 3.348
-     - 3.502
-     - 0.287
-     - 0.263
+     - 2.847
+     - 3.401
+     - 3.530
+     - 0.332
+     - 0.259
      - 0.166
    * - shift
-     - 3.071
-     - 3.348
-     - 3.502
-     - 0.287
-     - 0.245
+     - 3.168
+     - 3.401
+     - 3.530
+     - 0.332
+     - 0.253
      - 0.166
 
 Estimates
@@ -880,11 +896,11 @@ These figures rest on an abstract or a model of a slice, and are estimates:
 
 - The top's sign-off timing, its port slacks and the top's timing models take each slice from its timing model, not
   flat. The flat checks (``make flat-timing``, ``make clock-insertion``) confirm them at the slow and fast corners.
-  The flat worst setup slack is 1.123 ns (full mode, slow corner) and the worst hold slack 0.087 ns (fast corner,
-  inside a slice, every mode).
+  The flat worst setup slack is 1.188 ns (full mode, slow corner, inside a slice) and the worst hold slack 0.083 ns
+  (fast corner, inside a slice, every mode).
 - The insertion and skew from ``make rxbb-clocks`` take each slice's own tree from its timing model, at every
   corner. At the typical corner no flat figure exists.
-- The top's static drop and power count each slice with the 31.98 mW of its own workload run (Supplies), and the
+- The top's static drop and power count each slice with the 31.97 mW of its own workload run (Supplies), and the
   activity comes from a simulation without cell delays, so glitch power is left out.
 - The top's DRC and LVS take each slice as clean from its own run, and the memories as the kit's black boxes.
 - The switching simulation runs the slices as their RTL, and judges the sample clock up to the tree root only.

@@ -209,6 +209,51 @@ something has its own record.
      - 0
      - 241,332 and 466,970
      - this table and ``README.rst``
+   * - ``corr_slice`` and ``rxbb`` of release 1.0, strict antenna check judged in layer order
+     - own check only, PASS at both levels (0 nets; worst Ant.b 197.9 at the top)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 241,332 and 466,970
+     - `Antennas in the order the layers are made <rxbb_antenna_layers.rst>`_
+   * - ``rxbb`` without the diode stages, hold margin 0.10 after routing
+     - detailed route
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - not judged
+     - 434,538
+     - `Antennas in the order the layers are made <rxbb_antenna_layers.rst>`_
+   * - ``rxbb`` without the diode stages, hold margin 0.15 after routing, recorded
+     - sign-off, FAIL in electrical (``rebuffer9981/X`` 301.6 fF against 300 fF, slow corner)
+     - not recorded
+     - 0
+     - not recorded
+     - 0
+     - 0
+     - 446,283
+     - `Antennas in the order the layers are made <rxbb_antenna_layers.rst>`_
+   * - ``rxbb`` the same, 12% of each capacitance limit kept at global route, recorded
+     - sign-off, PASS
+     - +1.336
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 446,428
+     - `Antennas in the order the layers are made <rxbb_antenna_layers.rst>`_
+   * - ``corr_slice`` and ``rxbb``, ``make signoff`` on a clean checkout of 1eb006a (release 1.1)
+     - sign-off with ``--release``, PASS at both levels; 17 of 17 own checks
+     - +1.242 and +1.336
+     - 0
+     - +0.088 and +0.077
+     - 0
+     - 0
+     - 240,341 and 446,428
+     - this table and ``README.rst``
 
 ``signoff.csv`` beside this file is written by ``signoff run --record`` and holds the main figures of
 the last recorded sign-off run of each level.

@@ -180,3 +180,7 @@ and both levels were rebuilt from their sources. The slice then passes the stric
 Ant.b_Metal5 1505.2), for the causes listed above, and ``make rxbb-antenna`` fails on it; the
 miss stands in ``signoff/pending`` with that figure. Sign-off of both levels passed on these
 layouts.
+
+The runset itself was later corrected to count a driver's diffusion where it is joined through
+the layer judged or those below, as the kit's deck and layout rules do, and the diode stage of
+this record was taken out (`Antennas in the order the layers are made <rxbb_antenna_layers.rst>`_).

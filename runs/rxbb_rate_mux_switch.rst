@@ -164,6 +164,41 @@ passed at every corner:
 The narrowest pulse is 4.0033 ns at the rate mux output and 4.0029 ns at the tree root, both at
 the typical or fast corner in full rate; in narrow rate no pulse is under 8.0059 ns.
 
+Release 1.1
+-----------
+
+The layout without the project's diode stages (``make signoff`` on a clean checkout of commit
+1eb006a) moved the tree root's pulses by at most 0.1 ps:
+
+.. code-block:: text
+
+   corner  delays  lanes  mux high  mux low  root high  root low  switches  resets  longest switch
+     slow     min     24    4.0051   4.0079     4.0070    4.0060      1920     960           126.9
+     slow     max     24    4.0046   4.0084     4.0042    4.0088      1920     960           127.0
+      typ     min     24    4.0068   4.0062     4.0102    4.0028      1920     960           126.4
+      typ     max     24    4.0067   4.0063     4.0080    4.0050      1920     960           125.8
+     fast     min     24    4.0033   4.0097     4.0055    4.0075      1920     960           126.3
+     fast     max     24    4.0049   4.0081     4.0057    4.0073      1920     960           126.3
+   RATE MUX SWITCH PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin above 4.0 ns
+     - Slow
+     - Typical
+     - Fast
+   * - tree root
+     - 4.2 ps
+     - 2.8 ps
+     - 5.5 ps
+   * - rate mux output
+     - 4.6 ps
+     - 6.2 ps
+     - 3.3 ps
+
+No pulse fell under 4.0 ns, so the mux chain was left as it is.
+
 Not checked
 -----------
 
