@@ -162,20 +162,26 @@ module corr_slice (
     // delay line and matched filter
     wire [247:0] taps_i;
     wire [247:0] taps_q;
+    wire [30:0]  tap_code;
     wire [12:0]  correlation_i;
     wire [12:0]  correlation_q;
 
     corr_delay_line u_delay_line (
-        .clk    (clk_gated),
-        .sample (smp_data),
-        .taps_i (taps_i),
-        .taps_q (taps_q)
+        .clk       (clk),
+        .clk_gated (clk_gated),
+        .advance   (gate_enable),
+        .scan_en   (scan_en),
+        .sample    (smp_data),
+        .code      (code),
+        .taps_i    (taps_i),
+        .taps_q    (taps_q),
+        .tap_code  (tap_code)
     );
 
     corr_adder_tree u_tree_i (
         .clk         (clk_gated),
         .taps        (taps_i),
-        .code        (code),
+        .code        (tap_code),
         .code_weight (code_weight),
         .result      (correlation_i)
     );
@@ -183,7 +189,7 @@ module corr_slice (
     corr_adder_tree u_tree_q (
         .clk         (clk_gated),
         .taps        (taps_q),
-        .code        (code),
+        .code        (tap_code),
         .code_weight (code_weight),
         .result      (correlation_q)
     );
