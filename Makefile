@@ -9,6 +9,8 @@ include scripts/checks.mk
 include scripts/switch.mk
 include scripts/latency.mk
 include scripts/antenna.mk
+include scripts/delay_line.mk
+-include scripts/records.mk
 
 .PHONY: ci cases signoff views
 
