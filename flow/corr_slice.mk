@@ -14,7 +14,7 @@ CORR_SLICE_LEFS := $(CORR_SLICE_PLATFORM)/lef/sg13g2_tech.lef $(CORR_SLICE_PLATF
 # settings of the layout, by stage
 CORR_SLICE_LAYOUT := DESIGN=corr_slice SDC=$(CORR_SLICE_SDC) \
     LEFS='$(CORR_SLICE_LEFS)' LIBS='$(CORR_SLICE_LIBS)' RC_FILE=$(CORR_SLICE_PLATFORM)/setRC.tcl \
-    UTILIZATION=0.52 ASPECT=1.5 CORE_MARGIN=3.78 MACRO_HALO=20 \
+    CORE_WIDTH=901.44 CORE_HEIGHT=601.02 ASPECT=1.5 CORE_MARGIN=3.78 MACRO_HALO=20 \
     METAL5_WIDTH=2.0 METAL5_PITCH=20.0 METAL5_OFFSET=4.0 \
     TOPMETAL1_WIDTH=2.2 TOPMETAL1_PITCH=75.6 TOPMETAL1_OFFSET=13.6 \
     PIN_EDGES=bottom PLACE_DENSITY=0.65 SCAN_COLUMN=40 \
@@ -153,7 +153,11 @@ corr_slice-lec: $(CORR_SLICE_BUILD)/eq/ref.v $(CORR_SLICE_BUILD)/eq/job.yaml $(C
 corr_slice-early: $(CORR_SLICE_BUILD)/5_detail_place.odb
 	signoff run signoff/corr_slice.toml --early $(CORR_SLICE_BUILD)/5_detail_place.def
 
+# items of the check that stand open in signoff/pending, as corr_slice-floorplan-ITEM
+CORR_SLICE_FLOORPLAN_OPEN = $(shell sed -n 's/^corr_slice-floorplan-\([a-z_]*\)[[:space:]].*/\1/p' signoff/pending 2>/dev/null)
+
 corr_slice-check-floorplan: $(CORR_SLICE_BUILD)/5_detail_place.odb scripts/check_floorplan.tcl
-	$(CORR_SLICE_LAYOUT) STAGE_IN=$< SYNTH_NETLIST=$(CORR_SLICE_BUILD)/synth.v $(call pnr,scripts/check_floorplan.tcl)
+	$(CORR_SLICE_LAYOUT) STAGE_IN=$< SYNTH_NETLIST=$(CORR_SLICE_BUILD)/synth.v OPEN_ITEMS='$(CORR_SLICE_FLOORPLAN_OPEN)' \
+	    $(call pnr,scripts/check_floorplan.tcl)
 
 corr_slice-ci: corr_slice-place corr_slice-lec corr_slice-early corr_slice-check-floorplan

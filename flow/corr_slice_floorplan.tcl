@@ -21,14 +21,12 @@ set macro [lindex $macros 0]
 set macro_width [expr {double([[$macro getMaster] getWidth]) / $dbu}]
 set macro_height [expr {double([[$macro getMaster] getHeight]) / $dbu}]
 
-# core at the starting utilization, width to height as given; the die adds a margin all round
-# and keeps the same ratio
-set utilization $::env(UTILIZATION)
+# the outline frozen with the limits, whatever the netlist's area; the die adds a margin all round
+# and keeps the core's ratio
 set aspect $::env(ASPECT)
 set margin $::env(CORE_MARGIN)
-set core_height [expr {sqrt($cell_area / $utilization / $aspect)}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width [expr {round($aspect * $core_height / $site_width) * $site_width}]
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
 set die_height [expr {$core_height + 2 * $margin}]
 set die_width [expr {ceil($aspect * $die_height / 0.01) * 0.01}]
 set margin_x [expr {floor(($die_width - $core_width) / 2 / $site_width) * $site_width}]

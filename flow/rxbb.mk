@@ -24,7 +24,7 @@ RXBB_ROUTING_LAYERS := Metal2-TopMetal1
 
 # settings of the layout, by stage
 RXBB_FLOORPLAN := CORE_MARGIN=20 CHANNEL=40 MACRO_HALO=10 MACRO_SPACING=20 ADC_CORNER=450 TAP_GAP=40 \
-    BAND_UTILIZATION=0.22 CORNER_PINS=250 ROUTING_LAYERS=$(RXBB_ROUTING_LAYERS) \
+    BAND_HEIGHT=400.68 CORNER_PINS=250 ROUTING_LAYERS=$(RXBB_ROUTING_LAYERS) \
     CORNER_CELLS='u_rate_mux.* u_smp_scan_mux.* u_smp_rst_sync.* u_rate_rst_sync.* u_fs2_rst_sync.*'
 RXBB_SCAN := NONSCAN='u_rate_mux.* u_*_rst_sync.*'
 

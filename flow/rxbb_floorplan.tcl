@@ -38,8 +38,7 @@ foreach inst [$block getInsts] {
 }
 
 # core width from the wider of the slice row and the south row (ADC corner, sample buffer, tap
-# memory); the band holds the top's own cells at their target density beside the south row, and
-# the pocket east of the slices takes the rest
+# memory); the band height is the one frozen with the outline, whatever the netlist's area
 set channel $::env(CHANNEL)
 set halo $::env(MACRO_HALO)
 set spacing $::env(MACRO_SPACING)
@@ -47,17 +46,11 @@ set slice_width [width_of [lindex $slices 0]]
 set slice_height [height_of [lindex $slices 0]]
 set slice_row [expr {4 * $slice_width + 3 * $channel}]
 set south_row [expr {$::env(ADC_CORNER) + $::env(TAP_GAP) + [width_of $tap] - $spacing}]
-set macro_area 0.0
-set macro_height 0.0
-foreach inst [concat $buffers $tap] {
-    if {$inst ne $tap} { set south_row [expr {$south_row + [width_of $inst] + $spacing}] }
-    set macro_area [expr {$macro_area + ([width_of $inst] + $spacing) * ([height_of $inst] + $halo)}]
-    set macro_height [expr {max($macro_height, [height_of $inst])}]
+foreach inst $buffers {
+    set south_row [expr {$south_row + [width_of $inst] + $spacing}]
 }
 set core_width [snap [expr {max($slice_row, $south_row)}] $site_width]
-set pocket_area [expr {max(0.0, $core_width - $slice_row - $halo) * $slice_height}]
-set band_height [expr {($macro_area + $cell_area / $::env(BAND_UTILIZATION) - $pocket_area) / $core_width + $halo}]
-set band_height [snap [expr {max($band_height, $macro_height + 2 * $halo + 20 * $row_height)}] $row_height]
+set band_height [snap $::env(BAND_HEIGHT) $row_height]
 set core_height [expr {$band_height + [snap $slice_height $row_height]}]
 
 set margin_x [snap $::env(CORE_MARGIN) $site_width]

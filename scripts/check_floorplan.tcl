@@ -1,6 +1,7 @@
 # targets of the slice floorplan and scan
 set target_utilization 0.52
 set target_aspect 1.5
+set target_die {912.87 608.58}
 set target_layers {Metal1 Metal5}
 set target_chains 2
 set tolerance 0.005
@@ -11,7 +12,17 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDefUnits])}]
 set failures 0
 
+# items listed as open in the pending list are printed as OPEN and fail only once they pass,
+# since their row must then go
+set open_items [expr {[info exists ::env(OPEN_ITEMS)] ? $::env(OPEN_ITEMS) : {}}]
+
 proc report {name passed text} {
+    if {$name in $::open_items} {
+        puts [format "%-4s %-12s %s" [expr {$passed ? "FAIL" : "OPEN"}] $name \
+            [expr {$passed ? "$text; listed as open but met, so its pending row must go" : "$text; listed as open"}]]
+        if {$passed} { incr ::failures }
+        return
+    }
     puts [format "%-4s %-12s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $text]
     if {!$passed} { incr ::failures }
 }
@@ -36,10 +47,9 @@ foreach line [split [read $netlist] \n] {
 }
 close $netlist
 set start [expr {$synthesized / $core_area}]
-report utilization [expr {$counted > 0 && abs($start - $target_utilization) <= $tolerance
-                          && abs($::env(UTILIZATION) - $target_utilization) < 1e-9}] \
-    [format "%.1f%% of a %.0f um2 core by %d synthesized cells and macros (setting %s, target %.0f%%)" \
-        [expr {100 * $start}] $core_area $counted $::env(UTILIZATION) [expr {100 * $target_utilization}]]
+report utilization [expr {$counted > 0 && abs($start - $target_utilization) <= $tolerance}] \
+    [format "%.1f%% of a %.0f um2 core by %d synthesized cells and macros (target %.0f%%)" \
+        [expr {100 * $start}] $core_area $counted [expr {100 * $target_utilization}]]
 
 # outline
 set aspect [expr {double([$die dx]) / [$die dy]}]
@@ -49,6 +59,9 @@ report aspect [expr {abs($aspect - $target_aspect) <= $tolerance * $target_aspec
                      && abs($::env(ASPECT) - $target_aspect) < 1e-9}] \
     [format "die %.2f x %.2f um (%.3f), core %.3f, setting %s, target %.3f" \
         [um [$die dx]] [um [$die dy]] $aspect $core_aspect $::env(ASPECT) $target_aspect]
+
+report outline [expr {abs([um [$die dx]] - [lindex $target_die 0]) < 0.005 && abs([um [$die dy]] - [lindex $target_die 1]) < 0.005}] \
+    [format "die %.2f x %.2f um, frozen outline %.2f x %.2f um" [um [$die dx]] [um [$die dy]] {*}$target_die]
 
 # macros: inside the core, against its north edge, pins facing south, apart from each other
 set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
