@@ -1,5 +1,6 @@
 module corr_accumulator (
     input  wire        clk,
+    input  wire        scan_en,
     input  wire        clk_gated,
     input  wire        read_enable,
     input  wire [7:0]  read_address,
@@ -51,6 +52,7 @@ module corr_accumulator (
 
     sram_2p_256x32 u_memory (
         .clk     (clk),
+        .scan_en (scan_en),
         .wr_en   (write_enable),
         .wr_addr (write_address),
         .wr_data (sum),

@@ -202,6 +202,7 @@ module corr_slice (
 
     corr_accumulator u_accumulator (
         .clk           (clk),
+        .scan_en       (scan_en),
         .clk_gated     (clk_gated),
         .read_enable   (read_enable),
         .read_address  (read_address),

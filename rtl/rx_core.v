@@ -107,6 +107,7 @@ module rx_core #(
 
     sample_buffer u_sample_buffer (
         .clk      (clk),
+        .scan_en  (scan_en),
         .wr_en    (~core_idle),
         .wr_index (word_index[8:0]),
         .wr_data  (sample_word),
@@ -177,6 +178,7 @@ module rx_core #(
     tap_memory u_tap_memory (
         .clk         (clk),
         .rst_n       (rst_n),
+        .scan_en     (scan_en),
         .wr_en       (tap_write),
         .wr_addr     (tap_address),
         .wr_data     (tap_data),

@@ -1,5 +1,6 @@
 module sample_buffer (
     input  wire        clk,
+    input  wire        scan_en,
     input  wire        wr_en,
     input  wire [8:0]  wr_index,
     input  wire [63:0] wr_data,
@@ -19,6 +20,7 @@ module sample_buffer (
     // bank 0, words 0 to 255
     sram_2p_256x32 u_bank0_lower (
         .clk     (clk),
+        .scan_en (scan_en),
         .wr_en   (write_low),
         .wr_addr (wr_index[7:0]),
         .wr_data (wr_data[31:0]),
@@ -29,6 +31,7 @@ module sample_buffer (
 
     sram_2p_256x32 u_bank0_upper (
         .clk     (clk),
+        .scan_en (scan_en),
         .wr_en   (write_low),
         .wr_addr (wr_index[7:0]),
         .wr_data (wr_data[63:32]),
@@ -40,6 +43,7 @@ module sample_buffer (
     // bank 1, words 256 to 511
     sram_2p_256x32 u_bank1_lower (
         .clk     (clk),
+        .scan_en (scan_en),
         .wr_en   (write_high),
         .wr_addr (wr_index[7:0]),
         .wr_data (wr_data[31:0]),
@@ -50,6 +54,7 @@ module sample_buffer (
 
     sram_2p_256x32 u_bank1_upper (
         .clk     (clk),
+        .scan_en (scan_en),
         .wr_en   (write_high),
         .wr_addr (wr_index[7:0]),
         .wr_data (wr_data[63:32]),

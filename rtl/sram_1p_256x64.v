@@ -1,5 +1,6 @@
 module sram_1p_256x64 (
     input  wire        clk,
+    input  wire        scan_en,
     input  wire        wr_en,
     input  wire        rd_en,
     input  wire [7:0]  addr,
@@ -29,8 +30,24 @@ module sram_1p_256x64 (
         .A_BIST_BM   (64'h0)
     );
 
-    // read data go straight into a flop beside the macro, since the access takes most of the cycle
+    // Read data go straight into a flop beside the macro, since the access takes most of the cycle.
+    // That flop is clocked only in the cycle after a read: the macro holds its output between
+    // accesses, so the register holds the same value either way.
+    reg read_done;
+    wire read_clk;
+
     always @(posedge clk) begin
+        read_done <= rd_en;
+    end
+
+    clock_gate u_read_gate (
+        .clk_in      (clk),
+        .enable      (read_done),
+        .test_enable (scan_en),
+        .clk_out     (read_clk)
+    );
+
+    always @(posedge read_clk) begin
         rd_data <= read_port;
     end
 

@@ -1,5 +1,6 @@
 module sram_2p_256x32 (
     input  wire        clk,
+    input  wire        scan_en,
     input  wire        wr_en,
     input  wire [7:0]  wr_addr,
     input  wire [31:0] wr_data,
@@ -47,8 +48,24 @@ module sram_2p_256x32 (
         .B_BIST_BM   (32'h00000000)
     );
 
-    // the macro's 5.3 ns access leaves no room for logic, so the data goes straight into a flop
+    // The macro's 5.3 ns access leaves no room for logic, so the data goes straight into a flop.
+    // That flop is clocked only in the cycle after a read: the macro holds its output between
+    // reads, so the register holds the same value either way.
+    reg read_done;
+    wire read_clk;
+
     always @(posedge clk) begin
+        read_done <= rd_en;
+    end
+
+    clock_gate u_read_gate (
+        .clk_in      (clk),
+        .enable      (read_done),
+        .test_enable (scan_en),
+        .clk_out     (read_clk)
+    );
+
+    always @(posedge read_clk) begin
         rd_data <= read_port;
     end
 

@@ -1,6 +1,7 @@
 module tap_memory (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        wr_en,
     input  wire [7:0]  wr_addr,
     input  wire [63:0] wr_data,
@@ -46,6 +47,7 @@ module tap_memory (
 
     sram_1p_256x64 u_memory (
         .clk     (clk),
+        .scan_en (scan_en),
         .wr_en   (wr_en),
         .rd_en   (rake_grant | est_grant),
         .addr    (address),
