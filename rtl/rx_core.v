@@ -233,6 +233,7 @@ module rx_core #(
     rx_word_merge u_word_merge (
         .clk                 (clk),
         .rst_n               (rst_n),
+        .scan_en             (scan_en),
         .detector_word_valid (detector_word_valid),
         .detector_word_data  (detector_word_data),
         .rake_word_valid     (rake_word_valid),

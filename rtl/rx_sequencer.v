@@ -271,18 +271,47 @@ module rx_sequencer (
     wire [7:0]  offset_difference = {1'b0, window_start} - {1'b0, end_lag} - 8'd1;
     wire [6:0]  offset_wrapped = offset_difference[7] ? offset_difference[6:0] + 7'd124 : offset_difference[6:0];
 
+    // each bound is clocked only when it is taken
+    wire begin_clk;
+    wire end_clk;
+    wire pass2_clk;
+
+    clock_gate u_begin_gate (
+        .clk_in      (clk),
+        .enable      (block_begin),
+        .test_enable (scan_en),
+        .clk_out     (begin_clk)
+    );
+
+    clock_gate u_end_gate (
+        .clk_in      (clk),
+        .enable      (block_end),
+        .test_enable (scan_en),
+        .clk_out     (end_clk)
+    );
+
+    clock_gate u_pass2_gate (
+        .clk_in      (clk),
+        .enable      (pass2),
+        .test_enable (scan_en),
+        .clk_out     (pass2_clk)
+    );
+
+    always @(posedge begin_clk) begin
+        block_first_word <= word_index[14:0];
+    end
+
+    always @(posedge end_clk) begin
+        block_last_word <= word_index;
+        end_lag <= lag;
+    end
+
     always @(posedge clk) begin
-        if (block_begin) begin
-            block_first_word <= word_index[14:0];
-        end
-        if (block_end) begin
-            block_last_word <= word_index;
-            end_lag <= lag;
-        end
         first_word_offset <= offset_wrapped;
-        if (pass2) begin
-            rake_first_word <= block_last_word - 40'd243 + {33'd0, first_word_offset};
-        end
+    end
+
+    always @(posedge pass2_clk) begin
+        rake_first_word <= block_last_word - 40'd243 + {33'd0, first_word_offset};
     end
 
     // index of the word in delay-line stage 0, which word 0 reaches at the fourth edge out of reset

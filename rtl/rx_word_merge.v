@@ -1,6 +1,7 @@
 module rx_word_merge (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        detector_word_valid,
     input  wire [31:0] detector_word_data,
     input  wire        rake_word_valid,
@@ -111,10 +112,18 @@ module rx_word_merge (
         end
     end
 
-    always @(posedge clk) begin
-        if (reading && tap_est_rvalid) begin
-            estimate <= tap_est_rdata;
-        end
+    // clocked only when a word of the estimate arrives
+    wire estimate_clk;
+
+    clock_gate u_estimate_gate (
+        .clk_in      (clk),
+        .enable      (reading & tap_est_rvalid),
+        .test_enable (scan_en),
+        .clk_out     (estimate_clk)
+    );
+
+    always @(posedge estimate_clk) begin
+        estimate <= tap_est_rdata;
     end
 
     // receiver words go first, estimate words take the free cycles
