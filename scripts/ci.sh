@@ -34,6 +34,7 @@ step slice-function signoff run signoff/corr_slice.toml --only lock,design,bench
 step top-function signoff run signoff/rxbb.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_rxbb
 step four-state make four-state
 step latency make latency
+step delay-line-compare make delay-line-compare
 
 # slice flow through global placement, equivalence, floorplan and scan targets
 step slice-place make corr_slice-place

@@ -44,6 +44,7 @@ step slice-scan-shift make corr_slice-scan CORR_SLICE_SCAN_DB=build/corr_slice/f
 step top-scan-shift make rxbb-scan RXBB_SCAN_DB=build/rxbb/final.odb CORR_SLICE_SCAN_DB=build/corr_slice/final.odb
 step four-state make four-state
 step latency make latency
+step delay-line-compare make delay-line-compare
 step netlist-four-state make rxbb-four-state RXBB_SCAN_DB=build/rxbb/final.odb CORR_SLICE_SCAN_DB=build/corr_slice/final.odb
 step rate-mux-switch make rate-mux-switch
 step antenna-cases make antenna-cases
