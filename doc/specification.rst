@@ -130,9 +130,24 @@ It correlates a symbol whose chip 0 is word ``m - 120``. Its lag group is ``j = 
 Correlator slice
 ----------------
 
-The slice holds a 121-stage delay line of 16-bit words, stage 0 being its input register. The 31 taps sit on every
-fourth stage, stage ``120 - 4k`` for chip ``k``, and each is a conditional negation by the broadcast code. Two 31-input
-adder trees, one for I and one for Q, take two pipeline stages.
+The slice holds the last 121 words of its phase, which the text calls stages 0 (the newest) to 120. Chip ``k`` meets
+stage ``120 - 4k`` and is a conditional negation by the broadcast code. Two 31-input adder trees, one for I and one
+for Q, take two pipeline stages.
+
+The words do not move once written. Stages 1 to 120 are kept in 120 rows of 16 bits, row ``4s + b`` being slot ``s``
+(0 to 29) of bank ``b`` (0 to 3). A write position (bank, slot) steps by one row on every edge of the gated clock,
+bank first, and wraps after row 119. Each bank has an input register that takes the word at the edge before its
+write, and at the next edge the row at the write position takes it from there under a clock gate of its own, so
+that one row is clocked a cycle and the data pins of a bank's rows change once in four cycles. The input register
+of the bank of the next write holds stage 0 (chip 30). The row about to be written holds stage 120 (chip 0), so that
+bank holds every chip from 0 to 29, slot ``s`` holding chip ``(s - slot) mod 30``. A 4-to-1 select by the bank
+passes its 30 rows and its input register to the trees, and the code is turned left by the write slot, so each term
+meets the sign of its own chip. The trees sum exactly the terms that a moving line would give them on every cycle.
+
+Like the words, the write position is not reset, so that a reset leaves the line as it was. From an arbitrary start
+state the line holds the last 121 words after at most 125 edges of its clock: a slot of 30 or 31 steps to 0 at the
+end of its bank round and writes nothing until then. The first block waits for 121 new words after the gate opens,
+which covers both (see Receiver).
 
 The accumulator is one ``RM_IHPSG13_2P_256x32_c2_bm_bist`` with address ``{buffer, j}`` and word ``{Q[15:0], I[15:0]}``.
 Port B reads, port A writes. With the slice input edge called ``c``, port B reads lag group ``j`` at edge ``c + 1``,
@@ -504,9 +519,29 @@ Every flop is a scan flop, except those of the rate mux's synchronizers and the 
 out of the chains so that shifting never disturbs the clock select or a reset. The top has eight chains, chains
 ``2s`` and ``2s + 1`` running through slice ``s``, and the top's own flops are shared among the eight by clock tree,
 with a lockup latch wherever a chain passes from one tree to the other. Each top-level scan output is gated with
-``scan_mode``, so that it reads 0 in functional mode rather than the unreset last flop of its chain. Clock gates
-(``sg13g2_slgcp_1``, test enable on ``scan_en``) stop the delay line, trees and accumulator of an idle slice, idle RAKE
-fingers and register banks.
+``scan_mode``, so that it reads 0 in functional mode rather than the unreset last flop of its chain.
+
+Every clock gate is an ``sg13g2_slgcp_1`` with its test enable on ``scan_en``, so every gate is open in shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Opens for
+   * - slice clock gate
+     - a run or a result in flight; the delay line's write position, the adder trees and the accumulator datapath
+   * - delay-line row, 120 a slice
+     - the write of its row
+   * - bank input register, 4 a slice
+     - the word one write ahead of its bank
+   * - memory read register, one a memory
+     - the cycle after a read (the macro holds its output between reads)
+   * - sequencer block bounds, 3
+     - the first word, the last word and the RAKE start word, each when it is taken
+   * - estimate word of the receive stream
+     - a word of the channel estimate from the tap memory
+   * - RAKE fingers, register banks, receive output
+     - as before release 1.2
 
 Size
 ----
@@ -518,10 +553,25 @@ logic, near 46,000 in all before placement. Nothing was padded or cut to reach t
 913 x 609 um, not the planned 1,030 x 690 um. The RAKE finger count ``RAKE_FINGERS`` (2 to 6) brings the total nearest
 76,000 at its largest value, so it is 6. Each finger adds about 390 cells.
 
+In release 1.2 the slice synthesizes to 10,388 cells (2,715 registers, 307,701 um2 with its macro), because the rows
+of the delay line need the 4-to-1 select and 124 clock gates that the moving line did not. The outlines stay as
+frozen, so the slice's starting utilization is 56.8% against the 52% at which its outline was drawn. That figure is
+listed as open.
+
+Power
+-----
+
+Power is sign-off's figure for the workload run of each level's testbench (full rate, typical corner), on the routed
+layout with extracted parasitics, each slice counted with its own run. Release 1.1 drew 153.7 mW, of which 15.4 mW a
+slice went to the moving delay line. Release 1.2 writes each word once, clocks the memories' read registers only after
+a read and gates the sequencer's block bounds and the estimate word. ``runs/power_by_unit.rst`` gives each unit's
+share per step. The block's bound is 115 mW and the slice's 20 mW, both goals of the sign-off configurations.
+
 RTL freeze
 ----------
 
-The RTL is frozen as of commit 1a0cc3e, the last change to ``rtl/`` (an asynchronous reset on the
-slice's ``eng_i`` and ``eng_q``, found by the slice bench). The frozen outlines are the slice die of
-912.87 x 608.58 um and the top die of 4,186.56 x 1,054.62 um. A later change to the RTL needs a
-reason from a report, a review or a failing test.
+The RTL is frozen as of commit d284b70, the last change to ``rtl/`` for release 1.2 (clock gates on the
+sequencer's block bounds and the estimate word, from the power report). Release 1.1 was frozen as of
+1a0cc3e. The frozen outlines are the slice die of 912.87 x 608.58 um and the top die of
+4,186.56 x 1,054.62 um, which the floorplans take as given. A later change to the RTL needs a reason
+from a report, a review or a failing test.

@@ -50,3 +50,9 @@ reason = "the flops become scan flops after the floorplan and the chains are sti
 what = "unread_input"
 names = ["scan_mode"]
 reason = "no logic of the slice reads it, and the port stays for the scan wiring of the top"
+
+# the slice's share of the block's power bound of 115 mW at the full-rate workload, which leaves
+# 35 mW for the top's own logic
+[[goal]]
+figure = "power_mw"
+max = 20.0

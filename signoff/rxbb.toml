@@ -4,6 +4,12 @@ design = "design.json"
 # the top with its four slices takes several times a block's time in each tool
 patience = 3
 
+# block power at the full-rate workload, three quarters of release 1.1's 153.7 mW, each slice
+# counted with its own run
+[[goal]]
+figure = "power_mw"
+max = 115.0
+
 # the slice's views from its finished layout; an early run of the top takes those of its placed
 # database instead (-D slice_views=build/rxbb/views)
 [vars]
