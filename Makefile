@@ -10,7 +10,7 @@ include scripts/switch.mk
 include scripts/latency.mk
 include scripts/antenna.mk
 include scripts/delay_line.mk
--include scripts/records.mk
+include scripts/records.mk
 
 .PHONY: ci cases signoff views
 
