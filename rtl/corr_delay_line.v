@@ -1,6 +1,7 @@
 module corr_delay_line (
     input  wire         clk,
     input  wire         clk_gated,
+    input  wire         rst_n,
     input  wire         advance,
     input  wire         scan_en,
     input  wire [15:0]  sample,
@@ -13,8 +14,9 @@ module corr_delay_line (
     // The samples stay where they are written: 120 rows of 16 bits, row 4 * slot + bank, one row
     // written a cycle under its own clock gate. The row about to be written holds the sample of
     // chip 0, so the bank of the next write holds chips 0 to 29 and the code is turned against
-    // the slots. Like the samples, the write position is not reset, so that a reset leaves the
-    // line as it was.
+    // the slots. The write position is reset, so that four-state simulation knows it; the words
+    // are not, and after a reset the line holds new words only after 121 edges, which the
+    // sequencer waits for before a block.
 
     // next write position
     reg [1:0] bank;
@@ -23,10 +25,15 @@ module corr_delay_line (
     wire last_bank = (bank == 2'd3);
     wire last_slot = (slot >= 5'd29);
 
-    always @(posedge clk_gated) begin
-        bank <= bank + 2'd1;
-        if (last_bank) begin
-            slot <= last_slot ? 5'd0 : slot + 5'd1;
+    always @(posedge clk_gated or negedge rst_n) begin
+        if (!rst_n) begin
+            bank <= 2'd0;
+            slot <= 5'd0;
+        end else begin
+            bank <= bank + 2'd1;
+            if (last_bank) begin
+                slot <= last_slot ? 5'd0 : slot + 5'd1;
+            end
         end
     end
 

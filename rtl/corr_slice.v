@@ -169,6 +169,7 @@ module corr_slice (
     corr_delay_line u_delay_line (
         .clk       (clk),
         .clk_gated (clk_gated),
+        .rst_n     (rst_n),
         .advance   (gate_enable),
         .scan_en   (scan_en),
         .sample    (smp_data),
