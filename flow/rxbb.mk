@@ -25,7 +25,8 @@ RXBB_ROUTING_LAYERS := Metal2-TopMetal1
 # settings of the layout, by stage
 RXBB_FLOORPLAN := CORE_MARGIN=20 CHANNEL=40 MACRO_HALO=10 MACRO_SPACING=20 ADC_CORNER=450 TAP_GAP=40 \
     BAND_HEIGHT=400.68 CORNER_PINS=250 ROUTING_LAYERS=$(RXBB_ROUTING_LAYERS) \
-    CORNER_CELLS='u_rate_mux.* u_smp_scan_mux.* u_smp_rst_sync.* u_rate_rst_sync.* u_fs2_rst_sync.*'
+    CORNER_CELLS='u_rate_mux.* u_smp_scan_mux.* u_smp_rst_sync.* u_rate_rst_sync.* u_fs2_rst_sync.*' \
+    CAPTURE_CELLS='u_core.u_frontend.captured*_P_' CAPTURE_WIDTH=300 CAPTURE_HEIGHT=60
 RXBB_SCAN := NONSCAN='u_rate_mux.* u_*_rst_sync.*'
 
 # the Metal5 straps run midway between two rails, ten rows apart, where the rails' vias up to

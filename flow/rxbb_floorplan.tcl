@@ -110,7 +110,8 @@ foreach inst [concat $slices $buffers $tap] {
 set corner [odb::dbRegion_create $block adc_corner]
 $corner setRegionType INCLUSIVE
 set corner_x1 [expr {[[[lindex $buffers 0] getBBox] xMin] - round($halo * $dbu)}]
-odb::dbBox_create $corner [$core xMin] [$core yMin] $corner_x1 [expr {round(($slice_y - $halo) * $dbu)}]
+set capture_y1 [expr {[$core yMin] + round($::env(CAPTURE_HEIGHT) * $dbu)}]
+odb::dbBox_create $corner [$core xMin] $capture_y1 $corner_x1 [expr {round(($slice_y - $halo) * $dbu)}]
 set corner_group [odb::dbGroup_create $corner adc_corner]
 set members {}
 foreach inst [$block getInsts] {
@@ -123,6 +124,25 @@ foreach inst [$block getInsts] {
     }
 }
 puts "[llength $members] cells kept at the ADC corner: [lsort $members]"
+
+# The ADC capture flops sit in a strip along the south edge above the ADC pins, below the corner
+# region, since the placer keeps other cells out of a region. The pins have no diffusion behind
+# them, so each wire from a pin to its first gate must stay short: a capture flop placed 460 um
+# east of its pin broke the antenna ratio on TopMetal1 (353 against 200).
+set capture [odb::dbRegion_create $block adc_capture]
+$capture setRegionType INCLUSIVE
+odb::dbBox_create $capture [$core xMin] [$core yMin] [expr {[$core xMin] + round($::env(CAPTURE_WIDTH) * $dbu)}] \
+    $capture_y1
+set capture_group [odb::dbGroup_create $capture adc_capture]
+set members {}
+foreach inst [$block getInsts] {
+    if {[string match $::env(CAPTURE_CELLS) [$inst getName]] && [string match sg13g2_*dfrbp* [[$inst getMaster] getName]]} {
+        $capture_group addInst $inst
+        lappend members [$inst getName]
+    }
+}
+if {[llength $members] != 64} { error "expected 64 ADC capture flops, found [llength $members]" }
+puts "[llength $members] capture flops kept in the strip above the ADC pins"
 
 # rows in the band and in the pocket east of the slices, clear of every block by the halo
 cut_rows -halo_width_x $halo -halo_width_y $halo

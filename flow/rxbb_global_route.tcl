@@ -3,7 +3,10 @@ source [file dirname [info script]]/open_corners.tcl
 
 # The slice in the database is the abstract of its placed layout, which has no antenna values, so
 # the router would see neither the gates behind its inputs nor the drivers behind its outputs.
-# Each pin takes the values of the routed slice's abstract.
+# Each pin takes the values of the routed slice's abstract. A gate area is taken on every layer,
+# not only on the one that reaches the gate inside the slice, since sign-off judges it so: a
+# Metal3 wire into a pin whose gate the abstract gives on Metal4 passed the router's check at a
+# ratio of 233 and failed sign-off's.
 set db [ord::get_db]
 set tech [$db getTech]
 set slice [$db findMaster corr_slice]
@@ -37,7 +40,7 @@ foreach line [split [read $lef] \n] {
         ANTENNAPARTIALMETALSIDEAREA { $pin addPartialMetalSideAreaEntry $value $layer }
         ANTENNAPARTIALCUTAREA { $pin addPartialCutAreaEntry $value $layer }
         ANTENNADIFFAREA { $pin addDiffAreaEntry $value $layer }
-        ANTENNAGATEAREA { $model addGateAreaEntry $value $layer }
+        ANTENNAGATEAREA { $model addGateAreaEntry $value }
         ANTENNAMAXAREACAR { $model addMaxAreaCAREntry $value $layer }
         ANTENNAMAXSIDEAREACAR { $model addMaxSideAreaCAREntry $value $layer }
         ANTENNAMAXCUTCAR { $model addMaxCutCAREntry $value $layer }

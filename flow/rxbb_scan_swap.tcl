@@ -31,7 +31,9 @@ foreach flop [$block getInsts] {
         if {$net ne "NULL"} { [$twin findITerm [[$iterm getMTerm] getName]] connect $net }
     }
     [$twin findITerm SCE] connect $scan_enable
+    set group [$flop getGroup]
     odb::dbInst_destroy $flop
+    if {$group ne "NULL"} { $group addInst $twin }
     $twin rename $name
     incr swapped
 }
