@@ -186,3 +186,54 @@ These cases were found by reading the signed-off layout of commit 687a91e agains
      - The hand-off holds plain SDC for each mode at each corner and a timing model for each mode at each corner.
      - ``make views``: a fresh timing session reads each SDC with the hand-off netlist, SPEF and models with no
        error, unmatched object or unconstrained endpoint (pass, 9 of 9).
+
+Release 1.2 review
+------------------
+
+The changes of release 1.2 (the delay line that writes each word once, and the new clock gates) were reviewed
+against the requirements and the specification by a reviewer who took no part in them, working concrete cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - R12-1
+     - The write position of the new line was not reset, and its next value depends only on itself, so in
+       four-state simulation it stayed unknown forever: after 1,000 gated edges 30 of the 31 code bits at the
+       trees were unknown, so every correlation and accumulator write was unknown.
+     - serious
+     - The write position resets with the slice. The rows keep their words, and after a reset the line holds new
+       words after 121 edges, which the sequencer's wait of 127 words before a block covers.
+     - ``make latency`` (four-state): it failed with 203 unknown writes a slice before the fix, and passes after
+       it (7 edges at both rates). ``make delay-line-compare`` compares on every cycle but the refill after each
+       reset, and a copy that resets the position to a wrong bank fails it.
+   * - R12-2
+     - With the rows of the new line the slice's netlist is 307,701 um2 (its 4-to-1 select and 124 clock gates
+       take about 23,000 um2), 56.8% of the frozen core against the 52% at which the outline was drawn.
+     - serious
+     - None within the limits: the outline is frozen in the locked limits, and an outline at 52% would need a
+       591,733 um2 core. The starting utilization stands open in ``signoff/pending`` with its figure.
+     - ``make corr_slice-check-floorplan`` (open, listed).
+   * - R12-3
+     - The specification said that 121 new words after the gate opens cover the line's fill from any state, but a
+       start at slot 30 leaves rows 116 to 119 stale until the 124th edge.
+     - minor
+     - The fill bound is 124 edges from an arbitrary state and 121 after a reset. The sequencer waits 127 words.
+     - Specification, Correlator slice; ``make delay-line-compare`` counts the advances to refill after each new
+       random state (at most 124 seen).
+   * - R12-4
+     - The specification's power section named a table that held only release 1.1's figures, and gave no
+       release 1.2 figure against its goals.
+     - minor
+     - The table holds a column for each step, and the README gives the release figure against both goals.
+     - ``make power-table``; sign-off, goals, at both levels.
+
+The reviewer found the rest sound: the terms at the trees on every cycle through gating and both rates, the
+latency of 7 edges, throughput, scan (every new gate's test enable on ``scan_en``), hold at the rows (a bank's input
+register loads only at edges where no row of that bank is clocked), the memory read registers (the macro holds its
+output between reads, and the tap memory never reads and writes in one cycle), and the gated block bounds.

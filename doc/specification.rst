@@ -144,10 +144,10 @@ bank holds every chip from 0 to 29, slot ``s`` holding chip ``(s - slot) mod 30`
 passes its 30 rows and its input register to the trees, and the code is turned left by the write slot, so each term
 meets the sign of its own chip. The trees sum exactly the terms that a moving line would give them on every cycle.
 
-Like the words, the write position is not reset, so that a reset leaves the line as it was. From an arbitrary start
-state the line holds the last 121 words after at most 125 edges of its clock: a slot of 30 or 31 steps to 0 at the
-end of its bank round and writes nothing until then. The first block waits for 121 new words after the gate opens,
-which covers both (see Receiver).
+The write position resets with the slice, and the words do not. After a reset the line holds new words once 121
+edges have passed. From an arbitrary state it takes up to 124 edges, since a slot of 30 or 31 steps to 0 only at the
+end of its bank round and writes nothing until then. The first block waits for 127 new words after the gate opens
+(see Receiver), which covers both. Before that the trees see stale words, which no block uses.
 
 The accumulator is one ``RM_IHPSG13_2P_256x32_c2_bm_bist`` with address ``{buffer, j}`` and word ``{Q[15:0], I[15:0]}``.
 Port B reads, port A writes. With the slice input edge called ``c``, port B reads lag group ``j`` at edge ``c + 1``,
