@@ -24,13 +24,15 @@ DELAY_LINE_REDRAW ?= 500
 DELAY_LINE_WRONG_CYCLES ?= 20000
 
 # the wrong rotation: every stage of the code's turn goes right by its amount instead of left
-DELAY_LINE_WRONG := $(DELAY_LINE_BUILD)/wrong_rotation/corr_delay_line.v
-DELAY_LINE_WRONG_SED := -e 's/{code\[28:0\], code\[29\]}/{code[0], code[29:1]}/' \
+DELAY_LINE_WRONG_ROTATION_SED := -e 's/{code\[28:0\], code\[29\]}/{code[0], code[29:1]}/' \
     -e 's/{turn_1\[27:0\], turn_1\[29:28\]}/{turn_1[1:0], turn_1[29:2]}/' \
     -e 's/{turn_2\[25:0\], turn_2\[29:26\]}/{turn_2[3:0], turn_2[29:4]}/' \
     -e 's/{turn_4\[21:0\], turn_4\[29:22\]}/{turn_4[7:0], turn_4[29:8]}/' \
     -e 's/{turn_8\[13:0\], turn_8\[29:14\]}/{turn_8[15:0], turn_8[29:16]}/'
-DELAY_LINE_WRONG_LINES := 5
+
+# the wrong reset: the write position past the last slot, since a wrong bank or slot within the line only turns the
+# ring of rows, which reads the same once it has been written again
+DELAY_LINE_WRONG_RESET_SED := -e "s/slot <= 5'd0;/slot <= 5'd30;/"
 
 # one run, whose log must hold the pass line: name, file list, top, seed, plusargs, pass line
 define delay_line_run
@@ -42,11 +44,31 @@ define delay_line_run
 	echo "$(1): $(6) in $$(( $$(date +%s) - start )) s"
 endef
 
+# a copy of the new unit, changed by sed, on which the unit bench must fail: name, sed expressions, changed lines,
+# seed
+define delay_line_bad_copy
+	mkdir -p $(DELAY_LINE_BUILD)/$(1)
+	sed $(2) $(DELAY_LINE_NEW) > $(DELAY_LINE_BUILD)/$(1)/corr_delay_line.v
+	test "$$(diff $(DELAY_LINE_NEW) $(DELAY_LINE_BUILD)/$(1)/corr_delay_line.v | grep -c '^>')" -eq $(3) \
+	    || { echo "delay-line-compare: $(1) did not change $(3) lines of $(DELAY_LINE_NEW)"; exit 1; }
+	printf '%s\n' +define+FUNCTIONAL +incdir+tools $(DELAY_LINE_MODELS) $(DELAY_LINE_UNIT_RTL) \
+	    $(DELAY_LINE_BUILD)/$(1)/corr_delay_line.v $(DELAY_LINE_UNIT_TB) > $(DELAY_LINE_BUILD)/$(1)/unit.f
+	log=$(DELAY_LINE_BUILD)/$(1)/unit.log; \
+	timeout 300 $(call simulate_two_state,$(DELAY_LINE_BUILD)/$(1)/unit.f,delay_line_compare_tb,$(4),corr_delay_line) \
+	    +period_ps=8013 +cycles=$(DELAY_LINE_WRONG_CYCLES) +redraw=$(DELAY_LINE_REDRAW) > $$log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -qx 'DELAY LINE UNIT FAIL' $$log || ! grep -q 'pairs differ\|tree results differ' $$log; then \
+	    tail -n 30 $$log; echo "delay-line-compare: $(1) was not found (exit $$status)"; exit 1; \
+	fi; \
+	grep -m 2 -A 3 '^ERROR' $$log; grep -H '^delay line compare:\|mismatches\|^DELAY LINE' $$log; \
+	echo "$(1): found, as it must be (exit $$status)"
+endef
+
 .PHONY: delay-line-compare
 
 delay-line-compare: $(DELAY_LINE_NEW) $(DELAY_LINE_UNIT_RTL) $(DELAY_LINE_SLICE_RTL) $(DELAY_LINE_UNIT_TB) \
     $(DELAY_LINE_SLICE_TB)
-	mkdir -p $(DELAY_LINE_BUILD)/wrong_rotation
+	mkdir -p $(DELAY_LINE_BUILD)
 	printf '%s\n' +define+FUNCTIONAL +incdir+tools $(DELAY_LINE_MODELS) $(DELAY_LINE_UNIT_RTL) $(DELAY_LINE_NEW) \
 	    $(DELAY_LINE_UNIT_TB) > $(DELAY_LINE_BUILD)/unit.f
 	printf '%s\n' +define+FUNCTIONAL $(DELAY_LINE_MODELS) $(DELAY_LINE_SLICE_RTL) $(DELAY_LINE_NEW) \
@@ -59,18 +81,5 @@ delay-line-compare: $(DELAY_LINE_NEW) $(DELAY_LINE_UNIT_RTL) $(DELAY_LINE_SLICE_
 	    +period_ps=8013 +cycles=$(DELAY_LINE_SLICE_CYCLES),DELAY LINE SLICE PASS)
 	$(call delay_line_run,slice_slow,$(DELAY_LINE_BUILD)/slice.f,slice_compare_tb,4, \
 	    +period_ps=16026 +cycles=$(DELAY_LINE_SLICE_CYCLES),DELAY LINE SLICE PASS)
-	# the wrong rotation, which the unit bench must find
-	sed $(DELAY_LINE_WRONG_SED) $(DELAY_LINE_NEW) > $(DELAY_LINE_WRONG)
-	test "$$(diff $(DELAY_LINE_NEW) $(DELAY_LINE_WRONG) | grep -c '^>')" -eq $(DELAY_LINE_WRONG_LINES) \
-	    || { echo "delay-line-compare: the wrong rotation did not change $(DELAY_LINE_WRONG_LINES) lines of $(DELAY_LINE_NEW)"; exit 1; }
-	printf '%s\n' +define+FUNCTIONAL +incdir+tools $(DELAY_LINE_MODELS) $(DELAY_LINE_UNIT_RTL) $(DELAY_LINE_WRONG) \
-	    $(DELAY_LINE_UNIT_TB) > $(DELAY_LINE_BUILD)/wrong_rotation/unit.f
-	log=$(DELAY_LINE_BUILD)/wrong_rotation/unit.log; \
-	timeout 300 $(call simulate_two_state,$(DELAY_LINE_BUILD)/wrong_rotation/unit.f,delay_line_compare_tb,5,corr_delay_line) \
-	    +period_ps=8013 +cycles=$(DELAY_LINE_WRONG_CYCLES) +redraw=$(DELAY_LINE_REDRAW) > $$log 2>&1; \
-	status=$$?; \
-	if [ $$status -eq 0 ] || ! grep -qx 'DELAY LINE UNIT FAIL' $$log || ! grep -q 'pairs differ\|tree results differ' $$log; then \
-	    tail -n 30 $$log; echo "delay-line-compare: the wrong rotation was not found (exit $$status)"; exit 1; \
-	fi; \
-	grep -m 2 -A 3 '^ERROR' $$log; grep -H '^delay line compare:\|mismatches\|^DELAY LINE' $$log; \
-	echo "wrong rotation: found, as it must be (exit $$status)"
+	$(call delay_line_bad_copy,wrong_rotation,$(DELAY_LINE_WRONG_ROTATION_SED),5,5)
+	$(call delay_line_bad_copy,wrong_reset,$(DELAY_LINE_WRONG_RESET_SED),1,6)

@@ -6,14 +6,17 @@ module delay_line_compare_tb;
   timeprecision 1ps;
 
   localparam int FILL_ADVANCES = 125;
+  localparam int REFILL_ADVANCES = 121;
   localparam int TREE_ADVANCES = 2;
   localparam int ERROR_LIMIT = 10;
   localparam int STALL_LIMIT = 20000;
   localparam realtime STROBE_LEAD = 0.010;
+  localparam realtime EDGE_KEEP_OUT = 0.200;
 
   // the units, the gate and the trees
 
   logic        clk;
+  logic        rst_n;
   logic        advance;
   logic        scan_en;
   logic [15:0] sample;
@@ -44,6 +47,7 @@ module delay_line_compare_tb;
   corr_delay_line u_new (
     .clk       (clk),
     .clk_gated (clk_gated),
+    .rst_n     (rst_n),
     .advance   (advance),
     .scan_en   (scan_en),
     .sample    (sample),
@@ -215,13 +219,15 @@ module delay_line_compare_tb;
   longint  redraw_every;
   longint  next_draw;
 
-  // advances seen on clk_gated, in all and since the new unit's state was last drawn
+  // advances seen on clk_gated, in all, since the new unit's state was last drawn and since the last reset
   longint gated_edges = 0;
   longint gated_since_draw = 0;
+  longint gated_since_reset = 0;
 
   always @(posedge clk_gated) begin
     gated_edges++;
     gated_since_draw++;
+    gated_since_reset++;
   end
 
   longint cycles = 0;
@@ -232,12 +238,16 @@ module delay_line_compare_tb;
   longint tree_compared = 0;
   longint draws = 1;
   longint latest_match = 0;
+  longint resets = 0;
+  longint refill_cycles = 0;
+  longint latest_reset_match = 0;
   int errors = 0;
 
   task automatic report_mismatch(input string what, input string detail);
     errors++;
     if (errors <= ERROR_LIMIT) begin
-      $error("cycle %0d, %0d advances since the draw: %s%s", cycles, gated_since_draw, what, detail);
+      $error("cycle %0d, %0d advances since the draw and %0d since the reset: %s%s", cycles, gated_since_draw,
+             gated_since_reset, what, detail);
     end
   endtask
 
@@ -246,17 +256,29 @@ module delay_line_compare_tb;
   bit          advanced_checked;
   longint      gated_before;
   bit          matched_since_draw;
+  bit          matched_since_reset;
 
   task automatic check_cycle();
     bit pairs_ok;
     pairs_ok = same_pairs(ref_taps_i, code, new_taps_i, new_tap_code)
                && same_pairs(ref_taps_q, code, new_taps_q, new_tap_code);
-    // how many advances the new unit needed after its state was drawn, where the reference was already full
+    // how many advances the new unit needed after its state was drawn or its reset released, where the
+    // reference was already full; a reset ends the count of a draw, and a draw that of a reset
     if (pairs_ok && !matched_since_draw && gated_edges >= 121) begin
       matched_since_draw = 1'b1;
       if (draws > 1 && gated_since_draw > latest_match) latest_match = gated_since_draw;
     end
+    if (pairs_ok && !matched_since_reset && rst_n && gated_edges >= 121) begin
+      matched_since_reset = 1'b1;
+      if (gated_since_reset > latest_reset_match) latest_reset_match = gated_since_reset;
+    end
     if (gated_since_draw < FILL_ADVANCES || gated_edges < FILL_ADVANCES) return;
+
+    // after a reset the rows are read in another order until the line has been written again
+    if (!rst_n || gated_since_reset < REFILL_ADVANCES) begin
+      refill_cycles++;
+      return;
+    end
 
     compared++;
     if (advanced_checked) compared_advancing++;
@@ -277,7 +299,8 @@ module delay_line_compare_tb;
                                     "\n  new:      ", pair_list(new_taps_q, new_tap_code)} : "");
     end
 
-    if (gated_since_draw >= FILL_ADVANCES + TREE_ADVANCES && gated_edges >= FILL_ADVANCES + TREE_ADVANCES) begin
+    if (gated_since_draw >= FILL_ADVANCES + TREE_ADVANCES && gated_edges >= FILL_ADVANCES + TREE_ADVANCES
+        && gated_since_reset >= REFILL_ADVANCES + TREE_ADVANCES) begin
       tree_compared++;
       if (ref_result_i !== new_result_i) begin
         report_mismatch("I tree results differ", $sformatf(": reference %0d, new %0d",
@@ -289,6 +312,41 @@ module delay_line_compare_tb;
       end
     end
   endtask
+
+  // resets away from both edges, advance low meanwhile
+
+  function automatic realtime inside_cycle();
+    realtime offset;
+    offset = EDGE_KEEP_OUT + ($urandom_range(0, 1000) / 1000.0) * (period - 4 * EDGE_KEEP_OUT);
+    if (offset > high_time - EDGE_KEEP_OUT) offset += 2 * EDGE_KEEP_OUT;
+    return offset;
+  endfunction
+
+  initial begin
+    rst_n = 1'b1;
+    @(posedge clk);
+    forever begin
+      randcase
+        1: repeat ($urandom_range(1, 150)) @(posedge clk);
+        4: begin
+          wait (gated_since_reset >= REFILL_ADVANCES + TREE_ADVANCES);
+          repeat ($urandom_range(1, 400)) @(posedge clk);
+        end
+      endcase
+      #(inside_cycle());
+      rst_n = 1'b0;
+      advance = 1'b0;
+      resets++;
+      gated_since_reset = 0;
+      matched_since_draw = 1'b1;
+
+      repeat ($urandom_range(1, 30)) @(posedge clk);
+      #(inside_cycle());
+      rst_n = 1'b1;
+      gated_since_reset = 0;
+      matched_since_reset = 1'b0;
+    end
+  end
 
   initial begin
     int unsigned period_ps;
@@ -302,6 +360,7 @@ module delay_line_compare_tb;
     adv_left = 0;
     code_left = 0;
     matched_since_draw = 1'b0;
+    matched_since_reset = 1'b1;
 
     clk = 1'b0;
     scan_en = 1'b0;
@@ -313,12 +372,14 @@ module delay_line_compare_tb;
 
     next_draw = redraw_every;
     while (compared < cycles_wanted && errors < ERROR_LIMIT) begin
-      // a new arbitrary state of the new unit, drawn with its clock low, after which it must fill again
+      // a new arbitrary state of the new unit, drawn with its clock low, after which it must fill again;
+      // none in reset, where the drawn position would outlast the release
       #(low_time / 2);
-      if (redraw_every > 0 && compared >= next_draw) begin
+      if (redraw_every > 0 && compared >= next_draw && rst_n) begin
         `draw_new_state;
         gated_since_draw = 0;
         matched_since_draw = 1'b0;
+        matched_since_reset = 1'b1;
         draws++;
         next_draw = compared + redraw_every;
       end
@@ -333,7 +394,7 @@ module delay_line_compare_tb;
       clk = 1'b1;
       cycles++;
       advanced_checked = advance;
-      advance <= next_advance();
+      advance <= rst_n ? next_advance() : 1'b0;
       sample <= draw_sample();
       code <= next_code(code);
       #(high_time);
@@ -351,6 +412,8 @@ module delay_line_compare_tb;
     $display("delay line compare: period %.3f ns, %0d cycles, %0d compared (%0d advancing, %0d held, %0d with a new code), %0d tree results compared, %0d advances, %0d states drawn, %0d advances to refill at most after a redraw",
              period, cycles, compared, compared_advancing, compared_held, compared_code_changes, tree_compared,
              gated_edges, draws, latest_match);
+    $display("delay line compare: %0d resets, %0d cycles left out in reset or refill after them, %0d advances to refill at most after a reset",
+             resets, refill_cycles, latest_reset_match);
     if (errors == 0) begin
       $display("DELAY LINE UNIT PASS");
     end else begin

@@ -4,6 +4,9 @@ module slice_compare_tb;
   timeprecision 1ps;
 
   localparam int FILL_EDGES = 140;
+  localparam int REFILL_EDGES = 121;
+  localparam int TREE_EDGES = 2;
+  localparam int ENERGY_EDGES = 8;
   localparam int ERROR_LIMIT = 10;
   localparam int X_SETTLE = 5000;
   localparam realtime STROBE_LEAD = 0.010;
@@ -256,6 +259,7 @@ module slice_compare_tb;
 
   longint new_gated = 0;
   longint ref_gated = 0;
+  longint gated_at_release = 0;
 
   always @(posedge u_new.clk_gated) new_gated++;
   always @(posedge u_ref.clk_gated) ref_gated++;
@@ -268,10 +272,13 @@ module slice_compare_tb;
   longint  cycles_wanted;
 
   bit     comparing = 1'b0;
+  bit     refilling = 1'b0;
   longint cycles = 0;
   longint compared = 0;
   longint compared_gate_open = 0;
-  longint compared_in_reset = 0;
+  longint refill_cycles = 0;
+  longint refill_in_reset = 0;
+  longint drain_cycles = 0;
   longint output_x_cycles = 0;
   longint last_output_x = -1;
   longint valid_results = 0;
@@ -290,27 +297,54 @@ module slice_compare_tb;
   endtask
 
   task automatic check_cycle();
+    longint   since_release;
+    bit       settled;
+    outputs_t new_seen;
+    outputs_t ref_seen;
     if (!comparing) return;
-    compared++;
-    if (u_ref.gate_enable === 1'b1) compared_gate_open++;
-    if (rst_n !== 1'b1) compared_in_reset++;
-    if (u_ref.code !== code_seen) code_changes++;
+
+    // after a reset the new line is read in another order until it has been written again, so no result is
+    // asked for and no taps or tree results are compared before then
+    since_release = new_gated - gated_at_release;
+    refilling = (rst_n !== 1'b1) || (since_release < REFILL_EDGES);
+    settled = (rst_n === 1'b1) && (since_release >= REFILL_EDGES + ENERGY_EDGES);
+    if (settled) begin
+      compared++;
+      if (u_ref.gate_enable === 1'b1) compared_gate_open++;
+      if (u_ref.code !== code_seen) code_changes++;
+    end else if (refilling) begin
+      refill_cycles++;
+      if (rst_n !== 1'b1) refill_in_reset++;
+    end else begin
+      drain_cycles++;
+    end
     code_seen = u_ref.code;
 
     if (u_new.gate_enable !== u_ref.gate_enable) report_mismatch("gate enables differ", "");
     if ($isunknown({u_new.taps_i, u_new.taps_q, u_new.tap_code})) report_mismatch("new taps hold X or Z", "");
     if ($isunknown({u_ref.taps_i, u_ref.taps_q})) report_mismatch("reference taps hold X or Z", "");
-    if (!same_pairs(u_ref.taps_i, u_ref.code, u_new.taps_i, u_new.tap_code)) report_mismatch("I pairs differ", "");
-    if (!same_pairs(u_ref.taps_q, u_ref.code, u_new.taps_q, u_new.tap_code)) report_mismatch("Q pairs differ", "");
-    if (u_new.correlation_i !== u_ref.correlation_i) begin
-      report_mismatch("I tree results differ", $sformatf(": reference %0d, new %0d",
-                      $signed(u_ref.correlation_i), $signed(u_new.correlation_i)));
+    if (!refilling) begin
+      if (!same_pairs(u_ref.taps_i, u_ref.code, u_new.taps_i, u_new.tap_code)) report_mismatch("I pairs differ", "");
+      if (!same_pairs(u_ref.taps_q, u_ref.code, u_new.taps_q, u_new.tap_code)) report_mismatch("Q pairs differ", "");
     end
-    if (u_new.correlation_q !== u_ref.correlation_q) begin
-      report_mismatch("Q tree results differ", $sformatf(": reference %0d, new %0d",
-                      $signed(u_ref.correlation_q), $signed(u_new.correlation_q)));
+    if (!refilling && since_release >= REFILL_EDGES + TREE_EDGES) begin
+      if (u_new.correlation_i !== u_ref.correlation_i) begin
+        report_mismatch("I tree results differ", $sformatf(": reference %0d, new %0d",
+                        $signed(u_ref.correlation_i), $signed(u_new.correlation_i)));
+      end
+      if (u_new.correlation_q !== u_ref.correlation_q) begin
+        report_mismatch("Q tree results differ", $sformatf(": reference %0d, new %0d",
+                        $signed(u_ref.correlation_q), $signed(u_new.correlation_q)));
+      end
     end
-    if (new_out !== ref_out) begin
+    // the stale words reach eng_energy, which carries a value only with eng_valid, 8 edges after the refill
+    new_seen = new_out;
+    ref_seen = ref_out;
+    if (!settled && ref_out.eng_valid !== 1'b1) begin
+      new_seen.eng_energy = '0;
+      ref_seen.eng_energy = '0;
+    end
+    if (new_seen !== ref_seen) begin
       report_mismatch("outputs differ", $sformatf(":\n  reference %p\n  new       %p", ref_out, new_out));
     end
     if ($isunknown(ref_out) || $isunknown(new_out)) begin
@@ -323,10 +357,14 @@ module slice_compare_tb;
     if (ref_out.eng_noise_valid === 1'b1) noise_results++;
   endtask
 
-  // resets, asserted and released at random times away from the edges
+  // resets, asserted and released at random times away from both edges; each holds at least one rising edge,
+  // so that no control driven before it is taken after it
 
   function automatic realtime inside_cycle();
-    return EDGE_KEEP_OUT + ($urandom_range(0, 1000) / 1000.0) * (period - 2 * EDGE_KEEP_OUT - STROBE_LEAD);
+    realtime offset;
+    offset = EDGE_KEEP_OUT + ($urandom_range(0, 1000) / 1000.0) * (period - 4 * EDGE_KEEP_OUT);
+    if (offset > high_time - EDGE_KEEP_OUT) offset += 2 * EDGE_KEEP_OUT;
+    return offset;
   endfunction
 
   initial begin
@@ -336,9 +374,10 @@ module slice_compare_tb;
       #(inside_cycle());
       rst_n = 1'b0;
       resets++;
-      repeat ($urandom_range(0, 30)) @(posedge clk);
+      repeat ($urandom_range(1, 30)) @(posedge clk);
       #(inside_cycle());
       rst_n = 1'b1;
+      gated_at_release = new_gated;
     end
   end
 
@@ -377,9 +416,9 @@ module slice_compare_tb;
       clk = 1'b1;
       cycles++;
       smp_data <= draw_sample();
-      ctl_lag <= 7'($urandom);
-      ctl_p2_lag <= 7'($urandom);
       if (!comparing) begin
+        ctl_lag <= 7'($urandom);
+        ctl_p2_lag <= 7'($urandom);
         // fill: out of reset after a few cycles, then the gate open with no accumulation or pass-2 read
         ctl_run <= (cycles >= 4);
         {ctl_acc, ctl_first, ctl_last, ctl_end, ctl_p2} <= '0;
@@ -389,9 +428,19 @@ module slice_compare_tb;
           code_seen = u_ref.code;
           $display("filled after %0d cycles: %0d and %0d gate edges", cycles, new_gated, ref_gated);
         end
+      end else if (refilling) begin
+        // the refill after a reset: the gate opens with ctl_run alone
+        ctl_run <= next_run();
+        {ctl_acc, ctl_first, ctl_last, ctl_end, ctl_p2, ctl_buf, ctl_p2_buf} <= '0;
+        ctl_lag <= '0;
+        ctl_p2_lag <= '0;
+        cfg_code <= next_code(cfg_code);
+        if ($urandom_range(0, 499) == 0) cfg_shift <= 3'($urandom);
       end else begin
         bits = next_bits();
         ctl_run <= next_run();
+        ctl_lag <= 7'($urandom);
+        ctl_p2_lag <= 7'($urandom);
         {ctl_acc, ctl_first, ctl_last, ctl_end, ctl_p2, ctl_buf} <= bits;
         ctl_p2_buf <= 1'($urandom);
         cfg_code <= next_code(cfg_code);
@@ -403,9 +452,11 @@ module slice_compare_tb;
       clk = 1'b0;
     end
 
-    $display("slice compare: period %.3f ns, %0d cycles, %0d compared (%0d with the gate open, %0d in reset, %0d with a new code), %0d and %0d gate edges, %0d resets, %0d results (%0d of pass 2), %0d noise sums, %0d cycles with an output X (the last %0d)",
-             period, cycles, compared, compared_gate_open, compared_in_reset, code_changes, new_gated, ref_gated,
-             resets, valid_results, pass2_results, noise_results, output_x_cycles, last_output_x);
+    $display("slice compare: period %.3f ns, %0d cycles, %0d compared (%0d with the gate open, %0d with a new code), %0d and %0d gate edges, %0d results (%0d of pass 2), %0d noise sums, %0d cycles with an output X (the last %0d)",
+             period, cycles, compared, compared_gate_open, code_changes, new_gated, ref_gated,
+             valid_results, pass2_results, noise_results, output_x_cycles, last_output_x);
+    $display("slice compare: %0d resets, %0d refill cycles with the controls held (%0d in reset) and %0d more until eng_energy was new, all with every output compared but eng_energy only with eng_valid",
+             resets, refill_cycles, refill_in_reset, drain_cycles);
     if (errors == 0) begin
       $display("DELAY LINE SLICE PASS");
     end else begin
