@@ -34,6 +34,10 @@ DELAY_LINE_WRONG_ROTATION_SED := -e 's/{code\[28:0\], code\[29\]}/{code[0], code
 # ring of rows, which reads the same once it has been written again
 DELAY_LINE_WRONG_RESET_SED := -e "s/slot <= 5'd0;/slot <= 5'd30;/"
 
+# bank 0's row write enable inverted, a mutant that the slice's own bench lets through: the rows of bank 0
+# are then written while the line stands still
+DELAY_LINE_WRONG_ENABLE_SED := -e 's/assign bank_write\[b\] = advance & (bank == b);/assign bank_write[b] = (b == 0) ? ~(advance \& (bank == b)) : (advance \& (bank == b));/'
+
 # one run, whose log must hold the pass line: name, file list, top, seed, plusargs, pass line
 define delay_line_run
 	start=$$(date +%s); \
@@ -83,3 +87,4 @@ delay-line-compare: $(DELAY_LINE_NEW) $(DELAY_LINE_UNIT_RTL) $(DELAY_LINE_SLICE_
 	    +period_ps=16026 +cycles=$(DELAY_LINE_SLICE_CYCLES),DELAY LINE SLICE PASS)
 	$(call delay_line_bad_copy,wrong_rotation,$(DELAY_LINE_WRONG_ROTATION_SED),5,5)
 	$(call delay_line_bad_copy,wrong_reset,$(DELAY_LINE_WRONG_RESET_SED),1,6)
+	$(call delay_line_bad_copy,wrong_enable,$(DELAY_LINE_WRONG_ENABLE_SED),1,7)
