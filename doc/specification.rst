@@ -485,7 +485,9 @@ The top places the four slices in one row along the north, west to east in phase
 (clock muxes, capture, DC removal, reset synchronizers), the sample-buffer macros in a row along the south edge with
 their pins facing north, the peak detector under the middle slices, then the tap memory, RAKE, command decoder,
 registers and FIFO at the east end beside the MAC pins. The ADC pins lie on the south edge within 250 um of the
-southwest corner, the clock pins at that corner, and the MAC pins on the east edge.
+southwest corner, the clock pins at that corner, and the MAC pins on the east edge. The 64 capture flops sit in
+a strip of 300 x 60 um above the ADC pins, since a pin has no diffusion behind it and a long wire to its first gate
+breaks the antenna ratio.
 
 The top die is 4,186.56 x 1,054.62 um. Its width is set by the south row: the ADC corner of about 450 um, four
 sample-buffer macros of 703 um and the tap memory of 784 um with their halos, which also covers the row of four slices
