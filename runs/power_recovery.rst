@@ -157,3 +157,8 @@ slice 1.82 mW below its share of 20 mW.
 
 Not run here: a simulation with cell delays, so glitch power is left out at every step, as sign-off's
 note says. The slice figures move by about 0.1 mW between layouts of the same netlist.
+
+The table is rebuilt from committed files: build each column's commit in a worktree of its own with
+an empty ``build/`` and run ``make signoff`` there (or, for a column's power alone, both levels'
+builds and sign-off runs), then ``make power-keep POWER_LABEL=LABEL POWER_FROM=WORKTREE/build`` for
+each column, and ``make power-table``.
