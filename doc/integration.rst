@@ -11,9 +11,9 @@ interface manual (Interface), and how the block is built in the specification.
    :width: 100%
 
 Each figure below is given with the make target or sign-off check that produced it and the commit of the layout.
-Every figure comes from one ``make signoff`` run on a clean checkout of commit 1eb006a, except the metal
-density, which was last measured by hand on the layout of commit 687a91e and not on this one. A row whose source is
-``make signoff`` comes from the sign-off command's run on that layout, and its check is named.
+Every figure comes from one ``make signoff`` run on a clean checkout of commit 8bfd30a, except the metal
+density, which was last measured by hand on the layout of commit 687a91e and was not measured on this one. A row
+whose source is ``make signoff`` comes from the sign-off command's run on that layout, and its check is named.
 
 Outline and pins
 ----------------
@@ -26,13 +26,13 @@ Outline and pins
      - Source
    * - Outline
      - 4,186.56 x 1,054.62 um
-     - ``make rxbb-handoff`` (``rxbb.lef``), 1eb006a
+     - ``make rxbb-handoff`` (``rxbb.lef``), 8bfd30a
    * - Core, from the outline
      - 20.16 um west and east, 22.68 um south and north
-     - ``make rxbb-final`` (``final.def``), 1eb006a
+     - ``make rxbb-final`` (``final.def``), 8bfd30a
    * - Slices, placed R0 from west to east in phase order
      - 912.87 x 608.58 um each, 39.93 um apart
-     - ``make rxbb-final`` (``final.def``), 1eb006a
+     - ``make rxbb-final`` (``final.def``), 8bfd30a
 
 All signal pins are rectangles of 0.20 x 0.72 um at the outline. Positions are measured along the edge from the
 southwest corner (south edge) or from the south edge (west and east edges). The order of the pins within a range is
@@ -50,42 +50,42 @@ the pin placer's, and ``rxbb.lef`` gives each one.
      - ``adc_data[63:0]``
      - Metal2
      - 188.54 to 249.22
-     - ``rxbb.lef``, 1eb006a
+     - ``rxbb.lef``, 8bfd30a
    * - west
      - ``clk_fs``, ``clk_fs2``
      - Metal3
      - 249.80 to 250.00, 248.96 to 249.16
-     - ``rxbb.lef``, 1eb006a
+     - ``rxbb.lef``, 8bfd30a
    * - west
      - ``clk_scan``, ``rst_smp_n``, ``scan_mode``, ``scan_en``
      - Metal3
-     - 243.08 to 247.48
-     - ``rxbb.lef``, 1eb006a
+     - 243.92 to 248.32
+     - ``rxbb.lef``, 8bfd30a
    * - west
      - ``scan_in[7:0]``, ``scan_out[7:0]``
      - Metal3
-     - 23.00 to 248.32
-     - ``rxbb.lef``, 1eb006a
+     - 23.00 to 247.48
+     - ``rxbb.lef``, 8bfd30a
    * - east
      - ``clk_sys``, ``rst_sys_n``
      - Metal3
-     - 275.84 to 276.04, 281.72 to 281.92
-     - ``rxbb.lef``, 1eb006a
+     - 247.28 to 247.48, 251.48 to 251.68
+     - ``rxbb.lef``, 8bfd30a
    * - east
      - ``cmd_data[15:0]``, ``cmd_valid``, ``cmd_ready``
      - Metal3
-     - 329.60 to 367.60
-     - ``rxbb.lef``, 1eb006a
+     - 326.24 to 361.72
+     - ``rxbb.lef``, 8bfd30a
    * - east
      - ``rx_data[31:0]``, ``rx_valid``, ``rx_ready``
      - Metal3
-     - 225.44 to 360.88
-     - ``rxbb.lef``, 1eb006a
+     - 286.76 to 367.60
+     - ``rxbb.lef``, 8bfd30a
    * - west and east
      - ``VDD``, ``VSS``
      - TopMetal2
      - 13 straps each (Supplies)
-     - ``rxbb.lef``, 1eb006a
+     - ``rxbb.lef``, 8bfd30a
 
 The north edge has no pins. The abstract closes Metal1 to TopMetal2 over the whole outline, so no wire of the chip
 crosses the block, and the chip's router keeps its own spacing to the outline on every layer. The block needs no
@@ -135,8 +135,8 @@ The switching simulation runs the whole routed netlist at each corner with its m
 drives every rate switch through the command stream as the MAC does, in 24 phases of ``clk_fs2`` against
 ``clk_fs``. Each corner and delay set makes 1,920 rate writes and 960 resets. It judges the pulses at the rate mux
 output and at the tree root, with an exact 50% duty cycle at both pins. The narrowest pulse at the tree root lies
-4.2 ps, 2.8 ps and 5.5 ps above the 4.0 ns limit at the slow, typical and fast corners, and at the rate mux output
-4.6 ps, 6.2 ps and 3.3 ps. Any distortion of the duty cycle of ``clk_fs`` at the pin is taken from that margin.
+4.6 ps, 2.5 ps and 5.4 ps above the 4.0 ns limit at the slow, typical and fast corners, and at the rate mux output
+4.8 ps, 5.9 ps and 3.4 ps. Any distortion of the duty cycle of ``clk_fs`` at the pin is taken from that margin.
 The pulse after the root buffer is not simulated, and a register's own minimum pulse width is timed by sign-off.
 
 .. list-table::
@@ -149,29 +149,29 @@ The pulse after the root buffer is not simulated, and a register's own minimum p
      - Limit
      - Source
    * - narrowest pulse at the rate mux output, switches and resets included
-     - 4.0046 ns (high)
-     - 4.0062 ns (low)
-     - 4.0033 ns (high)
+     - 4.0048 ns (high)
+     - 4.0059 ns (low)
+     - 4.0034 ns (high)
      - 4.0 ns
-     - ``make rate-mux-switch``, 1eb006a
+     - ``make rate-mux-switch``, 8bfd30a
    * - narrowest pulse at the tree root, switches and resets included
-     - 4.0042 ns (high)
-     - 4.0028 ns (low)
-     - 4.0055 ns (high)
+     - 4.0046 ns (high)
+     - 4.0025 ns (low)
+     - 4.0054 ns (high)
      - 4.0 ns
-     - ``make rate-mux-switch``, 1eb006a
+     - ``make rate-mux-switch``, 8bfd30a
    * - longest switch, from the edge that takes the write to the first full period of the new rate
-     - 127.0 ns
-     - 126.4 ns
+     - 128.1 ns
+     - 126.5 ns
      - 126.3 ns
      -
-     - ``make rate-mux-switch``, 1eb006a
+     - ``make rate-mux-switch``, 8bfd30a
    * - clock slew at the register pins
      -
-     - 62.3 ps
+     - 74.8 ps
      -
      - 150 ps
-     - ``make signoff``, clocks, 1eb006a
+     - ``make signoff``, clocks, 8bfd30a
 
 The ADC's data are timed at the block's pins against the edge at its clock pin, while the capture registers see that
 edge one insertion delay later. The chip aligns the ADC's word clock with the insertion of the sample tree below.
@@ -190,57 +190,57 @@ constraints' 5% derate. Skew is the spread of late arrivals across the same sink
    * - ``clk_fs``
      - full
      - slow
-     - 3.125
-     - 0.250
-     - ``make rxbb-clocks``, 1eb006a
+     - 3.144
+     - 0.199
+     - ``make rxbb-clocks``, 8bfd30a
    * - ``clk_fs``
      - full
      - typical
-     - 2.018
-     - 0.158
-     - ``make rxbb-clocks``, 1eb006a
+     - 2.041
+     - 0.127
+     - ``make rxbb-clocks``, 8bfd30a
    * - ``clk_fs``
      - full
      - fast
-     - 1.439
-     - 0.168
-     - ``make rxbb-clocks``, 1eb006a
+     - 1.424
+     - 0.109
+     - ``make rxbb-clocks``, 8bfd30a
    * - ``clk_fs2``
      - narrow
      - slow
-     - 3.127
-     - 0.250
-     - ``make rxbb-clocks``, 1eb006a
+     - 3.145
+     - 0.199
+     - ``make rxbb-clocks``, 8bfd30a
    * - ``clk_fs2``
      - narrow
      - typical
-     - 2.019
-     - 0.158
-     - ``make rxbb-clocks``, 1eb006a
+     - 2.042
+     - 0.127
+     - ``make rxbb-clocks``, 8bfd30a
    * - ``clk_fs2``
      - narrow
      - fast
-     - 1.440
-     - 0.168
-     - ``make rxbb-clocks``, 1eb006a
+     - 1.424
+     - 0.109
+     - ``make rxbb-clocks``, 8bfd30a
    * - ``clk_scan``
      - shift
      - slow
-     - 3.268
-     - 0.250
-     - ``make rxbb-clocks``, 1eb006a
+     - 3.394
+     - 0.199
+     - ``make rxbb-clocks``, 8bfd30a
    * - ``clk_scan``
      - shift
      - typical
-     - 2.128
-     - 0.158
-     - ``make rxbb-clocks``, 1eb006a
+     - 2.211
+     - 0.127
+     - ``make rxbb-clocks``, 8bfd30a
    * - ``clk_scan``
      - shift
      - fast
-     - 1.525
-     - 0.168
-     - ``make rxbb-clocks``, 1eb006a
+     - 1.539
+     - 0.109
+     - ``make rxbb-clocks``, 8bfd30a
 
 These figures take each slice's own tree from its timing model. The flat check reads the slices' routed netlists
 and parasitics, with 12% more capacitance at the slow corner and 12% less at the fast one, counts registers only,
@@ -258,27 +258,27 @@ and is the one held to the specification's 4.6 ns and 0.6 ns:
    * - ``clk_fs``
      - full
      - slow
-     - 3.259
-     - 0.341
-     - ``make clock-insertion``, 1eb006a
+     - 3.288
+     - 0.289
+     - ``make clock-insertion``, 8bfd30a
    * - ``clk_fs``
      - full
      - fast
-     - 1.371
-     - 0.186
-     - ``make clock-insertion``, 1eb006a
+     - 1.364
+     - 0.166
+     - ``make clock-insertion``, 8bfd30a
    * - ``clk_fs2``
      - narrow
      - slow
-     - 3.261
-     - 0.341
-     - ``make clock-insertion``, 1eb006a
+     - 3.289
+     - 0.289
+     - ``make clock-insertion``, 8bfd30a
    * - ``clk_fs2``
      - narrow
      - fast
-     - 1.371
-     - 0.186
-     - ``make clock-insertion``, 1eb006a
+     - 1.364
+     - 0.166
+     - ``make clock-insertion``, 8bfd30a
 
 The MAC and scan port budgets count from the mean clock arrival at the block's registers, which sign-off measures.
 The spread is the largest distance of a port register's clock from that mean.
@@ -295,32 +295,32 @@ The spread is the largest distance of a port register's clock from that mean.
      - Source
    * - ``clk_fs``
      - full
-     - 3.090
-     - 2.000
-     - 1.377
-     - 0.018
-     - ``make signoff``, clocks, 1eb006a
+     - 3.117
+     - 2.017
+     - 1.396
+     - 0.049
+     - ``make signoff``, clocks, 8bfd30a
    * - ``clk_fs2``
      - narrow
-     - 3.091
-     - 2.000
-     - 1.377
-     - 0.020
-     - ``make signoff``, clocks, 1eb006a
+     - 3.116
+     - 2.016
+     - 1.396
+     - 0.051
+     - ``make signoff``, clocks, 8bfd30a
    * - ``clk_sys``
      - full, narrow
-     - 1.627
-     - 1.021
-     - 0.667
-     - 0.055
-     - ``make signoff``, clocks, 1eb006a
+     - 2.208
+     - 1.386
+     - 0.909
+     - 0.081
+     - ``make signoff``, clocks, 8bfd30a
    * - ``clk_scan``
      - shift
-     - 3.329
-     - 2.158
-     - 1.489
-     - 0.099
-     - ``make signoff``, clocks, 1eb006a
+     - 3.450
+     - 2.214
+     - 1.514
+     - 0.239
+     - ``make signoff``, clocks, 8bfd30a
 
 Port timing
 -----------
@@ -345,62 +345,65 @@ the flow's own timing.
      - full
      - 2.8 / 0.3
      - rising edge at ``clk_fs`` pin
-     - 2.781
-     - 0.463
-     - ``make signoff``, slack, 1eb006a
+     - 2.619
+     - 0.460
+     - ``make signoff``, slack, 8bfd30a
    * - ``adc_data``
      - narrow
      - 5.6 / 0.3
      - rising edge at ``clk_fs2`` pin
-     - 7.756
-     - 0.462
-     - ``make signoff``, slack, 1eb006a
+     - 7.592
+     - 0.460
+     - ``make signoff``, slack, 8bfd30a
    * - ``cmd_data``, ``cmd_valid``, ``rx_ready``
      - full, narrow
      - 13.0 / 0.0
      - mean ``clk_sys`` arrival
-     - 8.654
-     - 0.356
-     - ``make signoff``, slack, 1eb006a
+     - 8.391
+     - 0.475
+     - ``make signoff``, slack, 8bfd30a
    * - ``cmd_ready``, ``rx_data``, ``rx_valid``
      - full, narrow
      - 11.7 / 0.0
      - mean ``clk_sys`` arrival
-     - 12.208
-     - 0.342
-     - ``make signoff``, slack, 1eb006a
+     - 12.357
+     - 0.265
+     - ``make signoff``, slack, 8bfd30a
    * - ``scan_in``
      - shift
      - 10.0 / 0.0
      - mean ``clk_scan`` arrival
-     - 22.348
-     - 0.220
-     - ``make signoff``, slack, 1eb006a
+     - 22.220
+     - 0.206
+     - ``make signoff``, slack, 8bfd30a
    * - ``scan_out``
      - shift
      - 10.0 / 0.0
      - mean ``clk_scan`` arrival
-     - 22.581
-     - 0.399
-     - ``make signoff``, slack, 1eb006a
+     - 21.415
+     - 0.407
+     - ``make signoff``, slack, 8bfd30a
    * - functional ports
      - shift
      - 10.0 / 0.0
      - mean ``clk_scan`` arrival
-     - 23.345
-     - 0.287
-     - ``make signoff``, slack, 1eb006a
+     - 23.121
+     - 0.292
+     - ``make signoff``, slack, 8bfd30a
    * - ``rst_smp_n``, ``rst_sys_n``
      - all
      - maximum delay 8.0
      - the pin, asynchronous
-     - 4.309
+     - 3.571
      - not timed
-     - ``make signoff``, slack, 1eb006a
+     - ``make signoff``, slack, 8bfd30a
 
 Sign-off keeps only the worst path into each endpoint, so a port whose paths are never the worst into their
-endpoints is bounded by those endpoints' slack rather than listed. The hold of ``cmd_valid`` is such a case, and is
-no less than 0.263 ns at the fast corner.
+endpoints is bounded by those endpoints' slack rather than listed. The hold of ``cmd_valid``, ``cmd_data[15]`` and
+``rx_ready`` at the fast corner is such a case in every mode. Counted over every register that they reach, the MAC
+inputs' hold slack is no less than 0.245 ns at the fast corner. In shift mode their setup is bounded in the same way
+by reset paths into the same registers, and is no less than 6.023 ns at the slow corner (``make signoff``, slack,
+8bfd30a).
 
 The ADC delays are counted at the pins, so the chip must bring ``adc_data`` and its word clock to the block's pins
 with no more skew between them than the slack above. The data may become valid later than the maximum delay by the
@@ -478,31 +481,32 @@ smaller, and the sum of both levels bounds what it takes:
      - ``VSS``
      - Source
    * - drop in a slice
-     - 0.079%
-     - 0.090%
-     - ``make signoff``, ir (``corr_slice``), 1eb006a
+     - 0.092%
+     - 0.076%
+     - ``make signoff``, ir (``corr_slice``), 8bfd30a
    * - drop in the top, with the slices as loads
-     - 0.075%
-     - 0.081%
-     - ``make signoff``, ir (``rxbb``), 1eb006a
+     - 0.097%
+     - 0.090%
+     - ``make signoff``, ir (``rxbb``), 8bfd30a
    * - drop of the block, both levels
-     - 0.154%
-     - 0.171%
+     - 0.189%
+     - 0.166%
      - sum of the two rows above
    * - left to the chip of 3%
-     - 2.846%
-     - 2.829%
+     - 2.811%
+     - 2.834%
      - 3% less the row above
    * - power of the block, full-rate workload, typical corner
-     - 153.7 mW
+     - 96.81 mW
      -
-     - ``make signoff``, power (``rxbb``), 1eb006a
+     - ``make signoff``, power (``rxbb``), 8bfd30a
    * - power of one slice, its own workload, typical corner
-     - 31.97 mW
+     - 18.18 mW
      -
-     - ``make signoff``, power (``corr_slice``), 1eb006a
+     - ``make signoff``, power (``corr_slice``), 8bfd30a
 
-The top's power counts each slice with the 31.97 mW of its own workload run.
+The top's power counts each slice with the 18.18 mW of its own workload run. Both figures are within the power
+goals of the sign-off configurations, 115 mW for the block and 20 mW for a slice (Specification, Power).
 
 Resets
 ------
@@ -547,7 +551,7 @@ Scan
 ----
 
 The block has eight chains. Chain ``c`` enters at ``scan_in[c]``, passes through the top's own flops of the sample
-tree, then through chain ``c mod 2`` of slice ``c / 2`` (1,330 flops), and leaves through an ``sg13g2_and2_1`` with
+tree, then through chain ``c mod 2`` of slice ``c / 2`` (1,358 flops), and leaves through an ``sg13g2_and2_1`` with
 ``scan_mode`` (``scan_out_gate_c``) at ``scan_out[c]``. The top's system-tree flops all lie at the end of chain 7,
 after a lockup latch.
 
@@ -563,74 +567,78 @@ after a lockup latch.
      - Source
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
-     - 444
+     - 445
      - ``u_slice0``, 0
      - 0
-     - 1,774
-     - ``make rxbb-scan``, 1eb006a
+     - 1,803
+     - ``make rxbb-scan``, 8bfd30a
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - 445
      - ``u_slice0``, 1
      - 0
-     - 1,775
-     - ``make rxbb-scan``, 1eb006a
+     - 1,803
+     - ``make rxbb-scan``, 8bfd30a
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
-     - 444
+     - 445
      - ``u_slice1``, 0
      - 0
-     - 1,774
-     - ``make rxbb-scan``, 1eb006a
+     - 1,803
+     - ``make rxbb-scan``, 8bfd30a
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
-     - 445
+     - 446
      - ``u_slice1``, 1
      - 0
-     - 1,775
-     - ``make rxbb-scan``, 1eb006a
+     - 1,804
+     - ``make rxbb-scan``, 8bfd30a
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - 445
      - ``u_slice2``, 0
      - 0
-     - 1,775
-     - ``make rxbb-scan``, 1eb006a
+     - 1,803
+     - ``make rxbb-scan``, 8bfd30a
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
-     - 444
+     - 445
      - ``u_slice2``, 1
      - 0
-     - 1,774
-     - ``make rxbb-scan``, 1eb006a
+     - 1,803
+     - ``make rxbb-scan``, 8bfd30a
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - 445
      - ``u_slice3``, 0
      - 0
-     - 1,775
-     - ``make rxbb-scan``, 1eb006a
+     - 1,803
+     - ``make rxbb-scan``, 8bfd30a
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
-     - 144
+     - 145
      - ``u_slice3``, 1
      - 301, after ``scan_lockup_7``
-     - 1,775
-     - ``make rxbb-scan``, 1eb006a
+     - 1,804
+     - ``make rxbb-scan``, 8bfd30a
    * - all
      -
-     - 3,256
-     - 8 chains of 1,330
+     - 3,261
+     - 8 chains of 1,358
      - 301
-     - 14,197, every scan flop
-     - ``make rxbb-scan``, 1eb006a
+     - 14,426, every scan flop
+     - ``make rxbb-scan``, 8bfd30a
 
 ``scan_mode`` is static. High, it selects ``clk_scan`` in both scan muxes (the sample scan mux after the rate mux and
 the system scan mux at the root of the system tree), takes both reset pins past their synchronizers to every flop, so
 that the tester controls each reset, and opens the scan output gates. ``scan_en`` is the shift enable of every scan
-flop and the test enable of every clock gate (``sg13g2_slgcp_1``). The lockup latch ``scan_lockup_7`` is an
-``sg13g2_dllrq_1`` clocked by the slice's clock pin, which holds the last bit of the sample tree through the high phase
-of ``clk_scan`` so that the system tree may capture it up to half a period early or late.
+flop and the test enable of every clock gate (``sg13g2_slgcp_1``), so every gate is open in shift. Each slice has 126
+gates (its own clock gate, one for each of the 120 delay-line rows, one for each of the four bank input registers and
+one for the accumulator's read register), and the top has 71, among them one for the read register of each memory
+(routed netlists of both levels, ``make signoff``, 8bfd30a). What opens each gate is given in the specification
+(Specification, Scan and clock gating). The lockup latch ``scan_lockup_7`` is an ``sg13g2_dllrq_1`` clocked by the
+slice's clock pin, which holds the last bit of the sample tree through the high phase of ``clk_scan`` so that the
+system tree may capture it up to half a period early or late.
 
 Sixteen flops are kept out of the chains, so that shifting never disturbs the clock select or a reset: the four
 synchronizer flops of the rate mux (``u_rate_mux.fs_stage1``, ``fs_stage2``, ``fs2_stage1``, ``fs2_stage2``) and the
@@ -646,12 +654,15 @@ Antennas
 
 The flow places no antenna diodes of its own. The top's global routing copies each slice pin's antenna values (the
 gate area behind each input and the diffusion area of each output) from the abstract of the routed slice, so that the
-router sees the gates and drivers inside the slices. The router's repair judges each net in the order the layers are
-made, counts a driver's diffusion, and places a diode (``sg13g2_antennanp``) only where a ratio is still broken, at
-global routing and again after the repair that follows detailed routing. It placed three diodes at the top, on the
-nets of three slice outputs (``u_slice1/eng_energy[4]``, ``u_slice2/eng_energy[0]`` and ``u_slice2/eng_noise[31]``),
-and one in the slice, on its clock input. Sign-off's antenna check found no net that breaks a rule at either level
-(``make signoff``, antenna, 1eb006a).
+router sees the gates and drivers inside the slices. The gate area of each slice input is given on every layer, not
+only on the layer that reaches the gate inside the slice, because sign-off's antenna check judges a wire into the pin
+on any layer against that gate. The router's repair judges each net in the order the layers are made, counts a
+driver's diffusion, adds jumpers to a higher layer, and places a diode (``sg13g2_antennanp``) only where a ratio is
+still broken, at global routing and again after the repair that follows detailed routing. It placed six diodes at the
+top, all on the nets of slice outputs (``u_slice0/eng_noise[26]``, ``u_slice0/eng_q[0]``,
+``u_slice3/eng_energy[23]``, ``u_slice3/eng_noise[14]``, ``u_slice3/eng_noise[26]`` and ``u_slice3/eng_noise[28]``),
+and none in the slice. Sign-off's antenna check found no net that breaks a rule at either level (``make signoff``,
+antenna, 8bfd30a).
 
 For each input, ``rxbb.lef`` gives the gate area that the pin reaches inside the block and the largest cumulative
 ratio already built up inside, and for each output the diffusion area of its driver, so that the chip's router counts
@@ -666,49 +677,52 @@ its own wire against them. No input has a diode on its net inside the block.
      - Largest ratio inside, and its layer
      - Source
    * - ``adc_data``
-     - 0.109
+     - 0.109 to 0.181
      -
-     - 196.6, Metal5
-     - ``make rxbb-handoff`` (``rxbb.lef``), 1eb006a
+     - 196.4, Metal5
+     - ``make rxbb-handoff`` (``rxbb.lef``), 8bfd30a
    * - ``clk_fs``, ``clk_fs2``
      - 0.640, 0.853
      -
-     - 11.5, Metal3
-     - ``make rxbb-handoff`` (``rxbb.lef``), 1eb006a
+     - 11.9, Metal3
+     - ``make rxbb-handoff`` (``rxbb.lef``), 8bfd30a
    * - ``clk_scan``
      - 0.967
      -
-     - 96.5, Metal5
-     - ``make rxbb-handoff`` (``rxbb.lef``), 1eb006a
+     - 76.0, Metal5
+     - ``make rxbb-handoff`` (``rxbb.lef``), 8bfd30a
    * - ``clk_sys``
      - 0.226
      -
-     - 45.3, TopMetal1
-     - ``make rxbb-handoff`` (``rxbb.lef``), 1eb006a
+     - 29.2, TopMetal1
+     - ``make rxbb-handoff`` (``rxbb.lef``), 8bfd30a
    * - ``rst_smp_n``, ``rst_sys_n``
      - 1.451, 0.725
      -
-     - 10.3, Metal3
-     - ``make rxbb-handoff`` (``rxbb.lef``), 1eb006a
+     - 32.0, Metal5
+     - ``make rxbb-handoff`` (``rxbb.lef``), 8bfd30a
    * - ``cmd_data``, ``cmd_valid``, ``rx_ready``
      - 0.109 to 0.181
      -
-     - 59.6, Metal3
-     - ``make rxbb-handoff`` (``rxbb.lef``), 1eb006a
+     - 71.3, Metal3
+     - ``make rxbb-handoff`` (``rxbb.lef``), 8bfd30a
    * - ``scan_mode``, ``scan_en``, ``scan_in``
-     - 0.109 to 0.588
+     - 0.109 to 0.768
      -
-     - 158.5, TopMetal1
-     - ``make rxbb-handoff`` (``rxbb.lef``), 1eb006a
+     - 193.9, TopMetal1
+     - ``make rxbb-handoff`` (``rxbb.lef``), 8bfd30a
    * - ``cmd_ready``, ``rx_data``, ``rx_valid``, ``scan_out``
      -
-     - 0.632 to 0.709
+     - 0.709
      -
-     - ``make rxbb-handoff`` (``rxbb.lef``), 1eb006a
+     - ``make rxbb-handoff`` (``rxbb.lef``), 8bfd30a
 
-The ADC inputs already reach 196.6 of the kit's limit of 200 without protection inside the block (``adc_data[45]``,
-Metal5). The chip's route from the ADC's drivers to these pins must therefore join each driver through Metal5 or a
-layer below it, or the net needs a diode at the chip level.
+The 64 ADC capture flops are kept in a strip of 300 x 60 um along the south edge, above the ADC pins and below the
+cells of the ADC corner, because these pins have no diffusion behind them and a long wire from a pin breaks the
+ratio. The ADC inputs still reach 196.4 of the kit's limit of 200 without protection inside the block
+(``adc_data[5]``, Metal5), and 195.5 on TopMetal1 (``adc_data[54]``). The chip's route from the ADC's drivers to
+these pins must therefore join each driver through Metal5 or a layer below it, or the net needs a diode at the chip
+level.
 
 The strict check reads the merged GDS flat with the kit's antenna rules and limits, 200 for the cumulative metal
 ratio without protection and 20,000 with it. It judges each metal and via layer on the part of the net that is joined
@@ -727,19 +741,20 @@ Both levels pass it.
      - Source
    * - ``corr_slice``
      - 0
-     - 167.1, Metal2
-     - 392.6, Metal5 to TopMetal2
+     - 195.8, Metal3
+     - 463.2, Metal3 to TopMetal2
      - pass
-     - ``make corr_slice-antenna``, 1eb006a
+     - ``make corr_slice-antenna``, 8bfd30a
    * - ``rxbb``, the slices included
      - 0
-     - 197.6, Metal3
-     - 1,587.0, Metal5 to TopMetal2
+     - 199.6, Metal4
+     - 1,892.0, TopMetal1 and TopMetal2
      - pass
-     - ``make rxbb-antenna``, 1eb006a
+     - ``make rxbb-antenna``, 8bfd30a
 
-The via ratios stay far below their limits at both levels (at most 2.9 of 20 without protection and 2.9 of 500 with
-it).
+The top's worst ratio without protection from Metal5 up, 196.4, lies on the net of ``adc_data[5]`` at its input
+cell, as ``rxbb.lef`` gives it. The via ratios stay far below their limits at both levels (at most 2.9 of 20 without
+protection and 2.9 of 500 with it).
 
 Metal fill and density
 ----------------------
@@ -749,8 +764,8 @@ block's outline included, because the kit's density rules are judged over the wh
 800 x 800 um that cross the block's edges, so they can be met and checked only on the merged chip. Outside its
 memories the block lies below the kit's global minimum on every layer, so fill is needed inside its outline too.
 The memories are left out of the figures below, since the kit's memory layouts hold empty placeholders for their
-arrays. No make target measures density. These figures were measured by hand on the top GDS of commit 687a91e and
-were not measured again on the layout of commit 1eb006a.
+arrays. No make target measures density. These figures were measured by hand on the top GDS of commit 687a91e,
+and density was not measured again on the layout of commit 1eb006a or on the layout of commit 8bfd30a.
 
 .. list-table::
    :header-rows: 1
@@ -855,7 +870,7 @@ models carry ``scan_in``, ``scan_out`` and the functional inputs against ``clk_s
 
 Each SDC and model was read with the netlist and the SPEF of its corner in a fresh timing session, which checks that
 every port of the mode has its arc and times the block once more. Every check passed
-(``make rxbb-handoff``, 1eb006a, 2026-12-23):
+(``make rxbb-handoff``, 8bfd30a):
 
 .. list-table::
    :header-rows: 1
@@ -868,25 +883,25 @@ every port of the mode has its arc and times the block once more. Every check pa
      - Hold slack, typical (ns)
      - Hold slack, fast (ns)
    * - full
-     - 1.263
-     - 2.985
-     - 3.235
-     - 0.332
-     - 0.259
+     - 0.802
+     - 2.760
+     - 3.117
+     - 0.423
+     - 0.280
      - 0.166
    * - narrow
-     - 2.847
-     - 3.401
-     - 3.530
-     - 0.332
-     - 0.259
+     - 2.913
+     - 3.439
+     - 3.551
+     - 0.423
+     - 0.280
      - 0.166
    * - shift
-     - 3.168
-     - 3.401
-     - 3.530
-     - 0.332
-     - 0.253
+     - 3.240
+     - 3.439
+     - 3.551
+     - 0.423
+     - 0.280
      - 0.166
 
 Estimates
@@ -896,11 +911,11 @@ These figures rest on an abstract or a model of a slice, and are estimates:
 
 - The top's sign-off timing, its port slacks and the top's timing models take each slice from its timing model, not
   flat. The flat checks (``make flat-timing``, ``make clock-insertion``) confirm them at the slow and fast corners.
-  The flat worst setup slack is 1.188 ns (full mode, slow corner, inside a slice) and the worst hold slack 0.083 ns
-  (fast corner, inside a slice, every mode).
+  The flat worst setup slack is 0.801 ns (full mode, slow corner, in the top's own logic) and the worst hold slack
+  0.107 ns (fast corner, inside a slice, every mode).
 - The insertion and skew from ``make rxbb-clocks`` take each slice's own tree from its timing model, at every
   corner. At the typical corner no flat figure exists.
-- The top's static drop and power count each slice with the 31.97 mW of its own workload run (Supplies), and the
+- The top's static drop and power count each slice with the 18.18 mW of its own workload run (Supplies), and the
   activity comes from a simulation without cell delays, so glitch power is left out.
 - The top's DRC and LVS take each slice as clean from its own run, and the memories as the kit's black boxes.
 - The switching simulation runs the slices as their RTL, and judges the sample clock up to the tree root only.

@@ -254,6 +254,78 @@ something has its own record.
      - 0
      - 240,341 and 446,428
      - this table and ``README.rst``
+   * - ``corr_slice`` delay-line rows on the input register's data bus
+     - final layout, power only (21.69 mW)
+     - +1.339
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 367,632 with the macro (68%)
+     - `Power recovery for release 1.2 <power_recovery.rst>`_
+   * - ``corr_slice`` rows with a bank input register each (``rows``, 7e02603)
+     - sign-off, FAIL in record only (17.96 mW)
+     - +0.737
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 273,657
+     - `Power recovery for release 1.2 <power_recovery.rst>`_
+   * - ``corr_slice`` tree skew limit 0.15 ns
+     - final layout, power only (18.29 mW, tree 2.02 mW)
+     - +1.117
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - not recorded
+     - `Power recovery for release 1.2 <power_recovery.rst>`_
+   * - ``rxbb`` tree of cells of sizes 2 to 8, twice
+     - final layout, power only (top's own 25.19 and 26.11 mW)
+     - +1.268 and +1.212
+     - 0
+     - +0.158 and +0.165
+     - 0
+     - 0
+     - not recorded
+     - `Power recovery for release 1.2 <power_recovery.rst>`_
+   * - ``corr_slice`` and ``rxbb`` with read registers after a read (``reads``, 5b75afb)
+     - sign-off, FAIL in record and levels only (block 97.04 mW)
+     - +0.795 and +1.172
+     - 0
+     - +0.076 and +0.087
+     - 0
+     - 0
+     - 273,474 and 442,712
+     - `Power recovery for release 1.2 <power_recovery.rst>`_
+   * - ``corr_slice`` and ``rxbb`` of d284b70, ``make signoff`` in a worktree
+     - sign-off FAIL in antenna (``adc_data[29]``, 353 on TopMetal1), record and levels; ``make latency`` FAIL
+     - +0.795 and +1.027
+     - 0
+     - +0.076 and +0.093
+     - 0
+     - 0
+     - 273,470 and 447,640
+     - `Power recovery for release 1.2 <power_recovery.rst>`_
+   * - ``corr_slice`` and ``rxbb`` of fe0868a, ``make signoff`` in a worktree, then recorded
+     - sign-off with ``--record``, PASS at both levels (block 96.81 mW)
+     - +1.032 and +0.741
+     - 0
+     - +0.097 and +0.114
+     - 0
+     - 0
+     - 277,973 and 442,908
+     - `Power recovery for release 1.2 <power_recovery.rst>`_
+   * - ``corr_slice`` and ``rxbb``, ``make signoff`` on a clean checkout of 8bfd30a (release 1.2)
+     - sign-off with ``--release``, PASS at both levels; 18 of 18 steps of ``make signoff``
+     - +1.032 and +0.741
+     - 0
+     - +0.097 and +0.114
+     - 0
+     - 0
+     - 277,973 and 442,908
+     - this table and ``README.rst``
 
 ``signoff.csv`` beside this file is written by ``signoff run --record`` and holds the main figures of
 the last recorded sign-off run of each level.
