@@ -572,8 +572,8 @@ share per step. The block's bound is 115 mW and the slice's 20 mW, both goals of
 RTL freeze
 ----------
 
-The RTL is frozen as of commit d284b70, the last change to ``rtl/`` for release 1.2 (clock gates on the
-sequencer's block bounds and the estimate word, from the power report). Release 1.1 was frozen as of
+The RTL is frozen as of commit 8562c85, the last change to ``rtl/`` for release 1.2 (the reset of the delay
+line's write position, from the review of the change). The power changes ended with d284b70. Release 1.1 was frozen as of
 1a0cc3e. The frozen outlines are the slice die of 912.87 x 608.58 um and the top die of
 4,186.56 x 1,054.62 um, which the floorplans take as given. A later change to the RTL needs a reason
 from a report, a review or a failing test.
