@@ -1,7 +1,7 @@
 # targets of the slice floorplan and scan
 set target_utilization 0.52
 set target_aspect 1.5
-set target_die {912.87 608.58}
+set target_die {952.56 635.04}
 set target_layers {Metal1 Metal5}
 set target_chains 2
 set tolerance 0.005

@@ -34,7 +34,9 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
-# outline at RTL freeze: 912.87 x 608.58 um, the 3:2 rectangle at 52% starting utilization
+# outline: the 3:2 rectangle at 52% starting utilization of the release 1.2 netlist (307,701 um2 of
+# cells and macro) is a die of 952.56 x 635.04 um (604,914 um2); the ceiling admits one row more,
+# 958.23 x 638.82 um, for a netlist up to about 1% larger
 [[goal]]
 figure = "die_area_um2"
-max = 555600
+max = 612200

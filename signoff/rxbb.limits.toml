@@ -94,7 +94,9 @@ figure = "bench_symbol_cycles"
 min = 123.5
 max = 124.5
 
-# outline at RTL freeze: 4,186.56 x 1,054.62 um
+# outline: width set by the south row of the ADC corner and the macros, 4,186.56 um; height the
+# band of 400.68 um below the slice row and the margins, with the slice at the ceiling above
+# (638.82 um), 1,084.86 um
 [[goal]]
 figure = "die_area_um2"
-max = 4415300
+max = 4541900
