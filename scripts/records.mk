@@ -50,3 +50,42 @@ rxbb-layout-picture: flow/rxbb_layout_picture.py
 	    --output doc/rxbb_layout_routed.png > $(RECORDS_BUILD)/layout_picture.log 2>&1 \
 	    || { tail -n 30 $(RECORDS_BUILD)/layout_picture.log; exit 1; }
 	cat $(RECORDS_BUILD)/layout_picture.log
+
+# the placed slice with its cells coloured by function, and the congestion of its global route
+SLICE_PICTURE_DEF ?= $(CORR_SLICE_BUILD)/5_detail_place.def
+SLICE_CONGESTION_DEF ?= $(CORR_SLICE_BUILD)/6_cts.def
+
+.PHONY: corr_slice-layout-picture corr_slice-congestion rxbb-unit-picture
+
+$(RECORDS_BUILD)/corr_slice_congestion.csv: $(SLICE_CONGESTION_DEF) flow/corr_slice_congestion.tcl
+	mkdir -p $(@D)
+	LEFS='$(CORR_SLICE_LEFS)' DEF_IN=$< CONGESTION_CSV=$@ METAL1_ADJUSTMENT=0.9 METAL2_ADJUSTMENT=0.65 \
+	    METAL3_ADJUSTMENT=0.5 UPPER_ADJUSTMENT=0.15 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -gui flow/corr_slice_congestion.tcl > $(@D)/corr_slice_congestion.log 2>&1 \
+	    || { tail -n 30 $(@D)/corr_slice_congestion.log; exit 1; }
+	test -s $@
+
+corr_slice-congestion: $(RECORDS_BUILD)/corr_slice_congestion.csv
+
+corr_slice-layout-picture: flow/corr_slice_picture.py flow/layout_cells.py $(RECORDS_BUILD)/corr_slice_congestion.csv
+	@test -f $(SLICE_PICTURE_DEF) || { echo "corr_slice-layout-picture: $(SLICE_PICTURE_DEF) is missing"; exit 1; }
+	$(PYTHON_EXE) flow/corr_slice_picture.py --def $(SLICE_PICTURE_DEF) $(addprefix --lef ,$(CORR_SLICE_LEFS)) \
+	    --width 1600 --output doc/corr_slice_layout.png --table $(RECORDS_BUILD)/corr_slice_groups.tsv \
+	    --congestion $(RECORDS_BUILD)/corr_slice_congestion.csv --congestion-output $(RECORDS_BUILD)/corr_slice_congestion.png \
+	    > $(RECORDS_BUILD)/corr_slice_picture.log 2>&1 || { tail -n 30 $(RECORDS_BUILD)/corr_slice_picture.log; exit 1; }
+	cat $(RECORDS_BUILD)/corr_slice_picture.log
+
+# the routed top with its cells coloured by unit, and a timing path drawn over it from a file of
+# instance names, one a line
+UNIT_PICTURE_DEF ?= $(RXBB_BUILD)/final.def
+UNIT_PICTURE_PATH ?=
+UNIT_PICTURE ?= $(RECORDS_BUILD)/rxbb_units.png
+
+rxbb-unit-picture: flow/rxbb_unit_picture.py flow/layout_cells.py
+	@test -f $(UNIT_PICTURE_DEF) || { echo "rxbb-unit-picture: $(UNIT_PICTURE_DEF) is missing"; exit 1; }
+	mkdir -p $(RECORDS_BUILD)
+	$(PYTHON_EXE) flow/rxbb_unit_picture.py --def $(UNIT_PICTURE_DEF) $(addprefix --lef ,$(RXBB_FINAL_LEFS)) \
+	    --width 1800 --output $(UNIT_PICTURE) --table $(basename $(UNIT_PICTURE)).tsv \
+	    $(addprefix --path ,$(UNIT_PICTURE_PATH)) > $(basename $(UNIT_PICTURE)).log 2>&1 \
+	    || { tail -n 30 $(basename $(UNIT_PICTURE)).log; exit 1; }
+	cat $(basename $(UNIT_PICTURE)).log
