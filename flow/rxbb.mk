@@ -34,7 +34,9 @@ RXBB_SCAN := NONSCAN='u_rate_mux.* u_*_rst_sync.*'
 RXBB_GRID := METAL5_WIDTH=2.0 METAL5_PITCH=37.8 METAL5_OFFSET=1.89 \
     TOPMETAL1_WIDTH=2.2 TOPMETAL1_PITCH=75.6 TOPMETAL1_OFFSET=13.6 \
     TOPMETAL2_WIDTH=4.0 TOPMETAL2_PITCH=75.6 TOPMETAL2_OFFSET=30.0
-RXBB_PLACE := PLACE_DENSITY=0.35 SCAN_COLUMN=40
+# At a density of 0.35, the band's own utilization, the placer spread every unit along the band,
+# and one-cycle paths of the sequencer and the peak detector ran out and back over 1.2 mm of it
+RXBB_PLACE := PLACE_DENSITY=0.45 SCAN_COLUMN=40
 
 # from the clock tree on, the slice is timed by the views of its finished layout, and each stage
 # repairs at the slow and the fast corner

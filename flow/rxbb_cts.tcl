@@ -58,13 +58,13 @@ for {set cell 0} {$cell < $::env(SCAN_BRANCH_CELLS)} {incr cell} {
 set ::clock_tree_built 1
 source $::env(SDC)
 
-# the ADC inputs are held 0.3 ns after the edge at the pin, while the capture flops see that edge
-# one insertion delay later, so hold repair delays all 64 inputs at the fast corner; the memories'
-# data pins want a margin as well
+# Hold waits for the repair on global routes, after setup there. Repaired here on placement
+# estimates, it put a 0.74 ns delay cell on a word counter bit, ahead of the inverter that feeds
+# both the sample buffer's address and the sequencer's block-end compare, and that path was the
+# top's worst in release 1.2.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 

@@ -65,6 +65,10 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+# the ADC inputs are held 0.3 ns after the edge at the pin, while the capture flops see that edge
+# one insertion delay later, so hold repair delays all 64 inputs at the fast corner; the memories'
+# address and data pins want a margin as well
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental
