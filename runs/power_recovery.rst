@@ -42,13 +42,9 @@ Registers loaded every cycle
 ----------------------------
 
 The sequencer's block bounds (98 flops) and the word merge's 64-bit estimate word took about 5.3 uW a flop
-though they change a few times a packet. Synthesis's clock-gate insertion (``set_clock_gating``, at least 8
-bits an enable) put in no gate under the register policy that keeps registers as written:
-
-::
-
-    SEQ-011 module rxbb: 0 clock gates for 0 bits, of which 0 keep a multiplexer; no gate for 0 bits in
-    small sets and 98 with a late or untimed enable; 1 register bits are kept
+though they change a few times a packet. Synthesis's own clock-gate insertion (at least 8 bits an enable)
+put in no gate under the register policy that keeps registers as written: it counted 98 bits with a late or
+untimed enable and gated none (its log line is kept in ``tools/rxbb_clock_gating.log``).
 
 Explicit gates on the four load conditions took the top's own power from 24.73 to 23.62 mW (sequencer 1.85
 to 1.37 mW, word merge 0.62 to 0.28 mW, clock tree 4.79 to 4.50 mW). The slice's code register (31 bits
