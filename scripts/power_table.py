@@ -389,7 +389,7 @@ def column(label, commit, slice_folder, top_folder, log):
 
     # figures of both runs and of the flat clock check
     for level, folder, report in (("slice", slice_folder, slice_report), ("top", top_folder, top_report)):
-        for key in ("placed_cells", "cell_area_um2", "setup_slack_ns", "hold_slack_ns"):
+        for key in ("placed_cells", "cell_area_um2", "wire_length_um", "setup_slack_ns", "hold_slack_ns"):
             entry["figures"][(level, key)] = figure(report, folder, key)
         entry["figures"][(level, "verdict")] = report["verdict"]
     for key in ("clock_latency_ns", "clock_skew_ns"):
@@ -454,6 +454,7 @@ def write(columns, output):
     common = [
         ("placed_cells", "cells", "{:,.0f}"),
         ("cell_area_um2", "cell area (um2)", "{:,.0f}"),
+        ("wire_length_um", "wire length (um)", "{:,.0f}"),
         ("setup_slack_ns", "setup slack (ns)", "{:.3f}"),
         ("hold_slack_ns", "hold slack (ns)", "{:.3f}"),
     ]

@@ -54,6 +54,7 @@ rxbb-layout-picture: flow/rxbb_layout_picture.py
 # the placed slice with its cells coloured by function, and the congestion of its global route
 SLICE_PICTURE_DEF ?= $(CORR_SLICE_BUILD)/5_detail_place.def
 SLICE_CONGESTION_DEF ?= $(CORR_SLICE_BUILD)/6_cts.def
+SLICE_PICTURE ?= doc/corr_slice_layout.png
 
 .PHONY: corr_slice-layout-picture corr_slice-congestion rxbb-unit-picture
 
@@ -70,7 +71,7 @@ corr_slice-congestion: $(RECORDS_BUILD)/corr_slice_congestion.csv
 corr_slice-layout-picture: flow/corr_slice_picture.py flow/layout_cells.py $(RECORDS_BUILD)/corr_slice_congestion.csv
 	@test -f $(SLICE_PICTURE_DEF) || { echo "corr_slice-layout-picture: $(SLICE_PICTURE_DEF) is missing"; exit 1; }
 	$(PYTHON_EXE) flow/corr_slice_picture.py --def $(SLICE_PICTURE_DEF) $(addprefix --lef ,$(CORR_SLICE_LEFS)) \
-	    --width 1600 --output doc/corr_slice_layout.png --table $(RECORDS_BUILD)/corr_slice_groups.tsv \
+	    --width 1600 --output $(SLICE_PICTURE) --table $(RECORDS_BUILD)/$(notdir $(basename $(SLICE_PICTURE))).tsv \
 	    --congestion $(RECORDS_BUILD)/corr_slice_congestion.csv --congestion-output $(RECORDS_BUILD)/corr_slice_congestion.png \
 	    > $(RECORDS_BUILD)/corr_slice_picture.log 2>&1 || { tail -n 30 $(RECORDS_BUILD)/corr_slice_picture.log; exit 1; }
 	cat $(RECORDS_BUILD)/corr_slice_picture.log

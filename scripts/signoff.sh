@@ -28,7 +28,7 @@ step() {
 }
 
 # layouts, views and hand-off of both levels
-step slice-build make corr_slice-gds corr_slice-views
+step slice-build make corr_slice-gds corr_slice-views corr_slice-layout-picture
 step top-build make rxbb-gds rxbb-views rxbb-handoff rxbb-clocks rxbb-picture
 
 # the sign-off command with the release bars, slice first since the top's levels check reads its run
