@@ -80,7 +80,7 @@ groups 0.70   839,525    18.20         4.41        1.64        2.28  +0.871  +0.
 Compact rows shorten the row clock gates' nets, and the slice's clock tree fell by up to 0.33 mW.
 But a compact tap sends its select outputs, which change on every cycle as the write bank turns,
 further to the adders, and the bank registers' bits reach 30 rows in as many regions. The adder
-trees rose by 0.17 to 0.39 mW and the wire length by 12,000 to 87,000 um in every trial. The
+trees rose by 0.02 to 0.39 mW and the wire length by 12,000 to 87,000 um in every trial. The
 placer's own placement is already the shorter one, since it keeps each select beside the adders
 that it feeds and lets the rows, whose outputs change once in 120 cycles, spread.
 
