@@ -477,8 +477,15 @@ Floorplan
 
 The slice is a 3:2 rectangle at 52% utilization of its synthesized cells and macro. The accumulator macro lies along
 the north edge with its pins facing south into the logic, the delay line and adder trees fill the middle, and all
-signal pins and the clock pin are on the south edge. From the first synthesis (280,750 um2 of cells and macro at
-51.8%) the slice die is 912.87 x 608.58 um.
+signal pins and the clock pin are on the south edge. Release 1.3 draws it for the netlist of release 1.2 (10,370
+synthesized cells with the macro, 307,771 um2): a core of 941.28 x 627.48 um (166 rows) at 52.1%, and with a margin of
+3.78 um above and below it a die of 952.56 x 635.04 um. Releases 1.0 to 1.2 kept the die of 912.87 x 608.58 um drawn
+from the first synthesis (280,750 um2 at 51.8%), which the delay line of release 1.2 filled to 56.8%.
+
+The placer sets out the slice's logic by itself. It gathers each set of eight taps round the registers of its adder
+tree group and keeps each tap's select beside the adders it feeds, while the rows, whose outputs change once in 120
+cycles, spread. Regions that held each tap's rows and select together, or each tree group, or the bank registers at
+the centre, all made the wires longer and the adder trees' power larger (``runs/corr_slice_line_placement.rst``).
 
 The top places the four slices in one row along the north, west to east in phase order, with channels of at most
 40 um, so that every slice faces the band of top logic below it. The band holds, from west to east, the ADC corner
@@ -489,12 +496,15 @@ southwest corner, the clock pins at that corner, and the MAC pins on the east ed
 a strip of 300 x 60 um above the ADC pins, since a pin has no diffusion behind it and a long wire to its first gate
 breaks the antenna ratio.
 
-The top die is 4,186.56 x 1,054.62 um. Its width is set by the south row: the ADC corner of about 450 um, four
+The top die is 4,186.56 x 1,081.08 um. Its width is set by the south row: the ADC corner of about 450 um, four
 sample-buffer macros of 703 um and the tap memory of 784 um with their halos, which also covers the row of four slices
-with three 39.93 um channels. Its height is the slice height and a band of 397 um below it, taller than the first
-268 um because the band overflowed in global routing at the placement density that the shorter band needed. The peak
-detector is placed where its connections pull it, near x = 935 um, because a fence under the middle slices pulled
-the sample-buffer read flops away from their macros and cost 4.6 ns of setup. Every load of the ``clk_fs`` and
+(3,930.24 um with three 39.93 um channels). Its height is the slice height, a band of 400.68 um below it and a margin
+of 22.68 um above and below. The band is taller than the first 268 um because the band overflowed in global routing
+at the placement density that the shorter band needed. Its logic fills 34% of the band's free rows and is placed at a
+density of 0.45: at 0.35 the placer spread every unit along the whole band, and paths of one cycle in the sequencer
+and the peak detector ran 1.2 to 1.3 mm out and back. The peak detector is placed where its connections pull it,
+because a fence under the middle slices pulled the sample-buffer read flops away from their macros and cost 4.6 ns of
+setup. Every load of the ``clk_fs`` and
 ``clk_fs2`` pins, the rate mux among them, is fixed beside the pins, because 446 um of wire on the ``clk_fs`` net
 stretched the rise against the fall by 15 ps, more than the pulse margin.
 
@@ -551,14 +561,14 @@ Size
 The plan gave about 15,000 cells a slice and 16,000 of the top's own, about 76,000 placed cells in all. The first
 synthesis of the complete slice gave 7,937 cells (2,660 registers, 280,750 um2 with its macro), and the complete top
 about 14,000 of its own, so the planned size is corrected to about 8,000 cells a slice and 14,000 for the top's own
-logic, near 46,000 in all before placement. Nothing was padded or cut to reach the old figure. The slice is placed at
-913 x 609 um, not the planned 1,030 x 690 um. The RAKE finger count ``RAKE_FINGERS`` (2 to 6) brings the total nearest
+logic, near 46,000 in all before placement. Nothing was padded or cut to reach the old figure. The slice was placed at
+913 x 609 um up to release 1.2 and at 953 x 635 um from release 1.3, not the planned 1,030 x 690 um. The RAKE finger count ``RAKE_FINGERS`` (2 to 6) brings the total nearest
 76,000 at its largest value, so it is 6. Each finger adds about 390 cells.
 
 In release 1.2 the slice synthesizes to 10,388 cells (2,715 registers, 307,701 um2 with its macro), because the rows
-of the delay line need the 4-to-1 select and 124 clock gates that the moving line did not. The outlines stay as
-frozen, so the slice's starting utilization is 56.8% against the 52% at which its outline was drawn. That figure is
-listed as open.
+of the delay line need the 4-to-1 select and 124 clock gates that the moving line did not. Release 1.2 kept the
+outline of release 1.1, so its slice started at 56.8%. Release 1.3 redraws the slice at 52.1% of that netlist, at
+952.56 x 635.04 um, and the top around it.
 
 Power
 -----
@@ -573,7 +583,8 @@ RTL freeze
 ----------
 
 The RTL is frozen as of commit 8562c85, the last change to ``rtl/`` for release 1.2 (the reset of the delay
-line's write position, from the review of the change). The power changes ended with d284b70. Release 1.1 was frozen as of
-1a0cc3e. The frozen outlines are the slice die of 912.87 x 608.58 um and the top die of
-4,186.56 x 1,054.62 um, which the floorplans take as given. A later change to the RTL needs a reason
-from a report, a review or a failing test.
+line's write position, from the review of the change), and release 1.3 keeps it. The power changes ended with d284b70.
+Release 1.1 was frozen as of 1a0cc3e. The frozen outlines of release 1.3 are the slice die of 952.56 x 635.04 um and
+the top die of 4,186.56 x 1,081.08 um, which the floorplans take as given. Releases 1.0 to 1.2 had the slice die of
+912.87 x 608.58 um and the top die of 4,186.56 x 1,054.62 um. A later change to the RTL needs a reason from a report,
+a review or a failing test.

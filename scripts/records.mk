@@ -81,12 +81,13 @@ corr_slice-layout-picture: flow/corr_slice_picture.py flow/layout_cells.py $(REC
 UNIT_PICTURE_DEF ?= $(RXBB_BUILD)/final.def
 UNIT_PICTURE_PATH ?=
 UNIT_PICTURE ?= $(RECORDS_BUILD)/rxbb_units.png
+UNIT_PICTURE_RECORD = $(RECORDS_BUILD)/$(notdir $(basename $(UNIT_PICTURE)))
 
 rxbb-unit-picture: flow/rxbb_unit_picture.py flow/layout_cells.py
 	@test -f $(UNIT_PICTURE_DEF) || { echo "rxbb-unit-picture: $(UNIT_PICTURE_DEF) is missing"; exit 1; }
 	mkdir -p $(RECORDS_BUILD)
 	$(PYTHON_EXE) flow/rxbb_unit_picture.py --def $(UNIT_PICTURE_DEF) $(addprefix --lef ,$(RXBB_FINAL_LEFS)) \
-	    --width 1800 --output $(UNIT_PICTURE) --table $(basename $(UNIT_PICTURE)).tsv \
-	    $(addprefix --path ,$(UNIT_PICTURE_PATH)) > $(basename $(UNIT_PICTURE)).log 2>&1 \
-	    || { tail -n 30 $(basename $(UNIT_PICTURE)).log; exit 1; }
-	cat $(basename $(UNIT_PICTURE)).log
+	    --width 1800 --output $(UNIT_PICTURE) --table $(UNIT_PICTURE_RECORD).tsv \
+	    $(addprefix --path ,$(UNIT_PICTURE_PATH)) > $(UNIT_PICTURE_RECORD).log 2>&1 \
+	    || { tail -n 30 $(UNIT_PICTURE_RECORD).log; exit 1; }
+	cat $(UNIT_PICTURE_RECORD).log
