@@ -216,9 +216,9 @@ against the requirements and the specification by a reviewer who took no part in
      - With the rows of the new line the slice's netlist is 307,701 um2 (its 4-to-1 select and 124 clock gates
        take about 23,000 um2), 56.8% of the frozen core against the 52% at which the outline was drawn.
      - serious
-     - None within the limits: the outline is frozen in the locked limits, and an outline at 52% would need a
-       591,733 um2 core. The starting utilization stands open in ``signoff/pending`` with its figure.
-     - ``make corr_slice-check-floorplan`` (open, listed).
+     - None within release 1.2's limits, which froze the outline. Release 1.3's limits take a larger outline, and
+       the slice is redrawn at 52.1% of the same netlist (952.56 x 635.04 um).
+     - ``make corr_slice-check-floorplan``: open and listed in release 1.2, passes in release 1.3.
    * - R12-3
      - The specification said that 121 new words after the gate opens cover the line's fill from any state, but a
        start at slot 30 leaves rows 116 to 119 stale until the 124th edge.
@@ -237,3 +237,66 @@ The reviewer found the rest sound: the terms at the trees on every cycle through
 latency of 7 edges, throughput, scan (every new gate's test enable on ``scan_en``), hold at the rows (a bank's input
 register loads only at edges where no row of that bank is clocked), the memory read registers (the macro holds its
 output between reads, and the tap memory never reads and writes in one cycle), and the gated block bounds.
+
+Release 1.3 review
+------------------
+
+The floorplan change of release 1.3 (the slice redrawn at 52% of its netlist, the top around it, the band's placement
+density and the order of the top's repairs) was reviewed against the requirements, the specification and the first
+1.3 layouts by a reviewer who took no part in it, working concrete cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - R13-1
+     - The pin placer orders the pins within their edge ranges, and on the new outline it moved 115 of the 140
+       signal pins. ``clk_fs`` and ``clk_fs2`` changed places on the west edge, so a chip wired to release 1.2's pin
+       table would drive 62.4 MHz into ``clk_fs``.
+     - serious
+     - The pins keep their edges and ranges, which the specification fixes, and their order stays the pin
+       placer's. The integration notes' pin table is now written from the hand-off LEF by a script, and the
+       README says that the pins moved.
+     - ``scripts/pin_table.py`` on ``rxbb.lef`` of the release run; it fails on a port that falls in no group.
+   * - R13-2
+     - The rate-mux chain moved one row and the ``clk_fs`` pin net grew from 28.0 to 31.0 um, while the
+       switching simulation had last run on release 1.2's netlist with 2.5 ps of margin.
+     - serious
+     - The switching simulation runs on the release layout in ``make signoff``.
+     - ``make rate-mux-switch``: the narrowest pulse at the tree root is 3.8, 3.1 and 5.4 ps above 4.0 ns at the
+       slow, typical and fast corners, and at the rate mux output 4.2, 6.2 and 3.2 ps.
+   * - R13-3
+     - The plan gave the top's core as 4,141.2 um wide, channels of 39.93 um and slice margins of 5.64 um. The
+       layout has 4,146.24 um, 39.60 um and 5.28 and 6.00 um, since the slices stand on the 0.48 um site grid.
+     - minor
+     - The specification gives the layout's figures.
+     - ``make rxbb-check-channels`` (39.60 um).
+   * - R13-4
+     - The integration notes still gave release 1.2's outline, slices, pins and 13 VSS straps; the new top has 14.
+     - minor
+     - The notes are brought to the release run.
+     - Integration notes, every figure from the release run.
+   * - R13-5
+     - Both levels' sign-off runs failed their record check, since the run records held release 1.2's areas and
+       the top's setup slack.
+     - minor
+     - The records are written again by ``signoff run --record`` on the release's design files.
+     - Sign-off, record, in the release run.
+   * - R13-6
+     - Insertion, skew and setup were first quoted from layouts before the band's density changed. On the
+       released layout the ADC hold delay cells stand just east of the capture strip, and the longest ADC pin
+       wire is 211.4 um against 197.6 um in release 1.2, where the ADC pins already reached 196.4 of 200.
+     - minor
+     - Every figure is taken from the release run.
+     - ``make rxbb-antenna``: no net over the ratio, worst 199.8 (Metal3), and 195.5 on Metal5 beside the capture strip. ``make clock-insertion``: insertion 3.115 ns, skew 0.277 ns.
+
+The reviewer found the rest sound: the slice outline and utilization (52.1%, 604,914 um2 under the 612,200 um2
+ceiling), the top outline (4,526,006 um2 under 4,541,900 um2, with room for a slice one row taller), the band's
+density (34% of its rows, so 0.45 is feasible), clock latencies into the slices and the memories, budgets across
+the slice boundary in flat timing, the hold repair's new place, power and static drop at both levels, the
+sample-path latency and the scan chain lengths.

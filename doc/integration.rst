@@ -1,7 +1,7 @@
 Integration
 ===========
 
-Manresa-RXBB (``rxbb``) is a hard block of 4,186.56 x 1,054.62 um in IHP SG13G2. It holds four correlator slices
+Manresa-RXBB (``rxbb``) is a hard block of 4,186.56 x 1,081.08 um in IHP SG13G2. It holds four correlator slices
 (``corr_slice``, hardened once) in a row along its north edge, and below them a band of top logic with the four
 sample-buffer SRAMs and the tap memory along the south edge. The block is placed with its southwest corner at the
 on-die ADC and the clock generator, and its east edge towards the MAC. What is seen at the ports is given in the
@@ -11,7 +11,7 @@ interface manual (Interface), and how the block is built in the specification.
    :width: 100%
 
 Each figure below is given with the make target or sign-off check that produced it and the commit of the layout.
-Every figure comes from one ``make signoff`` run on a clean checkout of commit 8bfd30a, except the metal
+Every figure comes from one ``make signoff`` run on a clean checkout of commit ed356e0, except the metal
 density, which was last measured by hand on the layout of commit 687a91e and was not measured on this one. A row
 whose source is ``make signoff`` comes from the sign-off command's run on that layout, and its check is named.
 
@@ -25,67 +25,22 @@ Outline and pins
      - Value
      - Source
    * - Outline
-     - 4,186.56 x 1,054.62 um
-     - ``make rxbb-handoff`` (``rxbb.lef``), 8bfd30a
+     - 4,186.56 x 1,081.08 um
+     - ``make rxbb-handoff`` (``rxbb.lef``), ed356e0
    * - Core, from the outline
      - 20.16 um west and east, 22.68 um south and north
-     - ``make rxbb-final`` (``final.def``), 8bfd30a
+     - ``make rxbb-final`` (``final.def``), ed356e0
    * - Slices, placed R0 from west to east in phase order
-     - 912.87 x 608.58 um each, 39.93 um apart
-     - ``make rxbb-final`` (``final.def``), 8bfd30a
+     - 952.56 x 635.04 um each, 39.60 um apart
+     - ``make rxbb-final`` (``final.def``), ed356e0
 
 All signal pins are rectangles of 0.20 x 0.72 um at the outline. Positions are measured along the edge from the
 southwest corner (south edge) or from the south edge (west and east edges). The order of the pins within a range is
-the pin placer's, and ``rxbb.lef`` gives each one.
+the pin placer's, and ``rxbb.lef`` gives each one. The table is written from the abstract by
+``python3 scripts/pin_table.py build/rxbb/handoff/rxbb.lef doc/rxbb_pins.rst``, which stops with an error if a port
+of the abstract falls in no row or a row matches no port.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Ports
-     - Layer
-     - Position (um)
-     - Source
-   * - south
-     - ``adc_data[63:0]``
-     - Metal2
-     - 188.54 to 249.22
-     - ``rxbb.lef``, 8bfd30a
-   * - west
-     - ``clk_fs``, ``clk_fs2``
-     - Metal3
-     - 249.80 to 250.00, 248.96 to 249.16
-     - ``rxbb.lef``, 8bfd30a
-   * - west
-     - ``clk_scan``, ``rst_smp_n``, ``scan_mode``, ``scan_en``
-     - Metal3
-     - 243.92 to 248.32
-     - ``rxbb.lef``, 8bfd30a
-   * - west
-     - ``scan_in[7:0]``, ``scan_out[7:0]``
-     - Metal3
-     - 23.00 to 247.48
-     - ``rxbb.lef``, 8bfd30a
-   * - east
-     - ``clk_sys``, ``rst_sys_n``
-     - Metal3
-     - 247.28 to 247.48, 251.48 to 251.68
-     - ``rxbb.lef``, 8bfd30a
-   * - east
-     - ``cmd_data[15:0]``, ``cmd_valid``, ``cmd_ready``
-     - Metal3
-     - 326.24 to 361.72
-     - ``rxbb.lef``, 8bfd30a
-   * - east
-     - ``rx_data[31:0]``, ``rx_valid``, ``rx_ready``
-     - Metal3
-     - 286.76 to 367.60
-     - ``rxbb.lef``, 8bfd30a
-   * - west and east
-     - ``VDD``, ``VSS``
-     - TopMetal2
-     - 13 straps each (Supplies)
-     - ``rxbb.lef``, 8bfd30a
+.. include:: rxbb_pins.rst
 
 The north edge has no pins. The abstract closes Metal1 to TopMetal2 over the whole outline, so no wire of the chip
 crosses the block, and the chip's router keeps its own spacing to the outline on every layer. The block needs no
@@ -135,8 +90,8 @@ The switching simulation runs the whole routed netlist at each corner with its m
 drives every rate switch through the command stream as the MAC does, in 24 phases of ``clk_fs2`` against
 ``clk_fs``. Each corner and delay set makes 1,920 rate writes and 960 resets. It judges the pulses at the rate mux
 output and at the tree root, with an exact 50% duty cycle at both pins. The narrowest pulse at the tree root lies
-4.6 ps, 2.5 ps and 5.4 ps above the 4.0 ns limit at the slow, typical and fast corners, and at the rate mux output
-4.8 ps, 5.9 ps and 3.4 ps. Any distortion of the duty cycle of ``clk_fs`` at the pin is taken from that margin.
+3.8 ps, 3.1 ps and 5.4 ps above the 4.0 ns limit at the slow, typical and fast corners, and at the rate mux output
+4.2 ps, 6.2 ps and 3.2 ps. Any distortion of the duty cycle of ``clk_fs`` at the pin is taken from that margin.
 The pulse after the root buffer is not simulated, and a register's own minimum pulse width is timed by sign-off.
 
 .. list-table::
@@ -149,29 +104,29 @@ The pulse after the root buffer is not simulated, and a register's own minimum p
      - Limit
      - Source
    * - narrowest pulse at the rate mux output, switches and resets included
-     - 4.0048 ns (high)
-     - 4.0059 ns (low)
-     - 4.0034 ns (high)
+     - 4.0042 ns (high)
+     - 4.0062 ns (high)
+     - 4.0032 ns (high)
      - 4.0 ns
-     - ``make rate-mux-switch``, 8bfd30a
+     - ``make rate-mux-switch``, ed356e0
    * - narrowest pulse at the tree root, switches and resets included
-     - 4.0046 ns (high)
-     - 4.0025 ns (low)
+     - 4.0038 ns (high)
+     - 4.0031 ns (low)
      - 4.0054 ns (high)
      - 4.0 ns
-     - ``make rate-mux-switch``, 8bfd30a
+     - ``make rate-mux-switch``, ed356e0
    * - longest switch, from the edge that takes the write to the first full period of the new rate
-     - 128.1 ns
-     - 126.5 ns
+     - 127.3 ns
+     - 126.4 ns
      - 126.3 ns
      -
-     - ``make rate-mux-switch``, 8bfd30a
+     - ``make rate-mux-switch``, ed356e0
    * - clock slew at the register pins
      -
-     - 74.8 ps
+     - 63.7 ps
      -
      - 150 ps
-     - ``make signoff``, clocks, 8bfd30a
+     - ``make signoff``, clocks, ed356e0
 
 The ADC's data are timed at the block's pins against the edge at its clock pin, while the capture registers see that
 edge one insertion delay later. The chip aligns the ADC's word clock with the insertion of the sample tree below.
@@ -190,57 +145,57 @@ constraints' 5% derate. Skew is the spread of late arrivals across the same sink
    * - ``clk_fs``
      - full
      - slow
-     - 3.144
-     - 0.199
-     - ``make rxbb-clocks``, 8bfd30a
+     - 2.997
+     - 0.202
+     - ``make rxbb-clocks``, ed356e0
    * - ``clk_fs``
      - full
      - typical
-     - 2.041
-     - 0.127
-     - ``make rxbb-clocks``, 8bfd30a
+     - 1.955
+     - 0.122
+     - ``make rxbb-clocks``, ed356e0
    * - ``clk_fs``
      - full
      - fast
-     - 1.424
-     - 0.109
-     - ``make rxbb-clocks``, 8bfd30a
+     - 1.376
+     - 0.123
+     - ``make rxbb-clocks``, ed356e0
    * - ``clk_fs2``
      - narrow
      - slow
-     - 3.145
-     - 0.199
-     - ``make rxbb-clocks``, 8bfd30a
+     - 2.993
+     - 0.202
+     - ``make rxbb-clocks``, ed356e0
    * - ``clk_fs2``
      - narrow
      - typical
-     - 2.042
-     - 0.127
-     - ``make rxbb-clocks``, 8bfd30a
+     - 1.952
+     - 0.122
+     - ``make rxbb-clocks``, ed356e0
    * - ``clk_fs2``
      - narrow
      - fast
-     - 1.424
-     - 0.109
-     - ``make rxbb-clocks``, 8bfd30a
+     - 1.374
+     - 0.123
+     - ``make rxbb-clocks``, ed356e0
    * - ``clk_scan``
      - shift
      - slow
-     - 3.394
-     - 0.199
-     - ``make rxbb-clocks``, 8bfd30a
+     - 3.223
+     - 0.202
+     - ``make rxbb-clocks``, ed356e0
    * - ``clk_scan``
      - shift
      - typical
-     - 2.211
-     - 0.127
-     - ``make rxbb-clocks``, 8bfd30a
+     - 2.118
+     - 0.122
+     - ``make rxbb-clocks``, ed356e0
    * - ``clk_scan``
      - shift
      - fast
-     - 1.539
-     - 0.109
-     - ``make rxbb-clocks``, 8bfd30a
+     - 1.498
+     - 0.123
+     - ``make rxbb-clocks``, ed356e0
 
 These figures take each slice's own tree from its timing model. The flat check reads the slices' routed netlists
 and parasitics, with 12% more capacitance at the slow corner and 12% less at the fast one, counts registers only,
@@ -258,27 +213,27 @@ and is the one held to the specification's 4.6 ns and 0.6 ns:
    * - ``clk_fs``
      - full
      - slow
-     - 3.288
-     - 0.289
-     - ``make clock-insertion``, 8bfd30a
+     - 3.115
+     - 0.277
+     - ``make clock-insertion``, ed356e0
    * - ``clk_fs``
      - full
      - fast
-     - 1.364
-     - 0.166
-     - ``make clock-insertion``, 8bfd30a
+     - 1.325
+     - 0.148
+     - ``make clock-insertion``, ed356e0
    * - ``clk_fs2``
      - narrow
      - slow
-     - 3.289
-     - 0.289
-     - ``make clock-insertion``, 8bfd30a
+     - 3.110
+     - 0.277
+     - ``make clock-insertion``, ed356e0
    * - ``clk_fs2``
      - narrow
      - fast
-     - 1.364
-     - 0.166
-     - ``make clock-insertion``, 8bfd30a
+     - 1.323
+     - 0.148
+     - ``make clock-insertion``, ed356e0
 
 The MAC and scan port budgets count from the mean clock arrival at the block's registers, which sign-off measures.
 The spread is the largest distance of a port register's clock from that mean.
@@ -295,32 +250,32 @@ The spread is the largest distance of a port register's clock from that mean.
      - Source
    * - ``clk_fs``
      - full
-     - 3.117
-     - 2.017
-     - 1.396
-     - 0.049
-     - ``make signoff``, clocks, 8bfd30a
+     - 2.952
+     - 1.938
+     - 1.348
+     - 0.037
+     - ``make signoff``, clocks, ed356e0
    * - ``clk_fs2``
      - narrow
-     - 3.116
-     - 2.016
-     - 1.396
-     - 0.051
-     - ``make signoff``, clocks, 8bfd30a
+     - 2.947
+     - 1.935
+     - 1.346
+     - 0.039
+     - ``make signoff``, clocks, ed356e0
    * - ``clk_sys``
      - full, narrow
-     - 2.208
-     - 1.386
-     - 0.909
-     - 0.081
-     - ``make signoff``, clocks, 8bfd30a
+     - 1.561
+     - 0.991
+     - 0.661
+     - 0.089
+     - ``make signoff``, clocks, ed356e0
    * - ``clk_scan``
      - shift
-     - 3.450
-     - 2.214
-     - 1.514
-     - 0.239
-     - ``make signoff``, clocks, 8bfd30a
+     - 3.296
+     - 2.157
+     - 1.502
+     - 0.177
+     - ``make signoff``, clocks, ed356e0
 
 Port timing
 -----------
@@ -328,8 +283,8 @@ Port timing
 The block was signed off with the delays below, one set of constraints a mode, at the slow, typical and fast corners
 with 5% derates. Inputs are driven by an ``sg13g2_buf_4`` and outputs load 20 fF. The MAC streams cross the die, so
 the chip must buffer that route near the pins or time the outputs again with its own load. Slack is the worst of the
-group at the corner named, from the sign-off's timing. Hold was repaired after routing with a margin of 0.15 ns in
-the flow's own timing.
+group at the corner named, from the sign-off's timing. Hold was repaired on global routes with a margin of 0.1 ns and
+again after routing with 0.15 ns, in the flow's own timing.
 
 .. list-table::
    :header-rows: 1
@@ -345,65 +300,66 @@ the flow's own timing.
      - full
      - 2.8 / 0.3
      - rising edge at ``clk_fs`` pin
-     - 2.619
-     - 0.460
-     - ``make signoff``, slack, 8bfd30a
+     - 1.717
+     - 0.693
+     - ``make signoff``, slack, ed356e0
    * - ``adc_data``
      - narrow
      - 5.6 / 0.3
      - rising edge at ``clk_fs2`` pin
-     - 7.592
-     - 0.460
-     - ``make signoff``, slack, 8bfd30a
+     - 6.687
+     - 0.694
+     - ``make signoff``, slack, ed356e0
    * - ``cmd_data``, ``cmd_valid``, ``rx_ready``
      - full, narrow
      - 13.0 / 0.0
      - mean ``clk_sys`` arrival
-     - 8.391
-     - 0.475
-     - ``make signoff``, slack, 8bfd30a
+     - 7.879
+     - 0.463
+     - ``make signoff``, slack, ed356e0
    * - ``cmd_ready``, ``rx_data``, ``rx_valid``
      - full, narrow
      - 11.7 / 0.0
      - mean ``clk_sys`` arrival
-     - 12.357
-     - 0.265
-     - ``make signoff``, slack, 8bfd30a
+     - 12.320
+     - 0.281
+     - ``make signoff``, slack, ed356e0
    * - ``scan_in``
      - shift
      - 10.0 / 0.0
      - mean ``clk_scan`` arrival
-     - 22.220
-     - 0.206
-     - ``make signoff``, slack, 8bfd30a
+     - 22.515
+     - 0.250
+     - ``make signoff``, slack, ed356e0
    * - ``scan_out``
      - shift
      - 10.0 / 0.0
      - mean ``clk_scan`` arrival
-     - 21.415
-     - 0.407
-     - ``make signoff``, slack, 8bfd30a
+     - 20.974
+     - 0.465
+     - ``make signoff``, slack, ed356e0
    * - functional ports
      - shift
      - 10.0 / 0.0
      - mean ``clk_scan`` arrival
-     - 23.121
-     - 0.292
-     - ``make signoff``, slack, 8bfd30a
+     - 22.400
+     - 0.305
+     - ``make signoff``, slack, ed356e0
    * - ``rst_smp_n``, ``rst_sys_n``
      - all
      - maximum delay 8.0
      - the pin, asynchronous
-     - 3.571
+     - 4.162
      - not timed
-     - ``make signoff``, slack, 8bfd30a
+     - ``make signoff``, slack, ed356e0
 
 Sign-off keeps only the worst path into each endpoint, so a port whose paths are never the worst into their
 endpoints is bounded by those endpoints' slack rather than listed. The hold of ``cmd_valid``, ``cmd_data[15]`` and
-``rx_ready`` at the fast corner is such a case in every mode. Counted over every register that they reach, the MAC
-inputs' hold slack is no less than 0.245 ns at the fast corner. In shift mode their setup is bounded in the same way
-by reset paths into the same registers, and is no less than 6.023 ns at the slow corner (``make signoff``, slack,
-8bfd30a).
+``rx_ready`` at the fast corner is such a case in full and narrow mode, and the hold of ``cmd_valid`` in shift mode
+(``make signoff``, slack, ed356e0). In shift mode the setup of ``rx_ready`` is bounded in the same way by a reset
+path into the same register (6.360 ns from ``rst_smp_n``). The setup of ``cmd_data[15]`` is listed in no mode, so it is
+bounded only by the slack of the registers that it reaches. The MAC inputs' hold and shift-mode setup slacks counted over every
+register that they reach were not measured on this layout.
 
 The ADC delays are counted at the pins, so the chip must bring ``adc_data`` and its word clock to the block's pins
 with no more skew between them than the slack above. The data may become valid later than the maximum delay by the
@@ -437,7 +393,8 @@ supply over its whole length. The drop along the straps from the chip's feed poi
      - east-west
      - 4.0
      - 75.6
-     - supply pins, 13 a net; lower edges at y = 88.48 + 75.6 k (``VDD``) and 50.68 + 75.6 k (``VSS``)
+     - supply pins, 13 for ``VDD`` and 14 for ``VSS``; lower edges at y = 88.48 + 75.6 k (``VDD``, k = 0 to 12) and
+       50.68 + 75.6 k (``VSS``, k = 0 to 13)
    * - top
      - TopMetal1
      - north-south
@@ -481,31 +438,31 @@ smaller, and the sum of both levels bounds what it takes:
      - ``VSS``
      - Source
    * - drop in a slice
-     - 0.092%
-     - 0.076%
-     - ``make signoff``, ir (``corr_slice``), 8bfd30a
+     - 0.055%
+     - 0.052%
+     - ``make signoff``, ir (``corr_slice``), ed356e0
    * - drop in the top, with the slices as loads
      - 0.097%
      - 0.090%
-     - ``make signoff``, ir (``rxbb``), 8bfd30a
+     - ``make signoff``, ir (``rxbb``), ed356e0
    * - drop of the block, both levels
-     - 0.189%
-     - 0.166%
+     - 0.152%
+     - 0.142%
      - sum of the two rows above
    * - left to the chip of 3%
-     - 2.811%
-     - 2.834%
+     - 2.848%
+     - 2.858%
      - 3% less the row above
    * - power of the block, full-rate workload, typical corner
-     - 96.81 mW
+     - 96.99 mW
      -
-     - ``make signoff``, power (``rxbb``), 8bfd30a
+     - ``make signoff``, power (``rxbb``), ed356e0
    * - power of one slice, its own workload, typical corner
-     - 18.18 mW
+     - 18.19 mW
      -
-     - ``make signoff``, power (``corr_slice``), 8bfd30a
+     - ``make signoff``, power (``corr_slice``), ed356e0
 
-The top's power counts each slice with the 18.18 mW of its own workload run. Both figures are within the power
+The top's power counts each slice with the 18.19 mW of its own workload run. Both figures are within the power
 goals of the sign-off configurations, 115 mW for the block and 20 mW for a slice (Specification, Power).
 
 Resets
@@ -571,63 +528,63 @@ after a lockup latch.
      - ``u_slice0``, 0
      - 0
      - 1,803
-     - ``make rxbb-scan``, 8bfd30a
+     - ``make rxbb-scan``, ed356e0
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - 445
      - ``u_slice0``, 1
      - 0
      - 1,803
-     - ``make rxbb-scan``, 8bfd30a
+     - ``make rxbb-scan``, ed356e0
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - 445
      - ``u_slice1``, 0
      - 0
      - 1,803
-     - ``make rxbb-scan``, 8bfd30a
+     - ``make rxbb-scan``, ed356e0
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - 446
      - ``u_slice1``, 1
      - 0
      - 1,804
-     - ``make rxbb-scan``, 8bfd30a
+     - ``make rxbb-scan``, ed356e0
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - 445
      - ``u_slice2``, 0
      - 0
      - 1,803
-     - ``make rxbb-scan``, 8bfd30a
+     - ``make rxbb-scan``, ed356e0
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
      - 445
      - ``u_slice2``, 1
      - 0
      - 1,803
-     - ``make rxbb-scan``, 8bfd30a
+     - ``make rxbb-scan``, ed356e0
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - 445
      - ``u_slice3``, 0
      - 0
      - 1,803
-     - ``make rxbb-scan``, 8bfd30a
+     - ``make rxbb-scan``, ed356e0
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - 145
      - ``u_slice3``, 1
      - 301, after ``scan_lockup_7``
      - 1,804
-     - ``make rxbb-scan``, 8bfd30a
+     - ``make rxbb-scan``, ed356e0
    * - all
      -
      - 3,261
      - 8 chains of 1,358
      - 301
      - 14,426, every scan flop
-     - ``make rxbb-scan``, 8bfd30a
+     - ``make rxbb-scan``, ed356e0
 
 ``scan_mode`` is static. High, it selects ``clk_scan`` in both scan muxes (the sample scan mux after the rate mux and
 the system scan mux at the root of the system tree), takes both reset pins past their synchronizers to every flop, so
@@ -635,7 +592,7 @@ that the tester controls each reset, and opens the scan output gates. ``scan_en`
 flop and the test enable of every clock gate (``sg13g2_slgcp_1``), so every gate is open in shift. Each slice has 126
 gates (its own clock gate, one for each of the 120 delay-line rows, one for each of the four bank input registers and
 one for the accumulator's read register), and the top has 71, among them one for the read register of each memory
-(routed netlists of both levels, ``make signoff``, 8bfd30a). What opens each gate is given in the specification
+(routed netlists of both levels, ``make signoff``, ed356e0). What opens each gate is given in the specification
 (Specification, Scan and clock gating). The lockup latch ``scan_lockup_7`` is an ``sg13g2_dllrq_1`` clocked by the
 slice's clock pin, which holds the last bit of the sample tree through the high phase of ``clk_scan`` so that the
 system tree may capture it up to half a period early or late.
@@ -658,11 +615,13 @@ router sees the gates and drivers inside the slices. The gate area of each slice
 only on the layer that reaches the gate inside the slice, because sign-off's antenna check judges a wire into the pin
 on any layer against that gate. The router's repair judges each net in the order the layers are made, counts a
 driver's diffusion, adds jumpers to a higher layer, and places a diode (``sg13g2_antennanp``) only where a ratio is
-still broken, at global routing and again after the repair that follows detailed routing. It placed six diodes at the
-top, all on the nets of slice outputs (``u_slice0/eng_noise[26]``, ``u_slice0/eng_q[0]``,
-``u_slice3/eng_energy[23]``, ``u_slice3/eng_noise[14]``, ``u_slice3/eng_noise[26]`` and ``u_slice3/eng_noise[28]``),
-and none in the slice. Sign-off's antenna check found no net that breaks a rule at either level (``make signoff``,
-antenna, 8bfd30a).
+still broken, at global routing and again after the repair that follows detailed routing. It placed seven diodes at
+the top. Five are on the nets of slice outputs (``u_slice0/eng_energy[23]``, ``u_slice0/eng_energy[25]``,
+``u_slice0/eng_noise[25]``, ``u_slice2/eng_energy[24]`` and ``u_slice3/eng_noise[32]``), one on the buffered branch of
+``u_slice0/eng_noise[32]`` into the peak detector's band register, and one on a net of the sample clock tree
+(``clknet_leaf_14__00880_``). It placed one in the slice, on the accumulator memory's read data bit ``B_DOUT[31]``
+(routed netlists of both levels). Sign-off's antenna check found no net that breaks a rule at either level
+(``make signoff``, antenna, ed356e0).
 
 For each input, ``rxbb.lef`` gives the gate area that the pin reaches inside the block and the largest cumulative
 ratio already built up inside, and for each output the diffusion area of its driver, so that the chip's router counts
@@ -679,48 +638,48 @@ its own wire against them. No input has a diode on its net inside the block.
    * - ``adc_data``
      - 0.109 to 0.181
      -
-     - 196.4, Metal5
-     - ``make rxbb-handoff`` (``rxbb.lef``), 8bfd30a
+     - 195.5, Metal5
+     - ``make rxbb-handoff`` (``rxbb.lef``), ed356e0
    * - ``clk_fs``, ``clk_fs2``
      - 0.640, 0.853
      -
-     - 11.9, Metal3
-     - ``make rxbb-handoff`` (``rxbb.lef``), 8bfd30a
+     - 12.7, Metal3
+     - ``make rxbb-handoff`` (``rxbb.lef``), ed356e0
    * - ``clk_scan``
      - 0.967
      -
-     - 76.0, Metal5
-     - ``make rxbb-handoff`` (``rxbb.lef``), 8bfd30a
+     - 68.5, Metal5
+     - ``make rxbb-handoff`` (``rxbb.lef``), ed356e0
    * - ``clk_sys``
      - 0.226
      -
-     - 29.2, TopMetal1
-     - ``make rxbb-handoff`` (``rxbb.lef``), 8bfd30a
+     - 29.6, TopMetal1
+     - ``make rxbb-handoff`` (``rxbb.lef``), ed356e0
    * - ``rst_smp_n``, ``rst_sys_n``
-     - 1.451, 0.725
+     - 0.725, 0.213
      -
-     - 32.0, Metal5
-     - ``make rxbb-handoff`` (``rxbb.lef``), 8bfd30a
+     - 68.0, Metal5
+     - ``make rxbb-handoff`` (``rxbb.lef``), ed356e0
    * - ``cmd_data``, ``cmd_valid``, ``rx_ready``
-     - 0.109 to 0.181
+     - 0.109 to 0.213
      -
-     - 71.3, Metal3
-     - ``make rxbb-handoff`` (``rxbb.lef``), 8bfd30a
+     - 89.9, TopMetal1
+     - ``make rxbb-handoff`` (``rxbb.lef``), ed356e0
    * - ``scan_mode``, ``scan_en``, ``scan_in``
-     - 0.109 to 0.768
+     - 0.109 to 0.588
      -
-     - 193.9, TopMetal1
-     - ``make rxbb-handoff`` (``rxbb.lef``), 8bfd30a
+     - 195.7, TopMetal1
+     - ``make rxbb-handoff`` (``rxbb.lef``), ed356e0
    * - ``cmd_ready``, ``rx_data``, ``rx_valid``, ``scan_out``
      -
-     - 0.709
+     - 0.632 to 0.709
      -
-     - ``make rxbb-handoff`` (``rxbb.lef``), 8bfd30a
+     - ``make rxbb-handoff`` (``rxbb.lef``), ed356e0
 
 The 64 ADC capture flops are kept in a strip of 300 x 60 um along the south edge, above the ADC pins and below the
 cells of the ADC corner, because these pins have no diffusion behind them and a long wire from a pin breaks the
-ratio. The ADC inputs still reach 196.4 of the kit's limit of 200 without protection inside the block
-(``adc_data[5]``, Metal5), and 195.5 on TopMetal1 (``adc_data[54]``). The chip's route from the ADC's drivers to
+ratio. The ADC inputs still reach 195.5 of the kit's limit of 200 without protection inside the block
+(``adc_data[9]``, Metal5), and 194.4 on TopMetal1 (``adc_data[56]``). The chip's route from the ADC's drivers to
 these pins must therefore join each driver through Metal5 or a layer below it, or the net needs a diode at the chip
 level.
 
@@ -741,20 +700,21 @@ Both levels pass it.
      - Source
    * - ``corr_slice``
      - 0
-     - 195.8, Metal3
-     - 463.2, Metal3 to TopMetal2
+     - 195.9, Metal3
+     - 542.1, Metal5 to TopMetal2
      - pass
-     - ``make corr_slice-antenna``, 8bfd30a
+     - ``make corr_slice-antenna``, ed356e0
    * - ``rxbb``, the slices included
      - 0
-     - 199.6, Metal4
-     - 1,892.0, TopMetal1 and TopMetal2
+     - 199.8, Metal3
+     - 2,120.2, TopMetal1 and TopMetal2
      - pass
-     - ``make rxbb-antenna``, 8bfd30a
+     - ``make rxbb-antenna``, ed356e0
 
-The top's worst ratio without protection from Metal5 up, 196.4, lies on the net of ``adc_data[5]`` at its input
-cell, as ``rxbb.lef`` gives it. The via ratios stay far below their limits at both levels (at most 2.9 of 20 without
-protection and 2.9 of 500 with it).
+The top's worst ratio without protection on Metal5, 195.5, lies on the net of ``adc_data[9]`` at its input cell, and
+its worst on TopMetal1 and TopMetal2, 195.7, on the net of ``scan_in[7]`` at its input buffer, as ``rxbb.lef`` gives
+both. The via ratios stay far below their limits at both levels (at most 2.9 of 20 without protection and 2.8 of 500
+with it).
 
 Metal fill and density
 ----------------------
@@ -765,7 +725,7 @@ block's outline included, because the kit's density rules are judged over the wh
 memories the block lies below the kit's global minimum on every layer, so fill is needed inside its outline too.
 The memories are left out of the figures below, since the kit's memory layouts hold empty placeholders for their
 arrays. No make target measures density. These figures were measured by hand on the top GDS of commit 687a91e,
-and density was not measured again on the layout of commit 1eb006a or on the layout of commit 8bfd30a.
+and density was not measured again on any later layout, that of commit ed356e0 included.
 
 .. list-table::
    :header-rows: 1
@@ -870,7 +830,7 @@ models carry ``scan_in``, ``scan_out`` and the functional inputs against ``clk_s
 
 Each SDC and model was read with the netlist and the SPEF of its corner in a fresh timing session, which checks that
 every port of the mode has its arc and times the block once more. Every check passed
-(``make rxbb-handoff``, 8bfd30a):
+(``make rxbb-handoff``, ed356e0):
 
 .. list-table::
    :header-rows: 1
@@ -883,26 +843,26 @@ every port of the mode has its arc and times the block once more. Every check pa
      - Hold slack, typical (ns)
      - Hold slack, fast (ns)
    * - full
-     - 0.802
-     - 2.760
-     - 3.117
-     - 0.423
+     - 1.153
+     - 2.643
+     - 3.040
+     - 0.430
      - 0.280
-     - 0.166
+     - 0.165
    * - narrow
-     - 2.913
-     - 3.439
-     - 3.551
-     - 0.423
+     - 3.247
+     - 3.443
+     - 3.553
+     - 0.430
      - 0.280
-     - 0.166
+     - 0.165
    * - shift
-     - 3.240
-     - 3.439
-     - 3.551
-     - 0.423
-     - 0.280
-     - 0.166
+     - 3.247
+     - 3.443
+     - 3.553
+     - 0.430
+     - 0.274
+     - 0.139
 
 Estimates
 ---------
@@ -911,11 +871,11 @@ These figures rest on an abstract or a model of a slice, and are estimates:
 
 - The top's sign-off timing, its port slacks and the top's timing models take each slice from its timing model, not
   flat. The flat checks (``make flat-timing``, ``make clock-insertion``) confirm them at the slow and fast corners.
-  The flat worst setup slack is 0.801 ns (full mode, slow corner, in the top's own logic) and the worst hold slack
-  0.107 ns (fast corner, inside a slice, every mode).
+  The flat worst setup slack is 0.983 ns (full mode, slow corner, inside a slice), and the worst hold slack is
+  0.076 ns in full and narrow mode and 0.077 ns in shift mode (fast corner, inside a slice).
 - The insertion and skew from ``make rxbb-clocks`` take each slice's own tree from its timing model, at every
   corner. At the typical corner no flat figure exists.
-- The top's static drop and power count each slice with the 18.18 mW of its own workload run (Supplies), and the
+- The top's static drop and power count each slice with the 18.19 mW of its own workload run (Supplies), and the
   activity comes from a simulation without cell delays, so glitch power is left out.
 - The top's DRC and LVS take each slice as clean from its own run, and the memories as the kit's black boxes.
 - The switching simulation runs the slices as their RTL, and judges the sample clock up to the tree root only.

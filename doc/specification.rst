@@ -478,35 +478,36 @@ Floorplan
 The slice is a 3:2 rectangle at 52% utilization of its synthesized cells and macro. The accumulator macro lies along
 the north edge with its pins facing south into the logic, the delay line and adder trees fill the middle, and all
 signal pins and the clock pin are on the south edge. Release 1.3 draws it for the netlist of release 1.2 (10,370
-synthesized cells with the macro, 307,771 um2): a core of 941.28 x 627.48 um (166 rows) at 52.1%, and with a margin of
-3.78 um above and below it a die of 952.56 x 635.04 um. Releases 1.0 to 1.2 kept the die of 912.87 x 608.58 um drawn
-from the first synthesis (280,750 um2 at 51.8%), which the delay line of release 1.2 filled to 56.8%.
+synthesized cells with the macro, 307,771 um2): a core of 941.28 x 627.48 um (166 rows) at 52.1%, and a die of 952.56
+x 635.04 um, with margins of 3.78 um above and below the core and 5.28 and 6.00 um west and east of it. Releases 1.0
+to 1.2 kept the die of 912.87 x 608.58 um drawn from the first synthesis (280,750 um2 at 51.8%), which the delay line
+of release 1.2 filled to 56.8%.
 
 The placer sets out the slice's logic by itself. It gathers each set of eight taps round the registers of its adder
 tree group and keeps each tap's select beside the adders it feeds, while the rows, whose outputs change once in 120
 cycles, spread. Regions that held each tap's rows and select together, or each tree group, or the bank registers at
 the centre, all made the wires longer and the adder trees' power larger (``runs/corr_slice_line_placement.rst``).
 
-The top places the four slices in one row along the north, west to east in phase order, with channels of at most
-40 um, so that every slice faces the band of top logic below it. The band holds, from west to east, the ADC corner
-(clock muxes, capture, DC removal, reset synchronizers), the sample-buffer macros in a row along the south edge with
-their pins facing north, the peak detector under the middle slices, then the tap memory, RAKE, command decoder,
-registers and FIFO at the east end beside the MAC pins. The ADC pins lie on the south edge within 250 um of the
-southwest corner, the clock pins at that corner, and the MAC pins on the east edge. The 64 capture flops sit in
-a strip of 300 x 60 um above the ADC pins, since a pin has no diffusion behind it and a long wire to its first gate
-breaks the antenna ratio.
+The top places the four slices in one row along the north, west to east in phase order, with channels of at most 40
+um, so that every slice faces the band of top logic below it. The band holds, from west to east, the ADC corner (clock
+muxes, capture, DC removal, reset synchronizers), the sample-buffer macros in a row along the south edge with their
+pins facing north, the peak detector under the middle slices, then the tap memory, RAKE, command decoder, registers
+and FIFO at the east end beside the MAC pins. The ADC pins lie on the south edge within 250 um of the southwest
+corner, the clock pins at that corner, and the MAC pins on the east edge. The 64 capture flops sit in a strip of 300 x
+60 um above the ADC pins, since a pin has no diffusion behind it and a long wire to its first gate breaks the antenna
+ratio.
 
 The top die is 4,186.56 x 1,081.08 um. Its width is set by the south row: the ADC corner of about 450 um, four
 sample-buffer macros of 703 um and the tap memory of 784 um with their halos, which also covers the row of four slices
-(3,930.24 um with three 39.93 um channels). Its height is the slice height, a band of 400.68 um below it and a margin
-of 22.68 um above and below. The band is taller than the first 268 um because the band overflowed in global routing
-at the placement density that the shorter band needed. Its logic fills 34% of the band's free rows and is placed at a
-density of 0.45: at 0.35 the placer spread every unit along the whole band, and paths of one cycle in the sequencer
-and the peak detector ran 1.2 to 1.3 mm out and back. The peak detector is placed where its connections pull it,
-because a fence under the middle slices pulled the sample-buffer read flops away from their macros and cost 4.6 ns of
-setup. Every load of the ``clk_fs`` and
-``clk_fs2`` pins, the rate mux among them, is fixed beside the pins, because 446 um of wire on the ``clk_fs`` net
-stretched the rise against the fall by 15 ps, more than the pulse margin.
+(3,929.04 um with three channels of 39.60 um, the slices standing on the 0.48 um site grid). Its height is the slice
+height, a band of 400.68 um below it and a margin of 22.68 um above and below. The band is taller than the first 268
+um because the band overflowed in global routing at the placement density that the shorter band needed. Its logic
+fills 34% of the band's free rows and is placed at a density of 0.45: at 0.35 the placer spread every unit along the
+whole band, and paths of one cycle in the sequencer and the peak detector ran 1.2 to 1.3 mm out and back. The peak
+detector is placed where its connections pull it, because a fence under the middle slices pulled the sample-buffer
+read flops away from their macros and cost 4.6 ns of setup. Every load of the ``clk_fs`` and ``clk_fs2`` pins, the
+rate mux among them, is fixed beside the pins, because 446 um of wire on the ``clk_fs`` net stretched the rise against
+the fall by 15 ps, more than the pulse margin.
 
 Power grid
 ----------

@@ -8,237 +8,13 @@ hold slack in ns, with start and end point in ``build/flat/final/path_classes.rp
 paths in the per-session reports. The classes together cover every endpoint: at each side the
 worst over the classes equals the timer's own worst slack, and the run stops where it does not.
 
-The figures below come from the routed layout of release 1.1, built by ``make`` from commit
-1eb006a and read with ``make path-classes``. The worst setup and hold of each mode and corner
-equal those of ``make flat-timing`` in the release's ``make signoff`` run.
+The figures below come from the routed layout of release 1.3, built by ``make`` from the design
+files of commit ed356e0 and read with ``make path-classes``. The worst setup and hold of each mode
+and corner equal those of ``make flat-timing`` in the release's ``make signoff`` run. The tables
+are written from ``path_classes.rpt`` by ``scripts/path_classes_table.py``, which stops on a line
+that it cannot read or a class missing from a mode.
 
-``full``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Class
-     - Setup, slow
-     - Hold, slow
-     - Setup, fast
-     - Hold, fast
-   * - registers clk_fs
-     - 1.188
-     - 0.286
-     - 3.263
-     - 0.083
-   * - registers clk_fs2
-     - 14.468
-     - 0.520
-     - 15.099
-     - 0.169
-   * - registers clk_scan
-     - no path
-     - no path
-     - no path
-     - no path
-   * - registers clk_sys
-     - 19.098
-     - 0.495
-     - 22.963
-     - 0.173
-   * - registers between clocks
-     - 2.846
-     - no path
-     - 6.252
-     - no path
-   * - inputs to registers
-     - 2.696
-     - 0.973
-     - 4.030
-     - 0.355
-   * - registers to outputs
-     - 12.173
-     - 0.861
-     - 13.034
-     - 0.317
-   * - inputs to outputs
-     - no path
-     - no path
-     - no path
-     - no path
-   * - top to slices
-     - 1.708
-     - 0.620
-     - 5.717
-     - 0.231
-   * - slices to top
-     - 2.481
-     - 0.846
-     - 3.263
-     - 0.233
-   * - recovery and removal
-     - 1.539
-     - 0.686
-     - 5.286
-     - 0.210
-   * - clock gating
-     - 1.914
-     - 1.129
-     - 3.530
-     - 0.404
-   * - ends without a check
-     - 5.319
-     - no path
-     - 6.899
-     - no path
-
-``narrow``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Class
-     - Setup, slow
-     - Hold, slow
-     - Setup, fast
-     - Hold, fast
-   * - registers clk_fs
-     - 6.983
-     - 0.511
-     - 7.475
-     - 0.167
-   * - registers clk_fs2
-     - 6.244
-     - 0.286
-     - 7.027
-     - 0.083
-   * - registers clk_scan
-     - no path
-     - no path
-     - no path
-     - no path
-   * - registers clk_sys
-     - 19.098
-     - 0.495
-     - 22.963
-     - 0.173
-   * - registers between clocks
-     - 2.846
-     - no path
-     - 6.252
-     - no path
-   * - inputs to registers
-     - 7.670
-     - 0.971
-     - 9.003
-     - 0.355
-   * - registers to outputs
-     - 12.173
-     - 0.861
-     - 13.034
-     - 0.317
-   * - inputs to outputs
-     - no path
-     - no path
-     - no path
-     - no path
-   * - top to slices
-     - 9.481
-     - 0.620
-     - 13.490
-     - 0.231
-   * - slices to top
-     - 6.244
-     - 0.846
-     - 7.027
-     - 0.233
-   * - recovery and removal
-     - 4.730
-     - 0.686
-     - 6.384
-     - 0.210
-   * - clock gating
-     - 3.168
-     - 1.129
-     - 3.530
-     - 0.404
-   * - ends without a check
-     - 5.319
-     - no path
-     - 6.899
-     - no path
-
-``shift``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Class
-     - Setup, slow
-     - Hold, slow
-     - Setup, fast
-     - Hold, fast
-   * - registers clk_fs
-     - 6.983
-     - 0.511
-     - 7.475
-     - 0.167
-   * - registers clk_fs2
-     - 14.468
-     - 0.520
-     - 15.099
-     - 0.169
-   * - registers clk_scan
-     - 17.530
-     - 0.286
-     - 18.308
-     - 0.083
-   * - registers clk_sys
-     - no path
-     - no path
-     - no path
-     - no path
-   * - registers between clocks
-     - 5.905
-     - no path
-     - 7.287
-     - no path
-   * - inputs to registers
-     - 6.353
-     - 0.708
-     - 6.602
-     - 0.220
-   * - registers to outputs
-     - 22.232
-     - 0.771
-     - 26.490
-     - 0.300
-   * - inputs to outputs
-     - no path
-     - no path
-     - no path
-     - no path
-   * - top to slices
-     - 32.736
-     - 0.620
-     - 36.745
-     - 0.231
-   * - slices to top
-     - 17.530
-     - 0.846
-     - 18.308
-     - 0.233
-   * - recovery and removal
-     - 4.362
-     - no path
-     - 5.928
-     - no path
-   * - clock gating
-     - 3.168
-     - 0.936
-     - 3.530
-     - 0.312
-   * - ends without a check
-     - no path
-     - no path
-     - no path
-     - no path
+.. include:: rxbb_path_classes_tables.rst
 
 "No path" means that the class is empty in that mode. ``clk_scan`` reaches the registers in
 shift only, and the shift constraints hold ``clk_sys`` at 0. Hold between clocks is cut by the crossings'
@@ -249,12 +25,14 @@ their own.
 
 The tightest figures:
 
-- Setup, ``full`` at the slow corner, 1.188 ns inside a slice (``u_slice3/eng_pass2`` to
-  ``u_noise.noise[35]``). Into the slices 1.708 ns (``slice_code[8]`` to ``u_slice0/code[8]``),
-  recovery 1.539 ns (the sample reset synchronizer to ``u_slice3/result_end[4]``), clock gating
-  1.914 ns (``rake_start`` to the RAKE's base gate).
-- Hold, 0.083 ns at the fast corner in every mode, at the enable of a slice's accumulator macro
-  (``u_slice0/accumulate_3`` to ``A_MEN``). The ADC capture keeps 0.355 ns.
+- Setup, ``full`` at the slow corner, 0.983 ns inside a slice (``u_slice1/u_delay_line.bank[0]``,
+  the write bank, through the read select to ``u_tree_q.group_3[9]``). Into the slices 1.246 ns
+  (``slice_code[23]`` to ``u_slice0/code[23]``), the ADC capture 1.625 ns, recovery 1.532 ns (the
+  sample reset synchronizer to ``u_slice3/result_end[6]``), clock gating 2.198 ns (``rake_start``
+  to the RAKE's run gate).
+- Hold, 0.076 ns at the fast corner in ``full`` and ``narrow`` and 0.077 ns in ``shift``, at the
+  read address of a slice's accumulator macro (``u_slice0/pass2_lag[0]`` to ``B_ADDR[0]``). The
+  ADC capture keeps 0.448 ns in ``full``.
 - Both sample clocks run at the rate mux in every mode, so ``clk_fs2`` paths appear in
   ``full`` and ``clk_fs`` paths in ``narrow`` and ``shift``, inside the mux and its reset
   synchronizer.
