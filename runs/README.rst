@@ -326,6 +326,114 @@ something has its own record.
      - 0
      - 277,973 and 442,908
      - this table and ``README.rst``
+   * - ``corr_slice`` at 952.56 x 635.04 um, the placer's own placement (671110c)
+     - sign-off, FAIL in record only
+     - +1.058
+     - 0
+     - +0.076
+     - 32
+     - 0
+     - 275,863 (63.0%)
+     - `Slice delay line placement <corr_slice_line_placement.rst>`_
+   * - ``corr_slice``, a region for each tap's rows and select
+     - sign-off, FAIL in record only
+     - +1.042
+     - 0
+     - +0.092
+     - not recorded
+     - 0
+     - 275,740 (63.0%)
+     - `Slice delay line placement <corr_slice_line_placement.rst>`_
+   * - ``corr_slice``, the bank registers' region alone
+     - sign-off, FAIL in record only
+     - +1.000
+     - 0
+     - +0.082
+     - not recorded
+     - 0
+     - 275,649 (63.0%)
+     - `Slice delay line placement <corr_slice_line_placement.rst>`_
+   * - ``corr_slice``, a region for each tree group at 78%
+     - sign-off, FAIL in record only
+     - +0.995
+     - 0
+     - +0.091
+     - 2
+     - 0
+     - 281,212 (63.9%)
+     - `Slice delay line placement <corr_slice_line_placement.rst>`_
+   * - ``corr_slice``, a region for each tree group at 70%
+     - sign-off, FAIL in record only
+     - +0.871
+     - 0
+     - +0.080
+     - 1
+     - 0
+     - 278,244 (63.4%)
+     - `Slice delay line placement <corr_slice_line_placement.rst>`_
+   * - ``rxbb`` on the 1.3 slice, band at 0.35 (671110c)
+     - sign-off, FAIL in record and levels only (block 96.87 mW)
+     - +0.920
+     - 0
+     - +0.124
+     - 1
+     - 0
+     - 439,618 (77.7%)
+     - `Top's worst setup path <rxbb_worst_path.rst>`_
+   * - ``rxbb``, no downsizing at the tree stage
+     - sign-off, stopped after slack and power
+     - +1.081
+     - 0
+     - +0.072
+     - 2
+     - not judged
+     - not recorded
+     - `Top's worst setup path <rxbb_worst_path.rst>`_
+   * - ``rxbb``, band at 0.45
+     - sign-off, stopped after slack and power
+     - +1.141
+     - 0
+     - +0.112
+     - 2
+     - not judged
+     - not recorded
+     - `Top's worst setup path <rxbb_worst_path.rst>`_
+   * - ``rxbb``, band at 0.45, no downsizing at the tree stage
+     - sign-off, slack and power only
+     - +1.176
+     - 0
+     - +0.108
+     - 1
+     - not judged
+     - not recorded
+     - `Top's worst setup path <rxbb_worst_path.rst>`_
+   * - ``rxbb``, band at 0.45, hold repaired on global routes only
+     - sign-off, slack, power and electrical only
+     - +1.220
+     - 0
+     - +0.107
+     - 1
+     - not judged
+     - not recorded
+     - `Top's worst setup path <rxbb_worst_path.rst>`_
+   * - ``corr_slice`` and ``rxbb``, ``make signoff`` on a clean clone of 7782436 (the release's design files)
+     - sign-off FAIL in record (and levels at the top) only; 16 of 18 steps of ``make signoff`` passed
+     - +1.058 and +1.220
+     - 0
+     - +0.076 and +0.107
+     - 32 and 1
+     - 0
+     - 275,863 and 437,648
+     - this table and ``README.rst``
+   * - ``corr_slice`` and ``rxbb``, ``make signoff`` on a clean checkout of ed356e0 (release 1.3)
+     - sign-off with ``--release``, PASS at both levels; 18 of 18 steps of ``make signoff``
+     - +1.058 and +1.220
+     - 0
+     - +0.076 and +0.107
+     - 32 and 1
+     - 0
+     - 275,863 and 437,648
+     - this table and ``README.rst``
 
 ``signoff.csv`` beside this file is written by ``signoff run --record`` and holds the main figures of
 the last recorded sign-off run of each level.

@@ -3,7 +3,7 @@ RECORDS_BUILD ?= build/records
 # Power by unit, a column for each build, as LABEL:COMMIT in order. Each column reads the runs kept
 # under $(POWER_RUNS)/LABEL by power-keep, and the flat clock check's log where one was kept.
 POWER_RUNS ?= $(RECORDS_BUILD)/runs
-POWER_COLUMNS ?= 1.1:ff485f0 rows:7e02603 reads:5b75afb bounds:d284b70 1.2:8bfd30a
+POWER_COLUMNS ?= 1.1:ff485f0 rows:7e02603 reads:5b75afb bounds:d284b70 1.2:8bfd30a 1.3:ed356e0
 POWER_TABLE := runs/power_by_unit.rst
 
 power_label = $(firstword $(subst :, ,$(1)))
