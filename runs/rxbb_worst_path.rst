@@ -65,16 +65,16 @@ Runs
 Each run rebuilt the top from the stage that changed, on the 1.3 slice, and was measured by the
 sign-off command.
 
-================================================  =======  =======  =========  ========
-top                                                 setup     hold  own power  overflow
-================================================  =======  =======  =========  ========
-1.2, 8bfd30a, density 0.35                         +0.741   +0.114      24.08         1
-1.3 outline, density 0.35                          +0.920   +0.124      24.11         1
-no downsizing at the clock-tree stage              +1.081   +0.072      24.42         2
-density 0.45                                       +1.141   +0.112      24.02         2
-density 0.45, no downsizing at the tree stage      +1.176   +0.108      24.28         1
-density 0.45, hold repaired on global routes only  +1.220   +0.107      24.23         1
-================================================  =======  =======  =========  ========
+==================================================  =======  =======  =========  ========
+top                                                   setup     hold  own power  overflow
+==================================================  =======  =======  =========  ========
+1.2, 8bfd30a, density 0.35                           +0.741   +0.114      24.08         1
+1.3 outline, density 0.35                            +0.920   +0.124      24.11         1
+no downsizing at the clock-tree stage                +1.081   +0.072      24.42         2
+density 0.45                                         +1.141   +0.112      24.02         2
+density 0.45, no downsizing at the tree stage        +1.176   +0.108      24.28         1
+density 0.45, hold repaired on global routes only    +1.220   +0.107      24.23         1
+==================================================  =======  =======  =========  ========
 
 Slacks in ns, power in mW, overflow in tracks after the last global route repair; every layout
 routed with no violation. The flow keeps the last row: the band at 0.45 and hold repaired after
