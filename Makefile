@@ -2,6 +2,7 @@
 include tools/tools.mk
 include flow/corr_slice.mk
 include flow/rxbb.mk
+include flow/rxbb_eco.mk
 include flow/rxbb_handoff.mk
 include scripts/timing.mk
 include scripts/path_classes.mk
@@ -26,5 +27,5 @@ cases:
 signoff:
 	scripts/signoff.sh
 
-# hand-off views: the slice's abstract and timing models, the top's GDS, LEF, Liberty, netlist, SPEF and SDC
-views: corr_slice-views rxbb-handoff
+# hand-off views of release 1.4: the slice's abstract and timing models, the top's GDS, LEF, Liberty, netlist, SPEF and SDC
+views: corr_slice-views rxbb-eco-handoff

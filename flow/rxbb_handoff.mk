@@ -1,5 +1,6 @@
-# hand-off views for chip integration, from the top's final database and the slice's views
-RXBB_HANDOFF ?= $(RXBB_BUILD)/handoff
+# hand-off views for chip integration, from a finished top and the slice's views
+RXBB_HANDOFF_FROM ?= $(RXBB_BUILD)
+RXBB_HANDOFF ?= $(RXBB_HANDOFF_FROM)/handoff
 RXBB_HANDOFF_WORK := $(RXBB_HANDOFF)/work
 RXBB_MODES := full narrow shift
 RXBB_HANDOFF_CORNERS := slow typ fast
@@ -12,11 +13,11 @@ RXBB_CAP_SCALE_typ := 1
 RXBB_CAP_SCALE_fast := 0.88
 RXBB_HANDOFF_SPEFS := $(foreach corner,$(RXBB_HANDOFF_CORNERS),$(RXBB_HANDOFF)/rxbb_$(corner).spef)
 
-$(RXBB_HANDOFF_SPEFS): $(RXBB_HANDOFF)/rxbb_%.spef: $(RXBB_BUILD)/final.odb
+$(RXBB_HANDOFF_SPEFS): $(RXBB_HANDOFF)/rxbb_%.spef: $(RXBB_HANDOFF_FROM)/final.odb
 	mkdir -p $(@D)
 	awk -v scale=$(RXBB_CAP_SCALE_$*) 'found == 0 && /^\*D_NET / { exit } \
 	    found == 0 && /^\*C_UNIT / { print "*C_UNIT", $$2 * scale, $$3; found = 1; next } { print } \
-	    END { exit !found }' $(RXBB_BUILD)/final.spef > $@.part
+	    END { exit !found }' $(RXBB_HANDOFF_FROM)/final.spef > $@.part
 	mv $@.part $@
 
 # the kit's cells and memories at a corner, with the slice's view as handed off
@@ -35,16 +36,16 @@ RXBB_HANDOFF_UNTIMED_INPUTS := rst_smp_n rst_sys_n
 # Each mode at each corner: the standalone SDC, resolved in a session with the corner's tree, the
 # timing model from it, and its check in a fresh timing session.
 define rxbb_handoff_mode
-$(RXBB_HANDOFF)/rxbb_$(1)_$(2).sdc: $(RXBB_BUILD)/final.odb $(RXBB_HANDOFF)/rxbb_$(2).spef constraints/rxbb_$(1).sdc \
+$(RXBB_HANDOFF)/rxbb_$(1)_$(2).sdc: $(RXBB_HANDOFF_FROM)/final.odb $(RXBB_HANDOFF)/rxbb_$(2).spef constraints/rxbb_$(1).sdc \
     $(RXBB_SLICE_VIEWS)/corr_slice_$(2).lib flow/rxbb_handoff_sdc.tcl
 	mkdir -p $(RXBB_HANDOFF_WORK)
-	CORNER_LIBS='$(RXBB_LIBS_$(2))' STAGE_IN=$(RXBB_BUILD)/final.odb SPEF=$(RXBB_HANDOFF)/rxbb_$(2).spef \
+	CORNER_LIBS='$(RXBB_LIBS_$(2))' STAGE_IN=$(RXBB_HANDOFF_FROM)/final.odb SPEF=$(RXBB_HANDOFF)/rxbb_$(2).spef \
 	    MODE_SDC=constraints/rxbb_$(1).sdc HANDOFF_CORNER=$(2) HANDOFF_SDC=$$@.part \
 	    $(call pnr,flow/rxbb_handoff_sdc.tcl) $(call rxbb_log,$(RXBB_HANDOFF_WORK)/sdc_$(1)_$(2).log)
 	mv $$@.part $$@
 
 $(RXBB_HANDOFF)/rxbb_$(1)_$(2).lib: $(RXBB_HANDOFF)/rxbb_$(1)_$(2).sdc $(RXBB_HANDOFF)/rxbb_$(2).spef flow/rxbb_views.tcl
-	CORNER_LIBS='$(RXBB_LIBS_$(2))' STAGE_IN=$(RXBB_BUILD)/final.odb SPEF=$(RXBB_HANDOFF)/rxbb_$(2).spef \
+	CORNER_LIBS='$(RXBB_LIBS_$(2))' STAGE_IN=$(RXBB_HANDOFF_FROM)/final.odb SPEF=$(RXBB_HANDOFF)/rxbb_$(2).spef \
 	    HANDOFF_SDC=$$< MODEL_SDC=$(RXBB_HANDOFF_WORK)/rxbb_$(1)_$(2)_model.sdc MODEL_LIBRARY=rxbb_$(1)_$(2) \
 	    MODEL_LIB=$$@.part $(call pnr,flow/rxbb_views.tcl) $(call rxbb_log,$(RXBB_HANDOFF_WORK)/lib_$(1)_$(2).log)
 	mv $$@.part $$@
@@ -62,18 +63,18 @@ endef
 $(foreach mode,$(RXBB_MODES),$(foreach corner,$(RXBB_HANDOFF_CORNERS),\
     $(eval $(call rxbb_handoff_mode,$(mode),$(corner)))))
 
-$(RXBB_HANDOFF)/rxbb.lef: $(RXBB_BUILD)/final.odb flow/rxbb_views.tcl
+$(RXBB_HANDOFF)/rxbb.lef: $(RXBB_HANDOFF_FROM)/final.odb flow/rxbb_views.tcl
 	mkdir -p $(RXBB_HANDOFF_WORK)
 	ABSTRACT_LEF=$@.part STAGE_IN=$< $(call pnr,flow/rxbb_views.tcl) $(call rxbb_log,$(RXBB_HANDOFF_WORK)/lef.log)
 	mv $@.part $@
 
-$(RXBB_HANDOFF)/rxbb.gds: $(RXBB_BUILD)/final.gds
+$(RXBB_HANDOFF)/rxbb.gds: $(RXBB_HANDOFF_FROM)/final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(RXBB_HANDOFF)/rxbb.v: $(RXBB_BUILD)/final.odb
+$(RXBB_HANDOFF)/rxbb.v: $(RXBB_HANDOFF_FROM)/final.odb
 	mkdir -p $(@D)
-	cp $(RXBB_BUILD)/final.v $@
+	cp $(RXBB_HANDOFF_FROM)/final.v $@
 
 RXBB_HANDOFF_SLICE := corr_slice.lef $(foreach corner,$(RXBB_HANDOFF_CORNERS),corr_slice_$(corner).lib)
 
@@ -92,17 +93,17 @@ RXBB_HANDOFF_CHECKS := $(foreach mode,$(RXBB_MODES),$(foreach corner,$(RXBB_HAND
 # mode, corner and source of each file
 rxbb_handoff_words = $(subst _, ,$(basename $(1)))
 rxbb_handoff_source = $(strip \
-    $(if $(filter rxbb.gds,$(1)),all all $(RXBB_BUILD)/final.gds (the routed top merged with the GDS of the slice, \
+    $(if $(filter rxbb.gds,$(1)),all all $(RXBB_HANDOFF_FROM)/final.gds (the routed top merged with the GDS of the slice, \
         cells and memories)) \
-    $(if $(filter rxbb.lef,$(1)),all all abstract of $(RXBB_BUILD)/final.odb) \
-    $(if $(filter rxbb.v,$(1)),all all $(RXBB_BUILD)/final.v (netlist of $(RXBB_BUILD)/final.odb)) \
-    $(if $(filter %.spef,$(1)),all $(word 2,$(call rxbb_handoff_words,$(1))) $(RXBB_BUILD)/final.spef with its \
+    $(if $(filter rxbb.lef,$(1)),all all abstract of $(RXBB_HANDOFF_FROM)/final.odb) \
+    $(if $(filter rxbb.v,$(1)),all all $(RXBB_HANDOFF_FROM)/final.v (netlist of $(RXBB_HANDOFF_FROM)/final.odb)) \
+    $(if $(filter %.spef,$(1)),all $(word 2,$(call rxbb_handoff_words,$(1))) $(RXBB_HANDOFF_FROM)/final.spef with its \
         capacitance scaled by $(RXBB_CAP_SCALE_$(word 2,$(call rxbb_handoff_words,$(1))))) \
     $(if $(filter rxbb_%.sdc,$(1)),$(wordlist 2,3,$(call rxbb_handoff_words,$(1))) \
-        constraints/rxbb_$(word 2,$(call rxbb_handoff_words,$(1))).sdc resolved on $(RXBB_BUILD)/final.odb \
+        constraints/rxbb_$(word 2,$(call rxbb_handoff_words,$(1))).sdc resolved on $(RXBB_HANDOFF_FROM)/final.odb \
         with rxbb_$(word 3,$(call rxbb_handoff_words,$(1))).spef) \
     $(if $(filter rxbb_%.lib,$(1)),$(wordlist 2,3,$(call rxbb_handoff_words,$(1))) \
-        $(RXBB_BUILD)/final.odb with $(basename $(1)).sdc less drivers and derates) \
+        $(RXBB_HANDOFF_FROM)/final.odb with $(basename $(1)).sdc less drivers and derates) \
     $(if $(filter corr_slice.lef,$(1)),all all $(RXBB_SLICE_VIEWS)/$(1) (abstract of build/corr_slice/final.odb)) \
     $(if $(filter corr_slice_%.lib,$(1)),all $(word 3,$(call rxbb_handoff_words,$(1))) $(RXBB_SLICE_VIEWS)/$(1) \
         (model of build/corr_slice/final.odb)))
@@ -126,7 +127,7 @@ $(RXBB_HANDOFF)/MANIFEST.rst: $(addprefix $(RXBB_HANDOFF)/,$(RXBB_HANDOFF_FILES)
 	        "$$(sha256sum < $(RXBB_HANDOFF)/$$file | cut -c1-16)" || exit 1; \
 	done >> $@.part
 	printf '\n%s\n\n' 'The sources, as they were when this list was written:' >> $@.part
-	for source in $(addprefix $(RXBB_BUILD)/,final.odb final.spef final.v final.gds); do \
+	for source in $(addprefix $(RXBB_HANDOFF_FROM)/,final.odb final.spef final.v final.gds); do \
 	    printf -- '- ``%s``, written %s, SHA-256 starting ``%s``\n' $$source "$$(date -r $$source '+%Y-%m-%d %H:%M')" \
 	        "$$(sha256sum < $$source | cut -c1-16)" || exit 1; \
 	done >> $@.part

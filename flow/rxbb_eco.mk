@@ -1,0 +1,86 @@
+RXBB_ECO_BUILD := build/rxbb_eco
+RXBB_ECO_SOURCE := $(RXBB_ECO_BUILD)/source
+RXBB_ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+
+# the frozen sources with the ECO's patches applied, and a design file that points at the copy
+$(RXBB_ECO_SOURCE)/design.json: $(RXBB_ECO_PATCHES) $(RXBB_RTL) $(RXBB_DESIGN) $(wildcard tb/*.sv)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl tb $(RXBB_DESIGN) $(@D)/
+	$(foreach patch,$(RXBB_ECO_PATCHES),patch -s -d $(@D) -p1 < $(patch) &&) true
+	sed -i -e 's#"rtl/#"$(@D)/rtl/#' -e 's#"tb/#"$(@D)/tb/#' $@
+
+RXBB_ECO_RTL = $(filter-out $(RXBB_ECO_SOURCE)/rtl/corr_%.v,$(shell python3 -c \
+    'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(RXBB_ECO_SOURCE)/design.json))
+
+$(RXBB_ECO_BUILD)/synth.v: $(RXBB_ECO_SOURCE)/design.json $(RXBB_SDC) tools/synth.tcl $(RXBB_VIEWS)/corr_slice.lef
+	printf '%s\n' $(RXBB_ECO_RTL) > $(@D)/rtl.f
+	$(call synthesize,rxbb,$(@D)/rtl.f,$(RXBB_SDC),$@,$(RXBB_LIBS) $(RXBB_LEFS)) \
+	    $(call rxbb_log,$(@D)/synth.log)
+
+.PHONY: rxbb-eco-source rxbb-eco-synth
+
+rxbb-eco-source: $(RXBB_ECO_SOURCE)/design.json
+
+rxbb-eco-synth: $(RXBB_ECO_BUILD)/synth.v
+
+# The ECO on the routed top of release 1.3: the cones of the registers whose inputs changed, taken
+# from the patched netlist into the start database
+RXBB_ECO_START := $(RXBB_BUILD)/final.odb
+RXBB_ECO_LIBS := $(RXBB_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $(foreach memory,$(RXBB_MEMORIES),$(RXBB_SRAM)/lib/$(memory)_typ_1p20V_25C.lib) $(RXBB_SLICE_VIEWS)/corr_slice_typ.lib
+
+$(RXBB_ECO_BUILD)/edits.tcl: $(RXBB_BUILD)/synth.v $(RXBB_ECO_BUILD)/synth.v $(RXBB_ECO_START) scripts/eco_cones.py \
+    scripts/gate_netlist.py
+	python3 scripts/eco_cones.py --old $(RXBB_BUILD)/synth.v --new $(RXBB_ECO_BUILD)/synth.v \
+	    --layout $(RXBB_BUILD)/final.v $(addprefix --lib ,$(RXBB_ECO_LIBS)) \
+	    --tcl $@.part --report $(RXBB_ECO_BUILD)/edits.rpt $(call rxbb_log,$(RXBB_ECO_BUILD)/edits.log)
+	mv $@.part $@
+
+# the fan-out limit of the SDC, which the clock tree's leaves keep too
+RXBB_ECO_LAYOUT := $(RXBB_LAYOUT) $(RXBB_CORNERS) ANTENNA_CELL=sg13g2_antennanp ANTENNA_MARGIN=10 MAX_FANOUT=8 HOLD_MARGIN=0.1
+
+# edit, placement of the new cells and global routing of the nets that they change
+$(RXBB_ECO_BUILD)/1_edit.odb: $(RXBB_ECO_START) $(RXBB_ECO_BUILD)/edits.tcl flow/rxbb_eco_edit.tcl flow/open_corners.tcl \
+    flow/open_design.tcl
+	$(RXBB_ECO_LAYOUT) ECO_EDITS=$(RXBB_ECO_BUILD)/edits.tcl STAGE_IN=$< STAGE_OUT=$(basename $@) \
+	    $(call pnr,flow/rxbb_eco_edit.tcl) $(call rxbb_log,$(basename $@).log)
+
+$(RXBB_ECO_BUILD)/2_route.odb: $(RXBB_ECO_BUILD)/1_edit.odb flow/rxbb_eco_route.tcl flow/open_corners.tcl flow/open_design.tcl
+	$(RXBB_ECO_LAYOUT) ROUTE_THREADS=8 STAGE_IN=$< STAGE_OUT=$(basename $@) \
+	    $(call pnr,flow/rxbb_eco_route.tcl) $(call rxbb_log,$(basename $@).log)
+
+$(RXBB_ECO_BUILD)/final.odb: $(RXBB_ECO_BUILD)/2_route.odb flow/rxbb_finish.tcl flow/open_corners.tcl flow/open_design.tcl
+	$(RXBB_ECO_LAYOUT) FILL_CELLS='$(RXBB_FILL_CELLS)' STAGE_IN=$< STAGE_OUT=$(basename $@) \
+	    $(call pnr,flow/rxbb_finish.tcl) $(call rxbb_log,$(basename $@).log)
+
+$(RXBB_ECO_BUILD)/final.gds: $(RXBB_ECO_BUILD)/final.odb $(RXBB_GDS) $(RXBB_SLICE_VIEWS)/corr_slice.lef flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py --def $(RXBB_ECO_BUILD)/final.def --lef $(RXBB_FINAL_LEFS) \
+	    --gds $(RXBB_GDS) --map $(RXBB_PLATFORM)/sg13g2.map --allow-empty '$(RXBB_GDS_EMPTY)' \
+	    --output $@ $(call rxbb_log,$(basename $@).gds.log)
+
+.PHONY: rxbb-eco-edit rxbb-eco-route rxbb-eco-final rxbb-eco-gds
+
+rxbb-eco-edit: $(RXBB_ECO_BUILD)/1_edit.odb
+
+rxbb-eco-route: $(RXBB_ECO_BUILD)/2_route.odb
+
+rxbb-eco-final: $(RXBB_ECO_BUILD)/final.odb
+
+rxbb-eco-gds: $(RXBB_ECO_BUILD)/final.gds
+
+# hand-off views of release 1.4, from the ECO's database
+.PHONY: rxbb-eco-handoff rxbb-eco-four-state rxbb-eco-latency
+
+rxbb-eco-handoff: $(RXBB_ECO_BUILD)/final.gds
+	$(MAKE) rxbb-handoff RXBB_HANDOFF_FROM=$(RXBB_ECO_BUILD)
+
+# the project's simulations of the patched sources, each in a folder of its own
+RXBB_ECO_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+    $(RXBB_ECO_SOURCE)/design.json)
+
+rxbb-eco-four-state: $(RXBB_ECO_SOURCE)/design.json
+	$(MAKE) four-state CHECKS_RTL='$(RXBB_ECO_FILES)' CHECKS_BUILD=$(RXBB_ECO_BUILD)/checks
+
+rxbb-eco-latency: $(RXBB_ECO_SOURCE)/design.json
+	$(MAKE) latency LATENCY_RTL='$(RXBB_ECO_FILES)' LATENCY_BUILD=$(RXBB_ECO_BUILD)/latency
