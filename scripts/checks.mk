@@ -85,3 +85,14 @@ census: $(CORR_SLICE_BUILD)/final.odb $(RXBB_BUILD)/final.odb scripts/cell_censu
 	        || { tail -n 20 $$db.census.log; exit 1; }; \
 	    grep '^census' $$db.census.log; \
 	done
+
+# Registers that a reset of the other clock domain clears between two edges of their own clock, on
+# a synthesized netlist. Each one must have its reason in the specification's reset section.
+RESET_CROSSINGS_NETLIST ?= $(RXBB_ECO_BUILD)/synth.v
+RESET_CROSSINGS_LIBS := $(RXBB_ECO_LIBS)
+
+.PHONY: reset-crossings
+
+reset-crossings: $(RESET_CROSSINGS_NETLIST) scripts/reset_crossings.py scripts/gate_netlist.py doc/specification.rst
+	python3 scripts/reset_crossings.py --netlist $< $(addprefix --lib ,$(RESET_CROSSINGS_LIBS)) \
+	    --reasons doc/specification.rst

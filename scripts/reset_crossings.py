@@ -1,0 +1,232 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+import time
+
+from gate_netlist import NetlistError, Signatures, random_leaf, read_liberty, read_netlist, register_name
+
+DOMAINS = {"clk_sys": "system", "clk_fs": "sample", "clk_fs2": "sample", "clk_scan": "scan"}
+OWN_RESETS = {"system": "rst_sys_n", "sample": "rst_smp_n"}
+FUNCTIONAL = {"scan_mode": 0, "scan_en": 0}
+
+
+def pattern(name):
+    return re.sub(r"\[\d+\]", "[*]", name)
+
+
+def summary(names):
+    ports = sorted(name for name in names if name.startswith("port "))
+    modules = {}
+    for name in names - set(ports):
+        modules.setdefault(name.split(".")[0], set()).add(name.rpartition(".")[0] or name)
+    found = []
+    for top, paths in sorted(modules.items()):
+        found += [f"{top}.*"] if len(paths) > 2 else [f"{path}.*" for path in sorted(paths)]
+    return ", ".join(ports + found)
+
+
+def reason_table(path):
+    with open(path) as stream:
+        lines = stream.read().splitlines()
+    underlines = []
+    headings = []
+    tables = []
+    for number, line in enumerate(lines):
+        following = lines[number + 1] if number + 1 < len(lines) else ""
+        if line.strip() and re.fullmatch(r"([=\-~^\"'`#*+])\1+", following) and len(following) >= len(line):
+            if following[0] not in underlines:
+                underlines.append(following[0])
+            level = underlines.index(following[0])
+            headings = headings[:level] + [line.strip()]
+            continue
+        if not line.startswith(".. list-table::") or not any("reset" in title.lower() for title in headings):
+            continue
+        rows = []
+        for body in lines[number + 1:]:
+            if body.strip() and not body.startswith(" "):
+                break
+            text = body.strip()
+            if not text or text.startswith(":"):
+                continue
+            if text.startswith("* - "):
+                rows.append([text[4:]])
+            elif text.startswith("- ") and rows:
+                rows[-1].append(text[2:])
+            elif rows:
+                rows[-1][-1] += " " + text
+        tables.append(rows)
+
+    for rows in tables:
+        header = [cell.lower() for cell in rows[0]] if rows else []
+        if "registers" in header and "reason" in header:
+            registers = header.index("registers")
+            reason = header.index("reason")
+            found = []
+            for row in rows[1:]:
+                if len(row) != len(header):
+                    raise NetlistError(f"{path}: a row of the reset table has {len(row)} cells, not {len(header)}")
+                patterns = re.findall(r"``([^`]+)``", row[registers])
+                expressions = [re.compile(".*".join(re.escape(part) for part in item.split("*")))
+                               for item in patterns]
+                found.append((", ".join(patterns), expressions, row[reason]))
+            return found
+    raise NetlistError(f"{path}: no table of registers and reasons in a reset section")
+
+
+class Crossings:
+    def __init__(self, netlist):
+        self.netlist = netlist
+        self.values = Signatures(netlist, random_leaf(), fixed=FUNCTIONAL)
+        self.values.all()
+        self.arcs_found = {}
+        self.clock_memo = {}
+        self.reset_memo = {}
+        self.registers = netlist.registers()
+
+    def arcs(self, instance, pin):
+        key = (instance.name, pin)
+        if key not in self.arcs_found:
+            function = instance.cell.pins[pin].function
+            self.arcs_found[key] = [name for name in instance.cell.depends(pin)
+                                    if self.values.sensitive(instance, function, name)]
+        return self.arcs_found[key]
+
+    def trace(self, net, memo, step):
+        net = self.netlist.aliases.get(net, net)
+        if net in memo:
+            if memo[net] is None:
+                raise NetlistError(f"{self.netlist.path}: net {net} reaches itself through a clear or clock pin")
+            return memo[net]
+        memo[net] = None
+        found = set()
+        if self.netlist.ports.get(net) == "input":
+            if net not in FUNCTIONAL:
+                found.add(net)
+        elif net in self.netlist.drivers:
+            instance, pin = self.netlist.drivers[net]
+            for name in step(instance, pin):
+                if name in instance.pins:
+                    found |= self.trace(instance.pins[name], memo, step)
+        memo[net] = frozenset(found)
+        return memo[net]
+
+    def clock_step(self, instance, pin):
+        if instance.cell.macro:
+            return []
+        if instance.cell.sequential:
+            return [name for name in self.arcs(instance, pin) if name in instance.cell.clock_pins]
+        return self.arcs(instance, pin)
+
+    def reset_step(self, instance, pin):
+        if instance.cell.macro:
+            return []
+        if instance.cell.sequential:
+            return sorted(instance.cell.async_pins)
+        return self.arcs(instance, pin)
+
+    def domain(self, instance):
+        ports = set()
+        for pin in instance.cell.clock_pins:
+            if pin in instance.pins:
+                ports |= self.trace(instance.pins[pin], self.clock_memo, self.clock_step)
+        names = sorted({DOMAINS.get(port, port) for port in ports})
+        return "+".join(names) if names else "none"
+
+    def resets(self, instance):
+        found = set()
+        if instance.cell.sequential:
+            for pin in instance.cell.async_pins:
+                if pin in instance.pins:
+                    found |= self.trace(instance.pins[pin], self.reset_memo, self.reset_step)
+        return frozenset(found)
+
+    def feeds(self, instance):
+        ends = set()
+        nets = [net for pin, net in instance.pins.items() if instance.cell.pins[pin].direction == "output"]
+        seen = set()
+        while nets:
+            net = nets.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if self.netlist.ports.get(net) == "output":
+                ends.add(("port", net))
+            for other, pin in self.netlist.loads.get(net, []):
+                if other is None:
+                    ends.add(("port", pin))
+                elif other.cell.sequential or other.cell.macro:
+                    data = other.cell.next_state
+                    if data is None or pin not in data.variables or self.values.sensitive(other, data, pin):
+                        ends.add(("register", register_name(other.name)))
+                else:
+                    nets.extend(other.pins[output.name] for output in other.cell.outputs()
+                                if output.name in other.pins and pin in self.arcs(other, output.name))
+        return ends
+
+    def listing(self):
+        behaviour = {key: self.resets(instance) for key, instance in self.registers.items()}
+        entries = []
+        for key, instance in sorted(self.registers.items()):
+            if not behaviour[key]:
+                continue
+            domain = self.domain(instance)
+            foreign = behaviour[key] - {OWN_RESETS.get(domain)}
+            if not foreign:
+                continue
+            fed = set()
+            for kind, name in self.feeds(instance):
+                if kind == "port":
+                    fed.add(f"port {pattern(name)}")
+                elif behaviour[name] != behaviour[key]:
+                    fed.add(pattern(name))
+            entries.append((key, domain, sorted(foreign), fed))
+        return entries
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Registers cleared or set by a reset of another domain.")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lib", action="append", required=True, help="Liberty file, repeatable")
+    parser.add_argument("--reasons", help="specification whose reset section gives the reasons")
+    arguments = parser.parse_args()
+    start = time.time()
+    try:
+        reasons = reason_table(arguments.reasons) if arguments.reasons else []
+        library = read_liberty(arguments.lib)
+        entries = Crossings(read_netlist(arguments.netlist, library)).listing()
+    except (NetlistError, OSError) as error:
+        print(f"reset_crossings: {error}", file=sys.stderr)
+        return 1
+
+    groups = {}
+    for key, domain, foreign, fed in entries:
+        reason = next((row for row in reasons if any(item.fullmatch(key) for item in row[1])), None)
+        prefix, _, leaf = pattern(key).rpartition(".")
+        group = groups.setdefault((prefix, domain, tuple(foreign), reason[0] if reason else ""),
+                                  {"leaves": [], "count": 0, "fed": set(), "reason": reason})
+        if leaf not in group["leaves"]:
+            group["leaves"].append(leaf)
+        group["count"] += 1
+        group["fed"] |= fed
+
+    print(f"Reset crossings in {arguments.netlist} (scan_mode and scan_en held at 0)")
+    unexplained = 0
+    for (prefix, domain, foreign, _), group in sorted(groups.items()):
+        leaves = group["leaves"]
+        names = leaves[0] if len(leaves) == 1 else "{" + ", ".join(leaves) + "}"
+        print(f"\n{prefix + '.' if prefix else ''}{names} ({group['count']})")
+        print(f"  {domain} domain, foreign reset {' and '.join(foreign)}")
+        print(f"  feeds {summary(group['fed']) or 'only registers of the same reset behaviour'}")
+        if group["reason"]:
+            print(f"  explained ({group['reason'][0]}): {group['reason'][2]}")
+        else:
+            print("  unexplained")
+            unexplained += group["count"]
+    print(f"\n{len(entries)} registers in {len(groups)} groups, {unexplained} unexplained, "
+          f"{time.time() - start:.1f} s")
+    return 1 if unexplained else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
