@@ -185,22 +185,22 @@ foreach bterm [$block getBTerms] {
 }
 report [expr {![llength $high_pins]}] pin_layers "[llength $high_pins] signal ports above $signal_top_layer [lrange $high_pins 0 3]"
 
+# signal wires, read from the DEF's routing statements, since the database has no wire iterator here
 set high_nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL" || $wire eq ""} continue
-    set decoder [odb::dbWireShapeItr]
-    $decoder begin $wire
-    set shape [odb::dbShape]
-    while {[$decoder next $shape]} {
-        set layer [$shape getTechLayer]
-        if {$layer ne "NULL" && $layer ne "" && [$layer getRoutingLevel] > $top_level} {
-            lappend high_nets [$net getName]
-            break
-        }
+set def [open $def_file]
+set in_nets 0
+set net ""
+while {[gets $def line] >= 0} {
+    if {[regexp {^NETS } $line]} { set in_nets 1 }
+    if {[regexp {^END NETS} $line]} break
+    if {!$in_nets} continue
+    regexp {^\s*- (\S+)} $line -> net
+    foreach {- layer_name} [regexp -all -inline {(?:ROUTED|NEW) (\S+)} $line] {
+        set layer [$tech findLayer $layer_name]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level && $net ni $high_nets} { lappend high_nets $net }
     }
 }
+close $def
 report [expr {![llength $high_nets]}] wire_layers "[llength $high_nets] signal nets wired above $signal_top_layer [lrange $high_nets 0 3]"
 
 if {$misses} {
