@@ -9,6 +9,80 @@ diff -ruN a/design.json b/design.json
      "rtl/sync_bit.v",
      "rtl/sram_2p_256x32.v",
      "rtl/sram_1p_256x64.v",
+diff -ruN a/rtl/async_fifo.v b/rtl/async_fifo.v
+--- a/rtl/async_fifo.v	2026-12-24 06:40:24.814150598 +0000
++++ b/rtl/async_fifo.v	2026-12-24 07:03:25.115887828 +0000
+@@ -62,8 +62,20 @@
+         end
+     endgenerate
+ 
++    // A third stage on the write pointer, so that a word written as rst_smp_n clears the writer between
++    // two edges can reach the read side only after the read side has taken that reset.
++    reg [4:0] wr_gray_stage3;
++
++    always @(posedge rd_clk or negedge rd_rst_n) begin
++        if (!rd_rst_n) begin
++            wr_gray_stage3 <= 5'd0;
++        end else begin
++            wr_gray_stage3 <= wr_gray_at_rd;
++        end
++    end
++
+     // read pointer
+-    assign empty = rd_gray == wr_gray_at_rd;
++    assign empty = rd_gray == wr_gray_stage3;
+     assign pop = rd_en && !empty;
+     assign rd_binary_next = rd_binary + 5'd1;
+ 
+diff -ruN a/rtl/est_read_transfer.v b/rtl/est_read_transfer.v
+--- a/rtl/est_read_transfer.v	2026-12-24 06:40:24.814860477 +0000
++++ b/rtl/est_read_transfer.v	2026-12-24 07:03:24.970490188 +0000
+@@ -19,12 +19,15 @@
+     reg        acknowledge;
+     wire       request_at_smp;
+ 
+-    // system side
++    // A four-phase handshake: the request stays high until the acknowledge comes back, so that a
++    // read whose sample side is reset before it ends is made again in full after the release.
+     always @(posedge sys_clk or negedge sys_rst_n) begin
+         if (!sys_rst_n) begin
+             request <= 1'b0;
+         end else if (start) begin
+-            request <= !request;
++            request <= 1'b1;
++        end else if (acknowledge_at_sys) begin
++            request <= 1'b0;
+         end
+     end
+ 
+@@ -50,7 +53,7 @@
+         .data_out (acknowledge_at_sys)
+     );
+ 
+-    assign busy = request != acknowledge_at_sys;
++    assign busy = request || acknowledge_at_sys;
+ 
+     // sample side
+     sync_bit u_request_sync (
+@@ -60,14 +63,16 @@
+         .data_out (request_at_smp)
+     );
+ 
+-    assign est_req = request_at_smp != acknowledge;
++    assign est_req = request_at_smp && !acknowledge;
+     assign est_addr = address;
+ 
+     always @(posedge smp_clk or negedge smp_rst_n) begin
+         if (!smp_rst_n) begin
+             acknowledge <= 1'b0;
+         end else if (est_req && est_done) begin
+-            acknowledge <= !acknowledge;
++            acknowledge <= 1'b1;
++        end else if (!request_at_smp) begin
++            acknowledge <= 1'b0;
+         end
+     end
+ 
 diff -ruN a/rtl/reset_cross_sync.v b/rtl/reset_cross_sync.v
 --- a/rtl/reset_cross_sync.v	1970-01-01 00:00:00.000000000 +0000
 +++ b/rtl/reset_cross_sync.v	2026-12-24 06:40:35.579018946 +0000
@@ -41,7 +115,7 @@ diff -ruN a/rtl/reset_cross_sync.v b/rtl/reset_cross_sync.v
 +endmodule
 diff -ruN a/rtl/rxbb.v b/rtl/rxbb.v
 --- a/rtl/rxbb.v	2026-12-24 06:40:24.815426588 +0000
-+++ b/rtl/rxbb.v	2026-12-24 06:40:35.713776962 +0000
++++ b/rtl/rxbb.v	2026-12-24 07:03:25.115277405 +0000
 @@ -32,9 +32,9 @@
      wire         smp_rst_n;
      wire         sys_rst_n;
@@ -108,7 +182,27 @@ diff -ruN a/rtl/rxbb.v b/rtl/rxbb.v
      );
  
      // system domain
-@@ -234,7 +246,7 @@
+@@ -217,15 +229,17 @@
+         .copy         (copy)
+     );
+ 
++    // an estimate read that the system side has taken outlives a reset of the sample side, whose end
++    // of the handshake follows the FIFO's write side so that its words always find the FIFO running
+     est_read_transfer u_est_transfer (
+         .scan_en    (scan_en),
+         .sys_clk    (system_clock),
+-        .sys_rst_n  (sys_cross_rst_n),
++        .sys_rst_n  (sys_rst_n),
+         .start      (est_start),
+         .start_addr (est_start_addr),
+         .busy       (est_busy),
+         .smp_clk    (sample_clock),
+-        .smp_rst_n  (smp_cross_rst_n),
++        .smp_rst_n  (fifo_wr_rst_n),
+         .est_req    (est_req),
+         .est_addr   (est_addr),
+         .est_done   (est_done)
+@@ -234,7 +248,7 @@
      async_fifo u_rx_fifo (
          .scan_en  (scan_en),
          .wr_clk   (sample_clock),

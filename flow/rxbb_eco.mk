@@ -8,7 +8,7 @@ $(RXBB_ECO_SOURCE)/design.json: $(RXBB_ECO_PATCHES) $(RXBB_RTL) $(RXBB_DESIGN) $
 	mkdir -p $(@D)
 	cp -r rtl tb $(RXBB_DESIGN) $(@D)/
 	$(foreach patch,$(RXBB_ECO_PATCHES),patch -s -d $(@D) -p1 < $(patch) &&) true
-	sed -i -e 's#"rtl/#"$(@D)/rtl/#' -e 's#"tb/#"$(@D)/tb/#' $@
+	sed -i -e 's#"rtl/#"$(@D)/rtl/#g' -e 's#"tb/#"$(@D)/tb/#g' $@
 
 RXBB_ECO_RTL = $(filter-out $(RXBB_ECO_SOURCE)/rtl/corr_%.v,$(shell python3 -c \
     'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(RXBB_ECO_SOURCE)/design.json))

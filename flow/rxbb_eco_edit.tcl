@@ -227,6 +227,77 @@ foreach connection $::connections {
     puts "ECO: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] joins [$target getName]"
 }
 
+# New flops take their scan twin and join the chain of a scan flop on their clock leaf, just ahead
+# of it, so that the chain stays in one clock tree. The rate mux and the reset synchronizers stay
+# out of the chains, as in the flow.
+proc kept_out {name} {
+    foreach pattern $::env(NONSCAN) {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+set scan_cells {}
+foreach inst $::eco_cells {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {![string match sg13g2_dfrbpq_* $master] || [kept_out $name]} continue
+    set twin [odb::dbInst_create $block [[ord::get_db] findMaster [string map {dfrbpq sdfrbpq} $master]] "${name}_scan"]
+    $twin setLocation {*}[$inst getLocation]
+    $twin setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} { [$twin findITerm [[$iterm getMTerm] getName]] connect $net }
+    }
+    set clock [[$twin findITerm CLK] getNet]
+    odb::dbInst_destroy $inst
+    $twin rename $name
+    set ::eco_cells [lsearch -all -inline -not -exact $::eco_cells $inst]
+    lappend ::eco_cells $twin
+
+    lassign [$twin getLocation] x y
+    set nearest 1e12
+    set enable $scan_enable
+    foreach net [equal_nets $scan_enable] {
+        set distance [distance_to_net $net $x $y]
+        if {$distance < $nearest} {
+            set nearest $distance
+            set enable $net
+        }
+    }
+    [$twin findITerm SCE] connect $enable
+    lappend ::touched_nets [$enable getName]
+
+    set next NULL
+    set nearest 1e12
+    regexp {^clknet_leaf_[0-9]+(__.*)$} [$clock getName] -> root
+    foreach leaf [$block getNets] {
+        if {$leaf ne $clock && ![string match clknet_leaf_*$root [$leaf getName]]} continue
+        foreach iterm [$leaf getITerms] {
+            set other [$iterm getInst]
+            if {$other eq $twin || ![string match sg13g2_sdfrbpq_* [[$other getMaster] getName]]} continue
+            if {[lsearch -exact $::eco_cells $other] >= 0 || [[$other findITerm SCD] getNet] eq "NULL"} continue
+            lassign [$other getLocation] ox oy
+            set distance [expr {abs($ox - $x) + abs($oy - $y) + ($leaf eq $clock ? 0 : 1e9)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+                set next $other
+            }
+        }
+    }
+    if {$next eq "NULL"} { error "ECO flop $name: no scan flop on the clock tree of [$clock getName] to join" }
+    set next_input [$next findITerm SCD]
+    set chain [$next_input getNet]
+    $next_input disconnect
+    [$twin findITerm SCD] connect $chain
+    set out [[$twin findITerm Q] getNet]
+    $next_input connect $out
+    lappend ::touched_nets [$chain getName] [$out getName]
+    lappend scan_cells $name
+    puts "ECO: $name joins the chain ahead of [$next getName]"
+}
+
 # Cells left driving nothing are removed, and so on back through their inputs. Registers, macros
 # and ports are never removed.
 set removed {}

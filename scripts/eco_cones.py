@@ -5,7 +5,7 @@ import sys
 import time
 from collections import Counter
 
-from gate_netlist import (MASK, Instance, NetlistError, Signatures, random_leaf, read_liberty, read_netlist,
+from gate_netlist import (MASK, WIDTH, Instance, NetlistError, Signatures, random_leaf, read_liberty, read_netlist,
                           register_name)
 
 TIES = {0: ("sg13g2_tielo", "L_LO"), MASK: ("sg13g2_tiehi", "L_HI")}
@@ -349,7 +349,7 @@ class Eco:
         if self.rejected:
             write(f"Routed drivers passed over because their function differs: {len(self.rejected)}\n")
 
-        write("\nCheck by random simulation (256 patterns) of the routed netlist, where a difference found before\n"
+        write(f"\nCheck by random simulation ({WIDTH} patterns) of the routed netlist, where a difference found before\n"
               "the edits is not counted after them\n")
         write(f"  before the edits, against {paths.old}: {before[0]} register pins and outputs, "
               f"{len(before[1])} differ\n")

@@ -1,10 +1,11 @@
 import hashlib
+import random
 import re
 import sys
 
 CONSTANT_0 = "1'b0"
 CONSTANT_1 = "1'b1"
-WIDTH = 256
+WIDTH = 8192
 MASK = (1 << WIDTH) - 1
 
 
@@ -563,10 +564,13 @@ def register_name(instance_name):
 
 # bit-parallel evaluation
 
+# Each leaf draws WIDTH random patterns from a generator seeded by its name, so that a run repeats
+# exactly. 256 patterns once took a clock gate enable (an estimate read start, true in one pattern
+# of 128) for its reset term alone.
 def random_leaf(seed=""):
     def leaf(key):
-        digest = hashlib.blake2b(f"{seed}/{key}".encode(), digest_size=WIDTH // 8).digest()
-        return int.from_bytes(digest, "little")
+        digest = hashlib.blake2b(f"{seed}/{key}".encode(), digest_size=8).digest()
+        return random.Random(int.from_bytes(digest, "little")).getrandbits(WIDTH)
     return leaf
 
 
