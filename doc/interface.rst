@@ -164,7 +164,8 @@ the rest of a packet cut by the reset is never taken as a header.
 
 A ``WRITE`` takes effect in the register at the edge that accepts its data word. A ``READ`` holds ``cmd_ready`` low
 until its register word has entered the receive stream's output stage. An ``EST_READ`` holds ``cmd_ready`` low until
-its four estimate words have been written into the receive FIFO. A ``READ`` returns the register's value after every
+its fourth estimate word has entered the output stage and the sample domain's acknowledge has come back and gone
+again. A ``READ`` returns the register's value after every
 write that was accepted before it.
 
 Receive stream
@@ -372,8 +373,12 @@ Resets
 ------
 
 Each reset is asserted asynchronously and must stay low for at least 210 ns (eight cycles of ``clk_sys``, more than
-three of ``clk_fs2``). Release is synchronized in each domain. Both ADC clocks and ``clk_sys`` must run during a
-reset.
+three of ``clk_fs2``). Both ADC clocks and ``clk_sys`` must run during a reset. A reset clears its own domain at
+once and reaches the other domain only at that domain's clock edges. Each domain samples the other reset through a
+two-stage synchronizer, which the reset reaches within 8 ns of the clock edge at the synchronizer. The other domain
+therefore takes the change at the second rising edge of its clock after it, or at the third where the change comes
+less than 8 ns before the first. Release is synchronized in each domain in the same way. The edges below are
+counted in that sense.
 
 .. list-table::
    :header-rows: 1
@@ -381,21 +386,40 @@ reset.
    * - Reset
      - Outcome
    * - ``rst_smp_n`` alone
-     - The receiver stops and returns to idle, and its copy of the registers, ``RATE`` aside, returns to the reset values. The
-       receive FIFO is emptied on both sides. ``cmd_ready`` is low and no new receive word is offered until both
-       domains are out of reset. A word already offered on ``rx_data`` stays until it is taken. An ``EST_READ``
-       in progress is dropped and sends nothing. The registers keep their values, and the receiver takes a new copy
-       of them before it can start. The tap memory and the sample buffer keep their contents, but the next estimate
-       goes to tap memory buffer 0. The sample clock keeps its rate, and the word index restarts at 0.
+     - The receiver stops at once and returns to idle, and its copy of the registers, ``RATE`` aside, returns to the
+       reset values. The command and receive streams go on as before up to the second rising edge of ``clk_sys``
+       after the fall, and a command word accepted at or before that edge is decoded as usual. At that edge
+       ``cmd_ready`` falls. A receive word that enters the output stage at or before that edge is offered and stays
+       until it is taken, and no word enters it after that edge until the release. The receive FIFO is emptied, its
+       read side at that edge and its write side two or three sample clock edges later. The registers keep their
+       values, and the receiver takes a new copy of them before it can start. The tap memory and the sample buffer
+       keep their contents, but the next estimate goes to tap memory buffer 0. The sample clock keeps its rate, and
+       the word index restarts at 0.
    * - ``rst_sys_n`` alone
-     - Every register returns to its reset value, so ``RX_EN`` clears and a reception in progress stops. Its
-       ``ABORT`` word is dropped. The receive FIFO is emptied on both sides, ``rx_valid`` falls, and the command
-       decoder waits for a header. ``cmd_ready`` is low and no new receive word is offered until both domains are
-       out of reset. An ``EST_READ`` in progress is dropped. The sample clock keeps its rate until the receiver is
-       idle and has taken the new copy of ``RATE``, which is full rate.
+     - Every register returns to its reset value at once, ``cmd_ready`` and ``rx_valid`` fall, ``rx_data`` clears,
+       and the command decoder waits for a header. A ``READ`` or ``EST_READ`` whose words were not taken before the
+       fall sends nothing. The sample domain takes the reset at the second rising edge of the sample clock: ``RX_EN``
+       clears there, so a reception in progress stops, and its ``ABORT`` word is dropped. The receive FIFO is emptied
+       on both sides. The sample clock keeps its rate until the receiver is idle and has taken the new copy of
+       ``RATE``, which is full rate.
    * - both together
      - Everything above, and the rate mux returns to full rate.
 
-A reset of either domain that ends lets the other keep running. The first command word can be accepted at the
-first rising edge of ``clk_sys`` at which ``cmd_ready`` is high again. No word is lost or taken twice by a
-reset of either domain, except those the table drops.
+After the release of either reset, ``cmd_ready`` rises at the third rising edge of ``clk_sys`` after the rise, unless
+a ``READ`` or ``EST_READ`` accepted before it still holds it low, and the first command word can be accepted at the
+next edge. Receive words are offered again from that third edge. A ``READ`` whose register word has not entered the
+output stage when ``cmd_ready`` falls for ``rst_smp_n`` sends it after the release.
+
+An ``EST_READ`` that the system domain has accepted outlives ``rst_smp_n``. If its fourth estimate word has not
+entered the output stage by the edge at which ``cmd_ready`` falls, the read is made again in full after the release,
+and it holds ``cmd_ready`` low until then. The words of the cut read that entered the output stage by that edge are
+sent, so the MAC may see lanes 0 to ``k`` of an address and then lanes 0 to 3 of the same address. It tells the repeat
+by the lane field going back to 0. An ``EST_READ`` accepted after ``rst_smp_n`` fell but before ``cmd_ready`` falls is
+made after the release in the same way.
+
+No command word is lost or taken twice, and no receive word is lost, by a reset of either domain, except those the
+table drops. Estimate words are sent twice only as the paragraph above states.
+
+Release 1.3 cleared ``cmd_ready``, the receive FIFO's read side and the handshakes between the domains at the fall of
+either reset, wherever it came in the cycle of the other domain's clock, and dropped an ``EST_READ`` cut by
+``rst_smp_n``.

@@ -70,9 +70,9 @@ The block has two levels. The correlator slice ``corr_slice`` is hardened once a
      - both
      - 16-word FIFO to ``clk_sys`` and the output stage
    * - clocks and resets
-     - ``rate_clock_mux``, ``clock_mux2``, ``reset_sync``
+     - ``rate_clock_mux``, ``clock_mux2``, ``reset_sync``, ``reset_cross_sync``
      - all
-     - glitch-free rate mux, scan muxes, reset synchronizers
+     - glitch-free rate mux, scan muxes, reset synchronizers of each domain and into the other
 
 SRAMs, clock gates and synchronizers sit behind the wrappers ``sram_2p_256x32``, ``sram_1p_256x64``,
 ``clock_gate`` and ``sync_bit``.
@@ -426,9 +426,65 @@ Resets and crossings
 --------------------
 
 Each domain has its own reset, ``rst_smp_n`` and ``rst_sys_n``, asserted asynchronously and released through a
-two-stage synchronizer in its domain. Each reset is also synchronized into the other domain for the crossing logic
-only: the receive FIFO, the register copy handshake, the estimate read handshake and ``cmd_ready``. The outcome of each
-reset is given in the interface manual (Interface, Resets).
+two-stage synchronizer in its domain. The crossing logic (the receive FIFO, the register copy handshake, the estimate
+read handshake and ``cmd_ready``) resets with both. The outcome of each reset is given in the interface manual
+(Interface, Resets).
+
+Each side of the crossing logic takes the other domain's reset only at an edge of its own clock, through a
+``reset_cross_sync`` whose two stages sample the other reset like data. A register is therefore never cleared between
+two edges of its clock by a reset that its domain does not share, so no neighbouring register or port can see it clear
+while it samples it. The system side (``u_sys_cross_rst_sync``) and the register copy's sample side
+(``u_smp_cross_rst_sync``) are also cleared at once by their own domain's reset. Three parts of the crossing logic are
+arranged differently:
+
+- The receive FIFO's write side is held by a third synchronizer (``u_fifo_wr_rst_sync``), which samples the read side's
+  reset and has no asynchronous clear. The write side follows the read side into reset and out of it, so the write
+  pointer returns to 0 only while the read side is in reset and never reaches a running read side through its
+  synchronizer. A reset of the sample domain clears the receiver between two edges, and the FIFO's write side, which
+  is not yet in reset, can then take a wrong word. The write pointer therefore passes three stages into the read
+  side, one more than the read side's reset, so that the read side has taken the reset before such a word can be seen.
+  This holds while the reset reaches the system side's synchronizer within one ``clk_sys`` period, which the
+  constraints bound to 8 ns.
+- The estimate read's request is held by the system side until the read's fourth word enters the output stage
+  (a four-phase handshake, which the acknowledge closes), and is cleared only by ``rst_sys_n``. The sample side of the
+  handshake resets with the FIFO's write side. A read whose fourth word has not entered the output stage when the read
+  side takes ``rst_smp_n`` is made again in full after the release, and its words always find the FIFO's write side
+  running.
+- The rate select and the narrow-rate synchronizer reset only when both resets are low, as the table below states.
+
+.. list-table:: Reset crossings
+   :header-rows: 1
+
+   * - Registers
+     - Reset
+     - Reason
+   * - ``u_rate_rst_sync.*``, ``u_fs2_rst_sync.*``, ``u_cfg_transfer.copy_rate``, ``u_rate_mux.*``
+     - ``rst_sys_n`` with ``rst_smp_n``
+     - cleared only while both resets are low, so the sample domain is then in its own reset, and the rate mux
+       samples the select through its own synchronizers
+   * - ``u_fifo_wr_rst_sync.*``
+     - none
+     - samples the read side's reset, and is unknown after power-up until two edges of the sample clock, which runs
+       during every reset
+   * - ``u_rx_fifo`` write side, ``u_est_transfer`` sample side
+     - ``u_fifo_wr_rst_sync``
+     - cleared at an edge of the sample clock after the read side's reset, so they can take a word that ``rst_smp_n``
+       clears between two edges, which the third pointer stage and the held request make harmless
+   * - ``u_rx_fifo.wr_gray_stage3[*]``
+     - ``rst_sys_n`` and, at an edge, ``rst_smp_n``
+     - the third stage of the write pointer into the read side, cleared with the read side
+
+The minimum reset length follows from the longest sequence that a reset of one domain sets off. After
+``rst_smp_n`` falls, it reaches the system side's synchronizer within 8 ns, which takes it at the third edge of
+``clk_sys`` at the latest (86.1 ns). The FIFO's write side takes the read side's reset, again within 8 ns, by the third
+edge of the sample clock after that (48.1 ns in narrow rate), so the write pointer is 0 by 142.2 ns. The read side
+leaves reset no earlier than one ``clk_sys`` period after the release (26.0 ns), so the reset must last 116.2 ns.
+After ``rst_sys_n`` falls, the sample side and the FIFO's write side take it within 8 ns and three sample periods
+(56.1 ns in narrow rate), and the write side stays in reset until after the system side's release, so every word that
+the receiver writes in between, its ``ABORT`` word included, is dropped. The 210 ns of release 1.3 is more than
+the 116.2 ns. A rate switch already under way when the reset falls stops the sample clock for about 50 ns, which
+raises the need to about 166 ns, and 210 ns still leaves 44 ns. It is kept.
+
 
 Every crossing is a listed scheme:
 
@@ -440,7 +496,7 @@ Every crossing is a listed scheme:
      - Scheme
    * - receive FIFO pointers
      - both
-     - Gray-coded pointers through two-stage synchronizers
+     - Gray-coded pointers, through two stages into the write side and three into the read side
    * - receive FIFO words
      - sample to system
      - written before the pointer that covers them, read after it
@@ -455,12 +511,15 @@ Every crossing is a listed scheme:
      - level through a two-stage synchronizer
    * - estimate read request, address and acknowledge
      - both
-     - toggle handshake, address held stable
+     - four-phase handshake, request held until the fourth word enters the output stage, address held stable
    * - resets into the other domain
      - both
-     - reset synchronizer, asynchronous assertion
+     - two-stage synchronizer, asserted at an edge of the receiving clock
 
-Every crossing is bounded by a maximum delay of 8 ns.
+Every crossing is bounded by a maximum delay of 8 ns, counted to the clock edge at the receiving register. A
+reset reaches the other domain's synchronizer through the asynchronous clear of a register of its own domain as
+well, which the timing analysis does not follow, so that path is not bounded. On the layout of release 1.4 it takes
+2.09 ns at the slow corner from ``rst_sys_n`` to ``u_fifo_wr_rst_sync``.
 
 Timing budgets
 --------------

@@ -36,26 +36,35 @@ diff -ruN a/rtl/async_fifo.v b/rtl/async_fifo.v
  
 diff -ruN a/rtl/est_read_transfer.v b/rtl/est_read_transfer.v
 --- a/rtl/est_read_transfer.v	2026-12-24 06:40:24.814860477 +0000
-+++ b/rtl/est_read_transfer.v	2026-12-24 07:03:24.970490188 +0000
-@@ -19,12 +19,15 @@
++++ b/rtl/est_read_transfer.v	2026-12-24 07:31:46.738151312 +0000
+@@ -4,6 +4,7 @@
+     input  wire       sys_rst_n,
+     input  wire       start,
+     input  wire [7:0] start_addr,
++    input  wire       last_loaded,
+     output wire       busy,
+     input  wire       smp_clk,
+     input  wire       smp_rst_n,
+@@ -19,12 +20,16 @@
      reg        acknowledge;
      wire       request_at_smp;
  
 -    // system side
-+    // A four-phase handshake: the request stays high until the acknowledge comes back, so that a
-+    // read whose sample side is reset before it ends is made again in full after the release.
++    // A four-phase handshake whose request stays high until the read's fourth word has entered the
++    // output stage, so that a read whose words a reset of the sample side empties from the FIFO is
++    // made again in full after the release. The acknowledge only closes the handshake.
      always @(posedge sys_clk or negedge sys_rst_n) begin
          if (!sys_rst_n) begin
              request <= 1'b0;
          end else if (start) begin
 -            request <= !request;
 +            request <= 1'b1;
-+        end else if (acknowledge_at_sys) begin
++        end else if (last_loaded) begin
 +            request <= 1'b0;
          end
      end
  
-@@ -50,7 +53,7 @@
+@@ -50,7 +55,7 @@
          .data_out (acknowledge_at_sys)
      );
  
@@ -64,7 +73,7 @@ diff -ruN a/rtl/est_read_transfer.v b/rtl/est_read_transfer.v
  
      // sample side
      sync_bit u_request_sync (
-@@ -60,14 +63,16 @@
+@@ -60,14 +65,16 @@
          .data_out (request_at_smp)
      );
  
@@ -115,7 +124,7 @@ diff -ruN a/rtl/reset_cross_sync.v b/rtl/reset_cross_sync.v
 +endmodule
 diff -ruN a/rtl/rxbb.v b/rtl/rxbb.v
 --- a/rtl/rxbb.v	2026-12-24 06:40:24.815426588 +0000
-+++ b/rtl/rxbb.v	2026-12-24 07:03:25.115277405 +0000
++++ b/rtl/rxbb.v	2026-12-24 07:31:49.781709227 +0000
 @@ -32,9 +32,9 @@
      wire         smp_rst_n;
      wire         sys_rst_n;
@@ -127,7 +136,15 @@ diff -ruN a/rtl/rxbb.v b/rtl/rxbb.v
      wire [98:0]  registers;
      wire [98:0]  copy;
      wire         copied_write;
-@@ -100,9 +100,9 @@
+@@ -49,6 +49,7 @@
+     wire         est_start;
+     wire [7:0]   est_start_addr;
+     wire         est_busy;
++    wire         est_last_loaded;
+     wire         est_req;
+     wire [7:0]   est_addr;
+     wire         est_done;
+@@ -100,9 +101,9 @@
          .clk_out (system_clock)
      );
  
@@ -139,7 +156,7 @@ diff -ruN a/rtl/rxbb.v b/rtl/rxbb.v
  
      reset_sync u_smp_rst_sync (
          .clk       (sample_clock),
-@@ -133,18 +133,30 @@
+@@ -133,18 +134,30 @@
          .rst_out_n (fs2_rst_n)
      );
  
@@ -182,27 +199,41 @@ diff -ruN a/rtl/rxbb.v b/rtl/rxbb.v
      );
  
      // system domain
-@@ -217,15 +229,17 @@
+@@ -217,24 +230,30 @@
          .copy         (copy)
      );
  
-+    // an estimate read that the system side has taken outlives a reset of the sample side, whose end
-+    // of the handshake follows the FIFO's write side so that its words always find the FIFO running
++    // An estimate read that the system side has taken outlives a reset of the sample side, until its
++    // fourth word enters the output stage. The sample side's end of the handshake follows the FIFO's
++    // write side, so that its words always find the FIFO running.
++    assign est_last_loaded = fifo_pop && fifo_rdata[31:28] == 4'd6 && fifo_rdata[19:18] == 2'd3;
++
      est_read_transfer u_est_transfer (
-         .scan_en    (scan_en),
-         .sys_clk    (system_clock),
+-        .scan_en    (scan_en),
+-        .sys_clk    (system_clock),
 -        .sys_rst_n  (sys_cross_rst_n),
-+        .sys_rst_n  (sys_rst_n),
-         .start      (est_start),
-         .start_addr (est_start_addr),
-         .busy       (est_busy),
-         .smp_clk    (sample_clock),
+-        .start      (est_start),
+-        .start_addr (est_start_addr),
+-        .busy       (est_busy),
+-        .smp_clk    (sample_clock),
 -        .smp_rst_n  (smp_cross_rst_n),
-+        .smp_rst_n  (fifo_wr_rst_n),
-         .est_req    (est_req),
-         .est_addr   (est_addr),
-         .est_done   (est_done)
-@@ -234,7 +248,7 @@
+-        .est_req    (est_req),
+-        .est_addr   (est_addr),
+-        .est_done   (est_done)
++        .scan_en     (scan_en),
++        .sys_clk     (system_clock),
++        .sys_rst_n   (sys_rst_n),
++        .start       (est_start),
++        .start_addr  (est_start_addr),
++        .last_loaded (est_last_loaded),
++        .busy        (est_busy),
++        .smp_clk     (sample_clock),
++        .smp_rst_n   (fifo_wr_rst_n),
++        .est_req     (est_req),
++        .est_addr    (est_addr),
++        .est_done    (est_done)
+     );
+ 
      async_fifo u_rx_fifo (
          .scan_en  (scan_en),
          .wr_clk   (sample_clock),

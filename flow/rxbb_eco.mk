@@ -84,3 +84,19 @@ rxbb-eco-four-state: $(RXBB_ECO_SOURCE)/design.json
 
 rxbb-eco-latency: $(RXBB_ECO_SOURCE)/design.json
 	$(MAKE) latency LATENCY_RTL='$(RXBB_ECO_FILES)' LATENCY_BUILD=$(RXBB_ECO_BUILD)/latency
+
+# The patched bench's reset-phase case on release 1.3's sources, where it must fail: that release
+# clears cmd_ready between two clk_sys edges when rst_smp_n falls.
+RXBB_ECO_RELEASE13 := $(RXBB_ECO_BUILD)/release13
+
+.PHONY: rxbb-eco-bench-release13
+
+rxbb-eco-bench-release13: $(RXBB_ECO_SOURCE)/design.json
+	mkdir -p $(RXBB_ECO_RELEASE13)
+	printf '%s\n' +define+FUNCTIONAL $(CHECKS_MODELS) $(CHECKS_RTL) $(RXBB_ECO_SOURCE)/tb/rxbb_tb_pkg.sv \
+	    $(RXBB_ECO_SOURCE)/tb/rxbb_tb.sv > $(RXBB_ECO_RELEASE13)/bench.f
+	$(call simulate_four_state,$(RXBB_ECO_RELEASE13)/bench.f,rxbb_tb,1) +test=reset_phase_smp +period_ns=8.013 \
+	    > $(RXBB_ECO_RELEASE13)/reset_phase_smp.log 2>&1; true
+	grep -m 6 'ERROR\|BENCH' $(RXBB_ECO_RELEASE13)/reset_phase_smp.log
+	grep -q '^BENCH FAIL' $(RXBB_ECO_RELEASE13)/reset_phase_smp.log \
+	    || { echo "the reset-phase case did not fail on release 1.3's sources"; exit 1; }

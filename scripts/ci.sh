@@ -37,6 +37,7 @@ step top-function signoff run signoff/rxbb.toml --only lock,design,bench,coverag
 step eco-source make rxbb-eco-source
 step eco-function signoff run signoff/rxbb_eco.toml --only lock,design,bench,coverage,mutants -j 8 \
     --out build/ci/signoff_rxbb_eco
+step eco-bench-release13 make rxbb-eco-bench-release13
 step four-state make four-state
 step latency make latency
 step delay-line-compare make delay-line-compare

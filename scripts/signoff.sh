@@ -57,6 +57,7 @@ eco=build/rxbb_eco
 step eco-build make rxbb-eco-gds rxbb-eco-handoff
 step eco-signoff signoff run signoff/rxbb_eco.toml --release -j 8
 step eco-reset-crossings make reset-crossings
+step eco-bench-release13 make rxbb-eco-bench-release13
 step eco-channels make rxbb-check-channels RXBB_CHECK_DEF=$eco/final.def
 step eco-flat-timing make flat-timing FLAT_BUILD=$eco/flat FLAT_TOP_NETLIST=$eco/final.v FLAT_TOP_SPEF=$eco/final.spef
 step eco-clock-insertion make clock-insertion FLAT_BUILD=$eco/flat FLAT_TOP_NETLIST=$eco/final.v \

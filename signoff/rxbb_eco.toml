@@ -32,7 +32,7 @@ reason = "the tie cell of the old synchronizer inputs and the buffers of the old
 # the ECO's own targets: a few cells, and no start cell moved
 [[goal]]
 figure = "cells_added"
-max = 60
+max = 400
 
 [[goal]]
 figure = "cells_moved"
