@@ -16,8 +16,16 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# Names in the database keep the DEF's escapes before brackets, and new names must too, or the
+# parasitics and the DEF name the same pin differently.
+proc db_name {name} {
+    if {[string first "\\" $name] >= 0} { return $name }
+    return [string map {[ \\[ ] \\]} $name]
+}
+
 # the edits, written by the cone comparison of the two netlists
 proc eco_cell {name master_name} {
+    set name [db_name $name]
     set master [[ord::get_db] findMaster $master_name]
     if {$master eq "NULL"} { error "ECO cell $name: no master $master_name" }
     if {[[ord::get_db_block] findInst $name] ne "NULL"} { error "ECO cell $name exists in the start database" }
@@ -25,12 +33,13 @@ proc eco_cell {name master_name} {
 }
 
 proc eco_net {name} {
+    set name [db_name $name]
     if {[[ord::get_db_block] findNet $name] ne "NULL"} { error "ECO net $name exists in the start database" }
     lappend ::eco_nets [odb::dbNet_create [ord::get_db_block] $name]
 }
 
 proc eco_connect {inst_name pin_name ref} {
-    set inst [[ord::get_db_block] findInst $inst_name]
+    set inst [[ord::get_db_block] findInst [db_name $inst_name]]
     if {$inst eq "NULL"} { error "ECO pin $inst_name/$pin_name: no such cell" }
     set iterm [$inst findITerm $pin_name]
     if {$iterm eq "NULL"} { error "ECO pin $inst_name/$pin_name: no such pin" }
@@ -45,6 +54,7 @@ puts "ECO: [llength $::eco_cells] cells, [llength $::eco_nets] nets, [llength $:
 proc reference_net {ref} {
     set block [ord::get_db_block]
     lassign $ref kind name pin
+    if {$kind ne "port"} { set name [db_name $name] }
     switch $kind {
         port {
             set bterm [$block findBTerm $name]
