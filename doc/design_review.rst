@@ -300,3 +300,169 @@ ceiling), the top outline (4,526,006 um2 under 4,541,900 um2, with room for a sl
 density (34% of its rows, so 0.45 is feasible), clock latencies into the slices and the memories, budgets across
 the slice boundary in flat timing, the hold repair's new place, power and static drop at both levels, the
 sample-path latency and the scan chain lengths.
+
+Release 1.4 review
+------------------
+
+Release 1.4 changes the reset scheme as an ECO on release 1.3. Its faults R14-1 to R14-3 were found by reading the
+top's control path against the interface manual. The list of reset-domain crossings (``make reset-crossings``), run
+on release 1.3's netlist, found the rest of their class, R14-15 to R14-19. The changed scheme was then reviewed twice
+by a reviewer who took no part in it, working cases through the patched RTL, in RTL simulations with delays added to
+the reset paths and in timing runs of the routed ECO, which found R14-4 to R14-14. The bench cases named below are the
+patched bench's, which fail on release 1.3's sources and pass on release 1.4's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - R14-1
+     - ``rst_smp_n`` alone falls about 5 ns before the edge that takes the data word of ``WRITE CTRL``. The cross
+       reset clears ``cmd_ready`` at once, so the MAC, which reads ``cmd_ready`` through the port's output budget,
+       counts the word as sent while the decoder's accept sees it low, and the write is lost. A fall in the setup
+       window can also leave ``write_pending`` and ``CTRL`` with a value that was never written.
+     - serious
+     - Each side of the crossing logic takes the other domain's reset through two stages of its own clock
+       (``reset_cross_sync``), so ``cmd_ready`` falls only at a ``clk_sys`` edge, and a word accepted up to that
+       edge is decoded.
+     - ``reset_phase_smp`` (26 phases, WRITE, READ, held word and EST_READ points, 210 and 500 ns). On release 1.3 it
+       fails: ``cmd_ready`` changes 0.5 ns after a rising edge, and the read-back finds lost writes.
+   * - R14-2
+     - ``rst_smp_n`` alone clears ``both_running`` and the receive FIFO's read side between two ``clk_sys`` edges.
+       ``read_pending`` can clear while ``rx_valid`` stays low, losing a register word, or ``rx_valid`` can rise
+       while the ``rx_data`` gate stays shut, offering the previous word again.
+     - serious
+     - As R14-1: the read side and ``both_running`` change only at a ``clk_sys`` edge.
+     - ``reset_phase_smp``, READ and held-word points; the reset-crossing list shows the read side on release 1.3
+       and not on release 1.4.
+   * - R14-3
+     - With the FIFO full, an ``EST_READ`` cut by ``rst_smp_n`` after lane 0 or 1 has been taken leaves the MAC with
+       one to three estimate words and never the rest, while the interface said that it sends nothing.
+     - minor
+     - The read is now made again in full after the release (R14-4, R14-12), and the interface manual says so.
+     - ``reset_phase_smp``, EST_READ points cut after each lane.
+   * - R14-4
+     - With the first fix, ``cmd_ready`` stays high for two ``clk_sys`` edges after ``rst_smp_n`` falls. An
+       ``EST_READ`` accepted there goes to a sample side already in reset, its toggle is cleared, and
+       ``cmd_ready`` comes back high after the release with no estimate word sent. This breaks the rule that no
+       port accepts a transfer while the logic behind it is in reset.
+     - serious
+     - The estimate read became a four-phase handshake whose request only ``rst_sys_n`` clears, so an accepted read
+       is made after the release, and ``cmd_ready`` stays low until it is done.
+     - ``reset_phase_smp``, EST_READ accepted inside the two-edge window. Reviewer's sweep over one ``clk_sys``
+       period: 212 runs, four words after every release.
+   * - R14-5
+     - The FIFO's write side no longer clears with ``rst_smp_n``, but it samples ``fifo_wr`` and ``fifo_wdata``,
+       which ``rst_smp_n`` clears between two sample edges. It can store a wrong word, and with a 5 ns reset path
+       the read side popped it before taking its own reset: the MAC got an estimate word that it never asked for in
+       14 of 26 phases. The routed ECO held the safe order with 1.5 ns to spare, by placement alone.
+     - serious
+     - The write pointer passes three stages into the read side, one more than the read side's reset, so the read
+       side has taken the reset before such a word can be seen, as long as the reset reaches its synchronizer within
+       one ``clk_sys`` period (the constraints give 8 ns).
+     - Reviewer's RTL with 5 ns and 8 ns reset paths, 7,644 runs in 50 ps steps: no wrong word reached the MAC,
+       where the first release 1.4 RTL delivered one in 14 of 26 phases. Not covered by a gate-level simulation.
+   * - R14-6
+     - The ``rst_smp_n`` row said that no new receive word is offered from the second edge, while a word popped at
+       that edge is offered, and the FIFO's write side is emptied some sample edges later.
+     - minor
+     - The row says which words are offered and when each side of the FIFO is emptied.
+     - ``reset_phase_smp``, held-word points.
+   * - R14-7
+     - The edge rule ignored the reset's path to the other domain's synchronizer, so a fall 1.5 ns before an edge
+       already gives the third edge, and the 210 ns derivation left out both 8 ns paths.
+     - minor
+     - The manual gives the 8 ns window, and the specification derives 116.2 ns, 166 ns with a rate switch under
+       way, against the 210 ns kept.
+     - Recomputed in the second review.
+   * - R14-8
+     - The ECO carried no bench patch, so the patched design ran release 1.3's bench, which fails on it.
+     - minor
+     - ``eco/tb.patch`` brings the copied bench to the 1.4 rules and adds ``reset_phase_smp`` and
+       ``reset_phase_sys``.
+     - Sign-off of ``rxbb_eco``, bench, all twelve cases.
+   * - R14-9
+     - The make rule rewrote only the first path of each line of the copied ``design.json``, so a patch to
+       ``tb/rxbb_tb.sv`` would have been ignored.
+     - minor
+     - Every path is rewritten.
+     - ``make rxbb-eco-source``: every path of the copy's design file lies in the copy.
+   * - R14-10
+     - The specification said that each side of the crossing logic clears at once with its own reset, which is false
+       for the FIFO's write side, and its table left out that side and its synchronizer, which is unknown after
+       power-up until two sample edges.
+     - minor
+     - The text states the three exceptions, and the table lists them with their reasons. The reset-crossing list
+       was not extended to registers whose reset differs from that of the registers they sample.
+     - Four-state check on the patched RTL and on the ECO's netlist.
+   * - R14-11
+     - The ``rst_sys_n`` row did not say that an accepted ``READ`` whose word was not taken is dropped.
+     - minor
+     - The row says so.
+     - ``reset_phase_sys``, READ points.
+   * - R14-12
+     - With the four-phase handshake as first written, ``rst_smp_n`` falling after the sample side's acknowledge but
+       before the words leave the FIFO empties them, while the request is already closing, so the read is neither
+       finished nor made again and ``cmd_ready`` comes back high. In 7 of 17 phases the MAC got none of the words.
+     - serious
+     - The request is held until the read's fourth word has entered the output stage, so every read whose words the
+       reset empties is made again.
+     - ``reset_phase_smp``, EST_READ points cut after the fourth write and with ``rx_ready`` held low.
+   * - R14-13
+     - The 8 ns bound into ``u_fifo_wr_rst_sync`` runs through an asynchronous clear, which the timing analysis does
+       not follow, so nothing bounds it, and the 8 ns is counted to the clock edge at the synchronizer.
+     - minor
+     - The specification says which bound is not timed and gives its figure on the layout (2.09 ns at the slow
+       corner), and counts the 8 ns to the clock edge.
+     - Reviewer's timing run with clear arcs followed. No project check holds it.
+   * - R14-14
+     - The crossing table still called the estimate read a toggle handshake and the pointers two-stage, the unit
+       table lacked ``reset_cross_sync``, and "no word is lost or taken twice" contradicted the repeated lanes.
+     - minor
+     - The tables and the sentence are corrected.
+     - Reading of the specification and the manual.
+   * - R14-15
+     - ``rst_sys_n`` alone cleared the register copy's sample side (the receiver's copy, its acknowledge and the
+       ``RX_EN``, request and stale synchronizers) between two sample edges, while the receiver core, which that reset
+       does not clear, samples them.
+     - serious
+     - The sample side takes ``rst_sys_n`` at a sample edge.
+     - Reset-crossing list: 105 registers on release 1.3, none on 1.4. ``reset_phase_sys`` passes on both, since a
+       zero-delay simulation cannot show it.
+   * - R14-16
+     - ``rst_sys_n`` alone cleared the estimate handshake's sample side between two sample edges, while the word merge
+       and the FIFO's word gates sample ``est_req``.
+     - serious
+     - The sample side resets with the FIFO's write side, at a sample edge.
+     - Reset-crossing list: 3 registers on release 1.3, none on 1.4.
+   * - R14-17
+     - ``rst_sys_n`` alone cleared the FIFO's write pointer and its read-pointer synchronizer between two sample
+       edges, while the word merge samples ``fifo_full``.
+     - serious
+     - The write side follows the read side's reset at a sample edge.
+     - Reset-crossing list: 20 registers on release 1.3, none on 1.4.
+   * - R14-18
+     - ``rst_smp_n`` alone cleared the register copy's and the estimate read's system sides (``changed``,
+       ``request``, ``snapshot``, ``stale``, the address and the acknowledge synchronizers) between two ``clk_sys``
+       edges, while the snapshot and address clock gates sample them.
+     - minor
+     - The system side takes ``rst_smp_n`` at a ``clk_sys`` edge, and the estimate read's system side no longer
+       takes it at all.
+     - Reset-crossing list: 115 registers on release 1.3, none on 1.4.
+   * - R14-19
+     - The cross reset synchronizers themselves were cleared by either port reset, so each domain's crossing reset
+       fell between two of its clock edges.
+     - serious
+     - ``reset_cross_sync`` is cleared only by its own domain's reset and samples the other.
+     - Reset-crossing list: 4 registers on release 1.3, none on 1.4.
+
+The reviewer found the rest sound: both handshakes at every phase with reset values arriving through a synchronizer
+first, the FIFO pointers for each reset alone, both together and every overlap order, the rate mux and the rate
+select, the first access after each reset, scan mode, power-up in four-state simulation on the RTL and the routed
+netlist, the FIFO's throughput and flags with the third stage, and the 210 ns minimum. Not checked by the reviews:
+simulation with annotated gate delays, synchronizer metastability, sweeps at narrow rate, and the reference model
+against the 1.4 rules.

@@ -10,10 +10,16 @@ interface manual (Interface), and how the block is built in the specification.
 .. image:: rxbb_layout.png
    :width: 100%
 
+The hand-off is release 1.4, an ECO on the routed top of release 1.3 that changes how each domain takes the other
+domain's reset (Resets). The ECO adds and removes a few hundred cells in the top's band and moves none, and it keeps
+the outline, the pins, the slices, the power grid and the clock tree, so the figures of release 1.3's layout stand
+for it except where a row names release 1.4. The release 1.4 run measured sign-off, flat timing, insertion and skew,
+the switching simulation and the antenna check again on the ECO's layout; the README's table gives those figures.
+
 Each figure below is given with the make target or sign-off check that produced it and the commit of the layout.
-Every figure comes from one ``make signoff`` run on a clean checkout of commit ed356e0, except the metal
-density, which was last measured by hand on the layout of commit 687a91e and was not measured on this one. A row
-whose source is ``make signoff`` comes from the sign-off command's run on that layout, and its check is named.
+Every figure of release 1.3 comes from one ``make signoff`` run on a clean checkout of commit ed356e0, except the
+metal density, which was last measured by hand on the layout of commit 687a91e and was not measured on this one. A
+row whose source is ``make signoff`` comes from the sign-off command's run on that layout, and its check is named.
 
 Outline and pins
 ----------------
@@ -487,7 +493,12 @@ Each domain has its own reset, asserted asynchronously and released through a tw
      - east
 
 Either reset may be asserted alone, and both may be asserted and released in either order. ``clk_fs``, ``clk_fs2``
-and ``clk_sys`` must run during a reset. A reset of one domain leaves the other running. A sample reset alone keeps
+and ``clk_sys`` must run during a reset. A reset of one domain leaves the other running, and reaches that domain's
+logic only at its clock edges: the other domain takes it at the second rising edge of its own clock, or at the third
+where the change comes less than 8 ns before the first. After ``rst_smp_n`` falls, ``cmd_ready`` and the receive
+stream go on for those two ``clk_sys`` edges, and words accepted then are decoded. After either reset ends,
+``cmd_ready`` rises at the third ``clk_sys`` edge. An ``EST_READ`` cut by ``rst_smp_n`` is made again in full after
+the release, so the MAC may see some of its lanes twice. A sample reset alone keeps
 the rate. A system reset alone returns ``RATE`` to full rate, which the receiver applies once it is idle. The rate
 mux itself is reset only while both resets are low together, and then returns to full rate through the same
 break-before-make sequence as a switch, which takes about 50 ns. The outcome of each reset, and when the first
@@ -773,8 +784,10 @@ block's timing slack, so the chip's fill must keep the kit's fill spacing to sig
 Views
 -----
 
-``make rxbb-handoff`` writes the top's views to ``build/rxbb/handoff/``, with copies of the slice's abstract and
-timing models, and lists every file with its source and checksum in ``MANIFEST.rst``. A file of no hand-off rule in
+``make views`` writes the views of release 1.4, from the ECO's final database, to ``build/rxbb_eco/handoff/``, with
+copies of the slice's abstract and timing models, and lists every file with its source and checksum in
+``MANIFEST.rst``. ``make rxbb-handoff`` writes release 1.3's to ``build/rxbb/handoff/`` in the same way. The pins of
+both abstracts are the same, which the ECO's sign-off holds. A file of no hand-off rule in
 that folder stops the target. ``make corr_slice-views`` writes the slice's own views to ``build/corr_slice/views/``.
 
 .. list-table::
