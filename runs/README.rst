@@ -434,6 +434,69 @@ something has its own record.
      - 0
      - 275,863 and 437,648
      - this table and ``README.rst``
+   * - ``rxbb_eco``, hand-written edits of the first patch
+     - final layout, flow timing only
+     - +1.428
+     - 0
+     - +0.096 (flow)
+     - not judged
+     - 0
+     - not recorded
+     - `Release 1.4 reset ECO <rxbb_eco_reset.rst>`_
+   * - ``rxbb_eco``, generated edits, new flops on their neighbour's leaf
+     - sign-off, electrical FAIL (leaf fan-out 9)
+     - met, not recorded
+     - 0
+     - not recorded
+     - not judged
+     - 0
+     - not recorded
+     - `Release 1.4 reset ECO <rxbb_eco_reset.rst>`_
+   * - ``rxbb_eco``, the nearest leaf with room
+     - final layout, flow timing
+     - +1.427
+     - 0
+     - -0.067 (flow, removal)
+     - not judged
+     - 0
+     - not recorded
+     - `Release 1.4 reset ECO <rxbb_eco_reset.rst>`_
+   * - ``rxbb_eco``, sibling leaf and hold repair
+     - sign-off, slack, electrical and frozen PASS
+     - met, not recorded
+     - 0
+     - +0.124 (flow)
+     - not judged
+     - 0
+     - not recorded
+     - `Release 1.4 reset ECO <rxbb_eco_reset.rst>`_
+   * - ``rxbb_eco``, second patch, 256 patterns
+     - sign-off, equiv and rtl FAIL (174 and 401 registers)
+     - met, not recorded
+     - 0
+     - +0.119 (flow)
+     - not judged
+     - 0
+     - not recorded
+     - `Release 1.4 reset ECO <rxbb_eco_reset.rst>`_
+   * - ``rxbb_eco``, third patch, 8192 patterns
+     - sign-off, parasitics FAIL (names without escapes)
+     - not judged
+     - 0
+     - +0.128 (flow)
+     - not judged
+     - 0
+     - not recorded
+     - `Release 1.4 reset ECO <rxbb_eco_reset.rst>`_
+   * - ``rxbb_eco``, names escaped (d372f83, recorded)
+     - sign-off, every check PASS but drc, not run (two runs on these files)
+     - +1.220
+     - 0
+     - +0.107
+     - not judged
+     - 0
+     - 439,620
+     - `Release 1.4 reset ECO <rxbb_eco_reset.rst>`_
 
 ``signoff.csv`` beside this file is written by ``signoff run --record`` and holds the main figures of
 the last recorded sign-off run of each level.
