@@ -89,10 +89,12 @@ census: $(CORR_SLICE_BUILD)/final.odb $(RXBB_BUILD)/final.odb scripts/cell_censu
 # Registers that a reset of the other clock domain clears between two edges of their own clock, on
 # a synthesized netlist. Each one must have its reason in the specification's reset section.
 RESET_CROSSINGS_NETLIST ?= $(RXBB_ECO_BUILD)/synth.v
-RESET_CROSSINGS_LIBS := $(RXBB_ECO_LIBS)
+# The slice's view gives only its pins here, so the view of its placed database serves, which CI builds too.
+RESET_CROSSINGS_LIBS := $(filter-out %/corr_slice_typ.lib,$(RXBB_ECO_LIBS)) $(RXBB_VIEWS)/corr_slice_typ.lib
 
 .PHONY: reset-crossings
 
-reset-crossings: $(RESET_CROSSINGS_NETLIST) scripts/reset_crossings.py scripts/gate_netlist.py doc/specification.rst
+reset-crossings: $(RESET_CROSSINGS_NETLIST) $(RXBB_VIEWS)/corr_slice_typ.lib scripts/reset_crossings.py \
+    scripts/gate_netlist.py doc/specification.rst
 	python3 scripts/reset_crossings.py --netlist $< $(addprefix --lib ,$(RESET_CROSSINGS_LIBS)) \
 	    --reasons doc/specification.rst
