@@ -497,6 +497,15 @@ something has its own record.
      - 0
      - 439,620
      - `Release 1.4 reset ECO <rxbb_eco_reset.rst>`_
+   * - ``corr_slice``, ``rxbb`` and ``rxbb_eco``, release run of 5f812a9 (clean clone, empty build folder)
+     - SIGNOFF PASS with ``--release`` at all three; 31 of 31 steps of ``make signoff`` passed in 158 minutes
+     - +1.220
+     - 0
+     - +0.107
+     - not judged
+     - 0
+     - 439,620
+     - `Release 1.4 reset ECO <rxbb_eco_reset.rst>`_
 
 ``signoff.csv`` beside this file is written by ``signoff run --record`` and holds the main figures of
 the last recorded sign-off run of each level.
