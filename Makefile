@@ -27,5 +27,6 @@ cases:
 signoff:
 	scripts/signoff.sh
 
-# hand-off views of release 1.4: the slice's abstract and timing models, the top's GDS, LEF, Liberty, netlist, SPEF and SDC
-views: corr_slice-views rxbb-eco-handoff
+# hand-off views: the slice's abstract and timing models, the top's GDS, LEF, Liberty, netlist, SPEF
+# and SDC, from the ECO's database when eco/ holds a patch
+views: corr_slice-views $(if $(wildcard eco/*.patch),rxbb-eco-handoff,rxbb-handoff)

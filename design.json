@@ -8,6 +8,7 @@
     "rtl/clock_mux2.v",
     "rtl/rate_clock_mux.v",
     "rtl/reset_sync.v",
+    "rtl/reset_cross_sync.v",
     "rtl/sync_bit.v",
     "rtl/sram_2p_256x32.v",
     "rtl/sram_1p_256x64.v",
@@ -50,7 +51,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=narrow", "+test=commands", "+test=estimate", "+test=saturate",
-                 "+test=backpressure", "+test=reset_smp", "+test=reset_sys", "+test=reset_min", "+test=back_to_back"]
+                 "+test=backpressure", "+test=reset_smp", "+test=reset_sys", "+test=reset_min", "+test=back_to_back",
+                 "+test=reset_phase_smp", "+test=reset_phase_sys"]
   },
   "spec": "doc/specification.rst",
   "model": "model/rxbb_model.py",

@@ -1,6 +1,7 @@
 RXBB_ECO_BUILD := build/rxbb_eco
 RXBB_ECO_SOURCE := $(RXBB_ECO_BUILD)/source
-RXBB_ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+# the change, as patches on rtl/, tb/ and design.json; the stage runs only when eco/ holds one
+RXBB_ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
 # the frozen sources with the ECO's patches applied, and a design file that points at the copy
 $(RXBB_ECO_SOURCE)/design.json: $(RXBB_ECO_PATCHES) $(RXBB_RTL) $(RXBB_DESIGN) $(wildcard tb/*.sv)
@@ -24,7 +25,7 @@ rxbb-eco-source: $(RXBB_ECO_SOURCE)/design.json
 
 rxbb-eco-synth: $(RXBB_ECO_BUILD)/synth.v
 
-# The ECO on the routed top of release 1.3: the cones of the registers whose inputs changed, taken
+# The ECO on the routed top: the cones of the registers whose inputs changed, taken
 # from the patched netlist into the start database
 RXBB_ECO_START := $(RXBB_BUILD)/final.odb
 RXBB_ECO_LIBS := $(RXBB_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -69,7 +70,7 @@ rxbb-eco-final: $(RXBB_ECO_BUILD)/final.odb
 
 rxbb-eco-gds: $(RXBB_ECO_BUILD)/final.gds
 
-# hand-off views of release 1.4, from the ECO's database
+# hand-off views from the ECO's database
 .PHONY: rxbb-eco-handoff rxbb-eco-four-state rxbb-eco-latency
 
 rxbb-eco-handoff: $(RXBB_ECO_BUILD)/final.gds
@@ -84,19 +85,3 @@ rxbb-eco-four-state: $(RXBB_ECO_SOURCE)/design.json
 
 rxbb-eco-latency: $(RXBB_ECO_SOURCE)/design.json
 	$(MAKE) latency LATENCY_RTL='$(RXBB_ECO_FILES)' LATENCY_BUILD=$(RXBB_ECO_BUILD)/latency
-
-# The patched bench's reset-phase case on release 1.3's sources, where it must fail: that release
-# clears cmd_ready between two clk_sys edges when rst_smp_n falls.
-RXBB_ECO_RELEASE13 := $(RXBB_ECO_BUILD)/release13
-
-.PHONY: rxbb-eco-bench-release13
-
-rxbb-eco-bench-release13: $(RXBB_ECO_SOURCE)/design.json
-	mkdir -p $(RXBB_ECO_RELEASE13)
-	printf '%s\n' +define+FUNCTIONAL $(CHECKS_MODELS) $(CHECKS_RTL) $(RXBB_ECO_SOURCE)/tb/rxbb_tb_pkg.sv \
-	    $(RXBB_ECO_SOURCE)/tb/rxbb_tb.sv > $(RXBB_ECO_RELEASE13)/bench.f
-	$(call simulate_four_state,$(RXBB_ECO_RELEASE13)/bench.f,rxbb_tb,1) +test=reset_phase_smp +period_ns=8.013 \
-	    > $(RXBB_ECO_RELEASE13)/reset_phase_smp.log 2>&1; true
-	grep -m 6 'ERROR\|BENCH' $(RXBB_ECO_RELEASE13)/reset_phase_smp.log
-	grep -q '^BENCH FAIL' $(RXBB_ECO_RELEASE13)/reset_phase_smp.log \
-	    || { echo "the reset-phase case did not fail on release 1.3's sources"; exit 1; }

@@ -62,8 +62,20 @@ module async_fifo (
         end
     endgenerate
 
+    // A third stage on the write pointer, so that a word written as rst_smp_n clears the writer between
+    // two edges can reach the read side only after the read side has taken that reset.
+    reg [4:0] wr_gray_stage3;
+
+    always @(posedge rd_clk or negedge rd_rst_n) begin
+        if (!rd_rst_n) begin
+            wr_gray_stage3 <= 5'd0;
+        end else begin
+            wr_gray_stage3 <= wr_gray_at_rd;
+        end
+    end
+
     // read pointer
-    assign empty = rd_gray == wr_gray_at_rd;
+    assign empty = rd_gray == wr_gray_stage3;
     assign pop = rd_en && !empty;
     assign rd_binary_next = rd_binary + 5'd1;
 

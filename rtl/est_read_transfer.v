@@ -4,6 +4,7 @@ module est_read_transfer (
     input  wire       sys_rst_n,
     input  wire       start,
     input  wire [7:0] start_addr,
+    input  wire       last_loaded,
     output wire       busy,
     input  wire       smp_clk,
     input  wire       smp_rst_n,
@@ -19,12 +20,16 @@ module est_read_transfer (
     reg        acknowledge;
     wire       request_at_smp;
 
-    // system side
+    // A four-phase handshake whose request stays high until the read's fourth word has entered the
+    // output stage, so that a read whose words a reset of the sample side empties from the FIFO is
+    // made again in full after the release. The acknowledge only closes the handshake.
     always @(posedge sys_clk or negedge sys_rst_n) begin
         if (!sys_rst_n) begin
             request <= 1'b0;
         end else if (start) begin
-            request <= !request;
+            request <= 1'b1;
+        end else if (last_loaded) begin
+            request <= 1'b0;
         end
     end
 
@@ -50,7 +55,7 @@ module est_read_transfer (
         .data_out (acknowledge_at_sys)
     );
 
-    assign busy = request != acknowledge_at_sys;
+    assign busy = request || acknowledge_at_sys;
 
     // sample side
     sync_bit u_request_sync (
@@ -60,14 +65,16 @@ module est_read_transfer (
         .data_out (request_at_smp)
     );
 
-    assign est_req = request_at_smp != acknowledge;
+    assign est_req = request_at_smp && !acknowledge;
     assign est_addr = address;
 
     always @(posedge smp_clk or negedge smp_rst_n) begin
         if (!smp_rst_n) begin
             acknowledge <= 1'b0;
         end else if (est_req && est_done) begin
-            acknowledge <= !acknowledge;
+            acknowledge <= 1'b1;
+        end else if (!request_at_smp) begin
+            acknowledge <= 1'b0;
         end
     end
 

@@ -32,9 +32,9 @@ module rxbb #(
     wire         smp_rst_n;
     wire         sys_rst_n;
     wire         both_rst_n;
-    wire         either_rst_n;
     wire         smp_cross_rst_n;
     wire         sys_cross_rst_n;
+    wire         fifo_wr_rst_n;
     wire [98:0]  registers;
     wire [98:0]  copy;
     wire         copied_write;
@@ -49,6 +49,7 @@ module rxbb #(
     wire         est_start;
     wire [7:0]   est_start_addr;
     wire         est_busy;
+    wire         est_last_loaded;
     wire         est_req;
     wire [7:0]   est_addr;
     wire         est_done;
@@ -100,9 +101,9 @@ module rxbb #(
         .clk_out (system_clock)
     );
 
-    // resets: the crossing logic of each side resets with either port reset, the rate select only with both
+    // Resets. The crossing logic of each side resets at once with its own port reset, and with the other
+    // port reset only at an edge of its own clock. The rate select resets only with both.
     assign both_rst_n = rst_smp_n || rst_sys_n;
-    assign either_rst_n = rst_smp_n && rst_sys_n;
 
     reset_sync u_smp_rst_sync (
         .clk       (sample_clock),
@@ -133,18 +134,30 @@ module rxbb #(
         .rst_out_n (fs2_rst_n)
     );
 
-    reset_sync u_smp_cross_rst_sync (
-        .clk       (sample_clock),
-        .rst_in_n  (either_rst_n),
-        .scan_mode (scan_mode),
-        .rst_out_n (smp_cross_rst_n)
+    reset_cross_sync u_smp_cross_rst_sync (
+        .clk         (sample_clock),
+        .rst_in_n    (rst_smp_n),
+        .other_rst_n (rst_sys_n),
+        .scan_mode   (scan_mode),
+        .rst_out_n   (smp_cross_rst_n)
     );
 
-    reset_sync u_sys_cross_rst_sync (
-        .clk       (system_clock),
-        .rst_in_n  (either_rst_n),
-        .scan_mode (scan_mode),
-        .rst_out_n (sys_cross_rst_n)
+    reset_cross_sync u_sys_cross_rst_sync (
+        .clk         (system_clock),
+        .rst_in_n    (rst_sys_n),
+        .other_rst_n (rst_smp_n),
+        .scan_mode   (scan_mode),
+        .rst_out_n   (sys_cross_rst_n)
+    );
+
+    // The FIFO's write side follows its read side into reset and out of it, so that the write pointer never
+    // returns to 0 while the read side still reads it through its synchronizer.
+    reset_cross_sync u_fifo_wr_rst_sync (
+        .clk         (sample_clock),
+        .rst_in_n    (1'b1),
+        .other_rst_n (sys_cross_rst_n),
+        .scan_mode   (scan_mode),
+        .rst_out_n   (fifo_wr_rst_n)
     );
 
     // system domain
@@ -217,24 +230,30 @@ module rxbb #(
         .copy         (copy)
     );
 
+    // An estimate read that the system side has taken outlives a reset of the sample side, until its
+    // fourth word enters the output stage. The sample side's end of the handshake follows the FIFO's
+    // write side, so that its words always find the FIFO running.
+    assign est_last_loaded = fifo_pop && fifo_rdata[31:28] == 4'd6 && fifo_rdata[19:18] == 2'd3;
+
     est_read_transfer u_est_transfer (
-        .scan_en    (scan_en),
-        .sys_clk    (system_clock),
-        .sys_rst_n  (sys_cross_rst_n),
-        .start      (est_start),
-        .start_addr (est_start_addr),
-        .busy       (est_busy),
-        .smp_clk    (sample_clock),
-        .smp_rst_n  (smp_cross_rst_n),
-        .est_req    (est_req),
-        .est_addr   (est_addr),
-        .est_done   (est_done)
+        .scan_en     (scan_en),
+        .sys_clk     (system_clock),
+        .sys_rst_n   (sys_rst_n),
+        .start       (est_start),
+        .start_addr  (est_start_addr),
+        .last_loaded (est_last_loaded),
+        .busy        (est_busy),
+        .smp_clk     (sample_clock),
+        .smp_rst_n   (fifo_wr_rst_n),
+        .est_req     (est_req),
+        .est_addr    (est_addr),
+        .est_done    (est_done)
     );
 
     async_fifo u_rx_fifo (
         .scan_en  (scan_en),
         .wr_clk   (sample_clock),
-        .wr_rst_n (smp_cross_rst_n),
+        .wr_rst_n (fifo_wr_rst_n),
         .wr_en    (fifo_wr),
         .wr_data  (fifo_wdata),
         .full     (fifo_full),

@@ -88,7 +88,7 @@ census: $(CORR_SLICE_BUILD)/final.odb $(RXBB_BUILD)/final.odb scripts/cell_censu
 
 # Registers that a reset of the other clock domain clears between two edges of their own clock, on
 # a synthesized netlist. Each one must have its reason in the specification's reset section.
-RESET_CROSSINGS_NETLIST ?= $(RXBB_ECO_BUILD)/synth.v
+RESET_CROSSINGS_NETLIST ?= $(RXBB_BUILD)/synth.v
 # The slice's view gives only its pins here, so the view of its placed database serves, which CI builds too.
 RESET_CROSSINGS_LIBS := $(filter-out %/corr_slice_typ.lib,$(RXBB_ECO_LIBS)) $(RXBB_VIEWS)/corr_slice_typ.lib
 

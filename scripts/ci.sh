@@ -33,11 +33,6 @@ step cases-regenerate bash -c 'python3 model/gen_cases.py > build/ci/gen_cases.o
 step slice-function signoff run signoff/corr_slice.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_corr_slice
 step top-function signoff run signoff/rxbb.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_rxbb
 
-# release 1.4: the patched sources and the patched bench
-step eco-source make rxbb-eco-source
-step eco-function signoff run signoff/rxbb_eco.toml --only lock,design,bench,coverage,mutants -j 8 \
-    --out build/ci/signoff_rxbb_eco
-step eco-bench-release13 make rxbb-eco-bench-release13
 step four-state make four-state
 step latency make latency
 step delay-line-compare make delay-line-compare
@@ -52,11 +47,8 @@ step slice-scan-shift make corr_slice-scan CORR_SLICE_SCAN_DB=build/corr_slice/4
 step slice-early make corr_slice-early
 step top-early make rxbb-early
 
-# reset crossings: none unexplained on the ECO's netlist, and release 1.3's must show its faults
+# reset crossings: none unexplained on the top's netlist
 step reset-crossings make reset-crossings
-step reset-crossings-release13 bash -c '! make reset-crossings RESET_CROSSINGS_NETLIST=build/rxbb/synth.v \
-    > build/ci/reset_crossings_13.out 2>&1 && grep -A3 "^u_cmd_decoder.cmd_ready" build/ci/reset_crossings_13.out \
-    && grep -A3 "^u_rx_fifo.{rd_binary" build/ci/reset_crossings_13.out'
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# Rebuilds both levels of release 1.3 to GDS and the ECO of release 1.4 on its top, runs the
-# sign-off command on each and the project's own checks, and ends with one line of counts. Each
-# result is kept under build/signoff_run/.
+# Rebuilds both levels to GDS, and an ECO on the top when eco/ holds a patch, runs the sign-off
+# command on each and the project's own checks, and ends with one line of counts. Each result is
+# kept under build/signoff_run/.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -51,25 +51,29 @@ step rate-mux-switch make rate-mux-switch
 step antenna-cases make antenna-cases
 step slice-antenna make corr_slice-antenna
 step top-antenna make rxbb-antenna
+step reset-crossings make reset-crossings
 
-# release 1.4, the ECO on the routed top of release 1.3, with its hand-off views
-eco=build/rxbb_eco
-step eco-build make rxbb-eco-gds rxbb-eco-handoff
-step eco-signoff signoff run signoff/rxbb_eco.toml --release -j 8
-step eco-reset-crossings make reset-crossings
-step eco-bench-release13 make rxbb-eco-bench-release13
-step eco-channels make rxbb-check-channels RXBB_CHECK_DEF=$eco/final.def
-step eco-flat-timing make flat-timing FLAT_BUILD=$eco/flat FLAT_TOP_NETLIST=$eco/final.v FLAT_TOP_SPEF=$eco/final.spef
-step eco-clock-insertion make clock-insertion FLAT_BUILD=$eco/flat FLAT_TOP_NETLIST=$eco/final.v \
-    FLAT_TOP_SPEF=$eco/final.spef
-step eco-scan-shift make rxbb-scan RXBB_SCAN_DB=$eco/final.odb CORR_SLICE_SCAN_DB=build/corr_slice/final.odb \
-    CHECKS_BUILD=$eco/checks
-step eco-four-state make rxbb-eco-four-state
-step eco-latency make rxbb-eco-latency
-step eco-netlist-four-state make rxbb-four-state RXBB_SCAN_DB=$eco/final.odb \
-    CORR_SLICE_SCAN_DB=build/corr_slice/final.odb CHECKS_BUILD=$eco/checks
-step eco-rate-mux-switch make rate-mux-switch SWITCH_DB=$eco/final.odb SWITCH_BUILD=$eco/switch
-step eco-antenna make rxbb-antenna ANTENNA_RXBB_GDS=$eco/final.gds ANTENNA_BUILD=$eco/antenna
+# an ECO on the routed top, with its hand-off views, when eco/ holds a patch
+if compgen -G "eco/*.patch" > /dev/null; then
+    eco=build/rxbb_eco
+    step eco-build make rxbb-eco-gds rxbb-eco-handoff
+    step eco-signoff signoff run signoff/rxbb_eco.toml --release -j 8
+    step eco-reset-crossings make reset-crossings RESET_CROSSINGS_NETLIST=$eco/synth.v
+    step eco-channels make rxbb-check-channels RXBB_CHECK_DEF=$eco/final.def
+    step eco-flat-timing make flat-timing FLAT_BUILD=$eco/flat FLAT_TOP_NETLIST=$eco/final.v FLAT_TOP_SPEF=$eco/final.spef
+    step eco-clock-insertion make clock-insertion FLAT_BUILD=$eco/flat FLAT_TOP_NETLIST=$eco/final.v \
+        FLAT_TOP_SPEF=$eco/final.spef
+    step eco-scan-shift make rxbb-scan RXBB_SCAN_DB=$eco/final.odb CORR_SLICE_SCAN_DB=build/corr_slice/final.odb \
+        CHECKS_BUILD=$eco/checks
+    step eco-four-state make rxbb-eco-four-state
+    step eco-latency make rxbb-eco-latency
+    step eco-netlist-four-state make rxbb-four-state RXBB_SCAN_DB=$eco/final.odb \
+        CORR_SLICE_SCAN_DB=build/corr_slice/final.odb CHECKS_BUILD=$eco/checks
+    step eco-rate-mux-switch make rate-mux-switch SWITCH_DB=$eco/final.odb SWITCH_BUILD=$eco/switch
+    step eco-antenna make rxbb-antenna ANTENNA_RXBB_GDS=$eco/final.gds ANTENNA_BUILD=$eco/antenna
+else
+    echo "eco/ holds no patch: no ECO stage"
+fi
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

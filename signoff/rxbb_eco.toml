@@ -1,5 +1,5 @@
 include = "signoff/rxbb.limits.toml"
-# release 1.4: the ECO on release 1.3's routed top, judged against the patched sources
+# an ECO on the routed top, judged against the patched sources
 design = "build/rxbb_eco/source/design.json"
 
 # the top with its four slices takes several times a block's time in each tool
@@ -21,30 +21,14 @@ synth = "build/rxbb_eco/synth.v"
 def = "build/rxbb_eco/final.def"
 gds = "build/rxbb_eco/final.gds"
 
-# Release 1.3's routed top is the start. The ECO adds its own cells and buffers, which move nothing,
-# and removes the cells that its rewiring leaves driving nothing, which its edit stage lists in its log.
+# The routed top is the start. An ECO adds its own cells and buffers, which move nothing, and removes
+# the cells that its rewiring leaves driving nothing, which its edit stage lists in its log (1_edit.log); those
+# names go under except, with the change's reason.
 [frozen]
 start = "build/rxbb/final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = [
-    "_12211_", "_12291_", "_12294_", "_12296_", "_12300_", "_12302_", "_12303_", "_12304_", "_12307_",
-    "_12308_", "_12309_", "_12310_", "_12312_", "_12313_", "_12314_", "_12459_", "_13696_", "_13697_",
-    "_13704_", "_13705_", "_13707_", "_13960_", "_13963_", "_13970_", "_13974_", "_13976_", "_13978_",
-    "_13980_", "_13982_", "_13984_", "_13986_", "_20875_", "_20879_", "_20883_", "_20885_", "_20888_",
-    "_20889_", "_20890_", "_20891_", "_20893_", "_20894_", "_20895_", "_20898_", "_20902_", "_20908_",
-    "_20910_", "_23215_", "_23220_", "_23222_", "_23225_", "_23275_", "_23314_", "_23315_",
-    "u_sys_cross_rst_sync.stage1$_DFF_PN0__14125", "rebuffer15327", "hold19481", "rebuffer5970",
-    "rebuffer9493", "_12290_", "_12293_", "_12295_", "_13703_", "_13706_", "_13959_", "_13962_", "_13969_",
-    "_13973_", "_13975_", "_13977_", "_13979_", "_13981_", "_13983_", "_13985_", "_20878_", "_20882_",
-    "rebuffer15794", "_20884_", "_20887_", "_12446_", "_20892_", "_20897_", "_20901_", "_20907_", "_20909_",
-    "_23214_", "_23221_", "_23224_", "_23223_", "_13961_", "_13968_", "hold18895", "rebuffer5954", "_12287_",
-    "_13702_", "rebuffer15740", "rebuffer15739", "_20877_", "_13701_", "_13699_", "_20886_", "_12305_",
-    "rebuffer15778", "_20904_", "_13953_", "_13967_", "_23216_", "_13689_", "_20876_", "_13700_", "_12299_",
-    "rebuffer15777", "_13966_", "rebuffer4239", "_12298_", "_13688_", "_13965_", "_12207_", "remap16048",
-    "_13687_", "_13964_", "_12206_", "_12285_", "_12200_", "_12198_", "_12199_", "_12197_", "_12284_",
-    "_12196_", "_12194_"
-]
-reason = "the gates of the old cones, the tie cell of the old synchronizer inputs and the buffers of the old write-side reset, which drive nothing after the ECO"
+except = []
+reason = "no change is pending"
 
 # the ECO's own targets: a few cells, and no start cell moved
 [[goal]]

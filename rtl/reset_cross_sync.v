@@ -1,0 +1,26 @@
+module reset_cross_sync (
+    input  wire clk,
+    input  wire rst_in_n,
+    input  wire other_rst_n,
+    input  wire scan_mode,
+    output wire rst_out_n
+);
+
+    reg stage1;
+    reg stage2;
+
+    // the other reset is sampled like data, so that it asserts at an edge of this clock and never between two
+    always @(posedge clk or negedge rst_in_n) begin
+        if (!rst_in_n) begin
+            stage1 <= 1'b0;
+            stage2 <= 1'b0;
+        end else begin
+            stage1 <= other_rst_n;
+            stage2 <= stage1;
+        end
+    end
+
+    // scan mode takes the port resets directly, so that the tester controls every reset
+    assign rst_out_n = scan_mode ? rst_in_n && other_rst_n : stage2;
+
+endmodule
