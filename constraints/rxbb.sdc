@@ -63,9 +63,14 @@ set_input_delay {*}$shift -add_delay -min 0.0 $functional_inputs
 set_output_delay {*}$shift -add_delay -max 10.0 $mac_outputs
 set_output_delay {*}$shift -add_delay -min 0.0 $mac_outputs
 
-# asynchronous resets, bounded like the crossings
+# Asynchronous resets, bounded like the crossings. Each port also samples as data in the other
+# domain's crossing-reset synchronizer, and the timer counts that endpoint as constrained only with
+# a clock on the port: the input delay gives one, and the bound ignores its latency, as in the mode
+# constraints where the ports carry none.
 set resets [get_ports {rst_smp_n rst_sys_n}]
-set_max_delay 8.0 -from $resets
+set_input_delay 0.0 -clock clk_sys [get_ports rst_sys_n]
+set_input_delay 0.0 -clock clk_fs [get_ports rst_smp_n]
+set_max_delay 8.0 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # crossings between the system clock and the sample clocks, each through a synchronizer or a

@@ -430,27 +430,28 @@ two-stage synchronizer in its domain. The crossing logic (the receive FIFO, the 
 read handshake and ``cmd_ready``) resets with both. The outcome of each reset is given in the interface manual
 (Interface, Resets).
 
-Each side of the crossing logic takes the other domain's reset only at an edge of its own clock, through a
-``reset_cross_sync`` whose two stages sample the other reset like data. A register is therefore never cleared between
-two edges of its clock by a reset that its domain does not share, so no neighbouring register or port can see it clear
-while it samples it. The system side (``u_sys_cross_rst_sync``) and the register copy's sample side
-(``u_smp_cross_rst_sync``) are also cleared at once by their own domain's reset. Three parts of the crossing logic are
-arranged differently:
+Each side of the crossing logic takes its own domain's reset at once and the other domain's reset only at an edge of
+its own clock, through a ``reset_cross_sync`` whose two stages sample the other reset like data. The sample side
+(``u_smp_cross_rst_sync``) clears the receive FIFO's write side, the register copy's sample side and the estimate
+read's sample side. The system side (``u_sys_cross_rst_sync``) clears the FIFO's read side, the register copy's system
+side and ``cmd_ready``. A register is therefore never cleared between two edges of its clock by a reset that its domain
+does not share, so no neighbouring register or port can see it clear while it samples it. The FIFO's write side clears
+with the receiver that writes it, so it never stores a word that the receiver's reset has cut.
 
-- The receive FIFO's write side is held by a third synchronizer (``u_fifo_wr_rst_sync``), which samples the read side's
-  reset and has no asynchronous clear. The write side follows the read side into reset and out of it, so the write
-  pointer returns to 0 only while the read side is in reset and never reaches a running read side through its
-  synchronizer. A reset of the sample domain clears the receiver between two edges, and the FIFO's write side, which
-  is not yet in reset, can then take a wrong word. The write pointer therefore passes three stages into the read
-  side, one more than the read side's reset, so that the read side has taken the reset before such a word can be seen.
-  This holds while the reset reaches the system side's synchronizer within one ``clk_sys`` period, which the
-  constraints bound to 8 ns.
-- The estimate read's request is held by the system side until the read's fourth word enters the output stage
-  (a four-phase handshake, which the acknowledge closes), and is cleared only by ``rst_sys_n``. The sample side of the
-  handshake resets with the FIFO's write side. A read whose fourth word has not entered the output stage when the read
-  side takes ``rst_smp_n`` is made again in full after the release, and its words always find the FIFO's write side
-  running.
-- The rate select and the narrow-rate synchronizer reset only when both resets are low, as the table below states.
+Each side clears its FIFO pointer at once with its own reset, while the other side may still be running. The other
+side takes the same reset at the second edge of its clock after it, or at the third where it comes less than 8 ns
+before the first, since each port reset reaches the other domain's synchronizer within 8 ns (a maximum delay from
+the reset ports that the timing checks in every mode at both corners). Each pointer therefore passes three stages
+into the other side, one more than the reset, so a pointer taken while it clears reaches the empty or full compare
+only after that side is in reset too. The order follows from clock edges and the 8 ns bound alone, and no path
+through an asynchronous clear has to be faster than another.
+
+The estimate read's request is held by the system side until the read's fourth word enters the output stage (a
+four-phase handshake, which the acknowledge closes), and is cleared only by ``rst_sys_n``. The sample side of the
+handshake resets with the FIFO's write side, so its words always find the FIFO running. A read whose fourth word has
+not entered the output stage when the read side takes ``rst_smp_n`` is made again in full after the release.
+
+The rate select and the narrow-rate synchronizer reset only when both resets are low:
 
 .. list-table:: Reset crossings
    :header-rows: 1
@@ -462,29 +463,16 @@ arranged differently:
      - ``rst_sys_n`` with ``rst_smp_n``
      - cleared only while both resets are low, so the sample domain is then in its own reset, and the rate mux
        samples the select through its own synchronizers
-   * - ``u_fifo_wr_rst_sync.*``
-     - none
-     - samples the read side's reset, and is unknown after power-up until two edges of the sample clock, which runs
-       during every reset
-   * - ``u_rx_fifo`` write side, ``u_est_transfer`` sample side
-     - ``u_fifo_wr_rst_sync``
-     - cleared at an edge of the sample clock after the read side's reset, so they can take a word that ``rst_smp_n``
-       clears between two edges, which the third pointer stage and the held request make harmless
-   * - ``u_rx_fifo.wr_gray_stage3[*]``
-     - ``rst_sys_n`` and, at an edge, ``rst_smp_n``
-     - the third stage of the write pointer into the read side, cleared with the read side
 
-The minimum reset length follows from the longest sequence that a reset of one domain sets off. After
-``rst_smp_n`` falls, it reaches the system side's synchronizer within 8 ns, which takes it at the third edge of
-``clk_sys`` at the latest (86.1 ns). The FIFO's write side takes the read side's reset, again within 8 ns, by the third
-edge of the sample clock after that (48.1 ns in narrow rate), so the write pointer is 0 by 142.2 ns. The read side
-leaves reset no earlier than one ``clk_sys`` period after the release (26.0 ns), so the reset must last 116.2 ns.
-After ``rst_sys_n`` falls, the sample side and the FIFO's write side take it within 8 ns and three sample periods
-(56.1 ns in narrow rate), and the write side stays in reset until after the system side's release, so every word that
-the receiver writes in between, its ``ABORT`` word included, is dropped. The 210 ns of release 1.3 is more than
-the 116.2 ns. A rate switch already under way when the reset falls stops the sample clock for about 50 ns, which
-raises the need to about 166 ns, and 210 ns still leaves 44 ns. It is kept.
-
+The minimum reset length follows from the longest sequence that a reset of one domain sets off. After ``rst_smp_n``
+falls, the write pointer is 0 at once. The reset reaches the system side's synchronizer within 8 ns, which takes it
+at the third edge of ``clk_sys`` at the latest, so the read pointer is 0 by 86.1 ns. The write side leaves reset no
+earlier than one sample period after the release (8.0 ns), so the reset must last 78.1 ns. After ``rst_sys_n`` falls,
+the read pointer is 0 at once, and the sample side takes the reset within 8 ns and three sample periods (56.1 ns in
+narrow rate). The read side leaves reset no earlier than one ``clk_sys`` period after the release (26.0 ns), so that
+reset must last 30.1 ns. A rate switch already under way when ``rst_sys_n`` falls stops the sample clock for about 50
+ns, which raises that need to about 80.1 ns. Every other pipeline and handshake clears at once with its own domain's
+reset. The 210 ns of release 1.3 leaves 124 ns over the 86.1 ns needed to clear both pointers, and is kept.
 
 Every crossing is a listed scheme:
 
@@ -496,7 +484,7 @@ Every crossing is a listed scheme:
      - Scheme
    * - receive FIFO pointers
      - both
-     - Gray-coded pointers, through two stages into the write side and three into the read side
+     - Gray-coded pointers, through three stages into the other side
    * - receive FIFO words
      - sample to system
      - written before the pointer that covers them, read after it
@@ -516,10 +504,9 @@ Every crossing is a listed scheme:
      - both
      - two-stage synchronizer, asserted at an edge of the receiving clock
 
-Every crossing is bounded by a maximum delay of 8 ns, counted to the clock edge at the receiving register. A
-reset reaches the other domain's synchronizer through the asynchronous clear of a register of its own domain as
-well, which the timing analysis does not follow, so that path is not bounded. On the layout of release 1.4 it takes
-2.09 ns at the slow corner from ``rst_sys_n`` to ``u_fifo_wr_rst_sync``.
+Every crossing is bounded by a maximum delay of 8 ns, counted to the clock edge at the receiving register, and each
+reset port by 8 ns to every register that it reaches, its clear pins and the data pin of the other domain's
+synchronizer included.
 
 Timing budgets
 --------------

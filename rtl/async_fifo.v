@@ -19,13 +19,26 @@ module async_fifo (
     wire [4:0]   wr_binary_next;
     wire [4:0]   rd_binary_next;
     wire [4:0]   rd_gray_at_wr;
+    reg  [4:0]   rd_gray_stage3;
+    reg  [4:0]   wr_gray_stage3;
     wire [4:0]   wr_gray_at_rd;
     wire         push;
     wire         pop;
     wire [511:0] words;
 
+    // Each side takes the other side's reset at the second or third of its own edges after the other side
+    // has cleared its pointer, so each pointer passes a third stage: a pointer caught while it clears is
+    // never used before the side that reads it is in reset too. This is the read pointer's.
+    always @(posedge wr_clk or negedge wr_rst_n) begin
+        if (!wr_rst_n) begin
+            rd_gray_stage3 <= 5'd0;
+        end else begin
+            rd_gray_stage3 <= rd_gray_at_wr;
+        end
+    end
+
     // write pointer
-    assign full = wr_gray == {~rd_gray_at_wr[4:3], rd_gray_at_wr[2:0]};
+    assign full = wr_gray == {~rd_gray_stage3[4:3], rd_gray_stage3[2:0]};
     assign push = wr_en && !full;
     assign wr_binary_next = wr_binary + 5'd1;
 
@@ -62,10 +75,7 @@ module async_fifo (
         end
     endgenerate
 
-    // A third stage on the write pointer, so that a word written as rst_smp_n clears the writer between
-    // two edges can reach the read side only after the read side has taken that reset.
-    reg [4:0] wr_gray_stage3;
-
+    // write pointer's third stage
     always @(posedge rd_clk or negedge rd_rst_n) begin
         if (!rd_rst_n) begin
             wr_gray_stage3 <= 5'd0;

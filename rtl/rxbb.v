@@ -34,7 +34,6 @@ module rxbb #(
     wire         both_rst_n;
     wire         smp_cross_rst_n;
     wire         sys_cross_rst_n;
-    wire         fifo_wr_rst_n;
     wire [98:0]  registers;
     wire [98:0]  copy;
     wire         copied_write;
@@ -101,8 +100,9 @@ module rxbb #(
         .clk_out (system_clock)
     );
 
-    // Resets. The crossing logic of each side resets at once with its own port reset, and with the other
-    // port reset only at an edge of its own clock. The rate select resets only with both.
+    // Resets. The crossing logic of each side, the FIFO's side included, resets at once with its own port
+    // reset, and with the other port reset only at an edge of its own clock. The rate select resets only
+    // with both.
     assign both_rst_n = rst_smp_n || rst_sys_n;
 
     reset_sync u_smp_rst_sync (
@@ -148,16 +148,6 @@ module rxbb #(
         .other_rst_n (rst_smp_n),
         .scan_mode   (scan_mode),
         .rst_out_n   (sys_cross_rst_n)
-    );
-
-    // The FIFO's write side follows its read side into reset and out of it, so that the write pointer never
-    // returns to 0 while the read side still reads it through its synchronizer.
-    reset_cross_sync u_fifo_wr_rst_sync (
-        .clk         (sample_clock),
-        .rst_in_n    (1'b1),
-        .other_rst_n (sys_cross_rst_n),
-        .scan_mode   (scan_mode),
-        .rst_out_n   (fifo_wr_rst_n)
     );
 
     // system domain
@@ -231,7 +221,7 @@ module rxbb #(
     );
 
     // An estimate read that the system side has taken outlives a reset of the sample side, until its
-    // fourth word enters the output stage. The sample side's end of the handshake follows the FIFO's
+    // fourth word enters the output stage. The sample side's end of the handshake resets with the FIFO's
     // write side, so that its words always find the FIFO running.
     assign est_last_loaded = fifo_pop && fifo_rdata[31:28] == 4'd6 && fifo_rdata[19:18] == 2'd3;
 
@@ -244,7 +234,7 @@ module rxbb #(
         .last_loaded (est_last_loaded),
         .busy        (est_busy),
         .smp_clk     (sample_clock),
-        .smp_rst_n   (fifo_wr_rst_n),
+        .smp_rst_n   (smp_cross_rst_n),
         .est_req     (est_req),
         .est_addr    (est_addr),
         .est_done    (est_done)
@@ -253,7 +243,7 @@ module rxbb #(
     async_fifo u_rx_fifo (
         .scan_en  (scan_en),
         .wr_clk   (sample_clock),
-        .wr_rst_n (fifo_wr_rst_n),
+        .wr_rst_n (smp_cross_rst_n),
         .wr_en    (fifo_wr),
         .wr_data  (fifo_wdata),
         .full     (fifo_full),
