@@ -28,6 +28,35 @@ step() {
     grep -E "^(FAIL|ERROR|OPEN|SIGNOFF|figures)" "$out/$name.log" || true
 }
 
+# a long step that runs beside the others, judged at the end
+background=""
+step_beside() {
+    local name=$1
+    shift
+    echo "=== $name (beside the next steps): $*"
+    ( start=$SECONDS; "$@" > "$out/$name.log" 2>&1; echo "$? $((SECONDS - start))" > "$out/$name.status" ) &
+    background="$background $name:$!"
+}
+
+judge_beside() {
+    local entry name
+    for entry in $background; do
+        name=${entry%%:*}
+        wait "${entry##*:}"
+        read -r code seconds < "$out/$name.status" || code=1
+        if [ "$code" = 0 ]; then
+            passed=$((passed + 1))
+            echo "--- $name passed in $seconds s"
+        else
+            failed=$((failed + 1))
+            failures="$failures $name"
+            echo "--- $name FAILED in ${seconds:-?} s; last lines of $out/$name.log:"
+            tail -n 20 "$out/$name.log"
+        fi
+        grep -E "^(FAIL|ERROR|OPEN|SIGNOFF|figures)" "$out/$name.log" || true
+    done
+}
+
 # layouts, views and hand-off of both levels
 step slice-build make corr_slice-gds corr_slice-views corr_slice-layout-picture
 step top-build make rxbb-gds rxbb-views rxbb-handoff rxbb-clocks rxbb-picture
@@ -35,6 +64,11 @@ step top-build make rxbb-gds rxbb-views rxbb-handoff rxbb-clocks rxbb-picture
 # the sign-off command with the release bars, slice first since the top's levels check reads its run
 step slice-signoff signoff run signoff/corr_slice.toml --release -j 8
 step top-signoff signoff run signoff/rxbb.toml --release -j 8
+
+# The kit's extra DRC rules, which a release run leaves out over 10,000 cells, on each level's
+# layout in a run of their own, beside the checks below since the top's takes an hour or more
+step_beside slice-drc-extra signoff run signoff/corr_slice.toml --only drc -j 4 --out build/signoff_extra/corr_slice
+step_beside top-drc-extra signoff run signoff/rxbb.toml --only drc -j 4 --out build/signoff_extra/rxbb
 
 # the project's own checks
 step slice-floorplan make corr_slice-check-floorplan
@@ -74,6 +108,8 @@ if compgen -G "eco/*.patch" > /dev/null; then
 else
     echo "eco/ holds no patch: no ECO stage"
 fi
+
+judge_beside
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
