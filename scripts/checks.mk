@@ -98,3 +98,25 @@ reset-crossings: $(RESET_CROSSINGS_NETLIST) $(RXBB_VIEWS)/corr_slice_typ.lib scr
     scripts/gate_netlist.py doc/specification.rst
 	python3 scripts/reset_crossings.py --netlist $< $(addprefix --lib ,$(RESET_CROSSINGS_LIBS)) \
 	    --reasons doc/specification.rst
+
+# The slack of the 8 ns bounds from each reset port into the other domain's crossing-reset
+# synchronizer, in every mode at the slow and the fast corner, on a finished sign-off run of the top
+# with its own layout, parasitics and views. A report for the run record: the slack itself is
+# judged by sign-off.
+RESET_BOUNDS_RUN ?= build/signoff/rxbb
+RESET_BOUNDS_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+
+.PHONY: reset-bounds
+
+reset-bounds: scripts/reset_bounds.tcl
+	@for mode in full narrow shift; do for corner in $(RESET_BOUNDS_CORNERS); do \
+	    setup=$(RESET_BOUNDS_RUN)/timing/$$mode/$$corner/sta.tcl; \
+	    libs=$$(sed -n 's/^set ::so::libs \[list \(.*\)\]$$/\1/p' $$setup | tr -d '"'); \
+	    test -n "$$libs" || { echo "reset-bounds: no Liberty list in $$setup"; exit 1; }; \
+	    BOUNDS_LIBS="$$libs" BOUNDS_ODB=$(RESET_BOUNDS_RUN)/layout/final.odb \
+	        BOUNDS_SPEF=$(RESET_BOUNDS_RUN)/parasitics/$$corner.spef BOUNDS_SDC=constraints/rxbb_$$mode.sdc \
+	        BOUNDS_MODE=$$mode BOUNDS_CORNER=$$corner openroad -no_splash -no_init -exit scripts/reset_bounds.tcl \
+	        > $(RESET_BOUNDS_RUN)/reset_bounds_$${mode}_$${corner}.log 2>&1 \
+	        || { tail -n 5 $(RESET_BOUNDS_RUN)/reset_bounds_$${mode}_$${corner}.log; exit 1; }; \
+	    grep '^bound' $(RESET_BOUNDS_RUN)/reset_bounds_$${mode}_$${corner}.log; \
+	done; done
