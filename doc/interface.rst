@@ -391,8 +391,8 @@ counted in that sense.
        after the fall, and a command word accepted at or before that edge is decoded as usual. At that edge
        ``cmd_ready`` falls. A receive word that enters the output stage at or before that edge is offered and stays
        until it is taken, and no word enters it after that edge until the release. The receive FIFO is emptied, its
-       write side at once and its read side at that edge. The registers keep their
-       values, and the receiver takes a new copy of them before it can start. The tap memory and the sample buffer
+       read side at that edge and its write side at the second or third sample clock edge after the fall. The
+       registers keep their values, and the receiver takes a new copy of them before it can start. The tap memory and the sample buffer
        keep their contents, but the next estimate goes to tap memory buffer 0. The sample clock keeps its rate, and
        the word index restarts at 0.
    * - ``rst_sys_n`` alone

@@ -432,26 +432,35 @@ read handshake and ``cmd_ready``) resets with both. The outcome of each reset is
 
 Each side of the crossing logic takes its own domain's reset at once and the other domain's reset only at an edge of
 its own clock, through a ``reset_cross_sync`` whose two stages sample the other reset like data. The sample side
-(``u_smp_cross_rst_sync``) clears the receive FIFO's write side, the register copy's sample side and the estimate
-read's sample side. The system side (``u_sys_cross_rst_sync``) clears the FIFO's read side, the register copy's system
-side and ``cmd_ready``. A register is therefore never cleared between two edges of its clock by a reset that its domain
-does not share, so no neighbouring register or port can see it clear while it samples it. The FIFO's write side clears
-with the receiver that writes it, so it never stores a word that the receiver's reset has cut.
+(``u_smp_cross_rst_sync``) clears the register copy's sample side, and the system side (``u_sys_cross_rst_sync``) the
+FIFO's read side, the register copy's system side and ``cmd_ready``. A register is therefore never cleared between two
+edges of its clock by a reset that its domain does not share, so no neighbouring register or port can see it clear
+while it samples it.
 
-Each side clears its FIFO pointer at once with its own reset, while the other side may still be running. The other
-side takes the same reset at the second edge of its clock after it, or at the third where it comes less than 8 ns
-before the first, since each port reset reaches the other domain's synchronizer within 8 ns (a maximum delay from
-the reset ports that the timing checks in every mode at both corners). Each pointer therefore passes three stages
-into the other side, one more than the reset, so a pointer taken while it clears reaches the empty or full compare
-only after that side is in reset too. The order follows from clock edges and the 8 ns bound alone, and no path
-through an asynchronous clear has to be faster than another.
+The receive FIFO's write side and the estimate read's sample side take either reset only at a sample edge, through
+``u_fifo_wr_rst_sync``, which samples both reset ports like data and has no asynchronous clear. The write pointer and
+the word that it addresses therefore never change between two edges. The receiver that writes the FIFO is cleared at
+once by ``rst_smp_n``, and it can still write one cut word at the first sample edge after the fall, but only into the
+free word beyond the pointer, since neither the pointer nor the full flag changes before that edge. A write side
+cleared at once instead would move its word enables to word 0 while the receiver may still be writing, and could
+overwrite a word that the read side has yet to send.
+
+Each pointer passes three stages into the other side, one more than the other side's reset. A pointer that moves or
+clears at a sample edge after ``rst_smp_n`` falls, the cut word's included, is launched after the fall, and reaches
+the read side's compare at the fourth ``clk_sys`` edge after it at the earliest. The read side has taken the reset by
+the third, since the reset reaches its synchronizer within 8 ns. In the same way the read pointer, which ``rst_sys_n``
+clears at once, reaches the write side's compare only after the write side has taken that reset. The order therefore
+follows from clock edges and from the 8 ns bounds from each reset port to the synchronizers that sample it, which are
+maximum delays that the timing checks in every mode at both corners (``make reset-bounds`` reports their slack).
+No path through an asynchronous clear has to be faster than another.
 
 The estimate read's request is held by the system side until the read's fourth word enters the output stage (a
 four-phase handshake, which the acknowledge closes), and is cleared only by ``rst_sys_n``. The sample side of the
 handshake resets with the FIFO's write side, so its words always find the FIFO running. A read whose fourth word has
 not entered the output stage when the read side takes ``rst_smp_n`` is made again in full after the release.
 
-The rate select and the narrow-rate synchronizer reset only when both resets are low:
+The rate select and the narrow-rate synchronizer reset only when both resets are low, and the synchronizer of the
+FIFO's write side has no reset:
 
 .. list-table:: Reset crossings
    :header-rows: 1
@@ -463,16 +472,25 @@ The rate select and the narrow-rate synchronizer reset only when both resets are
      - ``rst_sys_n`` with ``rst_smp_n``
      - cleared only while both resets are low, so the sample domain is then in its own reset, and the rate mux
        samples the select through its own synchronizers
+   * - ``u_fifo_wr_rst_sync.*``
+     - none
+     - samples both reset ports, and is unknown after power-up until two edges of the sample clock, which runs during
+       every reset
+   * - ``u_rx_fifo`` write side, ``u_est_transfer`` sample side
+     - ``u_fifo_wr_rst_sync``
+     - cleared at a sample edge by either reset, so that the word enables never change between two edges
 
-The minimum reset length follows from the longest sequence that a reset of one domain sets off. After ``rst_smp_n``
-falls, the write pointer is 0 at once. The reset reaches the system side's synchronizer within 8 ns, which takes it
-at the third edge of ``clk_sys`` at the latest, so the read pointer is 0 by 86.1 ns. The write side leaves reset no
-earlier than one sample period after the release (8.0 ns), so the reset must last 78.1 ns. After ``rst_sys_n`` falls,
-the read pointer is 0 at once, and the sample side takes the reset within 8 ns and three sample periods (56.1 ns in
-narrow rate). The read side leaves reset no earlier than one ``clk_sys`` period after the release (26.0 ns), so that
-reset must last 30.1 ns. A rate switch already under way when ``rst_sys_n`` falls stops the sample clock for about 50
-ns, which raises that need to about 80.1 ns. Every other pipeline and handshake clears at once with its own domain's
-reset. The 210 ns of release 1.3 leaves 124 ns over the 86.1 ns needed to clear both pointers, and is kept.
+The minimum reset length follows from the longest sequence that a reset of one domain sets off. A port reset reaches
+each synchronizer that samples it within 8 ns, which takes it at the second edge of its clock after that, or at the
+third where the reset came less than 8 ns before the first. After ``rst_smp_n`` falls, the read side takes it by 60.1
+ns (8 ns and two ``clk_sys`` periods) and the write side by 40.1 ns (8 ns and two periods of ``clk_fs2``), and each
+pointer is 0 a few nanoseconds later, once the clear has crossed its reset tree (about 5 ns on the layout). The write
+side leaves reset no earlier than one sample period after the release (8.0 ns), so the reset must last about 57 ns
+for the read pointer to be 0 first. After ``rst_sys_n`` falls, the read pointer is 0 at once and the write side takes
+the reset by 40.1 ns. The read side leaves reset no earlier than one ``clk_sys`` period after the release (26.0 ns), so
+that reset must last about 19 ns. A rate switch already under way when a reset falls stops the sample clock for about
+50 ns, which delays the write side by as much and raises the need to about 69 ns. Every other pipeline and handshake
+clears at once with its own domain's reset. The 210 ns of release 1.3 leaves about 140 ns over that, and is kept.
 
 Every crossing is a listed scheme:
 
@@ -505,8 +523,12 @@ Every crossing is a listed scheme:
      - two-stage synchronizer, asserted at an edge of the receiving clock
 
 Every crossing is bounded by a maximum delay of 8 ns, counted to the clock edge at the receiving register, and each
-reset port by 8 ns to every register that it reaches, its clear pins and the data pin of the other domain's
-synchronizer included.
+reset port by 8 ns to the clear pins of its own domain's synchronizers and to the data pins of the synchronizers that
+sample it. The timing stops at a synchronizer's clear pin, so a reset's path on from there through the clear of the
+synchronizer and its reset tree is not bounded as a whole. Nothing in the order above relies on that path. The paths
+from a cross-reset synchronizer's clock pin through the clears of the register copy to the receiver's data registers
+are longer than a sample period at the slow corner (R20-2 in the design review), and reach only registers of a receiver
+that the same edge stops.
 
 Timing budgets
 --------------
@@ -629,9 +651,10 @@ share per step. The block's bound is 115 mW and the slice's 20 mW, both goals of
 RTL freeze
 ----------
 
-The RTL is frozen as of commit 8562c85, the last change to ``rtl/`` for release 1.2 (the reset of the delay
-line's write position, from the review of the change), and release 1.3 keeps it. The power changes ended with d284b70.
-Release 1.1 was frozen as of 1a0cc3e. The frozen outlines of release 1.3 are the slice die of 952.56 x 635.04 um and
-the top die of 4,186.56 x 1,081.08 um, which the floorplans take as given. Releases 1.0 to 1.2 had the slice die of
-912.87 x 608.58 um and the top die of 4,186.56 x 1,054.62 um. A later change to the RTL needs a reason from a report,
+Release 2.0 lifts the freeze of release 1.2, which releases 1.3 and 1.4 kept, for the reset faults R14-1 to R14-19
+of the design review, whose fixes release 1.4 carried as a patch on the routed top, and for R14-13, which needed a
+change to the reset scheme itself. The RTL of release 2.0 is frozen as of the commit that the README names for it.
+Release 1.1 was frozen as of 1a0cc3e and release 1.2 as of 8562c85. The frozen outlines of release 1.3, which release
+2.0 keeps with every pin, are the slice die of 952.56 x 635.04 um and the top die of 4,186.56 x 1,081.08 um. Releases
+1.0 to 1.2 had the slice die of 912.87 x 608.58 um and the top die of 4,186.56 x 1,054.62 um. A later change to the RTL needs a reason from a report,
 a review or a failing test.

@@ -26,9 +26,9 @@ module async_fifo (
     wire         pop;
     wire [511:0] words;
 
-    // Each side takes the other side's reset at the second or third of its own edges after the other side
-    // has cleared its pointer, so each pointer passes a third stage: a pointer caught while it clears is
-    // never used before the side that reads it is in reset too. This is the read pointer's.
+    // A side may move or clear its pointer up to two edges of the other side's clock before that side takes
+    // the same reset, so each pointer passes a third stage and reaches the other side's compare only after
+    // that side is in reset too. This is the read pointer's.
     always @(posedge wr_clk or negedge wr_rst_n) begin
         if (!wr_rst_n) begin
             rd_gray_stage3 <= 5'd0;

@@ -34,6 +34,8 @@ module rxbb #(
     wire         both_rst_n;
     wire         smp_cross_rst_n;
     wire         sys_cross_rst_n;
+    wire         either_rst_n;
+    wire         fifo_wr_rst_n;
     wire [98:0]  registers;
     wire [98:0]  copy;
     wire         copied_write;
@@ -100,9 +102,8 @@ module rxbb #(
         .clk_out (system_clock)
     );
 
-    // Resets. The crossing logic of each side, the FIFO's side included, resets at once with its own port
-    // reset, and with the other port reset only at an edge of its own clock. The rate select resets only
-    // with both.
+    // Resets. The crossing logic of each side resets at once with its own port reset, and with the other
+    // port reset only at an edge of its own clock. The rate select resets only with both.
     assign both_rst_n = rst_smp_n || rst_sys_n;
 
     reset_sync u_smp_rst_sync (
@@ -148,6 +149,18 @@ module rxbb #(
         .other_rst_n (rst_smp_n),
         .scan_mode   (scan_mode),
         .rst_out_n   (sys_cross_rst_n)
+    );
+
+    // The FIFO's write side takes either reset only at a sample edge, so that its pointer and the word it
+    // addresses never change between two edges while the receiver, cleared at once, may still be writing.
+    assign either_rst_n = rst_smp_n && rst_sys_n;
+
+    reset_cross_sync u_fifo_wr_rst_sync (
+        .clk         (sample_clock),
+        .rst_in_n    (1'b1),
+        .other_rst_n (either_rst_n),
+        .scan_mode   (scan_mode),
+        .rst_out_n   (fifo_wr_rst_n)
     );
 
     // system domain
@@ -234,7 +247,7 @@ module rxbb #(
         .last_loaded (est_last_loaded),
         .busy        (est_busy),
         .smp_clk     (sample_clock),
-        .smp_rst_n   (smp_cross_rst_n),
+        .smp_rst_n   (fifo_wr_rst_n),
         .est_req     (est_req),
         .est_addr    (est_addr),
         .est_done    (est_done)
@@ -243,7 +256,7 @@ module rxbb #(
     async_fifo u_rx_fifo (
         .scan_en  (scan_en),
         .wr_clk   (sample_clock),
-        .wr_rst_n (smp_cross_rst_n),
+        .wr_rst_n (fifo_wr_rst_n),
         .wr_en    (fifo_wr),
         .wr_data  (fifo_wdata),
         .full     (fifo_full),
