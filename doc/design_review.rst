@@ -466,3 +466,71 @@ select, the first access after each reset, scan mode, power-up in four-state sim
 netlist, the FIFO's throughput and flags with the third stage, and the 210 ns minimum. Not checked by the reviews:
 simulation with annotated gate delays, synchronizer metastability, sweeps at narrow rate, and the reference model
 against the 1.4 rules.
+
+Release 2.0 review
+------------------
+
+Release 2.0 merges release 1.4's reset scheme into the RTL and changes it where R14-5 and R14-13 left the FIFO's
+reset order to the speed of a reset across the die. The change was reviewed by a reviewer who took no part in it,
+working cases through the RTL, in RTL simulations with delays added to the reset paths, and in timing runs of the
+routed top with the clear arcs followed. R20-1 was found on the first version of the change, in which the FIFO's
+write side cleared at once with ``rst_smp_n``, and the scheme was then changed to the one the specification gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - R20-1
+     - With the FIFO's write side cleared at once by ``rst_smp_n``, a fall shortly before the sample edge of a
+       receive or estimate write moves the word enables to word 0 while the receiver's clear, through another reset
+       tree, has not yet cut the write. The word overwrites one that the read side still sends: with the receiver's
+       clear 0.6 to 1.0 ns late, the MAC got ``DETECT`` and then ``SFD`` with the ``ESTIMATE`` between them lost, and
+       with a full FIFO an estimate lane waiting for room overwrote the oldest word.
+     - serious
+     - The write side and the estimate read's sample side take either reset at a sample edge through
+       ``u_fifo_wr_rst_sync``, which samples both reset ports, so the pointer and the word enables change only at
+       edges and a cut word can only go beyond the pointer, where the third pointer stage keeps it from the read side
+       until that side is in reset.
+     - The reviewer's RTL with 0.1 to 1.5 ns between the clears, swept over the sample period. The locked bench
+       passes with and without the fault at zero delay (R20-4).
+   * - R20-2
+     - From the clock pin of ``u_smp_cross_rst_sync.stage2``, through the register copy's clears (a 3.4 ns reset
+       tree), the bits that ``rst_sys_n`` changes reach data registers of the receiver that it does not reset. At
+       full rate and the slow corner 189 endpoints miss a sample period by up to 1.84 ns with the clear arcs followed
+       (release 1.4: 118 endpoints, 1.27 ns).
+     - minor
+     - None. Every such endpoint is a data register of a receiver that ``RX_EN``, cleared at the same edge, stops,
+       and the block's next use of it starts from the receiver's idle state. The specification says that this path
+       is not bounded.
+     - The reviewer's timing run with clear arcs followed. No project check holds it.
+   * - R20-3
+     - The rate mux's narrow-rate enable is cleared asynchronously by the joint reset at any phase of ``clk_fs2``.
+       In narrow rate, its fall can come inside the setup and hold window of the ``sg13g2_lgcp_1`` latch and cut a
+       pulse of the sample clock short. An internal overlap of up to 0.9 ns of two resets that do not overlap at the
+       ports can do the same.
+     - minor
+     - None in this release. The pulse can come only while the sample domain is in its own reset, which a short
+       clock pulse cannot disturb, and the rate mux's own stages run on the ADC clocks. The switching simulation does
+       not sweep a joint reset.
+     - Shown from the edge sequence, timing and Liberty; not simulated.
+   * - R20-4
+     - The locked bench counts the reset edges from the port with no path delay. With 4.0 ns on each reset's path
+       into the other domain's synchronizer, ``reset_phase_smp`` and ``reset_min`` fail, and with 7.9 ns five reset
+       cases fail, each on an edge count that the interface manual's 8 ns window allows. The bench can therefore check
+       the scheme only at zero delay, which is why R20-1 passed it.
+     - minor
+     - None in the project: the bench is locked. The delay cases stay with the review.
+     - The reviewer's runs with 4 and 7.9 ns.
+   * - R20-5
+     - The minimum-reset derivation counted one clock period more than its own edge rule (86.1 ns where the third
+       ``clk_sys`` edge comes by 60.1 ns) and took the pointers as cleared at once, while they clear about 5 ns after
+       their synchronizer's edge.
+     - minor
+     - The derivation is made again for the changed scheme with the edge rule and the reset trees (about 69 ns,
+       with 210 ns kept).
+     - Reading of the specification.
