@@ -27,6 +27,13 @@ def is_register(instance):
     return instance.cell.sequential or instance.cell.macro
 
 
+def is_buffer(instance):
+    outputs = instance.cell.outputs()
+    inputs = instance.cell.inputs()
+    return (len(inputs) == 1 and len(outputs) == 1 and outputs[0].function is not None
+            and outputs[0].function.text.strip() == inputs[0].name)
+
+
 def mismatches(reference, reference_values, netlist, values):
     registers = netlist.registers()
     compared = 0
@@ -67,9 +74,11 @@ class Eco:
         self.old_registers = old.registers()
         self.new_registers = new.registers()
         self.layout_registers = layout.registers()
+        # Signals are reused from the routed netlist by their values, since its gate names need
+        # not be those of the old netlist (a start that is itself an ECO has cells of two syntheses).
         self.by_value = {}
-        for net, value in self.old_values.values.items():
-            if net in old.drivers or old.ports.get(net) == "input":
+        for net, value in self.layout_values.values.items():
+            if net in layout.drivers or layout.ports.get(net) == "input":
                 self.by_value.setdefault(value, []).append(net)
         self.layout_nets = set(layout.drivers) | set(layout.loads) | set(layout.ports)
 
@@ -80,7 +89,7 @@ class Eco:
         self.copies = {}
         self.clocks = {}
         self.reused = set()
-        self.rejected = set()
+        self.removals = []
         self.count = 0
 
     # changed pins
@@ -132,19 +141,14 @@ class Eco:
             if there is not None and self.layout_values(there) == value:
                 return ("driver", found.name, pin)
         candidates = []
-        for old_net in self.by_value.get(value, []):
-            if self.old.ports.get(old_net) == "input":
-                if old_net in self.layout.ports:
-                    candidates.append((0, old_net, ("port", old_net)))
+        for layout_net in self.by_value.get(value, []):
+            if self.layout.ports.get(layout_net) == "input":
+                candidates.append((0, layout_net, ("port", layout_net)))
                 continue
-            instance, pin = self.old.drivers[old_net]
-            found = self.layout.instances.get(instance.name)
-            if found is None or pin not in found.pins:
+            instance, pin = self.layout.drivers[layout_net]
+            if instance.name in self.removals:
                 continue
-            if self.layout_values(found.pins[pin]) != value:
-                self.rejected.add(f"{instance.name}/{pin}")
-                continue
-            rank = 1 if instance.cell.sequential else 2 if instance.cell.macro else 3
+            rank = 1 if instance.cell.sequential else 2 if instance.cell.macro else 4 if is_buffer(instance) else 3
             candidates.append((rank, instance.name, ("driver", instance.name, pin)))
         if not candidates:
             return None
@@ -235,6 +239,13 @@ class Eco:
         raise NetlistError(f"no existing register shares the clock of {instance.name}/{pin}")
 
     def build(self):
+        for key in self.removed:
+            found = self.layout_registers.get(key)
+            if found is None:
+                continue
+            if found.cell.macro:
+                raise NetlistError(f"the new netlist drops the macro {found.name}, which these edits can't remove")
+            self.removals.append(found.name)
         registers = [self.new_registers[key] for key in self.added]
         for instance in registers:
             self.cells.append((instance.name, instance.cell.name))
@@ -270,6 +281,12 @@ class Eco:
     def check(self):
         layout = self.layout
         before = mismatches(self.old, self.old_values, layout, self.layout_values)
+        # a removed register's outputs read as fresh inputs, so that any reader left on them differs
+        for name in self.removals:
+            removed = layout.instances.pop(name)
+            for pin in removed.cell.outputs():
+                if pin.name in removed.pins:
+                    layout.ports[removed.pins[pin.name]] = "input"
         for cell, master in self.cells:
             if cell in layout.instances:
                 raise NetlistError(f"new cell {cell} already exists")
@@ -307,6 +324,8 @@ class Eco:
         for instance, pin, reference in self.connections:
             words = " ".join(tcl_word(word) for word in reference)
             stream.write(f"eco_connect {tcl_word(instance)} {tcl_word(pin)} {{{words}}}\n")
+        for name in self.removals:
+            stream.write(f"eco_remove {tcl_word(name)}\n")
 
     def report(self, stream, paths, seconds, before, after):
         write = stream.write
@@ -329,9 +348,10 @@ class Eco:
             where = "a neighbour" if near else "no neighbour"
             write(f"  {key} ({instance.cell.name}), clock leaf of {clock} ({where})\n")
 
-        write(f"\nOld registers absent from the new netlist: {len(self.removed) or 'none'}\n")
+        write(f"\nOld registers absent from the new netlist, to be removed: {len(self.removed) or 'none'}\n")
         for key in self.removed:
-            write(f"  {key}\n")
+            found = self.layout_registers.get(key)
+            write(f"  {key}" + ("" if found else ", not in the routed netlist") + "\n")
 
         added = [(cell, master) for cell, master in self.cells if cell.startswith("eco_")]
         write(f"\nCells to be added: {len(self.cells)} "
@@ -346,8 +366,6 @@ class Eco:
         write(f"\nExisting drivers and ports used: {len(self.reused)}\n")
         for reference in sorted(self.reused):
             write(f"  {' '.join(reference)}\n")
-        if self.rejected:
-            write(f"Routed drivers passed over because their function differs: {len(self.rejected)}\n")
 
         write(f"\nCheck by random simulation ({WIDTH} patterns) of the routed netlist, where a difference found before\n"
               "the edits is not counted after them\n")
