@@ -1,15 +1,28 @@
 RXBB_ECO_BUILD := build/rxbb_eco
 RXBB_ECO_SOURCE := $(RXBB_ECO_BUILD)/source
-# the change, as patches on rtl/, tb/ and design.json; the stage runs only when eco/ holds one
-RXBB_ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# a file that is written only when its text changes, for a list or setting that a target follows
+rxbb_eco_record = $(shell mkdir -p $(RXBB_ECO_BUILD) && echo '$(2)' | cmp -s - $(1) || echo '$(2)' > $(1))
 
-# the frozen sources with the ECO's patches applied, and a design file that points at the copy
-$(RXBB_ECO_SOURCE)/design.json: $(RXBB_ECO_PATCHES) $(RXBB_RTL) $(RXBB_DESIGN) $(wildcard tb/*.sv)
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	cp -r rtl tb $(RXBB_DESIGN) $(@D)/
-	$(foreach patch,$(RXBB_ECO_PATCHES),patch -s -d $(@D) -p1 < $(patch) &&) true
-	sed -i -e 's#"rtl/#"$(@D)/rtl/#g' -e 's#"tb/#"$(@D)/tb/#g' $@
+# The change, as patches on rtl/, tb/ and design.json; the stage runs only when eco/ holds one.
+# Taking a patch away rebuilds the copy too.
+RXBB_ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+RXBB_ECO_LIST := $(RXBB_ECO_BUILD)/patches.txt
+$(call rxbb_eco_record,$(RXBB_ECO_LIST),$(RXBB_ECO_PATCHES))
+
+# The frozen sources with the ECO's patches applied, and a design file that points at the copy.
+# The slice is a placed block at the top, so a patch that changes its sources is refused. The
+# copy is made aside and moved in whole, so that a failed step leaves no design file behind.
+$(RXBB_ECO_SOURCE)/design.json: $(RXBB_ECO_PATCHES) $(RXBB_ECO_LIST) $(RXBB_RTL) $(RXBB_DESIGN) $(wildcard tb/*.sv)
+	@test -n "$(RXBB_ECO_PATCHES)" || { echo "eco/ holds no patch"; exit 1; }
+	rm -rf $(@D) $(@D).part
+	mkdir -p $(@D).part
+	cp -r rtl tb $(RXBB_DESIGN) $(@D).part/
+	$(foreach patch,$(RXBB_ECO_PATCHES),patch -s -d $(@D).part -p1 < $(patch) &&) true
+	@for file in $(filter rtl/corr_%.v,$(RXBB_RTL)); do \
+	    cmp -s $$file $(@D).part/$$file || { echo "the patches change $$file, which is inside the placed slice"; exit 1; }; \
+	done
+	sed -i -e 's#"rtl/#"$(@D)/rtl/#g' -e 's#"tb/#"$(@D)/tb/#g' $(@D).part/design.json
+	mv $(@D).part $(@D)
 
 RXBB_ECO_RTL = $(filter-out $(RXBB_ECO_SOURCE)/rtl/corr_%.v,$(shell python3 -c \
     'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(RXBB_ECO_SOURCE)/design.json))
@@ -41,14 +54,24 @@ $(RXBB_ECO_BUILD)/edits.tcl: $(RXBB_BUILD)/synth.v $(RXBB_ECO_BUILD)/synth.v $(R
 # the fan-out limit of the SDC, which the clock tree's leaves keep too
 RXBB_ECO_LAYOUT := $(RXBB_LAYOUT) $(RXBB_CORNERS) ANTENNA_CELL=sg13g2_antennanp ANTENNA_MARGIN=10 MAX_FANOUT=8 HOLD_MARGIN=0.1
 
-# edit, placement of the new cells and global routing of the nets that they change
-$(RXBB_ECO_BUILD)/1_edit.odb: $(RXBB_ECO_START) $(RXBB_ECO_BUILD)/edits.tcl flow/rxbb_eco_edit.tcl flow/open_corners.tcl \
-    flow/open_design.tcl
-	$(RXBB_ECO_LAYOUT) ECO_EDITS=$(RXBB_ECO_BUILD)/edits.tcl STAGE_IN=$< STAGE_OUT=$(basename $@) \
+# New flops join the chains on scan_en, past the flow's lockup latches. A new gate is made from a
+# free spare cell within SPARE_REACH um when that is above 0, which make can set for one change
+# (make rxbb-eco-gds SPARE_REACH=100).
+SPARE_REACH ?= 0
+RXBB_ECO_SPARES := $(RXBB_ECO_BUILD)/spares.txt
+$(call rxbb_eco_record,$(RXBB_ECO_SPARES),$(SPARE_REACH))
+RXBB_ECO_EDIT := SCAN_ENABLE=scan_en LOCKUP_CELLS='scan_lockup_*' SPARE_PREFIX=spare_ SPARE_REACH=$(SPARE_REACH) \
+    ECO_REMOVED=$(RXBB_ECO_BUILD)/removed.txt
+
+# edit, placement of the new cells and global routing of the nets that they change; the cells
+# that it removes go to removed.txt, ready for the sign-off's [frozen] except
+$(RXBB_ECO_BUILD)/1_edit.odb: $(RXBB_ECO_START) $(RXBB_ECO_BUILD)/edits.tcl $(RXBB_ECO_SPARES) flow/rxbb_eco_edit.tcl \
+    flow/open_corners.tcl flow/open_design.tcl
+	$(RXBB_ECO_LAYOUT) $(RXBB_ECO_EDIT) ECO_EDITS=$(RXBB_ECO_BUILD)/edits.tcl STAGE_IN=$< STAGE_OUT=$(basename $@) \
 	    $(call pnr,flow/rxbb_eco_edit.tcl) $(call rxbb_log,$(basename $@).log)
 
 $(RXBB_ECO_BUILD)/2_route.odb: $(RXBB_ECO_BUILD)/1_edit.odb flow/rxbb_eco_route.tcl flow/open_corners.tcl flow/open_design.tcl
-	$(RXBB_ECO_LAYOUT) ROUTE_THREADS=8 STAGE_IN=$< STAGE_OUT=$(basename $@) \
+	$(RXBB_ECO_LAYOUT) ROUTE_THREADS=4 STAGE_IN=$< STAGE_OUT=$(basename $@) \
 	    $(call pnr,flow/rxbb_eco_route.tcl) $(call rxbb_log,$(basename $@).log)
 
 $(RXBB_ECO_BUILD)/final.odb: $(RXBB_ECO_BUILD)/2_route.odb flow/rxbb_finish.tcl flow/open_corners.tcl flow/open_design.tcl

@@ -10,8 +10,16 @@ set ::touched_nets {}
 # legalization, and only the nets that the ECO joins or leaves are buffered or routed again.
 remove_fillers
 set start_status {}
+
+# the start's own dont-touch marks (spare cells among them), put back after the repair below
+set untouchable_cells {}
 foreach inst [$block getInsts] {
     dict set start_status [$inst getName] [$inst getPlacementStatus]
+    if {[$inst isDoNotTouch]} { dict set untouchable_cells [$inst getName] 1 }
+}
+set untouchable_nets {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} { dict set untouchable_nets [$net getName] 1 }
 }
 
 global_route -start_incremental
@@ -46,9 +54,17 @@ proc eco_connect {inst_name pin_name ref} {
     lappend ::connections [list $iterm $ref]
 }
 
+proc eco_remove {name} {
+    set inst [[ord::get_db_block] findInst [db_name $name]]
+    if {$inst eq "NULL"} { error "ECO removal of $name: no such cell" }
+    lappend ::removals $inst
+}
+
 set ::connections {}
+set ::removals {}
 source $::env(ECO_EDITS)
-puts "ECO: [llength $::eco_cells] cells, [llength $::eco_nets] nets, [llength $::connections] pins to join"
+puts "ECO: [llength $::eco_cells] cells, [llength $::eco_nets] nets, [llength $::connections] pins to join,\
+    [llength $::removals] registers to remove"
 
 # the net that a reference names, before any buffer
 proc reference_net {ref} {
@@ -121,48 +137,122 @@ proc distance_to_net {net x y} {
     return 1e12
 }
 
-# new cells first go to the middle of the start cells that they join, then of each other
-set ::position {}
-foreach inst $::eco_cells { dict set ::position [$inst getName] {} }
-for {set round 0} {$round < 4} {incr round} {
-    set points {}
-    foreach connection $::connections {
-        lassign $connection iterm ref
-        set name [[$iterm getInst] getName]
-        if {![dict exists $::position $name] || [lindex $ref 0] eq "port"} continue
-        if {[lindex $ref 0] eq "net"} {
-            foreach other $::connections {
-                lassign $other other_iterm other_ref
-                if {$other_ref ne $ref || $other_iterm eq $iterm} continue
-                set other_name [[$other_iterm getInst] getName]
-                if {[dict exists $::position $other_name]} {
-                    set point [dict get $::position $other_name]
-                } else {
-                    set point [[$other_iterm getInst] getLocation]
+# new cells go to the middle of the placed cells that they join, then of each other
+proc estimate_positions {} {
+    set ::position {}
+    foreach inst $::eco_cells { dict set ::position [$inst getName] {} }
+    for {set round 0} {$round < 4} {incr round} {
+        set points {}
+        foreach connection $::connections {
+            lassign $connection iterm ref
+            set name [[$iterm getInst] getName]
+            if {![dict exists $::position $name] || [lindex $ref 0] eq "port"} continue
+            if {[lindex $ref 0] eq "net"} {
+                foreach other $::connections {
+                    lassign $other other_iterm other_ref
+                    if {$other_ref ne $ref || $other_iterm eq $iterm} continue
+                    set other_name [[$other_iterm getInst] getName]
+                    if {[dict exists $::position $other_name]} {
+                        set point [dict get $::position $other_name]
+                    } else {
+                        set point [[$other_iterm getInst] getLocation]
+                    }
+                    if {$point ne ""} { dict lappend points $name $point }
                 }
-                if {$point ne ""} { dict lappend points $name $point }
+                continue
             }
-            continue
-        }
-        set net [reference_net $ref]
-        foreach other [$net getITerms] {
-            if {[$other isOutputSignal] || [lindex $ref 0] eq "clock"} {
-                set other_name [[$other getInst] getName]
-                if {![dict exists $::position $other_name]} { dict lappend points $name [[$other getInst] getLocation] }
+            set net [reference_net $ref]
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal] || [lindex $ref 0] eq "clock"} {
+                    set other_name [[$other getInst] getName]
+                    if {![dict exists $::position $other_name]} { dict lappend points $name [[$other getInst] getLocation] }
+                }
             }
         }
-    }
-    dict for {name list} $points {
-        set sum_x 0
-        set sum_y 0
-        foreach point $list {
-            lassign $point x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
+        dict for {name list} $points {
+            set sum_x 0
+            set sum_y 0
+            foreach point $list {
+                lassign $point x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            dict set ::position $name [list [expr {round($sum_x / [llength $list])}] [expr {round($sum_y / [llength $list])}]]
         }
-        dict set ::position $name [list [expr {round($sum_x / [llength $list])}] [expr {round($sum_y / [llength $list])}]]
     }
 }
+estimate_positions
+
+# With SPARE_REACH above 0, a new gate is made from a free spare cell of the same function (any
+# drive strength) within that many microns of its place, nearest first, so that a change small
+# enough can stay in the metal layers. A spare is free while its outputs drive nothing.
+set ::spare_ties {}
+set spares_used {}
+if {$::env(SPARE_REACH) > 0} {
+    proc cell_family {master} { regsub {_[0-9]+$} [$master getName] {} }
+    set spares {}
+    foreach inst [$block getInsts] {
+        if {![string match $::env(SPARE_PREFIX)* [$inst getName]] || [[$inst getMaster] isBlock]} continue
+        set free 1
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                set free 0
+            }
+        }
+        if {$free} { dict lappend spares [cell_family [$inst getMaster]] $inst }
+    }
+    set reach [expr {$::env(SPARE_REACH) * [$block getDbUnitsPerMicron]}]
+    foreach inst $::eco_cells {
+        set family [cell_family [$inst getMaster]]
+        if {[[$inst getMaster] isSequential] || ![dict exists $spares $family]} continue
+        set pins {}
+        foreach connection $::connections {
+            set iterm [lindex $connection 0]
+            if {[$iterm getInst] eq $inst} { lappend pins [[$iterm getMTerm] getName] }
+        }
+        lassign [dict get $::position [$inst getName]] x y
+        set spare NULL
+        set nearest $reach
+        foreach candidate [dict get $spares $family] {
+            set fits 1
+            foreach pin $pins {
+                if {[$candidate findITerm $pin] eq "NULL"} { set fits 0 }
+            }
+            if {!$fits} continue
+            lassign [$candidate getLocation] sx sy
+            set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+            if {$distance <= $nearest} {
+                set nearest $distance
+                set spare $candidate
+            }
+        }
+        if {$spare eq "NULL"} continue
+        dict set spares $family [lsearch -all -inline -not -exact [dict get $spares $family] $spare]
+        $spare setDoNotTouch 0
+        dict unset untouchable_cells [$spare getName]
+        set remapped {}
+        foreach connection $::connections {
+            lassign $connection iterm ref
+            if {[$iterm getInst] eq $inst} {
+                set iterm [$spare findITerm [[$iterm getMTerm] getName]]
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend ::spare_ties [[$iterm getNet] getName]
+                    [$iterm getNet] setDoNotTouch 0
+                }
+            }
+            lappend remapped [list $iterm $ref]
+        }
+        set ::connections $remapped
+        lappend spares_used "[$spare getName] for [$inst getName]"
+        set ::eco_cells [lsearch -all -inline -not -exact $::eco_cells $inst]
+        odb::dbInst_destroy $inst
+    }
+    puts "ECO: [llength $spares_used] new gates made from spare cells within $::env(SPARE_REACH) um"
+    foreach line $spares_used { puts "ECO: $line" }
+    estimate_positions
+}
+
 foreach inst $::eco_cells {
     set point [dict get $::position [$inst getName]]
     if {$point eq ""} { error "ECO cell [$inst getName] joins no placed cell" }
@@ -237,9 +327,62 @@ foreach connection $::connections {
     puts "ECO: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] joins [$target getName]"
 }
 
+# Registers that the new netlist drops are taken out before the sweep below, so that their input
+# cones can go with them. Their scan chain runs past them: what read one from the chain (a scan
+# input, a lockup latch, a slice's chain input, or a buffer or hold delay that leads only to
+# those) takes its scan input instead.
+proc chained {iterm} {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "SCD" || [[$inst getMaster] isBlock]} { return 1 }
+    if {[string match $::env(LOCKUP_CELLS) [$inst getName]]} { return 1 }
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} { return 0 }
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal]} continue
+        set net [$output getNet]
+        if {$net eq "NULL"} { return 0 }
+        foreach load [$net getITerms] {
+            if {$load ne $output && ![chained $load]} { return 0 }
+        }
+    }
+    return 1
+}
+
+set dropped {}
+set removed {}
+foreach inst $::removals {
+    set name [$inst getName]
+    set chain NULL
+    set scan_in [$inst findITerm SCD]
+    if {$scan_in ne "NULL"} { set chain [$scan_in getNet] }
+    foreach output [$inst getITerms] {
+        set net [$output getNet]
+        if {![$output isOutputSignal] || $net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $output || ![chained $iterm]} continue
+            if {$chain eq "NULL"} { error "[[$iterm getInst] getName] reads the removed register $name, which is in no chain" }
+            $iterm disconnect
+            $iterm connect $chain
+            puts "ECO: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] takes the chain past $name"
+        }
+        foreach bterm [$net getBTerms] {
+            if {$chain eq "NULL"} { error "port [$bterm getName] reads the removed register $name, which is in no chain" }
+            $bterm connect $chain
+        }
+        lappend dropped [list $name [$net getName]]
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend ::touched_nets [$net getName] }
+    }
+    puts "ECO: $name removed"
+    lappend removed $name
+    odb::dbInst_destroy $inst
+}
+
 # New flops take their scan twin and join the chain of a scan flop on their clock leaf, just ahead
-# of it, so that the chain stays in one clock tree. The rate mux and the reset synchronizers stay
-# out of the chains, as in the flow.
+# of it, so that the chain stays in one clock tree. Flops that the flow keeps out of the chains
+# (NONSCAN) stay out here too.
 proc kept_out {name} {
     foreach pattern $::env(NONSCAN) {
         if {[string match $pattern $name]} { return 1 }
@@ -247,7 +390,7 @@ proc kept_out {name} {
     return 0
 }
 
-set scan_enable [[$block findBTerm scan_en] getNet]
+set scan_enable [[$block findBTerm $::env(SCAN_ENABLE)] getNet]
 set scan_cells {}
 foreach inst $::eco_cells {
     set master [[$inst getMaster] getName]
@@ -308,14 +451,13 @@ foreach inst $::eco_cells {
     puts "ECO: $name joins the chain ahead of [$next getName]"
 }
 
-# Cells left driving nothing are removed, and so on back through their inputs. Registers, macros
-# and ports are never removed.
-set removed {}
+# Cells left driving nothing are removed, and so on back through their inputs. Registers, macros,
+# ports, spare cells, the ties of spares taken above and cells kept untouchable are never removed.
 set queue [lsort -unique $::touched_nets]
 while {[llength $queue]} {
     set queue [lassign $queue name]
     set net [$block findNet $name]
-    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    if {$net eq "NULL" || [llength [$net getBTerms]] || $name in $::spare_ties} continue
     set loads 0
     set driver NULL
     foreach iterm [$net getITerms] {
@@ -324,7 +466,8 @@ while {[llength $queue]} {
     if {$loads} continue
     if {$driver ne "NULL"} {
         set master [$driver getMaster]
-        if {[$master isBlock] || [$master isSequential]} continue
+        if {[$master isBlock] || [$master isSequential] || [$driver isDoNotTouch]} continue
+        if {[string match $::env(SPARE_PREFIX)* [$driver getName]]} continue
         foreach iterm [$driver getITerms] {
             if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend queue [[$iterm getNet] getName] }
         }
@@ -333,7 +476,27 @@ while {[llength $queue]} {
     }
     odb::dbNet_destroy $net
 }
-puts "ECO: removed [llength $removed] cells that drive nothing: $removed"
+puts "ECO: removed [llength $removed] cells: $removed"
+
+# a reader left on a dropped register's output belongs to a cone that the edits missed
+foreach entry $dropped {
+    lassign $entry name net_name
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] still reads the removed register $name"
+    }
+}
+
+# the removed cells, written as the sign-off's list of exceptions to the frozen start
+set file [open $::env(ECO_REMOVED) w]
+puts $file "except = \["
+foreach name [lsort $removed] {
+    puts $file "    \"[string map {\\ \\\\ \" \\\"} $name]\","
+}
+puts $file "\]"
+close $file
+
 set touched {}
 foreach name [lsort -unique $::touched_nets] {
     if {[$block findNet $name] ne "NULL"} { lappend touched $name }
@@ -363,11 +526,11 @@ check_placement -verbose
 foreach name [dict keys $start_status] {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} continue
-    $inst setDoNotTouch 0
+    $inst setDoNotTouch [dict exists $untouchable_cells $name]
     $inst setPlacementStatus [dict get $start_status $name]
 }
 foreach net [$block getNets] {
-    if {[$net isDoNotTouch]} { $net setDoNotTouch 0 }
+    $net setDoNotTouch [dict exists $untouchable_nets [$net getName]]
 }
 
 # the routes of the nets whose pins changed are taken up, and only those are routed again
