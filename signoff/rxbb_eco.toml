@@ -22,22 +22,29 @@ def = "build/rxbb_eco/final.def"
 gds = "build/rxbb_eco/final.gds"
 
 # The routed top is the start. An ECO adds its own cells and buffers, which move nothing, and removes
-# the cells that its rewiring leaves driving nothing, which its edit stage lists in its log (1_edit.log); those
-# names go under except, with the change's reason.
+# the cells that its rewiring leaves driving nothing and the registers that the change drops. The
+# edit stage writes those names to build/rxbb_eco/removed.txt as an except list to paste here.
 [frozen]
 start = "build/rxbb/final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
 except = []
-reason = "no change is pending"
+reason = "the cells of the old cones that drive nothing after the change, and the registers that it drops"
 
-# the ECO's own targets: a few cells, and no start cell moved
-[[goal]]
-figure = "cells_added"
-max = 400
-
+# No start cell moves or changes size. The cells added and removed are recorded, and each change
+# bounds them for itself.
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "cells_removed"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
