@@ -1,7 +1,10 @@
 RXBB_ECO_BUILD := build/rxbb_eco
 RXBB_ECO_SOURCE := $(RXBB_ECO_BUILD)/source
-# a file that is written only when its text changes, for a list or setting that a target follows
-rxbb_eco_record = $(shell mkdir -p $(RXBB_ECO_BUILD) && echo '$(2)' | cmp -s - $(1) || echo '$(2)' > $(1))
+
+# A file that is written only when its text changes, for a list or setting that a target follows.
+# Nothing is written before the build folder exists, so that it can still be made a link.
+rxbb_eco_record = $(if $(wildcard build/.),$(shell mkdir -p $(RXBB_ECO_BUILD) && echo '$(2)' | cmp -s - $(1) \
+    || echo '$(2)' > $(1)))
 
 # The change, as patches on rtl/, tb/ and design.json; the stage runs only when eco/ holds one.
 # Taking a patch away rebuilds the copy too.
@@ -23,6 +26,10 @@ $(RXBB_ECO_SOURCE)/design.json: $(RXBB_ECO_PATCHES) $(RXBB_ECO_LIST) $(RXBB_RTL)
 	done
 	sed -i -e 's#"rtl/#"$(@D)/rtl/#g' -e 's#"tb/#"$(@D)/tb/#g' $(@D).part/design.json
 	mv $(@D).part $(@D)
+
+$(RXBB_ECO_LIST):
+	mkdir -p $(@D)
+	echo '$(RXBB_ECO_PATCHES)' > $@
 
 RXBB_ECO_RTL = $(filter-out $(RXBB_ECO_SOURCE)/rtl/corr_%.v,$(shell python3 -c \
     'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(RXBB_ECO_SOURCE)/design.json))
@@ -60,6 +67,10 @@ RXBB_ECO_LAYOUT := $(RXBB_LAYOUT) $(RXBB_CORNERS) ANTENNA_CELL=sg13g2_antennanp 
 SPARE_REACH ?= 0
 RXBB_ECO_SPARES := $(RXBB_ECO_BUILD)/spares.txt
 $(call rxbb_eco_record,$(RXBB_ECO_SPARES),$(SPARE_REACH))
+$(RXBB_ECO_SPARES):
+	mkdir -p $(@D)
+	echo '$(SPARE_REACH)' > $@
+
 RXBB_ECO_EDIT := SCAN_ENABLE=scan_en LOCKUP_CELLS='scan_lockup_*' SPARE_PREFIX=spare_ SPARE_REACH=$(SPARE_REACH) \
     ECO_REMOVED=$(RXBB_ECO_BUILD)/removed.txt
 
