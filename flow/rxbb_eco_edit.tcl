@@ -206,6 +206,7 @@ if {$::env(SPARE_REACH) > 0} {
     foreach inst $::eco_cells {
         set family [cell_family [$inst getMaster]]
         if {[[$inst getMaster] isSequential] || ![dict exists $spares $family]} continue
+        if {[dict get $::position [$inst getName]] eq ""} continue
         set pins {}
         foreach connection $::connections {
             set iterm [lindex $connection 0]
