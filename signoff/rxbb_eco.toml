@@ -89,8 +89,8 @@ reason = "lockup latches where a chain passes from the sample tree to the system
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_transfer.request", "u_cfg_transfer.acknowledge", "u_cfg_transfer.stale", "u_est_transfer.request",
-        "u_est_transfer.acknowledge", "u_reg_file.ctrl[0]", "u_rx_fifo.wr_gray", "u_rx_fifo.rd_gray", "u_sys_cross_rst_sync.stage2"]
-reason = "register copy and estimate read toggles, the RX_EN level, the FIFO's Gray pointers and the read side's reset for the write side, each through a two-stage synchronizer"
+        "u_est_transfer.acknowledge", "u_reg_file.ctrl[0]", "u_rx_fifo.wr_gray", "u_rx_fifo.rd_gray"]
+reason = "register copy and estimate read toggles, the RX_EN level and the FIFO's Gray pointers, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
