@@ -11,6 +11,9 @@ CORR_SLICE_LIBS := $(CORR_SLICE_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 CORR_SLICE_LEFS := $(CORR_SLICE_PLATFORM)/lef/sg13g2_tech.lef $(CORR_SLICE_PLATFORM)/lef/sg13g2_stdcell.lef \
     $(CORR_SLICE_SRAM)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
+# the pins that release 1.3 handed over, which the chip is built for
+CORR_SLICE_PIN_TABLE := flow/corr_slice_pins.csv
+
 # settings of the layout, by stage
 CORR_SLICE_LAYOUT := DESIGN=corr_slice SDC=$(CORR_SLICE_SDC) \
     LEFS='$(CORR_SLICE_LEFS)' LIBS='$(CORR_SLICE_LIBS)' RC_FILE=$(CORR_SLICE_PLATFORM)/setRC.tcl \
@@ -121,6 +124,15 @@ $(CORR_SLICE_BUILD)/eq/ref.v: $(CORR_SLICE_RTL) $(CORR_SLICE_DESIGN)
 $(CORR_SLICE_BUILD)/eq/job.yaml: tools/corr_slice_lec.yaml
 	mkdir -p $(@D)
 	sed -e 's|@CELLS@|$(word 1,$(CORR_SLICE_LIBS))|' -e 's|@MEMORY@|$(word 2,$(CORR_SLICE_LIBS))|' $< > $@
+
+# The pin table is written once, from the build folder of release 1.4, whose slice is release
+# 1.3's, so the normal build only reads it: make pin-tables RELEASE_BUILD=DIR
+corr_slice-pin-table:
+	@test -d "$(RELEASE_BUILD)" || { echo "RELEASE_BUILD must name the build folder of release 1.4"; exit 1; }
+	python3 scripts/write_pin_table.py --lef $(RELEASE_BUILD)/corr_slice/views/corr_slice.lef \
+	    --def $(RELEASE_BUILD)/corr_slice/final.def --release-build $(RELEASE_BUILD) --output $(CORR_SLICE_PIN_TABLE)
+
+.PHONY: corr_slice-pin-table
 
 .PHONY: corr_slice-synth corr_slice-place corr_slice-detail corr_slice-cts corr_slice-global-route corr_slice-route corr_slice-final corr_slice-gds corr_slice-views corr_slice-timing corr_slice-lec \
     corr_slice-early corr_slice-check-floorplan corr_slice-ci

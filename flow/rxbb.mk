@@ -22,6 +22,9 @@ RXBB_LEFS := $(RXBB_PLATFORM)/lef/sg13g2_tech.lef $(RXBB_PLATFORM)/lef/sg13g2_st
     $(RXBB_VIEWS)/corr_slice.lef
 RXBB_ROUTING_LAYERS := Metal2-TopMetal1
 
+# the pins that release 1.3 handed over, which the chip is built for
+RXBB_PIN_TABLE := flow/rxbb_pins.csv
+
 # settings of the layout, by stage
 RXBB_FLOORPLAN := CORE_MARGIN=20 CHANNEL=40 MACRO_HALO=10 MACRO_SPACING=20 ADC_CORNER=450 TAP_GAP=40 \
     BAND_HEIGHT=400.68 CORNER_PINS=250 ROUTING_LAYERS=$(RXBB_ROUTING_LAYERS) \
@@ -165,6 +168,17 @@ $(RXBB_BUILD)/timing_%.rpt: $(RXBB_BUILD)/5_detail_place.odb constraints/rxbb_%.
 RXBB_CHECK_DEF ?= $(RXBB_BUILD)/5_detail_place.def
 rxbb_check = CHECK_DEF=$(1) CHECK_LEFS='$(RXBB_LEFS)' CHECK_ROUTING_LAYERS=$(RXBB_ROUTING_LAYERS) \
     openroad -exit -no_init scripts/check_channels.tcl
+
+# The pin table is written once, from the build folder of release 1.4, an ECO that kept release
+# 1.3's pins, so the normal build only reads it: make pin-tables RELEASE_BUILD=DIR
+rxbb-pin-table:
+	@test -d "$(RELEASE_BUILD)" || { echo "RELEASE_BUILD must name the build folder of release 1.4"; exit 1; }
+	python3 scripts/write_pin_table.py --lef $(RELEASE_BUILD)/rxbb_eco/handoff/rxbb.lef \
+	    --def $(RELEASE_BUILD)/rxbb_eco/final.def --release-build $(RELEASE_BUILD) --output $(RXBB_PIN_TABLE)
+
+pin-tables: corr_slice-pin-table rxbb-pin-table
+
+.PHONY: rxbb-pin-table pin-tables
 
 .PHONY: rxbb-views rxbb-synth rxbb-floorplan rxbb-place rxbb-cts rxbb-global-route rxbb-route rxbb-final rxbb-gds \
     rxbb-picture rxbb-clocks rxbb-timing rxbb-early rxbb-check-channels rxbb-ci
