@@ -20,7 +20,7 @@ CORR_SLICE_LAYOUT := DESIGN=corr_slice SDC=$(CORR_SLICE_SDC) \
     CORE_WIDTH=941.28 CORE_HEIGHT=627.48 ASPECT=1.5 CORE_MARGIN=3.78 MACRO_HALO=20 \
     METAL5_WIDTH=2.0 METAL5_PITCH=20.0 METAL5_OFFSET=4.0 \
     TOPMETAL1_WIDTH=2.2 TOPMETAL1_PITCH=75.6 TOPMETAL1_OFFSET=13.6 \
-    PIN_EDGES=bottom PLACE_DENSITY=0.65 SCAN_COLUMN=40 \
+    PIN_EDGES=bottom PIN_TABLE=$(CORR_SLICE_PIN_TABLE) PLACE_DENSITY=0.65 SCAN_COLUMN=40 \
     EQUIVALENCE_NETLIST=$(CORR_SLICE_BUILD)/eq/net.v
 
 # the other corners, for repair from the clock tree on and for the timing views
@@ -54,7 +54,8 @@ $(CORR_SLICE_BUILD)/synth.v: $(CORR_SLICE_RTL) $(CORR_SLICE_DESIGN) $(CORR_SLICE
 	$(call synthesize,corr_slice,$(@D)/rtl.f,$(CORR_SLICE_SDC),$@,$(CORR_SLICE_LIBS) $(CORR_SLICE_LEFS)) \
 	    $(call corr_slice_log,$(@D)/synth.log)
 
-$(CORR_SLICE_BUILD)/1_floorplan.odb: $(CORR_SLICE_BUILD)/synth.v flow/corr_slice_floorplan.tcl flow/open_design.tcl
+$(CORR_SLICE_BUILD)/1_floorplan.odb: $(CORR_SLICE_BUILD)/synth.v flow/corr_slice_floorplan.tcl flow/open_design.tcl \
+    flow/pin_table.tcl $(CORR_SLICE_PIN_TABLE)
 	$(CORR_SLICE_LAYOUT) STAGE_IN=$< STAGE_OUT=$(basename $@) $(call pnr,flow/corr_slice_floorplan.tcl) \
 	    $(call corr_slice_log,$(basename $@).log)
 

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/open_design.tcl
+source [file dirname [info script]]/pin_table.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -67,7 +68,7 @@ if {[$macro getOrient] ne "R0"} { error "macro [$macro getName] is turned to [$m
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 
-# every pin on the south edge
-place_pins_on_edges
+# every signal pin on the south edge, where the pin table puts it
+place_pins_from_table $::env(PIN_TABLE)
 
 save_stage

@@ -27,7 +27,7 @@ RXBB_PIN_TABLE := flow/rxbb_pins.csv
 
 # settings of the layout, by stage
 RXBB_FLOORPLAN := CORE_MARGIN=20 CHANNEL=40 MACRO_HALO=10 MACRO_SPACING=20 ADC_CORNER=450 TAP_GAP=40 \
-    BAND_HEIGHT=400.68 CORNER_PINS=250 ROUTING_LAYERS=$(RXBB_ROUTING_LAYERS) \
+    BAND_HEIGHT=400.68 PIN_TABLE=$(RXBB_PIN_TABLE) ROUTING_LAYERS=$(RXBB_ROUTING_LAYERS) \
     CORNER_CELLS='u_rate_mux.* u_smp_scan_mux.* u_smp_rst_sync.* u_rate_rst_sync.* u_fs2_rst_sync.*' \
     CAPTURE_CELLS='u_core.u_frontend.captured*_P_' CAPTURE_WIDTH=300 CAPTURE_HEIGHT=60
 RXBB_SCAN := NONSCAN='u_rate_mux.* u_*_rst_sync.*'
@@ -87,7 +87,8 @@ $(RXBB_BUILD)/synth.v: $(RXBB_TOP_RTL) $(RXBB_DESIGN) $(RXBB_SDC) tools/synth.tc
 	$(call synthesize,rxbb,$(@D)/rtl.f,$(RXBB_SDC),$@,$(RXBB_LIBS) $(RXBB_LEFS)) \
 	    $(call rxbb_log,$(@D)/synth.log)
 
-$(RXBB_BUILD)/1_floorplan.odb: $(RXBB_BUILD)/synth.v flow/rxbb_floorplan.tcl flow/open_design.tcl flow/rxbb.mk
+$(RXBB_BUILD)/1_floorplan.odb: $(RXBB_BUILD)/synth.v flow/rxbb_floorplan.tcl flow/open_design.tcl flow/rxbb.mk \
+    flow/pin_table.tcl $(RXBB_PIN_TABLE)
 	$(RXBB_LAYOUT) STAGE_IN=$< STAGE_OUT=$(basename $@) $(call pnr,flow/rxbb_floorplan.tcl) \
 	    $(call rxbb_log,$(basename $@).log)
 

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/open_design.tcl
+source [file dirname [info script]]/pin_table.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -162,25 +163,10 @@ puts "$removed row pieces in the channels removed"
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 
-# ADC pins on the south edge near the corner; sample clocks, sample reset and test pins on the
-# west edge at the corner; system clock, system reset and both MAC streams on the east edge
-proc port_names {patterns} {
-    set names {}
-    foreach bterm [$::block getBTerms] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$bterm getName]]} {
-                lappend names [$bterm getName]
-                break
-            }
-        }
-    }
-    return $names
-}
-set reach $::env(CORNER_PINS)
-set_io_pin_constraint -pin_names [port_names {adc_*}] -region bottom:$core_x0-$reach
-set_io_pin_constraint -pin_names [port_names {clk_fs clk_fs2 clk_scan rst_smp_n scan_*}] -region left:$core_y0-$reach
-set_io_pin_constraint -pin_names [port_names {clk_sys rst_sys_n cmd_* rx_*}] -region right:*
-place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance $core_x0 -exclude top:*
+# every signal pin where the pin table puts it: the ADC pins on the south edge near the corner,
+# the sample clocks, sample reset and test pins on the west edge at the corner, and the system
+# clock, system reset and both MAC streams on the east edge
+place_pins_from_table $::env(PIN_TABLE)
 
 # The rate mux's clock path stands against the clk_fs and clk_fs2 pins, one site apart, with the
 # sample scan mux behind it, and every other load of the two clock nets in the next rows. Wire on
