@@ -165,10 +165,12 @@ $(RXBB_BUILD)/timing_%.rpt: $(RXBB_BUILD)/5_detail_place.odb constraints/rxbb_%.
 	$(RXBB_LAYOUT) SDC=constraints/rxbb_$*.sdc STAGE_IN=$< STAGE_OUT=$(basename $@) \
 	    $(call pnr,flow/report_timing.tcl) $(call rxbb_log,$(basename $@).log)
 
-# the floorplan targets, on the placed design or on any other DEF
+# the floorplan targets, on the placed design or on any other DEF, with the pins against the pin
+# table or another one
 RXBB_CHECK_DEF ?= $(RXBB_BUILD)/5_detail_place.def
+RXBB_CHECK_PINS ?= $(RXBB_PIN_TABLE)
 rxbb_check = CHECK_DEF=$(1) CHECK_LEFS='$(RXBB_LEFS)' CHECK_ROUTING_LAYERS=$(RXBB_ROUTING_LAYERS) \
-    openroad -exit -no_init scripts/check_channels.tcl
+    CHECK_PIN_TABLE=$(RXBB_CHECK_PINS) openroad -exit -no_init scripts/check_channels.tcl
 
 # The pin table is written once, from the build folder of release 1.4, an ECO that kept release
 # 1.3's pins, so the normal build only reads it: make pin-tables RELEASE_BUILD=DIR
@@ -182,7 +184,7 @@ pin-tables: corr_slice-pin-table rxbb-pin-table
 .PHONY: rxbb-pin-table pin-tables
 
 .PHONY: rxbb-views rxbb-synth rxbb-floorplan rxbb-place rxbb-cts rxbb-global-route rxbb-route rxbb-final rxbb-gds \
-    rxbb-picture rxbb-clocks rxbb-timing rxbb-early rxbb-check-channels rxbb-ci
+    rxbb-picture rxbb-clocks rxbb-timing rxbb-early rxbb-check-channels pins-moved-case rxbb-ci
 
 rxbb-views: $(RXBB_VIEWS)/corr_slice_slow.lib $(RXBB_VIEWS)/corr_slice_typ.lib $(RXBB_VIEWS)/corr_slice_fast.lib
 
@@ -218,5 +220,16 @@ rxbb-early: rxbb-views $(RXBB_BUILD)/5_detail_place.odb
 
 rxbb-check-channels: $(RXBB_BUILD)/5_detail_place.odb
 	$(call rxbb_check,$(RXBB_CHECK_DEF))
+
+# both floorplan checks must fail on the tables of tests/cases/pins_moved, each on its moved pin
+RXBB_PINS_MOVED := tests/cases/pins_moved
+
+pins-moved-case: $(CORR_SLICE_BUILD)/5_detail_place.odb $(RXBB_BUILD)/5_detail_place.odb
+	! $(MAKE) --no-print-directory corr_slice-check-floorplan CORR_SLICE_CHECK_PINS=$(RXBB_PINS_MOVED)/corr_slice_pins.csv \
+	    > $(RXBB_BUILD)/pins_moved_slice.log 2>&1
+	grep '^FAIL pin_table .*: clk on ' $(RXBB_BUILD)/pins_moved_slice.log
+	! $(MAKE) --no-print-directory rxbb-check-channels RXBB_CHECK_PINS=$(RXBB_PINS_MOVED)/rxbb_pins.csv \
+	    > $(RXBB_BUILD)/pins_moved_top.log 2>&1
+	grep '^MISS  pin_table: .*: adc_data\[0\] on ' $(RXBB_BUILD)/pins_moved_top.log
 
 rxbb-ci: rxbb-early rxbb-check-channels

@@ -169,6 +169,12 @@ foreach clock {clk_fs clk_fs2 clk_scan} { check_ports clock_pins/$clock $clock c
 check_ports mac_pins/cmd cmd_* east
 check_ports mac_pins/rx rx_* east
 
+# pins and outline exactly as the pin table gives them
+source [file dirname [info script]]/../flow/pin_table.tcl
+set faults [pin_table_faults $block [read_pin_table $::env(CHECK_PIN_TABLE)]]
+report [expr {![llength $faults]}] pin_table \
+    "[llength $faults] differences from $::env(CHECK_PIN_TABLE)[expr {[llength $faults] ? ": [join [lrange $faults 0 2] {, }]" : ""}]"
+
 # routing layers: the flow's setting, port shapes and any signal wiring
 set top_level [[$tech findLayer $signal_top_layer] getRoutingLevel]
 set setting [lindex [split $::env(CHECK_ROUTING_LAYERS) -] end]

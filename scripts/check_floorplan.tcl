@@ -143,6 +143,12 @@ foreach port [$block getBTerms] {
 report pins [expr {$count > 0 && [llength $astray] == 0 && $::env(PIN_EDGES) eq "bottom"}] \
     "$count signal and clock pins, [llength [lsort -unique $astray]] off the south edge or its layers[expr {[llength $astray] ? ": [lrange [lsort -unique $astray] 0 4]" : ""}]"
 
+# pins and outline exactly as the pin table gives them
+source [file dirname [info script]]/../flow/pin_table.tcl
+set faults [pin_table_faults $block [read_pin_table $::env(PIN_TABLE)]]
+report pin_table [expr {![llength $faults]}] \
+    "[llength $faults] differences from $::env(PIN_TABLE)[expr {[llength $faults] ? ": [join [lrange $faults 0 2] {, }]" : ""}]"
+
 # routing layers for signals
 set levels [list [$block getMinRoutingLayer] [$block getMaxRoutingLayer]]
 report layers [expr {$levels eq [list $low $high]}] \

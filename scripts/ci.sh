@@ -47,6 +47,10 @@ step slice-scan-shift make corr_slice-scan CORR_SLICE_SCAN_DB=build/corr_slice/4
 step slice-early make corr_slice-early
 step top-early make rxbb-early
 
+# pins against the pin tables at both levels, and a moved pin that both checks must find
+step top-channels make rxbb-check-channels
+step pins-moved make pins-moved-case
+
 # reset crossings: none unexplained on the top's netlist
 step reset-crossings make reset-crossings
 
