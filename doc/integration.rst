@@ -41,10 +41,13 @@ Outline and pins
      - ``make rxbb-final`` (``final.def``), ed356e0
 
 All signal pins are rectangles of 0.20 x 0.72 um at the outline. Positions are measured along the edge from the
-southwest corner (south edge) or from the south edge (west and east edges). The order of the pins within a range is
-the pin placer's, and ``rxbb.lef`` gives each one. The table is written from the abstract by
+southwest corner (south edge) or from the south edge (west and east edges). The pins are those of release 1.3, and
+every later release keeps each one exactly, in name, edge, layer, position and size. The floorplan places every
+signal pin from the pin table ``flow/rxbb_pins.csv``, which ``make pin-tables`` writes from release 1.4's abstract,
+and the floorplan check fails on any pin, die or core that differs from it. The order of the pins within a range is
+that of release 1.3's pin placer, and ``rxbb.lef`` gives each one. The table below is written from the abstract by
 ``python3 scripts/pin_table.py build/rxbb/handoff/rxbb.lef doc/rxbb_pins.rst``, which stops with an error if a port
-of the abstract falls in no row or a row matches no port.
+of the abstract falls in no row, a row matches no port, or a signal pin differs from its row in the pin table.
 
 .. include:: rxbb_pins.rst
 

@@ -565,6 +565,15 @@ corner, the clock pins at that corner, and the MAC pins on the east edge. The 64
 60 um above the ADC pins, since a pin has no diffusion behind it and a long wire to its first gate breaks the antenna
 ratio.
 
+The chip is built for release 1.3's pins, so both levels keep them exactly from release 2.0 on, with the outlines
+given here. Each level's floorplan places every signal pin from its pin table (``flow/rxbb_pins.csv``,
+``flow/corr_slice_pins.csv``), which holds the name, edge, layer and rectangle of each pin and the die and core.
+``make pin-tables`` writes the tables from release 1.4's abstracts, whose pins are release 1.3's, and checks them
+against release 1.4's routed DEFs. It is not part of the build. The floorplan stops if a port has no row, a row has no
+port, or the die or the core differs from the table. The supply pins are not in the tables, because they are the
+TopMetal1 and TopMetal2 straps of the power grid, which places them where release 1.3 had them. The floorplan checks
+of both levels compare every signal pin, the die and the core with the table.
+
 The top die is 4,186.56 x 1,081.08 um. Its width is set by the south row: the ADC corner of about 450 um, four
 sample-buffer macros of 703 um and the tap memory of 784 um with their halos, which also covers the row of four slices
 (3,929.04 um with three channels of 39.60 um, the slices standing on the 0.48 um site grid). Its height is the slice
