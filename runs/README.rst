@@ -506,6 +506,24 @@ something has its own record.
      - 0
      - 439,620
      - `Release 1.4 reset ECO <rxbb_eco_reset.rst>`_
+   * - ``corr_slice`` and ``rxbb`` of 38fd444, pins from the pin placer
+     - final layout and GDS, sign-off slack only
+     - +0.930
+     - 0
+     - +0.076
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - `Pins from a committed table <pin_table.rst>`_
+   * - ``corr_slice`` and ``rxbb`` of 38fd444, pins from the pin tables
+     - final layout and GDS, sign-off slack only
+     - +0.447
+     - 0
+     - +0.079
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - `Pins from a committed table <pin_table.rst>`_
 
 ``signoff.csv`` beside this file is written by ``signoff run --record`` and holds the main figures of
 the last recorded sign-off run of each level.
