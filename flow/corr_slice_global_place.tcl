@@ -4,7 +4,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# first placement, pins free on their edge
+# first placement, around the pins of the table
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 
 # two chains by location: the west half of the flops from scan_in[0] to scan_out[0], the east
@@ -85,8 +85,7 @@ for {set chain 0} {$chain < 2} {incr chain} {
 }
 global_connect
 
-# pins again, now that the chains reach theirs, then the placement for timing
-place_pins_on_edges
+# the placement for timing, now that the chains are stitched
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # no endpoint may be left untimed

@@ -48,15 +48,6 @@ proc save_stage {} {
     write_def $::env(STAGE_OUT).def
 }
 
-# pins on the edges named in PIN_EDGES alone
-proc place_pins_on_edges {} {
-    set closed {}
-    foreach edge {top bottom left right} {
-        if {$edge ni $::env(PIN_EDGES)} { lappend closed -exclude $edge:* }
-    }
-    place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance $::env(MACRO_HALO) {*}$closed
-}
-
 proc check_supply_pins {} {
     foreach inst [[ord::get_db_block] getInsts] {
         foreach iterm [$inst getITerms] {
