@@ -7,7 +7,6 @@
     "rtl/clock_buffer.v",
     "rtl/clock_mux2.v",
     "rtl/rate_clock_mux.v",
-    "rtl/reset_mux.v",
     "rtl/reset_sync.v",
     "rtl/reset_cross_sync.v",
     "rtl/sync_bit.v",

@@ -21,11 +21,6 @@ module reset_cross_sync (
     end
 
     // scan mode takes the port resets directly, so that the tester controls every reset
-    reset_mux u_mux (
-        .rst_sync_n (stage2),
-        .rst_test_n (rst_in_n && other_rst_n),
-        .scan_mode  (scan_mode),
-        .rst_out_n  (rst_out_n)
-    );
+    assign rst_out_n = scan_mode ? rst_in_n && other_rst_n : stage2;
 
 endmodule
