@@ -40,6 +40,11 @@ read_rtl -top $top {*}$sources
 
 read_sdc -read_dir /opt/signoff $sdc
 
+# Each reset synchronizer stays whole, its scan-mode bypass included: merged into the logic that a
+# reset feeds, the bypass let a port reset reach clock-gate enables in functional mode.
+set reset_syncs [get_cells -quiet {u_*_rst_sync}]
+if {[llength $reset_syncs]} { set_dont_touch $reset_syncs }
+
 synthesize -stages $stem.stages
 
 report_results > $stem.results.rpt
