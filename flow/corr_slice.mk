@@ -20,6 +20,14 @@ CORR_SLICE_LAYOUT := DESIGN=corr_slice SDC=$(CORR_SLICE_SDC) \
     PIN_EDGES=bottom PLACE_DENSITY=0.65 SCAN_COLUMN=40 \
     EQUIVALENCE_NETLIST=$(CORR_SLICE_BUILD)/eq/net.v
 
+# Spare cells for metal-only changes, the same mix at both levels, in clusters on a grid over the
+# core. The nand2 inputs are tied high and every other input low, and a tie cell takes at most the
+# SDC's fanout limit of loads.
+SPARE_MIX := SPARE_PREFIX=spare_ SPARE_TIE_LOADS=8 SPARE_REACH=150 \
+    SPARE_CELLS='sg13g2_inv_2 2 sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_a21oi_1 1 sg13g2_mux2_1 1 sg13g2_buf_2 1 sg13g2_dfrbp_1 1' \
+    SPARE_TIE_HIGH='sg13g2_nand2_2/A sg13g2_nand2_2/B'
+CORR_SLICE_SPARES := $(SPARE_MIX) SPARE_PITCH='156.88 125.5'
+
 # the other corners, for repair from the clock tree on and for the timing views
 CORR_SLICE_LIBS_slow := $(CORR_SLICE_LIBS)
 CORR_SLICE_LIBS_typ := $(CORR_SLICE_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -68,8 +76,9 @@ $(CORR_SLICE_BUILD)/4_global_place.odb: $(CORR_SLICE_BUILD)/3_power_grid.odb flo
 	$(CORR_SLICE_LAYOUT) STAGE_IN=$< STAGE_OUT=$(basename $@) $(call pnr,flow/corr_slice_global_place.tcl) \
 	    $(call corr_slice_log,$(basename $@).log)
 
-$(CORR_SLICE_BUILD)/5_detail_place.odb: $(CORR_SLICE_BUILD)/4_global_place.odb flow/detail_place.tcl flow/open_design.tcl
-	$(CORR_SLICE_LAYOUT) STAGE_IN=$< STAGE_OUT=$(basename $@) $(call pnr,flow/detail_place.tcl) \
+$(CORR_SLICE_BUILD)/5_detail_place.odb: $(CORR_SLICE_BUILD)/4_global_place.odb flow/detail_place.tcl flow/spare_cells.tcl \
+    flow/open_design.tcl
+	$(CORR_SLICE_LAYOUT) $(CORR_SLICE_SPARES) STAGE_IN=$< STAGE_OUT=$(basename $@) $(call pnr,flow/detail_place.tcl) \
 	    $(call corr_slice_log,$(basename $@).log)
 
 $(CORR_SLICE_BUILD)/6_cts.odb: $(CORR_SLICE_BUILD)/5_detail_place.odb flow/corr_slice_cts.tcl flow/open_corners.tcl flow/open_design.tcl

@@ -7,6 +7,9 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 
+# spare cells for metal-only changes, placed before the clock tree and legalized with the rest
+source [file dirname [info script]]/spare_cells.tcl
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

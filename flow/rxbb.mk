@@ -38,6 +38,10 @@ RXBB_GRID := METAL5_WIDTH=2.0 METAL5_PITCH=37.8 METAL5_OFFSET=1.89 \
 # and one-cycle paths of the sequencer and the peak detector ran out and back over 1.2 mm of it
 RXBB_PLACE := PLACE_DENSITY=0.45 SCAN_COLUMN=40
 
+# spare cells of the slice's mix; the grid's rows are a third of the band, so that its clusters
+# stand in two rows above the south macros
+RXBB_SPARES := $(SPARE_MIX) SPARE_PITCH='148.08 133.56'
+
 # from the clock tree on, the slice is timed by the views of its finished layout, and each stage
 # repairs at the slow and the fast corner
 RXBB_SLICE_VIEWS := build/corr_slice/views
@@ -100,8 +104,9 @@ $(RXBB_BUILD)/4_global_place.odb: $(RXBB_BUILD)/3_power_grid.odb flow/rxbb_globa
 	$(RXBB_LAYOUT) STAGE_IN=$< STAGE_OUT=$(basename $@) $(call pnr,flow/rxbb_global_place.tcl) \
 	    $(call rxbb_log,$(basename $@).log)
 
-$(RXBB_BUILD)/5_detail_place.odb: $(RXBB_BUILD)/4_global_place.odb flow/rxbb_detail_place.tcl flow/open_design.tcl flow/rxbb.mk
-	$(RXBB_LAYOUT) STAGE_IN=$< STAGE_OUT=$(basename $@) $(call pnr,flow/rxbb_detail_place.tcl) \
+$(RXBB_BUILD)/5_detail_place.odb: $(RXBB_BUILD)/4_global_place.odb flow/rxbb_detail_place.tcl flow/spare_cells.tcl \
+    flow/open_design.tcl flow/rxbb.mk
+	$(RXBB_LAYOUT) $(RXBB_SPARES) STAGE_IN=$< STAGE_OUT=$(basename $@) $(call pnr,flow/rxbb_detail_place.tcl) \
 	    $(call rxbb_log,$(basename $@).log)
 
 $(RXBB_BUILD)/6_cts.odb: $(RXBB_BUILD)/5_detail_place.odb $(RXBB_LIBS_slow) $(RXBB_LIBS_fast) flow/rxbb_cts.tcl \

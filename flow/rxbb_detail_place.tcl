@@ -17,6 +17,10 @@ repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_timing -setup -setup_margin 0.0
 
+# spare cells for metal-only changes, placed after the ties fan out and before the clock tree,
+# and legalized with the rest
+source [file dirname [info script]]/spare_cells.tcl
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
