@@ -165,8 +165,8 @@ corr_slice-early: $(CORR_SLICE_BUILD)/5_detail_place.odb
 # items of the check that stand open in signoff/pending, as corr_slice-floorplan-ITEM
 CORR_SLICE_FLOORPLAN_OPEN = $(shell sed -n 's/^corr_slice-floorplan-\([a-z_]*\)[[:space:]].*/\1/p' signoff/pending 2>/dev/null)
 
-corr_slice-check-floorplan: $(CORR_SLICE_BUILD)/5_detail_place.odb scripts/check_floorplan.tcl
-	$(CORR_SLICE_LAYOUT) STAGE_IN=$< SYNTH_NETLIST=$(CORR_SLICE_BUILD)/synth.v OPEN_ITEMS='$(CORR_SLICE_FLOORPLAN_OPEN)' \
+corr_slice-check-floorplan: $(CORR_SLICE_BUILD)/5_detail_place.odb scripts/check_floorplan.tcl scripts/check_spares.tcl
+	$(CORR_SLICE_LAYOUT) $(CORR_SLICE_SPARES) STAGE_IN=$< SYNTH_NETLIST=$(CORR_SLICE_BUILD)/synth.v OPEN_ITEMS='$(CORR_SLICE_FLOORPLAN_OPEN)' \
 	    $(call pnr,scripts/check_floorplan.tcl)
 
 corr_slice-ci: corr_slice-place corr_slice-lec corr_slice-early corr_slice-check-floorplan

@@ -168,7 +168,7 @@ $(RXBB_BUILD)/timing_%.rpt: $(RXBB_BUILD)/5_detail_place.odb constraints/rxbb_%.
 
 # the floorplan targets, on the placed design or on any other DEF
 RXBB_CHECK_DEF ?= $(RXBB_BUILD)/5_detail_place.def
-rxbb_check = CHECK_DEF=$(1) CHECK_LEFS='$(RXBB_LEFS)' CHECK_ROUTING_LAYERS=$(RXBB_ROUTING_LAYERS) \
+rxbb_check = CHECK_DEF=$(1) CHECK_LEFS='$(RXBB_LEFS)' CHECK_ROUTING_LAYERS=$(RXBB_ROUTING_LAYERS) $(RXBB_SPARES) \
     openroad -exit -no_init scripts/check_channels.tcl
 
 .PHONY: rxbb-views rxbb-synth rxbb-floorplan rxbb-place rxbb-cts rxbb-global-route rxbb-route rxbb-final rxbb-gds \
@@ -206,7 +206,7 @@ rxbb-timing: $(RXBB_BUILD)/timing_full.rpt $(RXBB_BUILD)/timing_narrow.rpt $(RXB
 rxbb-early: rxbb-views $(RXBB_BUILD)/5_detail_place.odb
 	signoff run signoff/rxbb.toml --early $(RXBB_BUILD)/5_detail_place.def -D slice_views=$(RXBB_VIEWS) -j 4
 
-rxbb-check-channels: $(RXBB_BUILD)/5_detail_place.odb
+rxbb-check-channels: $(RXBB_BUILD)/5_detail_place.odb scripts/check_channels.tcl scripts/check_spares.tcl
 	$(call rxbb_check,$(RXBB_CHECK_DEF))
 
 rxbb-ci: rxbb-early rxbb-check-channels

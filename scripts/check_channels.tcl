@@ -203,6 +203,8 @@ while {[gets $def line] >= 0} {
 close $def
 report [expr {![llength $high_nets]}] wire_layers "[llength $high_nets] signal nets wired above $signal_top_layer [lrange $high_nets 0 3]"
 
+incr misses [source [file join [file dirname [info script]] check_spares.tcl]]
+
 if {$misses} {
     puts "floorplan check: $misses misses in $def_file"
     exit 1

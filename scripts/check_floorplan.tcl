@@ -179,8 +179,10 @@ proc next_stops {net inverted} {
 set scan_flops [lmap inst [$block getInsts] {
     expr {[string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]] ? $inst : [continue]}
 }]
+# spare flops stay out of the chains, and are checked with the other spares
 set plain_flops [lmap inst [$block getInsts] {
-    expr {[string match sg13g2_dfrbp* [[$inst getMaster] getName]] ? $inst : [continue]}
+    expr {[string match sg13g2_dfrbp* [[$inst getMaster] getName]] && ![string match $::env(SPARE_PREFIX)* [$inst getName]]
+          ? $inst : [continue]}
 }]
 set chained 0
 set chains 0
@@ -237,6 +239,8 @@ set enables [llength [lmap inst [$block getInsts] { expr {[$inst findITerm SCE] 
 lassign [enable_tree [[$block findBTerm scan_en] getNet] 0] enabled widest
 report scan_enable [expr {$enabled == $enables && $widest <= 8}] \
     "scan_en reaches $enabled of $enables shift enables, at most $widest loads a net"
+
+incr failures [source [file join [file dirname [info script]] check_spares.tcl]]
 
 if {$failures} {
     puts "$failures item(s) missed"
