@@ -18,6 +18,7 @@ parser.add_argument("--taps", default="", help="taps to outline, such as 0,10,20
 parser.add_argument("--table", help="group and tap tables (TSV)")
 parser.add_argument("--congestion", help="routing congestion grid (CSV of x0, y0, x1, y1, percent)")
 parser.add_argument("--congestion-output", help="congestion picture (PNG)")
+parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells, which are drawn apart")
 arguments = parser.parse_args()
 if arguments.width < 1200:
     raise SystemExit("the picture must be at least 1200 pixels wide")
@@ -70,9 +71,11 @@ ENERGY = "energy"
 NOISE = "noise floor"
 CONTROL = "control"
 REST = "rest"
-groups = BANK_ROWS + [BANK_REGISTERS, READ_SELECT, CODE_ROTATOR, TREE_I, TREE_Q, ACCUMULATOR, ENERGY, NOISE, CONTROL, REST]
+SPARE = "spare cells"
+groups = BANK_ROWS + [BANK_REGISTERS, READ_SELECT, CODE_ROTATOR, TREE_I, TREE_Q, ACCUMULATOR, ENERGY, NOISE, CONTROL, REST,
+                      SPARE]
 colours = dict(zip(groups, [0x1f4e9c, 0x5aa9e6, 0x2a9d3a, 0xa6d854, 0x6b3e26, 0xff8c1a, 0xe7298a, 0xd7191c, 0x7b3fb5,
-                            0xc9b000, 0x1bb5b5, 0x4d4d4d, 0xb39b8e, 0xcfcfcf]))
+                            0xc9b000, 0x1bb5b5, 0x4d4d4d, 0xb39b8e, 0xcfcfcf, 0x000000]))
 colours["tap"] = 0xff00ff
 
 row_name = re.compile(r"u_delay_line\.row\[(\d+)\]\.")
@@ -86,9 +89,14 @@ register_patterns = [
     (re.compile(r"u_noise\."), NOISE),
 ]
 
+# spare cells, tied and unloaded, form a group of their own and stay out of every cone
+spare_cluster = re.compile(re.escape(arguments.spare_prefix) + r"(\d+_\d+)_")
 group_of = {}
 tap_of = {}
 for name, cell in cells.items():
+    if spare_cluster.match(name):
+        group_of[name] = SPARE
+        continue
     if not is_sequential(cell.master):
         continue
     found = row_name.match(name)
@@ -124,7 +132,8 @@ def token_bit(token):
     return 1 << token_index[token]
 
 
-combinational = [name for name, cell in cells.items() if not is_sequential(cell.master) and outputs_of.get(name)]
+combinational = [name for name, cell in cells.items()
+                 if not is_sequential(cell.master) and outputs_of.get(name) and name not in group_of]
 
 # backward cones: the register sources behind each combinational cell
 fan_in = {}
@@ -374,6 +383,9 @@ sheet = db.DBox(die.left - 0.02 * die.width(), die.bottom - 0.03 * die.height(),
                 legend_left + legend_width, die.top + title_height + 0.03 * die.height())
 
 memory = [name for name, cell in cells.items() if cell.master.startswith("RM_IHPSG13_")]
+clusters = collections.defaultdict(list)
+for name in members.get(SPARE, []):
+    clusters[spare_cluster.match(name).group(1)].append(name)
 
 
 def draw_frame_items(tap_list):
@@ -390,6 +402,9 @@ def draw_frame_items(tap_list):
         box = design.bounding_box(names)
         picture.frame(box, die.width() / 450, "tap")
         picture.label(f"tap {tap}", box.left + 2.0, box.top + 2.0, text_height, "tap")
+    for names in clusters.values():
+        box = design.bounding_box(names).enlarged(die.width() / 150, die.width() / 150)
+        picture.frame(box, die.width() / 450, SPARE)
 
 
 taps = [int(value) for value in arguments.taps.split(",") if value.strip()]
@@ -411,7 +426,7 @@ for key, string in legend_entries:
 
 
 def render(path, note):
-    picture.render(path, arguments.width, sheet, colours, lambda item: (item[0] in ("outline", "tap", "text"), item[1]),
+    picture.render(path, arguments.width, sheet, colours, lambda item: (item[0] in ("outline", "tap", "text", SPARE), item[1]),
                    "flow/corr_slice_picture.py", note)
 
 

@@ -1,4 +1,5 @@
 import argparse
+import re
 import struct
 import zlib
 
@@ -10,6 +11,9 @@ parser = argparse.ArgumentParser(description="Render the routed top from its GDS
 parser.add_argument("--gds", required=True)
 parser.add_argument("--width", type=int, default=1800, help="picture width in pixels")
 parser.add_argument("--output", required=True)
+parser.add_argument("--def", dest="def_file", help="the top's DEF, whose spare cells are framed")
+parser.add_argument("--slice-def", help="the slice's DEF, whose spare cells are framed in every slice")
+parser.add_argument("--spare-prefix", default="spare_")
 arguments = parser.parse_args()
 
 view = lay.LayoutView()
@@ -44,7 +48,7 @@ fill_cells = [cell.cell_index() for cell in layout.each_cell() if cell.name.star
 
 # marks and labels go on layers of their own, one set for each view
 marks = {name: layout.layer(1000 + number, 0) for number, name in
-         enumerate(["die", "slice", "memory", "window", "label", "close_label"])}
+         enumerate(["die", "slice", "memory", "window", "label", "close_label", "spare"])}
 font = db.TextGenerator.default_generator()
 
 
@@ -75,6 +79,34 @@ for inst in buffers + taps:
     label("sample buffer" if inst in buffers else "tap memory", box.center().x, box.center().y, 30.0, "label")
 corner = db.DBox(die.left, die.bottom, buffers[0].dbbox().left, slices[0].dbbox().bottom)
 label("ADC corner", corner.center().x, corner.center().y - 60.0, 30.0, "label")
+
+
+# spare clusters, each the box of its cells in the DEF, the cell sizes taken from the GDS
+def spare_clusters(path):
+    with open(path) as source:
+        text = source.read()
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    start = text.index("\nCOMPONENTS ")
+    components = text[start:text.index("\nEND COMPONENTS", start)]
+    pattern = re.compile(r"- (" + re.escape(arguments.spare_prefix) + r"\d+_\d+)_\S* (\S+)[^;]*?\+ (?:PLACED|FIXED) "
+                         r"\( (-?\d+) (-?\d+) \)")
+    boxes = {}
+    for name, master, x, y in pattern.findall(components):
+        size = layout.cell(master).dbbox()
+        left, bottom = int(x) / scale, int(y) / scale
+        box = db.DBox(left, bottom, left + size.width(), bottom + size.height())
+        boxes[name] = boxes[name] + box if name in boxes else box
+    return list(boxes.values())
+
+
+spares = []
+if arguments.def_file:
+    spares += spare_clusters(arguments.def_file)
+if arguments.slice_def:
+    inside = spare_clusters(arguments.slice_def)
+    spares += [inst.dcplx_trans * box for inst in slices for box in inside]
+for box in spares:
+    frame(box.enlarged(8.0, 8.0), 3.0, "spare")
 
 # The close views: band rows above the pin edge of the second sample-buffer macro, and slice rows
 # below the pin edge of the accumulator in slice 1, each reaching a little into its macro.
@@ -108,6 +140,7 @@ overview_layers = [
     ("1000/0", 0x404040, 0x404040, 0),
     ("1003/0", 0xd01c8b, 0xd01c8b, 0),
     ("1004/0", 0x000000, 0x000000, 0),
+    ("1006/0", 0x00a040, 0x00a040, 0),
 ]
 close_layers = [
     ("1/0", 0x5fbf5f, 0x3f8f3f, 5),
@@ -192,8 +225,9 @@ def caption(text, width, height):
 
 
 line = 24
-overview_text = (f"rxbb, routed: {die.width():.0f} x {die.height():.0f} um. Placed cells tan (fill cells hidden), "
-                 "TopMetal2 straps purple, TopMetal1 straps orange")
+overview_text = (f"rxbb, routed: {die.width():.0f} x {die.height():.0f} um. Cells tan (fill hidden), "
+                 "TopMetal2 straps purple, TopMetal1 straps orange"
+                 + (f", {len(spares)} spare clusters green" if spares else ""))
 close_text = "Activ green, GatPoly red, Metal1 blue, Metal2 to Metal4 outlined, Metal5 yellow, TopMetal1 orange, TopMetal2 purple"
 
 white = numpy.uint32(0xffffffff)

@@ -40,14 +40,20 @@ power-keep:
 	    echo "power-keep: no clock-insertion log in $(POWER_FROM)/signoff_run"; \
 	fi
 
-# the routed top as it stands, never rebuilt from here
+# the routed top as it stands, never rebuilt from here, with the spare clusters of both levels
+# framed where their DEFs are given
 LAYOUT_PICTURE_GDS ?= $(RXBB_BUILD)/final.gds
+LAYOUT_PICTURE_DEF ?= $(RXBB_BUILD)/final.def
+LAYOUT_PICTURE_SLICE_DEF ?= $(CORR_SLICE_BUILD)/final.def
+LAYOUT_PICTURE ?= doc/rxbb_layout_routed.png
+LAYOUT_PICTURE_WIDTH ?= 1800
 
 rxbb-layout-picture: flow/rxbb_layout_picture.py
 	@test -f $(LAYOUT_PICTURE_GDS) || { echo "rxbb-layout-picture: $(LAYOUT_PICTURE_GDS) is missing"; exit 1; }
 	mkdir -p $(RECORDS_BUILD)
-	$(PYTHON_EXE) flow/rxbb_layout_picture.py --gds $(LAYOUT_PICTURE_GDS) --width 1800 \
-	    --output doc/rxbb_layout_routed.png > $(RECORDS_BUILD)/layout_picture.log 2>&1 \
+	$(PYTHON_EXE) flow/rxbb_layout_picture.py --gds $(LAYOUT_PICTURE_GDS) --width $(LAYOUT_PICTURE_WIDTH) \
+	    $(addprefix --def ,$(LAYOUT_PICTURE_DEF)) $(addprefix --slice-def ,$(LAYOUT_PICTURE_SLICE_DEF)) \
+	    --output $(LAYOUT_PICTURE) > $(RECORDS_BUILD)/layout_picture.log 2>&1 \
 	    || { tail -n 30 $(RECORDS_BUILD)/layout_picture.log; exit 1; }
 	cat $(RECORDS_BUILD)/layout_picture.log
 
