@@ -611,11 +611,27 @@ system tree may capture it up to half a period early or late.
 Sixteen flops are kept out of the chains, so that shifting never disturbs the clock select or a reset: the four
 synchronizer flops of the rate mux (``u_rate_mux.fs_stage1``, ``fs_stage2``, ``fs2_stage1``, ``fs2_stage2``) and the
 two stages of each reset synchronizer (``u_smp_rst_sync``, ``u_sys_rst_sync``, ``u_rate_rst_sync``,
-``u_fs2_rst_sync``, ``u_smp_cross_rst_sync``, ``u_sys_cross_rst_sync``).
+``u_fs2_rst_sync``, ``u_smp_cross_rst_sync``, ``u_sys_cross_rst_sync``). The spare flops of both levels (Spare
+cells) are in no chain either.
 
 In functional mode ``scan_mode`` and ``scan_en`` must be low, and the constraints take ``clk_scan`` and ``scan_in`` as
 held at 0. Every ``scan_out`` then reads 0. The shift constraints take ``clk_sys`` as held at 0, with both ADC clocks
 running at the rate mux.
+
+Spare cells
+-----------
+
+From release 2.0 both levels hold spare cells for changes in metal alone inside the outline: 26 clusters in each
+slice and 70 in the top's band and in the pocket east of the slices, 2,262 cells in all. Each cluster holds two
+inverters, two nand2, two nor2, an a21oi, a mux2, a buffer and a reset flop with their tie cells, and every logic cell
+of the block has a cluster within 150 um (Specification, Spare cells). Their inputs are tied and their outputs open,
+so they load no net of the block, and the netlist and GDS carry them as cells with constant inputs and no loads.
+Their names start with ``spare_``, at the top and inside each slice (``u_slice2/spare_3_1_mux2_1_0``).
+
+The clock, data and reset pins of each spare flop are tied low, so the flops are no sinks of the block's trees and
+hold 0. Outside the chains the block then has the sixteen flops above and the 174 spare flops, and only the spare
+flops have no clock. A change that uses spares is made by the block's team on the
+block's own database, and the chip takes the new GDS and views, with the outline and pins unchanged.
 
 Antennas
 --------

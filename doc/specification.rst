@@ -555,6 +555,108 @@ read flops away from their macros and cost 4.6 ns of setup. Every load of the ``
 rate mux among them, is fixed beside the pins, because 446 um of wire on the ``clk_fs`` net stretched the rise against
 the fall by 15 ps, more than the pulse margin.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells for changes in metal alone. They stand in clusters of one mix, chosen from what a late
+fix most often needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a cluster
+     - Serves
+   * - ``sg13g2_inv_2``
+     - 2
+     - a signal of the wrong polarity, or the complement of an enable
+   * - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - 2 each
+     - a condition added to an enable or a select, and with the inverters any small function
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - a term added to an existing condition, such as a clear that overrides a load
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a choice between the old and a new value, or a hold
+   * - ``sg13g2_buf_2``
+     - 1
+     - drive for a new wire as long as the cluster spacing, or a split load
+   * - ``sg13g2_dfrbp_1``
+     - 1
+     - a missing register bit or an extra pipeline stage
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 2 and 1
+     - the constant inputs of the cluster
+
+A cluster takes 44.64 um of row, 168.7 um2. The nand2 inputs are tied high and every other input low, so that a nand2
+or a nor2 becomes an inverter when one of its pins is moved. A tie cell drives at most eight inputs, the fanout limit
+of the constraints, which gives a cluster two ``sg13g2_tielo`` for its 16 low inputs and one ``sg13g2_tiehi`` for the
+4 high ones. Every output is left open. A spare is named after its cluster's grid column and row, its cell and its
+index in the cluster (``spare_3_1_nand2_2_0``), and a tie cell ``spare_3_1_tie_low_0``, so that an ECO finds them by
+the prefix ``spare_``.
+
+The spare flop's clock, data and reset inputs are tied low. It is then no sink of the tree, takes no tree buffer,
+draws no clock power and adds nothing to the skew, and its output holds 0. An ECO that uses it connects ``CLK`` to the
+nearest leaf net of the tree and ``RESET_B`` to its domain's reset, and the ECO's timing run judges the leaf that
+gains the load. The spare flops are kept out of the scan chains. The chains are stitched in global placement, before
+the spares exist, and a spare flop holds no state of the design, so a chain through it would test nothing, while its
+tied clock could not shift it. A spare flop that an ECO takes into the function stays out of the chains, as the
+synchronizers do, unless the ECO stitches it in.
+
+Every spare cell but the flop, and every tie cell, is marked dont_touch, so that repair neither resizes nor removes
+it. The flops are left unmarked, since the tree builder stops on a flop marked so. Repair leaves them alone anyway,
+because their inputs are constant and their outputs open.
+
+Every placed logic cell must have a cluster within 150 um, counted as the Manhattan distance from the cell's centre
+to the mean position of the cluster's cells. A grid of tiles over the core holds one cluster a tile, at the point of
+its rows nearest the tile's centre, so that a cell of the tile lies at most half the tile's width plus half its
+height from its cluster. Tiles are drawn to about 140 um of that, which leaves 10 um for the legalizer: it sets a
+cluster's cells up to about 21 um from their centre, in two lines of cells in neighbouring rows. A tile without rows
+gets no cluster, and a row piece narrower than a line of the cluster takes one if it holds the widest cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Core (um)
+     - Tile (um)
+     - Tiles
+     - Reach at a tile's corner (um)
+     - Clusters
+     - Spare and tie cells
+     - Area (um2)
+   * - ``corr_slice``
+     - 941.28 x 627.48
+     - 156.88 x 125.50
+     - 6 x 5
+     - 141.2
+     - 26
+     - 260 and 78
+     - 4,387
+   * - ``rxbb``
+     - 4,146.24 x 1,035.72
+     - 148.08 x 133.56
+     - 28 x 8
+     - 140.8
+     - 70
+     - 700 and 210
+     - 11,812
+
+The slice loses the four middle tiles of its top row to the accumulator macro and its 20 um halo, and the two corner
+clusters of that row stand in the rows beside the macro. The top's tile rows are a third of the band, so that two rows
+of 28 clusters stand above the south macros. Below them the ADC corner takes three clusters and the 19.7 um gap
+between the last sample-buffer macro and the tap memory one, and the pocket east of the slices takes ten, in two
+columns. The block holds 2,262 spare and tie cells (1,740 spares), about 3% of its placed cells. They are not in the
+synthesized netlist, so the slice's starting utilization stays at 52.1%, while its placed utilization rises by 0.7
+points.
+
+The cells are set out in the detailed placement stage of each level, after the port buffers and the repair of slew,
+load and fanout (and at the top after setup repair and the tie fanout), and before legalization and the clock tree.
+A cluster that falls in a placement region joins that region's group. ``make corr_slice-check-floorplan`` and ``make
+rxbb-check-channels`` count the spares by type apart from the design's own cells, hold every cluster to the mix and
+every spare input to a tie of its cluster, and fail when a logic cell lies farther than 150 um from every cluster.
+
 Power grid
 ----------
 
