@@ -506,6 +506,42 @@ something has its own record.
      - 0
      - 439,620
      - `Release 1.4 reset ECO <rxbb_eco_reset.rst>`_
+   * - ``corr_slice`` and ``rxbb`` of 490264f, without spares
+     - final layout and GDS; sign-off placement, slack, electrical, equiv, power, constrained, structure PASS
+     - slice +1.058, top +1.367
+     - 0
+     - slice +0.076, top +0.099
+     - not judged
+     - 0 (router's check)
+     - slice 275,860 (63.0%), top 443,950 (77.8%)
+     - `Spare cells <spare_cells.rst>`_
+   * - ``corr_slice`` and ``rxbb`` with spare cells, the top synthesized again
+     - final layout and GDS; the same checks PASS
+     - slice +1.080, top +0.791
+     - 0
+     - slice +0.071, top +0.128
+     - not judged
+     - 0 (router's check)
+     - slice 280,210 (63.7%), top 466,040 (78.3%)
+     - `Spare cells <spare_cells.rst>`_
+   * - ``rxbb`` of 490264f with spare cells added at detailed placement
+     - final layout and GDS; sign-off placement, slack, electrical, equiv, power PASS
+     - +1.365
+     - 0
+     - +0.132
+     - not judged
+     - 0 (router's check)
+     - 456,910 (78.1%)
+     - `Spare cells <spare_cells.rst>`_
+   * - ``corr_slice`` and ``rxbb`` with a coarse spare grid (3 x 2, 14 x 6)
+     - detailed placement; floorplan checks FAIL on the spares' reach (309.0 and 247.0 um)
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not routed
+     - not recorded
+     - `Spare cells <spare_cells.rst>`_
 
 ``signoff.csv`` beside this file is written by ``signoff run --record`` and holds the main figures of
 the last recorded sign-off run of each level.
