@@ -41,6 +41,10 @@ RXBB_GRID := METAL5_WIDTH=2.0 METAL5_PITCH=37.8 METAL5_OFFSET=1.89 \
 # and one-cycle paths of the sequencer and the peak detector ran out and back over 1.2 mm of it
 RXBB_PLACE := PLACE_DENSITY=0.45 SCAN_COLUMN=40
 
+# spare cells of the slice's mix; the grid's rows are a third of the band, so that its clusters
+# stand in two rows above the south macros
+RXBB_SPARES := $(SPARE_MIX) SPARE_PITCH='148.08 133.56'
+
 # from the clock tree on, the slice is timed by the views of its finished layout, and each stage
 # repairs at the slow and the fast corner
 RXBB_SLICE_VIEWS := build/corr_slice/views
@@ -104,8 +108,9 @@ $(RXBB_BUILD)/4_global_place.odb: $(RXBB_BUILD)/3_power_grid.odb flow/rxbb_globa
 	$(RXBB_LAYOUT) STAGE_IN=$< STAGE_OUT=$(basename $@) $(call pnr,flow/rxbb_global_place.tcl) \
 	    $(call rxbb_log,$(basename $@).log)
 
-$(RXBB_BUILD)/5_detail_place.odb: $(RXBB_BUILD)/4_global_place.odb flow/rxbb_detail_place.tcl flow/open_design.tcl flow/rxbb.mk
-	$(RXBB_LAYOUT) STAGE_IN=$< STAGE_OUT=$(basename $@) $(call pnr,flow/rxbb_detail_place.tcl) \
+$(RXBB_BUILD)/5_detail_place.odb: $(RXBB_BUILD)/4_global_place.odb flow/rxbb_detail_place.tcl flow/spare_cells.tcl \
+    flow/open_design.tcl flow/rxbb.mk
+	$(RXBB_LAYOUT) $(RXBB_SPARES) STAGE_IN=$< STAGE_OUT=$(basename $@) $(call pnr,flow/rxbb_detail_place.tcl) \
 	    $(call rxbb_log,$(basename $@).log)
 
 $(RXBB_BUILD)/6_cts.odb: $(RXBB_BUILD)/5_detail_place.odb $(RXBB_LIBS_slow) $(RXBB_LIBS_fast) flow/rxbb_cts.tcl \
@@ -170,7 +175,8 @@ $(RXBB_BUILD)/timing_%.rpt: $(RXBB_BUILD)/5_detail_place.odb constraints/rxbb_%.
 RXBB_CHECK_DEF ?= $(RXBB_BUILD)/5_detail_place.def
 RXBB_CHECK_PINS ?= $(RXBB_PIN_TABLE)
 rxbb_check = CHECK_DEF=$(1) CHECK_LEFS='$(RXBB_LEFS)' CHECK_ROUTING_LAYERS=$(RXBB_ROUTING_LAYERS) \
-    CHECK_PIN_TABLE=$(RXBB_CHECK_PINS) openroad -exit -no_init scripts/check_channels.tcl
+    CHECK_PIN_TABLE=$(RXBB_CHECK_PINS) $(RXBB_SPARES) \
+    openroad -exit -no_init scripts/check_channels.tcl
 
 # The pin table is written once, from the build folder of release 1.4, an ECO that kept release
 # 1.3's pins, so the normal build only reads it: make pin-tables RELEASE_BUILD=DIR
@@ -218,7 +224,7 @@ rxbb-timing: $(RXBB_BUILD)/timing_full.rpt $(RXBB_BUILD)/timing_narrow.rpt $(RXB
 rxbb-early: rxbb-views $(RXBB_BUILD)/5_detail_place.odb
 	signoff run signoff/rxbb.toml --early $(RXBB_BUILD)/5_detail_place.def -D slice_views=$(RXBB_VIEWS) -j 4
 
-rxbb-check-channels: $(RXBB_BUILD)/5_detail_place.odb
+rxbb-check-channels: $(RXBB_BUILD)/5_detail_place.odb scripts/check_channels.tcl scripts/check_spares.tcl
 	$(call rxbb_check,$(RXBB_CHECK_DEF))
 
 # both floorplan checks must fail on the tables of tests/cases/pins_moved, each on its moved pin
