@@ -47,7 +47,8 @@ step slice-scan-shift make corr_slice-scan CORR_SLICE_SCAN_DB=build/corr_slice/4
 step slice-early make corr_slice-early
 step top-early make rxbb-early
 
-# pins against the pin tables at both levels, and a moved pin that both checks must find
+# the top's floorplan check (channels, pins against the pin table, spare cells), and a moved pin
+# that both levels' checks must find
 step top-channels make rxbb-check-channels
 step pins-moved make pins-moved-case
 
