@@ -245,20 +245,28 @@ class Design:
                     found += self.stops(module, pins["Q_N"], not inverted, seen)
         return found
 
-    # a net driven, through buffers, by an input port that the shift holds at 1, such as the
-    # scan_mode gate at the end of each top-level chain
+    # a net driven, through buffers and pairs of inverters, by an input port that the shift holds at
+    # 1, such as the scan_mode gate at the end of each top-level chain
     def is_held_high(self, module, net):
         drivers = {}
         for cell, pins in module.instances.values():
             if BUFFER.match(cell) and "X" in pins and "A" in pins:
-                drivers[pins["X"]] = pins["A"]
+                drivers[pins["X"]] = (pins["A"], False)
+            elif INVERTER.match(cell) and "Y" in pins and "A" in pins:
+                drivers[pins["Y"]] = (pins["A"], True)
         seen = set()
+        inverted = False
         while net is not None and net not in seen:
             seen.add(net)
             names = [net] + module.aliases.get(net, [])
-            if any(module.ports.get(name.split("[")[0]) == "input" and name in self.held_high for name in names):
+            if not inverted and any(module.ports.get(name.split("[")[0]) == "input" and name in self.held_high
+                                    for name in names):
                 return True
-            net = next((drivers[name] for name in names if name in drivers), None)
+            driver = next((drivers[name] for name in names if name in drivers), None)
+            if driver is None:
+                return False
+            net = driver[0]
+            inverted ^= driver[1]
         return False
 
     def trace(self, module, start):
