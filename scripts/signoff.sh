@@ -66,9 +66,11 @@ step slice-signoff signoff run signoff/corr_slice.toml --release -j 8
 step top-signoff signoff run signoff/rxbb.toml --release -j 8
 
 # The kit's extra DRC rules, which a release run leaves out over 10,000 cells, on each level's
-# layout in a run of their own, beside the checks below since the top's takes an hour or more
-step_beside slice-drc-extra signoff run signoff/corr_slice.toml --only drc -j 4 --out build/signoff_extra/corr_slice
-step_beside top-drc-extra signoff run signoff/rxbb.toml --only drc -j 4 --out build/signoff_extra/rxbb
+# layout in a run of their own, and the two longest own checks, beside the checks below
+step_beside slice-drc-extra signoff run signoff/corr_slice.toml --only drc -j 3 --out build/signoff_extra/corr_slice
+step_beside top-drc-extra signoff run signoff/rxbb.toml --only drc -j 5 --out build/signoff_extra/rxbb
+step_beside rate-mux-switch make rate-mux-switch SWITCH_JOBS=4
+step_beside top-antenna make rxbb-antenna ANTENNA_BUILD=build/antenna_top
 
 # the project's own checks
 step slice-floorplan make corr_slice-check-floorplan
@@ -81,11 +83,10 @@ step four-state make four-state
 step latency make latency
 step delay-line-compare make delay-line-compare
 step netlist-four-state make rxbb-four-state RXBB_SCAN_DB=build/rxbb/final.odb CORR_SLICE_SCAN_DB=build/corr_slice/final.odb
-step rate-mux-switch make rate-mux-switch
 step antenna-cases make antenna-cases
 step slice-antenna make corr_slice-antenna
-step top-antenna make rxbb-antenna
 step reset-crossings make reset-crossings
+step reset-bounds make reset-bounds
 
 # an ECO on the routed top, with its hand-off views, when eco/ holds a patch
 if compgen -G "eco/*.patch" > /dev/null; then
