@@ -440,8 +440,9 @@ while it samples it.
 The receive FIFO's write side and the estimate read's sample side take either reset only at a sample edge, through
 ``u_fifo_wr_rst_sync``, which samples both reset ports like data and has no asynchronous clear. The write pointer and
 the word that it addresses therefore never change between two edges. The receiver that writes the FIFO is cleared at
-once by ``rst_smp_n``, and it can still write one cut word at the first sample edge after the fall, but only into the
-free word beyond the pointer, since neither the pointer nor the full flag changes before that edge. A write side
+once by ``rst_smp_n``, and until its clear has crossed its reset tree it can still write a cut word at a sample edge,
+but only into the free word beyond the pointer, since neither the pointer nor the full flag changes between edges.
+Once the write side is in reset it takes no write at all, however late the receiver's clear arrives. A write side
 cleared at once instead would move its word enables to word 0 while the receiver may still be writing, and could
 overwrite a word that the read side has yet to send.
 
@@ -450,9 +451,9 @@ clears at a sample edge after ``rst_smp_n`` falls, the cut word's included, is l
 the read side's compare at the fourth ``clk_sys`` edge after it at the earliest. The read side has taken the reset by
 the third, since the reset reaches its synchronizer within 8 ns. In the same way the read pointer, which ``rst_sys_n``
 clears at once, reaches the write side's compare only after the write side has taken that reset. The order therefore
-follows from clock edges and from the 8 ns bounds from each reset port to the synchronizers that sample it, which are
-maximum delays that the timing checks in every mode at both corners (``make reset-bounds`` reports their slack).
-No path through an asynchronous clear has to be faster than another.
+follows from clock edges and from the 8 ns bounds from each reset port to the data pins of the synchronizers that
+sample it, which are maximum delays without clock latency that the timing checks in every mode at both corners
+(``make reset-bounds`` reports their slack). No path through an asynchronous clear has to be faster than another.
 
 The estimate read's request is held by the system side until the read's fourth word enters the output stage (a
 four-phase handshake, which the acknowledge closes), and is cleared only by ``rst_sys_n``. The sample side of the

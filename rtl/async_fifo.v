@@ -39,7 +39,8 @@ module async_fifo (
 
     // write pointer
     assign full = wr_gray == {~rd_gray_stage3[4:3], rd_gray_stage3[2:0]};
-    assign push = wr_en && !full;
+    // no write while the write side is in reset, however late the writer's own clear arrives
+    assign push = wr_en && !full && wr_rst_n;
     assign wr_binary_next = wr_binary + 5'd1;
 
     always @(posedge wr_clk or negedge wr_rst_n) begin

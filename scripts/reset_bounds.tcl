@@ -1,5 +1,5 @@
-# The 8 ns bounds from each reset port into the other domain's crossing-reset synchronizer, which
-# the FIFO's reset order relies on, in one mode at one corner of a sign-off run: its own layout,
+# The 8 ns bounds from each reset port into the synchronizers that sample it, which the FIFO's
+# reset order relies on, in one mode at one corner of a sign-off run: its own layout,
 # parasitics and Liberty views.
 foreach lib $::env(BOUNDS_LIBS) { read_liberty $lib }
 read_db $::env(BOUNDS_ODB)
@@ -10,6 +10,8 @@ set ::clock_tree_built 1
 set bounds {
     rst_smp_n u_sys_cross_rst_sync.stage1*
     rst_sys_n u_smp_cross_rst_sync.stage1*
+    rst_smp_n u_fifo_wr_rst_sync.stage1*
+    rst_sys_n u_fifo_wr_rst_sync.stage1*
 }
 foreach {port register} $bounds {
     set pins [get_pins -of_objects [get_cells $register] -filter "name == D"]
