@@ -475,6 +475,9 @@ reset order to the speed of a reset across the die. The change was reviewed by a
 working cases through the RTL, in RTL simulations with delays added to the reset paths, and in timing runs of the
 routed top with the clear arcs followed. R20-1 was found on the first version of the change, in which the FIFO's
 write side cleared at once with ``rst_smp_n``, and the scheme was then changed to the one the specification gives.
+A second reviewer, who also took no part in it, then worked the changed scheme with the first review's directed
+benches, a random bench of traffic and resets that checks every FIFO read against the writes, per-bit clear skews on
+the pointers, joint resets during rate switches and four-state runs, and found R20-6 and R20-7.
 
 .. list-table::
    :header-rows: 1
@@ -534,3 +537,28 @@ write side cleared at once with ``rst_smp_n``, and the scheme was then changed t
      - The derivation is made again for the changed scheme with the edge rule and the reset trees (about 69 ns,
        with 210 ns kept).
      - Reading of the specification.
+   * - R20-6
+     - While the FIFO's write side is in reset its full flag is 0 and its writes were not masked, so a write from a
+       receiver whose own clear came more than about two sample periods after the fall of ``rst_smp_n`` landed in
+       word 0, which the read side could still send. With the receiver's clear 17 to 33 ns late the MAC got a cleared
+       word in place of ``ESTIMATE`` (16 of 144 cases). On the layout the clear arrives at 6.7 ns, about 7.5 ns early
+       enough, but no check holds that.
+     - minor
+     - The write side takes no write while it is in reset, so the order no longer depends on when the receiver's
+       clear arrives.
+     - The reviewer's packet, overwrite and full benches with the receiver's clear 17 to 100 ns late: 171 of 171
+       pass with the mask.
+   * - R20-7
+     - ``make reset-bounds`` reported the bounds into the two cross-reset synchronizers but not into
+       ``u_fifo_wr_rst_sync``, on which the write side's order rests, and the mode constraints credited the clock's
+       latency to these bounds, about 10 ns at ``u_fifo_wr_rst_sync``, where the edge rule counts 8 ns.
+     - minor
+     - The report lists both ports into ``u_fifo_wr_rst_sync``, and the bounds into the three synchronizers' data
+       pins count without clock latency.
+     - ``make reset-bounds`` on the release run, which stops when a path is missing.
+
+The second reviewer found R20-1 and R20-5 fixed, and R20-2, R20-3 and R20-4 unchanged. The minimum reset broke in
+simulation below 30 ns, and at 32 to 34 ns with a rate switch stopping the sample clock, and held from 36 ns, within
+the 69 ns that the specification derives. Not checked by the reviews: simulation with annotated gate delays,
+synchronizer metastability, the fast corner and the narrow and shift modes in timing, the runt pulse of R20-3, and
+scan mode in simulation.
