@@ -69,7 +69,7 @@ step top-signoff signoff run signoff/rxbb.toml --release -j 8
 # layout in a run of their own, and the two longest own checks, beside the checks below
 step_beside slice-drc-extra signoff run signoff/corr_slice.toml --only drc -j 3 --out build/signoff_extra/corr_slice
 step_beside top-drc-extra signoff run signoff/rxbb.toml --only drc -j 5 --out build/signoff_extra/rxbb
-step_beside rate-mux-switch make rate-mux-switch SWITCH_JOBS=4
+step_beside rate-mux-switch make rate-mux-switch SWITCH_JOBS=6
 step_beside top-antenna make rxbb-antenna ANTENNA_BUILD=build/antenna_top
 
 # the project's own checks
