@@ -10,16 +10,16 @@ interface manual (Interface), and how the block is built in the specification.
 .. image:: rxbb_layout.png
    :width: 100%
 
-The hand-off is release 1.4, an ECO on the routed top of release 1.3 that changes how each domain takes the other
-domain's reset (Resets). The ECO adds and removes a few hundred cells in the top's band and moves none, and it keeps
-the outline, the pins, the slices, the power grid and the clock tree, so the figures of release 1.3's layout stand
-for it except where a row names release 1.4. The release 1.4 run measured sign-off, flat timing, insertion and skew,
-the switching simulation and the antenna check again on the ECO's layout; the README's table gives those figures.
+The hand-off is release 2.0. Both levels are built in full from the merged RTL with release 1.3's flow, and no
+part of the layout is carried over from an earlier release. Release 2.0 takes each reset into the other domain at
+that domain's clock edges, so the order of the receive FIFO's reset rests on clock edges and timed bounds alone
+(Resets). Its pins are release 1.3's, placed from committed pin tables, and both levels hold spare cells for
+changes in metal alone.
 
 Each figure below is given with the make target or sign-off check that produced it and the commit of the layout.
-Every figure of release 1.3 comes from one ``make signoff`` run on a clean checkout of commit ed356e0, except the
-metal density, which was last measured by hand on the layout of commit 687a91e and was not measured on this one. A
-row whose source is ``make signoff`` comes from the sign-off command's run on that layout, and its check is named.
+Every figure comes from the ``make signoff`` run of the release commit @RELEASE_COMMIT@ on a clean clone with an
+empty build folder. A row whose source is ``make signoff`` comes from the sign-off command's run within it, and its
+check is named. Metal fill and density were not run on the block (Metal fill and density).
 
 Outline and pins
 ----------------
@@ -32,22 +32,23 @@ Outline and pins
      - Source
    * - Outline
      - 4,186.56 x 1,081.08 um
-     - ``make rxbb-handoff`` (``rxbb.lef``), ed356e0
+     - ``make rxbb-handoff`` (``rxbb.lef``), @RELEASE_COMMIT@
    * - Core, from the outline
      - 20.16 um west and east, 22.68 um south and north
-     - ``make rxbb-final`` (``final.def``), ed356e0
+     - ``make rxbb-final`` (``final.def``), @RELEASE_COMMIT@
    * - Slices, placed R0 from west to east in phase order
      - 952.56 x 635.04 um each, 39.60 um apart
-     - ``make rxbb-final`` (``final.def``), ed356e0
+     - ``make rxbb-final`` (``final.def``), @RELEASE_COMMIT@
 
 All signal pins are rectangles of 0.20 x 0.72 um at the outline. Positions are measured along the edge from the
-southwest corner (south edge) or from the south edge (west and east edges). The pins are those of release 1.3, and
-every later release keeps each one exactly, in name, edge, layer, position and size. The floorplan places every
-signal pin from the pin table ``flow/rxbb_pins.csv``, which ``make pin-tables`` writes from release 1.4's abstract,
-and the floorplan check fails on any pin, die or core that differs from it. The order of the pins within a range is
-that of release 1.3's pin placer, and ``rxbb.lef`` gives each one. The table below is written from the abstract by
-``python3 scripts/pin_table.py build/rxbb/handoff/rxbb.lef doc/rxbb_pins.rst``, which stops with an error if a port
-of the abstract falls in no row, a row matches no port, or a signal pin differs from its row in the pin table.
+southwest corner (south edge) or from the south edge (west and east edges). The pins are those of release 1.3 in
+name, edge, layer, position and size, so a chip built for release 1.3 or 1.4 takes release 2.0 without a change at
+the boundary. The floorplan places every signal pin from the pin table ``flow/rxbb_pins.csv``, which ``make
+pin-tables`` wrote from release 1.4's abstract, and the floorplan check (``make rxbb-check-channels``) fails on any
+pin, die or core that differs from the table. The pins within a range keep the order that release 1.3's pin placer
+gave them, and ``rxbb.lef`` gives each one. The table below is written from the abstract by ``python3
+scripts/pin_table.py build/rxbb/handoff/rxbb.lef doc/rxbb_pins.rst``, which stops with an error if a port of the
+abstract falls in no row, a row matches no port, or a signal pin differs from its row in the pin table.
 
 .. include:: rxbb_pins.rst
 
@@ -83,9 +84,8 @@ Clocks
      - shift
      - every scan flop, through both scan muxes
 
-Both ADC clocks must run whenever the block is out of reset. Every load of the ``clk_fs`` and
-``clk_fs2`` pins stands beside the pins, so the chip sees a short pin net. Its clock route to these pins must keep
-the duty cycle.
+Both ADC clocks must run whenever the block is out of reset. Every load of the ``clk_fs`` and ``clk_fs2`` pins
+stands beside the pins, so the chip sees a short pin net. Its clock route to these pins must keep the duty cycle.
 
 The sample clock passes from the rate mux output through a balance pair (``smp_clock_balance_nand``, an
 ``sg13g2_nand2_2`` with its second input tied high, and ``smp_clock_balance_inv``, an ``sg13g2_inv_1``) into the
@@ -98,10 +98,9 @@ register.
 The switching simulation runs the whole routed netlist at each corner with its minimum and its maximum delays, and
 drives every rate switch through the command stream as the MAC does, in 24 phases of ``clk_fs2`` against
 ``clk_fs``. Each corner and delay set makes 1,920 rate writes and 960 resets. It judges the pulses at the rate mux
-output and at the tree root, with an exact 50% duty cycle at both pins. The narrowest pulse at the tree root lies
-3.8 ps, 3.1 ps and 5.4 ps above the 4.0 ns limit at the slow, typical and fast corners, and at the rate mux output
-4.2 ps, 6.2 ps and 3.2 ps. Any distortion of the duty cycle of ``clk_fs`` at the pin is taken from that margin.
-The pulse after the root buffer is not simulated, and a register's own minimum pulse width is timed by sign-off.
+output and at the tree root, with an exact 50% duty cycle at both pins, so any distortion of the duty cycle of
+``clk_fs`` at the pin is taken from the margin of the narrowest pulse over 4.0 ns. The pulse after the root buffer is
+not simulated, and a register's own minimum pulse width is timed by sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -113,29 +112,29 @@ The pulse after the root buffer is not simulated, and a register's own minimum p
      - Limit
      - Source
    * - narrowest pulse at the rate mux output, switches and resets included
-     - 4.0042 ns (high)
-     - 4.0062 ns (high)
-     - 4.0032 ns (high)
+     - @PULSE_MUX_SLOW@
+     - @PULSE_MUX_TYP@
+     - @PULSE_MUX_FAST@
      - 4.0 ns
-     - ``make rate-mux-switch``, ed356e0
+     - ``make rate-mux-switch``, @RELEASE_COMMIT@
    * - narrowest pulse at the tree root, switches and resets included
-     - 4.0038 ns (high)
-     - 4.0031 ns (low)
-     - 4.0054 ns (high)
+     - @PULSE_ROOT_SLOW@
+     - @PULSE_ROOT_TYP@
+     - @PULSE_ROOT_FAST@
      - 4.0 ns
-     - ``make rate-mux-switch``, ed356e0
+     - ``make rate-mux-switch``, @RELEASE_COMMIT@
    * - longest switch, from the edge that takes the write to the first full period of the new rate
-     - 127.3 ns
-     - 126.4 ns
-     - 126.3 ns
+     - @SWITCH_LONGEST_SLOW@
+     - @SWITCH_LONGEST_TYP@
+     - @SWITCH_LONGEST_FAST@
      -
-     - ``make rate-mux-switch``, ed356e0
+     - ``make rate-mux-switch``, @RELEASE_COMMIT@
    * - clock slew at the register pins
      -
-     - 63.7 ps
+     - @CLOCK_SLEW@
      -
      - 150 ps
-     - ``make signoff``, clocks, ed356e0
+     - ``make signoff``, clocks, @RELEASE_COMMIT@
 
 The ADC's data are timed at the block's pins against the edge at its clock pin, while the capture registers see that
 edge one insertion delay later. The chip aligns the ADC's word clock with the insertion of the sample tree below.
@@ -154,57 +153,57 @@ constraints' 5% derate. Skew is the spread of late arrivals across the same sink
    * - ``clk_fs``
      - full
      - slow
-     - 2.997
-     - 0.202
-     - ``make rxbb-clocks``, ed356e0
+     - @INS_CLK_FS_SLOW@
+     - @SKEW_CLK_FS_SLOW@
+     - ``make rxbb-clocks``, @RELEASE_COMMIT@
    * - ``clk_fs``
      - full
      - typical
-     - 1.955
-     - 0.122
-     - ``make rxbb-clocks``, ed356e0
+     - @INS_CLK_FS_TYP@
+     - @SKEW_CLK_FS_TYP@
+     - ``make rxbb-clocks``, @RELEASE_COMMIT@
    * - ``clk_fs``
      - full
      - fast
-     - 1.376
-     - 0.123
-     - ``make rxbb-clocks``, ed356e0
+     - @INS_CLK_FS_FAST@
+     - @SKEW_CLK_FS_FAST@
+     - ``make rxbb-clocks``, @RELEASE_COMMIT@
    * - ``clk_fs2``
      - narrow
      - slow
-     - 2.993
-     - 0.202
-     - ``make rxbb-clocks``, ed356e0
+     - @INS_CLK_FS2_SLOW@
+     - @SKEW_CLK_FS2_SLOW@
+     - ``make rxbb-clocks``, @RELEASE_COMMIT@
    * - ``clk_fs2``
      - narrow
      - typical
-     - 1.952
-     - 0.122
-     - ``make rxbb-clocks``, ed356e0
+     - @INS_CLK_FS2_TYP@
+     - @SKEW_CLK_FS2_TYP@
+     - ``make rxbb-clocks``, @RELEASE_COMMIT@
    * - ``clk_fs2``
      - narrow
      - fast
-     - 1.374
-     - 0.123
-     - ``make rxbb-clocks``, ed356e0
+     - @INS_CLK_FS2_FAST@
+     - @SKEW_CLK_FS2_FAST@
+     - ``make rxbb-clocks``, @RELEASE_COMMIT@
    * - ``clk_scan``
      - shift
      - slow
-     - 3.223
-     - 0.202
-     - ``make rxbb-clocks``, ed356e0
+     - @INS_CLK_SCAN_SLOW@
+     - @SKEW_CLK_SCAN_SLOW@
+     - ``make rxbb-clocks``, @RELEASE_COMMIT@
    * - ``clk_scan``
      - shift
      - typical
-     - 2.118
-     - 0.122
-     - ``make rxbb-clocks``, ed356e0
+     - @INS_CLK_SCAN_TYP@
+     - @SKEW_CLK_SCAN_TYP@
+     - ``make rxbb-clocks``, @RELEASE_COMMIT@
    * - ``clk_scan``
      - shift
      - fast
-     - 1.498
-     - 0.123
-     - ``make rxbb-clocks``, ed356e0
+     - @INS_CLK_SCAN_FAST@
+     - @SKEW_CLK_SCAN_FAST@
+     - ``make rxbb-clocks``, @RELEASE_COMMIT@
 
 These figures take each slice's own tree from its timing model. The flat check reads the slices' routed netlists
 and parasitics, with 12% more capacitance at the slow corner and 12% less at the fast one, counts registers only,
@@ -222,27 +221,27 @@ and is the one held to the specification's 4.6 ns and 0.6 ns:
    * - ``clk_fs``
      - full
      - slow
-     - 3.115
-     - 0.277
-     - ``make clock-insertion``, ed356e0
+     - @FLAT_INS_CLK_FS_SLOW@
+     - @FLAT_SKEW_CLK_FS_SLOW@
+     - ``make clock-insertion``, @RELEASE_COMMIT@
    * - ``clk_fs``
      - full
      - fast
-     - 1.325
-     - 0.148
-     - ``make clock-insertion``, ed356e0
+     - @FLAT_INS_CLK_FS_FAST@
+     - @FLAT_SKEW_CLK_FS_FAST@
+     - ``make clock-insertion``, @RELEASE_COMMIT@
    * - ``clk_fs2``
      - narrow
      - slow
-     - 3.110
-     - 0.277
-     - ``make clock-insertion``, ed356e0
+     - @FLAT_INS_CLK_FS2_SLOW@
+     - @FLAT_SKEW_CLK_FS2_SLOW@
+     - ``make clock-insertion``, @RELEASE_COMMIT@
    * - ``clk_fs2``
      - narrow
      - fast
-     - 1.323
-     - 0.148
-     - ``make clock-insertion``, ed356e0
+     - @FLAT_INS_CLK_FS2_FAST@
+     - @FLAT_SKEW_CLK_FS2_FAST@
+     - ``make clock-insertion``, @RELEASE_COMMIT@
 
 The MAC and scan port budgets count from the mean clock arrival at the block's registers, which sign-off measures.
 The spread is the largest distance of a port register's clock from that mean.
@@ -259,32 +258,32 @@ The spread is the largest distance of a port register's clock from that mean.
      - Source
    * - ``clk_fs``
      - full
-     - 2.952
-     - 1.938
-     - 1.348
-     - 0.037
-     - ``make signoff``, clocks, ed356e0
+     - @ARR_CLK_FS_SLOW@
+     - @ARR_CLK_FS_TYP@
+     - @ARR_CLK_FS_FAST@
+     - @ARR_CLK_FS_SPREAD@
+     - ``make signoff``, clocks, @RELEASE_COMMIT@
    * - ``clk_fs2``
      - narrow
-     - 2.947
-     - 1.935
-     - 1.346
-     - 0.039
-     - ``make signoff``, clocks, ed356e0
+     - @ARR_CLK_FS2_SLOW@
+     - @ARR_CLK_FS2_TYP@
+     - @ARR_CLK_FS2_FAST@
+     - @ARR_CLK_FS2_SPREAD@
+     - ``make signoff``, clocks, @RELEASE_COMMIT@
    * - ``clk_sys``
      - full, narrow
-     - 1.561
-     - 0.991
-     - 0.661
-     - 0.089
-     - ``make signoff``, clocks, ed356e0
+     - @ARR_CLK_SYS_SLOW@
+     - @ARR_CLK_SYS_TYP@
+     - @ARR_CLK_SYS_FAST@
+     - @ARR_CLK_SYS_SPREAD@
+     - ``make signoff``, clocks, @RELEASE_COMMIT@
    * - ``clk_scan``
      - shift
-     - 3.296
-     - 2.157
-     - 1.502
-     - 0.177
-     - ``make signoff``, clocks, ed356e0
+     - @ARR_CLK_SCAN_SLOW@
+     - @ARR_CLK_SCAN_TYP@
+     - @ARR_CLK_SCAN_FAST@
+     - @ARR_CLK_SCAN_SPREAD@
+     - ``make signoff``, clocks, @RELEASE_COMMIT@
 
 Port timing
 -----------
@@ -309,66 +308,62 @@ again after routing with 0.15 ns, in the flow's own timing.
      - full
      - 2.8 / 0.3
      - rising edge at ``clk_fs`` pin
-     - 1.717
-     - 0.693
-     - ``make signoff``, slack, ed356e0
+     - @PORT_ADC_FULL_SETUP@
+     - @PORT_ADC_FULL_HOLD@
+     - ``make signoff``, slack, @RELEASE_COMMIT@
    * - ``adc_data``
      - narrow
      - 5.6 / 0.3
      - rising edge at ``clk_fs2`` pin
-     - 6.687
-     - 0.694
-     - ``make signoff``, slack, ed356e0
+     - @PORT_ADC_NARROW_SETUP@
+     - @PORT_ADC_NARROW_HOLD@
+     - ``make signoff``, slack, @RELEASE_COMMIT@
    * - ``cmd_data``, ``cmd_valid``, ``rx_ready``
      - full, narrow
      - 13.0 / 0.0
      - mean ``clk_sys`` arrival
-     - 7.879
-     - 0.463
-     - ``make signoff``, slack, ed356e0
+     - @PORT_MAC_IN_SETUP@
+     - @PORT_MAC_IN_HOLD@
+     - ``make signoff``, slack, @RELEASE_COMMIT@
    * - ``cmd_ready``, ``rx_data``, ``rx_valid``
      - full, narrow
      - 11.7 / 0.0
      - mean ``clk_sys`` arrival
-     - 12.320
-     - 0.281
-     - ``make signoff``, slack, ed356e0
+     - @PORT_MAC_OUT_SETUP@
+     - @PORT_MAC_OUT_HOLD@
+     - ``make signoff``, slack, @RELEASE_COMMIT@
    * - ``scan_in``
      - shift
      - 10.0 / 0.0
      - mean ``clk_scan`` arrival
-     - 22.515
-     - 0.250
-     - ``make signoff``, slack, ed356e0
+     - @PORT_SCAN_IN_SETUP@
+     - @PORT_SCAN_IN_HOLD@
+     - ``make signoff``, slack, @RELEASE_COMMIT@
    * - ``scan_out``
      - shift
      - 10.0 / 0.0
      - mean ``clk_scan`` arrival
-     - 20.974
-     - 0.465
-     - ``make signoff``, slack, ed356e0
+     - @PORT_SCAN_OUT_SETUP@
+     - @PORT_SCAN_OUT_HOLD@
+     - ``make signoff``, slack, @RELEASE_COMMIT@
    * - functional ports
      - shift
      - 10.0 / 0.0
      - mean ``clk_scan`` arrival
-     - 22.400
-     - 0.305
-     - ``make signoff``, slack, ed356e0
+     - @PORT_FUNC_SHIFT_SETUP@
+     - @PORT_FUNC_SHIFT_HOLD@
+     - ``make signoff``, slack, @RELEASE_COMMIT@
    * - ``rst_smp_n``, ``rst_sys_n``
      - all
      - maximum delay 8.0
      - the pin, asynchronous
-     - 4.162
+     - @PORT_RESET_SETUP@
      - not timed
-     - ``make signoff``, slack, ed356e0
+     - ``make signoff``, slack, @RELEASE_COMMIT@
 
 Sign-off keeps only the worst path into each endpoint, so a port whose paths are never the worst into their
-endpoints is bounded by those endpoints' slack rather than listed. The hold of ``cmd_valid``, ``cmd_data[15]`` and
-``rx_ready`` at the fast corner is such a case in full and narrow mode, and the hold of ``cmd_valid`` in shift mode
-(``make signoff``, slack, ed356e0). In shift mode the setup of ``rx_ready`` is bounded in the same way by a reset
-path into the same register (6.360 ns from ``rst_smp_n``). The setup of ``cmd_data[15]`` is listed in no mode, so it is
-bounded only by the slack of the registers that it reaches. The MAC inputs' hold and shift-mode setup slacks counted over every
-register that they reach were not measured on this layout.
+endpoints is bounded by those endpoints' slack rather than listed. @PORTS_UNLISTED_TEXT@ The slacks of such ports
+counted over every register that they reach were not measured.
 
 The ADC delays are counted at the pins, so the chip must bring ``adc_data`` and its word clock to the block's pins
 with no more skew between them than the slack above. The data may become valid later than the maximum delay by the
@@ -447,31 +442,31 @@ smaller, and the sum of both levels bounds what it takes:
      - ``VSS``
      - Source
    * - drop in a slice
-     - 0.055%
-     - 0.052%
-     - ``make signoff``, ir (``corr_slice``), ed356e0
+     - @IR_SLICE_VDD@
+     - @IR_SLICE_VSS@
+     - ``make signoff``, ir (``corr_slice``), @RELEASE_COMMIT@
    * - drop in the top, with the slices as loads
-     - 0.097%
-     - 0.090%
-     - ``make signoff``, ir (``rxbb``), ed356e0
+     - @IR_TOP_VDD@
+     - @IR_TOP_VSS@
+     - ``make signoff``, ir (``rxbb``), @RELEASE_COMMIT@
    * - drop of the block, both levels
-     - 0.152%
-     - 0.142%
+     - @IR_SUM_VDD@
+     - @IR_SUM_VSS@
      - sum of the two rows above
    * - left to the chip of 3%
-     - 2.848%
-     - 2.858%
+     - @IR_LEFT_VDD@
+     - @IR_LEFT_VSS@
      - 3% less the row above
    * - power of the block, full-rate workload, typical corner
-     - 96.99 mW
+     - @POWER_BLOCK@
      -
-     - ``make signoff``, power (``rxbb``), ed356e0
+     - ``make signoff``, power (``rxbb``), @RELEASE_COMMIT@
    * - power of one slice, its own workload, typical corner
-     - 18.19 mW
+     - @POWER_SLICE@
      -
-     - ``make signoff``, power (``corr_slice``), ed356e0
+     - ``make signoff``, power (``corr_slice``), @RELEASE_COMMIT@
 
-The top's power counts each slice with the 18.19 mW of its own workload run. Both figures are within the power
+The top's power counts each slice with the @POWER_SLICE@ of its own workload run. Both figures are within the power
 goals of the sign-off configurations, 115 mW for the block and 20 mW for a slice (Specification, Power).
 
 Resets
@@ -496,16 +491,21 @@ Each domain has its own reset, asserted asynchronously and released through a tw
      - east
 
 Either reset may be asserted alone, and both may be asserted and released in either order. ``clk_fs``, ``clk_fs2``
-and ``clk_sys`` must run during a reset. A reset of one domain leaves the other running, and reaches that domain's
-logic only at its clock edges: the other domain takes it at the second rising edge of its own clock, or at the third
-where the change comes less than 8 ns before the first. After ``rst_smp_n`` falls, ``cmd_ready`` and the receive
-stream go on for those two ``clk_sys`` edges, and words accepted then are decoded. After either reset ends,
-``cmd_ready`` rises at the third ``clk_sys`` edge. An ``EST_READ`` cut by ``rst_smp_n`` is made again in full after
-the release, so the MAC may see some of its lanes twice. A sample reset alone keeps
-the rate. A system reset alone returns ``RATE`` to full rate, which the receiver applies once it is idle. The rate
-mux itself is reset only while both resets are low together, and then returns to full rate through the same
-break-before-make sequence as a switch, which takes about 50 ns. The outcome of each reset, and when the first
-command is accepted after it, are given in the interface manual (Interface, Resets).
+and ``clk_sys`` must run during a reset. A reset clears its own domain at once and reaches the other domain only at
+that domain's clock edges, at the second rising edge after it, or at the third where it comes less than 8 ns before
+the first. No register is cleared between two edges of its clock by a reset that its domain does not share. The
+outcome of each reset, its cycle counts and the first command accepted after it are given in the interface manual
+(Interface, Resets), and the reset scheme in the specification (Specification, Resets and crossings).
+
+The order in which the two sides of the receive FIFO take a reset rests on clock edges and on the 8 ns bounds from
+each reset pin to the synchronizers that sample it. These bounds are maximum delays without clock latency, which
+sign-off times in every mode at the slow and fast corners. They are counted from the block's pins, so the chip's
+reset route adds nothing to them and needs no timing of its own beyond the minimum low time. The worst slack of
+these bounds is @RESET_BOUND_WORST@ ns (``make reset-bounds``, @RELEASE_COMMIT@).
+
+A sample reset alone keeps the rate. A system reset alone returns ``RATE`` to full rate, which the receiver applies
+once it is idle. The rate mux itself is reset only while both resets are low together, and then returns to full rate
+through the same break-before-make sequence as a switch, which takes about 50 ns.
 
 The rate changes only while the receiver is idle:
 
@@ -538,84 +538,84 @@ after a lockup latch.
      - Source
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
-     - 445
+     - @CHAIN0_BEFORE@
      - ``u_slice0``, 0
-     - 0
-     - 1,803
-     - ``make rxbb-scan``, ed356e0
+     - @CHAIN0_AFTER@
+     - @CHAIN0_LEN@
+     - ``make rxbb-scan``, @RELEASE_COMMIT@
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
-     - 445
+     - @CHAIN1_BEFORE@
      - ``u_slice0``, 1
-     - 0
-     - 1,803
-     - ``make rxbb-scan``, ed356e0
+     - @CHAIN1_AFTER@
+     - @CHAIN1_LEN@
+     - ``make rxbb-scan``, @RELEASE_COMMIT@
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
-     - 445
+     - @CHAIN2_BEFORE@
      - ``u_slice1``, 0
-     - 0
-     - 1,803
-     - ``make rxbb-scan``, ed356e0
+     - @CHAIN2_AFTER@
+     - @CHAIN2_LEN@
+     - ``make rxbb-scan``, @RELEASE_COMMIT@
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
-     - 446
+     - @CHAIN3_BEFORE@
      - ``u_slice1``, 1
-     - 0
-     - 1,804
-     - ``make rxbb-scan``, ed356e0
+     - @CHAIN3_AFTER@
+     - @CHAIN3_LEN@
+     - ``make rxbb-scan``, @RELEASE_COMMIT@
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
-     - 445
+     - @CHAIN4_BEFORE@
      - ``u_slice2``, 0
-     - 0
-     - 1,803
-     - ``make rxbb-scan``, ed356e0
+     - @CHAIN4_AFTER@
+     - @CHAIN4_LEN@
+     - ``make rxbb-scan``, @RELEASE_COMMIT@
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
-     - 445
+     - @CHAIN5_BEFORE@
      - ``u_slice2``, 1
-     - 0
-     - 1,803
-     - ``make rxbb-scan``, ed356e0
+     - @CHAIN5_AFTER@
+     - @CHAIN5_LEN@
+     - ``make rxbb-scan``, @RELEASE_COMMIT@
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
-     - 445
+     - @CHAIN6_BEFORE@
      - ``u_slice3``, 0
-     - 0
-     - 1,803
-     - ``make rxbb-scan``, ed356e0
+     - @CHAIN6_AFTER@
+     - @CHAIN6_LEN@
+     - ``make rxbb-scan``, @RELEASE_COMMIT@
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
-     - 145
+     - @CHAIN7_BEFORE@
      - ``u_slice3``, 1
-     - 301, after ``scan_lockup_7``
-     - 1,804
-     - ``make rxbb-scan``, ed356e0
+     - @CHAIN7_AFTER@, after ``scan_lockup_7``
+     - @CHAIN7_LEN@
+     - ``make rxbb-scan``, @RELEASE_COMMIT@
    * - all
      -
-     - 3,261
+     - @CHAIN_BEFORE_ALL@
      - 8 chains of 1,358
-     - 301
-     - 14,426, every scan flop
-     - ``make rxbb-scan``, ed356e0
+     - @CHAIN_AFTER_ALL@
+     - @CHAIN_ALL@, every scan flop
+     - ``make rxbb-scan``, @RELEASE_COMMIT@
 
 ``scan_mode`` is static. High, it selects ``clk_scan`` in both scan muxes (the sample scan mux after the rate mux and
 the system scan mux at the root of the system tree), takes both reset pins past their synchronizers to every flop, so
 that the tester controls each reset, and opens the scan output gates. ``scan_en`` is the shift enable of every scan
 flop and the test enable of every clock gate (``sg13g2_slgcp_1``), so every gate is open in shift. Each slice has 126
 gates (its own clock gate, one for each of the 120 delay-line rows, one for each of the four bank input registers and
-one for the accumulator's read register), and the top has 71, among them one for the read register of each memory
-(routed netlists of both levels, ``make signoff``, ed356e0). What opens each gate is given in the specification
-(Specification, Scan and clock gating). The lockup latch ``scan_lockup_7`` is an ``sg13g2_dllrq_1`` clocked by the
-slice's clock pin, which holds the last bit of the sample tree through the high phase of ``clk_scan`` so that the
-system tree may capture it up to half a period early or late.
+one for the accumulator's read register), and the top has @GATES_TOP@, among them one for the read register of each
+memory (routed netlists of both levels, ``make signoff``, @RELEASE_COMMIT@). What opens each gate is given in the
+specification (Specification, Scan and clock gating). The lockup latch ``scan_lockup_7`` is an ``sg13g2_dllrq_1``
+clocked by the slice's clock pin, which holds the last bit of the sample tree through the high phase of ``clk_scan``
+so that the system tree may capture it up to half a period early or late.
 
-Sixteen flops are kept out of the chains, so that shifting never disturbs the clock select or a reset: the four
+Eighteen flops are kept out of the chains, so that shifting never disturbs the clock select or a reset: the four
 synchronizer flops of the rate mux (``u_rate_mux.fs_stage1``, ``fs_stage2``, ``fs2_stage1``, ``fs2_stage2``) and the
 two stages of each reset synchronizer (``u_smp_rst_sync``, ``u_sys_rst_sync``, ``u_rate_rst_sync``,
-``u_fs2_rst_sync``, ``u_smp_cross_rst_sync``, ``u_sys_cross_rst_sync``). The spare flops of both levels (Spare
-cells) are in no chain either.
+``u_fs2_rst_sync``, ``u_smp_cross_rst_sync``, ``u_sys_cross_rst_sync``, ``u_fifo_wr_rst_sync``). The spare flops
+of both levels (Spare cells) are in no chain either.
 
 In functional mode ``scan_mode`` and ``scan_en`` must be low, and the constraints take ``clk_scan`` and ``scan_in`` as
 held at 0. Every ``scan_out`` then reads 0. The shift constraints take ``clk_sys`` as held at 0, with both ADC clocks
@@ -632,9 +632,9 @@ so they load no net of the block, and the netlist and GDS carry them as cells wi
 Their names start with ``spare_``, at the top and inside each slice (``u_slice2/spare_3_1_mux2_1_0``).
 
 The clock, data and reset pins of each spare flop are tied low, so the flops are no sinks of the block's trees and
-hold 0. Outside the chains the block then has the sixteen flops above and the 174 spare flops, and only the spare
-flops have no clock. A change that uses spares is made by the block's team on the
-block's own database, and the chip takes the new GDS and views, with the outline and pins unchanged.
+hold 0. Outside the chains the block then has the eighteen flops above and the 174 spare flops, and only the spare
+flops have no clock. A change that uses spares is made by the block's team on the block's own database, and the
+chip takes the new GDS and views, with the outline and pins unchanged.
 
 Antennas
 --------
@@ -645,13 +645,9 @@ router sees the gates and drivers inside the slices. The gate area of each slice
 only on the layer that reaches the gate inside the slice, because sign-off's antenna check judges a wire into the pin
 on any layer against that gate. The router's repair judges each net in the order the layers are made, counts a
 driver's diffusion, adds jumpers to a higher layer, and places a diode (``sg13g2_antennanp``) only where a ratio is
-still broken, at global routing and again after the repair that follows detailed routing. It placed seven diodes at
-the top. Five are on the nets of slice outputs (``u_slice0/eng_energy[23]``, ``u_slice0/eng_energy[25]``,
-``u_slice0/eng_noise[25]``, ``u_slice2/eng_energy[24]`` and ``u_slice3/eng_noise[32]``), one on the buffered branch of
-``u_slice0/eng_noise[32]`` into the peak detector's band register, and one on a net of the sample clock tree
-(``clknet_leaf_14__00880_``). It placed one in the slice, on the accumulator memory's read data bit ``B_DOUT[31]``
-(routed netlists of both levels). Sign-off's antenna check found no net that breaks a rule at either level
-(``make signoff``, antenna, ed356e0).
+still broken, at global routing and again after the repair that follows detailed routing. It placed @DIODES_TOP@
+diodes at the top and @DIODES_SLICE@ in the slice (routed netlists of both levels, @RELEASE_COMMIT@). Sign-off's
+antenna check found no net that breaks a rule at either level (``make signoff``, antenna, @RELEASE_COMMIT@).
 
 For each input, ``rxbb.lef`` gives the gate area that the pin reaches inside the block and the largest cumulative
 ratio already built up inside, and for each output the diffusion area of its driver, so that the chip's router counts
@@ -666,52 +662,52 @@ its own wire against them. No input has a diode on its net inside the block.
      - Largest ratio inside, and its layer
      - Source
    * - ``adc_data``
-     - 0.109 to 0.181
+     - @ANT_ADC_GATE@
      -
-     - 195.5, Metal5
-     - ``make rxbb-handoff`` (``rxbb.lef``), ed356e0
+     - @ANT_ADC_RATIO@
+     - ``make rxbb-handoff`` (``rxbb.lef``), @RELEASE_COMMIT@
    * - ``clk_fs``, ``clk_fs2``
-     - 0.640, 0.853
+     - @ANT_CLKFS_GATE@
      -
-     - 12.7, Metal3
-     - ``make rxbb-handoff`` (``rxbb.lef``), ed356e0
+     - @ANT_CLKFS_RATIO@
+     - ``make rxbb-handoff`` (``rxbb.lef``), @RELEASE_COMMIT@
    * - ``clk_scan``
-     - 0.967
+     - @ANT_CLKSCAN_GATE@
      -
-     - 68.5, Metal5
-     - ``make rxbb-handoff`` (``rxbb.lef``), ed356e0
+     - @ANT_CLKSCAN_RATIO@
+     - ``make rxbb-handoff`` (``rxbb.lef``), @RELEASE_COMMIT@
    * - ``clk_sys``
-     - 0.226
+     - @ANT_CLKSYS_GATE@
      -
-     - 29.6, TopMetal1
-     - ``make rxbb-handoff`` (``rxbb.lef``), ed356e0
+     - @ANT_CLKSYS_RATIO@
+     - ``make rxbb-handoff`` (``rxbb.lef``), @RELEASE_COMMIT@
    * - ``rst_smp_n``, ``rst_sys_n``
-     - 0.725, 0.213
+     - @ANT_RST_GATE@
      -
-     - 68.0, Metal5
-     - ``make rxbb-handoff`` (``rxbb.lef``), ed356e0
+     - @ANT_RST_RATIO@
+     - ``make rxbb-handoff`` (``rxbb.lef``), @RELEASE_COMMIT@
    * - ``cmd_data``, ``cmd_valid``, ``rx_ready``
-     - 0.109 to 0.213
+     - @ANT_MACIN_GATE@
      -
-     - 89.9, TopMetal1
-     - ``make rxbb-handoff`` (``rxbb.lef``), ed356e0
+     - @ANT_MACIN_RATIO@
+     - ``make rxbb-handoff`` (``rxbb.lef``), @RELEASE_COMMIT@
    * - ``scan_mode``, ``scan_en``, ``scan_in``
-     - 0.109 to 0.588
+     - @ANT_SCANIN_GATE@
      -
-     - 195.7, TopMetal1
-     - ``make rxbb-handoff`` (``rxbb.lef``), ed356e0
+     - @ANT_SCANIN_RATIO@
+     - ``make rxbb-handoff`` (``rxbb.lef``), @RELEASE_COMMIT@
    * - ``cmd_ready``, ``rx_data``, ``rx_valid``, ``scan_out``
      -
-     - 0.632 to 0.709
+     - @ANT_OUT_DIFF@
      -
-     - ``make rxbb-handoff`` (``rxbb.lef``), ed356e0
+     - ``make rxbb-handoff`` (``rxbb.lef``), @RELEASE_COMMIT@
 
 The 64 ADC capture flops are kept in a strip of 300 x 60 um along the south edge, above the ADC pins and below the
 cells of the ADC corner, because these pins have no diffusion behind them and a long wire from a pin breaks the
-ratio. The ADC inputs still reach 195.5 of the kit's limit of 200 without protection inside the block
-(``adc_data[9]``, Metal5), and 194.4 on TopMetal1 (``adc_data[56]``). The chip's route from the ADC's drivers to
-these pins must therefore join each driver through Metal5 or a layer below it, or the net needs a diode at the chip
-level.
+ratio. The ADC inputs still reach @ANT_ADC_MAX@ of the kit's limit of 200 without protection inside the block
+(``@ANT_ADC_PIN@``, @ANT_ADC_LAYER@). The chip must therefore count its own wire into each ADC input against the ratio
+that ``rxbb.lef`` gives, and either join the ADC's driver before that sum passes the limit or place a diode on the
+net at the chip level.
 
 The strict check reads the merged GDS flat with the kit's antenna rules and limits, 200 for the cumulative metal
 ratio without protection and 20,000 with it. It judges each metal and via layer on the part of the net that is joined
@@ -729,73 +725,60 @@ Both levels pass it.
      - Result
      - Source
    * - ``corr_slice``
-     - 0
-     - 195.9, Metal3
-     - 542.1, Metal5 to TopMetal2
+     - @ANT_SLICE_NETS@
+     - @ANT_SLICE_B@
+     - @ANT_SLICE_E@
      - pass
-     - ``make corr_slice-antenna``, ed356e0
+     - ``make corr_slice-antenna``, @RELEASE_COMMIT@
    * - ``rxbb``, the slices included
-     - 0
-     - 199.8, Metal3
-     - 2,120.2, TopMetal1 and TopMetal2
+     - @ANT_TOP_NETS@
+     - @ANT_TOP_B@
+     - @ANT_TOP_E@
      - pass
-     - ``make rxbb-antenna``, ed356e0
+     - ``make rxbb-antenna``, @RELEASE_COMMIT@
 
-The top's worst ratio without protection on Metal5, 195.5, lies on the net of ``adc_data[9]`` at its input cell, and
-its worst on TopMetal1 and TopMetal2, 195.7, on the net of ``scan_in[7]`` at its input buffer, as ``rxbb.lef`` gives
-both. The via ratios stay far below their limits at both levels (at most 2.9 of 20 without protection and 2.8 of 500
-with it).
+The via ratios stay far below their limits at both levels (at most @ANT_VIA_D@ of 20 without protection and
+@ANT_VIA_F@ of 500 with it).
 
-Metal fill and density
-----------------------
+DRC and LVS
+-----------
 
-The block is delivered without metal fill, and its density was not checked. The chip fills the whole die, the
-block's outline included, because the kit's density rules are judged over the whole die and in windows of
-800 x 800 um that cross the block's edges, so they can be met and checked only on the merged chip. Outside its
-memories the block lies below the kit's global minimum on every layer, so fill is needed inside its outline too.
-The memories are left out of the figures below, since the kit's memory layouts hold empty placeholders for their
-arrays. No make target measures density. These figures were measured by hand on the top GDS of commit 687a91e,
-and density was not measured again on any later layout, that of commit ed356e0 included.
+Sign-off runs the kit's DRC deck and LVS on the merged GDS of each level, the slice first. A release run of
+sign-off leaves out the kit's extra DRC rules on a design of over 10,000 cells, so ``make signoff`` checks each
+level's layout once more in a run of sign-off's DRC alone, which takes the extra rules. No marker is expected from
+either. The top's runs take each slice as checked in its own run and the memories as the kit's black boxes.
 
 .. list-table::
    :header-rows: 1
 
-   * - Layer
-     - Density outside the memories
-     - Kit's global minimum
+   * - Level
+     - DRC, main rules
+     - DRC, extra rules
+     - LVS
      - Source
-   * - Activ
-     - 29.4%
-     - 35%
-     - KLayout layer area of the top GDS, 687a91e
-   * - Metal1
-     - 21.9%
-     - 35%
-     - KLayout layer area of the top GDS, 687a91e
-   * - Metal2
-     - 5.8%
-     - 35%
-     - KLayout layer area of the top GDS, 687a91e
-   * - Metal3
-     - 9.2%
-     - 35%
-     - KLayout layer area of the top GDS, 687a91e
-   * - Metal4
-     - 2.8%
-     - 35%
-     - KLayout layer area of the top GDS, 687a91e
-   * - Metal5
-     - 9.7%
-     - 35%
-     - KLayout layer area of the top GDS, 687a91e
-   * - TopMetal1
-     - 5.7%
-     - 25%
-     - KLayout layer area of the top GDS, 687a91e
-   * - TopMetal2
-     - 10.1%
-     - 25%
-     - KLayout layer area of the top GDS, 687a91e
+   * - ``corr_slice``
+     - @DRC_MAIN_SLICE@
+     - @DRC_EXTRA_SLICE@
+     - @LVS_SLICE@
+     - ``make signoff``, drc and lvs, @RELEASE_COMMIT@
+   * - ``rxbb``
+     - @DRC_MAIN_TOP@
+     - @DRC_EXTRA_TOP@
+     - @LVS_TOP@
+     - ``make signoff``, drc and lvs, @RELEASE_COMMIT@
+
+The kit's density rules are not part of either run (Metal fill and density).
+
+Metal fill and density
+----------------------
+
+The block is delivered without metal fill, and neither fill nor the kit's density rules were run at block level for
+release 2.0. Fill and density are the chip's. The kit judges density over the whole die and in windows of 800 x 800
+um that cross the block's edges, so it can be met and checked only on the merged chip, and the chip fills the whole
+die, the block's outline included. Fill is needed inside the outline too: on the layout of commit 687a91e, the last
+one measured, every layer outside the memories lay below the kit's global minimum (Metal4 at 2.8% against 35%,
+TopMetal1 at 5.7% against 25%). The memories were left out of that measurement, since the kit's memory layouts hold
+empty placeholders for their arrays.
 
 The block's parasitics carry no fill. Fill inside the outline adds capacitance to its wires, which is taken from the
 block's timing slack, so the chip's fill must keep the kit's fill spacing to signal wires.
@@ -803,11 +786,11 @@ block's timing slack, so the chip's fill must keep the kit's fill spacing to sig
 Views
 -----
 
-``make views`` writes the views of release 1.4, from the ECO's final database, to ``build/rxbb_eco/handoff/``, with
-copies of the slice's abstract and timing models, and lists every file with its source and checksum in
-``MANIFEST.rst``. ``make rxbb-handoff`` writes release 1.3's to ``build/rxbb/handoff/`` in the same way. The pins of
-both abstracts are the same, which the ECO's sign-off holds. A file of no hand-off rule in
-that folder stops the target. ``make corr_slice-views`` writes the slice's own views to ``build/corr_slice/views/``.
+``make views`` writes the views of release 2.0 from the top's final database to ``build/rxbb/handoff/`` (``make
+rxbb-handoff``), with copies of the slice's abstract and timing models, and lists every file with its source and
+checksum in ``MANIFEST.rst``. A file of no hand-off rule in that folder stops the target. ``make corr_slice-views``
+writes the slice's own views to ``build/corr_slice/views/``. When ``eco/`` holds a patch, ``make views`` takes the
+views from the ECO's database instead and writes them to ``build/rxbb_eco/handoff/``. Release 2.0 holds no patch.
 
 .. list-table::
    :header-rows: 1
@@ -855,14 +838,13 @@ that folder stops the target. ``make corr_slice-views`` writes the slice's own v
 
 The constraints are standalone. The MAC and scan port budgets, which count from the mean clock arrival, are written
 with the clock pin of one register as their reference pin (``-reference_pin``), chosen on that corner's tree, so
-each SDC holds for its own corner only. The full and
-narrow models carry the ADC arcs against ``clk_fs`` and ``clk_fs2`` and the MAC arcs against ``clk_sys``. The shift
-models carry ``scan_in``, ``scan_out`` and the functional inputs against ``clk_scan``. The resets are bounded by
-``set_max_delay`` alone and have no arc.
+each SDC holds for its own corner only. The full and narrow models carry the ADC arcs against ``clk_fs`` and
+``clk_fs2`` and the MAC arcs against ``clk_sys``. The shift models carry ``scan_in``, ``scan_out`` and the functional
+inputs against ``clk_scan``. The resets are bounded by ``set_max_delay`` alone and have no arc.
 
 Each SDC and model was read with the netlist and the SPEF of its corner in a fresh timing session, which checks that
 every port of the mode has its arc and times the block once more. Every check passed
-(``make rxbb-handoff``, ed356e0):
+(``make rxbb-handoff``, @RELEASE_COMMIT@):
 
 .. list-table::
    :header-rows: 1
@@ -875,26 +857,26 @@ every port of the mode has its arc and times the block once more. Every check pa
      - Hold slack, typical (ns)
      - Hold slack, fast (ns)
    * - full
-     - 1.153
-     - 2.643
-     - 3.040
-     - 0.430
-     - 0.280
-     - 0.165
+     - @HANDOFF_FULL_SLOW_SETUP@
+     - @HANDOFF_FULL_TYP_SETUP@
+     - @HANDOFF_FULL_FAST_SETUP@
+     - @HANDOFF_FULL_SLOW_HOLD@
+     - @HANDOFF_FULL_TYP_HOLD@
+     - @HANDOFF_FULL_FAST_HOLD@
    * - narrow
-     - 3.247
-     - 3.443
-     - 3.553
-     - 0.430
-     - 0.280
-     - 0.165
+     - @HANDOFF_NARROW_SLOW_SETUP@
+     - @HANDOFF_NARROW_TYP_SETUP@
+     - @HANDOFF_NARROW_FAST_SETUP@
+     - @HANDOFF_NARROW_SLOW_HOLD@
+     - @HANDOFF_NARROW_TYP_HOLD@
+     - @HANDOFF_NARROW_FAST_HOLD@
    * - shift
-     - 3.247
-     - 3.443
-     - 3.553
-     - 0.430
-     - 0.274
-     - 0.139
+     - @HANDOFF_SHIFT_SLOW_SETUP@
+     - @HANDOFF_SHIFT_TYP_SETUP@
+     - @HANDOFF_SHIFT_FAST_SETUP@
+     - @HANDOFF_SHIFT_SLOW_HOLD@
+     - @HANDOFF_SHIFT_TYP_HOLD@
+     - @HANDOFF_SHIFT_FAST_HOLD@
 
 Estimates
 ---------
@@ -903,13 +885,14 @@ These figures rest on an abstract or a model of a slice, and are estimates:
 
 - The top's sign-off timing, its port slacks and the top's timing models take each slice from its timing model, not
   flat. The flat checks (``make flat-timing``, ``make clock-insertion``) confirm them at the slow and fast corners.
-  The flat worst setup slack is 0.983 ns (full mode, slow corner, inside a slice), and the worst hold slack is
-  0.076 ns in full and narrow mode and 0.077 ns in shift mode (fast corner, inside a slice).
+  The flat worst setup slack is @FLAT_SETUP@ ns (@FLAT_SETUP_WHERE@), and the worst hold slack is @FLAT_HOLD@ ns
+  (@FLAT_HOLD_WHERE@).
 - The insertion and skew from ``make rxbb-clocks`` take each slice's own tree from its timing model, at every
   corner. At the typical corner no flat figure exists.
-- The top's static drop and power count each slice with the 18.19 mW of its own workload run (Supplies), and the
+- The top's static drop and power count each slice with the @POWER_SLICE@ of its own workload run (Supplies), and the
   activity comes from a simulation without cell delays, so glitch power is left out.
-- The top's DRC and LVS take each slice as clean from its own run, and the memories as the kit's black boxes.
+- The top's DRC and LVS take each slice as checked in its own run, and the memories as the kit's black boxes (DRC
+  and LVS).
 - The switching simulation runs the slices as their RTL, and judges the sample clock up to the tree root only.
 
 Every memory has the kit's slow, typical and fast timing models, so no figure rests on a typical-only SRAM model.
