@@ -743,13 +743,20 @@ The plan gave about 15,000 cells a slice and 16,000 of the top's own, about 76,0
 synthesis of the complete slice gave 7,937 cells (2,660 registers, 280,750 um2 with its macro), and the complete top
 about 14,000 of its own, so the planned size is corrected to about 8,000 cells a slice and 14,000 for the top's own
 logic, near 46,000 in all before placement. Nothing was padded or cut to reach the old figure. The slice was placed at
-913 x 609 um up to release 1.2 and at 953 x 635 um from release 1.3, not the planned 1,030 x 690 um. The RAKE finger count ``RAKE_FINGERS`` (2 to 6) brings the total nearest
-76,000 at its largest value, so it is 6. Each finger adds about 390 cells.
+913 x 609 um up to release 1.2 and at 953 x 635 um from release 1.3, not the planned 1,030 x 690 um. The RAKE
+finger count ``RAKE_FINGERS`` (2 to 6) brings the total nearest 76,000 at its largest value, so it is 6. Each finger
+adds about 390 cells.
 
 In release 1.2 the slice synthesizes to 10,388 cells (2,715 registers, 307,701 um2 with its macro), because the rows
 of the delay line need the 4-to-1 select and 124 clock gates that the moving line did not. Release 1.2 kept the
 outline of release 1.1, so its slice started at 56.8%. Release 1.3 redraws the slice at 52.1% of that netlist, at
 952.56 x 635.04 um, and the top around it.
+
+Release 2.0 keeps both outlines and the slice's RTL. The slice synthesizes to @SYNTH_SLICE@ cells and starts at
+@SLICE_START_UTIL@, and the top synthesizes to @SYNTH_TOP@ cells (@REGISTERS_TOP@ registers). Without buffers and
+ties, the synthesized netlists of both levels hold @LOGIC_ALL@ cells. With the buffers, the clock trees and the spare
+cells, the block places @PLACED_ALL@ cells, @PLACED_SLICE@ in each slice and @PLACED_TOP@ in the top (``make
+signoff`` run of @RELEASE_COMMIT@).
 
 Power
 -----
@@ -759,6 +766,8 @@ layout with extracted parasitics, each slice counted with its own run. Release 1
 slice went to the moving delay line. Release 1.2 writes each word once, clocks the memories' read registers only after
 a read and gates the sequencer's block bounds and the estimate word. ``runs/power_by_unit.rst`` gives each unit's
 share per step. The block's bound is 115 mW and the slice's 20 mW, both goals of the sign-off configurations.
+Release 2.0 draws @POWER_BLOCK@ for the block and @POWER_SLICE@ for a slice on its own workload (``make signoff`` run
+of @RELEASE_COMMIT@).
 
 RTL freeze
 ----------
