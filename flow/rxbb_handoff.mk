@@ -33,6 +33,9 @@ RXBB_HANDOFF_ARCS_shift := scan_in* clk_scan scan_out* clk_scan clk_scan clk_sca
 # the asynchronous resets, which every mode bounds by set_max_delay alone
 RXBB_HANDOFF_UNTIMED_INPUTS := rst_smp_n rst_sys_n
 
+# the spare flops, whose clock is tied low until an ECO takes one
+RXBB_HANDOFF_UNCLOCKED := spare_*
+
 # Each mode at each corner: the standalone SDC, resolved in a session with the corner's tree, the
 # timing model from it, and its check in a fresh timing session.
 define rxbb_handoff_mode
@@ -56,6 +59,7 @@ $(RXBB_HANDOFF_WORK)/check_$(1)_$(2).rpt: $(RXBB_HANDOFF)/rxbb_$(1)_$(2).sdc $(R
 	HANDOFF_LIBS='$(call rxbb_handoff_libs,$(2))' HANDOFF_NETLIST=$(RXBB_HANDOFF)/rxbb.v \
 	    HANDOFF_SPEF=$(RXBB_HANDOFF)/rxbb_$(2).spef HANDOFF_SDC=$$< HANDOFF_MODEL=$(RXBB_HANDOFF)/rxbb_$(1)_$(2).lib \
 	    HANDOFF_ARCS='$(RXBB_HANDOFF_ARCS_$(1))' HANDOFF_UNTIMED_INPUTS='$(RXBB_HANDOFF_UNTIMED_INPUTS)' \
+	    HANDOFF_UNCLOCKED='$(RXBB_HANDOFF_UNCLOCKED)' \
 	    HANDOFF_REPORT=$$@ sta -no_init -no_splash -exit scripts/check_handoff.tcl \
 	    $(call rxbb_log,$(RXBB_HANDOFF_WORK)/check_$(1)_$(2).log)
 endef

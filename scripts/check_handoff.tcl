@@ -89,6 +89,19 @@ dict for {heading items} $findings {
                 incr single
             }
         }
+    } elseif {[regexp {^unclocked register/latch pins?$} $heading]} {
+        # only the instances that the make file names may have no clock
+        set unclocked {}
+        foreach pin $items {
+            set known 0
+            foreach pattern [split $::env(HANDOFF_UNCLOCKED)] {
+                if {[string match $pattern $pin]} { set known 1 }
+            }
+            if {!$known} { lappend unclocked $pin }
+        }
+        if {[llength $unclocked]} {
+            lappend problems "check_setup: [llength $unclocked] $heading ([lindex $unclocked 0] first)"
+        }
     } else {
         lappend problems "check_setup: [llength $items] $heading ([lindex $items 0] first)"
     }
