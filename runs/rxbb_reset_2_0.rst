@@ -66,10 +66,44 @@ release 1.4's survivors.
 Bounds
 ------
 
-``make reset-bounds`` reads the top's sign-off run and reports the two paths that the order relies on. On the
-release run:
+``make reset-bounds`` reads the top's sign-off run and reports the four paths that the order relies on. On the
+release run, at full rate::
 
-@RESET_BOUNDS@
+    bound full slow_1p08V_125C rst_smp_n u_sys_cross_rst_sync.stage1$_DFF_PN0_/D arrival 1.944 required 7.800 slack 5.855
+    bound full slow_1p08V_125C rst_sys_n u_smp_cross_rst_sync.stage1$_DFF_PN0_/D arrival 1.990 required 7.794 slack 5.804
+    bound full slow_1p08V_125C rst_smp_n u_fifo_wr_rst_sync.stage1$_DFF_P_/D arrival 2.514 required 7.765 slack 5.251
+    bound full slow_1p08V_125C rst_sys_n u_fifo_wr_rst_sync.stage1$_DFF_P_/D arrival 0.847 required 7.765 slack 6.917
+    bound full fast_1p32V_m40C rst_smp_n u_sys_cross_rst_sync.stage1$_DFF_PN0_/D arrival 0.813 required 7.923 slack 7.110
+    bound full fast_1p32V_m40C rst_sys_n u_smp_cross_rst_sync.stage1$_DFF_PN0_/D arrival 0.815 required 7.922 slack 7.107
+    bound full fast_1p32V_m40C rst_smp_n u_fifo_wr_rst_sync.stage1$_DFF_P_/D arrival 1.042 required 7.915 slack 6.874
+    bound full fast_1p32V_m40C rst_sys_n u_fifo_wr_rst_sync.stage1$_DFF_P_/D arrival 0.351 required 7.915 slack 7.565
+
+The worst of each path over the three modes and both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Worst slack
+     - Mode and corner
+   * - ``rst_smp_n``
+     - ``u_fifo_wr_rst_sync.stage1``
+     - +5.251 ns
+     - full, slow
+   * - ``rst_smp_n``
+     - ``u_sys_cross_rst_sync.stage1``
+     - +5.855 ns
+     - full, slow
+   * - ``rst_sys_n``
+     - ``u_fifo_wr_rst_sync.stage1``
+     - +6.917 ns
+     - full, slow
+   * - ``rst_sys_n``
+     - ``u_smp_cross_rst_sync.stage1``
+     - +5.804 ns
+     - full, slow
+
 
 Before and after
 ----------------
@@ -85,10 +119,10 @@ Before and after
      - none
    * - Worst slack of the timed reset bounds, every mode and corner
      - not reported
-     - @BOUND_WORST@
+     - +5.251 ns (``rst_smp_n`` to ``u_fifo_wr_rst_sync``, slow corner)
    * - Registers in the reset-crossing list, unexplained
      - 7, 0
-     - @CROSSINGS@
+     - 7, 0
    * - Minimum reset needed, kept
      - 166 ns as derived then, 210 ns
      - about 69 ns, 210 ns
