@@ -17,9 +17,9 @@ that domain's clock edges, so the order of the receive FIFO's reset rests on clo
 changes in metal alone.
 
 Each figure below is given with the make target or sign-off check that produced it and the commit of the layout.
-Every figure comes from the ``make signoff`` run of the release commit @RELEASE_COMMIT@ on a clean clone with an
-empty build folder. A row whose source is ``make signoff`` comes from the sign-off command's run within it, and its
-check is named. Metal fill and density were not run on the block (Metal fill and density).
+Every figure comes from the ``make signoff`` run of the release commit 4b29774 on a clean clone with an empty build
+folder. A row whose source is ``make signoff`` comes from the sign-off command's run within it, and its check is
+named. Metal fill and density were not run on the block (Metal fill and density).
 
 Outline and pins
 ----------------
@@ -32,13 +32,13 @@ Outline and pins
      - Source
    * - Outline
      - 4,186.56 x 1,081.08 um
-     - ``make rxbb-handoff`` (``rxbb.lef``), @RELEASE_COMMIT@
+     - ``make rxbb-handoff`` (``rxbb.lef``), 4b29774
    * - Core, from the outline
      - 20.16 um west and east, 22.68 um south and north
-     - ``make rxbb-final`` (``final.def``), @RELEASE_COMMIT@
+     - ``make rxbb-final`` (``final.def``), 4b29774
    * - Slices, placed R0 from west to east in phase order
      - 952.56 x 635.04 um each, 39.60 um apart
-     - ``make rxbb-final`` (``final.def``), @RELEASE_COMMIT@
+     - ``make rxbb-final`` (``final.def``), 4b29774
 
 All signal pins are rectangles of 0.20 x 0.72 um at the outline. Positions are measured along the edge from the
 southwest corner (south edge) or from the south edge (west and east edges). The pins are those of release 1.3 in
@@ -112,29 +112,29 @@ not simulated, and a register's own minimum pulse width is timed by sign-off.
      - Limit
      - Source
    * - narrowest pulse at the rate mux output, switches and resets included
-     - @PULSE_MUX_SLOW@
-     - @PULSE_MUX_TYP@
-     - @PULSE_MUX_FAST@
+     - 4.0048 ns (high)
+     - 4.0061 ns (low)
+     - 4.0032 ns (high)
      - 4.0 ns
-     - ``make rate-mux-switch``, @RELEASE_COMMIT@
+     - ``make rate-mux-switch``, 4b29774
    * - narrowest pulse at the tree root, switches and resets included
-     - @PULSE_ROOT_SLOW@
-     - @PULSE_ROOT_TYP@
-     - @PULSE_ROOT_FAST@
+     - 4.0048 ns (high)
+     - 4.0025 ns (low)
+     - 4.0056 ns (high)
      - 4.0 ns
-     - ``make rate-mux-switch``, @RELEASE_COMMIT@
+     - ``make rate-mux-switch``, 4b29774
    * - longest switch, from the edge that takes the write to the first full period of the new rate
-     - @SWITCH_LONGEST_SLOW@
-     - @SWITCH_LONGEST_TYP@
-     - @SWITCH_LONGEST_FAST@
+     - 127.5 ns
+     - 126.3 ns
+     - 126.2 ns
      -
-     - ``make rate-mux-switch``, @RELEASE_COMMIT@
+     - ``make rate-mux-switch``, 4b29774
    * - clock slew at the register pins
      -
-     - @CLOCK_SLEW@
+     - 63.0 ps
      -
      - 150 ps
-     - ``make signoff``, clocks, @RELEASE_COMMIT@
+     - ``make signoff``, clocks, 4b29774
 
 The ADC's data are timed at the block's pins against the edge at its clock pin, while the capture registers see that
 edge one insertion delay later. The chip aligns the ADC's word clock with the insertion of the sample tree below.
@@ -153,57 +153,57 @@ constraints' 5% derate. Skew is the spread of late arrivals across the same sink
    * - ``clk_fs``
      - full
      - slow
-     - @INS_CLK_FS_SLOW@
-     - @SKEW_CLK_FS_SLOW@
-     - ``make rxbb-clocks``, @RELEASE_COMMIT@
+     - 2.919
+     - 0.272
+     - ``make rxbb-clocks``, 4b29774
    * - ``clk_fs``
      - full
      - typical
-     - @INS_CLK_FS_TYP@
-     - @SKEW_CLK_FS_TYP@
-     - ``make rxbb-clocks``, @RELEASE_COMMIT@
+     - 1.901
+     - 0.179
+     - ``make rxbb-clocks``, 4b29774
    * - ``clk_fs``
      - full
      - fast
-     - @INS_CLK_FS_FAST@
-     - @SKEW_CLK_FS_FAST@
-     - ``make rxbb-clocks``, @RELEASE_COMMIT@
+     - 1.329
+     - 0.146
+     - ``make rxbb-clocks``, 4b29774
    * - ``clk_fs2``
      - narrow
      - slow
-     - @INS_CLK_FS2_SLOW@
-     - @SKEW_CLK_FS2_SLOW@
-     - ``make rxbb-clocks``, @RELEASE_COMMIT@
+     - 2.918
+     - 0.272
+     - ``make rxbb-clocks``, 4b29774
    * - ``clk_fs2``
      - narrow
      - typical
-     - @INS_CLK_FS2_TYP@
-     - @SKEW_CLK_FS2_TYP@
-     - ``make rxbb-clocks``, @RELEASE_COMMIT@
+     - 1.900
+     - 0.179
+     - ``make rxbb-clocks``, 4b29774
    * - ``clk_fs2``
      - narrow
      - fast
-     - @INS_CLK_FS2_FAST@
-     - @SKEW_CLK_FS2_FAST@
-     - ``make rxbb-clocks``, @RELEASE_COMMIT@
+     - 1.328
+     - 0.146
+     - ``make rxbb-clocks``, 4b29774
    * - ``clk_scan``
      - shift
      - slow
-     - @INS_CLK_SCAN_SLOW@
-     - @SKEW_CLK_SCAN_SLOW@
-     - ``make rxbb-clocks``, @RELEASE_COMMIT@
+     - 3.190
+     - 0.272
+     - ``make rxbb-clocks``, 4b29774
    * - ``clk_scan``
      - shift
      - typical
-     - @INS_CLK_SCAN_TYP@
-     - @SKEW_CLK_SCAN_TYP@
-     - ``make rxbb-clocks``, @RELEASE_COMMIT@
+     - 2.093
+     - 0.179
+     - ``make rxbb-clocks``, 4b29774
    * - ``clk_scan``
      - shift
      - fast
-     - @INS_CLK_SCAN_FAST@
-     - @SKEW_CLK_SCAN_FAST@
-     - ``make rxbb-clocks``, @RELEASE_COMMIT@
+     - 1.475
+     - 0.146
+     - ``make rxbb-clocks``, 4b29774
 
 These figures take each slice's own tree from its timing model. The flat check reads the slices' routed netlists
 and parasitics, with 12% more capacitance at the slow corner and 12% less at the fast one, counts registers only,
@@ -221,27 +221,27 @@ and is the one held to the specification's 4.6 ns and 0.6 ns:
    * - ``clk_fs``
      - full
      - slow
-     - @FLAT_INS_CLK_FS_SLOW@
-     - @FLAT_SKEW_CLK_FS_SLOW@
-     - ``make clock-insertion``, @RELEASE_COMMIT@
+     - 3.035
+     - 0.320
+     - ``make clock-insertion``, 4b29774
    * - ``clk_fs``
      - full
      - fast
-     - @FLAT_INS_CLK_FS_FAST@
-     - @FLAT_SKEW_CLK_FS_FAST@
-     - ``make clock-insertion``, @RELEASE_COMMIT@
+     - 1.277
+     - 0.158
+     - ``make clock-insertion``, 4b29774
    * - ``clk_fs2``
      - narrow
      - slow
-     - @FLAT_INS_CLK_FS2_SLOW@
-     - @FLAT_SKEW_CLK_FS2_SLOW@
-     - ``make clock-insertion``, @RELEASE_COMMIT@
+     - 3.034
+     - 0.320
+     - ``make clock-insertion``, 4b29774
    * - ``clk_fs2``
      - narrow
      - fast
-     - @FLAT_INS_CLK_FS2_FAST@
-     - @FLAT_SKEW_CLK_FS2_FAST@
-     - ``make clock-insertion``, @RELEASE_COMMIT@
+     - 1.277
+     - 0.158
+     - ``make clock-insertion``, 4b29774
 
 The MAC and scan port budgets count from the mean clock arrival at the block's registers, which sign-off measures.
 The spread is the largest distance of a port register's clock from that mean.
@@ -258,32 +258,32 @@ The spread is the largest distance of a port register's clock from that mean.
      - Source
    * - ``clk_fs``
      - full
-     - @ARR_CLK_FS_SLOW@
-     - @ARR_CLK_FS_TYP@
-     - @ARR_CLK_FS_FAST@
-     - @ARR_CLK_FS_SPREAD@
-     - ``make signoff``, clocks, @RELEASE_COMMIT@
+     - 2.887
+     - 1.866
+     - 1.291
+     - 0.040
+     - ``make signoff``, clocks, 4b29774
    * - ``clk_fs2``
      - narrow
-     - @ARR_CLK_FS2_SLOW@
-     - @ARR_CLK_FS2_TYP@
-     - @ARR_CLK_FS2_FAST@
-     - @ARR_CLK_FS2_SPREAD@
-     - ``make signoff``, clocks, @RELEASE_COMMIT@
+     - 2.885
+     - 1.865
+     - 1.290
+     - 0.039
+     - ``make signoff``, clocks, 4b29774
    * - ``clk_sys``
      - full, narrow
-     - @ARR_CLK_SYS_SLOW@
-     - @ARR_CLK_SYS_TYP@
-     - @ARR_CLK_SYS_FAST@
-     - @ARR_CLK_SYS_SPREAD@
-     - ``make signoff``, clocks, @RELEASE_COMMIT@
+     - 1.398
+     - 0.890
+     - 0.599
+     - 0.025
+     - ``make signoff``, clocks, 4b29774
    * - ``clk_scan``
      - shift
-     - @ARR_CLK_SCAN_SLOW@
-     - @ARR_CLK_SCAN_TYP@
-     - @ARR_CLK_SCAN_FAST@
-     - @ARR_CLK_SCAN_SPREAD@
-     - ``make signoff``, clocks, @RELEASE_COMMIT@
+     - 3.260
+     - 2.102
+     - 1.456
+     - 0.160
+     - ``make signoff``, clocks, 4b29774
 
 Port timing
 -----------
@@ -308,62 +308,65 @@ again after routing with 0.15 ns, in the flow's own timing.
      - full
      - 2.8 / 0.3
      - rising edge at ``clk_fs`` pin
-     - @PORT_ADC_FULL_SETUP@
-     - @PORT_ADC_FULL_HOLD@
-     - ``make signoff``, slack, @RELEASE_COMMIT@
+     - 1.729
+     - 0.774
+     - ``make signoff``, slack, 4b29774
    * - ``adc_data``
      - narrow
      - 5.6 / 0.3
      - rising edge at ``clk_fs2`` pin
-     - @PORT_ADC_NARROW_SETUP@
-     - @PORT_ADC_NARROW_HOLD@
-     - ``make signoff``, slack, @RELEASE_COMMIT@
+     - 6.701
+     - 0.774
+     - ``make signoff``, slack, 4b29774
    * - ``cmd_data``, ``cmd_valid``, ``rx_ready``
      - full, narrow
      - 13.0 / 0.0
      - mean ``clk_sys`` arrival
-     - @PORT_MAC_IN_SETUP@
-     - @PORT_MAC_IN_HOLD@
-     - ``make signoff``, slack, @RELEASE_COMMIT@
+     - 8.545
+     - 0.430
+     - ``make signoff``, slack, 4b29774
    * - ``cmd_ready``, ``rx_data``, ``rx_valid``
      - full, narrow
      - 11.7 / 0.0
      - mean ``clk_sys`` arrival
-     - @PORT_MAC_OUT_SETUP@
-     - @PORT_MAC_OUT_HOLD@
-     - ``make signoff``, slack, @RELEASE_COMMIT@
+     - 12.446
+     - 0.273
+     - ``make signoff``, slack, 4b29774
    * - ``scan_in``
      - shift
      - 10.0 / 0.0
      - mean ``clk_scan`` arrival
-     - @PORT_SCAN_IN_SETUP@
-     - @PORT_SCAN_IN_HOLD@
-     - ``make signoff``, slack, @RELEASE_COMMIT@
+     - 23.045
+     - 0.223
+     - ``make signoff``, slack, 4b29774
    * - ``scan_out``
      - shift
      - 10.0 / 0.0
      - mean ``clk_scan`` arrival
-     - @PORT_SCAN_OUT_SETUP@
-     - @PORT_SCAN_OUT_HOLD@
-     - ``make signoff``, slack, @RELEASE_COMMIT@
+     - 21.236
+     - 0.394
+     - ``make signoff``, slack, 4b29774
    * - functional ports
      - shift
      - 10.0 / 0.0
      - mean ``clk_scan`` arrival
-     - @PORT_FUNC_SHIFT_SETUP@
-     - @PORT_FUNC_SHIFT_HOLD@
-     - ``make signoff``, slack, @RELEASE_COMMIT@
+     - 22.474
+     - 0.289
+     - ``make signoff``, slack, 4b29774
    * - ``rst_smp_n``, ``rst_sys_n``
      - all
      - maximum delay 8.0
      - the pin, asynchronous
-     - @PORT_RESET_SETUP@
+     - 3.825
      - not timed
-     - ``make signoff``, slack, @RELEASE_COMMIT@
+     - ``make signoff``, slack, 4b29774
 
-Sign-off keeps only the worst path into each endpoint, so a port whose paths are never the worst into their
-endpoints is bounded by those endpoints' slack rather than listed. @PORTS_UNLISTED_TEXT@ The slacks of such ports
-counted over every register that they reach were not measured.
+Sign-off keeps only the worst path into each endpoint, so a port whose paths are never the worst into their endpoints
+is bounded by those endpoints' slack rather than listed. In full and narrow mode the setup of ``cmd_data[15]`` and
+the hold of ``cmd_data[15]`` and ``cmd_valid`` at the fast corner are such cases, and in shift mode the setup of
+``cmd_data[15]`` and ``rx_ready`` and the hold of ``cmd_valid`` (``make signoff``, slack, 4b29774). The setup of
+``cmd_data[15]`` is therefore listed in no mode and is bounded only by the slack of the registers that it reaches.
+The slacks of such ports counted over every register that they reach were not measured.
 
 The ADC delays are counted at the pins, so the chip must bring ``adc_data`` and its word clock to the block's pins
 with no more skew between them than the slack above. The data may become valid later than the maximum delay by the
@@ -442,31 +445,31 @@ smaller, and the sum of both levels bounds what it takes:
      - ``VSS``
      - Source
    * - drop in a slice
-     - @IR_SLICE_VDD@
-     - @IR_SLICE_VSS@
-     - ``make signoff``, ir (``corr_slice``), @RELEASE_COMMIT@
+     - 0.064%
+     - 0.059%
+     - ``make signoff``, ir (``corr_slice``), 4b29774
    * - drop in the top, with the slices as loads
-     - @IR_TOP_VDD@
-     - @IR_TOP_VSS@
-     - ``make signoff``, ir (``rxbb``), @RELEASE_COMMIT@
+     - 0.093%
+     - 0.093%
+     - ``make signoff``, ir (``rxbb``), 4b29774
    * - drop of the block, both levels
-     - @IR_SUM_VDD@
-     - @IR_SUM_VSS@
+     - 0.157%
+     - 0.152%
      - sum of the two rows above
    * - left to the chip of 3%
-     - @IR_LEFT_VDD@
-     - @IR_LEFT_VSS@
+     - 2.843%
+     - 2.848%
      - 3% less the row above
    * - power of the block, full-rate workload, typical corner
-     - @POWER_BLOCK@
+     - 96.38 mW
      -
-     - ``make signoff``, power (``rxbb``), @RELEASE_COMMIT@
+     - ``make signoff``, power (``rxbb``), 4b29774
    * - power of one slice, its own workload, typical corner
-     - @POWER_SLICE@
+     - 18.11 mW
      -
-     - ``make signoff``, power (``corr_slice``), @RELEASE_COMMIT@
+     - ``make signoff``, power (``corr_slice``), 4b29774
 
-The top's power counts each slice with the @POWER_SLICE@ of its own workload run. Both figures are within the power
+The top's power counts each slice with the 18.11 mW of its own workload run. Both figures are within the power
 goals of the sign-off configurations, 115 mW for the block and 20 mW for a slice (Specification, Power).
 
 Resets
@@ -501,7 +504,7 @@ The order in which the two sides of the receive FIFO take a reset rests on clock
 each reset pin to the synchronizers that sample it. These bounds are maximum delays without clock latency, which
 sign-off times in every mode at the slow and fast corners. They are counted from the block's pins, so the chip's
 reset route adds nothing to them and needs no timing of its own beyond the minimum low time. The worst slack of
-these bounds is @RESET_BOUND_WORST@ ns (``make reset-bounds``, @RELEASE_COMMIT@).
+these bounds is 5.251 ns (``make reset-bounds``, 4b29774).
 
 A sample reset alone keeps the rate. A system reset alone returns ``RATE`` to full rate, which the receiver applies
 once it is idle. The rate mux itself is reset only while both resets are low together, and then returns to full rate
@@ -538,75 +541,75 @@ after a lockup latch.
      - Source
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
-     - @CHAIN0_BEFORE@
+     - 446
      - ``u_slice0``, 0
-     - @CHAIN0_AFTER@
-     - @CHAIN0_LEN@
-     - ``make rxbb-scan``, @RELEASE_COMMIT@
+     - 0
+     - 1,804
+     - ``make rxbb-scan``, 4b29774
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
-     - @CHAIN1_BEFORE@
+     - 447
      - ``u_slice0``, 1
-     - @CHAIN1_AFTER@
-     - @CHAIN1_LEN@
-     - ``make rxbb-scan``, @RELEASE_COMMIT@
+     - 0
+     - 1,805
+     - ``make rxbb-scan``, 4b29774
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
-     - @CHAIN2_BEFORE@
+     - 446
      - ``u_slice1``, 0
-     - @CHAIN2_AFTER@
-     - @CHAIN2_LEN@
-     - ``make rxbb-scan``, @RELEASE_COMMIT@
+     - 0
+     - 1,804
+     - ``make rxbb-scan``, 4b29774
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
-     - @CHAIN3_BEFORE@
+     - 447
      - ``u_slice1``, 1
-     - @CHAIN3_AFTER@
-     - @CHAIN3_LEN@
-     - ``make rxbb-scan``, @RELEASE_COMMIT@
+     - 0
+     - 1,805
+     - ``make rxbb-scan``, 4b29774
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
-     - @CHAIN4_BEFORE@
+     - 446
      - ``u_slice2``, 0
-     - @CHAIN4_AFTER@
-     - @CHAIN4_LEN@
-     - ``make rxbb-scan``, @RELEASE_COMMIT@
+     - 0
+     - 1,804
+     - ``make rxbb-scan``, 4b29774
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
-     - @CHAIN5_BEFORE@
+     - 447
      - ``u_slice2``, 1
-     - @CHAIN5_AFTER@
-     - @CHAIN5_LEN@
-     - ``make rxbb-scan``, @RELEASE_COMMIT@
+     - 0
+     - 1,805
+     - ``make rxbb-scan``, 4b29774
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
-     - @CHAIN6_BEFORE@
+     - 446
      - ``u_slice3``, 0
-     - @CHAIN6_AFTER@
-     - @CHAIN6_LEN@
-     - ``make rxbb-scan``, @RELEASE_COMMIT@
+     - 0
+     - 1,804
+     - ``make rxbb-scan``, 4b29774
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
-     - @CHAIN7_BEFORE@
+     - 141
      - ``u_slice3``, 1
-     - @CHAIN7_AFTER@, after ``scan_lockup_7``
-     - @CHAIN7_LEN@
-     - ``make rxbb-scan``, @RELEASE_COMMIT@
+     - 306, after ``scan_lockup_7``
+     - 1,805
+     - ``make rxbb-scan``, 4b29774
    * - all
      -
-     - @CHAIN_BEFORE_ALL@
+     - 3,266
      - 8 chains of 1,358
-     - @CHAIN_AFTER_ALL@
-     - @CHAIN_ALL@, every scan flop
-     - ``make rxbb-scan``, @RELEASE_COMMIT@
+     - 306
+     - 14,436, every scan flop
+     - ``make rxbb-scan``, 4b29774
 
 ``scan_mode`` is static. High, it selects ``clk_scan`` in both scan muxes (the sample scan mux after the rate mux and
 the system scan mux at the root of the system tree), takes both reset pins past their synchronizers to every flop, so
 that the tester controls each reset, and opens the scan output gates. ``scan_en`` is the shift enable of every scan
 flop and the test enable of every clock gate (``sg13g2_slgcp_1``), so every gate is open in shift. Each slice has 126
 gates (its own clock gate, one for each of the 120 delay-line rows, one for each of the four bank input registers and
-one for the accumulator's read register), and the top has @GATES_TOP@, among them one for the read register of each
-memory (routed netlists of both levels, ``make signoff``, @RELEASE_COMMIT@). What opens each gate is given in the
+one for the accumulator's read register), and the top has 71, among them one for the read register of each
+memory (routed netlists of both levels, ``make signoff``, 4b29774). What opens each gate is given in the
 specification (Specification, Scan and clock gating). The lockup latch ``scan_lockup_7`` is an ``sg13g2_dllrq_1``
 clocked by the slice's clock pin, which holds the last bit of the sample tree through the high phase of ``clk_scan``
 so that the system tree may capture it up to half a period early or late.
@@ -645,9 +648,9 @@ router sees the gates and drivers inside the slices. The gate area of each slice
 only on the layer that reaches the gate inside the slice, because sign-off's antenna check judges a wire into the pin
 on any layer against that gate. The router's repair judges each net in the order the layers are made, counts a
 driver's diffusion, adds jumpers to a higher layer, and places a diode (``sg13g2_antennanp``) only where a ratio is
-still broken, at global routing and again after the repair that follows detailed routing. It placed @DIODES_TOP@
-diodes at the top and @DIODES_SLICE@ in the slice (routed netlists of both levels, @RELEASE_COMMIT@). Sign-off's
-antenna check found no net that breaks a rule at either level (``make signoff``, antenna, @RELEASE_COMMIT@).
+still broken, at global routing and again after the repair that follows detailed routing. It placed 6
+diodes at the top and 1 in the slice (routed netlists of both levels, 4b29774). Sign-off's
+antenna check found no net that breaks a rule at either level (``make signoff``, antenna, 4b29774).
 
 For each input, ``rxbb.lef`` gives the gate area that the pin reaches inside the block and the largest cumulative
 ratio already built up inside, and for each output the diffusion area of its driver, so that the chip's router counts
@@ -662,50 +665,50 @@ its own wire against them. No input has a diode on its net inside the block.
      - Largest ratio inside, and its layer
      - Source
    * - ``adc_data``
-     - @ANT_ADC_GATE@
+     - 0.109 to 0.181
      -
-     - @ANT_ADC_RATIO@
-     - ``make rxbb-handoff`` (``rxbb.lef``), @RELEASE_COMMIT@
+     - 194.9, Metal5
+     - ``make rxbb-handoff`` (``rxbb.lef``), 4b29774
    * - ``clk_fs``, ``clk_fs2``
-     - @ANT_CLKFS_GATE@
+     - 0.640, 0.853
      -
-     - @ANT_CLKFS_RATIO@
-     - ``make rxbb-handoff`` (``rxbb.lef``), @RELEASE_COMMIT@
+     - 12.7, Metal3
+     - ``make rxbb-handoff`` (``rxbb.lef``), 4b29774
    * - ``clk_scan``
-     - @ANT_CLKSCAN_GATE@
+     - 0.967
      -
-     - @ANT_CLKSCAN_RATIO@
-     - ``make rxbb-handoff`` (``rxbb.lef``), @RELEASE_COMMIT@
+     - 67.6, Metal5
+     - ``make rxbb-handoff`` (``rxbb.lef``), 4b29774
    * - ``clk_sys``
-     - @ANT_CLKSYS_GATE@
+     - 0.226
      -
-     - @ANT_CLKSYS_RATIO@
-     - ``make rxbb-handoff`` (``rxbb.lef``), @RELEASE_COMMIT@
+     - 80.0, TopMetal1
+     - ``make rxbb-handoff`` (``rxbb.lef``), 4b29774
    * - ``rst_smp_n``, ``rst_sys_n``
-     - @ANT_RST_GATE@
+     - 0.213, 0.213
      -
-     - @ANT_RST_RATIO@
-     - ``make rxbb-handoff`` (``rxbb.lef``), @RELEASE_COMMIT@
+     - 150.0, TopMetal1
+     - ``make rxbb-handoff`` (``rxbb.lef``), 4b29774
    * - ``cmd_data``, ``cmd_valid``, ``rx_ready``
-     - @ANT_MACIN_GATE@
+     - 0.109 to 0.181
      -
-     - @ANT_MACIN_RATIO@
-     - ``make rxbb-handoff`` (``rxbb.lef``), @RELEASE_COMMIT@
+     - 59.3, Metal3
+     - ``make rxbb-handoff`` (``rxbb.lef``), 4b29774
    * - ``scan_mode``, ``scan_en``, ``scan_in``
-     - @ANT_SCANIN_GATE@
+     - 0.109 to 0.181
      -
-     - @ANT_SCANIN_RATIO@
-     - ``make rxbb-handoff`` (``rxbb.lef``), @RELEASE_COMMIT@
+     - 185.9, TopMetal1
+     - ``make rxbb-handoff`` (``rxbb.lef``), 4b29774
    * - ``cmd_ready``, ``rx_data``, ``rx_valid``, ``scan_out``
      -
-     - @ANT_OUT_DIFF@
+     - 0.709
      -
-     - ``make rxbb-handoff`` (``rxbb.lef``), @RELEASE_COMMIT@
+     - ``make rxbb-handoff`` (``rxbb.lef``), 4b29774
 
 The 64 ADC capture flops are kept in a strip of 300 x 60 um along the south edge, above the ADC pins and below the
 cells of the ADC corner, because these pins have no diffusion behind them and a long wire from a pin breaks the
-ratio. The ADC inputs still reach @ANT_ADC_MAX@ of the kit's limit of 200 without protection inside the block
-(``@ANT_ADC_PIN@``, @ANT_ADC_LAYER@). The chip must therefore count its own wire into each ADC input against the ratio
+ratio. The ADC inputs still reach 194.9 of the kit's limit of 200 without protection inside the block
+(``adc_data[8]``, Metal5). The chip must therefore count its own wire into each ADC input against the ratio
 that ``rxbb.lef`` gives, and either join the ADC's driver before that sum passes the limit or place a diode on the
 net at the chip level.
 
@@ -725,20 +728,20 @@ Both levels pass it.
      - Result
      - Source
    * - ``corr_slice``
-     - @ANT_SLICE_NETS@
-     - @ANT_SLICE_B@
-     - @ANT_SLICE_E@
+     - 0
+     - 195.9, Metal3
+     - 427.0, Metal3 and Metal4 and Metal5 and TopMetal1 and TopMetal2
      - pass
-     - ``make corr_slice-antenna``, @RELEASE_COMMIT@
+     - ``make corr_slice-antenna``, 4b29774
    * - ``rxbb``, the slices included
-     - @ANT_TOP_NETS@
-     - @ANT_TOP_B@
-     - @ANT_TOP_E@
+     - 0
+     - 199.9, Metal4
+     - 1,790.4, Metal5 and TopMetal1 and TopMetal2
      - pass
-     - ``make rxbb-antenna``, @RELEASE_COMMIT@
+     - ``make rxbb-antenna``, 4b29774
 
-The via ratios stay far below their limits at both levels (at most @ANT_VIA_D@ of 20 without protection and
-@ANT_VIA_F@ of 500 with it).
+The via ratios stay far below their limits at both levels (at most 2.9 of 20 without protection and
+2.9 of 500 with it).
 
 DRC and LVS
 -----------
@@ -757,15 +760,15 @@ either. The top's runs take each slice as checked in its own run and the memorie
      - LVS
      - Source
    * - ``corr_slice``
-     - @DRC_MAIN_SLICE@
-     - @DRC_EXTRA_SLICE@
-     - @LVS_SLICE@
-     - ``make signoff``, drc and lvs, @RELEASE_COMMIT@
+     - 0 markers, 590 rules
+     - 0 markers, 862 rules
+     - clean, 33,696 instances and 13,588 nets compared
+     - ``make signoff``, drc and lvs, 4b29774
    * - ``rxbb``
-     - @DRC_MAIN_TOP@
-     - @DRC_EXTRA_TOP@
-     - @LVS_TOP@
-     - ``make signoff``, drc and lvs, @RELEASE_COMMIT@
+     - 0 markers, 590 rules
+     - 0 markers, 862 rules
+     - clean, 94,199 instances and 26,771 nets compared
+     - ``make signoff``, drc and lvs, 4b29774
 
 The kit's density rules are not part of either run (Metal fill and density).
 
@@ -844,7 +847,7 @@ inputs against ``clk_scan``. The resets are bounded by ``set_max_delay`` alone a
 
 Each SDC and model was read with the netlist and the SPEF of its corner in a fresh timing session, which checks that
 every port of the mode has its arc and times the block once more. Every check passed
-(``make rxbb-handoff``, @RELEASE_COMMIT@):
+(``make rxbb-handoff``, 4b29774):
 
 .. list-table::
    :header-rows: 1
@@ -857,26 +860,26 @@ every port of the mode has its arc and times the block once more. Every check pa
      - Hold slack, typical (ns)
      - Hold slack, fast (ns)
    * - full
-     - @HANDOFF_FULL_SLOW_SETUP@
-     - @HANDOFF_FULL_TYP_SETUP@
-     - @HANDOFF_FULL_FAST_SETUP@
-     - @HANDOFF_FULL_SLOW_HOLD@
-     - @HANDOFF_FULL_TYP_HOLD@
-     - @HANDOFF_FULL_FAST_HOLD@
+     - 0.583
+     - 1.761
+     - 2.457
+     - 0.471
+     - 0.269
+     - 0.147
    * - narrow
-     - @HANDOFF_NARROW_SLOW_SETUP@
-     - @HANDOFF_NARROW_TYP_SETUP@
-     - @HANDOFF_NARROW_FAST_SETUP@
-     - @HANDOFF_NARROW_SLOW_HOLD@
-     - @HANDOFF_NARROW_TYP_HOLD@
-     - @HANDOFF_NARROW_FAST_HOLD@
+     - 3.240
+     - 3.439
+     - 3.551
+     - 0.471
+     - 0.269
+     - 0.147
    * - shift
-     - @HANDOFF_SHIFT_SLOW_SETUP@
-     - @HANDOFF_SHIFT_TYP_SETUP@
-     - @HANDOFF_SHIFT_FAST_SETUP@
-     - @HANDOFF_SHIFT_SLOW_HOLD@
-     - @HANDOFF_SHIFT_TYP_HOLD@
-     - @HANDOFF_SHIFT_FAST_HOLD@
+     - 3.240
+     - 3.439
+     - 3.551
+     - 0.472
+     - 0.269
+     - 0.147
 
 Estimates
 ---------
@@ -885,11 +888,11 @@ These figures rest on an abstract or a model of a slice, and are estimates:
 
 - The top's sign-off timing, its port slacks and the top's timing models take each slice from its timing model, not
   flat. The flat checks (``make flat-timing``, ``make clock-insertion``) confirm them at the slow and fast corners.
-  The flat worst setup slack is @FLAT_SETUP@ ns (@FLAT_SETUP_WHERE@), and the worst hold slack is @FLAT_HOLD@ ns
-  (@FLAT_HOLD_WHERE@).
+  The flat worst setup slack is 0.404 ns (full mode, slow corner), and the worst hold slack is 0.084 ns
+  (full and narrow modes, fast corner).
 - The insertion and skew from ``make rxbb-clocks`` take each slice's own tree from its timing model, at every
   corner. At the typical corner no flat figure exists.
-- The top's static drop and power count each slice with the @POWER_SLICE@ of its own workload run (Supplies), and the
+- The top's static drop and power count each slice with the 18.11 mW of its own workload run (Supplies), and the
   activity comes from a simulation without cell delays, so glitch power is left out.
 - The top's DRC and LVS take each slice as checked in its own run, and the memories as the kit's black boxes (DRC
   and LVS).
