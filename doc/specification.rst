@@ -752,22 +752,21 @@ of the delay line need the 4-to-1 select and 124 clock gates that the moving lin
 outline of release 1.1, so its slice started at 56.8%. Release 1.3 redraws the slice at 52.1% of that netlist, at
 952.56 x 635.04 um, and the top around it.
 
-Release 2.0 keeps both outlines and the slice's RTL. The slice synthesizes to @SYNTH_SLICE@ cells and starts at
-@SLICE_START_UTIL@, and the top synthesizes to @SYNTH_TOP@ cells (@REGISTERS_TOP@ registers). Without buffers and
-ties, the synthesized netlists of both levels hold @LOGIC_ALL@ cells. With the buffers, the clock trees and the spare
-cells, the block places @PLACED_ALL@ cells, @PLACED_SLICE@ in each slice and @PLACED_TOP@ in the top (``make
-signoff`` run of @RELEASE_COMMIT@).
+Release 2.0 keeps both outlines and the slice's RTL. The slice synthesizes to 10,369 cells and starts at 52.1%, and
+the top synthesizes to 14,966 cells (3,590 registers). Without buffers and ties, the synthesized netlists of both
+levels hold 55,323 cells. With the buffers, the clock trees and the spare cells, the block places 79,571 cells,
+13,419 in each slice and 25,895 in the top (``make signoff`` run of 4b29774).
 
 Power
 -----
 
 Power is sign-off's figure for the workload run of each level's testbench (full rate, typical corner), on the routed
 layout with extracted parasitics, each slice counted with its own run. Release 1.1 drew 153.7 mW, of which 15.4 mW a
-slice went to the moving delay line. Release 1.2 writes each word once, clocks the memories' read registers only after
-a read and gates the sequencer's block bounds and the estimate word. ``runs/power_by_unit.rst`` gives each unit's
-share per step. The block's bound is 115 mW and the slice's 20 mW, both goals of the sign-off configurations.
-Release 2.0 draws @POWER_BLOCK@ for the block and @POWER_SLICE@ for a slice on its own workload (``make signoff`` run
-of @RELEASE_COMMIT@).
+slice went to the moving delay line. Release 1.2 writes each word once, clocks the memories' read registers only
+after a read and gates the sequencer's block bounds and the estimate word. ``runs/power_by_unit.rst`` gives each
+unit's share per step. The block's bound is 115 mW and the slice's 20 mW, both goals of the sign-off configurations.
+Release 2.0 draws 96.38 mW for the block and 18.11 mW for a slice on its own workload (``make signoff`` run of
+4b29774).
 
 RTL freeze
 ----------
