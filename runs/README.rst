@@ -560,15 +560,15 @@ something has its own record.
      - not routed
      - not recorded
      - `Spare cells <spare_cells.rst>`_
-   * - ``corr_slice`` and ``rxbb``, release run of @RELEASE_COMMIT@ (release 2.0, clean clone, empty build folder)
-     - @RELEASE_STAGE@
-     - slice @WNS_SLICE@, top @WNS_TOP@
-     - @TNS_ALL@
-     - slice @HOLD_SLICE@, top @HOLD_TOP@
-     - slice @OVERFLOW_SLICE@, top @OVERFLOW_TOP@
-     - @DRC_RUNS@
-     - slice @AREA_SLICE@, top @AREA_TOP@
-     - `Release 2.0 <rxbb_release_2_0.rst>`_
+   * - ``corr_slice`` and ``rxbb``, release run of 4b29774 (release 2.0, clean clone, empty build folder)
+     - SIGNOFF PASS with ``--release`` at both levels; 22 of 22 steps of ``make signoff`` passed in 78 minutes
+     - slice +1.011, top +0.634
+     - 0
+     - slice +0.086, top +0.133
+     - slice 1, top 5
+     - 0 and 0 (main rules), 0 and 0 (extra rules)
+     - slice 280,454 (63.8%), top 451,982 (78.0%)
+     - `Release 2.0: rebuild and closure <rxbb_release_2_0.rst>`_
 
 ``signoff.csv`` beside this file is written by ``signoff run --record`` and holds the main figures of
 the last recorded sign-off run of each level.
