@@ -369,11 +369,19 @@ again. While idle the receiver applies the new rate, which stops the sample cloc
 clock, and it starts no reception until 16 cycles of the new clock have passed. Both ADC clocks must run whenever
 the block is out of reset. The sample clock never shows a high or low pulse shorter than 4.0 ns.
 
+This holds under every reset sequence. A reset of both domains, at any phase of either ADC clock and during any
+step of a switch, closes the narrow-rate gate at a falling edge of ``clk_fs2``, so the last narrow-rate pulse is whole,
+and the full-rate clock returns through the same sequence as a switch. Two resets that meet only for a moment act in
+the same way. After power-up the sample clock is undefined until both resets have been low together for 1.5 periods
+of ``clk_fs2`` (24 ns). Release 2.0 could cut a pulse in narrow rate when a reset of both domains reached the
+narrow-rate gate within its setup and hold window at a rising edge of ``clk_fs2``.
+
 Resets
 ------
 
 Each reset is asserted asynchronously and must stay low for at least 210 ns (eight cycles of ``clk_sys``, more than
-three of ``clk_fs2``). Both ADC clocks and ``clk_sys`` must run during a reset. A reset clears its own domain at
+three of ``clk_fs2``). Both ADC clocks and ``clk_sys`` must run during a reset, and ``clk_fs2`` also closes the
+narrow-rate gate after a reset of both domains. A reset clears its own domain at
 once and reaches the other domain only at that domain's clock edges. Each domain samples the other reset through a
 two-stage synchronizer, which the reset reaches within 8 ns of the clock edge at the synchronizer. The other domain
 therefore takes the change at the second rising edge of its clock after it, or at the third where the change comes

@@ -401,11 +401,26 @@ Clocks
 The rate mux at the southwest corner is built from one latch-based clock gate (``sg13g2_lgcp_1``) for each source and an
 OR, followed by an output stage. Each gate's enable comes from a two-stage falling-edge synchronizer in its own clock,
 and is held off by both stages of the other side, so a select that reverses during a switch cannot open both gates.
-The select is the receiver's copy of ``RATE``. The copy and the narrow-rate synchronizer are reset only when both
-resets are low together, through a reset synchronizer of their own, so a reset of one domain never reverses a switch
-in progress. The full-rate synchronizer has no reset: after a joint reset the narrow-rate gate closes and the full-rate
-gate reopens through the same break-before-make sequence as a switch, which takes about 50 ns. Forcing the full-rate
-gate open at the reset instead gave a 2.7 ns low pulse when the joint reset came during narrow rate.
+The select is the receiver's copy of ``RATE``. The copy and the first stage of the narrow-rate synchronizer are reset
+only when both resets are low together, through a reset synchronizer of their own, so a reset of one domain never
+reverses a switch in progress. The full-rate synchronizer has no reset: after a joint reset the narrow-rate gate
+closes and the full-rate gate reopens through the same break-before-make sequence as a switch, which takes about
+50 ns. Forcing the full-rate gate open at the reset instead gave a 2.7 ns low pulse when the joint reset came during
+narrow rate.
+
+The second stage of the narrow-rate synchronizer, which drives its gate's latch, has no reset and follows the first
+stage at every falling edge of ``clk_fs2``. The latch is open while ``clk_fs2`` is low and closes at its rising edge,
+where the enable must be stable from its setup time before the edge (up to 0.59 ns at the slow corner in the
+Liberty tables) to its hold time after it (up to 0.27 ns). A stage that changes only at the falling edge meets that
+with a half period of ``clk_fs2`` (8.0 ns) less its clock-to-output delay, so a joint reset at any phase closes the
+gate at the next rising edge and the last pulse is whole. A clear of the first stage that coincides with a falling
+edge can leave the second stage metastable, and the same 8.0 ns is its time to settle. Release 2.0 cleared both
+stages at once, and a joint reset that reached the latch inside its window could leave a runt pulse on the whole
+sample tree (R20-3 in the design review). So can two port resets that do not overlap at the ports but overlap by up to
+0.9 ns inside the block, where ``both_rst_n`` is formed. Release 2.1 makes the change as a metal-only ECO on release
+2.0's layout, with the patch in ``eco/``. At power-up the second stage is unknown until the first falling edge of
+``clk_fs2`` after both resets are low, so the sample clock is defined from the rising edge that follows, within
+1.5 periods of ``clk_fs2`` (24 ns) of the joint reset.
 
 The half period of ``clk_fs`` is 4.006 ns, 6 ps above the 4.0 ns pulse limit. The cells of the mux path are chosen so
 that their fall and rise delays cancel to within 5 ps at every corner. ``clk_fs`` enters the OR on its A pin, and the
@@ -472,7 +487,8 @@ FIFO's write side has no reset:
    * - ``u_rate_rst_sync.*``, ``u_fs2_rst_sync.*``, ``u_cfg_transfer.copy_rate``, ``u_rate_mux.*``
      - ``rst_sys_n`` with ``rst_smp_n``
      - cleared only while both resets are low, so the sample domain is then in its own reset, and the rate mux
-       samples the select through its own synchronizers
+       samples the select through its own synchronizers. In the rate mux only the narrow-rate first stage has a
+       clear (release 2.1)
    * - ``u_fifo_wr_rst_sync.*``
      - none
      - samples both reset ports, and is unknown after power-up until two edges of the sample clock, which runs during
@@ -490,8 +506,10 @@ side leaves reset no earlier than one sample period after the release (8.0 ns), 
 for the read pointer to be 0 first. After ``rst_sys_n`` falls, the read pointer is 0 at once and the write side takes
 the reset by 40.1 ns. The read side leaves reset no earlier than one ``clk_sys`` period after the release (26.0 ns), so
 that reset must last about 19 ns. A rate switch already under way when a reset falls stops the sample clock for about
-50 ns, which delays the write side by as much and raises the need to about 69 ns. Every other pipeline and handshake
-clears at once with its own domain's reset. The 210 ns of release 1.3 leaves about 140 ns over that, and is kept.
+50 ns, which delays the write side by as much. In release 2.1 the narrow-rate gate closes up to one period of
+``clk_fs2`` (16.0 ns) later after a joint reset, which raises the need to about 85 ns. Every other pipeline and
+handshake clears at once with its own domain's reset. The 210 ns of release 1.3 leaves about 125 ns over that, and is
+kept.
 
 Every crossing is a listed scheme:
 
