@@ -14,3 +14,10 @@ proc repair_after_route {setup_margin hold_margin rules} {
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $rules]
 }
+
+# Detailed routing of the few nets of a metal-only ECO. The router's own antenna cure and its
+# timing-driven repeaters would add cells, so both are left out and the finish checks antennas.
+proc route_eco_nets {bottom top report} {
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -skip_antennas -no_timing \
+        -output_drc $report -verbose 1
+}
