@@ -61,22 +61,69 @@ $(RXBB_ECO_BUILD)/edits.tcl: $(RXBB_BUILD)/synth.v $(RXBB_ECO_BUILD)/synth.v $(R
 # the fan-out limit of the SDC, which the clock tree's leaves keep too
 RXBB_ECO_LAYOUT := $(RXBB_LAYOUT) $(RXBB_CORNERS) ANTENNA_CELL=sg13g2_antennanp ANTENNA_MARGIN=10 MAX_FANOUT=8 HOLD_MARGIN=0.1
 
-# New flops join the chains on scan_en, past the flow's lockup latches. A new gate is made from a
-# free spare cell within SPARE_REACH um when that is above 0, which make can set for one change
-# (make rxbb-eco-gds SPARE_REACH=100).
+# The ECO is made in metal alone unless ECO_FORM=cells, which places new cells and repairs around
+# them. Either form takes a new gate from a free spare cell within SPARE_REACH um; the metal form
+# looks as far as the spare clusters are apart, and the cell form only when make sets it (make
+# rxbb-eco-gds ECO_FORM=cells SPARE_REACH=100).
+ECO_FORM ?= metal
+ifeq ($(ECO_FORM),metal)
+SPARE_REACH ?= 150
+else
 SPARE_REACH ?= 0
-RXBB_ECO_SPARES := $(RXBB_ECO_BUILD)/spares.txt
-$(call rxbb_eco_record,$(RXBB_ECO_SPARES),$(SPARE_REACH))
-$(RXBB_ECO_SPARES):
+endif
+RXBB_ECO_SETTINGS := $(RXBB_ECO_BUILD)/settings.txt
+$(call rxbb_eco_record,$(RXBB_ECO_SETTINGS),$(ECO_FORM) $(SPARE_REACH))
+$(RXBB_ECO_SETTINGS):
 	mkdir -p $(@D)
-	echo '$(SPARE_REACH)' > $@
+	echo '$(ECO_FORM) $(SPARE_REACH)' > $@
 
+ifeq ($(ECO_FORM),metal)
+
+# The edit joins pins to existing ties, spares and nets, and moves, adds and removes no cell. The
+# route takes out the branches of the pins that nets lose and routes the nets that gain pins in a
+# scratch session, on ECO_LAYERS, with every other wire held; the wiring goes back into the DEF.
+# Stubs left on the upper layers by a lost pin stay unless ECO_PRUNE_LAYERS names those layers too.
+ECO_LAYERS ?= Metal2-Metal3
+ECO_PRUNE_LAYERS ?= Metal1,Via1,Metal2,Via2,Metal3
+RXBB_TECH_LEF := $(RXBB_PLATFORM)/lef/sg13g2_tech.lef
+
+$(RXBB_ECO_BUILD)/1_edit.odb: $(RXBB_ECO_START) $(RXBB_ECO_BUILD)/edits.tcl $(RXBB_ECO_SETTINGS) \
+    flow/rxbb_eco_metal_edit.tcl flow/open_corners.tcl flow/open_design.tcl
+	$(RXBB_ECO_LAYOUT) SPARE_PREFIX=spare_ SPARE_REACH=$(SPARE_REACH) ECO_EDITS=$(RXBB_ECO_BUILD)/edits.tcl \
+	    ECO_CHANGES=$(basename $@).changes ECO_UNLOADED=$(basename $@).unloaded STAGE_IN=$< STAGE_OUT=$(basename $@) \
+	    $(call pnr,flow/rxbb_eco_metal_edit.tcl) $(call rxbb_log,$(basename $@).log)
+
+$(RXBB_ECO_BUILD)/2_trim.def: $(RXBB_ECO_BUILD)/1_edit.odb flow/rxbb_eco_wiring.py
+	python3 flow/rxbb_eco_wiring.py trim --def $(RXBB_ECO_BUILD)/1_edit.def --tech-lef $(RXBB_TECH_LEF) \
+	    --changes $(RXBB_ECO_BUILD)/1_edit.changes --prune-layers $(ECO_PRUNE_LAYERS) --output $@.part \
+	    --nets $(basename $@).nets $(call rxbb_log,$(basename $@).log)
+	mv $@.part $@
+
+$(RXBB_ECO_BUILD)/2_scratch.def: $(RXBB_ECO_BUILD)/2_trim.def flow/rxbb_eco_metal_route.tcl
+	LEFS='$(RXBB_LEFS)' ECO_NETS=$(RXBB_ECO_BUILD)/2_trim.nets ECO_LAYERS=$(ECO_LAYERS) ROUTE_THREADS=4 \
+	    STAGE_IN=$< STAGE_OUT=$(basename $@) $(call pnr,flow/rxbb_eco_metal_route.tcl) \
+	    $(call rxbb_log,$(basename $@).log)
+
+$(RXBB_ECO_BUILD)/2_route.odb: $(RXBB_ECO_BUILD)/2_scratch.def flow/rxbb_eco_wiring.py flow/rxbb_eco_read_def.tcl
+	python3 flow/rxbb_eco_wiring.py splice --def $(RXBB_ECO_BUILD)/2_trim.def --routed $< \
+	    --nets $(RXBB_ECO_BUILD)/2_trim.nets --output $(basename $@).def $(call rxbb_log,$(basename $@).log)
+	LEFS='$(RXBB_LEFS)' STAGE_IN=$(basename $@).def STAGE_OUT=$@ $(call pnr,flow/rxbb_eco_read_def.tcl) \
+	    $(call rxbb_log,$(basename $@).read.log)
+
+$(RXBB_ECO_BUILD)/final.odb: $(RXBB_ECO_BUILD)/2_route.odb flow/rxbb_eco_metal_finish.tcl flow/open_corners.tcl \
+    flow/open_design.tcl
+	$(RXBB_ECO_LAYOUT) STAGE_IN=$< STAGE_OUT=$(basename $@) \
+	    $(call pnr,flow/rxbb_eco_metal_finish.tcl) $(call rxbb_log,$(basename $@).log)
+
+else
+
+# New flops join the chains on scan_en, past the flow's lockup latches.
 RXBB_ECO_EDIT := SCAN_ENABLE=scan_en LOCKUP_CELLS='scan_lockup_*' SPARE_PREFIX=spare_ SPARE_REACH=$(SPARE_REACH) \
     ECO_REMOVED=$(RXBB_ECO_BUILD)/removed.txt
 
 # edit, placement of the new cells and global routing of the nets that they change; the cells
 # that it removes go to removed.txt, ready for the sign-off's [frozen] except
-$(RXBB_ECO_BUILD)/1_edit.odb: $(RXBB_ECO_START) $(RXBB_ECO_BUILD)/edits.tcl $(RXBB_ECO_SPARES) flow/rxbb_eco_edit.tcl \
+$(RXBB_ECO_BUILD)/1_edit.odb: $(RXBB_ECO_START) $(RXBB_ECO_BUILD)/edits.tcl $(RXBB_ECO_SETTINGS) flow/rxbb_eco_edit.tcl \
     flow/open_corners.tcl flow/open_design.tcl
 	$(RXBB_ECO_LAYOUT) $(RXBB_ECO_EDIT) ECO_EDITS=$(RXBB_ECO_BUILD)/edits.tcl STAGE_IN=$< STAGE_OUT=$(basename $@) \
 	    $(call pnr,flow/rxbb_eco_edit.tcl) $(call rxbb_log,$(basename $@).log)
@@ -88,6 +135,8 @@ $(RXBB_ECO_BUILD)/2_route.odb: $(RXBB_ECO_BUILD)/1_edit.odb flow/rxbb_eco_route.
 $(RXBB_ECO_BUILD)/final.odb: $(RXBB_ECO_BUILD)/2_route.odb flow/rxbb_finish.tcl flow/open_corners.tcl flow/open_design.tcl
 	$(RXBB_ECO_LAYOUT) FILL_CELLS='$(RXBB_FILL_CELLS)' STAGE_IN=$< STAGE_OUT=$(basename $@) \
 	    $(call pnr,flow/rxbb_finish.tcl) $(call rxbb_log,$(basename $@).log)
+
+endif
 
 $(RXBB_ECO_BUILD)/final.gds: $(RXBB_ECO_BUILD)/final.odb $(RXBB_GDS) $(RXBB_SLICE_VIEWS)/corr_slice.lef flow/merge_gds.py
 	$(PYTHON_EXE) flow/merge_gds.py --def $(RXBB_ECO_BUILD)/final.def --lef $(RXBB_FINAL_LEFS) \
