@@ -21,17 +21,23 @@ synth = "build/rxbb_eco/synth.v"
 def = "build/rxbb_eco/final.def"
 gds = "build/rxbb_eco/final.gds"
 
-# The routed top is the start. An ECO adds its own cells and buffers, which move nothing, and removes
-# the cells that its rewiring leaves driving nothing and the registers that the change drops. The
-# edit stage writes those names to build/rxbb_eco/removed.txt as an except list to paste here.
+# The routed top is the start, and the ECO changes it in metal alone: every cell, fill included,
+# keeps its master and place, and so do the pins, the outline and the clock tree. Only the masks
+# that the new wiring needs may change.
 [frozen]
 start = "build/rxbb/final.def"
-keep = ["pins", "pin_order", "outline", "placement"]
-except = []
-reason = "the cells of the old cones that drive nothing after the change, and the registers that it drops"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["Metal1", "Via1", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a metal-only change on Metal2 and Metal3 and the via between them"
 
-# No start cell moves or changes size. The cells added and removed are recorded, and each change
-# bounds them for itself.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -41,10 +47,7 @@ figure = "cells_resized"
 max = 0
 
 [[goal]]
-figure = "cells_added"
-
-[[goal]]
-figure = "cells_removed"
+figure = "nets_rerouted"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
