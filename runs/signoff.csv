@@ -27,16 +27,16 @@ rxbb,synth_cells,14966
 rxbb,timed_endpoints,26154
 rxbb,wire_length_um,2.31591e+06
 rxbb_eco,bench_symbol_cycles,123.99
-rxbb_eco,cell_area_um2,439620
+rxbb_eco,cell_area_um2,451982
 rxbb_eco,core_area_um2,4.29434e+06
 rxbb_eco,die_area_um2,4.52601e+06
-rxbb_eco,excepted_endpoints,2526
-rxbb_eco,exceptions,31
-rxbb_eco,hold_slack_ns,0.106813
+rxbb_eco,excepted_endpoints,2595
+rxbb_eco,exceptions,34
+rxbb_eco,hold_slack_ns,0.132875
 rxbb_eco,max_delays_ns,8
 rxbb_eco,period_ns,8.013
-rxbb_eco,power_mw,97.0165
-rxbb_eco,setup_slack_ns,1.21953
-rxbb_eco,synth_cells,14881
-rxbb_eco,timed_endpoints,26109
-rxbb_eco,wire_length_um,2.38519e+06
+rxbb_eco,power_mw,96.3787
+rxbb_eco,setup_slack_ns,0.634175
+rxbb_eco,synth_cells,14938
+rxbb_eco,timed_endpoints,26151
+rxbb_eco,wire_length_um,2.31593e+06
