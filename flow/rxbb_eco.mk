@@ -90,7 +90,8 @@ RXBB_TECH_LEF := $(RXBB_PLATFORM)/lef/sg13g2_tech.lef
 $(RXBB_ECO_BUILD)/1_edit.odb: $(RXBB_ECO_START) $(RXBB_ECO_BUILD)/edits.tcl $(RXBB_ECO_SETTINGS) \
     flow/rxbb_eco_metal_edit.tcl flow/open_corners.tcl flow/open_design.tcl
 	$(RXBB_ECO_LAYOUT) SPARE_PREFIX=spare_ SPARE_REACH=$(SPARE_REACH) ECO_EDITS=$(RXBB_ECO_BUILD)/edits.tcl \
-	    ECO_CHANGES=$(basename $@).changes ECO_UNLOADED=$(basename $@).unloaded STAGE_IN=$< STAGE_OUT=$(basename $@) \
+	    ECO_CHANGES=$(basename $@).changes ECO_UNLOADED=$(basename $@).unloaded ECO_MARKS=$(basename $@).marks \
+	    STAGE_IN=$< STAGE_OUT=$(basename $@) \
 	    $(call pnr,flow/rxbb_eco_metal_edit.tcl) $(call rxbb_log,$(basename $@).log)
 
 $(RXBB_ECO_BUILD)/2_trim.def: $(RXBB_ECO_BUILD)/1_edit.odb flow/rxbb_eco_wiring.py
@@ -107,7 +108,8 @@ $(RXBB_ECO_BUILD)/2_scratch.def: $(RXBB_ECO_BUILD)/2_trim.def flow/rxbb_eco_meta
 $(RXBB_ECO_BUILD)/2_route.odb: $(RXBB_ECO_BUILD)/2_scratch.def flow/rxbb_eco_wiring.py flow/rxbb_eco_read_def.tcl
 	python3 flow/rxbb_eco_wiring.py splice --def $(RXBB_ECO_BUILD)/2_trim.def --routed $< \
 	    --nets $(RXBB_ECO_BUILD)/2_trim.nets --output $(basename $@).def $(call rxbb_log,$(basename $@).log)
-	LEFS='$(RXBB_LEFS)' STAGE_IN=$(basename $@).def STAGE_OUT=$@ $(call pnr,flow/rxbb_eco_read_def.tcl) \
+	LEFS='$(RXBB_LEFS)' ECO_MARKS=$(RXBB_ECO_BUILD)/1_edit.marks STAGE_IN=$(basename $@).def STAGE_OUT=$@ \
+	    $(call pnr,flow/rxbb_eco_read_def.tcl) \
 	    $(call rxbb_log,$(basename $@).read.log)
 
 $(RXBB_ECO_BUILD)/final.odb: $(RXBB_ECO_BUILD)/2_route.odb flow/rxbb_eco_metal_finish.tcl flow/open_corners.tcl \

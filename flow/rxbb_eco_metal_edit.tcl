@@ -412,4 +412,14 @@ foreach inst [$block getInsts] {
 if {$after != [dict size $start_cells]} { error "the edit removed [expr {[dict size $start_cells] - $after}] cells" }
 puts "ECO: [llength $::changes] pin changes on [llength [lsort -unique $touched]] nets, all [dict size $start_cells] cells as they were"
 
+# DEF carries no dont_touch marks, so they are listed for the database that the wiring step reads back
+set file [open $::env(ECO_MARKS) w]
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} { puts $file "inst [$inst getName]" }
+}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} { puts $file "net [$net getName]" }
+}
+close $file
+
 save_stage
