@@ -52,7 +52,9 @@ well::
 
 ``net13918`` is then routed again whole on Metal2 and Metal3, in a session read from the DEF in which the wiring of
 the other 25,869 nets is held as special wiring. The router left no violation (55 um of wire, 7 vias), and the new
-wiring is spliced into the DEF. The finish places no fill and removes none, checks the layout and extracts it. The
+wiring is spliced into the DEF. The database is read back from that DEF, with the start's dont_touch marks (856 cells and 136 nets)
+set again from a list that the edit writes, but without the start's global routing guides. The finish places no
+fill and removes none, checks the layout and extracts it. The
 stage takes under a minute from the patched netlist, and a second build from an empty ECO folder gave the same DEF and
 SPEF byte for byte.
 
