@@ -1,0 +1,136 @@
+include tools/rate_mux_reset.mk
+
+RATE_MUX_RESET_BUILD ?= build/rate_mux_reset
+RATE_MUX_RESET_BENCH := tests/rate_mux_reset/pulse_watch.sv tests/rate_mux_reset/rate_mux_reset_tb.sv
+RATE_MUX_WINDOW_BENCH := tests/rate_mux_reset/pulse_watch.sv tests/rate_mux_reset/rate_mux_window_tb.sv
+
+# the 24 phases of clk_fs2 against clk_fs that the switching simulation uses
+RATE_MUX_RESET_PHASES := 0.0 1.001625 2.00325 3.004875 4.0065 5.008125 6.00975 7.011375 8.013 9.014625 10.01625 \
+    11.017875 12.0195 13.021125 14.02275 15.024375 0.02 16.006 3.9865 4.0265 7.993 8.033 11.9995 12.0395
+
+# cases as TEST-PHASE-RESET_AT
+RATE_MUX_RESET_CASES := $(foreach phase,$(RATE_MUX_RESET_PHASES),phase-$(phase)-0 overlap-$(phase)-0 switch-$(phase)-0) \
+    $(foreach phase,0.0 3.9865 12.0395,length-$(phase)-0 scan-$(phase)-0) \
+    $(foreach phase,0.0 3.9865 12.0395,$(foreach start,0 100 333.3 1000,power_up-$(phase)-$(start)))
+
+RATE_MUX_RESET_PATCHED := $(RATE_MUX_RESET_BUILD)/patched
+RATE_MUX_RESET_FROZEN := $(RATE_MUX_RESET_BUILD)/frozen
+
+# one case from its log's name
+define rate_mux_reset_case
+	set -- $(subst -, ,$*); \
+	printf '%s\n' "-f $(@D)/sources.f" +test=$$1 +phase=$$2 +reset_at=$$3 > $(basename $@).f
+	$(call simulate_four_state,$(basename $@).f,rate_mux_reset_tb,1) > $@.part 2>&1 || { tail -n 20 $@.part; exit 1; }
+	grep -qx 'RATE MUX RESET PASS' $@.part || { tail -n 20 $@.part; exit 1; }
+	mv $@.part $@
+endef
+
+# the sources as the ECO patches them, and the frozen sources for comparison
+$(RATE_MUX_RESET_PATCHED)/sources.f: $(RXBB_ECO_SOURCE)/design.json $(RATE_MUX_RESET_BENCH)
+	mkdir -p $(@D)
+	printf '%s\n' +define+FUNCTIONAL $(RXBB_ECO_FILES) $(RATE_MUX_RESET_BENCH) $(CHECKS_MODELS) > $@
+
+$(RATE_MUX_RESET_FROZEN)/sources.f: $(CHECKS_RTL) $(RATE_MUX_RESET_BENCH)
+	mkdir -p $(@D)
+	printf '%s\n' +define+FUNCTIONAL $(CHECKS_RTL) $(RATE_MUX_RESET_BENCH) $(CHECKS_MODELS) > $@
+
+$(RATE_MUX_RESET_PATCHED)/%.log: $(RATE_MUX_RESET_PATCHED)/sources.f
+	$(rate_mux_reset_case)
+
+$(RATE_MUX_RESET_FROZEN)/%.log: $(RATE_MUX_RESET_FROZEN)/sources.f
+	$(rate_mux_reset_case)
+
+RATE_MUX_RESET_SUMMARY := 'joint resets from\|during switches\|joint reset of\|reset pairs\|after the resets fell\|scan mode changes'
+
+# Power-up from random states of the rate mux, both resets falling at 1 ns, before the first clock edge. A pulse
+# under 4.0 ns while the resets are low fails a run.
+RATE_MUX_POWER_UP_SEEDS := 1 2 3 4 5 6 7 8 9 10 11 12
+RATE_MUX_POWER_UP_CASES := $(foreach phase,$(RATE_MUX_RESET_PHASES),$(foreach seed,$(RATE_MUX_POWER_UP_SEEDS),$(phase)-$(seed)))
+
+define rate_mux_power_up_case
+	mkdir -p $(@D)
+	set -- $(subst -, ,$*); \
+	printf '%s\n' "-f $(<D)/sources.f" +test=power_up +phase=$$1 +reset_at=1 +judge_reset > $(basename $@).f; \
+	$(call simulate_random_start,$(basename $@).f,rate_mux_reset_tb,$$2) > $@.part 2>&1; \
+	grep -q 'RATE MUX RESET PASS' $@.part && echo pass >> $@.part || echo fail >> $@.part
+	mv $@.part $@
+endef
+
+$(RATE_MUX_RESET_PATCHED)/power_up/%.log: $(RATE_MUX_RESET_PATCHED)/sources.f
+	$(rate_mux_power_up_case)
+
+$(RATE_MUX_RESET_FROZEN)/power_up/%.log: $(RATE_MUX_RESET_FROZEN)/sources.f
+	$(rate_mux_power_up_case)
+
+# the count of runs with a short pulse after the resets fell, and of starts that the resets did not clear
+rate_mux_power_up_count = @echo "$(1): $$(grep -lx fail $(2) | wc -l) of $(words $(2)) runs with a pulse under 4.0 ns after \
+    the resets fell, $$(grep -l 'already low at the start' $(2) | wc -l) starts not judged"
+
+.PHONY: rate-mux-reset rate-mux-reset-frozen rate-mux-window rate-mux-window-frozen rate-mux-power-up
+
+rate-mux-power-up: $(foreach case,$(RATE_MUX_POWER_UP_CASES),$(RATE_MUX_RESET_PATCHED)/power_up/$(case).log \
+    $(RATE_MUX_RESET_FROZEN)/power_up/$(case).log)
+	$(call rate_mux_power_up_count,patched,$(filter $(RATE_MUX_RESET_PATCHED)/%,$^))
+	$(call rate_mux_power_up_count,frozen,$(filter $(RATE_MUX_RESET_FROZEN)/%,$^))
+	grep -l 'pulse under 4.0 ns' $(filter $(RATE_MUX_RESET_PATCHED)/%,$^) | head -n 3
+
+# run with -j2; each run of the simulator takes up to two threads
+rate-mux-reset: $(foreach case,$(RATE_MUX_RESET_CASES),$(RATE_MUX_RESET_PATCHED)/$(case).log)
+	grep -h $(RATE_MUX_RESET_SUMMARY) $^ | sort | uniq -c
+
+rate-mux-reset-frozen: $(foreach case,$(RATE_MUX_RESET_CASES),$(RATE_MUX_RESET_FROZEN)/$(case).log)
+	grep -h $(RATE_MUX_RESET_SUMMARY) $^ | sort | uniq -c
+
+# Joint resets on the routed top with the delays of the switching simulation, swept across a clk_fs2 period in
+# narrow rate and across the last step of a switch to narrow rate. The routed netlist predates the patch, so
+# the second stage's clear is tied off in a copy of it, which is what the patch leaves of that pin. The frozen
+# netlist runs the same sweeps for comparison.
+RATE_MUX_WINDOW_RUN ?= $(SWITCH_RUN)
+RATE_MUX_WINDOW_CORNERS := slow typ fast
+RATE_MUX_WINDOW_PHASES := 0.0 3.9865
+RATE_MUX_WINDOW_SWEEPS := narrow_0.0_0.05_321 switch_-8.0_0.02_500
+RATE_MUX_WINDOW_CASES := $(foreach corner,$(RATE_MUX_WINDOW_CORNERS),$(foreach value,min max, \
+    $(foreach phase,$(RATE_MUX_WINDOW_PHASES),$(foreach sweep,$(RATE_MUX_WINDOW_SWEEPS),$(corner)_$(value)_$(phase)_$(sweep)))))
+RATE_MUX_WINDOW_PATCHED := $(RATE_MUX_RESET_BUILD)/window
+RATE_MUX_WINDOW_FROZEN := $(RATE_MUX_RESET_BUILD)/window_frozen
+
+define rate_mux_window_list
+	@for input in $(RATE_MUX_WINDOW_RUN)/rxbb.v $(foreach corner,$(RATE_MUX_WINDOW_CORNERS),$(RATE_MUX_WINDOW_RUN)/rxbb_$(corner)_cells.sdf); do \
+	    test -f $$input || { echo "rate-mux-window: no $$input"; exit 1; }; \
+	done
+	mkdir -p $(@D)
+	printf '%s\n' $(SWITCH_MODELS) $(SWITCH_SLICE_RTL) $(@D)/rxbb.v $(RATE_MUX_WINDOW_BENCH) > $@
+endef
+
+$(RATE_MUX_WINDOW_PATCHED)/window.f: $(RATE_MUX_WINDOW_BENCH)
+	$(rate_mux_window_list)
+	sed '/u_rate_mux\.fs2_stage2\$$_DFF_NN0_ /s/\.RESET_B([^)]*)/.RESET_B(1'"'"'b1)/' $(RATE_MUX_WINDOW_RUN)/rxbb.v > $(@D)/rxbb.v
+	test $$(diff $(RATE_MUX_WINDOW_RUN)/rxbb.v $(@D)/rxbb.v | grep -c '^>') -eq 1
+
+$(RATE_MUX_WINDOW_FROZEN)/window.f: $(RATE_MUX_WINDOW_BENCH)
+	$(rate_mux_window_list)
+	cp $(RATE_MUX_WINDOW_RUN)/rxbb.v $(@D)/rxbb.v
+
+# one timed case from its log's name, CORNER_VALUE_PHASE_MODE_FROM_STEP_COUNT
+define rate_mux_window_case
+	set -- $(subst _, ,$*); \
+	$(call simulate_timed,$<,rate_mux_window_tb,+sdf=$(RATE_MUX_WINDOW_RUN)/rxbb_$$1_cells.sdf +label=$$1_$$2 \
+	    +phase=$$3 +mode=$$4 +from=$$5 +step=$$6 +count=$$7,$$2) > $@.part 2>&1; \
+	grep -qx 'RATE MUX WINDOW PASS' $@.part && echo pass >> $@.part || echo fail >> $@.part
+	mv $@.part $@
+endef
+
+$(RATE_MUX_WINDOW_PATCHED)/%.log: $(RATE_MUX_WINDOW_PATCHED)/window.f
+	$(rate_mux_window_case)
+
+$(RATE_MUX_WINDOW_FROZEN)/%.log: $(RATE_MUX_WINDOW_FROZEN)/window.f
+	$(rate_mux_window_case)
+
+RATE_MUX_WINDOW_SUMMARY := 'joint resets,\|pulses under\|enable at its gate\|^pass$$\|^fail$$'
+
+rate-mux-window: $(foreach case,$(RATE_MUX_WINDOW_CASES),$(RATE_MUX_WINDOW_PATCHED)/$(case).log)
+	grep -h $(RATE_MUX_WINDOW_SUMMARY) $^
+	! grep -qx fail $^
+
+rate-mux-window-frozen: $(foreach case,$(RATE_MUX_WINDOW_CASES),$(RATE_MUX_WINDOW_FROZEN)/$(case).log)
+	grep -h $(RATE_MUX_WINDOW_SUMMARY) $^
