@@ -8,6 +8,7 @@ include scripts/timing.mk
 include scripts/path_classes.mk
 include scripts/checks.mk
 include scripts/switch.mk
+include scripts/rate_mux_reset.mk
 include scripts/latency.mk
 include scripts/antenna.mk
 include scripts/delay_line.mk

@@ -412,15 +412,18 @@ The second stage of the narrow-rate synchronizer, which drives its gate's latch,
 stage at every falling edge of ``clk_fs2``. The latch is open while ``clk_fs2`` is low and closes at its rising edge,
 where the enable must be stable from its setup time before the edge (up to 0.59 ns at the slow corner in the
 Liberty tables) to its hold time after it (up to 0.27 ns). A stage that changes only at the falling edge meets that
-with a half period of ``clk_fs2`` (8.0 ns) less its clock-to-output delay, so a joint reset at any phase closes the
-gate at the next rising edge and the last pulse is whole. A clear of the first stage that coincides with a falling
-edge can leave the second stage metastable, and the same 8.0 ns is its time to settle. Release 2.0 cleared both
+with a half period of ``clk_fs2`` (8.0 ns) less its clock-to-output delay. A joint reset at any phase therefore
+closes the gate at the first rising edge after the next falling edge, the last pulse is whole, and the full-rate gate
+opens at most 36.1 ns after the reset ports fall. A clear of the first stage that coincides with a falling edge can
+leave the second stage metastable, and it then has the rest of the half period to settle (at least 7.6 ns in the
+timed simulation of the routed top). Release 2.0 cleared both
 stages at once, and a joint reset that reached the latch inside its window could leave a runt pulse on the whole
 sample tree (R20-3 in the design review). So can two port resets that do not overlap at the ports but overlap by up to
 0.9 ns inside the block, where ``both_rst_n`` is formed. Release 2.1 makes the change as a metal-only ECO on release
-2.0's layout, with the patch in ``eco/``. At power-up the second stage is unknown until the first falling edge of
-``clk_fs2`` after both resets are low, so the sample clock is defined from the rising edge that follows, within
-1.5 periods of ``clk_fs2`` (24 ns) of the joint reset.
+2.0's layout, with the patch in ``eco/``. At power-up the second stage keeps its unknown state until the first falling edge of
+``clk_fs2`` after both resets are low, and while both gates may be open the sample clock can show short pulses. It is
+defined with whole pulses from 40 ns after both resets fall (36.1 ns at most in simulation, R21-1 in the design
+review), long before the 210 ns release.
 
 The half period of ``clk_fs`` is 4.006 ns, 6 ps above the 4.0 ns pulse limit. The cells of the mux path are chosen so
 that their fall and rise delays cancel to within 5 ps at every corner. ``clk_fs`` enters the OR on its A pin, and the
@@ -488,7 +491,8 @@ FIFO's write side has no reset:
      - ``rst_sys_n`` with ``rst_smp_n``
      - cleared only while both resets are low, so the sample domain is then in its own reset, and the rate mux
        samples the select through its own synchronizers. In the rate mux only the narrow-rate first stage has a
-       clear (release 2.1)
+       clear (release 2.1). The second stage takes that clear one falling edge of ``clk_fs2`` later, and the
+       full-rate stages have none
    * - ``u_fifo_wr_rst_sync.*``
      - none
      - samples both reset ports, and is unknown after power-up until two edges of the sample clock, which runs during

@@ -1,13 +1,12 @@
 --- a/rtl/rate_clock_mux.v
 +++ b/rtl/rate_clock_mux.v
-@@ -23,17 +23,19 @@
+@@ -23,17 +23,18 @@
          fs_stage2 <= fs_stage1;
      end
  
 -    // narrow-rate enable
-+    // Narrow-rate enable. Only the first stage clears at once. The second stage drives the gate's latch,
-+    // so it changes only at a falling edge of clk_fs2, while the latch is open, and a reset at any phase
-+    // closes the gate at the next rising edge without cutting a pulse.
++    // narrow-rate enable. only the first stage clears at once. the second drives the gate's latch, so it
++    // changes only at falling edges of clk_fs2, while the latch is open, and a reset never cuts a pulse
      always @(negedge clk_fs2 or negedge rst_n) begin
 -        if (!rst_n) begin
 +        if (!rst_n)
