@@ -50,23 +50,36 @@ RATE_MUX_POWER_UP_CASES := $(foreach phase,$(RATE_MUX_RESET_PHASES),$(foreach se
 define rate_mux_power_up_case
 	mkdir -p $(@D)
 	set -- $(subst -, ,$*); \
-	printf '%s\n' "-f $(<D)/sources.f" +test=power_up +phase=$$1 +reset_at=1 +judge_reset > $(basename $@).f; \
+	printf '%s\n' "-f $(<D)/sources.f" +test=power_up +phase=$$1 +reset_at=1 +$(1) > $(basename $@).f; \
 	$(call simulate_random_start,$(basename $@).f,rate_mux_reset_tb,$$2) > $@.part 2>&1; \
 	grep -q 'RATE MUX RESET PASS' $@.part && echo pass >> $@.part || echo fail >> $@.part
 	mv $@.part $@
 endef
 
 $(RATE_MUX_RESET_PATCHED)/power_up/%.log: $(RATE_MUX_RESET_PATCHED)/sources.f
-	$(rate_mux_power_up_case)
+	$(call rate_mux_power_up_case,judge_reset)
 
 $(RATE_MUX_RESET_FROZEN)/power_up/%.log: $(RATE_MUX_RESET_FROZEN)/sources.f
-	$(rate_mux_power_up_case)
+	$(call rate_mux_power_up_case,judge_reset)
+
+# The interface's rule after power-up: whole pulses and known levels from 40 ns after both resets fall. The same
+# starts, judged only from there, must all pass on the patched sources.
+$(RATE_MUX_RESET_PATCHED)/power_up_window/%.log: $(RATE_MUX_RESET_PATCHED)/sources.f
+	$(call rate_mux_power_up_case,judge_window)
 
 # the count of runs with a short pulse after the resets fell, and of starts that the resets did not clear
 rate_mux_power_up_count = @echo "$(1): $$(grep -lx fail $(2) | wc -l) of $(words $(2)) runs with a pulse under 4.0 ns after \
     the resets fell, $$(grep -l 'already low at the start' $(2) | wc -l) starts not judged"
 
-.PHONY: rate-mux-reset rate-mux-reset-frozen rate-mux-window rate-mux-window-frozen rate-mux-power-up
+.PHONY: rate-mux-reset rate-mux-reset-frozen rate-mux-window rate-mux-window-frozen rate-mux-power-up \
+    rate-mux-power-up-window
+
+RATE_MUX_POWER_UP_WINDOW_LOGS := $(foreach case,$(RATE_MUX_POWER_UP_CASES),$(RATE_MUX_RESET_PATCHED)/power_up_window/$(case).log)
+
+rate-mux-power-up-window: $(RATE_MUX_POWER_UP_WINDOW_LOGS)
+	@echo "$$(grep -l 'already low at the start' $^ | wc -l) of $(words $^) starts not judged"
+	@echo "$$(grep -lx fail $^ | wc -l) of $(words $^) runs with a pulse under 4.0 ns or an unknown level later than 40 ns after the resets fell"
+	! grep -lx fail $^
 
 rate-mux-power-up: $(foreach case,$(RATE_MUX_POWER_UP_CASES),$(RATE_MUX_RESET_PATCHED)/power_up/$(case).log \
     $(RATE_MUX_RESET_FROZEN)/power_up/$(case).log)

@@ -57,19 +57,39 @@ judge_beside() {
     done
 }
 
-# layouts, views and hand-off of both levels
+# layouts, views and hand-off of both levels, and an ECO on the routed top when eco/ holds a patch
 step slice-build make corr_slice-gds corr_slice-views corr_slice-layout-picture
 step top-build make rxbb-gds rxbb-views rxbb-handoff rxbb-clocks rxbb-picture
+eco=""
+if compgen -G "eco/*.patch" > /dev/null; then
+    eco=build/rxbb_eco
+    step eco-build make rxbb-eco-gds rxbb-eco-handoff
+else
+    echo "eco/ holds no patch: no ECO stage"
+fi
 
 # the sign-off command with the release bars, slice first since the top's levels check reads its run
 step slice-signoff signoff run signoff/corr_slice.toml --release -j 8
 step top-signoff signoff run signoff/rxbb.toml --release -j 8
 
-# The kit's extra DRC rules, which a release run leaves out over 10,000 cells, on each level's
-# layout in a run of their own, and the two longest own checks, beside the checks below
+# The kit's extra DRC rules, which a release run leaves out over 10,000 cells, on each layout in a run
+# of their own beside the other steps
 step_beside slice-drc-extra signoff run signoff/corr_slice.toml --only drc -j 3 --out build/signoff_extra/corr_slice
 step_beside top-drc-extra signoff run signoff/rxbb.toml --only drc -j 5 --out build/signoff_extra/rxbb
-step_beside rate-mux-switch make rate-mux-switch SWITCH_JOBS=6
+if [ -n "$eco" ]; then
+    step eco-signoff signoff run signoff/rxbb_eco.toml --release -j 8
+    step_beside eco-drc-extra signoff run signoff/rxbb_eco.toml --only drc -j 5 --out build/signoff_extra/rxbb_eco
+fi
+
+# The switching simulations and the strict antenna checks, the longest own checks, also beside. The start
+# of an ECO must fail the switching simulation's reset sweep, and the ECO must pass it whole.
+if [ -n "$eco" ]; then
+    step_beside rate-mux-reset-case make rate-mux-reset-case SWITCH_JOBS=3
+    step_beside eco-rate-mux-switch make rate-mux-switch SWITCH_DB=$eco/final.odb SWITCH_BUILD=$eco/switch SWITCH_JOBS=3
+    step_beside eco-antenna make rxbb-antenna ANTENNA_RXBB_GDS=$eco/final.gds ANTENNA_BUILD=$eco/antenna
+else
+    step_beside rate-mux-switch make rate-mux-switch SWITCH_JOBS=6
+fi
 step_beside top-antenna make rxbb-antenna ANTENNA_BUILD=build/antenna_top
 
 # the project's own checks
@@ -88,12 +108,8 @@ step slice-antenna make corr_slice-antenna
 step reset-crossings make reset-crossings
 step reset-bounds make reset-bounds
 
-# an ECO on the routed top, with its hand-off views, when eco/ holds a patch
-if compgen -G "eco/*.patch" > /dev/null; then
-    eco=build/rxbb_eco
-    step eco-build make rxbb-eco-gds rxbb-eco-handoff
-    step eco-signoff signoff run signoff/rxbb_eco.toml --release -j 8
-    step eco-reset-crossings make reset-crossings RESET_CROSSINGS_NETLIST=$eco/synth.v
+# the same on the ECO's database and its patched sources, and the rate mux reset benches on those
+if [ -n "$eco" ]; then
     step eco-channels make rxbb-check-channels RXBB_CHECK_DEF=$eco/final.def
     step eco-flat-timing make flat-timing FLAT_BUILD=$eco/flat FLAT_TOP_NETLIST=$eco/final.v FLAT_TOP_SPEF=$eco/final.spef
     step eco-clock-insertion make clock-insertion FLAT_BUILD=$eco/flat FLAT_TOP_NETLIST=$eco/final.v \
@@ -104,10 +120,10 @@ if compgen -G "eco/*.patch" > /dev/null; then
     step eco-latency make rxbb-eco-latency
     step eco-netlist-four-state make rxbb-four-state RXBB_SCAN_DB=$eco/final.odb \
         CORR_SLICE_SCAN_DB=build/corr_slice/final.odb CHECKS_BUILD=$eco/checks
-    step eco-rate-mux-switch make rate-mux-switch SWITCH_DB=$eco/final.odb SWITCH_BUILD=$eco/switch
-    step eco-antenna make rxbb-antenna ANTENNA_RXBB_GDS=$eco/final.gds ANTENNA_BUILD=$eco/antenna
-else
-    echo "eco/ holds no patch: no ECO stage"
+    step eco-reset-crossings make reset-crossings RESET_CROSSINGS_NETLIST=$eco/synth.v
+    step eco-reset-bounds make reset-bounds RESET_BOUNDS_RUN=build/signoff/rxbb_eco
+    step eco-rate-mux-reset make -j 4 rate-mux-reset
+    step eco-rate-mux-power-up make -j 4 rate-mux-power-up
 fi
 
 judge_beside

@@ -159,6 +159,17 @@ module rate_mux_reset_tb;
     .measuring (in_reset_measuring)
   );
 
+  // the rate mux output from 40 ns after a power-up reset falls, from where the interface requires whole pulses
+  localparam realtime POWER_UP_WINDOW = 40.0;
+  bit window_measuring;
+
+  pulse_watch #(
+    .NAME ("rate mux output after the power-up window")
+  ) u_window_watch (
+    .clock     (rate_clock),
+    .measuring (window_measuring)
+  );
+
   // failures
   int messages;
   int errors;
@@ -496,8 +507,11 @@ module rate_mux_reset_tb;
     set_mark();
     assert_resets(JOINT);
     in_reset_measuring = 1'b1;
-    #(RESET_LENGTH);
+    #(POWER_UP_WINDOW);
+    window_measuring = 1'b1;
+    #(RESET_LENGTH - POWER_UP_WINDOW);
     in_reset_measuring = 1'b0;
+    window_measuring = 1'b0;
     release_resets();
     measuring = 1'b1;
     sample_measuring = 1'b1;
@@ -513,6 +527,12 @@ module rate_mux_reset_tb;
              u_reset_watch.short_pulses, u_reset_watch.narrowest_high, u_reset_watch.narrowest_low);
     if ($test$plusargs("judge_reset") && cleared && u_reset_watch.short_pulses > 0) begin
       report("pulse under 4.0 ns at the rate mux output after the power-up reset fell");
+    end
+    $display("from %0.1f ns after the resets fell: %0d pulses under 4.0 ns and %0d unknown levels at the rate mux output",
+             POWER_UP_WINDOW, u_window_watch.short_pulses, u_window_watch.unknown_levels);
+    if ($test$plusargs("judge_window") && cleared
+        && (u_window_watch.short_pulses > 0 || u_window_watch.unknown_levels > 0)) begin
+      report("pulse under 4.0 ns or unknown level at the rate mux output later than 40 ns after the power-up reset fell");
     end
     check_outcome(FULL, "power-up");
     set_rate(NARROW);
