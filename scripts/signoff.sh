@@ -123,7 +123,7 @@ if [ -n "$eco" ]; then
     step eco-reset-crossings make reset-crossings RESET_CROSSINGS_NETLIST=$eco/synth.v
     step eco-reset-bounds make reset-bounds RESET_BOUNDS_RUN=build/signoff/rxbb_eco
     step eco-rate-mux-reset make -j 4 rate-mux-reset
-    step eco-rate-mux-power-up make -j 4 rate-mux-power-up
+    step eco-rate-mux-power-up make -j 4 rate-mux-power-up-window
 fi
 
 judge_beside
