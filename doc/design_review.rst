@@ -517,10 +517,11 @@ the pointers, joint resets during rate switches and four-state runs, and found R
        pulse of the sample clock short. An internal overlap of up to 0.9 ns of two resets that do not overlap at the
        ports can do the same.
      - minor
-     - None in this release. The pulse can come only while the sample domain is in its own reset, which a short
-       clock pulse cannot disturb, and the rate mux's own stages run on the ADC clocks. The switching simulation does
-       not sweep a joint reset.
-     - Shown from the edge sequence, timing and Liberty; not simulated.
+     - None in release 2.0. Fixed in release 2.1: the narrow-rate second stage loses its clear and follows the first
+       stage at falling edges of ``clk_fs2``, while the latch is open. The change is a metal-only ECO on release
+       2.0's layout, with the patch in ``eco/``.
+     - The switching simulation's joint-reset sweep (``make rate-mux-switch``), with timing checks at the two gates'
+       latches. It fails on release 2.0 (``make rate-mux-reset-case``) and passes on the ECO.
    * - R20-4
      - The locked bench counts the reset edges from the port with no path delay. With 4.0 ns on each reset's path
        into the other domain's synchronizer, ``reset_phase_smp`` and ``reset_min`` fail, and with 7.9 ns five reset
@@ -562,3 +563,78 @@ simulation below 30 ns, and at 32 to 34 ns with a rate switch stopping the sampl
 the 69 ns that the specification derives. Not checked by the reviews: simulation with annotated gate delays,
 synchronizer metastability, the fast corner and the narrow and shift modes in timing, the runt pulse of R20-3, and
 scan mode in simulation.
+
+Release 2.1 review
+------------------
+
+Release 2.1 fixes R20-3 with one change to the rate mux, made in metal alone on release 2.0's routed top. A reviewer
+who took no part in the fix worked it through the patched RTL (joint resets at 64 points of each ``clk_fs2`` period,
+overlapping and nearly overlapping resets, resets at 290 points of a switch in each direction, short joint resets,
+power-up from random states and scan mode changes) and through the routed top of release 2.0 with the second stage's
+clear tied off and the switching simulation's delays at three corners. Its benches are ``make rate-mux-reset``,
+``make rate-mux-power-up`` and ``make rate-mux-window``, with ``-frozen`` forms for release 2.0's sources and
+netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - R21-1
+     - Power-up with ``fs2_stage2`` and the full-rate gate both enabled, and both resets falling at 1 ns, before
+       the first clock edge. Release 2.0 clears ``fs2_stage2`` at the reset. With the fix it keeps its power-up 1
+       until the first falling edge of ``clk_fs2``, so both gates pass edges together for up to one ``clk_fs2``
+       period and the rate mux output shows low pulses of 0.02 to 3.99 ns while the resets are low. With
+       ``clk_fs2`` rising 6.010 ns after ``clk_fs`` and the four stages at 1, 1, 0, 1, ``clk_fs`` passes from 4.007
+       to 8.013 ns and ``clk_fs2`` rises through the narrow-rate gate at 10.016 ns, a low pulse of 2.003 ns.
+     - minor
+     - None in the RTL, since clearing the enable at once is what R20-3 removed. The pulses come only in the first
+       ``clk_fs2`` period after the resets fall, while every register with a reset is held, and the registers
+       without one get whole pulses by 36.1 ns. The interface manual (Interface, Rate switching) states that the
+       sample clock is undefined after power-up until both resets have been low for 40 ns.
+     - ``make rate-mux-power-up`` (24 phases, 12 random starts each): 20 of the 120 judged starts show a pulse under
+       4.0 ns after the resets fall on the patched sources, none on release 2.0's. ``make
+       rate-mux-power-up-window`` judges the same starts from 40 ns and passes. 168 starts are not judged, because
+       the simulator does not act on a clear that is low from time 0.
+   * - R21-2
+     - The specification, its reset table, the R20-3 row and the README described ``fs2_stage2`` as reset, and the
+       patch's comment said that a reset closes the gate at the next rising edge. A reset that reaches
+       ``fs2_stage1`` while ``clk_fs2`` is low leaves the enable high at that edge, and the pulse passes: 252 of 321
+       timed joint resets in narrow rate were followed by one more whole narrow-rate pulse.
+     - minor
+     - The documents and the comment are changed with the ECO. A joint reset closes the gate at the first rising edge
+       after the next falling edge, the full-rate gate opens at most 36.1 ns after the resets fall, and
+       ``fs2_stage2`` has at least 7.6 ns to settle before the latch closes.
+     - Reading of the patch and the documents, and ``make rate-mux-window`` for the counts.
+   * - R21-3
+     - Found by reasoning and not shown in simulation. During a switch to narrow rate, in the one ``clk_fs2`` period
+       in which ``fs2_stage1`` is 1 and ``fs2_stage2`` still 0, a joint reset whose clear reaches ``fs2_stage1``
+       just after a falling edge lets ``fs2_stage2`` take the 1 at that edge. For less than the stage's
+       clock-to-output delay (about 0.4 ns) both narrow-rate stages read 0, and a falling edge of ``clk_fs`` in
+       that interval opens the full-rate side while the narrow-rate gate passes one more pulse. Release 2.0 cleared
+       both stages together and had no such interval on a reset. A select that reverses at that falling edge gives
+       the same, shorter, interval in both releases.
+     - minor
+     - None in release 2.1. It needs the reset to land within a fraction of a nanosecond of one falling edge
+       during a switch, and a ``clk_fs`` edge inside that fraction, and then opens both gates for one pulse whose
+       width depends on the clocks' phase. A second stage on the full-rate side that checks ``fs2_stage2`` again
+       would close it, but it needs new gates and is left for a later change.
+     - The reviewer's timed sweeps across the last step of a switch to narrow rate (20 ps steps, three corners,
+       minimum and maximum delays, two phases, release 2.0's routed top with the clear tied off) never had both
+       enables high. No run aims at the interval.
+
+The reviewer found the rest sound. On the patched RTL no pulse was under 4.0 ns at the rate mux output or the sample
+clock and the two enables were never high together, in 3,072 joint resets, 13,824 reset pairs overlapping by 0.1 to
+210 ns or 0.5 ns apart, and 41,760 resets during switches. The write side was in reset by at most 59.6 ns (as in
+release 2.0), and joint resets of 40 to 210 ns gave the right outcome, so the 210 ns minimum holds. On release 2.0's
+routed top with the clear tied off, 9,852 timed joint resets gave a narrowest pulse of 4.0032 ns, and the enable
+never changed closer than 7.63 ns before or 8.17 ns after a rising edge at its gate. On release 2.0's own netlist the
+same sweep moved the enable within 0.0125 ns of a rising edge, inside the latch's setup time, which reproduces
+R20-3. The sample clock shows pulses under 4.0 ns when ``scan_mode`` changes, from the plain scan mux, in both
+releases. ``scan_mode`` is static in use, so this is outside the fix. Not simulated: metastability of
+``fs2_stage2`` and of the gate's latch, and the 0.9 ns internal overlap at gate level, which the RTL runs apply at
+the ports.
