@@ -5,9 +5,48 @@ import sys
 from pathlib import Path
 
 
+def triple(text, source, what):
+    match = re.fullmatch(r"\((-?[\d.]*):(-?[\d.]*):(-?[\d.]*)\)", text)
+    if match is None or match.group(1) == "" or match.group(3) == "":
+        raise SystemExit(f"{source}: no minimum and maximum in {what}: {text}")
+    return float(match.group(1)), float(match.group(3))
+
+
+def window(source, blocks, latch):
+    # the latch's setup and hold for a falling GATE, and the delay from a clear of the flop that drives
+    # GATE to the fall at the latch
+    cells = {}
+    for block in blocks:
+        instance = re.search(r"\(INSTANCE\s*([^)]*)\)", block)
+        cells[instance.group(1).replace("\\", "").strip() if instance else ""] = block
+    if latch not in cells:
+        raise SystemExit(f"{source}: no cell {latch}")
+    found = {}
+    for check in ("SETUP", "HOLD"):
+        match = re.search(rf"\({check} \(negedge GATE\) \(posedge CLK\) (\([^)]*\))\)", cells[latch])
+        if match is None:
+            raise SystemExit(f"{source}: no {check} of a falling GATE at {latch}")
+        found[check] = triple(match.group(1), source, f"{check} at {latch}")
+    wires = re.findall(r"\(INTERCONNECT (\S+)/Q (\S+)/GATE (\([^)]*\)) (\([^)]*\))\)", cells.get("", ""))
+    drivers = [(driver.replace("\\", ""), fall) for driver, load, rise, fall in wires
+               if load.replace("\\", "") == latch]
+    if len(drivers) != 1:
+        raise SystemExit(f"{source}: {len(drivers)} wires from a flop to {latch}/GATE, 1 expected")
+    driver, fall = drivers[0]
+    match = re.search(r"\(IOPATH RESET_B Q \(\) (\([^)]*\))\)", cells.get(driver, ""))
+    if match is None:
+        raise SystemExit(f"{source}: no clear arc at {driver}")
+    clear = triple(match.group(1), source, f"the clear of {driver}")
+    wire = triple(fall, source, f"the wire from {driver} to {latch}")
+    print(f"{source}: {latch} setup {found['SETUP']}, hold {found['HOLD']}, clear of {driver} {clear}, wire {wire}")
+    return {"gate_setup": found["SETUP"], "gate_hold": found["HOLD"],
+            "clear_to_gate": tuple(a + b for a, b in zip(clear, wire))}
+
+
 def sdf(args):
-    # the slices simulate as their RTL, so the delays of the slice views have nowhere to go
-    for source, target in zip(args.sdf, args.output):
+    # the slices simulate as their RTL, so the delays of the slice views have nowhere to go, and timing
+    # checks stay only at the named cells
+    for source, target, arguments in zip(args.sdf, args.output, args.window_output):
         text = open(source).read().rstrip()
         if not text.endswith(")"):
             raise SystemExit(f"{source}: file ends early")
@@ -15,18 +54,35 @@ def sdf(args):
         header, blocks = blocks[0], blocks[1:]
         kept = [header]
         dropped = 0
+        checked = set()
         for block in blocks:
             cell = re.search(r'\(CELLTYPE\s+"([^"]*)"\)', block)
             if cell is None:
                 raise SystemExit(f"{source}: a cell without CELLTYPE")
+            instance = re.search(r"\(INSTANCE\s*([^)]*)\)", block)
+            instance = instance.group(1).replace("\\", "").strip() if instance else ""
             if cell.group(1) in args.drop_cell:
                 dropped += 1
-            else:
-                kept.append(block)
+                continue
+            if "(TIMINGCHECK" in block:
+                if instance in args.checks_at:
+                    checked.add(instance)
+                else:
+                    block = re.sub(r"\n  \(TIMINGCHECK\n.*?\n  \)(?=\n)", "", block, flags=re.S)
+                    if "(TIMINGCHECK" in block:
+                        raise SystemExit(f"{source}: timing checks of {instance} not taken out")
+            kept.append(block)
         if dropped != args.expect_dropped:
             raise SystemExit(f"{source}: {dropped} cells of {', '.join(args.drop_cell)}, {args.expect_dropped} expected")
+        missing = sorted(set(args.checks_at) - checked)
+        if missing:
+            raise SystemExit(f"{source}: no timing checks at {', '.join(missing)}")
         open(target, "w").write("\n ".join(kept) + "\n)\n")
-        print(f"{target}: {len(kept) - 1} cells kept, {dropped} left out")
+        print(f"{target}: {len(kept) - 1} cells kept, {dropped} left out, timing checks at {len(checked)}")
+        values = window(source, kept[1:], args.latch)
+        for index, name in enumerate(("min", "max")):
+            with open(arguments.replace("VALUE", name), "w") as out:
+                out.write(" ".join(f"+{key}={value[index]:.4f}" for key, value in values.items()) + "\n")
 
 
 NUMBER = r"(-?[\d.]+)"
@@ -66,14 +122,31 @@ FIGURES = {
     "unexpected": r"unexpected receive words: (\d+)",
     "commands": r"command words not taken: (\d+)",
     "outputs": r"unknown control outputs: (\d+)",
+    "sweep_from": rf"reset sweep: from {NUMBER} to",
+    "sweep_to": rf"reset sweep: from \S+ to {NUMBER} ns",
+    "sweep_points": r"reset sweep: .* ns, (\d+) points",
+    "sweep_short": r"reset sweep failures: (\d+) pulses under 4\.0 ns",
+    "sweep_unknown": r"reset sweep failures: \d+ pulses under 4\.0 ns, (\d+) unknown levels",
+    "sweep_incomplete": r"reset sweep failures: .* unknown levels, (\d+) not complete",
+    "gate_setup": rf"sweep window: setup {NUMBER} ns",
+    "gate_hold": rf"sweep window: setup \S+ ns, hold {NUMBER} ns",
     "verdict": r"RATE MUX SWITCH (PASS|FAIL)",
     "status": r"exit status: (\d+)",
+    "checked": r"timing check report read: (\d+) violations",
+    "elsewhere": r"timing check report read: \d+ violations, (\d+) elsewhere not judged",
 }
+
+POINT = re.compile(rf"^sweep point (\d+): ([a-z ]+), aimed {NUMBER} ns, gap {NUMBER} ns, from {NUMBER} to {NUMBER} ns, "
+                   rf"clear (?:{NUMBER} ns|none), enable fell (?:{NUMBER} ns|none), open (\S+), overlap {NUMBER} ns$", re.M)
+CALIBRATION = re.compile(rf"^sweep calibration: ([a-z ]+), clock to latch {NUMBER} ns, "
+                         rf"(?:port to clear {NUMBER} ns, overlap {NUMBER} ns at no gap|no clear at no gap)$", re.M)
+VIOLATION = re.compile(rf"^timing check violation: {NUMBER} ns, (\w+) at (\S+), short by {NUMBER} ns$", re.M)
+KINDS = ("joint", "system first", "sample first")
 
 NARROWEST = [key for key in FIGURES if key.endswith(("_high", "_low"))]
 COUNTS = ["steps", "to_full", "to_narrow", "sample", "system", "joint", "short_mux", "short_root", "unknown_mux",
           "unknown_root", "off_mux", "off_root", "incomplete", "abort", "register", "unexpected", "commands",
-          "outputs"]
+          "outputs", "sweep_points", "sweep_short", "sweep_unknown", "sweep_incomplete", "checked", "elsewhere"]
 
 
 def table(header, rows):
@@ -112,8 +185,35 @@ def report(args):
             print(f"{log}: exit status {figures['status']}")
         if figures["verdict"] != "PASS" or figures["status"] != "0":
             failed = True
-        run = runs.setdefault((figures["corner"], figures["value"]), {"lanes": set(), "passed": 0})
+        run = runs.setdefault((figures["corner"], figures["value"]),
+                              {"lanes": set(), "passed": 0, "points": [], "calibrations": [], "violations": [],
+                               "window": (float(figures["gate_setup"]), float(figures["gate_hold"]))})
         run["lanes"].add(int(figures["lane"]))
+        points = []
+        for match in POINT.finditer(text):
+            index, kind, aimed, gap, start, end, clear, enable, opened, overlap = match.groups()
+            points.append({"index": int(index), "kind": kind, "aimed": float(aimed), "gap": float(gap),
+                           "from": float(start), "to": float(end), "clear": clear and float(clear),
+                           "enable": enable and float(enable), "open": opened, "overlap": float(overlap),
+                           "violations": []})
+        if len(points) != int(figures["sweep_points"]):
+            print(f"{log}: {len(points)} sweep points read of {figures['sweep_points']}")
+            failed = True
+        for match in CALIBRATION.finditer(text):
+            kind, clock, clear, overlap = match.groups()
+            run["calibrations"].append((kind, float(clock), clear and float(clear), overlap and float(overlap)))
+        violations = VIOLATION.findall(text)
+        if len(violations) != int(figures["checked"]):
+            print(f"{log}: {len(violations)} timing check violations read of {figures['checked']}")
+            failed = True
+        for moment, check, instance, short in violations:
+            moment = float(moment)
+            inside = [point for point in points if point["from"] <= moment <= point["to"]]
+            for point in inside:
+                point["violations"].append(instance)
+            swept = float(figures["sweep_from"]) <= moment <= float(figures["sweep_to"])
+            run["violations"].append((moment, check, instance, float(short), swept, figures["lane"]))
+        run["points"] += points
         run["passed"] += figures["verdict"] == "PASS" and figures["status"] == "0"
         for key in NARROWEST:
             run[key] = min(run.get(key, 1.0e9), float(figures[key]))
@@ -163,8 +263,80 @@ def report(args):
     table(("corner", "delays", "mux under 4.0", "root under 4.0", "unknown", "not complete", "no ABORT",
            "wrong words", "commands stuck", "result"), rows)
 
+    if any(run["violations"] for run in runs.values()):
+        failed = True
+    print("timing check violations at the clock gates' latches, outside the reset sweep and in it")
+    rows = []
+    for corner, value in present:
+        run = runs[(corner, value)]
+        for latch in sorted({violation[2] for violation in run["violations"]}):
+            outside = sum(1 for violation in run["violations"] if violation[2] == latch and not violation[4])
+            inside = sum(1 for violation in run["violations"] if violation[2] == latch and violation[4])
+            rows.append((corner, value, latch, str(outside), str(inside)))
+        if not run["violations"]:
+            rows.append((corner, value, "none", "0", "0"))
+    table(("corner", "delays", "latch", "outside", "in the sweep"), rows)
+    for corner, value in present:
+        for moment, check, instance, short, swept, lane in runs[(corner, value)]["violations"][:3]:
+            print(f"{corner} {value} lane {lane}: {check} at {instance}, {moment:.4f} ns, short by {short:.4f} ns")
+    print("violations at other cells, from the SRAM models' own limits and not judged: "
+          + ", ".join(f"{corner} {value} {runs[(corner, value)]['elsewhere']}" for corner, value in present))
+
+    sweep_failed, swept_latches = sweep_report(args, runs, present)
+    for latch, count in swept_latches.items():
+        print(f"reset sweep violations at {latch} in {count} of {len(order)} runs")
+    print("RESET SWEEP " + ("FAIL" if sweep_failed else "PASS"))
+    failed = failed or sweep_failed
     print("RATE MUX SWITCH " + ("FAIL" if failed else "PASS"))
     return 1 if failed else 0
+
+
+def sweep_report(args, runs, present):
+    # the fall of the narrow-rate enable against the latch's window, at every corner and delay value
+    failed = len(present) != len(args.corners) * len(args.values)
+    swept_latches = {}
+    print("joint reset sweep, offsets in ns of the enable's fall from the rising edge of clk_fs2 at the latch")
+    rows = []
+    for corner, value in present:
+        run = runs[(corner, value)]
+        setup, hold = run["window"]
+        points = run["points"]
+        joint = [point for point in points if point["kind"] == "joint"]
+        aimed = [point["aimed"] for point in joint]
+        inside = [point for point in joint if -setup <= point["aimed"] <= hold]
+        fell = [point for point in points if point["enable"] is not None and -setup <= point["enable"] <= hold]
+        closed = [point for point in points if point["open"] != "1"]
+        violated = [point for point in points if point["violations"]]
+        crossed = bool(aimed) and min(aimed) < -setup and max(aimed) > hold and len(inside) >= args.lanes
+        counts = (run["sweep_short"], run["sweep_unknown"], run["sweep_incomplete"], len(closed))
+        result = crossed and not violated and not any(counts) and len(run["lanes"]) == args.lanes
+        failed = failed or not result
+        for latch in {latch for point in violated for latch in point["violations"]}:
+            swept_latches[latch] = swept_latches.get(latch, 0) + 1
+        rows.append((corner, value, f"{-setup:.4f} to {hold:.4f}", str(len(points)), str(len(inside)),
+                     "yes" if crossed else "no", str(len(fell)), str(len(violated)), *(str(count) for count in counts),
+                     "PASS" if result else "FAIL"))
+    table(("corner", "delays", "window", "points", "joint aimed inside", "crossed", "enable fell inside",
+           "violated", "under 4.0", "unknown", "not complete", "gate closed", "result"), rows)
+
+    print("reset sweep by kind: ports to the clear, largest overlap inside the block, and the failing offsets")
+    rows = []
+    for corner, value in present:
+        run = runs[(corner, value)]
+        for kind in KINDS:
+            measured = [calibration for calibration in run["calibrations"] if calibration[0] == kind]
+            clears = sorted({calibration[2] for calibration in measured if calibration[2] is not None})
+            overlaps = [calibration[3] for calibration in measured if calibration[3] is not None]
+            points = [point for point in run["points"] if point["kind"] == kind]
+            violated = [point for point in points if point["violations"]]
+            offsets = [point["enable"] if point["enable"] is not None else point["aimed"] for point in violated]
+            span = f"{min(offsets):.4f} to {max(offsets):.4f}" if offsets else "none"
+            rows.append((corner, value, kind, f"{clears[0]:.4f}" if clears else "no clear",
+                         f"{max(overlaps):.4f}" if overlaps and kind != "joint" else "-", str(len(points)),
+                         str(sum(1 for point in points if point["clear"] is not None)), str(len(violated)), span))
+    table(("corner", "delays", "kind", "port to clear", "overlap at no gap", "points", "cleared", "violated",
+           "failing enable offsets"), rows)
+    return failed, swept_latches
 
 
 def main():
@@ -175,6 +347,9 @@ def main():
     command.add_argument("--expect-dropped", type=int, required=True)
     command.add_argument("--sdf", nargs="+", required=True)
     command.add_argument("--output", nargs="+", required=True)
+    command.add_argument("--checks-at", nargs="+", required=True)
+    command.add_argument("--latch", required=True)
+    command.add_argument("--window-output", nargs="+", required=True)
     command = commands.add_parser("report")
     command.add_argument("--layout-log", required=True)
     command.add_argument("--corners", nargs="+", required=True)
@@ -183,8 +358,8 @@ def main():
     command.add_argument("logs", nargs="+")
     args = parser.parse_args()
     if args.command == "sdf":
-        if len(args.sdf) != len(args.output):
-            raise SystemExit("one output for each SDF file")
+        if len(args.sdf) != len(args.output) or len(args.sdf) != len(args.window_output):
+            raise SystemExit("one output and one window file for each SDF file")
         sdf(args)
         return 0
     return report(args)

@@ -29,6 +29,12 @@ SWITCH_VALUES := min max
 SWITCH_LANES := $(shell seq 0 23)
 SWITCH_SLICES := 4
 
+# timing checks act only at the latches of the two clock gates, since the synchronizers sample asynchronous
+# inputs on purpose. the joint reset sweep is placed against the narrow-rate gate's window
+SWITCH_LATCHES := u_rate_mux.u_gate_fs.u_cell u_rate_mux.u_gate_fs2.u_cell
+SWITCH_SWEPT_LATCH := u_rate_mux.u_gate_fs2.u_cell
+SWITCH_RUNS := $(foreach corner,$(SWITCH_CORNERS),$(foreach value,$(SWITCH_VALUES),$(corner)_$(value)))
+
 # Liberty of one corner: cells, memories, slice view
 switch_libs = $(SWITCH_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
     $(foreach memory,$(SWITCH_MEMORIES),$(SWITCH_KIT)/sg13g2_sram/lib/$(memory)_$(2).lib) \
@@ -50,13 +56,14 @@ SWITCH_LOGS := $(foreach corner,$(SWITCH_CORNERS),$(foreach value,$(SWITCH_VALUE
 
 # one lane at one corner and value, from the words CORNER VALUE LANE
 switch_lane = $(call simulate_timed,$(SWITCH_RUN)/switch.f,rate_mux_switch_tb,+sdf=$(SWITCH_RUN)/rxbb_$$0_cells.sdf \
-    +corner=$$0 +value=$$1 +lane=$$2,$$1) > $(SWITCH_RUN)/$$0_$$1_$$2.log 2>&1; \
+    +corner=$$0 +value=$$1 +lane=$$2 $$(cat $(SWITCH_RUN)/rxbb_$$0_$$1_window.f),$$1,$(SWITCH_RUN)/$$0_$$1_$$2.tchk) \
+    > $(SWITCH_RUN)/$$0_$$1_$$2.log 2>&1; \
     echo "exit status: $$?" >> $(SWITCH_RUN)/$$0_$$1_$$2.log
 
 # a failing step shows the end of its log
 switch_log = > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
 
-.PHONY: rate-mux-switch
+.PHONY: rate-mux-switch rate-mux-reset-case
 
 # the top's database is used as it stands and never rebuilt from here. every lane is a run of its own, and
 # its log ends with the exit status, which the report reads
@@ -68,11 +75,23 @@ rate-mux-switch: $(SWITCH_SCRIPT) scripts/rate_mux_switch.py $(SWITCH_BENCH)
 	mkdir -p $(SWITCH_RUN)
 	$(SWITCH_LAYOUT) $(call pnr,$(SWITCH_SCRIPT)) $(call switch_log,$(SWITCH_RUN)/layout.log)
 	python3 scripts/rate_mux_switch.py sdf --drop-cell corr_slice --expect-dropped $(SWITCH_SLICES) \
+	    --checks-at $(SWITCH_LATCHES) --latch $(SWITCH_SWEPT_LATCH) \
 	    --sdf $(foreach corner,$(SWITCH_CORNERS),$(SWITCH_RUN)/rxbb_$(corner).sdf) \
-	    --output $(foreach corner,$(SWITCH_CORNERS),$(SWITCH_RUN)/rxbb_$(corner)_cells.sdf)
+	    --output $(foreach corner,$(SWITCH_CORNERS),$(SWITCH_RUN)/rxbb_$(corner)_cells.sdf) \
+	    --window-output $(foreach corner,$(SWITCH_CORNERS),$(SWITCH_RUN)/rxbb_$(corner)_VALUE_window.f)
 	printf '%s\n' $(SWITCH_MODELS) $(SWITCH_SLICE_RTL) $(SWITCH_RUN)/rxbb.v $(SWITCH_BENCH) > $(SWITCH_RUN)/switch.f
 	for corner in $(SWITCH_CORNERS); do for value in $(SWITCH_VALUES); do for lane in $(SWITCH_LANES); do \
 	    echo $$corner $$value $$lane; \
 	done; done; done | xargs -P $(SWITCH_JOBS) -n 3 sh -c '$(switch_lane)'
+	for log in $(SWITCH_LOGS); do $(call switch_violations,$${log%.log}.tchk,$$log,$(SWITCH_LATCHES)); done
 	python3 scripts/rate_mux_switch.py report --layout-log $(SWITCH_RUN)/layout.log --corners $(SWITCH_CORNERS) \
 	    --values $(SWITCH_VALUES) --lanes $(words $(SWITCH_LANES)) $(SWITCH_LOGS)
+
+# release 2.0's failing case: the switching simulation must fail, and its reset sweep must show timing-check
+# violations at the narrow-rate gate's latch in every run of corner and delay value
+rate-mux-reset-case:
+	mkdir -p $(SWITCH_BUILD)
+	! $(MAKE) --no-print-directory rate-mux-switch > $(SWITCH_BUILD)/reset_case.log 2>&1
+	grep -x 'reset sweep violations at $(SWITCH_SWEPT_LATCH) in $(words $(SWITCH_RUNS)) of $(words $(SWITCH_RUNS)) runs' \
+	    $(SWITCH_BUILD)/reset_case.log
+	grep -x 'RESET SWEEP FAIL' $(SWITCH_BUILD)/reset_case.log

@@ -23,6 +23,16 @@ module rate_mux_switch_tb;
   localparam int      RESET_OFFSETS = 8;
   localparam int      BOTH_OFFSETS = 4;
   localparam int      REVERSE_GAPS = 4;
+  localparam int      STAGES = 4;
+
+  // the joint reset sweep aims the clear of the narrow-rate enable so that, where that clear also reaches the
+  // gate's latch, the enable falls at even steps from SWEEP_MARGIN before the latch's setup limit to SWEEP_MARGIN
+  // after its hold limit, against the rising edge of clk_fs2 at the latch. the lanes interleave the steps, with
+  // SWEEP_POINTS in each lane for every kind of reset
+  localparam int      SWEEP_POINTS = 5;
+  localparam realtime SWEEP_MARGIN = 0.04;
+  localparam realtime RATE_TIMEOUT = 2000.0;
+  localparam realtime CLEAR_TIMEOUT = 20.0;
 
   // delay from a rising edge of clk_fs to one of clk_fs2, in sixteen even steps and 20 ps either side of
   // each point where the edges of the two clocks meet
@@ -38,6 +48,14 @@ module rate_mux_switch_tb;
   localparam int SYSTEM = 2;
   localparam int BOTH = 3;
   localparam int REVERSE = 4;
+  localparam int STAGED = 5;
+
+  // kinds of reset in the sweep: both ports fall together, or one port is released and the other asserted a
+  // little later
+  localparam int JOINT = 0;
+  localparam int SYSTEM_FIRST = 1;
+  localparam int SAMPLE_FIRST = 2;
+  localparam int KINDS = 3;
 
   localparam int FULL = 0;
   localparam int NARROW = 1;
@@ -93,12 +111,19 @@ module rate_mux_switch_tb;
   string   value;
   realtime phase;
   realtime sys_phase;
+  realtime gate_setup;
+  realtime gate_hold;
+  realtime clear_to_gate;
   bit      configured;
 
   initial begin
     string sdf_file;
     if (!$value$plusargs("lane=%d", lane) || lane < 0 || lane >= PHASES) $fatal(1, "no lane from 0 to %0d given (+lane=N)", PHASES - 1);
     if (!$value$plusargs("sdf=%s", sdf_file)) $fatal(1, "no SDF file given (+sdf=FILE)");
+    if (!$value$plusargs("gate_setup=%f", gate_setup) || !$value$plusargs("gate_hold=%f", gate_hold)
+        || !$value$plusargs("clear_to_gate=%f", clear_to_gate)) begin
+      $fatal(1, "no window of the narrow-rate gate given (+gate_setup=NS +gate_hold=NS +clear_to_gate=NS)");
+    end
     if (!$value$plusargs("corner=%s", corner)) corner = "unnamed";
     if (!$value$plusargs("value=%s", value)) value = "unnamed";
     $sdf_annotate(sdf_file, dut);
@@ -178,6 +203,7 @@ module rate_mux_switch_tb;
       SAMPLE: return "sample reset";
       SYSTEM: return "system reset";
       BOTH: return "joint reset";
+      STAGED: return "joint reset after a stage";
       default: return "reversed";
     endcase
   endfunction
@@ -326,6 +352,20 @@ module rate_mux_switch_tb;
     end
   endtask
 
+  // the four enable stages of the rate mux change in order: the old side's two, then the new side's two
+  task automatic wait_stage(input int target, input int stage);
+    case ({target == NARROW, 2'(stage)})
+      3'b100: @(negedge dut.\u_rate_mux.fs_stage1 );
+      3'b101: @(negedge dut.\u_rate_mux.fs_stage2 );
+      3'b110: @(posedge dut.\u_rate_mux.fs2_stage1 );
+      3'b111: @(posedge dut.\u_rate_mux.fs2_stage2 );
+      3'b000: @(negedge dut.\u_rate_mux.fs2_stage1 );
+      3'b001: @(negedge dut.\u_rate_mux.fs2_stage2 );
+      3'b010: @(posedge dut.\u_rate_mux.fs_stage1 );
+      default: @(posedge dut.\u_rate_mux.fs_stage2 );
+    endcase
+  endtask
+
   // one switch as the MAC makes it, with a reset or a second write where the kind asks for one
   int rate = FULL;
   int switches [2];
@@ -351,14 +391,34 @@ module rate_mux_switch_tb;
         switches[!target]++;
         write_ctrl(!target, 1'b0);
       end
+      STAGED: begin
+        fork
+          begin
+            wait_stage(target, int'(offset));
+            #((lane + 0.5) * FS2_PERIOD / PHASES);
+            pulse_reset(BOTH, 1'b0);
+          end
+          begin
+            #(RATE_TIMEOUT);
+            incomplete++;
+            report($sformatf("stage %0d of the switch to %s rate not seen", int'(offset), rate_name(target)));
+          end
+        join_any
+        disable fork;
+      end
       default: ;
     endcase
     case (kind)
-      SYSTEM, BOTH: expected = FULL;
+      SYSTEM, BOTH, STAGED: expected = FULL;
       REVERSE: expected = !target;
       default: expected = target;
     endcase
-    check_rate(expected, $sformatf("%s switch to %s rate, offset %0.3f", kind_name(kind), rate_name(target), offset));
+    // after a stage only the rate is waited for, to keep the run short
+    if (kind == STAGED) begin
+      wait_rate(expected, $sformatf("%s %0d, switch to %s rate", kind_name(kind), int'(offset), rate_name(target)));
+    end else begin
+      check_rate(expected, $sformatf("%s switch to %s rate, offset %0.3f", kind_name(kind), rate_name(target), offset));
+    end
     disable fork;
     rate = expected;
   endtask
@@ -367,9 +427,209 @@ module rate_mux_switch_tb;
     if (rate != target) switch_step(PLAIN, target, 0.0, 1'b0);
   endtask
 
+  // joint reset sweep: the latch of the narrow-rate gate, the clear of its enable flops and the joint reset
+  // inside the block, with the last time each fell or rose
+  wire latch_clock = dut.\u_rate_mux.u_gate_fs2.u_cell .CLK;
+  wire latch_enable = dut.\u_rate_mux.u_gate_fs2.u_cell .GATE;
+  wire enable_clear = dut.\u_rate_mux.fs2_stage1$_DFF_NN0_ .RESET_B;
+  wire joint_reset_n = dut.\u_rate_rst_sync.rst_in_n ;
+
+  realtime clear_fell_at = -1.0;
+  realtime enable_fell_at = -1.0;
+  realtime joint_fell_at = -1.0;
+  realtime joint_rose_at = -1.0;
+
+  always @(negedge enable_clear) clear_fell_at = $realtime;
+  always @(negedge latch_enable) enable_fell_at = $realtime;
+  always @(negedge joint_reset_n) joint_fell_at = $realtime;
+  always @(posedge joint_reset_n) joint_rose_at = $realtime;
+
+  realtime clock_delay;
+  realtime clear_delay [KINDS];
+  realtime no_gap_overlap [KINDS];
+  realtime largest_overlap [KINDS];
+  bit      overlaps [KINDS];
+  int      sweep_points;
+  int      sweep_skipped;
+
+  function automatic string sweep_name(input int kind);
+    case (kind)
+      JOINT: return "joint";
+      SYSTEM_FIRST: return "system first";
+      default: return "sample first";
+    endcase
+  endfunction
+
+  task automatic wait_until(input realtime moment);
+    if (moment > $realtime) #(moment - $realtime);
+  endtask
+
+  task automatic wait_rate(input int target, input string label);
+    realtime limit;
+    limit = $realtime + RATE_TIMEOUT;
+    while (!(u_mux_monitor.runs_at(target) && u_root_monitor.runs_at(target)) && $realtime < limit) #(FS_PERIOD);
+    if (!(u_mux_monitor.runs_at(target) && u_root_monitor.runs_at(target))) begin
+      incomplete++;
+      report($sformatf("%s: %s rate not reached within %0.0f ns", label, rate_name(target), RATE_TIMEOUT));
+    end
+  endtask
+
+  // the port resets of one kind, with the fall that starts the joint reset inside the block at fall_at. the port
+  // released first is released gap ahead of it, after its own reset of minimum length
+  task automatic sweep_resets(input int kind, input realtime fall_at, input realtime gap);
+    case (kind)
+      JOINT: begin
+        joint_resets++;
+        wait_until(fall_at);
+        rst_smp_n = 1'b0;
+        rst_sys_n = 1'b0;
+        wait_until(fall_at + RESET_LENGTH);
+        rst_smp_n = 1'b1;
+        rst_sys_n = 1'b1;
+      end
+      SYSTEM_FIRST: begin
+        system_resets++;
+        sample_resets++;
+        wait_until(fall_at - gap - RESET_LENGTH);
+        rst_sys_n = 1'b0;
+        wait_until(fall_at - gap);
+        rst_sys_n = 1'b1;
+        wait_until(fall_at);
+        rst_smp_n = 1'b0;
+        wait_until(fall_at + RESET_LENGTH);
+        rst_smp_n = 1'b1;
+      end
+      default: begin
+        sample_resets++;
+        system_resets++;
+        wait_until(fall_at - gap - RESET_LENGTH);
+        rst_smp_n = 1'b0;
+        wait_until(fall_at - gap);
+        rst_smp_n = 1'b1;
+        wait_until(fall_at);
+        rst_sys_n = 1'b0;
+        wait_until(fall_at + RESET_LENGTH);
+        rst_sys_n = 1'b1;
+      end
+    endcase
+  endtask
+
+  // one reset of the sweep from narrow rate. the clear is aimed at offset from the rising edge of clk_fs2 at the
+  // latch, less the delay from that clear to the latch's GATE, at the first edge whose resets all start ahead.
+  // the outcome is full rate
+  task automatic sweep_point(input int kind, input string label, input realtime offset, input realtime gap);
+    realtime edge_at;
+    realtime fall_at;
+    realtime lead;
+    realtime started;
+    realtime overlap;
+    logic    open;
+    string   clear_seen;
+    string   enable_seen;
+
+    switches[NARROW]++;
+    write_ctrl(NARROW, 1'b0);
+    wait_rate(NARROW, $sformatf("sweep, %s before the %s", rate_name(NARROW), label));
+    started = $realtime;
+
+    @(posedge clk_fs2);
+    edge_at = $realtime;
+    lead = kind == JOINT ? 0.0 : gap + RESET_LENGTH;
+    fall_at = edge_at + clock_delay + offset - clear_to_gate - clear_delay[kind];
+    while (fall_at - lead < $realtime + 1.0) begin
+      edge_at += FS2_PERIOD;
+      fall_at += FS2_PERIOD;
+    end
+
+    fork
+      sweep_resets(kind, fall_at, gap);
+      begin
+        wait_until(fall_at);
+        open = latch_enable;
+      end
+    join
+    wait_until(fall_at + CLEAR_TIMEOUT);
+
+    clear_seen = clear_fell_at >= fall_at ? $sformatf("%0.4f ns", clear_fell_at - edge_at - clock_delay) : "none";
+    enable_seen = enable_fell_at >= fall_at && enable_fell_at < fall_at + CLEAR_TIMEOUT
+                ? $sformatf("%0.4f ns", enable_fell_at - edge_at - clock_delay) : "none";
+    overlap = kind != JOINT && joint_fell_at >= fall_at - gap ? joint_rose_at - joint_fell_at : 0.0;
+    if (overlap > largest_overlap[kind]) largest_overlap[kind] = overlap;
+
+    wait_rate(FULL, $sformatf("sweep, full rate after the %s", label));
+    $display("sweep %s: %s, aimed %0.4f ns, gap %0.4f ns, from %0.4f to %0.4f ns, clear %s, enable fell %s, open %b, overlap %0.4f ns",
+             label, sweep_name(kind), offset, gap, started, $realtime, clear_seen, enable_seen, open, overlap);
+  endtask
+
+  // each kind is measured once from narrow rate, with the port reset 2 ns after a rising edge, so that the clear
+  // comes while the latch is closed: the delay from the port to the clear of the enable flops and, for two ports,
+  // the overlap inside the block when one is released as the other is asserted
+  task automatic calibrate(input int kind);
+    realtime fall_at;
+    realtime lead;
+
+    switches[NARROW]++;
+    write_ctrl(NARROW, 1'b0);
+    wait_rate(NARROW, $sformatf("calibration of %s", sweep_name(kind)));
+    @(posedge clk_fs2);
+    lead = kind == JOINT ? 0.0 : RESET_LENGTH;
+    fall_at = $realtime + 2.0;
+    while (fall_at - lead < $realtime + 1.0) fall_at += FS2_PERIOD;
+    sweep_resets(kind, fall_at, 0.0);
+
+    overlaps[kind] = clear_fell_at >= fall_at;
+    clear_delay[kind] = clear_fell_at - fall_at;
+    no_gap_overlap[kind] = kind != JOINT && joint_fell_at >= fall_at ? joint_rose_at - joint_fell_at : 0.0;
+    largest_overlap[kind] = no_gap_overlap[kind];
+    wait_rate(FULL, $sformatf("full rate after the calibration of %s", sweep_name(kind)));
+    if (overlaps[kind]) begin
+      $display("sweep calibration: %s, clock to latch %0.4f ns, port to clear %0.4f ns, overlap %0.4f ns at no gap",
+               sweep_name(kind), clock_delay, clear_delay[kind], no_gap_overlap[kind]);
+    end else begin
+      $display("sweep calibration: %s, clock to latch %0.4f ns, no clear at no gap", sweep_name(kind), clock_delay);
+    end
+  endtask
+
+  // resets at two ports are spaced by a share of the overlap measured at no gap, so that the overlap inside the
+  // block runs from nine tenths of it to a tenth
+  task automatic reset_sweep();
+    realtime first;
+    realtime step;
+    int      index;
+
+    @(posedge clk_fs2);
+    clock_delay = $realtime;
+    @(posedge latch_clock);
+    clock_delay = $realtime - clock_delay;
+    first = -gate_setup - SWEEP_MARGIN;
+    step = (gate_hold + gate_setup + 2 * SWEEP_MARGIN) / (PHASES * SWEEP_POINTS - 1);
+    $display("sweep window: setup %0.4f ns, hold %0.4f ns, clear to enable %0.4f ns, offsets from %0.4f ns in steps of %0.4f ns",
+             gate_setup, gate_hold, clear_to_gate, first, step);
+
+    for (int kind = 0; kind < KINDS; kind++) begin
+      calibrate(kind);
+      for (int point = 0; point < SWEEP_POINTS; point++) begin
+        index = point * PHASES + lane;
+        if (!overlaps[kind]) begin
+          sweep_skipped++;
+        end else begin
+          sweep_points++;
+          sweep_point(kind, $sformatf("point %0d", index), first + index * step,
+                      kind == JOINT ? 0.0 : no_gap_overlap[kind] * (0.1 + 0.2 * (index % 5)));
+        end
+      end
+    end
+  endtask
+
   function automatic realtime reset_offset(input int index, input int count);
     return SYS_PERIOD / 2 + (index + real'(lane) / PHASES) * RESET_SPAN / count;
   endfunction
+
+  realtime sweep_from;
+  realtime sweep_to;
+  int      sweep_short;
+  int      sweep_unknown;
+  int      sweep_incomplete;
 
   initial begin
     scan_mode = 1'b0;
@@ -424,6 +684,28 @@ module rate_mux_switch_tb;
       end
     end
 
+    // both resets after each stage of the mux's enables
+    for (int stage = 0; stage < STAGES; stage++) begin
+      for (int target = 0; target < 2; target++) begin
+        ensure_rate(!target);
+        switch_step(STAGED, target, stage, 1'b0);
+      end
+    end
+
+    // the joint reset sweep from narrow rate, then one checked step
+    ensure_rate(FULL);
+    sweep_from = $realtime;
+    sweep_short = u_mux_monitor.short_pulses + u_root_monitor.short_pulses;
+    sweep_unknown = u_mux_monitor.unknown_levels + u_root_monitor.unknown_levels;
+    sweep_incomplete = incomplete;
+    reset_sweep();
+    sweep_short = u_mux_monitor.short_pulses + u_root_monitor.short_pulses - sweep_short;
+    sweep_unknown = u_mux_monitor.unknown_levels + u_root_monitor.unknown_levels - sweep_unknown;
+    sweep_incomplete = incomplete - sweep_incomplete;
+    sweep_to = $realtime;
+    rate = FULL;
+    check_rate(FULL, "joint reset sweep");
+
     summary();
     $finish;
   end
@@ -473,6 +755,10 @@ module rate_mux_switch_tb;
     $display("unexpected receive words: %0d", unexpected_words);
     $display("command words not taken: %0d", command_timeouts);
     $display("unknown control outputs: %0d", unknown_outputs);
+    $display("reset sweep: from %0.4f to %0.4f ns, %0d points, %0d left out, largest overlap %0.4f ns system first, %0.4f ns sample first",
+             sweep_from, sweep_to, sweep_points, sweep_skipped, largest_overlap[SYSTEM_FIRST], largest_overlap[SAMPLE_FIRST]);
+    $display("reset sweep failures: %0d pulses under 4.0 ns, %0d unknown levels, %0d not complete", sweep_short,
+             sweep_unknown, sweep_incomplete);
     $display("RATE MUX SWITCH %s", failures == 0 ? "PASS" : "FAIL");
   endfunction
 
