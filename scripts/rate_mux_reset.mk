@@ -128,7 +128,7 @@ $(RATE_MUX_WINDOW_FROZEN)/window.f: $(RATE_MUX_WINDOW_BENCH)
 define rate_mux_window_case
 	set -- $(subst _, ,$*); \
 	$(call simulate_timed,$<,rate_mux_window_tb,+sdf=$(RATE_MUX_WINDOW_RUN)/rxbb_$$1_cells.sdf +label=$$1_$$2 \
-	    +phase=$$3 +mode=$$4 +from=$$5 +step=$$6 +count=$$7,$$2) > $@.part 2>&1; \
+	    +phase=$$3 +mode=$$4 +from=$$5 +step=$$6 +count=$$7,$$2,$(basename $@).tchk) > $@.part 2>&1; \
 	grep -qx 'RATE MUX WINDOW PASS' $@.part && echo pass >> $@.part || echo fail >> $@.part
 	mv $@.part $@
 endef
