@@ -17,7 +17,7 @@ power_column = --column $(call power_label,$(1)) $(call power_commit,$(1)) \
 POWER_FROM ?= build
 POWER_LEVELS := corr_slice rxbb
 
-.PHONY: power-table power-keep rxbb-layout-picture
+.PHONY: power-table power-keep rxbb-layout-picture rxbb-eco-picture
 
 power-table: scripts/power_table.py
 	python3 scripts/power_table.py $(foreach column,$(POWER_COLUMNS),$(call power_column,$(column))) \
@@ -56,6 +56,20 @@ rxbb-layout-picture: flow/rxbb_layout_picture.py
 	    --output $(LAYOUT_PICTURE) > $(RECORDS_BUILD)/layout_picture.log 2>&1 \
 	    || { tail -n 30 $(RECORDS_BUILD)/layout_picture.log; exit 1; }
 	cat $(RECORDS_BUILD)/layout_picture.log
+
+# a close view of the ECO's changed cells and wires, from the start's and the ECO's GDS as they stand
+ECO_PICTURE ?= doc/rxbb_eco_close.png
+
+rxbb-eco-picture: flow/rxbb_eco_picture.py
+	@for input in $(RXBB_BUILD)/final.gds $(RXBB_ECO_BUILD)/final.gds $(RXBB_ECO_BUILD)/final.def \
+	    $(RXBB_ECO_BUILD)/1_edit.changes; do \
+	    test -f $$input || { echo "rxbb-eco-picture: $$input is missing"; exit 1; }; \
+	done
+	mkdir -p $(RECORDS_BUILD)
+	$(PYTHON_EXE) flow/rxbb_eco_picture.py --before $(RXBB_BUILD)/final.gds --after $(RXBB_ECO_BUILD)/final.gds \
+	    --def $(RXBB_ECO_BUILD)/final.def --changes $(RXBB_ECO_BUILD)/1_edit.changes --output $(ECO_PICTURE) \
+	    > $(RECORDS_BUILD)/eco_picture.log 2>&1 || { tail -n 30 $(RECORDS_BUILD)/eco_picture.log; exit 1; }
+	cat $(RECORDS_BUILD)/eco_picture.log
 
 # the placed slice with its cells coloured by function, and the congestion of its global route
 SLICE_PICTURE_DEF ?= $(CORR_SLICE_BUILD)/5_detail_place.def
