@@ -10,16 +10,19 @@ interface manual (Interface), and how the block is built in the specification.
 .. image:: rxbb_layout.png
    :width: 100%
 
-The hand-off is release 2.0. Both levels are built in full from the merged RTL with release 1.3's flow, and no
-part of the layout is carried over from an earlier release. Release 2.0 takes each reset into the other domain at
-that domain's clock edges, so the order of the receive FIFO's reset rests on clock edges and timed bounds alone
-(Resets). Its pins are release 1.3's, placed from committed pin tables, and both levels hold spare cells for
-changes in metal alone.
+The hand-off is release 2.1, which is release 2.0's layout with one change made in metal alone (Metal-only
+changes). Release 2.0 built both levels in full from the merged RTL with release 1.3's flow, took each reset into the
+other domain at that domain's clock edges, so that the order of the receive FIFO's reset rests on clock edges and
+timed bounds alone (Resets), placed release 1.3's pins from committed pin tables, and added spare cells to both
+levels. Release 2.1 changes only the rate mux's narrow-rate enable, so that no reset can cut a pulse of the sample
+clock, on Metal2, Via2 and Metal3 of the top. The slice, the outline, the pins and every cell are release 2.0's.
 
 Each figure below is given with the make target or sign-off check that produced it and the commit of the layout.
-Every figure comes from the ``make signoff`` run of the release commit 4b29774 on a clean clone with an empty build
-folder. A row whose source is ``make signoff`` comes from the sign-off command's run within it, and its check is
-named. Metal fill and density were not run on the block (Metal fill and density).
+Figures marked 4b29774 come from the ``make signoff`` run of release 2.0's commit and hold for release 2.1 unless a
+release 2.1 figure is given (RELEASE21), from the ``make signoff`` run of that commit, which rebuilt release 2.0's
+layout identically and then made the change. Both runs were made on a clean clone with an empty build folder. A row
+whose source is ``make signoff`` comes from the sign-off command's run within it, and its check is named. Metal fill
+and density were not run on the block (Metal fill and density).
 
 Outline and pins
 ----------------
@@ -508,7 +511,10 @@ these bounds is 5.251 ns (``make reset-bounds``, 4b29774).
 
 A sample reset alone keeps the rate. A system reset alone returns ``RATE`` to full rate, which the receiver applies
 once it is idle. The rate mux itself is reset only while both resets are low together, and then returns to full rate
-through the same break-before-make sequence as a switch, which takes about 50 ns.
+through the same break-before-make sequence as a switch. From release 2.1 its narrow-rate gate closes only at a
+falling edge of ``clk_fs2``, so the last narrow-rate pulse is whole and the full-rate clock is back within 36.1 ns
+of the resets' fall. ``clk_fs2`` must therefore run during a reset, and after power-up the sample clock is undefined
+until both resets have been low for 40 ns.
 
 The rate changes only while the receiver is idle:
 
@@ -638,6 +644,45 @@ The clock, data and reset pins of each spare flop are tied low, so the flops are
 hold 0. Outside the chains the block then has the eighteen flops above and the 174 spare flops, and only the spare
 flops have no clock. A change that uses spares is made by the block's team on the block's own database, and the
 chip takes the new GDS and views, with the outline and pins unchanged.
+
+Metal-only changes
+------------------
+
+The block's ECO stage works in metal alone by default. It joins a new constant to an existing tie cell and a new gate
+to a free spare cell within 150 um, routes only the nets whose pins change, with every other wire held, and refuses a
+change that would add, remove, move or resize a cell. Sign-off holds the cells, fill, pins, outline, clock tree and
+every unchanged mask against the start layout.
+
+Release 2.1 is such a change on release 2.0's top. One flop's reset pin (``u_rate_mux.fs2_stage2``) leaves the joint
+reset net for the tie cell beside it that already ties two flops of the rate mux, and two nets are routed again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.1
+     - Source
+   * - masks changed
+     - Metal2, Via2, Metal3
+     - ``flow/rxbb_eco_masks.py`` on both GDS, RELEASE21
+   * - masks unchanged
+     - every layer below Metal1, Metal1, Via1, Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2
+     - ``make signoff``, frozen (base layers and ten named layers), RELEASE21
+   * - cells added, removed, moved or resized
+     - none
+     - ``make signoff``, frozen and goals, RELEASE21
+   * - nets routed again
+     - 2 (``net13918`` whole on Metal2 and Metal3, 55 um; ``net16198`` cut at the old pin)
+     - ``make signoff``, goals, RELEASE21
+   * - spare cells used
+     - none (one existing tie cell)
+     - the ECO edit's report
+   * - spare cells left
+     - all 2,262 (174 clusters)
+     - the ECO edit's report
+
+The chip takes new masks for Metal2, Via2 and Metal3 only. ``doc/rxbb_eco_close.png`` shows the changed cells and
+wires.
 
 Antennas
 --------
@@ -793,7 +838,8 @@ Views
 rxbb-handoff``), with copies of the slice's abstract and timing models, and lists every file with its source and
 checksum in ``MANIFEST.rst``. A file of no hand-off rule in that folder stops the target. ``make corr_slice-views``
 writes the slice's own views to ``build/corr_slice/views/``. When ``eco/`` holds a patch, ``make views`` takes the
-views from the ECO's database instead and writes them to ``build/rxbb_eco/handoff/``. Release 2.0 holds no patch.
+views from the ECO's database instead and writes them to ``build/rxbb_eco/handoff/``. Release 2.1 holds its
+change there (``eco/rtl.patch``), so its views are the ECO's. Release 2.0's views are built from its commit.
 
 .. list-table::
    :header-rows: 1

@@ -800,3 +800,6 @@ Release 1.1 was frozen as of 1a0cc3e and release 1.2 as of 8562c85. The frozen o
 2.0 keeps with every pin, are the slice die of 952.56 x 635.04 um and the top die of 4,186.56 x 1,081.08 um. Releases
 1.0 to 1.2 had the slice die of 912.87 x 608.58 um and the top die of 4,186.56 x 1,054.62 um. A later change to the RTL needs a reason from a report,
 a review or a failing test.
+
+Release 2.1 keeps release 2.0's RTL frozen in ``rtl/`` and carries its one change, to ``rate_clock_mux`` for R20-3,
+as ``eco/rtl.patch``, which the ECO applies to a copy and makes in metal alone on release 2.0's layout.

@@ -569,6 +569,60 @@ something has its own record.
      - 0 and 0 (main rules), 0 and 0 (extra rules)
      - slice 280,454 (63.8%), top 451,982 (78.0%)
      - `Release 2.0: rebuild and closure <rxbb_release_2_0.rst>`_
+   * - ``rxbb`` of 4b29774 (release 2.0), switching simulation with the joint-reset sweep
+     - ``make rate-mux-switch`` FAIL as expected: setup violations at ``u_gate_fs2``'s latch in 6 of 6 corner and delay runs
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - `Joint reset sweep of the rate mux <rxbb_rate_mux_reset_sweep.rst>`_
+   * - ``rxbb`` of 4b29774 with ``fs2_stage2``'s clear tied high in the netlist text, and the ECO's database
+     - ``make rate-mux-switch`` PASS on both, no latch violation, narrowest pulse 4.0025 ns (tree root, typical)
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - `Joint reset sweep of the rate mux <rxbb_rate_mux_reset_sweep.rst>`_
+   * - ``rxbb`` synthesized again from the merged sources with release 1.4's flow constraints, and each release's own
+     - synthesis and timing with ideal clocks; ``despread_i[0]`` to ``done`` +2.942 ns against +1.711 ns
+     - not judged
+     - not judged
+     - not judged
+     - not placed
+     - not placed
+     - not recorded
+     - `Top's worst setup path in release 2.0 <rxbb_worst_path_2_0.rst>`_
+   * - ``rxbb_eco`` in metal alone on 4b29774's top, first whole sign-off
+     - ``--release``: FAIL on ``record`` alone (figures of release 1.4's ECO)
+     - +0.634
+     - 0
+     - +0.133
+     - not judged
+     - 0 (main rules)
+     - 451,982 (78.0%)
+     - `Release 2.1: the rate mux's narrow-rate enable, an ECO in metal alone <rxbb_eco_2_1.rst>`_
+   * - ``rxbb_eco`` in metal alone, second whole sign-off with its own recorded figures
+     - SIGNOFF PASS with ``--release``, 32 checks; frozen 16 of 16, 2 nets routed again, Metal2, Via2 and Metal3 changed
+     - +0.634
+     - 0
+     - +0.133
+     - not judged
+     - 0 (main rules)
+     - 451,982 (78.0%)
+     - `Release 2.1: the rate mux's narrow-rate enable, an ECO in metal alone <rxbb_eco_2_1.rst>`_
+   * - ``corr_slice``, ``rxbb`` and ``rxbb_eco``, release run of @@COMMIT@@ (release 2.1, clean clone, empty build folder)
+     - SIGNOFF PASS with ``--release`` at all three; @@STEPS@@ of @@STEPS@@ steps of ``make signoff`` passed in @@MINUTES@@ minutes
+     - slice +1.011, top and ECO +0.634
+     - 0
+     - slice +0.086, top and ECO +0.133
+     - slice 1, top 5
+     - 0 (main rules), @@XDRCROW@@ (extra rules)
+     - slice 280,454 (63.8%), top 451,982 (78.0%)
+     - `Release 2.1: the rate mux's narrow-rate enable, an ECO in metal alone <rxbb_eco_2_1.rst>`_
 
 ``signoff.csv`` beside this file is written by ``signoff run --record`` and holds the main figures of
 the last recorded sign-off run of each level.
