@@ -100,8 +100,9 @@ register.
 
 The switching simulation runs the whole routed netlist at each corner with its minimum and its maximum delays, and
 drives every rate switch through the command stream as the MAC does, in 24 phases of ``clk_fs2`` against
-``clk_fs``. Each corner and delay set makes 1,920 rate writes and 960 resets. It judges the pulses at the rate mux
-output and at the tree root, with an exact 50% duty cycle at both pins, so any distortion of the duty cycle of
+``clk_fs``. Each corner and delay set makes 2,520 rate writes and 1,632 resets, among them a sweep of joint and
+overlapping resets aimed through the narrow-rate gate's setup and hold window, with timing checks at the two gates'
+latches. It judges the pulses at the rate mux output and at the tree root, with an exact 50% duty cycle at both pins, so any distortion of the duty cycle of
 ``clk_fs`` at the pin is taken from the margin of the narrowest pulse over 4.0 ns. The pulse after the root buffer is
 not simulated, and a register's own minimum pulse width is timed by sign-off.
 
@@ -119,19 +120,25 @@ not simulated, and a register's own minimum pulse width is timed by sign-off.
      - 4.0061 ns (low)
      - 4.0032 ns (high)
      - 4.0 ns
-     - ``make rate-mux-switch``, 4b29774
+     - ``make rate-mux-switch`` on the ECO, RELEASE21
    * - narrowest pulse at the tree root, switches and resets included
      - 4.0048 ns (high)
      - 4.0025 ns (low)
      - 4.0056 ns (high)
      - 4.0 ns
-     - ``make rate-mux-switch``, 4b29774
+     - ``make rate-mux-switch`` on the ECO, RELEASE21
    * - longest switch, from the edge that takes the write to the first full period of the new rate
      - 127.5 ns
      - 126.3 ns
      - 126.2 ns
      -
-     - ``make rate-mux-switch``, 4b29774
+     - ``make rate-mux-switch`` on the ECO, RELEASE21
+   * - timing-check violations at the gates' latches, joint-reset sweep included
+     - 0
+     - 0
+     - 0
+     - 0
+     - ``make rate-mux-switch`` on the ECO, RELEASE21 (release 2.0: 90, 65 and 51)
    * - clock slew at the register pins
      -
      - 63.0 ps

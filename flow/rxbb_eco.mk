@@ -170,3 +170,15 @@ rxbb-eco-four-state: $(RXBB_ECO_SOURCE)/design.json
 
 rxbb-eco-latency: $(RXBB_ECO_SOURCE)/design.json
 	$(MAKE) latency LATENCY_RTL='$(RXBB_ECO_FILES)' LATENCY_BUILD=$(RXBB_ECO_BUILD)/latency
+
+# the masks that the ECO changes, layer by layer against the start's GDS; a layer named in ECO_FROZEN_MASKS
+# that differs fails it
+ECO_FROZEN_MASKS ?= Metal1,Via1,Via3,Metal4,Via4,Metal5,TopVia1,TopMetal1,TopVia2,TopMetal2
+.PHONY: rxbb-eco-masks
+
+rxbb-eco-masks: $(RXBB_BUILD)/final.gds $(RXBB_ECO_BUILD)/final.gds flow/rxbb_eco_masks.py
+	$(PYTHON_EXE) flow/rxbb_eco_masks.py --before $(RXBB_BUILD)/final.gds --after $(RXBB_ECO_BUILD)/final.gds \
+	    --map $(RXBB_PLATFORM)/sg13g2.map --frozen $(ECO_FROZEN_MASKS) > $(RXBB_ECO_BUILD)/masks.log 2>&1 \
+	    || { cat $(RXBB_ECO_BUILD)/masks.log; exit 1; }
+	cat $(RXBB_ECO_BUILD)/masks.log
+
