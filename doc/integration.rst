@@ -19,7 +19,7 @@ clock, on Metal2, Via2 and Metal3 of the top. The slice, the outline, the pins a
 
 Each figure below is given with the make target or sign-off check that produced it and the commit of the layout.
 Figures marked 4b29774 come from the ``make signoff`` run of release 2.0's commit and hold for release 2.1 unless a
-release 2.1 figure is given (RELEASE21), from the ``make signoff`` run of that commit, which rebuilt release 2.0's
+release 2.1 figure is given (744a4c2), from the ``make signoff`` run of that commit, which rebuilt release 2.0's
 layout identically and then made the change. Both runs were made on a clean clone with an empty build folder. A row
 whose source is ``make signoff`` comes from the sign-off command's run within it, and its check is named. Metal fill
 and density were not run on the block (Metal fill and density).
@@ -120,25 +120,25 @@ not simulated, and a register's own minimum pulse width is timed by sign-off.
      - 4.0061 ns (low)
      - 4.0032 ns (high)
      - 4.0 ns
-     - ``make rate-mux-switch`` on the ECO, RELEASE21
+     - ``make rate-mux-switch`` on the ECO, 744a4c2
    * - narrowest pulse at the tree root, switches and resets included
      - 4.0048 ns (high)
      - 4.0025 ns (low)
      - 4.0056 ns (high)
      - 4.0 ns
-     - ``make rate-mux-switch`` on the ECO, RELEASE21
+     - ``make rate-mux-switch`` on the ECO, 744a4c2
    * - longest switch, from the edge that takes the write to the first full period of the new rate
      - 127.5 ns
      - 126.3 ns
      - 126.2 ns
      -
-     - ``make rate-mux-switch`` on the ECO, RELEASE21
+     - ``make rate-mux-switch`` on the ECO, 744a4c2
    * - timing-check violations at the gates' latches, joint-reset sweep included
      - 0
      - 0
      - 0
      - 0
-     - ``make rate-mux-switch`` on the ECO, RELEASE21 (release 2.0: 90, 65 and 51)
+     - ``make rate-mux-switch`` on the ECO, 744a4c2 (release 2.0: 90, 65 and 51)
    * - clock slew at the register pins
      -
      - 63.0 ps
@@ -671,16 +671,16 @@ reset net for the tie cell beside it that already ties two flops of the rate mux
      - Source
    * - masks changed
      - Metal2, Via2, Metal3
-     - ``flow/rxbb_eco_masks.py`` on both GDS, RELEASE21
+     - ``flow/rxbb_eco_masks.py`` on both GDS, 744a4c2
    * - masks unchanged
      - every layer below Metal1, Metal1, Via1, Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2
-     - ``make signoff``, frozen (base layers and ten named layers), RELEASE21
+     - ``make signoff``, frozen (base layers and ten named layers), 744a4c2
    * - cells added, removed, moved or resized
      - none
-     - ``make signoff``, frozen and goals, RELEASE21
+     - ``make signoff``, frozen and goals, 744a4c2
    * - nets routed again
      - 2 (``net13918`` whole on Metal2 and Metal3, 55 um; ``net16198`` cut at the old pin)
-     - ``make signoff``, goals, RELEASE21
+     - ``make signoff``, goals, 744a4c2
    * - spare cells used
      - none (one existing tie cell)
      - the ECO edit's report
@@ -821,6 +821,11 @@ either. The top's runs take each slice as checked in its own run and the memorie
      - 0 markers, 862 rules
      - clean, 94,199 instances and 26,771 nets compared
      - ``make signoff``, drc and lvs, 4b29774
+   * - ``rxbb``, release 2.1's ECO
+     - 0 markers, 590 rules
+     - 0 markers, 862 rules
+     - clean, 94,199 instances and 26,771 nets compared
+     - ``make signoff``, drc and lvs of ``rxbb_eco``, 744a4c2
 
 The kit's density rules are not part of either run (Metal fill and density).
 
@@ -899,8 +904,9 @@ each SDC holds for its own corner only. The full and narrow models carry the ADC
 inputs against ``clk_scan``. The resets are bounded by ``set_max_delay`` alone and have no arc.
 
 Each SDC and model was read with the netlist and the SPEF of its corner in a fresh timing session, which checks that
-every port of the mode has its arc and times the block once more. Every check passed
-(``make rxbb-handoff``, 4b29774):
+every port of the mode has its arc and times the block once more. Every check passed on release 2.0's views
+(``make rxbb-handoff``, 4b29774), and on release 2.1's (``make rxbb-eco-handoff``, 744a4c2) with the same figures
+but the narrow and shift setup slack at the slow corner, 3.237 ns, the typical 3.438 ns and the fast 3.550 ns:
 
 .. list-table::
    :header-rows: 1

@@ -614,13 +614,13 @@ something has its own record.
      - 0 (main rules)
      - 451,982 (78.0%)
      - `Release 2.1: the rate mux's narrow-rate enable, an ECO in metal alone <rxbb_eco_2_1.rst>`_
-   * - ``corr_slice``, ``rxbb`` and ``rxbb_eco``, release run of @@COMMIT@@ (release 2.1, clean clone, empty build folder)
-     - SIGNOFF PASS with ``--release`` at all three; @@STEPS@@ of @@STEPS@@ steps of ``make signoff`` passed in @@MINUTES@@ minutes
+   * - ``corr_slice``, ``rxbb`` and ``rxbb_eco``, release run of 744a4c2 (release 2.1, clean clone, empty build folder)
+     - SIGNOFF PASS with ``--release`` at all three; 38 of 38 steps of ``make signoff`` passed in 113 minutes
      - slice +1.011, top and ECO +0.634
      - 0
      - slice +0.086, top and ECO +0.133
      - slice 1, top 5
-     - 0 (main rules), @@XDRCROW@@ (extra rules)
+     - 0 (main rules), 0, 0 and 0 (extra rules)
      - slice 280,454 (63.8%), top 451,982 (78.0%)
      - `Release 2.1: the rate mux's narrow-rate enable, an ECO in metal alone <rxbb_eco_2_1.rst>`_
 

@@ -205,10 +205,62 @@ A trial change, not kept, joined a nand of ``net16198`` and ``fs_stage1`` to the
 (1,033 um on Metal2 and Metal3), with no router violation and no wiring fault. A net that gains a pin is routed again
 whole on the ECO's layers, so its old wiring on upper layers goes.
 
+Release run
+-----------
+
+The runs above were made while the stage was written. The release run of 744a4c2 (``make signoff`` on a clean clone
+with an empty build folder) rebuilt release 2.0 with the same slice and top DEF as release 2.0's own run, and made
+the ECO again with the same DEF and SPEF byte for byte. Its figures on the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 2.1 (ECO)
+     - Release 2.0
+   * - sign-off with ``--release``
+     - SIGNOFF PASS, 32 checks
+     - SIGNOFF PASS, 31 checks
+   * - kit's extra DRC rules
+     - 0 markers, 862 rules
+     - 0 markers
+   * - switching simulation with the joint-reset sweep, three corners
+     - PASS, no latch violation; narrowest pulse 4.0025 ns (tree root, typical), 4.0032 ns (mux output, fast)
+     - FAIL as required (``make rate-mux-reset-case``), violations in 6 of 6 runs
+   * - flat timing, every mode and corner
+     - setup +0.404 ns, hold +0.084 ns
+     - setup +0.404 ns, hold +0.084 ns
+   * - insertion and skew, full and narrow
+     - 3.035 and 3.034 ns, 0.320 ns
+     - 3.035 and 3.034 ns, 0.320 ns
+   * - strict antenna check
+     - 0 nets, worst 199.9 (Metal4)
+     - 0 nets, worst 199.9 (Metal4)
+   * - scan shift
+     - 8 chains of 1,804 to 1,805 flops
+     - 8 chains of 1,804 to 1,805 flops
+   * - four-state on RTL and netlist, latency
+     - PASS, 7 edges
+     - PASS, 7 edges
+   * - reset-crossing list
+     - 6 registers in 4 groups, 0 unexplained
+     - 7 registers in 4 groups, 0 unexplained
+   * - reset bounds
+     - 24 paths, worst +5.251 ns
+     - 24 paths, worst +5.251 ns
+   * - channels
+     - 39.60 um
+     - 39.60 um
+   * - masks that differ from release 2.0 (``make rxbb-eco-masks``, run on the release run's GDS after it)
+     - Metal2 (18 pieces), Via2 (6), Metal3 (8); 10 frozen layers unchanged
+     - 
+
+``fs2_stage2`` leaves the reset-crossing list, since it no longer has a reset. The rerouted nets lie in the rate
+mux's corner beside its clock cells, and neither the narrowest pulse nor the worst antenna ratio moved.
+
 Not run
 -------
 
-The switching simulation of the rate mux, flat timing, clock insertion and skew, the strict antenna checks, scan
-shift and the four-state checks were not run on the ECO. No simulation sweeps a joint reset across the phases of
-``clk_fs2`` to show the runt pulse before the fix and its absence after it. The sign-off DRC left out the kit's extra
-rules, as it does at the release bars above 10,000 cells, and no run of those rules was made on the ECO's GDS.
+The sweep's "sample first" kind (``rst_smp_n`` released before ``rst_sys_n`` falls) found no overlap inside the block
+at any corner and ran no point. Metastability is not simulated: a timing-check violation at a latch stands in for
+it.
