@@ -8,7 +8,7 @@ rxbb_eco_record = $(if $(wildcard build/.),$(shell mkdir -p $(RXBB_ECO_BUILD) &&
 
 # The change, as patches on rtl/, tb/ and design.json; the stage runs only when eco/ holds one.
 # Taking a patch away rebuilds the copy too.
-RXBB_ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+RXBB_ECO_PATCHES := $(sort $(wildcard eco/1_*.patch))
 RXBB_ECO_LIST := $(RXBB_ECO_BUILD)/patches.txt
 $(call rxbb_eco_record,$(RXBB_ECO_LIST),$(RXBB_ECO_PATCHES))
 
