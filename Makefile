@@ -9,6 +9,7 @@ include scripts/path_classes.mk
 include scripts/checks.mk
 include scripts/switch.mk
 include scripts/rate_mux_reset.mk
+include scripts/rate_mux_proof.mk
 include scripts/latency.mk
 include scripts/antenna.mk
 include scripts/delay_line.mk
