@@ -154,10 +154,11 @@ CLOCKS, FLOPS, FLOP_WAIT, LATCHES, LATCH_WAIT, SELECT, SELECT_WAIT, RESET, RESET
 
 
 class Explorer:
-    def __init__(self, mux, budget, clocked):
+    def __init__(self, mux, budget, clocked, resets=True):
         self.mux = mux
         self.budget = budget
         self.clocked = clocked
+        self.resets = resets
 
     def passing(self, state):
         """A gate passes a high pulse now, so the select's register behind the mux can change."""
@@ -317,7 +318,7 @@ class Explorer:
                           state[:SELECT] + (1 - state[SELECT],) + state[SELECT + 1:CHANGES] + (changes,), []))
 
         # the joint reset clears the select and asserts the mux's reset pin, each in its own time
-        if not state[ASSERTED] and state[RESET_WAIT] is None:
+        if self.resets and not state[ASSERTED] and state[RESET_WAIT] is None:
             select_wait = 0 if state[SELECT] else None
             reset_wait = (0, 0) if state[RESET] else None
             found.append(("joint reset asserted", state[:SELECT_WAIT] + (select_wait, state[RESET], reset_wait, 1,
@@ -535,11 +536,13 @@ def main():
     summary = []
     traces = []
     undecided = False
-    for budget, clocked, title in (
-            (1, True, "one switch: one select change, made while a gate passes a pulse"),
-            (None, True, "select reversals: any number of select changes, each while a gate passes a pulse"),
-            (None, False, "free select: any number of select changes at any time")):
-        explorer = Explorer(mux, budget, clocked)
+    for budget, clocked, resets, title in (
+            (1, True, True, "one switch: one select change, made while a gate passes a pulse"),
+            (None, True, False, "select reversals alone: any number of select changes, each while a gate passes a "
+                                "pulse, and no reset"),
+            (None, True, True, "select reversals: any number of select changes, each while a gate passes a pulse"),
+            (None, False, True, "free select: any number of select changes at any time")):
+        explorer = Explorer(mux, budget, clocked, resets)
         result = explore(explorer, arguments.limit, started + arguments.seconds)
         lines += ["", f"== {title}"]
         if result is None:
