@@ -94,6 +94,48 @@ rate-mux-reset: $(foreach case,$(RATE_MUX_RESET_CASES),$(RATE_MUX_RESET_PATCHED)
 rate-mux-reset-frozen: $(foreach case,$(RATE_MUX_RESET_CASES),$(RATE_MUX_RESET_FROZEN)/$(case).log)
 	grep -h $(RATE_MUX_RESET_SUMMARY) $^ | sort | uniq -c
 
+# The full-rate gate after a joint reset in narrow rate must open within the specification's bound, from each
+# of the 64 reset points of the phase cases. The bound names the folder, so that a new bound runs them again.
+RATE_MUX_RETURN_LIMIT := 36.1
+RATE_MUX_RETURN := $(RATE_MUX_RESET_PATCHED)/return_$(RATE_MUX_RETURN_LIMIT)
+
+$(RATE_MUX_RETURN)/%.log: $(RATE_MUX_RESET_PATCHED)/sources.f
+	mkdir -p $(@D)
+	printf '%s\n' "-f $(<D)/sources.f" +test=phase +phase=$* +return_limit=$(RATE_MUX_RETURN_LIMIT) > $(basename $@).f
+	$(call simulate_four_state,$(basename $@).f,rate_mux_reset_tb,1) > $@.part 2>&1 || { tail -n 20 $@.part; exit 1; }
+	grep -qx 'RATE MUX RESET PASS' $@.part || { tail -n 20 $@.part; exit 1; }
+	mv $@.part $@
+
+.PHONY: rate-mux-return
+
+rate-mux-return: $(foreach phase,$(RATE_MUX_RESET_PHASES),$(RATE_MUX_RETURN)/$(phase).log)
+	grep -h 'joint resets from narrow' $^
+
+# The last release's mux with a delay on every wire into a flop, so that two flops may take one changing input
+# apart. The same mux with each second stage only following its first must fail.
+RATE_MUX_SKEW_BUILD := build/rate_mux_skew
+RATE_MUX_SKEW_PATCHES := $(sort $(wildcard eco/*.patch))
+RATE_MUX_SKEW_RUN = python3 scripts/rate_mux_skew.py --stub rtl/clock_gate_latch.v rtl/clock_or2.v rtl/clock_buffer.v
+
+$(RATE_MUX_SKEW_BUILD)/last/rtl/rate_clock_mux.v: rtl/rate_clock_mux.v $(RATE_MUX_SKEW_PATCHES)
+	rm -rf $(RATE_MUX_SKEW_BUILD)/last
+	mkdir -p $(RATE_MUX_SKEW_BUILD)/last
+	cp -r rtl constraints $(RATE_MUX_SKEW_BUILD)/last
+	$(foreach patch,$(RATE_MUX_SKEW_PATCHES),patch -s -d $(RATE_MUX_SKEW_BUILD)/last -p1 < $(patch) &&) true
+
+$(RATE_MUX_SKEW_BUILD)/following/rate_clock_mux.v: $(RATE_MUX_SKEW_BUILD)/last/rtl/rate_clock_mux.v
+	mkdir -p $(@D)
+	sed -E 's/^( *)(fs2?)_stage2 <= .*;$$/\1\2_stage2 <= \2_stage1;/' $< > $@
+	test $$(diff $< $@ | grep -c '^>') -eq 2
+
+.PHONY: rate-mux-skew
+
+rate-mux-skew: $(RATE_MUX_SKEW_BUILD)/last/rtl/rate_clock_mux.v $(RATE_MUX_SKEW_BUILD)/following/rate_clock_mux.v \
+    scripts/rate_mux_skew.py scripts/rate_mux_proof.py
+	$(RATE_MUX_SKEW_RUN) --rtl $(RATE_MUX_SKEW_BUILD)/last/rtl/rate_clock_mux.v --report $(RATE_MUX_SKEW_BUILD)/last.rpt
+	$(RATE_MUX_SKEW_RUN) --rtl $(RATE_MUX_SKEW_BUILD)/following/rate_clock_mux.v --expect fail \
+	    --report $(RATE_MUX_SKEW_BUILD)/following.rpt
+
 # Joint resets on the routed top with the delays of the switching simulation, swept across a clk_fs2 period in
 # narrow rate and across the last step of a switch to narrow rate. The routed netlist predates the patch, so
 # the second stage's clear is tied off in a copy of it, which is what the patch leaves of that pin. The frozen

@@ -69,6 +69,7 @@ module rate_mux_reset_tb;
   realtime sys_phase;
   realtime reset_at;
   int      steps;
+  realtime return_limit;
   bit      configured;
 
   initial begin
@@ -77,6 +78,7 @@ module rate_mux_reset_tb;
     if (!$value$plusargs("sys_phase=%f", sys_phase)) sys_phase = 3.7;
     if (!$value$plusargs("reset_at=%f", reset_at)) reset_at = 0.0;
     if (!$value$plusargs("steps=%d", steps)) steps = 64;
+    if (!$value$plusargs("return_limit=%f", return_limit)) return_limit = 0.0;
     configured = 1'b1;
   end
 
@@ -378,6 +380,10 @@ module rate_mux_reset_tb;
         if (start == NARROW && first_fs_rise - mark > worst_return) begin
           worst_return = first_fs_rise - mark;
           worst_return_offset = offset;
+        end
+        if (start == NARROW && return_limit > 0.0 && first_fs_rise - mark > return_limit) begin
+          report($sformatf("joint reset in narrow rate at %0.3f ns into clk_fs2: full-rate gate open %0.3f ns after the fall, later than %0.1f ns",
+                           offset, first_fs_rise - mark, return_limit));
         end
         if (start == FULL && u_rate_watch.longest_gap > FS_PERIOD + 0.01) begin
           report($sformatf("joint reset in full rate at %0.3f ns into clk_fs2: %0.3f ns without a rising edge",
