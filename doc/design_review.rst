@@ -638,3 +638,100 @@ R20-3. The sample clock shows pulses under 4.0 ns when ``scan_mode`` changes, fr
 releases. ``scan_mode`` is static in use, so this is outside the fix. Not simulated: metastability of
 ``fs2_stage2`` and of the gate's latch, and the 0.9 ns internal overlap at gate level, which the RTL runs apply at
 the ports.
+
+Release 2.2 review
+------------------
+
+Release 2.2 fixes R21-3 with a second metal-only change to the rate mux, on release 2.1's routed top. No enable flop
+resets any more. Each first stage takes its side's want, and each second stage takes the majority of the first
+stage, itself and the want, so that each side's pair of stages moves one bit at an edge. A reviewer who took no part
+in the fix worked it through the RTL with both ECO patches (the rate mux benches at every phase, power-up from random
+states, scan mode and resets of one domain alone), through the routed top that the ECO stage built for it (timing
+with the mode constraints and its extracted wires, and the joint-reset sweeps of ``make rate-mux-window`` with its
+delays at three corners), and through the rate mux proof with a delay added on every wire into a flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - R22-1
+     - The second stages now read the want, so the select and the other side's stages reach them asynchronously,
+       but the constraints bound only the first stages' data pins as asynchronous. The rest is timed as a
+       synchronous path. On the routed top at the slow corner with the full-rate constraints, the select leaves
+       ``u_cfg_transfer.copy_rate`` 2.885 ns after the rising edge of ``clk_fs`` (the tree's latency) and reaches
+       ``u_rate_mux.fs_stage2`` through the want's NOR3 and the ECO's inverter and AOI at 6.445 ns, while the
+       falling edge requires it by 3.600 ns: a setup slack of -2.844 ns (-2.847 ns with the narrow-rate
+       constraints). The same path into ``fs2_stage2`` passes with +0.066 ns against a half period that has no
+       meaning for it. The ECO stage's own timing summary shows no failing endpoint (worst slow setup +0.564 ns).
+     - serious
+     - The 8.0 ns bound without clock latency and the hold false path take the data pins of both stages of each
+       side, with the comment above them changed to match, in a constraints change that the ECO's patch set
+       carries. The arrival of 3.56 ns from the select's clock pin is well inside that bound.
+     - Sign-off timing of the release 2.2 ECO in the full and narrow modes at the slow corner (not yet run). The
+       reviewer's timing run of the ECO stage's database, with its extracted wires and the mode constraints,
+       reports the path.
+   * - R22-2
+     - With both patches, ``make rate-mux-reset`` fails in its length cases at the phases 0.0 and 12.0395 ns. After
+       a joint reset of 40 ns from narrow rate, the receive FIFO's write side never takes the reset at 1 and at 5 of
+       the 16 reset points. The narrow-rate gate now closes only at the second falling edge of ``clk_fs2`` after the
+       select clears, so the sample clock gives too few edges within 40 ns. The write side takes a joint reset from
+       narrow rate by 44.07 ns (release 2.1: 36.06 ns). The bench counts a write side that never took the reset as
+       an error at every length, while below the 210 ns minimum it only counts a wrong outcome. ``make signoff``
+       runs this target on the ECO's sources and fails with it.
+     - minor
+     - None in the design. A reset of 40 ns is below the interface's minimum, and from 50 ns every case takes the
+       reset. The length case should count the write side below the minimum as it counts the outcome, so that the
+       target judges the interface's rules.
+     - ``make rate-mux-reset`` on the sources with both patches: 88 of 90 cases pass, ``length-0.0-0`` and
+       ``length-12.0395-0`` fail. All 90 pass on release 2.1's sources.
+   * - R22-3
+     - The specification and the interface manual still give release 2.1's behaviour. The specification says that
+       the full-rate gate opens at most 36.1 ns after the reset ports fall, that the narrow-rate gate closes up to
+       one period of ``clk_fs2`` later than in release 2.0, which raises the minimum-reset need to about 85 ns, and
+       that the narrow-rate first stage has a clear. On release 2.2's RTL the full-rate gate opens up to 52.085 ns
+       after the fall (1,184 of 1,536 joint resets in narrow rate open it later than 36.1 ns), a joint reset during
+       a switch stops the sample clock for up to 56.09 ns (release 2.1: 48.08 ns), no enable flop has a clear,
+       and ``u_fs2_rst_sync`` drives nothing.
+     - minor
+     - The documents are brought to release 2.2 with the ECO. The narrow-rate gate closes up to two periods of
+       ``clk_fs2`` after the select clears, and the full-rate gate opens by about 52.1 ns. The need for the minimum
+       reset rises by one more period of ``clk_fs2`` to about 101 ns, so the 210 ns minimum holds.
+     - ``make rate-mux-return`` judges the full-rate return of the phase cases against the specification's bound
+       (36.1 ns, set in the make file). It passes on release 2.1's sources (36.058 ns at most) and fails on release
+       2.2's at all 24 phases until the bound is changed.
+   * - R22-4
+     - ``make rate-mux-proof`` stops with an error whenever a release's copy exists and is older than
+       ``rtl/rate_clock_mux.v`` or a patch, as after any change to the mux or the patches, or in a new checkout
+       beside an existing build folder. Its rule removes ``$(@D)/..``, which ``rm`` refuses ("refusing to remove
+       '.' or '..' directory"), so only an empty build folder runs.
+     - minor
+     - The rule removes the release's folder by its own name.
+     - ``make rate-mux-proof`` in a build folder that holds an earlier run, after the patch of release 2.2 is
+       touched: it stops at ``stage_1``.
+
+The reviewer found the rest sound. On release 2.2's RTL no pulse was under 4.0 ns at the rate mux output and the two
+enables were never high together, in 3,072 joint resets at 64 points of each ``clk_fs2`` period, 13,824 reset pairs
+and 41,760 resets during switches, and the scan cases show short pulses only at the plain scan mux, as before. Every
+power-up start of ``make rate-mux-power-up-window`` passes from 40 ns, the 168 starts that it does not judge
+included (the judgement rests on a clear that the mux no longer reads), and the last short pulse after power-up
+ended 19.0 ns after the resets fell. ``make rate-mux-power-up`` finds short pulses while the resets are low in 15 of
+the 120 judged starts (release 2.1: 20). On the routed top, 9,852 timed joint resets across narrow rate and across
+the last step of a switch to narrow rate, at three corners, gave no pulse under 4.0 ns (narrowest 4.0032 ns), never
+opened both gates and never moved the narrow-rate enable within 7.5 ns of a rising edge at its gate, so R21-3 is
+closed there as well. ``make rate-mux-skew`` explores the proof's event system with every wire from a flop or the
+select to each flop that reads it landing at its own time, so that the two stages of one side can take one changing
+want apart. Release 2.2's mux never opens both gates and never moves an enable while its latch is closed, over
+776,684 states with free select changes, while the same mux with each second stage only following its first opens
+both gates. On the routed top at the slow corner the select reaches the full-rate stages 1.9 to 2.4 ns after the
+falling edge at which they sample, never while a gate passes a pulse as the proof's first two explorations assume,
+so the proof's verdict for the real path rests on its free-select exploration. Not checked: metastability that
+outlasts a half period. In release 2.2 a second stage takes the want directly while its pair is at 10 or 01, which a
+joint reset or a reversed select can reach asynchronously, and a metastable full-rate enable then has less than the
+4.006 ns half period of ``clk_fs`` to settle before its latch closes. Four-state simulation from power-up leaves the
+rate mux output unknown until 52.1 ns at one phase, because the majority of unknown values stays unknown, although
+the two-state starts show whole pulses from 19.0 ns. Sign-off of the release 2.2 ECO was not run.
