@@ -8,9 +8,9 @@ RATE_MUX_PROOF_PATCHES := $(sort $(wildcard eco/*.patch))
 RATE_MUX_PROOF_RELEASES := $(words $(RATE_MUX_PROOF_PATCHES))
 
 $(RATE_MUX_PROOF_BUILD)/stage_%/rtl/rate_clock_mux.v: rtl/rate_clock_mux.v $(RATE_MUX_PROOF_PATCHES)
-	rm -rf $(@D)/.. && mkdir -p $(@D)/..
-	cp -r rtl constraints $(@D)/..
-	$(foreach patch,$(wordlist 1,$*,$(RATE_MUX_PROOF_PATCHES)),patch -s -d $(@D)/.. -p1 < $(patch) &&) true
+	rm -rf $(RATE_MUX_PROOF_BUILD)/stage_$* && mkdir -p $(RATE_MUX_PROOF_BUILD)/stage_$*
+	cp -r rtl constraints $(RATE_MUX_PROOF_BUILD)/stage_$*
+	$(foreach patch,$(wordlist 1,$*,$(RATE_MUX_PROOF_PATCHES)),patch -s -d $(RATE_MUX_PROOF_BUILD)/stage_$* -p1 < $(patch) &&) true
 
 $(RATE_MUX_PROOF_BUILD)/stage_0/rtl/rate_clock_mux.v: rtl/rate_clock_mux.v
 	mkdir -p $(@D)

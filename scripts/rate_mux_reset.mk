@@ -96,7 +96,9 @@ rate-mux-reset-frozen: $(foreach case,$(RATE_MUX_RESET_CASES),$(RATE_MUX_RESET_F
 
 # The full-rate gate after a joint reset in narrow rate must open within the specification's bound, from each
 # of the 64 reset points of the phase cases. The bound names the folder, so that a new bound runs them again.
-RATE_MUX_RETURN_LIMIT := 36.1
+# It is two periods of clk_fs2 for the narrow-rate stages to close, two of clk_fs for the full-rate stages to
+# open and a half period to the first rising edge: 2 x 16.026 + 2 x 8.013 + 4.006 = 52.085 ns.
+RATE_MUX_RETURN_LIMIT := 52.1
 RATE_MUX_RETURN := $(RATE_MUX_RESET_PATCHED)/return_$(RATE_MUX_RETURN_LIMIT)
 
 $(RATE_MUX_RETURN)/%.log: $(RATE_MUX_RESET_PATCHED)/sources.f

@@ -611,9 +611,9 @@ module rate_mux_reset_tb;
         assert_resets(JOINT);
         #(LENGTH[index]);
         release_resets();
+        errors_before = errors;
         if (write_side_fall < 0.0) report($sformatf("joint reset of %0.1f ns: write side never in reset", LENGTH[index]));
         else if (write_side_fall - mark > worst_write) worst_write = write_side_fall - mark;
-        errors_before = errors;
         check_outcome(FULL, $sformatf("joint reset of %0.1f ns at %0.3f ns into clk_fs2", LENGTH[index], offset));
         // below the minimum a wrong outcome is counted, not failed
         if (errors != errors_before) failed++;
