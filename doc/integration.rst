@@ -518,10 +518,11 @@ these bounds is 5.251 ns (``make reset-bounds``, 4b29774).
 
 A sample reset alone keeps the rate. A system reset alone returns ``RATE`` to full rate, which the receiver applies
 once it is idle. The rate mux itself is reset only while both resets are low together, and then returns to full rate
-through the same break-before-make sequence as a switch. From release 2.1 its narrow-rate gate closes only at a
-falling edge of ``clk_fs2``, so the last narrow-rate pulse is whole and the full-rate clock is back within 36.1 ns
-of the resets' fall. ``clk_fs2`` must therefore run during a reset, and after power-up the sample clock is undefined
-until both resets have been low for 40 ns.
+through the same break-before-make sequence as a switch. From release 2.2 no enable flop of the mux resets, and the
+joint reset only clears the select, so the narrow-rate gate closes at the second falling edge of ``clk_fs2``, the last
+narrow-rate pulse is whole and the full-rate clock is back within 52.1 ns of the resets' fall. ``clk_fs2`` must
+therefore run during a reset, and after power-up the sample clock is undefined until both resets have been low for
+40 ns.
 
 The rate changes only while the receiver is idle:
 

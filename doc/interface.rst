@@ -371,10 +371,12 @@ the block is out of reset. The sample clock never shows a high or low pulse shor
 
 This holds under every reset sequence. A reset of both domains, at any phase of either ADC clock and during any
 step of a switch, closes the narrow-rate gate at a falling edge of ``clk_fs2``, so the last narrow-rate pulse is whole,
-and the full-rate clock returns through the same sequence as a switch. Two resets that meet only for a moment act in
-the same way. After power-up the sample clock is undefined, and can show short pulses, until both resets have been
-low together for 40 ns. Release 2.0 could cut a pulse in narrow rate when a reset of both domains reached the
-narrow-rate gate within its setup and hold window at a rising edge of ``clk_fs2``.
+and the full-rate clock returns through the same sequence as a switch, at most 52.1 ns after the resets fall. A joint
+reset during a switch can stop the sample clock for up to 56.1 ns. Two resets that meet only for a moment act in the
+same way. After power-up the sample clock is undefined, and can show short pulses, until both resets have been low
+together for 40 ns. Release 2.0 could cut a pulse in narrow rate when a reset of both domains reached the narrow-rate
+gate within its setup and hold window at a rising edge of ``clk_fs2``, and release 2.1 could open both gates for one
+pulse when that reset came just after a falling edge of ``clk_fs2`` in the last step of a switch to narrow rate.
 
 Resets
 ------

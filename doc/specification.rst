@@ -399,31 +399,42 @@ Clocks
      - every flop in scan shift
 
 The rate mux at the southwest corner is built from one latch-based clock gate (``sg13g2_lgcp_1``) for each source and an
-OR, followed by an output stage. Each gate's enable comes from a two-stage falling-edge synchronizer in its own clock,
-and is held off by both stages of the other side, so a select that reverses during a switch cannot open both gates.
-The select is the receiver's copy of ``RATE``. The copy and the first stage of the narrow-rate synchronizer are reset
-only when both resets are low together, through a reset synchronizer of their own, so a reset of one domain never
-reverses a switch in progress. The full-rate synchronizer has no reset: after a joint reset the narrow-rate gate
-closes and the full-rate gate reopens through the same break-before-make sequence as a switch, which takes about
-50 ns. Forcing the full-rate gate open at the reset instead gave a 2.7 ns low pulse when the joint reset came during
-narrow rate.
+OR, followed by an output stage. Each gate's enable comes from two falling-edge stages in its own clock. The first
+stage takes the side's want: the select asks for this side and both stages of the other side are clear. The second
+stage, which drives the gate's latch, takes the majority of the first stage, itself and the want. Each side's pair of
+stages therefore moves one bit at an edge, from 00 through 10 and 11 to 01 and back to 00, and the other side never
+sees it pass through 00 between two busy values. A start that meets the other side's first stage goes back from 10 to
+00, and a select that reverses while the gate still passes its last pulse takes the pair from 01 back to 11. The
+select is the receiver's copy of ``RATE``, a register behind the mux, which is reset only when both resets are low
+together, through a reset synchronizer of its own, so a reset of one domain never reverses a switch in progress.
 
-The second stage of the narrow-rate synchronizer, which drives its gate's latch, has no reset and follows the first
-stage at every falling edge of ``clk_fs2``. The latch is open while ``clk_fs2`` is low and closes at its rising edge,
-where the enable must be stable from its setup time before the edge (up to 0.59 ns at the slow corner in the
-Liberty tables) to its hold time after it (up to 0.27 ns). A stage that changes only at the falling edge meets that
-with a half period of ``clk_fs2`` (8.0 ns) less its clock-to-output delay. A joint reset at any phase therefore
-closes the gate at the first rising edge after the next falling edge, the last pulse is whole, and the full-rate gate
-opens at most 36.1 ns after the reset ports fall. A clear of the first stage that coincides with a falling edge can
-leave the second stage metastable, and it then has the rest of the half period to settle (at least 7.6 ns in the
-timed simulation of the routed top). Release 2.0 cleared both
-stages at once, and a joint reset that reached the latch inside its window could leave a runt pulse on the whole
-sample tree (R20-3 in the design review). So can two port resets that do not overlap at the ports but overlap by up to
-0.9 ns inside the block, where ``both_rst_n`` is formed. Release 2.1 makes the change as a metal-only ECO on release
-2.0's layout, with the patch in ``eco/``. At power-up the second stage keeps its unknown state until the first falling edge of
-``clk_fs2`` after both resets are low, and while both gates may be open the sample clock can show short pulses. It is
-defined with whole pulses from 40 ns after both resets fall (36.1 ns at most in simulation, R21-1 in the design
-review), long before the 210 ns release.
+No enable flop of the mux resets. A joint reset clears the select, and the narrow-rate stages then close through
+their own sequence, so every enable changes only at a falling edge of its own clock. The latch is open while its clock
+is low and closes at the rising edge, where the enable must be stable from its setup time before the edge (up to
+0.59 ns at the slow corner in the Liberty tables) to its hold time after it (up to 0.27 ns). A stage that changes only
+at the falling edge meets that with a half period less its clock-to-output delay. After a joint reset in narrow rate
+the narrow-rate gate closes at the second falling edge of ``clk_fs2``, and the full-rate gate opens at most two periods
+of ``clk_fs2``, two of ``clk_fs`` and a half period after the select clears (52.1 ns, and 52.085 ns in simulation).
+A joint reset during a switch stops the sample clock for up to 56.1 ns. Release 2.0 cleared both narrow-rate stages at
+once, and a joint reset that reached the latch inside its window could leave a runt pulse on the whole sample tree
+(R20-3 in the design review). Release 2.1 cleared only the first stage, and a clear that landed just after a falling
+edge, while the second stage was taking a 1, could show the full-rate side both stages at 0 and open both gates for a
+pulse (R21-3). At power-up the stages hold unknown values until their clocks run with the select cleared, and while
+both gates may be open the sample clock can show short pulses. It is defined with whole pulses from 40 ns after both
+resets fall (19.0 ns at most in simulation), long before the 210 ns release.
+
+``make rate-mux-proof`` explores the enables, read from the RTL of each release, over every order of clock edges,
+joint resets, select changes and output changes, with no clock making a second edge while an output change is
+pending. Release 2.2 passes: the gates are never open together, each enable changes only while its latch is open,
+each side's stages change one bit at a time, and the mux reaches the selected rate after the last event, with the
+select changing at any time. Releases 2.0 and 2.1 fail, the second with the sequence of R21-3. ``make rate-mux-skew``
+repeats the exploration with a delay of its own on every wire into a flop, so that the two stages of a side can take
+one changing want apart, and release 2.2 passes it too. Because either value that a stage takes from a changing
+select or a changing stage of the other side is safe, the paths into all four stages are bounded at 8 ns without
+clock latency for setup and carry no hold check, although the select's path into each side's stages lies inside
+one clock in that side's mode. Metastability that outlasts the time to the next event is not covered, and a second
+stage that samples a changing want has less than a half period of ``clk_fs`` (4.006 ns) to settle before its latch
+closes.
 
 The half period of ``clk_fs`` is 4.006 ns, 6 ps above the 4.0 ns pulse limit. The cells of the mux path are chosen so
 that their fall and rise delays cancel to within 5 ps at every corner. ``clk_fs`` enters the OR on its A pin, and the
@@ -490,9 +501,8 @@ FIFO's write side has no reset:
    * - ``u_rate_rst_sync.*``, ``u_fs2_rst_sync.*``, ``u_cfg_transfer.copy_rate``, ``u_rate_mux.*``
      - ``rst_sys_n`` with ``rst_smp_n``
      - cleared only while both resets are low, so the sample domain is then in its own reset, and the rate mux
-       samples the select through its own synchronizers. In the rate mux only the narrow-rate first stage has a
-       clear (release 2.1). The second stage takes that clear one falling edge of ``clk_fs2`` later, and the
-       full-rate stages have none
+       samples the select through its own stages. No flop of the rate mux has a clear (release 2.2), and
+       ``u_fs2_rst_sync`` stays in the layout with no load
    * - ``u_fifo_wr_rst_sync.*``
      - none
      - samples both reset ports, and is unknown after power-up until two edges of the sample clock, which runs during
@@ -511,9 +521,9 @@ for the read pointer to be 0 first. After ``rst_sys_n`` falls, the read pointer 
 the reset by 40.1 ns. The read side leaves reset no earlier than one ``clk_sys`` period after the release (26.0 ns), so
 that reset must last about 19 ns. A rate switch already under way when a reset falls stops the sample clock for about
 50 ns, which delays the write side by as much. In release 2.1 the narrow-rate gate closes up to one period of
-``clk_fs2`` (16.0 ns) later after a joint reset, which raises the need to about 85 ns. Every other pipeline and
-handshake clears at once with its own domain's reset. The 210 ns of release 1.3 leaves about 125 ns over that, and is
-kept.
+``clk_fs2`` (16.0 ns) later after a joint reset, and in release 2.2 up to one more, which raises the need to about
+101 ns. Every other pipeline and handshake clears at once with its own domain's reset. The 210 ns of release 1.3
+leaves about 109 ns over that, and is kept.
 
 Every crossing is a listed scheme:
 
@@ -802,4 +812,6 @@ Release 1.1 was frozen as of 1a0cc3e and release 1.2 as of 8562c85. The frozen o
 a review or a failing test.
 
 Release 2.1 keeps release 2.0's RTL frozen in ``rtl/`` and carries its one change, to ``rate_clock_mux`` for R20-3,
-as ``eco/rtl.patch``, which the ECO applies to a copy and makes in metal alone on release 2.0's layout.
+as ``eco/1_rate_mux_reset.patch``, which the ECO applies to a copy and makes in metal alone on release 2.0's layout.
+Release 2.2 adds ``eco/2_rate_mux_majority.patch`` for R21-3, which changes the rate mux and the constraints of its
+stages, and a second ECO stage makes it in metal alone on release 2.1's layout with spare cells.
