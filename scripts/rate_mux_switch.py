@@ -43,6 +43,110 @@ def window(source, blocks, latch):
             "clear_to_gate": tuple(a + b for a, b in zip(clear, wire))}
 
 
+def timing(source, blocks):
+    # arcs of every cell and the wires of the top, with names as the netlist writes them
+    arcs = {}
+    outputs = {}
+    sequential = set()
+    for block in blocks:
+        instance = re.search(r"\(INSTANCE\s*([^)]*)\)", block)
+        name = instance.group(1).replace("\\", "").strip() if instance else ""
+        for start, end, rise, fall in re.findall(r"\(IOPATH (\w+) (\w+) (\([^)]*\)) (\([^)]*\))\)", block):
+            arcs.setdefault((name, start, end), (rise, fall))
+            outputs.setdefault((name, start), {}).setdefault(end, (rise, fall))
+            if start == "CLK":
+                sequential.add(name)
+    wires = {}
+    top = next((block for block in blocks if re.search(r"\(INSTANCE\s*\)", block)), "")
+    for driver, load, rise, fall in re.findall(r"\(INTERCONNECT (\S+) (\S+) (\([^)]*\)) (\([^)]*\))\)", top):
+        wires.setdefault(driver.replace("\\", ""), []).append((load.replace("\\", ""), rise, fall))
+    return arcs, outputs, sequential, wires
+
+
+def delay(text, source, what, index, rising):
+    # one value of a (rise) (fall) pair, or of a single triple
+    rise, fall = text if isinstance(text, tuple) else (text, text)
+    return triple(rise if rising else fall, source, what)[index]
+
+
+def route(source, design, start, rising, end, index):
+    # the earliest arrival at the pin end of a change at the pin start, through wires and combinational cells.
+    # an output named Y inverts, as in the kit's names
+    arcs, outputs, sequential, wires = design
+    best = None
+    paths = [(start, rising, 0.0, 0)]
+    while paths:
+        pin, sense, total, depth = paths.pop()
+        for load, rise, fall in wires.get(pin, []):
+            arrival = total + delay((rise, fall), source, f"the wire {pin} {load}", index, sense)
+            if load == end:
+                if best is None or arrival < best[0]:
+                    best = (arrival, sense)
+                continue
+            instance, name = load.rsplit("/", 1)
+            if instance in sequential or depth >= 8:
+                continue
+            for output, pair in outputs.get((instance, name), {}).items():
+                changed = sense != (output == "Y")
+                paths.append((f"{instance}/{output}", changed,
+                              arrival + delay(pair, source, f"{instance} {name} {output}", index, changed), depth + 1))
+    if best is None:
+        raise SystemExit(f"{source}: no path from {start} to {end}")
+    return best
+
+
+def start_case(source, blocks, registers):
+    # the joint reset at the start of narrow rate: the clear of the narrow-rate first stage, the latest of its
+    # falls that the second stage still takes at its edge, the changes that both stages and the select make at
+    # the full-rate first stage's D, with that flop's window for a rising D, and the select's fall at the
+    # narrow-rate first stage's D
+    design = timing(source, blocks)
+    arcs = design[0]
+    names = {}
+    for role, register in zip(("first", "second", "sampled", "select"), registers):
+        found = sorted({cell for cell, start, end in arcs if cell == register or cell.startswith(register + "$")})
+        if len(found) != 1:
+            raise SystemExit(f"{source}: {len(found)} cells for {register}, 1 expected")
+        names[role] = found[0]
+    first, second, sampled, select = (names[role] for role in ("first", "second", "sampled", "select"))
+    checks = {}
+    for check, edge, cell in (("SETUP", "posedge", sampled), ("HOLD", "posedge", sampled), ("HOLD", "negedge", second)):
+        block = next((block for block in blocks if re.search(rf"\(INSTANCE\s*{re.escape(cell)}\s*\)",
+                                                              block.replace("\\", ""))), "")
+        match = re.search(rf"\({check} \({edge} D\) \(posedge CLK\) (\([^)]*\))\)", block)
+        if match is None:
+            raise SystemExit(f"{source}: no {check} of a {edge} D at {cell}")
+        checks[(check, cell)] = match.group(1)
+    for cell, start in ((first, "RESET_B"), (second, "CLK")):
+        if (cell, start, "Q") not in arcs:
+            raise SystemExit(f"{source}: no arc from {start} to Q at {cell}")
+    values = {}
+    for index in (0, 1):
+        to_second = route(source, design, f"{first}/Q", False, f"{second}/D", index)
+        first_rise = route(source, design, f"{first}/Q", False, f"{sampled}/D", index)
+        second_fall = route(source, design, f"{second}/Q", True, f"{sampled}/D", index)
+        select_rise = route(source, design, f"{select}/Q", False, f"{sampled}/D", index)
+        select_first = route(source, design, f"{select}/Q", False, f"{first}/D", index)
+        if to_second[1] or not first_rise[1] or second_fall[1] or not select_rise[1] or select_first[1]:
+            raise SystemExit(f"{source}: the enables and the select do not reach {sampled}/D as a nor of the three")
+        figures = {
+            "start_clear": delay(arcs[(first, "RESET_B", "Q")], source, f"the clear of {first}", index, False),
+            "start_capture": delay(checks[("HOLD", second)], source, f"the hold at {second}", index, False)
+                             - to_second[0],
+            "start_first_rise": first_rise[0],
+            "start_second_fall": delay(arcs[(second, "CLK", "Q")], source, f"{second} CLK Q", index, True)
+                                 + second_fall[0],
+            "start_select_rise": select_rise[0],
+            "start_select_first": select_first[0],
+            "start_setup": delay(checks[("SETUP", sampled)], source, f"the setup at {sampled}", index, True),
+            "start_hold": delay(checks[("HOLD", sampled)], source, f"the hold at {sampled}", index, True),
+        }
+        for key, value in figures.items():
+            values.setdefault(key, []).append(value)
+    print(f"{source}: " + ", ".join(f"{key[6:]} ({low:.4f}, {high:.4f})" for key, (low, high) in values.items()))
+    return values
+
+
 def sdf(args):
     # the slices simulate as their RTL, so the delays of the slice views have nowhere to go, and timing
     # checks stay only at the named cells
@@ -52,6 +156,7 @@ def sdf(args):
             raise SystemExit(f"{source}: file ends early")
         blocks = re.split(r"\n (?=\(CELL\b)", text[:-1].rstrip())
         header, blocks = blocks[0], blocks[1:]
+        case = start_case(source, blocks, args.start_registers)
         kept = [header]
         dropped = 0
         checked = set()
@@ -80,6 +185,7 @@ def sdf(args):
         open(target, "w").write("\n ".join(kept) + "\n)\n")
         print(f"{target}: {len(kept) - 1} cells kept, {dropped} left out, timing checks at {len(checked)}")
         values = window(source, kept[1:], args.latch)
+        values.update(case)
         for index, name in enumerate(("min", "max")):
             with open(arguments.replace("VALUE", name), "w") as out:
                 out.write(" ".join(f"+{key}={value[index]:.4f}" for key, value in values.items()) + "\n")
@@ -130,6 +236,10 @@ FIGURES = {
     "sweep_incomplete": r"reset sweep failures: .* unknown levels, (\d+) not complete",
     "gate_setup": rf"sweep window: setup {NUMBER} ns",
     "gate_hold": rf"sweep window: setup \S+ ns, hold {NUMBER} ns",
+    "enables": r"both enables high: (\d+)",
+    "gates": r"both gated clocks high: (\d+)",
+    "start_points": r"narrow start case: (\d+) points",
+    "start_failed": r"narrow start case: \d+ points, (\d+) failed",
     "verdict": r"RATE MUX SWITCH (PASS|FAIL)",
     "status": r"exit status: (\d+)",
     "checked": r"timing check report read: (\d+) violations",
@@ -141,12 +251,25 @@ POINT = re.compile(rf"^sweep point (\d+): ([a-z ]+), aimed {NUMBER} ns, gap {NUM
 CALIBRATION = re.compile(rf"^sweep calibration: ([a-z ]+), clock to latch {NUMBER} ns, "
                          rf"(?:port to clear {NUMBER} ns, overlap {NUMBER} ns at no gap|no clear at no gap)$", re.M)
 VIOLATION = re.compile(rf"^timing check violation: {NUMBER} ns, (\w+) at (\S+), short by {NUMBER} ns$", re.M)
+SINCE = rf"(?:{NUMBER} ns|none)"
+START = re.compile(rf"^narrow start point (\d+): aimed {NUMBER} ns, clock {SINCE}, clear {SINCE}, second rose {SINCE}, "
+                   rf"second fell {SINCE}, stages leave data from {SINCE} to {SINCE}, select reaches data {SINCE}, "
+                   rf"data rose {SINCE}, data fell {SINCE}, sampled rose {SINCE}, enables together (\d+), "
+                   rf"gates together (\d+), short pulses (\d+), narrowest mux high {NUMBER} ns, low {NUMBER} ns, "
+                   rf"root high {NUMBER} ns, low {NUMBER} ns, from {NUMBER} to {NUMBER} ns$", re.M)
+START_KEYS = ("point", "aimed", "clock", "clear", "second_rose", "second_fell", "stages_from", "stages_to", "select",
+              "data_rose", "data_fell", "sampled_rose", "enables", "gates", "short", "mux_high", "mux_low", "root_high",
+              "root_low", "from", "to")
+START_POINTS = 24
+# a run of the narrow-rate start case alone has no sweep
+SWEEP_ONLY = ("gate_setup", "gate_hold")
 KINDS = ("joint", "system first", "sample first")
 
 NARROWEST = [key for key in FIGURES if key.endswith(("_high", "_low"))]
 COUNTS = ["steps", "to_full", "to_narrow", "sample", "system", "joint", "short_mux", "short_root", "unknown_mux",
           "unknown_root", "off_mux", "off_root", "incomplete", "abort", "register", "unexpected", "commands",
-          "outputs", "sweep_points", "sweep_short", "sweep_unknown", "sweep_incomplete", "checked", "elsewhere"]
+          "outputs", "sweep_points", "sweep_short", "sweep_unknown", "sweep_incomplete", "checked", "elsewhere",
+          "enables", "gates", "start_points", "start_failed"]
 
 
 def table(header, rows):
@@ -176,7 +299,7 @@ def report(args):
         for key, pattern in FIGURES.items():
             match = re.search(rf"^{pattern}", text, re.M)
             figures[key] = match.group(1) if match else None
-        absent = [key for key, value in figures.items() if value is None]
+        absent = [key for key, value in figures.items() if value is None and not (args.start_only and key in SWEEP_ONLY)]
         if absent:
             print(f"{log}: no {', '.join(absent)}")
             failed = True
@@ -187,7 +310,8 @@ def report(args):
             failed = True
         run = runs.setdefault((figures["corner"], figures["value"]),
                               {"lanes": set(), "passed": 0, "points": [], "calibrations": [], "violations": [],
-                               "window": (float(figures["gate_setup"]), float(figures["gate_hold"]))})
+                               "starts": [],
+                               "window": (float(figures["gate_setup"] or 0.0), float(figures["gate_hold"] or 0.0))})
         run["lanes"].add(int(figures["lane"]))
         points = []
         for match in POINT.finditer(text):
@@ -196,6 +320,14 @@ def report(args):
                            "from": float(start), "to": float(end), "clear": clear and float(clear),
                            "enable": enable and float(enable), "open": opened, "overlap": float(overlap),
                            "violations": []})
+        starts = [dict(zip(START_KEYS, (None if value is None else float(value) for value in match.groups())))
+                  for match in START.finditer(text)]
+        if len(starts) != int(figures["start_points"]) or not starts:
+            print(f"{log}: {len(starts)} narrow start points read of {figures['start_points']}")
+            failed = True
+        for point in starts:
+            point["lane"] = int(figures["lane"])
+        run["starts"] += starts
         if len(points) != int(figures["sweep_points"]):
             print(f"{log}: {len(points)} sweep points read of {figures['sweep_points']}")
             failed = True
@@ -255,13 +387,13 @@ def report(args):
         run = runs[(corner, value)]
         counts = (run["short_mux"], run["short_root"], run["unknown_mux"] + run["unknown_root"] + run["outputs"],
                   run["incomplete"] + run["off_mux"] + run["off_root"], run["abort"],
-                  run["register"] + run["unexpected"], run["commands"])
+                  run["register"] + run["unexpected"], run["commands"], run["enables"], run["gates"])
         if any(counts) or run["passed"] != len(run["lanes"]):
             failed = True
         rows.append((corner, value, *(str(count) for count in counts),
                      "PASS" if not any(counts) and run["passed"] == len(run["lanes"]) else "FAIL"))
     table(("corner", "delays", "mux under 4.0", "root under 4.0", "unknown", "not complete", "no ABORT",
-           "wrong words", "commands stuck", "result"), rows)
+           "wrong words", "commands stuck", "enables together", "gates together", "result"), rows)
 
     if any(run["violations"] for run in runs.values()):
         failed = True
@@ -282,6 +414,13 @@ def report(args):
     print("violations at other cells, from the SRAM models' own limits and not judged: "
           + ", ".join(f"{corner} {value} {runs[(corner, value)]['elsewhere']}" for corner, value in present))
 
+    start_failed, start_runs = start_report(args, runs, present)
+    print(f"narrow start case failures in {start_runs} of {len(order)} runs")
+    print("NARROW START CASE " + ("FAIL" if start_failed else "PASS"))
+    if args.start_only:
+        print("RATE MUX SWITCH " + ("FAIL" if failed or start_failed else "PASS"))
+        return 1 if failed or start_failed else 0
+
     sweep_failed, swept_latches = sweep_report(args, runs, present)
     for latch, count in swept_latches.items():
         print(f"reset sweep violations at {latch} in {count} of {len(order)} runs")
@@ -289,6 +428,52 @@ def report(args):
     failed = failed or sweep_failed
     print("RATE MUX SWITCH " + ("FAIL" if failed else "PASS"))
     return 1 if failed else 0
+
+
+def start_report(args, runs, present):
+    # the joint reset at the start of narrow rate, times in ns from the narrow-rate second stage's edge. the pair of
+    # narrow-rate stages can go from 10 to 01 at that edge, and the stages leave a pulse at the full-rate first
+    # stage's D where the first one's fall reaches it before the second one's rise. the select must reach it before
+    # the pulse ends
+    failed = len(present) != len(args.corners) * len(args.values)
+    failing_runs = 0
+    print("narrow start case, times in ns from the clock edge of the narrow-rate second stage")
+    rows = []
+    for corner, value in present:
+        points = runs[(corner, value)]["starts"]
+        took = [point for point in points if point["second_rose"] is not None and point["second_rose"] < 2.0]
+        crossed = [point for point in took if point["clear"] is not None and point["clear"] < 2.0]
+        left = [point for point in took if point["stages_from"] < point["stages_to"]]
+        opened = [point for point in left if point["select"] < point["stages_to"]]
+        inside = [point for point in took if point["data_rose"] is not None and point["data_rose"] < point["stages_to"]]
+        early = [point for point in points if point["sampled_rose"] is not None and point["second_fell"] is not None
+                 and point["sampled_rose"] < point["second_fell"]]
+        bad = runs[(corner, value)]["start_failed"]
+        lag = [point["select"] - point["stages_to"] for point in took]
+        covered = sorted(int(point["point"]) for point in points) == list(range(START_POINTS))
+        result = covered and not bad and len(runs[(corner, value)]["lanes"]) == args.lanes
+        failing_runs += bool(bad)
+        failed = failed or not result
+        rows.append((corner, value, str(len(points)), str(len(took)), str(len(crossed)), str(len(left)),
+                     f"{max(point['stages_to'] - point['stages_from'] for point in took):.4f}" if took else "-",
+                     f"{min(lag):.4f} to {max(lag):.4f}" if lag else "-", str(len(opened)), str(len(inside)),
+                     str(len(early)), *(str(int(sum(point[key] for point in points))) for key in ("enables", "gates", "short")),
+                     f"{min(point['mux_high'] for point in points):.4f}" if points else "-",
+                     f"{min(point['mux_low'] for point in points):.4f}" if points else "-",
+                     "PASS" if result else "FAIL"))
+    table(("corner", "delays", "points", "second took the 1", "pair 10 to 01", "pulse left", "widest pulse",
+           "select after the pulse",
+           "select in time", "data rose in it", "full side early", "enables together", "gates together",
+           "under 4.0", "mux high", "mux low", "result"), rows)
+    for corner, value in present:
+        for point in runs[(corner, value)]["starts"]:
+            if point["enables"] or point["gates"] or point["short"]:
+                print(f"{corner} {value} point {point['point']:.0f}: enables together {point['enables']:.0f}, "
+                      f"gates together {point['gates']:.0f}, pulses under 4.0 ns {point['short']:.0f}, from "
+                      f"{point['from']:.4f} to {point['to']:.4f} ns, narrowest at the mux output high "
+                      f"{point['mux_high']:.4f} ns and low {point['mux_low']:.4f} ns, at the tree root high "
+                      f"{point['root_high']:.4f} ns and low {point['root_low']:.4f} ns")
+    return failed, failing_runs
 
 
 def sweep_report(args, runs, present):
@@ -350,11 +535,13 @@ def main():
     command.add_argument("--checks-at", nargs="+", required=True)
     command.add_argument("--latch", required=True)
     command.add_argument("--window-output", nargs="+", required=True)
+    command.add_argument("--start-registers", nargs=4, required=True)
     command = commands.add_parser("report")
     command.add_argument("--layout-log", required=True)
     command.add_argument("--corners", nargs="+", required=True)
     command.add_argument("--values", nargs="+", required=True)
     command.add_argument("--lanes", type=int, required=True)
+    command.add_argument("--start-only", action="store_true")
     command.add_argument("logs", nargs="+")
     args = parser.parse_args()
     if args.command == "sdf":

@@ -35,6 +35,10 @@ SWITCH_LATCHES := u_rate_mux.u_gate_fs.u_cell u_rate_mux.u_gate_fs2.u_cell
 SWITCH_SWEPT_LATCH := u_rate_mux.u_gate_fs2.u_cell
 SWITCH_RUNS := $(foreach corner,$(SWITCH_CORNERS),$(foreach value,$(SWITCH_VALUES),$(corner)_$(value)))
 
+# the joint reset at the start of narrow rate is aimed with the delays of the narrow-rate stages, the full-rate first
+# stage and the rate select
+SWITCH_START_REGISTERS := u_rate_mux.fs2_stage1 u_rate_mux.fs2_stage2 u_rate_mux.fs_stage1 u_cfg_transfer.copy_rate
+
 # Liberty of one corner: cells, memories, slice view
 switch_libs = $(SWITCH_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
     $(foreach memory,$(SWITCH_MEMORIES),$(SWITCH_KIT)/sg13g2_sram/lib/$(memory)_$(2).lib) \
@@ -56,30 +60,34 @@ SWITCH_LOGS := $(foreach corner,$(SWITCH_CORNERS),$(foreach value,$(SWITCH_VALUE
 
 # one lane at one corner and value, from the words CORNER VALUE LANE
 switch_lane = $(call simulate_timed,$(SWITCH_RUN)/switch.f,rate_mux_switch_tb,+sdf=$(SWITCH_RUN)/rxbb_$$0_cells.sdf \
-    +corner=$$0 +value=$$1 +lane=$$2 $$(cat $(SWITCH_RUN)/rxbb_$$0_$$1_window.f),$$1,$(SWITCH_RUN)/$$0_$$1_$$2.tchk) \
+    +corner=$$0 +value=$$1 +lane=$$2 $(SWITCH_PLUSARGS) $$(cat $(SWITCH_RUN)/rxbb_$$0_$$1_window.f),$$1,$(SWITCH_RUN)/$$0_$$1_$$2.tchk) \
     > $(SWITCH_RUN)/$$0_$$1_$$2.log 2>&1; \
     echo "exit status: $$?" >> $(SWITCH_RUN)/$$0_$$1_$$2.log
 
 # a failing step shows the end of its log
 switch_log = > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
 
-.PHONY: rate-mux-switch rate-mux-reset-case
+.PHONY: rate-mux-switch rate-mux-reset-case rate-mux-start rate-mux-r21-case
 
-# the top's database is used as it stands and never rebuilt from here. every lane is a run of its own, and
-# its log ends with the exit status, which the report reads
-rate-mux-switch: $(SWITCH_SCRIPT) scripts/rate_mux_switch.py $(SWITCH_BENCH)
+# the top's database is used as it stands and never rebuilt from here: its netlist, delays and aiming figures
+define switch_prepare
 	@for input in $(SWITCH_DB) $(SWITCH_SPEF) $(SWITCH_SLOW_LIBS) $(SWITCH_TYP_LIBS) $(SWITCH_FAST_LIBS) $(SWITCH_LEFS); do \
-	    test -f $$input || { echo "rate-mux-switch: no $$input"; exit 1; }; \
+	    test -f $$input || { echo "$@: no $$input"; exit 1; }; \
 	done
 	rm -rf $(SWITCH_RUN)
 	mkdir -p $(SWITCH_RUN)
 	$(SWITCH_LAYOUT) $(call pnr,$(SWITCH_SCRIPT)) $(call switch_log,$(SWITCH_RUN)/layout.log)
 	python3 scripts/rate_mux_switch.py sdf --drop-cell corr_slice --expect-dropped $(SWITCH_SLICES) \
-	    --checks-at $(SWITCH_LATCHES) --latch $(SWITCH_SWEPT_LATCH) \
+	    --checks-at $(SWITCH_LATCHES) --latch $(SWITCH_SWEPT_LATCH) --start-registers $(SWITCH_START_REGISTERS) \
 	    --sdf $(foreach corner,$(SWITCH_CORNERS),$(SWITCH_RUN)/rxbb_$(corner).sdf) \
 	    --output $(foreach corner,$(SWITCH_CORNERS),$(SWITCH_RUN)/rxbb_$(corner)_cells.sdf) \
 	    --window-output $(foreach corner,$(SWITCH_CORNERS),$(SWITCH_RUN)/rxbb_$(corner)_VALUE_window.f)
 	printf '%s\n' $(SWITCH_MODELS) $(SWITCH_SLICE_RTL) $(SWITCH_RUN)/rxbb.v $(SWITCH_BENCH) > $(SWITCH_RUN)/switch.f
+endef
+
+# every lane is a run of its own, and its log ends with the exit status, which the report reads
+rate-mux-switch: $(SWITCH_SCRIPT) scripts/rate_mux_switch.py $(SWITCH_BENCH)
+	$(switch_prepare)
 	for corner in $(SWITCH_CORNERS); do for value in $(SWITCH_VALUES); do for lane in $(SWITCH_LANES); do \
 	    echo $$corner $$value $$lane; \
 	done; done; done | xargs -P $(SWITCH_JOBS) -n 3 sh -c '$(switch_lane)'
@@ -95,3 +103,30 @@ rate-mux-reset-case:
 	grep -x 'reset sweep violations at $(SWITCH_SWEPT_LATCH) in $(words $(SWITCH_RUNS)) of $(words $(SWITCH_RUNS)) runs' \
 	    $(SWITCH_BUILD)/reset_case.log
 	grep -x 'RESET SWEEP FAIL' $(SWITCH_BUILD)/reset_case.log
+
+# the joint reset at the start of narrow rate alone, all its points in one run for each corner and delay value
+SWITCH_START_LOGS := $(foreach run,$(SWITCH_RUNS),$(SWITCH_RUN)/$(run)_0.log)
+
+rate-mux-start: SWITCH_PLUSARGS := +start_only
+rate-mux-start: $(SWITCH_SCRIPT) scripts/rate_mux_switch.py $(SWITCH_BENCH)
+	$(switch_prepare)
+	for corner in $(SWITCH_CORNERS); do for value in $(SWITCH_VALUES); do \
+	    echo $$corner $$value 0; \
+	done; done | xargs -P $(SWITCH_JOBS) -n 3 sh -c '$(switch_lane)'
+	for log in $(SWITCH_START_LOGS); do $(call switch_violations,$${log%.log}.tchk,$$log,$(SWITCH_LATCHES)); done
+	python3 scripts/rate_mux_switch.py report --start-only --layout-log $(SWITCH_RUN)/layout.log \
+	    --corners $(SWITCH_CORNERS) --values $(SWITCH_VALUES) --lanes 1 $(SWITCH_START_LOGS)
+
+# release 2.1's failing case (R21-3): the narrow-rate start case alone on the first ECO stage's database must fail
+# in every run of corner and delay value
+SWITCH_START_DB ?= build/rxbb_eco/final.odb
+
+rate-mux-r21-case:
+	mkdir -p $(SWITCH_BUILD)
+	$(MAKE) --no-print-directory rate-mux-start SWITCH_DB=$(SWITCH_START_DB) SWITCH_BUILD=$(SWITCH_BUILD)/r21_case \
+	    > $(SWITCH_BUILD)/r21_case.log 2>&1; echo "exit status: $$?" >> $(SWITCH_BUILD)/r21_case.log
+	sed -n '/^narrow start case, times/,/^NARROW START CASE/p' $(SWITCH_BUILD)/r21_case.log
+	grep -x 'exit status: [1-9][0-9]*' $(SWITCH_BUILD)/r21_case.log
+	grep -x 'narrow start case failures in $(words $(SWITCH_RUNS)) of $(words $(SWITCH_RUNS)) runs' \
+	    $(SWITCH_BUILD)/r21_case.log
+	grep -x 'NARROW START CASE FAIL' $(SWITCH_BUILD)/r21_case.log

@@ -24,6 +24,8 @@ module clock_pulse_monitor #(
   realtime narrowest_low = 1.0e9;
   realtime narrowest_high_at;
   realtime narrowest_low_at;
+  realtime recent_high = 1.0e9;
+  realtime recent_low = 1.0e9;
   realtime settled_high [2] = '{1.0e9, 1.0e9};
   realtime settled_low [2] = '{1.0e9, 1.0e9};
   int      short_pulses;
@@ -66,6 +68,8 @@ module clock_pulse_monitor #(
         narrowest_low = width;
         narrowest_low_at = $realtime;
       end
+      if (clock === 1'b0 && width < recent_high) recent_high = width;
+      if (clock === 1'b1 && width < recent_low) recent_low = width;
       if (width < PULSE_LIMIT) begin
         short_pulses++;
         if (messages++ < MESSAGE_LIMIT) begin
@@ -87,6 +91,12 @@ module clock_pulse_monitor #(
       end
     end
   end
+
+  // narrowest pulses from now on
+  function automatic void restart();
+    recent_high = 1.0e9;
+    recent_low = 1.0e9;
+  endfunction
 
   // the clock runs at the rate: both last pulses and the last period match it, and no edge is overdue
   function automatic bit runs_at(input int rate);

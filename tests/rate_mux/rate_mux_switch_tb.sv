@@ -34,6 +34,14 @@ module rate_mux_switch_tb;
   localparam realtime RATE_TIMEOUT = 2000.0;
   localparam realtime CLEAR_TIMEOUT = 20.0;
 
+  // the joint reset at the start of narrow rate clears the narrow-rate first stage at START_POINTS offsets from its
+  // second stage's edge, from a third of START_SPAN before the latest clear that this stage still takes to the end of
+  // the span. START_SPAN is the widest pulse that the two stages can leave at the full-rate first stage's D, and no
+  // less than START_SPAN_MIN. a lane takes one point, and a run of the case alone takes them all
+  localparam int      START_POINTS = 24;
+  localparam int      START_LEAD = 6;
+  localparam realtime START_SPAN_MIN = 0.2;
+
   // delay from a rising edge of clk_fs to one of clk_fs2, in sixteen even steps and 20 ps either side of
   // each point where the edges of the two clocks meet
   localparam int PHASES = 24;
@@ -114,6 +122,15 @@ module rate_mux_switch_tb;
   realtime gate_setup;
   realtime gate_hold;
   realtime clear_to_gate;
+  realtime start_clear;
+  realtime start_capture;
+  realtime start_first_rise;
+  realtime start_second_fall;
+  realtime start_select_rise;
+  realtime start_select_first;
+  realtime start_setup;
+  realtime start_hold;
+  bit      start_only;
   bit      configured;
 
   initial begin
@@ -124,6 +141,15 @@ module rate_mux_switch_tb;
         || !$value$plusargs("clear_to_gate=%f", clear_to_gate)) begin
       $fatal(1, "no window of the narrow-rate gate given (+gate_setup=NS +gate_hold=NS +clear_to_gate=NS)");
     end
+    if (!$value$plusargs("start_clear=%f", start_clear) || !$value$plusargs("start_capture=%f", start_capture)
+        || !$value$plusargs("start_first_rise=%f", start_first_rise)
+        || !$value$plusargs("start_second_fall=%f", start_second_fall)
+        || !$value$plusargs("start_select_rise=%f", start_select_rise)
+        || !$value$plusargs("start_select_first=%f", start_select_first)
+        || !$value$plusargs("start_setup=%f", start_setup) || !$value$plusargs("start_hold=%f", start_hold)) begin
+      $fatal(1, "no delays of the narrow-rate start given (+start_clear=NS and the other +start_ figures)");
+    end
+    start_only = $test$plusargs("start_only");
     if (!$value$plusargs("corner=%s", corner)) corner = "unnamed";
     if (!$value$plusargs("value=%s", value)) value = "unnamed";
     $sdf_annotate(sdf_file, dut);
@@ -133,19 +159,25 @@ module rate_mux_switch_tb;
   end
 
   // both ADC clocks run throughout, clk_fs2 rising PHASE after a rising edge of clk_fs, and clk_sys at a phase of
-  // its own in each lane
+  // its own in each lane. a shift of clk_fs2 stretches its next half period once, and is made only while its gate
+  // is closed
   initial begin
     clk_fs = 1'b0;
     forever #(FS_PERIOD / 2) clk_fs = !clk_fs;
   end
 
+  realtime fs2_shift;
+
   initial begin
+    realtime stretch;
     clk_fs2 = 1'b0;
     wait (configured);
     #(FS_PERIOD / 2 + phase);
     forever begin
       clk_fs2 = !clk_fs2;
-      #(FS2_PERIOD / 2);
+      stretch = fs2_shift;
+      fs2_shift = 0.0;
+      #(FS2_PERIOD / 2 + stretch);
     end
   end
 
@@ -438,13 +470,16 @@ module rate_mux_switch_tb;
   realtime enable_fell_at = -1.0;
   realtime joint_fell_at = -1.0;
   realtime joint_rose_at = -1.0;
+  realtime select_cleared_at = -1.0;
 
   always @(negedge enable_clear) clear_fell_at = $realtime;
   always @(negedge latch_enable) enable_fell_at = $realtime;
   always @(negedge joint_reset_n) joint_fell_at = $realtime;
+  always @(negedge dut.\u_cfg_transfer.copy_rate ) select_cleared_at = $realtime;
   always @(posedge joint_reset_n) joint_rose_at = $realtime;
 
   realtime clock_delay;
+  realtime select_delay;
   realtime clear_delay [KINDS];
   realtime no_gap_overlap [KINDS];
   realtime largest_overlap [KINDS];
@@ -579,6 +614,7 @@ module rate_mux_switch_tb;
 
     overlaps[kind] = clear_fell_at >= fall_at;
     clear_delay[kind] = clear_fell_at - fall_at;
+    if (kind == JOINT) select_delay = select_cleared_at - fall_at;
     no_gap_overlap[kind] = kind != JOINT && joint_fell_at >= fall_at ? joint_rose_at - joint_fell_at : 0.0;
     largest_overlap[kind] = no_gap_overlap[kind];
     wait_rate(FULL, $sformatf("full rate after the calibration of %s", sweep_name(kind)));
@@ -621,6 +657,182 @@ module rate_mux_switch_tb;
     end
   endtask
 
+  // both enables, or both gated clocks, high at once
+  wire full_enable = dut.\u_rate_mux.fs_stage2 ;
+  wire narrow_enable = dut.\u_rate_mux.fs2_stage2 ;
+  wire full_gated = dut.\u_rate_mux.u_gate_fs.u_cell .GCLK;
+  wire narrow_gated = dut.\u_rate_mux.u_gate_fs2.u_cell .GCLK;
+
+  int      enables_together;
+  int      gates_together;
+  realtime enables_together_at = -1.0;
+  realtime gates_together_at = -1.0;
+
+  always @(full_enable or narrow_enable) begin
+    if (measuring && full_enable === 1'b1 && narrow_enable === 1'b1) begin
+      if (enables_together++ == 0) enables_together_at = $realtime;
+      report("both enables high");
+    end
+  end
+
+  always @(full_gated or narrow_gated) begin
+    if (measuring && full_gated === 1'b1 && narrow_gated === 1'b1) begin
+      if (gates_together++ == 0) gates_together_at = $realtime;
+      report("both gated clocks high");
+    end
+  end
+
+  // the joint reset at the start of narrow rate: the narrow-rate stages, the select, and the full-rate first stage
+  // with its D and clock pins, each with its first change from case_from on
+  wire first_stage = dut.\u_rate_mux.fs2_stage1 ;
+  wire second_stage = dut.\u_rate_mux.fs2_stage2 ;
+  wire second_clock = dut.\u_rate_mux.fs2_stage2$_DFF_NN0_ .CLK;
+  wire select_copy = dut.\u_cfg_transfer.copy_rate ;
+  wire sampled_stage = dut.\u_rate_mux.fs_stage1 ;
+  wire sampled_data = dut.\u_rate_mux.fs_stage1$_DFF_N_ .D;
+  wire sampled_clock = dut.\u_rate_mux.fs_stage1$_DFF_N_ .CLK;
+
+  realtime case_from = 1.0e12;
+  realtime aimed_clock_at;
+  realtime narrow_fell_at;
+  realtime first_fell_at;
+  realtime second_rose_at;
+  realtime second_fell_at;
+  realtime select_fell_at;
+  realtime data_rose_at;
+  realtime data_fell_at;
+  realtime sampled_rose_at;
+  realtime clock_rose_at;
+  int      start_points;
+  int      start_failed;
+
+  always @(negedge clk_fs2) narrow_fell_at = $realtime;
+  always @(negedge first_stage) if ($realtime >= case_from && first_fell_at < 0.0) first_fell_at = $realtime;
+  always @(posedge second_stage) if ($realtime >= case_from && second_rose_at < 0.0) second_rose_at = $realtime;
+  always @(negedge second_stage) if (second_rose_at >= 0.0 && second_fell_at < 0.0) second_fell_at = $realtime;
+  always @(negedge select_copy) if ($realtime >= case_from && select_fell_at < 0.0) select_fell_at = $realtime;
+  always @(posedge sampled_data) if ($realtime >= case_from && data_rose_at < 0.0) data_rose_at = $realtime;
+  always @(negedge sampled_data) if (data_rose_at >= 0.0 && data_fell_at < 0.0) data_fell_at = $realtime;
+  always @(posedge sampled_stage) if ($realtime >= case_from && sampled_rose_at < 0.0) sampled_rose_at = $realtime;
+  always @(posedge sampled_clock) begin
+    if ($realtime >= aimed_clock_at - FS_PERIOD / 2 && clock_rose_at < 0.0) clock_rose_at = $realtime;
+  end
+
+  function automatic string since(input realtime moment, input realtime origin);
+    return moment < 0.0 ? "none" : $sformatf("%0.4f ns", moment - origin);
+  endfunction
+
+  // one point: the narrow-rate first stage is cleared at offset from its second stage's edge, and a rising edge at
+  // the full-rate first stage's clock pin is placed on the middle of the pulse that the two stages can leave at its
+  // D, so that the simulator's sampling instant and the flop's window both lie in it. the outcome is full rate
+  task automatic start_case(input int point);
+    realtime mark;
+    realtime second_delay;
+    realtime sampled_delay;
+    realtime span;
+    realtime offset;
+    realtime target;
+    realtime shift;
+    realtime second_edge;
+    realtime fall_at;
+    realtime started;
+    int      short_before;
+    int      enables_before;
+    int      gates_before;
+    int      incomplete_before;
+    int      short_count;
+
+    ensure_rate(FULL);
+
+    // clock pins of the two flops
+    @(negedge clk_fs2);
+    mark = $realtime;
+    @(posedge second_clock);
+    second_delay = $realtime - mark;
+    @(negedge clk_fs);
+    mark = $realtime;
+    @(posedge sampled_clock);
+    sampled_delay = $realtime - mark;
+
+    span = start_second_fall - start_first_rise - start_capture;
+    if (span < START_SPAN_MIN) span = START_SPAN_MIN;
+    offset = start_capture + (point - START_LEAD) * span / (START_POINTS - START_LEAD);
+    target = (offset + start_first_rise + start_second_fall + start_setup - (start_hold > 0.0 ? start_hold : 0.0)) / 2.0;
+
+    // clk_fs falls at whole periods from time 0. clk_fs2 is moved while it is gated off, so that its falls, and so
+    // the second stage's edge, come target before a rising edge at the full-rate first stage
+    shift = sampled_delay - second_delay - target - narrow_fell_at;
+    fs2_shift = shift - FS_PERIOD * $floor(shift / FS_PERIOD);
+    repeat (3) @(negedge clk_fs2);
+
+    // the switch, and the reset aimed at the edge after the first stage rises
+    switches[NARROW]++;
+    write_ctrl(NARROW, 1'b0);
+    fork
+      begin
+        fork
+          @(posedge first_stage);
+          #(RATE_TIMEOUT);
+        join_any
+        disable fork;
+      end
+    join
+    if (first_stage !== 1'b1) begin
+      incomplete++;
+      start_failed++;
+      report($sformatf("narrow start point %0d: the narrow-rate first stage did not rise", point));
+      return;
+    end
+    second_edge = narrow_fell_at + FS2_PERIOD + second_delay;
+    // where the joint reset does not clear the first stage, the select's clear is aimed at its D instead
+    if (overlaps[JOINT]) fall_at = second_edge + offset - start_clear - clear_delay[JOINT];
+    else fall_at = second_edge + offset - start_select_first - select_delay;
+    aimed_clock_at = second_edge + target;
+
+    first_fell_at = -1.0;
+    second_rose_at = -1.0;
+    second_fell_at = -1.0;
+    select_fell_at = -1.0;
+    data_rose_at = -1.0;
+    data_fell_at = -1.0;
+    sampled_rose_at = -1.0;
+    clock_rose_at = -1.0;
+    case_from = fall_at;
+    short_before = u_mux_monitor.short_pulses + u_root_monitor.short_pulses;
+    enables_before = enables_together;
+    gates_before = gates_together;
+    incomplete_before = incomplete;
+    u_mux_monitor.restart();
+    u_root_monitor.restart();
+    started = $realtime;
+
+    sweep_resets(JOINT, fall_at, 0.0);
+    wait_rate(FULL, $sformatf("narrow start point %0d", point));
+    case_from = 1.0e12;
+    rate = FULL;
+
+    short_count = u_mux_monitor.short_pulses + u_root_monitor.short_pulses - short_before;
+    start_points++;
+    if (short_count != 0 || enables_together != enables_before || gates_together != gates_before
+        || incomplete != incomplete_before) begin
+      start_failed++;
+    end
+    $display({$sformatf("narrow start point %0d: aimed %0.4f ns, clock %s, clear %s, second rose %s, second fell %s, ",
+                        point, offset, since(clock_rose_at, second_edge), since(first_fell_at, second_edge),
+                        since(second_rose_at, second_edge), since(second_fell_at, second_edge)),
+              $sformatf("stages leave data from %s to %s, select reaches data %s, ",
+                        since(first_fell_at < 0.0 ? -1.0 : first_fell_at + start_first_rise, second_edge),
+                        since(second_rose_at < 0.0 ? -1.0 : second_edge + start_second_fall, second_edge),
+                        since(select_fell_at < 0.0 ? -1.0 : select_fell_at + start_select_rise, second_edge)),
+              $sformatf("data rose %s, data fell %s, sampled rose %s, ", since(data_rose_at, second_edge),
+                        since(data_fell_at, second_edge), since(sampled_rose_at, second_edge)),
+              $sformatf("enables together %0d, gates together %0d, short pulses %0d, ", enables_together - enables_before,
+                        gates_together - gates_before, short_count),
+              $sformatf("narrowest mux high %0.4f ns, low %0.4f ns, root high %0.4f ns, low %0.4f ns, from %0.4f to %0.4f ns",
+                        u_mux_monitor.recent_high, u_mux_monitor.recent_low, u_root_monitor.recent_high,
+                        u_root_monitor.recent_low, started, $realtime)});
+  endtask
+
   function automatic realtime reset_offset(input int index, input int count);
     return SYS_PERIOD / 2 + (index + real'(lane) / PHASES) * RESET_SPAN / count;
   endfunction
@@ -649,6 +861,18 @@ module rate_mux_switch_tb;
     #(SETTLE);
     measuring = 1'b1;
     check_rate(FULL, "joint reset from an unknown state");
+
+    // the narrow-rate start case alone, at every point
+    if (start_only) begin
+      @(posedge clk_fs2);
+      clock_delay = $realtime;
+      @(posedge latch_clock);
+      clock_delay = $realtime - clock_delay;
+      calibrate(JOINT);
+      for (int point = 0; point < START_POINTS; point++) start_case(point);
+      summary();
+      $finish;
+    end
 
     // two live switches each way
     repeat (2) begin
@@ -706,6 +930,9 @@ module rate_mux_switch_tb;
     rate = FULL;
     check_rate(FULL, "joint reset sweep");
 
+    // the joint reset at the start of narrow rate, at the lane's point
+    start_case(lane);
+
     summary();
     $finish;
   end
@@ -722,7 +949,8 @@ module rate_mux_switch_tb;
     int failures;
     failures = u_mux_monitor.short_pulses + u_root_monitor.short_pulses + u_mux_monitor.unknown_levels
              + u_root_monitor.unknown_levels + u_mux_monitor.off_rate + u_root_monitor.off_rate + incomplete
-             + aborts_missing + registers_wrong + unexpected_words + command_timeouts + unknown_outputs;
+             + aborts_missing + registers_wrong + unexpected_words + command_timeouts + unknown_outputs
+             + enables_together + gates_together;
     $display("corner: %s", corner);
     $display("value: %s", value);
     $display("lane: %0d", lane);
@@ -759,6 +987,9 @@ module rate_mux_switch_tb;
              sweep_from, sweep_to, sweep_points, sweep_skipped, largest_overlap[SYSTEM_FIRST], largest_overlap[SAMPLE_FIRST]);
     $display("reset sweep failures: %0d pulses under 4.0 ns, %0d unknown levels, %0d not complete", sweep_short,
              sweep_unknown, sweep_incomplete);
+    $display("both enables high: %0d, first at %0.4f ns", enables_together, enables_together_at);
+    $display("both gated clocks high: %0d, first at %0.4f ns", gates_together, gates_together_at);
+    $display("narrow start case: %0d points, %0d failed", start_points, start_failed);
     $display("RATE MUX SWITCH %s", failures == 0 ? "PASS" : "FAIL");
   endfunction
 
