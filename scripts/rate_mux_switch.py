@@ -96,8 +96,8 @@ def route(source, design, start, rising, end, index):
 
 
 def start_case(source, blocks, registers):
-    # the joint reset at the start of narrow rate: the clear of the narrow-rate first stage, the latest of its
-    # falls that the second stage still takes at its edge, the changes that both stages and the select make at
+    # the joint reset at the start of narrow rate: the clear of the narrow-rate first stage, the earliest of its
+    # falls after which the second stage still takes the 1 at its edge, the changes that both stages and the select make at
     # the full-rate first stage's D, with that flop's window for a rising D, and the select's fall at the
     # narrow-rate first stage's D
     design = timing(source, blocks)
@@ -261,6 +261,8 @@ START_KEYS = ("point", "aimed", "clock", "clear", "second_rose", "second_fell", 
               "data_rose", "data_fell", "sampled_rose", "enables", "gates", "short", "mux_high", "mux_low", "root_high",
               "root_low", "from", "to")
 START_POINTS = 24
+# a change less than half a clk_fs2 period after the edge was made at that edge
+FS2_HALF = 8.013
 # a run of the narrow-rate start case alone has no sweep
 SWEEP_ONLY = ("gate_setup", "gate_hold")
 KINDS = ("joint", "system first", "sample first")
@@ -441,8 +443,8 @@ def start_report(args, runs, present):
     rows = []
     for corner, value in present:
         points = runs[(corner, value)]["starts"]
-        took = [point for point in points if point["second_rose"] is not None and point["second_rose"] < 2.0]
-        crossed = [point for point in took if point["clear"] is not None and point["clear"] < 2.0]
+        took = [point for point in points if point["second_rose"] is not None and point["second_rose"] < FS2_HALF]
+        crossed = [point for point in took if point["clear"] is not None and point["clear"] < FS2_HALF]
         left = [point for point in took if point["stages_from"] < point["stages_to"]]
         opened = [point for point in left if point["select"] < point["stages_to"]]
         inside = [point for point in took if point["data_rose"] is not None and point["data_rose"] < point["stages_to"]]

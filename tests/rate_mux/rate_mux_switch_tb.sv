@@ -35,9 +35,10 @@ module rate_mux_switch_tb;
   localparam realtime CLEAR_TIMEOUT = 20.0;
 
   // the joint reset at the start of narrow rate clears the narrow-rate first stage at START_POINTS offsets from its
-  // second stage's edge, from a third of START_SPAN before the latest clear that this stage still takes to the end of
-  // the span. START_SPAN is the widest pulse that the two stages can leave at the full-rate first stage's D, and no
-  // less than START_SPAN_MIN. a lane takes one point, and a run of the case alone takes them all
+  // second stage's edge, from a third of START_SPAN before the earliest clear after which the second stage still
+  // takes the 1, to the end of the span. START_SPAN is the widest pulse that the two stages can leave at the
+  // full-rate first stage's D, and no less than START_SPAN_MIN. a lane takes one point, and a run of the case alone
+  // takes them all
   localparam int      START_POINTS = 24;
   localparam int      START_LEAD = 6;
   localparam realtime START_SPAN_MIN = 0.2;
@@ -757,7 +758,8 @@ module rate_mux_switch_tb;
     span = start_second_fall - start_first_rise - start_capture;
     if (span < START_SPAN_MIN) span = START_SPAN_MIN;
     offset = start_capture + (point - START_LEAD) * span / (START_POINTS - START_LEAD);
-    target = (offset + start_first_rise + start_second_fall + start_setup - (start_hold > 0.0 ? start_hold : 0.0)) / 2.0;
+    target = offset + start_first_rise + start_second_fall + start_setup - (start_hold > 0.0 ? start_hold : 0.0);
+    target = target / 2.0;
 
     // clk_fs falls at whole periods from time 0. clk_fs2 is moved while it is gated off, so that its falls, and so
     // the second stage's edge, come target before a rising edge at the full-rate first stage
