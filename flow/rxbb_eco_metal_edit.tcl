@@ -72,9 +72,32 @@ proc reference_net {ref} {
     }
 }
 
-# Places that a reference stands for, to find the nearest tie or spare: the driver of an
-# existing net, a port, or the cell that drives a new net once it is known.
-proc reference_points {ref} {
+# copies of a net behind buffers and hold delays
+proc equal_nets {net} {
+    set found [list $net]
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_dlygate* [$master getName]]} continue
+            foreach out [[$iterm getInst] getITerms] {
+                if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+                if {[$out getNet] ni $found} {
+                    lappend found [$out getNet]
+                    lappend queue [$out getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Places that an input stands for: the new cell that drives it once that is placed, or else the
+# drivers of the existing net. Where the gate's loads are known, the existing net counts at its pin
+# nearest to them, buffered copies included, since the net is routed again whole with the new pin.
+proc reference_points {ref near} {
     lassign $ref kind name pin
     if {$kind eq "net" && [dict exists $::driver_of $name]} {
         set cell [dict get $::driver_of $name]
@@ -83,14 +106,32 @@ proc reference_points {ref} {
     }
     set net [reference_net $ref]
     set points {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { lappend points [centre [$iterm getInst]] }
+    if {$near eq ""} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { lappend points [centre [$iterm getInst]] }
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend points [list [$box xMin] [$box yMin]]
+        }
+        return $points
     }
-    foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        lappend points [list [$box xMin] [$box yMin]]
+    foreach copy [equal_nets $net] {
+        foreach iterm [$copy getITerms] { lappend points [centre [$iterm getInst]] }
+        foreach bterm [$copy getBTerms] {
+            set box [$bterm getBBox]
+            lappend points [list [$box xMin] [$box yMin]]
+        }
     }
-    return $points
+    set best {}
+    set nearest 1e18
+    foreach point $points {
+        if {[distance $point $near] < $nearest} {
+            set nearest [distance $point $near]
+            set best [list $point]
+        }
+    }
+    return $best
 }
 
 # new nets and the new cell that drives each
@@ -102,40 +143,60 @@ foreach connection $::connections {
     if {$mterm ne "NULL" && [$mterm getIoType] eq "OUTPUT"} { dict set ::driver_of [lindex $ref 1] $inst }
 }
 
-# Each new cell is placed, for the search only, at the middle of the pins that it joins: the
-# drivers of its inputs and the loads of its output, then of the new cells among them.
-set ::position {}
-for {set round 0} {$round < 4} {incr round} {
-    dict for {cell master_name} $::new_cells {
-        set points {}
-        foreach connection $::connections {
-            lassign $connection inst pin ref
-            if {$inst eq $cell} {
-                if {[dict exists $::driver_of [lindex $ref 1]] && [dict get $::driver_of [lindex $ref 1]] eq $cell} continue
-                lappend points {*}[reference_points $ref]
-            } elseif {[lindex $ref 0] eq "net" && [dict exists $::driver_of [lindex $ref 1]]
-                      && [dict get $::driver_of [lindex $ref 1]] eq $cell} {
-                if {[dict exists $::new_cells $inst]} {
-                    if {[dict exists $::position $inst]} { lappend points [dict get $::position $inst] }
-                } else {
-                    lappend points [centre [$block findInst $inst]]
-                }
-            }
-        }
-        if {![llength $points]} continue
-        set sum_x 0
-        set sum_y 0
-        foreach point $points {
-            set sum_x [expr {$sum_x + [lindex $point 0]}]
-            set sum_y [expr {$sum_y + [lindex $point 1]}]
-        }
-        dict set ::position $cell [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
-    }
-}
-
 proc distance {a b} {
     expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
+
+proc mean {points} {
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
+}
+
+# Each new cell that is not mapped yet is placed, for the search only, halfway between the middle
+# of its loads and that of its inputs, so that a gate of many inputs is not drawn away from what it
+# drives. A cell that is mapped stands at its spare or tie, so the cells after it are looked for near
+# what their neighbours became.
+proc estimate_positions {} {
+    set block [ord::get_db_block]
+    for {set round 0} {$round < 4} {incr round} {
+        dict for {cell master_name} $::new_cells {
+            if {[dict exists $::mapped $cell]} continue
+            set loads {}
+            set inputs {}
+            foreach connection $::connections {
+                lassign $connection inst pin ref
+                set driven [expr {[lindex $ref 0] eq "net" && [dict exists $::driver_of [lindex $ref 1]]
+                                  && [dict get $::driver_of [lindex $ref 1]] eq $cell}]
+                if {$inst eq $cell} {
+                    if {!$driven} { lappend inputs $ref }
+                } elseif {$driven} {
+                    if {[dict exists $::new_cells $inst]} {
+                        if {[dict exists $::position $inst]} { lappend loads [dict get $::position $inst] }
+                    } else {
+                        lappend loads [centre [$block findInst $inst]]
+                    }
+                }
+            }
+            set near [expr {[llength $loads] ? [mean $loads] : ""}]
+            set points {}
+            foreach ref $inputs { lappend points {*}[reference_points $ref $near] }
+            if {[llength $loads] && [llength $points]} {
+                dict set ::position $cell [mean [list $near [mean $points]]]
+            } elseif {[llength $loads] || [llength $points]} {
+                dict set ::position $cell [mean [concat $loads $points]]
+            }
+        }
+    }
+}
+
+set ::position {}
+set ::mapped {}
+estimate_positions
 
 proc loads {net} {
     set count [llength [$net getBTerms]]
@@ -175,7 +236,6 @@ proc free_spare {inst} {
 # its value that has room under the fan-out limit, a spare cluster's tie among them. A gate takes
 # the nearest free spare of its function (any drive strength) within SPARE_REACH um.
 set reach [expr {$::env(SPARE_REACH) * [$block getDbUnitsPerMicron]}]
-set ::mapped {}
 set ::net_map {}
 set ::ties {}
 set used_spares {}
@@ -228,6 +288,7 @@ dict for {cell master_name} $::new_cells {
         error "ECO cell $cell ($master_name): no free spare of its function within $::env(SPARE_REACH) um"
     }
     dict set ::mapped $cell [$best getName]
+    dict set ::position $cell [centre $best]
     set microns [format %.1f [expr {double($nearest) / [$block getDbUnitsPerMicron]}]]
     if {[llength $inputs] == 0} {
         set net [output_net $best]
@@ -239,6 +300,7 @@ dict for {cell master_name} $::new_cells {
         lappend used_spares [$best getName]
         puts "ECO: $cell ($master_name) is the spare [$best getName] ([[$best getMaster] getName]), $microns um away"
     }
+    estimate_positions
 }
 
 # nets of new gates that are spares now, created where the spare's output is open
@@ -266,27 +328,16 @@ proc pin_shapes {iterm} {
     return $shapes
 }
 
-# Every pin leaves its old net and joins the nearest copy of its new one. A new cell's pin is that
-# of the cell it maps onto, and a spare's input leaves its tie.
-proc equal_nets {net} {
-    set found [list $net]
-    set queue [list $net]
-    while {[llength $queue]} {
-        set queue [lassign $queue current]
-        foreach iterm [$current getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set master [[$iterm getInst] getMaster]
-            if {![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_dlygate* [$master getName]]} continue
-            foreach out [[$iterm getInst] getITerms] {
-                if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
-                if {[$out getNet] ni $found} {
-                    lappend found [$out getNet]
-                    lappend queue [$out getNet]
-                }
-            }
-        }
+# Every pin leaves its old net and joins the copy of its new one that passes nearest, judged by the
+# copy's pins, since a net that gains a pin is routed again whole. A new cell's pin is that of the
+# cell it maps onto, and a spare's input leaves its tie.
+# A tie that loses a spare's input is routed again whole. Its wire often passes over the freed pin
+# on Metal2, which then leaves the pin no access for its new net.
+proc tie_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { return 1 }
     }
-    return $found
+    return 0
 }
 
 set touched {}
@@ -304,9 +355,9 @@ foreach connection $::connections {
     if {[lindex $ref 0] in {port driver} && [$iterm isInputSignal]} {
         set nearest 1e18
         foreach net [equal_nets $target] {
-            foreach driver [$net getITerms] {
-                if {![$driver isOutputSignal]} continue
-                set gap [distance [centre [$driver getInst]] [centre $inst]]
+            foreach other [$net getITerms] {
+                if {[$other getInst] eq $inst} continue
+                set gap [distance [centre [$other getInst]] [centre $inst]]
                 if {$gap < $nearest} {
                     set nearest $gap
                     set target $net
@@ -328,6 +379,7 @@ foreach connection $::connections {
     }
     if {$old ne "NULL"} {
         lappend ::changes [list lost [$old getName] [$inst getName] $pin [pin_shapes $iterm]]
+        if {[tie_net $old]} { lappend ::changes [list reroute [$old getName] - - {}] }
         $iterm disconnect
         lappend touched [$old getName]
     }

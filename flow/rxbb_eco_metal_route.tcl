@@ -47,9 +47,17 @@ puts "ECO route: [llength $held] nets held as special wiring, [dict size $routed
 # the new wiring on ECO_LAYERS alone
 set_routing_layers -signal $::env(ECO_LAYERS)
 global_route -verbose
+
 lassign [split $::env(ECO_LAYERS) -] bottom top
 set_thread_count $::env(ROUTE_THREADS)
 route_eco_nets $bottom $top $::env(STAGE_OUT).drc.rpt
+
+# A routed net that breaks an antenna rule is bridged on the other layer and routed again, since the
+# change takes no diode.
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    repair_antennas $::env(ANTENNA_CELL) -jumper_only
+    route_eco_nets $bottom $top $::env(STAGE_OUT).drc.rpt
+}
 
 foreach name [dict keys $routed] {
     if {[[$block findNet $name] getWire] eq "NULL"} { error "$name was not routed" }

@@ -264,6 +264,7 @@ def read_changes(path):
     lost = {}
     kept = {}
     gained = set()
+    rerouted = set()
     for line in open(path):
         fields = line.rstrip("\n").split("\t")
         kind, net, inst, pin = fields[:4]
@@ -274,10 +275,16 @@ def read_changes(path):
             lost.setdefault(net, []).extend(shapes)
         elif kind == "gained":
             gained.add(net)
+        elif kind == "reroute":
+            rerouted.add(net)
         elif kind == "pin":
             kept.setdefault(net, []).extend((f"{inst}/{pin}",) + shape for shape in shapes)
         else:
             raise WiringError(f"{path}: unknown change {kind}")
+    # a net to route again whole needs two pins left, or else it is only trimmed
+    for net in rerouted:
+        if len({shape[0] for shape in kept.get(net, [])}) >= 2:
+            gained.add(net)
     return lost, kept, gained
 
 
@@ -296,7 +303,13 @@ def command_trim(arguments):
             continue
         head, routing, tail = split_entry("".join(lines[first:last + 1]))
         elements = parse_routing(routing, vias)
-        remaining, removed = trim(name, elements, lost[name], kept.get(name, []), vias, prune_layers)
+        # a net left with its driver alone needs no wiring, and a stub of it may break the minimum area
+        pins = {shape[0] for shape in kept.get(name, [])}
+        if len(pins) < 2 and all(element_layers(element, vias) <= prune_layers
+                                 for element in elements if element.kind != "patch"):
+            remaining, removed = [], elements
+        else:
+            remaining, removed = trim(name, elements, lost[name], kept.get(name, []), vias, prune_layers)
         if not any(element.kind != "patch" and touches(element, lost[name], vias) for element in elements):
             raise WiringError(f"{name}: no wire or via reaches the pin that it loses")
         output.extend(join_entry(head, remaining, tail))
