@@ -29,5 +29,5 @@ signoff:
 	scripts/signoff.sh
 
 # hand-off views: the slice's abstract and timing models, the top's GDS, LEF, Liberty, netlist, SPEF
-# and SDC, from the ECO's database when eco/ holds a patch
-views: corr_slice-views $(if $(wildcard eco/*.patch),rxbb-eco-handoff,rxbb-handoff)
+# and SDC, from the last ECO stage's database when eco/ holds a patch
+views: corr_slice-views $(RXBB_LAST_HANDOFF)

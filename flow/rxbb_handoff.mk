@@ -2,6 +2,7 @@
 RXBB_HANDOFF_FROM ?= $(RXBB_BUILD)
 RXBB_HANDOFF ?= $(RXBB_HANDOFF_FROM)/handoff
 RXBB_HANDOFF_WORK := $(RXBB_HANDOFF)/work
+RXBB_HANDOFF_CONSTRAINTS ?= constraints
 RXBB_MODES := full narrow shift
 RXBB_HANDOFF_CORNERS := slow typ fast
 
@@ -39,11 +40,11 @@ RXBB_HANDOFF_UNCLOCKED := spare_*
 # Each mode at each corner: the standalone SDC, resolved in a session with the corner's tree, the
 # timing model from it, and its check in a fresh timing session.
 define rxbb_handoff_mode
-$(RXBB_HANDOFF)/rxbb_$(1)_$(2).sdc: $(RXBB_HANDOFF_FROM)/final.odb $(RXBB_HANDOFF)/rxbb_$(2).spef constraints/rxbb_$(1).sdc \
+$(RXBB_HANDOFF)/rxbb_$(1)_$(2).sdc: $(RXBB_HANDOFF_FROM)/final.odb $(RXBB_HANDOFF)/rxbb_$(2).spef $(RXBB_HANDOFF_CONSTRAINTS)/rxbb_$(1).sdc \
     $(RXBB_SLICE_VIEWS)/corr_slice_$(2).lib flow/rxbb_handoff_sdc.tcl
 	mkdir -p $(RXBB_HANDOFF_WORK)
 	CORNER_LIBS='$(RXBB_LIBS_$(2))' STAGE_IN=$(RXBB_HANDOFF_FROM)/final.odb SPEF=$(RXBB_HANDOFF)/rxbb_$(2).spef \
-	    MODE_SDC=constraints/rxbb_$(1).sdc HANDOFF_CORNER=$(2) HANDOFF_SDC=$$@.part \
+	    MODE_SDC=$(RXBB_HANDOFF_CONSTRAINTS)/rxbb_$(1).sdc HANDOFF_CORNER=$(2) HANDOFF_SDC=$$@.part \
 	    $(call pnr,flow/rxbb_handoff_sdc.tcl) $(call rxbb_log,$(RXBB_HANDOFF_WORK)/sdc_$(1)_$(2).log)
 	mv $$@.part $$@
 
@@ -104,7 +105,7 @@ rxbb_handoff_source = $(strip \
     $(if $(filter %.spef,$(1)),all $(word 2,$(call rxbb_handoff_words,$(1))) $(RXBB_HANDOFF_FROM)/final.spef with its \
         capacitance scaled by $(RXBB_CAP_SCALE_$(word 2,$(call rxbb_handoff_words,$(1))))) \
     $(if $(filter rxbb_%.sdc,$(1)),$(wordlist 2,3,$(call rxbb_handoff_words,$(1))) \
-        constraints/rxbb_$(word 2,$(call rxbb_handoff_words,$(1))).sdc resolved on $(RXBB_HANDOFF_FROM)/final.odb \
+        $(RXBB_HANDOFF_CONSTRAINTS)/rxbb_$(word 2,$(call rxbb_handoff_words,$(1))).sdc resolved on $(RXBB_HANDOFF_FROM)/final.odb \
         with rxbb_$(word 3,$(call rxbb_handoff_words,$(1))).spef) \
     $(if $(filter rxbb_%.lib,$(1)),$(wordlist 2,3,$(call rxbb_handoff_words,$(1))) \
         $(RXBB_HANDOFF_FROM)/final.odb with $(basename $(1)).sdc less drivers and derates) \
