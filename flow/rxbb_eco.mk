@@ -200,5 +200,9 @@ RXBB_ECO_BUILD := $(rxbb_eco_build)
 RXBB_ECO_SOURCE := $(rxbb_eco_source)
 RXBB_ECO_FILES = $(rxbb_eco_files)
 
+# the last stage's sources, which the rate mux's own benches run on
+RXBB_LAST_SOURCE := $(rxbb_eco2_source)
+RXBB_LAST_FILES = $(rxbb_eco2_files)
+
 # hand-off views from the last stage that eco/ holds a patch for
 RXBB_LAST_HANDOFF := $(if $(wildcard eco/2_*.patch),rxbb-eco2-handoff,$(if $(wildcard eco/1_*.patch),rxbb-eco-handoff,rxbb-handoff))

@@ -26,9 +26,9 @@ define rate_mux_reset_case
 endef
 
 # the sources as the ECO patches them, and the frozen sources for comparison
-$(RATE_MUX_RESET_PATCHED)/sources.f: $(RXBB_ECO_SOURCE)/design.json $(RATE_MUX_RESET_BENCH)
+$(RATE_MUX_RESET_PATCHED)/sources.f: $(RXBB_LAST_SOURCE)/design.json $(RATE_MUX_RESET_BENCH)
 	mkdir -p $(@D)
-	printf '%s\n' +define+FUNCTIONAL $(RXBB_ECO_FILES) $(RATE_MUX_RESET_BENCH) $(CHECKS_MODELS) > $@
+	printf '%s\n' +define+FUNCTIONAL $(RXBB_LAST_FILES) $(RATE_MUX_RESET_BENCH) $(CHECKS_MODELS) > $@
 
 $(RATE_MUX_RESET_FROZEN)/sources.f: $(CHECKS_RTL) $(RATE_MUX_RESET_BENCH)
 	mkdir -p $(@D)
