@@ -206,3 +206,20 @@ RXBB_LAST_FILES = $(rxbb_eco2_files)
 
 # hand-off views from the last stage that eco/ holds a patch for
 RXBB_LAST_HANDOFF := $(if $(wildcard eco/2_*.patch),rxbb-eco2-handoff,$(if $(wildcard eco/1_*.patch),rxbb-eco-handoff,rxbb-handoff))
+
+# Both stages' masks, each against its own start and then release 2.2 against release 2.0, where a mask that
+# either change left frozen must still be release 2.0's
+ECO_FROZEN_MASKS_BOTH = $(subst $(space),$(comma),$(filter $(subst $(comma),$(space),$(ECO_FROZEN_MASKS_rxbb_eco)),\
+    $(subst $(comma),$(space),$(ECO_FROZEN_MASKS_rxbb_eco2))))
+comma := ,
+space := $(subst ,, )
+
+.PHONY: rxbb-eco-masks-all
+
+rxbb-eco-masks-all:
+	$(MAKE) rxbb-eco-masks
+	cp build/rxbb_eco/masks.log build/rxbb_eco/masks_from_2_0.log
+	$(MAKE) rxbb-eco2-masks
+	cp build/rxbb_eco2/masks.log build/rxbb_eco2/masks_from_2_1.log
+	$(MAKE) rxbb-eco2-masks ECO_MASKS_FROM=$(RXBB_BUILD) ECO_FROZEN_MASKS=$(ECO_FROZEN_MASKS_BOTH)
+	cp build/rxbb_eco2/masks.log build/rxbb_eco2/masks_from_2_0.log

@@ -33,11 +33,13 @@ step cases-regenerate bash -c 'python3 model/gen_cases.py > build/ci/gen_cases.o
 step slice-function signoff run signoff/corr_slice.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_corr_slice
 step top-function signoff run signoff/rxbb.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_rxbb
 
-# the ECO's patched sources, when eco/ holds a patch: the bench, and the rate mux's power-up window
-if compgen -G "eco/*.patch" > /dev/null; then
-    step eco-function bash -c 'make rxbb-eco-source && signoff run signoff/rxbb_eco.toml --only lock,design,bench -j 8 --out build/ci/signoff_rxbb_eco'
-    step eco-power-up make -j 4 rate-mux-power-up-window
-fi
+# the last ECO stage's patched sources: the bench, and the rate mux's power-up window
+step eco-function bash -c 'make rxbb-eco2-source && signoff run signoff/rxbb_eco2.toml --only lock,design,bench -j 8 --out build/ci/signoff_rxbb_eco2'
+step eco-power-up make -j 4 rate-mux-power-up-window
+
+# the rate mux's enables over every order of events, on each release and with skewed wires on the last
+step rate-mux-proof make rate-mux-proof
+step rate-mux-skew make rate-mux-skew
 
 step four-state make four-state
 step latency make latency
