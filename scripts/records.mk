@@ -17,7 +17,7 @@ power_column = --column $(call power_label,$(1)) $(call power_commit,$(1)) \
 POWER_FROM ?= build
 POWER_LEVELS := corr_slice rxbb
 
-.PHONY: power-table power-keep rxbb-layout-picture rxbb-eco-picture
+.PHONY: power-table power-keep rxbb-layout-picture rxbb-eco-picture rxbb-eco2-picture
 
 power-table: scripts/power_table.py
 	python3 scripts/power_table.py $(foreach column,$(POWER_COLUMNS),$(call power_column,$(column))) \
@@ -57,19 +57,24 @@ rxbb-layout-picture: flow/rxbb_layout_picture.py
 	    || { tail -n 30 $(RECORDS_BUILD)/layout_picture.log; exit 1; }
 	cat $(RECORDS_BUILD)/layout_picture.log
 
-# a close view of the ECO's changed cells and wires, from the start's and the ECO's GDS as they stand
-ECO_PICTURE ?= doc/rxbb_eco_close.png
-
-rxbb-eco-picture: flow/rxbb_eco_picture.py
-	@for input in $(RXBB_BUILD)/final.gds $(RXBB_ECO_BUILD)/final.gds $(RXBB_ECO_BUILD)/final.def \
-	    $(RXBB_ECO_BUILD)/1_edit.changes; do \
-	    test -f $$input || { echo "rxbb-eco-picture: $$input is missing"; exit 1; }; \
+# A close view of an ECO stage's changed cells and wires, from its start's and its own GDS as they stand:
+# release 2.1 against 2.0, and release 2.2 against 2.1
+define eco_picture
+	@for input in $(1)/final.gds $(2)/final.gds $(2)/final.def $(2)/1_edit.changes; do \
+	    test -f $$input || { echo "$(3) is missing $$input"; exit 1; }; \
 	done
 	mkdir -p $(RECORDS_BUILD)
-	$(PYTHON_EXE) flow/rxbb_eco_picture.py --before $(RXBB_BUILD)/final.gds --after $(RXBB_ECO_BUILD)/final.gds \
-	    --def $(RXBB_ECO_BUILD)/final.def --changes $(RXBB_ECO_BUILD)/1_edit.changes --output $(ECO_PICTURE) \
-	    > $(RECORDS_BUILD)/eco_picture.log 2>&1 || { tail -n 30 $(RECORDS_BUILD)/eco_picture.log; exit 1; }
-	cat $(RECORDS_BUILD)/eco_picture.log
+	$(PYTHON_EXE) flow/rxbb_eco_picture.py --before $(1)/final.gds --after $(2)/final.gds \
+	    --def $(2)/final.def --changes $(2)/1_edit.changes --output $(3) \
+	    > $(RECORDS_BUILD)/$(notdir $(2))_picture.log 2>&1 || { tail -n 30 $(RECORDS_BUILD)/$(notdir $(2))_picture.log; exit 1; }
+	cat $(RECORDS_BUILD)/$(notdir $(2))_picture.log
+endef
+
+rxbb-eco-picture: flow/rxbb_eco_picture.py
+	$(call eco_picture,$(RXBB_BUILD),build/rxbb_eco,doc/rxbb_eco_close.png)
+
+rxbb-eco2-picture: flow/rxbb_eco_picture.py
+	$(call eco_picture,build/rxbb_eco,build/rxbb_eco2,doc/rxbb_eco2_close.png)
 
 # the placed slice with its cells coloured by function, and the congestion of its global route
 SLICE_PICTURE_DEF ?= $(CORR_SLICE_BUILD)/5_detail_place.def
