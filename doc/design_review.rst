@@ -714,6 +714,35 @@ delays at three corners), and through the rate mux proof with a delay added on e
      - ``make rate-mux-proof`` in a build folder that holds an earlier run, after the patch of release 2.2 is
        touched: it stops at ``stage_1``.
 
+   * - R22-5
+     - Found by the timed start case on release 2.2's routed top. When the select's clear reaches the narrow-rate
+       stages at a falling edge of ``clk_fs2`` while the pair is at 10, ``fs2_stage1`` takes the new want through
+       the NOR3 and ``fs2_stage2`` the old one through the ECO's longer path, and the pair goes from 10 to 01 at one
+       edge (59 of 144 aimed points). All three inputs of the full-rate NOR3 are then low for 0.12 to 0.32 ns. The
+       proof's model samples both stages at the same instant and never shows it; ``make rate-mux-skew``, with a delay
+       on every wire, does.
+     - minor
+     - None. The full-rate second stage rises only at an edge where its want still holds, and by the next falling
+       edge of ``clk_fs`` ``fs2_stage2`` is 1, so a full-rate first stage that takes the pulse goes back to 0
+       without opening its gate. The one-bit property holds only where both stages of a side sample together.
+     - ``make rate-mux-skew`` (both gates never open, no enable moves while its latch is closed, 776,684 states);
+       the timed start case in every lane of ``make rate-mux-switch`` on release 2.2, which counts these points and
+       found no pulse under 4.0 ns and never both enables high.
+   * - R22-6
+     - R21-3 does not occur on release 2.1's routed top without metastability. Both clears start at the joint
+       reset's gate, and ``fs2_stage1``'s clear reaches the full-rate NOR3 in 1.91 ns (slow, maximum delays), while
+       the select's clear takes 3.91 ns through ``u_rate_rst_sync``, the copy register and their buffers, and the
+       sample clock is stopped then, so nothing else moves the select. The interval that the two narrow-rate stages
+       leave at the NOR3 (at most 0.41 ns) has closed 0.63 to 2.02 ns before the select is clear, so the timed case
+       aimed into it passes on release 2.1 at every corner, and ``make rate-mux-r21-case``, which requires it to
+       fail, fails.
+     - minor
+     - None beyond release 2.2, which removes the interval. In release 2.1 it needs ``fs2_stage2``'s output to
+       rise 1.4 ns (fast) to 3.5 ns (slow) later than its clock-to-output delay, as a metastable stage can.
+     - The timed start case (``make rate-mux-start``) on release 2.1 at three corners with minimum and maximum
+       delays, at 5 ps steps at the fast corner, and with ``fs2_stage2``'s clock-to-output lengthened in copies of
+       the delay files, where it fails from +1.4, +2.5 and +3.5 ns. Listed as a miss of ``make signoff``.
+
 The reviewer found the rest sound. On release 2.2's RTL no pulse was under 4.0 ns at the rate mux output and the two
 enables were never high together, in 3,072 joint resets at 64 points of each ``clk_fs2`` period, 13,824 reset pairs
 and 41,760 resets during switches, and the scan cases show short pulses only at the plain scan mux, as before. Every
