@@ -850,9 +850,11 @@ Views
 ``make views`` writes the views of release 2.0 from the top's final database to ``build/rxbb/handoff/`` (``make
 rxbb-handoff``), with copies of the slice's abstract and timing models, and lists every file with its source and
 checksum in ``MANIFEST.rst``. A file of no hand-off rule in that folder stops the target. ``make corr_slice-views``
-writes the slice's own views to ``build/corr_slice/views/``. When ``eco/`` holds a patch, ``make views`` takes the
-views from the ECO's database instead and writes them to ``build/rxbb_eco/handoff/``. Release 2.1 holds its
-change there (``eco/rtl.patch``), so its views are the ECO's. Release 2.0's views are built from its commit.
+writes the slice's own views to ``build/corr_slice/views/``. When ``eco/`` holds patches, ``make views`` takes the
+views from the last ECO stage's database instead, with that stage's constraints, and writes them to
+``build/rxbb_eco2/handoff/`` for release 2.2 (``make rxbb-eco2-handoff``). Release 2.2 holds both changes there
+(``eco/1_rate_mux_reset.patch`` and ``eco/2_rate_mux_majority.patch``), so its views are the second stage's. The
+views of releases 2.1 and 2.0 are built from their commits.
 
 .. list-table::
    :header-rows: 1

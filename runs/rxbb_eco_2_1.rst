@@ -14,7 +14,8 @@ allows no high or low pulse of the sample clock under 4.0 ns, resets included (R
 Fix
 ---
 
-``eco/rtl.patch`` leaves the asynchronous clear on ``fs2_stage1`` alone. ``fs2_stage2`` has no reset and follows
+``eco/rtl.patch`` (renamed ``eco/1_rate_mux_reset.patch`` with release 2.2) leaves the asynchronous clear on
+``fs2_stage1`` alone. ``fs2_stage2`` has no reset and follows
 ``fs2_stage1`` at each falling edge of ``clk_fs2``, while the latch is open. The cone comparison of the patched
 netlist with release 2.0's (``build/rxbb_eco/edits.rpt``) finds one pin::
 
