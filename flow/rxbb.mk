@@ -173,9 +173,13 @@ $(RXBB_BUILD)/timing_%.rpt: $(RXBB_BUILD)/5_detail_place.odb constraints/rxbb_%.
 # the floorplan targets, on the placed design or on any other DEF, with the pins against the pin
 # table or another one
 RXBB_CHECK_DEF ?= $(RXBB_BUILD)/5_detail_place.def
+
+# spare cells that an ECO has taken, which the check holds to no tie: make rxbb-check-channels
+# RXBB_CHECK_SPARES_USED="$(cat LIST)"
+RXBB_CHECK_SPARES_USED ?=
 RXBB_CHECK_PINS ?= $(RXBB_PIN_TABLE)
 rxbb_check = CHECK_DEF=$(1) CHECK_LEFS='$(RXBB_LEFS)' CHECK_ROUTING_LAYERS=$(RXBB_ROUTING_LAYERS) \
-    CHECK_PIN_TABLE=$(RXBB_CHECK_PINS) $(RXBB_SPARES) \
+    CHECK_PIN_TABLE=$(RXBB_CHECK_PINS) $(RXBB_SPARES) SPARES_USED='$(RXBB_CHECK_SPARES_USED)' \
     openroad -exit -no_init scripts/check_channels.tcl
 
 # The pin table is written once, from the build folder of release 1.4, an ECO that kept release

@@ -51,11 +51,18 @@ if {[llength $wrong]} { append text "; clusters without the full mix: [lrange $w
 if {[llength $unplaced]} { append text "; unplaced: [lrange $unplaced 0 4]" }
 spare_report spare_count [expr {[dict size $clusters] > 0 && ![llength $wrong] && ![llength $unplaced]}] $text
 
-# every input on a tie cell of its own cluster, every output of a spare gate open
+# every input on a tie cell of its own cluster, every output of a spare gate open, but on the spares
+# that an ECO has taken
+set used [expr {[info exists ::env(SPARES_USED)] ? $::env(SPARES_USED) : {}}]
+set taken {}
 set loose {}
 set crowded {}
 dict for {key members} $clusters {
     foreach inst $members {
+        if {[$inst getName] in $used} {
+            lappend taken [$inst getName]
+            continue
+        }
         set tie [string match sg13g2_tie* [[$inst getMaster] getName]]
         foreach iterm [$inst getITerms] {
             if {[$iterm getSigType] ni {SIGNAL CLOCK}} continue
@@ -80,8 +87,9 @@ dict for {key members} $clusters {
         }
     }
 }
-spare_report spare_ties [expr {![llength $loose] && ![llength $crowded]}] \
-    "[llength $loose] spare pins not tied or not open[expr {[llength $loose] ? ": [lrange $loose 0 3]" : ""}], [llength $crowded] tie cells over $::env(SPARE_TIE_LOADS) loads"
+set missing [lmap name $used { expr {$name in $taken ? [continue] : $name} }]
+spare_report spare_ties [expr {![llength $loose] && ![llength $crowded] && ![llength $missing]}] \
+    "[llength $loose] spare pins not tied or not open[expr {[llength $loose] ? ": [lrange $loose 0 3]" : ""}], [llength $crowded] tie cells over $::env(SPARE_TIE_LOADS) loads, [llength $taken] taken by an ECO[expr {[llength $missing] ? ", taken but not found: $missing" : ""}]"
 
 # reach: each cluster at the mean of its cells, and the Manhattan distance from every placed logic
 # cell of the design to the nearest one
