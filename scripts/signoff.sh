@@ -98,9 +98,10 @@ step antenna-cases make antenna-cases
 step slice-antenna make corr_slice-antenna
 step eco2-channels make rxbb-check-channels RXBB_CHECK_DEF=$eco/final.def \
     RXBB_CHECK_SPARES_USED="$(sed -n 's/^ECO: .* is the spare \([^ ]*\) .*/\1/p' build/rxbb_eco*/1_edit.log)"
-step eco2-flat-timing make flat-timing FLAT_BUILD=$eco/flat FLAT_TOP_NETLIST=$eco/final.v FLAT_TOP_SPEF=$eco/final.spef
+step eco2-flat-timing make flat-timing FLAT_BUILD=$eco/flat FLAT_TOP_NETLIST=$eco/final.v FLAT_TOP_SPEF=$eco/final.spef \
+    FLAT_CONSTRAINTS=$eco/source/constraints
 step eco2-clock-insertion make clock-insertion FLAT_BUILD=$eco/flat FLAT_TOP_NETLIST=$eco/final.v \
-    FLAT_TOP_SPEF=$eco/final.spef
+    FLAT_TOP_SPEF=$eco/final.spef FLAT_CONSTRAINTS=$eco/source/constraints
 step eco2-scan-shift make rxbb-scan RXBB_SCAN_DB=$eco/final.odb CORR_SLICE_SCAN_DB=build/corr_slice/final.odb \
     CHECKS_BUILD=$eco/checks
 step eco2-four-state make rxbb-eco2-four-state

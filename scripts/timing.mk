@@ -71,12 +71,15 @@ $(FLAT_BUILD)/extracted/%.spef: scripts/flat_timing.tcl flat-fresh
 
 # one session for each mode and corner, which also reads the sample tree in full and narrow; the
 # scaled copies of the parasitics go with the session
-$(FLAT_RUN)/%.timing.rpt: $(FLAT_INPUTS) $(FLAT_MODES:%=constraints/rxbb_%.sdc) scripts/flat_timing.tcl scripts/flat_session.tcl \
+# an ECO stage's own copy of the constraints: FLAT_CONSTRAINTS=build/STAGE/source/constraints
+FLAT_CONSTRAINTS ?= constraints
+
+$(FLAT_RUN)/%.timing.rpt: $(FLAT_INPUTS) $(FLAT_MODES:%=$(FLAT_CONSTRAINTS)/rxbb_%.sdc) scripts/flat_timing.tcl scripts/flat_session.tcl \
         scripts/clock_insertion.tcl scripts/timing.mk
 	mkdir -p $(@D)
 	rm -f $(FLAT_RUN)/$*.timing.rpt $(FLAT_RUN)/$*.clock.rpt
 	FLAT_STAGE=$(FLAT_STAGE) FLAT_MODE=$(call flat_mode,$*) FLAT_CORNER=$(call flat_corner,$*) \
-	    FLAT_SDC=constraints/rxbb_$(call flat_mode,$*).sdc FLAT_TOP_TREE=$(FLAT_TOP_TREE) \
+	    FLAT_SDC=$(FLAT_CONSTRAINTS)/rxbb_$(call flat_mode,$*).sdc FLAT_TOP_TREE=$(FLAT_TOP_TREE) \
 	    FLAT_LIBS='$(FLAT_LIBS_$(call flat_corner,$*))' FLAT_CAP_SCALE=$(FLAT_CAP_SCALE_$(call flat_corner,$*)) \
 	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	    FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
