@@ -69,7 +69,7 @@ def delay(text, source, what, index, rising):
     return triple(rise if rising else fall, source, what)[index]
 
 
-def route(source, design, start, rising, end, index):
+def route(source, design, start, rising, end, index, required=True):
     # the earliest arrival at the pin end of a change at the pin start, through wires and combinational cells.
     # an output named Y inverts, as in the kit's names
     arcs, outputs, sequential, wires = design
@@ -90,9 +90,54 @@ def route(source, design, start, rising, end, index):
                 changed = sense != (output == "Y")
                 paths.append((f"{instance}/{output}", changed,
                               arrival + delay(pair, source, f"{instance} {name} {output}", index, changed), depth + 1))
-    if best is None:
+    if best is None and required:
         raise SystemExit(f"{source}: no path from {start} to {end}")
     return best
+
+
+def data_window(source, blocks, registers):
+    # the narrow-rate stages' windows for a falling D, as offsets of the select's fall at the first stage's D from
+    # the clock edge of both stages. the second stage's D follows the select only where a gate of the majority
+    # lies between them
+    design = timing(source, blocks)
+    arcs = design[0]
+    cells = []
+    for register in registers[:2]:
+        found = sorted({cell for cell, start, end in arcs if cell == register or cell.startswith(register + "$")})
+        if len(found) != 1:
+            raise SystemExit(f"{source}: {len(found)} cells for {register}, 1 expected")
+        cells.append(found[0])
+    select = sorted({cell for cell, start, end in arcs if cell == registers[3] or cell.startswith(registers[3] + "$")})
+    if len(select) != 1:
+        raise SystemExit(f"{source}: {len(select)} cells for {registers[3]}, 1 expected")
+    values = {}
+    for index in (0, 1):
+        arrivals = []
+        for cell in cells:
+            block = next((block for block in blocks if re.search(rf"\(INSTANCE\s*{re.escape(cell)}\s*\)",
+                                                                  block.replace("\\", ""))), "")
+            limits = []
+            for check in ("SETUP", "HOLD"):
+                match = re.search(rf"\({check} \(negedge D\) \(posedge CLK\) (\([^)]*\))\)", block)
+                if match is None:
+                    raise SystemExit(f"{source}: no {check} of a falling D at {cell}")
+                limits.append(triple(match.group(1), source, f"the {check.lower()} at {cell}")[index])
+            arrival, rising = route(source, design, f"{select[0]}/Q", False, f"{cell}/D", index, False) or (None, None)
+            if rising:
+                raise SystemExit(f"{source}: a fall of the select rises at {cell}/D")
+            arrivals.append((arrival, limits))
+        (first, (first_setup, first_hold)), (second, (second_setup, second_hold)) = arrivals
+        if first is None:
+            raise SystemExit(f"{source}: no path from the select to {cells[0]}/D")
+        figures = {"data_first_from": -first_setup, "data_first_to": first_hold, "data_select": first}
+        if second is None:
+            figures.update(data_second_from=-first_setup, data_second_to=first_hold)
+        else:
+            figures.update(data_second_from=-second_setup - (second - first), data_second_to=second_hold - (second - first))
+        for key, value in figures.items():
+            values.setdefault(key, []).append(value)
+    print(f"{source}: " + ", ".join(f"{key[5:]} ({low:.4f}, {high:.4f})" for key, (low, high) in values.items()))
+    return values
 
 
 def start_case(source, blocks, registers):
@@ -157,6 +202,7 @@ def sdf(args):
         blocks = re.split(r"\n (?=\(CELL\b)", text[:-1].rstrip())
         header, blocks = blocks[0], blocks[1:]
         case = start_case(source, blocks, args.start_registers)
+        case.update(data_window(source, blocks, args.start_registers))
         kept = [header]
         dropped = 0
         checked = set()
@@ -240,6 +286,8 @@ FIGURES = {
     "gates": r"both gated clocks high: (\d+)",
     "start_points": r"narrow start case: (\d+) points",
     "start_failed": r"narrow start case: \d+ points, (\d+) failed",
+    "jumps_narrow": r"pairs 10 to 01: (\d+) narrow-rate side",
+    "jumps_full": r"pairs 10 to 01: \d+ narrow-rate side, (\d+) full-rate side",
     "verdict": r"RATE MUX SWITCH (PASS|FAIL)",
     "status": r"exit status: (\d+)",
     "checked": r"timing check report read: (\d+) violations",
@@ -247,19 +295,25 @@ FIGURES = {
 }
 
 POINT = re.compile(rf"^sweep point (\d+): ([a-z ]+), aimed {NUMBER} ns, gap {NUMBER} ns, from {NUMBER} to {NUMBER} ns, "
-                   rf"clear (?:{NUMBER} ns|none), enable fell (?:{NUMBER} ns|none), open (\S+), overlap {NUMBER} ns$", re.M)
+                   rf"clear (?:{NUMBER} ns|none), enable fell (?:{NUMBER} ns|none), open (\S+), overlap {NUMBER} ns, "
+                   rf"by (select|clear), first stage fell (?:{NUMBER} ns|none), pairs 10 to 01 (\d+) narrow, (\d+) full$",
+                   re.M)
 CALIBRATION = re.compile(rf"^sweep calibration: ([a-z ]+), clock to latch {NUMBER} ns, "
-                         rf"(?:port to clear {NUMBER} ns, overlap {NUMBER} ns at no gap|no clear at no gap)$", re.M)
+                         rf"(?:port to clear {NUMBER} ns, overlap {NUMBER} ns at no gap|no clear at no gap"
+                         rf"(?:, port to select {NUMBER} ns, overlap {NUMBER} ns)?)$", re.M)
+DATA_WINDOW = re.compile(rf"^sweep data window: first stage {NUMBER} to {NUMBER} ns, second stage {NUMBER} to {NUMBER} ns, "
+                         rf"select to data {NUMBER} ns, clock to stages {NUMBER} ns, offsets from", re.M)
 VIOLATION = re.compile(rf"^timing check violation: {NUMBER} ns, (\w+) at (\S+), short by {NUMBER} ns$", re.M)
 SINCE = rf"(?:{NUMBER} ns|none)"
 START = re.compile(rf"^narrow start point (\d+): aimed {NUMBER} ns, clock {SINCE}, clear {SINCE}, second rose {SINCE}, "
                    rf"second fell {SINCE}, stages leave data from {SINCE} to {SINCE}, select reaches data {SINCE}, "
                    rf"data rose {SINCE}, data fell {SINCE}, sampled rose {SINCE}, enables together (\d+), "
                    rf"gates together (\d+), short pulses (\d+), narrowest mux high {NUMBER} ns, low {NUMBER} ns, "
-                   rf"root high {NUMBER} ns, low {NUMBER} ns, from {NUMBER} to {NUMBER} ns$", re.M)
+                   rf"root high {NUMBER} ns, low {NUMBER} ns, from {NUMBER} to {NUMBER} ns, "
+                   rf"pairs 10 to 01 (\d+) narrow, (\d+) full$", re.M)
 START_KEYS = ("point", "aimed", "clock", "clear", "second_rose", "second_fell", "stages_from", "stages_to", "select",
               "data_rose", "data_fell", "sampled_rose", "enables", "gates", "short", "mux_high", "mux_low", "root_high",
-              "root_low", "from", "to")
+              "root_low", "from", "to", "jumps_narrow", "jumps_full")
 START_POINTS = 24
 # a change less than half a clk_fs2 period after the edge was made at that edge
 FS2_HALF = 8.013
@@ -271,7 +325,7 @@ NARROWEST = [key for key in FIGURES if key.endswith(("_high", "_low"))]
 COUNTS = ["steps", "to_full", "to_narrow", "sample", "system", "joint", "short_mux", "short_root", "unknown_mux",
           "unknown_root", "off_mux", "off_root", "incomplete", "abort", "register", "unexpected", "commands",
           "outputs", "sweep_points", "sweep_short", "sweep_unknown", "sweep_incomplete", "checked", "elsewhere",
-          "enables", "gates", "start_points", "start_failed"]
+          "enables", "gates", "start_points", "start_failed", "jumps_narrow", "jumps_full"]
 
 
 def table(header, rows):
@@ -317,11 +371,18 @@ def report(args):
         run["lanes"].add(int(figures["lane"]))
         points = []
         for match in POINT.finditer(text):
-            index, kind, aimed, gap, start, end, clear, enable, opened, overlap = match.groups()
+            index, kind, aimed, gap, start, end, clear, enable, opened, overlap, aim, stage, narrow, full = match.groups()
             points.append({"index": int(index), "kind": kind, "aimed": float(aimed), "gap": float(gap),
                            "from": float(start), "to": float(end), "clear": clear and float(clear),
                            "enable": enable and float(enable), "open": opened, "overlap": float(overlap),
+                           "aim": aim, "stage": stage and float(stage), "jumps": (int(narrow), int(full)),
                            "violations": []})
+        windows = DATA_WINDOW.findall(text)
+        if any(point["aim"] == "select" for point in points) and len(windows) != 1:
+            print(f"{log}: {len(windows)} data windows for a sweep aimed by the select")
+            failed = True
+        if windows:
+            run.setdefault("data_windows", set()).add(tuple(float(figure) for figure in windows[0]))
         starts = [dict(zip(START_KEYS, (None if value is None else float(value) for value in match.groups())))
                   for match in START.finditer(text)]
         if len(starts) != int(figures["start_points"]) or not starts:
@@ -334,8 +395,10 @@ def report(args):
             print(f"{log}: {len(points)} sweep points read of {figures['sweep_points']}")
             failed = True
         for match in CALIBRATION.finditer(text):
-            kind, clock, clear, overlap = match.groups()
-            run["calibrations"].append((kind, float(clock), clear and float(clear), overlap and float(overlap)))
+            kind, clock, clear, overlap, select, select_overlap = match.groups()
+            run["calibrations"].append((kind, float(clock), clear and float(clear),
+                                        float(overlap or select_overlap) if overlap or select_overlap else None,
+                                        select and float(select)))
         violations = VIOLATION.findall(text)
         if len(violations) != int(figures["checked"]):
             print(f"{log}: {len(violations)} timing check violations read of {figures['checked']}")
@@ -397,6 +460,10 @@ def report(args):
     table(("corner", "delays", "mux under 4.0", "root under 4.0", "unknown", "not complete", "no ABORT",
            "wrong words", "commands stuck", "enables together", "gates together", "result"), rows)
 
+    print("pair 10 to 01 at one edge in the whole run, narrow-rate / full-rate side, counted and not failed: "
+          + ", ".join(f"{corner} {value} {runs[(corner, value)]['jumps_narrow']} / {runs[(corner, value)]['jumps_full']}"
+                      for corner, value in present))
+
     if any(run["violations"] for run in runs.values()):
         failed = True
     print("timing check violations at the clock gates' latches, outside the reset sweep and in it")
@@ -444,7 +511,6 @@ def start_report(args, runs, present):
     for corner, value in present:
         points = runs[(corner, value)]["starts"]
         took = [point for point in points if point["second_rose"] is not None and point["second_rose"] < FS2_HALF]
-        crossed = [point for point in took if point["clear"] is not None and point["clear"] < FS2_HALF]
         left = [point for point in took if point["stages_from"] < point["stages_to"]]
         opened = [point for point in left if point["select"] < point["stages_to"]]
         inside = [point for point in took if point["data_rose"] is not None and point["data_rose"] < point["stages_to"]]
@@ -456,7 +522,8 @@ def start_report(args, runs, present):
         result = covered and not bad and len(runs[(corner, value)]["lanes"]) == args.lanes
         failing_runs += bool(bad)
         failed = failed or not result
-        rows.append((corner, value, str(len(points)), str(len(took)), str(len(crossed)), str(len(left)),
+        jumps = [int(sum(point[key] for point in points)) for key in ("jumps_narrow", "jumps_full")]
+        rows.append((corner, value, str(len(points)), str(len(took)), f"{jumps[0]} / {jumps[1]}", str(len(left)),
                      f"{max(point['stages_to'] - point['stages_from'] for point in took):.4f}" if took else "-",
                      f"{min(lag):.4f} to {max(lag):.4f}" if lag else "-", str(len(opened)), str(len(inside)),
                      str(len(early)), *(str(int(sum(point[key] for point in points))) for key in ("enables", "gates", "short")),
@@ -479,32 +546,64 @@ def start_report(args, runs, present):
 
 
 def sweep_report(args, runs, present):
-    # the fall of the narrow-rate enable against the latch's window, at every corner and delay value
+    # the fall of the narrow-rate enable against the latch's window, or, where no enable flop clears, the select's
+    # fall at the narrow-rate stages' D against their windows, at every corner and delay value
     failed = len(present) != len(args.corners) * len(args.values)
     swept_latches = {}
-    print("joint reset sweep, offsets in ns of the enable's fall from the rising edge of clk_fs2 at the latch")
+    print("joint reset sweep, offsets in ns from the clock edge at the latch, or at the narrow-rate stages where the "
+          "select is aimed")
     rows = []
+    selected = []
     for corner, value in present:
         run = runs[(corner, value)]
-        setup, hold = run["window"]
         points = run["points"]
         joint = [point for point in points if point["kind"] == "joint"]
         aimed = [point["aimed"] for point in joint]
-        inside = [point for point in joint if -setup <= point["aimed"] <= hold]
-        fell = [point for point in points if point["enable"] is not None and -setup <= point["enable"] <= hold]
+        aims = {point["aim"] for point in points}
+        windows = {figures[:4] for figures in run.get("data_windows", set())}
+        if "select" in aims:
+            if aims != {"select"} or len(windows) != 1:
+                print(f"corner {corner}, {value} delays: {len(windows)} data windows, aims {', '.join(sorted(aims))}")
+                failed = True
+                windows = windows or {(0.0, 0.0, 0.0, 0.0)}
+            first_from, first_to, second_from, second_to = sorted(windows)[0]
+            start, end = min(first_from, second_from), max(first_to, second_to)
+            inside_first = [point for point in joint if first_from <= point["aimed"] <= first_to]
+            inside_second = [point for point in joint if second_from <= point["aimed"] <= second_to]
+            enough = min(len(inside_first), len(inside_second)) >= args.lanes
+            inside = [point for point in joint if point in inside_first or point in inside_second]
+            fell = [point for point in points if point["clear"] is not None and first_from <= point["clear"] <= first_to]
+            taken = [point for point in points if point["stage"] is not None and point["stage"] < FS2_HALF]
+            later = [point for point in points if point["stage"] is not None and point["stage"] >= FS2_HALF]
+            selected.append((corner, value, f"{first_from:.4f} to {first_to:.4f}", f"{second_from:.4f} to {second_to:.4f}",
+                             str(len(inside_first)), str(len(inside_second)), str(len(fell)), str(len(taken)),
+                             str(len(later))))
+        else:
+            setup, hold = run["window"]
+            start, end = -setup, hold
+            fell = [point for point in points if point["enable"] is not None and start <= point["enable"] <= end]
+            enough = True
+            inside = [point for point in joint if start <= point["aimed"] <= end]
         closed = [point for point in points if point["open"] != "1"]
         violated = [point for point in points if point["violations"]]
-        crossed = bool(aimed) and min(aimed) < -setup and max(aimed) > hold and len(inside) >= args.lanes
+        crossed = bool(aimed) and min(aimed) < start and max(aimed) > end and len(inside) >= args.lanes and enough
         counts = (run["sweep_short"], run["sweep_unknown"], run["sweep_incomplete"], len(closed))
         result = crossed and not violated and not any(counts) and len(run["lanes"]) == args.lanes
         failed = failed or not result
         for latch in {latch for point in violated for latch in point["violations"]}:
             swept_latches[latch] = swept_latches.get(latch, 0) + 1
-        rows.append((corner, value, f"{-setup:.4f} to {hold:.4f}", str(len(points)), str(len(inside)),
-                     "yes" if crossed else "no", str(len(fell)), str(len(violated)), *(str(count) for count in counts),
-                     "PASS" if result else "FAIL"))
-    table(("corner", "delays", "window", "points", "joint aimed inside", "crossed", "enable fell inside",
-           "violated", "under 4.0", "unknown", "not complete", "gate closed", "result"), rows)
+        jumps = [sum(point["jumps"][side] for point in points) for side in (0, 1)]
+        rows.append((corner, value, "/".join(sorted(aims)) or "-", f"{start:.4f} to {end:.4f}", str(len(points)),
+                     str(len(inside)), "yes" if crossed else "no", str(len(fell)), str(len(violated)),
+                     *(str(count) for count in counts), f"{jumps[0]} / {jumps[1]}", "PASS" if result else "FAIL"))
+    table(("corner", "delays", "aim", "window", "points", "joint aimed inside", "crossed", "fell inside", "violated",
+           "under 4.0", "unknown", "not complete", "gate closed", "pair 10 to 01", "result"), rows)
+    if selected:
+        print("reset sweep by the select: windows of the narrow-rate stages for a falling D, as offsets of the "
+              "select's fall at the first stage's D, the joint resets aimed into each, the falls at that D inside "
+              "the first stage's window, and the edge at which the first stage took the 0")
+        table(("corner", "delays", "first stage", "second stage", "joint inside first", "joint inside second",
+               "data fell inside", "took 0 at the edge", "took 0 later"), selected)
 
     print("reset sweep by kind: ports to the clear, largest overlap inside the block, and the failing offsets")
     rows = []
@@ -513,12 +612,14 @@ def sweep_report(args, runs, present):
         for kind in KINDS:
             measured = [calibration for calibration in run["calibrations"] if calibration[0] == kind]
             clears = sorted({calibration[2] for calibration in measured if calibration[2] is not None})
+            selects = sorted({calibration[4] for calibration in measured if calibration[4] is not None})
             overlaps = [calibration[3] for calibration in measured if calibration[3] is not None]
             points = [point for point in run["points"] if point["kind"] == kind]
             violated = [point for point in points if point["violations"]]
             offsets = [point["enable"] if point["enable"] is not None else point["aimed"] for point in violated]
             span = f"{min(offsets):.4f} to {max(offsets):.4f}" if offsets else "none"
-            rows.append((corner, value, kind, f"{clears[0]:.4f}" if clears else "no clear",
+            rows.append((corner, value, kind, f"{clears[0]:.4f}" if clears else
+                         f"select {selects[0]:.4f}" if selects else "no clear",
                          f"{max(overlaps):.4f}" if overlaps and kind != "joint" else "-", str(len(points)),
                          str(sum(1 for point in points if point["clear"] is not None)), str(len(violated)), span))
     table(("corner", "delays", "kind", "port to clear", "overlap at no gap", "points", "cleared", "violated",

@@ -31,6 +31,12 @@ module rate_mux_switch_tb;
   // SWEEP_POINTS in each lane for every kind of reset
   localparam int      SWEEP_POINTS = 5;
   localparam realtime SWEEP_MARGIN = 0.04;
+
+  // where the joint reset clears no enable flop, the select's clear is aimed instead at the narrow-rate first
+  // stage's D, across the windows of both narrow-rate stages for a falling D at a falling edge of clk_fs2. the
+  // margin is halved, because that span is several times the latch's window and each stage's window must still
+  // hold 24 joint resets at the fast corner
+  localparam realtime DATA_MARGIN = 0.02;
   localparam realtime RATE_TIMEOUT = 2000.0;
   localparam realtime CLEAR_TIMEOUT = 20.0;
 
@@ -131,6 +137,11 @@ module rate_mux_switch_tb;
   realtime start_select_first;
   realtime start_setup;
   realtime start_hold;
+  realtime data_first_from;
+  realtime data_first_to;
+  realtime data_second_from;
+  realtime data_second_to;
+  realtime data_select;
   bit      start_only;
   bit      configured;
 
@@ -149,6 +160,11 @@ module rate_mux_switch_tb;
         || !$value$plusargs("start_select_first=%f", start_select_first)
         || !$value$plusargs("start_setup=%f", start_setup) || !$value$plusargs("start_hold=%f", start_hold)) begin
       $fatal(1, "no delays of the narrow-rate start given (+start_clear=NS and the other +start_ figures)");
+    end
+    if (!$value$plusargs("data_first_from=%f", data_first_from) || !$value$plusargs("data_first_to=%f", data_first_to)
+        || !$value$plusargs("data_second_from=%f", data_second_from)
+        || !$value$plusargs("data_second_to=%f", data_second_to) || !$value$plusargs("data_select=%f", data_select)) begin
+      $fatal(1, "no windows of the narrow-rate stages' D given (+data_first_from=NS and the other +data_ figures)");
     end
     start_only = $test$plusargs("start_only");
     if (!$value$plusargs("corner=%s", corner)) corner = "unnamed";
@@ -225,6 +241,10 @@ module rate_mux_switch_tb;
   int unexpected_words;
   int command_timeouts;
   int unknown_outputs;
+
+  // moves of a side's pair of enable stages from 10 to 01 at one edge, counted and never failed
+  int narrow_jumps;
+  int full_jumps;
 
   function automatic string rate_name(input int rate);
     return rate == NARROW ? "narrow" : "full";
@@ -479,8 +499,21 @@ module rate_mux_switch_tb;
   always @(negedge dut.\u_cfg_transfer.copy_rate ) select_cleared_at = $realtime;
   always @(posedge joint_reset_n) joint_rose_at = $realtime;
 
+  // the select's clear at the narrow-rate first stage's D, and that stage's fall
+  wire     first_data = dut.\u_rate_mux.fs2_stage1$_DFF_NN0_ .D;
+  wire     first_clock = dut.\u_rate_mux.fs2_stage1$_DFF_NN0_ .CLK;
+  realtime data_fell_last = -1.0;
+  realtime stage_fell_last = -1.0;
+
+  always @(negedge first_data) data_fell_last = $realtime;
+  always @(negedge dut.\u_rate_mux.fs2_stage1 ) stage_fell_last = $realtime;
+
   realtime clock_delay;
+  realtime data_clock_delay;
   realtime select_delay;
+  realtime select_clear_delay [KINDS];
+  bit      select_overlaps [KINDS];
+  bit      by_select;
   realtime clear_delay [KINDS];
   realtime no_gap_overlap [KINDS];
   realtime largest_overlap [KINDS];
@@ -559,6 +592,8 @@ module rate_mux_switch_tb;
     realtime lead;
     realtime started;
     realtime overlap;
+    int      pairs_before;
+    int      full_pairs_before;
     logic    open;
     string   clear_seen;
     string   enable_seen;
@@ -568,10 +603,19 @@ module rate_mux_switch_tb;
     wait_rate(NARROW, $sformatf("sweep, %s before the %s", rate_name(NARROW), label));
     started = $realtime;
 
-    @(posedge clk_fs2);
-    edge_at = $realtime;
+    // the rising edge of clk_fs2 at the latch, or the edge at the narrow-rate stages where the select is aimed
     lead = kind == JOINT ? 0.0 : gap + RESET_LENGTH;
-    fall_at = edge_at + clock_delay + offset - clear_to_gate - clear_delay[kind];
+    if (by_select) begin
+      @(negedge clk_fs2);
+      edge_at = $realtime;
+      fall_at = edge_at + data_clock_delay + offset - data_select - select_clear_delay[kind];
+    end else begin
+      @(posedge clk_fs2);
+      edge_at = $realtime;
+      fall_at = edge_at + clock_delay + offset - clear_to_gate - clear_delay[kind];
+    end
+    pairs_before = narrow_jumps;
+    full_pairs_before = full_jumps;
     while (fall_at - lead < $realtime + 1.0) begin
       edge_at += FS2_PERIOD;
       fall_at += FS2_PERIOD;
@@ -593,8 +637,20 @@ module rate_mux_switch_tb;
     if (overlap > largest_overlap[kind]) largest_overlap[kind] = overlap;
 
     wait_rate(FULL, $sformatf("sweep, full rate after the %s", label));
-    $display("sweep %s: %s, aimed %0.4f ns, gap %0.4f ns, from %0.4f to %0.4f ns, clear %s, enable fell %s, open %b, overlap %0.4f ns",
-             label, sweep_name(kind), offset, gap, started, $realtime, clear_seen, enable_seen, open, overlap);
+
+    // the select's clear at the first stage's D, and the enable's fall at the second edge or later
+    if (by_select) begin
+      edge_at += data_clock_delay;
+      clear_seen = data_fell_last >= fall_at && data_fell_last < fall_at + CLEAR_TIMEOUT
+                 ? $sformatf("%0.4f ns", data_fell_last - edge_at) : "none";
+      enable_seen = enable_fell_at >= fall_at ? $sformatf("%0.4f ns", enable_fell_at - edge_at) : "none";
+    end else begin
+      edge_at += clock_delay;
+    end
+    $display("sweep %s: %s, aimed %0.4f ns, gap %0.4f ns, from %0.4f to %0.4f ns, clear %s, enable fell %s, open %b, overlap %0.4f ns, by %s, first stage fell %s, pairs 10 to 01 %0d narrow, %0d full",
+             label, sweep_name(kind), offset, gap, started, $realtime, clear_seen, enable_seen, open, overlap,
+             by_select ? "select" : "clear", stage_fell_last >= fall_at ? $sformatf("%0.4f ns", stage_fell_last - edge_at) : "none",
+             narrow_jumps - pairs_before, full_jumps - full_pairs_before);
   endtask
 
   // each kind is measured once from narrow rate, with the port reset 2 ns after a rising edge, so that the clear
@@ -616,12 +672,17 @@ module rate_mux_switch_tb;
     overlaps[kind] = clear_fell_at >= fall_at;
     clear_delay[kind] = clear_fell_at - fall_at;
     if (kind == JOINT) select_delay = select_cleared_at - fall_at;
+    select_overlaps[kind] = select_cleared_at >= fall_at && select_cleared_at < fall_at + CLEAR_TIMEOUT;
+    select_clear_delay[kind] = select_cleared_at - fall_at;
     no_gap_overlap[kind] = kind != JOINT && joint_fell_at >= fall_at ? joint_rose_at - joint_fell_at : 0.0;
     largest_overlap[kind] = no_gap_overlap[kind];
     wait_rate(FULL, $sformatf("full rate after the calibration of %s", sweep_name(kind)));
     if (overlaps[kind]) begin
       $display("sweep calibration: %s, clock to latch %0.4f ns, port to clear %0.4f ns, overlap %0.4f ns at no gap",
                sweep_name(kind), clock_delay, clear_delay[kind], no_gap_overlap[kind]);
+    end else if (select_overlaps[kind]) begin
+      $display("sweep calibration: %s, clock to latch %0.4f ns, no clear at no gap, port to select %0.4f ns, overlap %0.4f ns",
+               sweep_name(kind), clock_delay, select_clear_delay[kind], no_gap_overlap[kind]);
     end else begin
       $display("sweep calibration: %s, clock to latch %0.4f ns, no clear at no gap", sweep_name(kind), clock_delay);
     end
@@ -645,9 +706,25 @@ module rate_mux_switch_tb;
 
     for (int kind = 0; kind < KINDS; kind++) begin
       calibrate(kind);
+
+      // no enable flop cleared: the sweep moves to the select
+      if (kind == JOINT && !overlaps[JOINT] && select_overlaps[JOINT]) begin
+        by_select = 1'b1;
+        @(negedge clk_fs2);
+        data_clock_delay = $realtime;
+        @(posedge first_clock);
+        data_clock_delay = $realtime - data_clock_delay;
+        first = (data_first_from < data_second_from ? data_first_from : data_second_from) - DATA_MARGIN;
+        step = ((data_first_to > data_second_to ? data_first_to : data_second_to) + DATA_MARGIN - first)
+             / (PHASES * SWEEP_POINTS - 1);
+        $display("sweep data window: first stage %0.4f to %0.4f ns, second stage %0.4f to %0.4f ns, select to data %0.4f ns, clock to stages %0.4f ns, offsets from %0.4f ns in steps of %0.4f ns",
+                 data_first_from, data_first_to, data_second_from, data_second_to, data_select, data_clock_delay,
+                 first, step);
+      end
+
       for (int point = 0; point < SWEEP_POINTS; point++) begin
         index = point * PHASES + lane;
-        if (!overlaps[kind]) begin
+        if (by_select ? !select_overlaps[kind] : !overlaps[kind]) begin
           sweep_skipped++;
         end else begin
           sweep_points++;
@@ -692,6 +769,27 @@ module rate_mux_switch_tb;
   wire sampled_stage = dut.\u_rate_mux.fs_stage1 ;
   wire sampled_data = dut.\u_rate_mux.fs_stage1$_DFF_N_ .D;
   wire sampled_clock = dut.\u_rate_mux.fs_stage1$_DFF_N_ .CLK;
+
+  // each side's pair is read at every clock edge of its flops, before they change. on release 2.2 the select's
+  // clear can reach the first stage's D just ahead of an edge and the second stage's majority just after it
+  logic [1:0] narrow_pair = 2'b00;
+  logic [1:0] full_pair = 2'b00;
+
+  always @(posedge second_clock) begin
+    if (measuring && narrow_pair == 2'b10 && {first_stage, second_stage} == 2'b01) begin
+      narrow_jumps++;
+      $display("pair 10 to 01 at the narrow-rate side, edge before %0.4f ns", $realtime);
+    end
+    narrow_pair = {first_stage, second_stage};
+  end
+
+  always @(posedge sampled_clock) begin
+    if (measuring && full_pair == 2'b10 && {sampled_stage, full_enable} == 2'b01) begin
+      full_jumps++;
+      $display("pair 10 to 01 at the full-rate side, edge before %0.4f ns", $realtime);
+    end
+    full_pair = {sampled_stage, full_enable};
+  end
 
   realtime case_from = 1.0e12;
   realtime aimed_clock_at;
@@ -742,6 +840,8 @@ module rate_mux_switch_tb;
     int      gates_before;
     int      incomplete_before;
     int      short_count;
+    int      pairs_before;
+    int      full_pairs_before;
 
     ensure_rate(FULL);
 
@@ -807,6 +907,8 @@ module rate_mux_switch_tb;
     u_mux_monitor.restart();
     u_root_monitor.restart();
     started = $realtime;
+    pairs_before = narrow_jumps;
+    full_pairs_before = full_jumps;
 
     sweep_resets(JOINT, fall_at, 0.0);
     wait_rate(FULL, $sformatf("narrow start point %0d", point));
@@ -830,9 +932,10 @@ module rate_mux_switch_tb;
                         since(data_fell_at, second_edge), since(sampled_rose_at, second_edge)),
               $sformatf("enables together %0d, gates together %0d, short pulses %0d, ", enables_together - enables_before,
                         gates_together - gates_before, short_count),
-              $sformatf("narrowest mux high %0.4f ns, low %0.4f ns, root high %0.4f ns, low %0.4f ns, from %0.4f to %0.4f ns",
+              $sformatf("narrowest mux high %0.4f ns, low %0.4f ns, root high %0.4f ns, low %0.4f ns, from %0.4f to %0.4f ns, ",
                         u_mux_monitor.recent_high, u_mux_monitor.recent_low, u_root_monitor.recent_high,
-                        u_root_monitor.recent_low, started, $realtime)});
+                        u_root_monitor.recent_low, started, $realtime),
+              $sformatf("pairs 10 to 01 %0d narrow, %0d full", narrow_jumps - pairs_before, full_jumps - full_pairs_before)});
   endtask
 
   function automatic realtime reset_offset(input int index, input int count);
@@ -992,6 +1095,7 @@ module rate_mux_switch_tb;
     $display("both enables high: %0d, first at %0.4f ns", enables_together, enables_together_at);
     $display("both gated clocks high: %0d, first at %0.4f ns", gates_together, gates_together_at);
     $display("narrow start case: %0d points, %0d failed", start_points, start_failed);
+    $display("pairs 10 to 01: %0d narrow-rate side, %0d full-rate side", narrow_jumps, full_jumps);
     $display("RATE MUX SWITCH %s", failures == 0 ? "PASS" : "FAIL");
   endfunction
 
