@@ -225,20 +225,34 @@ removes the pulse at ``fs_stage1``'s D and no check fires ("widest pulse" is neg
 release 2.2, narrower, and it is too narrow to be sampled in the simulation. A real NOR would start to rise in that
 interval.
 
-``make rate-mux-switch SWITCH_DB=build/rxbb_eco2/final.odb SWITCH_BUILD=build/eco22_switch SWITCH_JOBS=4`` took
-681 s. The case passed in every lane with the figures above, no pulse came under 4.0 ns (narrowest 4.0029 ns at the
-tree root, typical corner), and neither new check fired in any step. The target still fails, because the reset sweep
-of R20-3 needs a clear of the narrow-rate enable flops to aim at, and release 2.2 has none: its calibration reports
-``no clear at no gap`` for every kind, all its points are left out, and ``crossed`` is ``no`` at every corner.
+The switching simulation now counts these moves directly. At every clock edge of a side's enable flops it reads
+the pair before the flops change, and a pair read as 10 and then as 01 moved so at one edge. The count is reported
+for the case, the reset sweep and the whole run, and it never fails a run. On release 2.2 the move is a known outcome
+of the wire skew between the select and the two stages' D pins. The full-rate want stays low while ``fs2_stage2`` is
+1, and in no such point did both enables or both gated clocks go high together or a pulse come under 4.0 ns.
+``make rate-mux-start SWITCH_DB=build/rxbb_eco2/final.odb SWITCH_BUILD=build/eco22_start SWITCH_JOBS=4`` counted
+10, 10, 10, 10, 9 and 10 moves of the narrow-rate pair (slow, typical and fast corner, minimum and maximum delays),
+the same 59 of 144 points as above, and none of the full-rate pair. On release 2.1 the same count gives 10 or 11 of
+24 a run (62 of 144) in the case. The 34 other points in which ``fs2_stage2`` took the 1 after the clear had their
+clear reach ``fs2_stage1`` just ahead of the edge, so the pair read 00 at the edge and moved to 01 through it.
+
+``make rate-mux-switch SWITCH_DB=build/rxbb_eco2/final.odb SWITCH_BUILD=build/eco22_switch SWITCH_JOBS=4`` first took
+681 s and failed, because the reset sweep of R20-3 aimed at a clear of the narrow-rate enable flops, and release 2.2
+has none. The sweep now aims the select's clear at the narrow-rate stages' D on such a database (the run record
+"Joint reset sweep of the rate mux", section "Aim by the select"), and the target passes in 698 s. The case passed
+in every lane with the figures above, no pulse came under 4.0 ns (narrowest 4.0029 ns at the tree root, typical
+corner), and neither new check fired in any step.
 
 .. code-block:: text
 
    narrow start case failures in 0 of 6 runs
    NARROW START CASE PASS
-   corner  delays              window  points  joint aimed inside  crossed  ...  result
-     slow     min  -0.1037 to -0.0448       0                   0       no  ...    FAIL
-   RESET SWEEP FAIL
-   RATE MUX SWITCH FAIL
+   pair 10 to 01 at one edge in the whole run, narrow-rate / full-rate side, counted and not failed: slow min 11 / 0,
+   slow max 10 / 0, typ min 10 / 0, typ max 11 / 0, fast min 9 / 0, fast max 10 / 0
+   corner  delays     aim              window  points  joint aimed inside  crossed  ...  pair 10 to 01  result
+     slow     min  select  -0.5704 to -0.1740     240                  74      yes  ...          0 / 0    PASS
+   RESET SWEEP PASS
+   RATE MUX SWITCH PASS
 
 On release 2.0's database the joint reset clears both stages together, and the case passed at every corner with
 ``fs2_stage2`` taking the 1 in none of the points.
