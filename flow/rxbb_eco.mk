@@ -21,8 +21,9 @@ else
 SPARE_REACH ?= 0
 endif
 
-# The metal form routes the nets that gain pins on ECO_LAYERS, with every other wire held. Stubs
-# left on the upper layers by a lost pin stay unless ECO_PRUNE_LAYERS names those layers too.
+# The metal form routes the nets that gain pins on ECO_LAYERS, with every other wire held. A net
+# with wiring outside ECO_PRUNE_LAYERS keeps it and is only extended to its new pins. Stubs left on
+# the upper layers by a lost pin stay unless ECO_PRUNE_LAYERS names those layers too.
 ECO_LAYERS ?= Metal2-Metal3
 ECO_PRUNE_LAYERS ?= Metal1,Via1,Metal2,Via2,Metal3
 
@@ -106,17 +107,18 @@ build/$(1)/1_edit.odb: $(3)/final.odb build/$(1)/edits.tcl build/$(1)/settings.t
 build/$(1)/2_trim.def: build/$(1)/1_edit.odb flow/rxbb_eco_wiring.py
 	python3 flow/rxbb_eco_wiring.py trim --def build/$(1)/1_edit.def --tech-lef $$(RXBB_TECH_LEF) \
 	    --changes build/$(1)/1_edit.changes --prune-layers $$(ECO_PRUNE_LAYERS) --output $$@.part \
-	    --nets $$(basename $$@).nets $$(call rxbb_log,$$(basename $$@).log)
+	    --nets $$(basename $$@).nets --extend $$(basename $$@).extend $$(call rxbb_log,$$(basename $$@).log)
 	mv $$@.part $$@
 
 build/$(1)/2_scratch.def: build/$(1)/2_trim.def flow/rxbb_eco_metal_route.tcl
-	LEFS='$$(RXBB_LEFS)' ECO_NETS=build/$(1)/2_trim.nets ECO_LAYERS=$$(ECO_LAYERS) ANTENNA_CELL=sg13g2_antennanp ROUTE_THREADS=4 \
-	    STAGE_IN=$$< STAGE_OUT=$$(basename $$@) $$(call pnr,flow/rxbb_eco_metal_route.tcl) \
+	LEFS='$$(RXBB_LEFS)' ECO_NETS=build/$(1)/2_trim.nets ECO_EXTEND=build/$(1)/2_trim.extend ECO_LAYERS=$$(ECO_LAYERS) \
+	    ANTENNA_CELL=sg13g2_antennanp ROUTE_THREADS=4 STAGE_IN=$$< STAGE_OUT=$$(basename $$@) $$(call pnr,flow/rxbb_eco_metal_route.tcl) \
 	    $$(call rxbb_log,$$(basename $$@).log)
 
 build/$(1)/2_route.odb: build/$(1)/2_scratch.def flow/rxbb_eco_wiring.py flow/rxbb_eco_read_def.tcl
 	python3 flow/rxbb_eco_wiring.py splice --def build/$(1)/2_trim.def --routed $$< \
-	    --nets build/$(1)/2_trim.nets --output $$(basename $$@).def $$(call rxbb_log,$$(basename $$@).log)
+	    --nets build/$(1)/2_trim.nets --extend build/$(1)/2_trim.extend --output $$(basename $$@).def \
+	    $$(call rxbb_log,$$(basename $$@).log)
 	LEFS='$$(RXBB_LEFS)' ECO_MARKS=build/$(1)/1_edit.marks STAGE_IN=$$(basename $$@).def STAGE_OUT=$$@ \
 	    $$(call pnr,flow/rxbb_eco_read_def.tcl) \
 	    $$(call rxbb_log,$$(basename $$@).read.log)
@@ -187,7 +189,7 @@ endef
 
 # masks that each stage must leave as its start has them, unless ECO_FROZEN_MASKS names others
 ECO_FROZEN_MASKS_rxbb_eco := Metal1,Via1,Via3,Metal4,Via4,Metal5,TopVia1,TopMetal1,TopVia2,TopMetal2
-ECO_FROZEN_MASKS_rxbb_eco2 := Metal1,TopVia1,TopMetal1,TopVia2,TopMetal2
+ECO_FROZEN_MASKS_rxbb_eco2 := Metal1,Via3,Metal4,Via4,Metal5,TopVia1,TopMetal1,TopVia2,TopMetal2
 
 # Release 2.1 on release 2.0's top, and release 2.2 on release 2.1's. The second stage's edits are
 # written by hand and checked against its netlist: the cones of a netlist synthesized with only the

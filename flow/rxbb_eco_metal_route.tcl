@@ -13,6 +13,52 @@ foreach name [split [string trim [read $file]] \n] {
 }
 close $file
 
+# A net to extend keeps its wiring, held as its own special wiring, and only the branch from its
+# driver to its new pins is routed. Its other old pins are let go for the session.
+set extended {}
+set file [open $::env(ECO_EXTEND)]
+foreach line [split [string trim [read $file]] \n] {
+    if {$line eq ""} continue
+    set net [$block findNet [lindex $line 0]]
+    if {$net eq "NULL"} { error "no net [lindex $line 0] to extend" }
+    if {[llength [$net getBTerms]]} { error "[$net getName]: a net with a port is not extended" }
+    dict set extended [$net getName] [lrange $line 1 end]
+}
+close $file
+
+# The Via1 cuts on the old pins are left out of the held copy, since the router finds no access to
+# a pin under fixed metal and would count the pins let go as shorts. The branch takes a Via1 of its
+# own on the driver.
+set pin_boxes {}
+dict for {name pins} $extended {
+    set net [$block findNet $name]
+    set new {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if {$pin in $pins} {
+            lappend new $iterm
+            continue
+        }
+        dict lappend pin_boxes $name [$iterm getBBox]
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            $iterm disconnect
+        }
+    }
+    if {[llength $new] != [llength $pins]} { error "$name does not hold every new pin of $pins" }
+    if {$driver eq ""} { error "$name has no driver to extend from" }
+    puts "ECO route: $name extended from [[$driver getInst] getName]/[[$driver getMTerm] getName] to $pins"
+}
+
+proc on_pin {boxes x0 y0 x1 y1} {
+    foreach box $boxes {
+        if {$x0 <= [$box xMax] && [$box xMin] <= $x1 && $y0 <= [$box yMax] && [$box yMin] <= $y1} { return 1 }
+    }
+    return 0
+}
+
 # The router moves wires of other nets to make way, whatever their status. Every other net's wiring
 # is made special, shape for shape, so that it stays where it is and is only routed around.
 set shape [odb::dbShape]
@@ -26,20 +72,24 @@ foreach net [$block getNets] {
     }
     if {$wire eq "NULL" || [$net isSpecial]} continue
     set special [odb::dbSWire_create $net ROUTED]
+    set boxes [expr {[dict exists $pin_boxes [$net getName]] ? [dict get $pin_boxes [$net getName]] : {}}]
     $shapes begin $wire
     while {[$shapes next $shape]} {
         if {[$shape isVia]} {
             set via [$shape getTechVia]
             if {$via eq "NULL"} { error "[$net getName]: a via of the block's own, which this session does not copy" }
             lassign [$shape getViaXY] x y
+            if {[[$via getBottomLayer] getName] eq "Metal1" && [on_pin $boxes $x $y $x $y]} continue
             odb::dbSBox_create $special $via $x $y NONE
         } else {
             set box [$shape getBox]
+            if {[[$shape getTechLayer] getName] eq "Metal1"
+                    && [on_pin $boxes [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} continue
             odb::dbSBox_create $special [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
         }
     }
     odb::dbWire_destroy $wire
-    $net setSpecial
+    if {![dict exists $extended [$net getName]]} { $net setSpecial }
     lappend held $special
 }
 puts "ECO route: [llength $held] nets held as special wiring, [dict size $routed] to route: [dict keys $routed]"
@@ -59,7 +109,7 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     route_eco_nets $bottom $top $::env(STAGE_OUT).drc.rpt
 }
 
-foreach name [dict keys $routed] {
+foreach name [concat [dict keys $routed] [dict keys $extended]] {
     if {[[$block findNet $name] getWire] eq "NULL"} { error "$name was not routed" }
 }
 

@@ -1,4 +1,5 @@
 import argparse
+import math
 import re
 import sys
 
@@ -11,16 +12,21 @@ def lef_layers(path):
     """Routing and cut layers in order, and the metal layers of each via, from the technology LEF."""
     kinds = {}
     vias = {}
+    sizes = {}
     text = open(path).read()
     for name, body in re.findall(r"^\s*LAYER\s+(\S+)(.*?)^\s*END\s+\1\b", text, re.M | re.S | re.I):
         found = re.search(r"\bTYPE\s+(\S+)\s*;", body, re.I)
         if found:
             kinds[name] = found.group(1)
+        width = re.search(r"^\s*WIDTH\s+([\d.]+)\s*;", body, re.M | re.I)
+        area = re.search(r"^\s*AREA\s+([\d.]+)\s*;", body, re.M | re.I)
+        if width and area:
+            sizes[name] = (float(width.group(1)), float(area.group(1)))
     for name, body in re.findall(r"^\s*VIA\s+(\S+)[^\n]*\n(.*?)^\s*END\s+\1\b", text, re.M | re.S | re.I):
         metals = [layer for layer in re.findall(r"\bLAYER\s+(\S+)\s*;", body, re.I) if kinds.get(layer) == "ROUTING"]
         cuts = [layer for layer in re.findall(r"\bLAYER\s+(\S+)\s*;", body, re.I) if kinds.get(layer) == "CUT"]
         vias[name] = (metals[0], cuts[0], metals[-1])
-    return kinds, vias
+    return kinds, vias, sizes
 
 
 def section(lines, name):
@@ -204,32 +210,62 @@ def element_layers(element, vias):
     return {element.layer}
 
 
-def trim(name, elements, lost, kept, vias, prune_layers):
+def stub_length(layer, sizes, units):
+    """The shortest wire, between its end points, that gives a via's landing the layer's minimum area."""
+    width, area = sizes[layer]
+    return 10 * math.ceil((area / width - width) * units / 10)
+
+
+def trim(name, elements, lost, kept, vias, prune_layers, sizes, units):
     """Takes out what touches a lost pin, then what that leaves hanging on the layers that may be
     pruned. A patch goes only with the last wire or via at its point."""
     kept_shapes = [shape[1:] for shape in kept]
     removed = [element for element in elements if element.kind != "patch" and touches(element, lost, vias)]
     remaining = [element for element in elements if element not in removed]
+    shortened = []
     changed = True
     while changed:
         changed = False
         for element in [element for element in remaining if element.kind != "patch"]:
-            if not element_layers(element, vias) <= prune_layers or touches(element, kept_shapes, vias):
+            if element in shortened or not element_layers(element, vias) <= prune_layers \
+                    or touches(element, kept_shapes, vias):
                 continue
             points = set()
             for other in remaining:
                 if other is not element and other.kind != "patch":
                     points |= contacts(element, other, vias)
-            if len(points) <= 1:
-                remaining.remove(element)
-                removed.append(element)
-                changed = True
+            if len(points) > 1:
+                continue
+
+            # A wire that ends on a via kept for the layers above is cut back instead, since the
+            # via's landing alone is below the minimum area.
+            if element.kind == "segment" and points:
+                layer, point = next(iter(points))
+                above = [other for other in remaining if other.kind == "via" and other.points[0][:2] == point
+                         and vias[other.via][0] == layer and not element_layers(other, vias) <= prune_layers]
+                wires = [other for other in remaining if other is not element and other.kind != "via"
+                         and other.layer == layer and on_segment(point, other.points[0][:2], other.points[-1][:2])]
+                if above and not wires:
+                    far = element.points[-1][:2] if element.points[0][:2] == point else element.points[0][:2]
+                    length = stub_length(layer, sizes, units)
+                    step = [(far[axis] > point[axis]) - (far[axis] < point[axis]) for axis in (0, 1)]
+                    if abs(far[0] - point[0]) + abs(far[1] - point[1]) > length:
+                        far = (point[0] + step[0] * length, point[1] + step[1] * length)
+                    element.points = [point, far]
+                    shortened.append(element)
+                    changed = True
+                    continue
+            remaining.remove(element)
+            removed.append(element)
+            changed = True
     for patch in [element for element in remaining if element.kind == "patch"]:
         point = patch.points[0]
         if not any(layer == patch.layer and on_segment(point, start, end)
                    for other in remaining if other.kind != "patch" for layer, start, end in places(other, vias)):
             remaining.remove(patch)
             removed.append(patch)
+    for element in shortened:
+        print(f"{name}: cut back to {element.text()}")
     check_connected(name, remaining, kept, vias)
     return remaining, removed
 
@@ -264,6 +300,7 @@ def read_changes(path):
     lost = {}
     kept = {}
     gained = set()
+    new_pins = {}
     rerouted = set()
     for line in open(path):
         fields = line.rstrip("\n").split("\t")
@@ -275,6 +312,7 @@ def read_changes(path):
             lost.setdefault(net, []).extend(shapes)
         elif kind == "gained":
             gained.add(net)
+            new_pins.setdefault(net, set()).add(f"{inst}/{pin}")
         elif kind == "reroute":
             rerouted.add(net)
         elif kind == "pin":
@@ -285,31 +323,49 @@ def read_changes(path):
     for net in rerouted:
         if len({shape[0] for shape in kept.get(net, [])}) >= 2:
             gained.add(net)
-    return lost, kept, gained
+    return lost, kept, gained, new_pins
 
 
 def command_trim(arguments):
-    kinds, vias = lef_layers(arguments.tech_lef)
+    kinds, vias, sizes = lef_layers(arguments.tech_lef)
     lines = open(arguments.def_file).readlines()
     vias.update(def_vias(lines))
-    lost, kept, gained = read_changes(arguments.changes)
+    units = next(int(line.split()[3]) for line in lines if line.startswith("UNITS DISTANCE MICRONS"))
+    lost, kept, gained, new_pins = read_changes(arguments.changes)
     prune_layers = set(arguments.prune_layers.split(","))
     start, end = section(lines, "NETS")
     output = lines[:start + 1]
     trimmed = []
+    extended = {}
     for name, first, last in entries(lines, start, end):
-        if name not in lost or name in gained:
+        if name not in lost and name not in gained:
             output.extend(lines[first:last + 1])
             continue
         head, routing, tail = split_entry("".join(lines[first:last + 1]))
         elements = parse_routing(routing, vias)
+
+        # A net that gains pins and has wiring above the pruned layers keeps that wiring, so that
+        # the upper masks stay as they are, and only the branches to its new pins are routed.
+        if name in gained:
+            upper = any(not element_layers(element, vias) <= prune_layers
+                        for element in elements if element.kind != "patch")
+            if not upper:
+                output.extend(lines[first:last + 1])
+                continue
+            extended[name] = sorted(new_pins.get(name, ()))
+            if not extended[name]:
+                raise WiringError(f"{name}: a net to extend with no new pin")
+            if name not in lost:
+                output.extend(lines[first:last + 1])
+                continue
+        old_pins = [shape for shape in kept.get(name, []) if shape[0] not in extended.get(name, ())]
         # a net left with its driver alone needs no wiring, and a stub of it may break the minimum area
-        pins = {shape[0] for shape in kept.get(name, [])}
+        pins = {shape[0] for shape in old_pins}
         if len(pins) < 2 and all(element_layers(element, vias) <= prune_layers
                                  for element in elements if element.kind != "patch"):
             remaining, removed = [], elements
         else:
-            remaining, removed = trim(name, elements, lost[name], kept.get(name, []), vias, prune_layers)
+            remaining, removed = trim(name, elements, lost[name], old_pins, vias, prune_layers, sizes, units)
         if not any(element.kind != "patch" and touches(element, lost[name], vias) for element in elements):
             raise WiringError(f"{name}: no wire or via reaches the pin that it loses")
         output.extend(join_entry(head, remaining, tail))
@@ -322,19 +378,55 @@ def command_trim(arguments):
     with open(arguments.output, "w") as stream:
         stream.writelines(output)
     with open(arguments.nets, "w") as stream:
-        for name in sorted(gained):
+        for name in sorted(gained - set(extended)):
             stream.write(name + "\n")
-    print(f"{len(trimmed)} nets trimmed, {len(gained)} nets to route: {' '.join(sorted(gained))}")
+    with open(arguments.extend, "w") as stream:
+        for name in sorted(extended):
+            stream.write(" ".join([name] + extended[name]) + "\n")
+    print(f"{len(trimmed)} nets trimmed, {len(gained - set(extended))} nets to route: "
+          f"{' '.join(sorted(gained - set(extended)))}")
+    print(f"{len(extended)} nets to extend: {' '.join(sorted(extended))}")
+
+
+def head_pins(head):
+    return {(head[index + 1], head[index + 2]) for index in range(len(head) - 3)
+            if head[index] == "(" and head[index + 3] == ")"}
+
+
+def extend_entry(name, old_text, routed_text):
+    """The net's own entry with the branch's wiring after its old wiring, which is left as it was."""
+    old_head, old_routing, old_tail = split_entry(old_text)
+    new_head, new_routing, _ = split_entry(routed_text)
+    if not head_pins(new_head) <= head_pins(old_head):
+        raise WiringError(f"{name}: the branch joins pins that the patched DEF does not give the net")
+    if not new_routing:
+        raise WiringError(f"{name}: the branch was not routed")
+    pieces = []
+    for word in old_routing + new_routing:
+        if word in ("+ROUTED", "NEW"):
+            pieces.append([])
+        else:
+            pieces[-1].append(word)
+    lines = ["    " + " ".join(old_head)]
+    for number, piece in enumerate(pieces):
+        lines.append(("      + ROUTED " if number == 0 else "      NEW ") + " ".join(piece))
+    if old_tail:
+        lines.append("      " + " ".join(old_tail))
+    lines[-1] += " ;"
+    count = sum(1 for word in new_routing if word in ("+ROUTED", "NEW"))
+    print(f"{name}: {count} pieces of new wiring after {len(pieces) - count} kept")
+    return [line + "\n" for line in lines]
 
 
 def command_splice(arguments):
     lines = open(arguments.def_file).readlines()
     routed_lines = open(arguments.routed).readlines()
     names = [line.strip() for line in open(arguments.nets) if line.strip()]
+    extended = [line.split()[0] for line in open(arguments.extend) if line.strip()]
     start, end = section(routed_lines, "NETS")
     routed = {name: routed_lines[first:last + 1] for name, first, last in entries(routed_lines, start, end)
-              if name in names}
-    missing = [name for name in names if name not in routed]
+              if name in names or name in extended}
+    missing = [name for name in names + extended if name not in routed]
     if missing:
         raise WiringError(f"{arguments.routed} has no regular wiring for {' '.join(missing)}")
     start, end = section(lines, "NETS")
@@ -342,6 +434,9 @@ def command_splice(arguments):
     for name, first, last in entries(lines, start, end):
         if name not in routed:
             output.extend(lines[first:last + 1])
+            continue
+        if name in extended:
+            output.extend(extend_entry(name, "".join(lines[first:last + 1]), "".join(routed[name])))
             continue
         old_head = split_entry("".join(lines[first:last + 1]))[0]
         new_head, routing, _ = split_entry("".join(routed[name]))
@@ -366,10 +461,12 @@ def main():
     trim_parser.add_argument("--prune-layers", required=True, help="layers on which a left stub is taken out")
     trim_parser.add_argument("--output", required=True)
     trim_parser.add_argument("--nets", required=True, help="list of the nets to route")
+    trim_parser.add_argument("--extend", required=True, help="list of the nets to extend, each with its new pins")
     splice_parser = commands.add_parser("splice", help="put routed nets into the patched DEF")
     splice_parser.add_argument("--def", dest="def_file", required=True)
     splice_parser.add_argument("--routed", required=True, help="DEF of the scratch route")
     splice_parser.add_argument("--nets", required=True)
+    splice_parser.add_argument("--extend", required=True)
     splice_parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
     try:

@@ -23,14 +23,14 @@ gds = "build/rxbb_eco2/final.gds"
 
 # Release 2.1's top is the start, and the change is made in metal alone: every cell, fill included,
 # keeps its master and place, and so do the pins, the outline and the clock tree. The new gates are
-# spare cells whose pins take new Via1 cuts, which this check counts on Metal1, and the nets that
-# gain pins are routed again whole on Metal2 and Metal3, which takes their old wiring off Metal4
-# and Metal5 with the vias between.
+# spare cells whose pins take new Via1 cuts, which this check counts on Metal1. A net that gains pins
+# keeps its wiring above Metal3 and gets a branch on Metal2 and Metal3, so Via3 and everything above
+# stay as they were.
 [frozen]
 start = "build/rxbb_eco/final.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a metal-only change from the Via1 cuts on the spares' pins up to Metal5"
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a metal-only change from the Via1 cuts on the spares' pins up to Metal3"
 
 [[goal]]
 figure = "cells_added"
