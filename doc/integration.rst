@@ -692,6 +692,50 @@ reset net for the tie cell beside it that already ties two flops of the rate mux
 The chip takes new masks for Metal2, Via2 and Metal3 only. ``doc/rxbb_eco_close.png`` shows the changed cells and
 wires.
 
+Release 2.2 is a second such change, on release 2.1's top. Each second stage of the rate mux's enables takes the
+majority of its first stage, itself and its side's want, built from four spare cells a side (an inverter of the want
+gate's output, a NAND2 and a NOR2 of the two stages, and an AOI21), and the narrow-rate first stage's reset pin joins
+the same tie cell as in release 2.1. Two nets that gain pins keep all their wiring and get only a branch on Metal2 and
+Metal3, so the upper masks stay as they are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.2 against 2.1
+     - Release 2.2 against 2.0
+     - Source
+   * - masks changed
+     - Via1, Metal2, Via2, Metal3
+     - Via1, Metal2, Via2, Metal3
+     - ``make rxbb-eco-masks-all`` on the GDS of each release
+   * - masks unchanged
+     - every layer below Metal1, Metal1, Via3 and above
+     - every layer below Metal1, Metal1, Via3 and above
+     - the same, with ``make signoff``'s frozen check
+   * - cells added, removed, moved or resized
+     - none
+     - none
+     - ``make signoff``, frozen and goals
+   * - nets routed again
+     - 22 (16 whole, 2 extended, 4 cut at a lost pin)
+     - the same 22, which hold release 2.1's two
+     - ``make signoff``, goals, and the ECO edit's report
+   * - spare cells used
+     - 8: ``spare_0_1_inv_2_0``, ``spare_0_1_nand2_2_0``, ``spare_0_1_nor2_2_0``, ``spare_0_1_a21oi_1_0`` (full-rate
+       side), ``spare_0_1_inv_2_1``, ``spare_0_1_nand2_2_1``, ``spare_0_1_nor2_2_1`` and ``spare_0_2_a21oi_1_0``
+       (narrow-rate side)
+     - the same
+     - the ECO edit's report
+   * - spare cells left
+     - 2,254 of 2,262 (cluster ``spare_0_1`` keeps its mux2, buffer and flop, ``spare_0_2`` all but its AOI21)
+     - the same
+     - the ECO edit's report
+
+The chip takes new masks for Via1, Metal2, Via2 and Metal3 against either release. The new Via1 cuts land on the spare
+cells' own input pins, so the Metal1 mask is unchanged. ``doc/rxbb_eco2_close.png`` shows the changed cells and
+wires near the mux, and the branches that run south to the two want gates leave its frame.
+
 Antennas
 --------
 
