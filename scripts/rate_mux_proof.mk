@@ -22,10 +22,18 @@ $(RATE_MUX_PROOF_BUILD)/no_break_before_make/rate_clock_mux.v: rtl/rate_clock_mu
 	sed -e 's/ && !fs2_stage1 && !fs2_stage2;/;/' -e 's/ && !fs_stage1 && !fs_stage2;/;/' $< > $@
 	! cmp -s $< $@
 
-# the last release must pass; each earlier one and the broken mux must fail
+# The last release with the full-rate majority's third term taken out, a mutant that the bench leaves
+# alive since the ports cannot reverse the select while a gate closes, must fail too
+$(RATE_MUX_PROOF_BUILD)/no_reopen/rate_clock_mux.v: $(RATE_MUX_PROOF_BUILD)/stage_$(RATE_MUX_PROOF_RELEASES)/rtl/rate_clock_mux.v
+	mkdir -p $(@D)
+	sed -e 's/ || (fs_stage2 \&\& fs_want);/;/' $< > $@
+	! cmp -s $< $@
+
+# the last release must pass; each earlier one and the broken muxes must fail
 .PHONY: rate-mux-proof
 rate-mux-proof: $(foreach stage,$(shell seq 0 $(RATE_MUX_PROOF_RELEASES)),$(RATE_MUX_PROOF_BUILD)/stage_$(stage)/rtl/rate_clock_mux.v) \
-    $(RATE_MUX_PROOF_BUILD)/no_break_before_make/rate_clock_mux.v scripts/rate_mux_proof.py
+    $(RATE_MUX_PROOF_BUILD)/no_break_before_make/rate_clock_mux.v $(RATE_MUX_PROOF_BUILD)/no_reopen/rate_clock_mux.v \
+    scripts/rate_mux_proof.py
 	@set -e; for stage in $$(seq 0 $(RATE_MUX_PROOF_RELEASES)); do \
 	    expect=fail; [ $$stage = $(RATE_MUX_PROOF_RELEASES) ] && expect=pass; \
 	    echo "stage $$stage (patches: $$(echo $(RATE_MUX_PROOF_PATCHES) | cut -d' ' -f1-$$stage)), expected to $$expect"; \
@@ -35,4 +43,7 @@ rate-mux-proof: $(foreach stage,$(shell seq 0 $(RATE_MUX_PROOF_RELEASES)),$(RATE
 	@echo "the mux without its break-before-make terms, expected to fail"
 	@$(RATE_MUX_PROOF_RUN) --rtl $(RATE_MUX_PROOF_BUILD)/no_break_before_make/rate_clock_mux.v --expect fail \
 	    --report $(RATE_MUX_PROOF_BUILD)/no_break_before_make.rpt
-	@echo "PASS rate mux proof: the last release passes, each earlier release and the broken mux fail"
+	@echo "the last release without the full-rate majority's third term, expected to fail"
+	@$(RATE_MUX_PROOF_RUN) --rtl $(RATE_MUX_PROOF_BUILD)/no_reopen/rate_clock_mux.v --expect fail \
+	    --report $(RATE_MUX_PROOF_BUILD)/no_reopen.rpt
+	@echo "PASS rate mux proof: the last release passes, each earlier release and both broken muxes fail"
