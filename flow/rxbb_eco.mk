@@ -55,7 +55,7 @@ build/$(1)/source/design.json: $$($(1)_patches) build/$(1)/patches.txt $$(RXBB_R
 	@for file in $$(filter rtl/corr_%.v,$$(RXBB_RTL)); do \
 	    cmp -s $$$$file $$(@D).part/$$$$file || { echo "the patches change $$$$file, which is inside the placed slice"; exit 1; }; \
 	done
-	sed -i -e 's#"rtl/#"$$(@D)/rtl/#g' -e 's#"tb/#"$$(@D)/tb/#g' $$(@D).part/design.json
+	sed -i -e 's#"rtl/#"$$(@D)/rtl/#g' -e 's#"tb/#"$$(@D)/tb/#g' -e 's#"constraints/#"$$(@D)/constraints/#g' $$(@D).part/design.json
 	mv $$(@D).part $$(@D)
 
 build/$(1)/patches.txt:

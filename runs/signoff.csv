@@ -40,3 +40,17 @@ rxbb_eco,setup_slack_ns,0.634175
 rxbb_eco,synth_cells,14938
 rxbb_eco,timed_endpoints,26151
 rxbb_eco,wire_length_um,2.31593e+06
+rxbb_eco2,bench_symbol_cycles,123.99
+rxbb_eco2,cell_area_um2,451982
+rxbb_eco2,core_area_um2,4.29434e+06
+rxbb_eco2,die_area_um2,4.52601e+06
+rxbb_eco2,excepted_endpoints,2607
+rxbb_eco2,exceptions,46
+rxbb_eco2,hold_slack_ns,0.132876
+rxbb_eco2,max_delays_ns,8
+rxbb_eco2,period_ns,8.013
+rxbb_eco2,power_mw,96.3791
+rxbb_eco2,setup_slack_ns,0.63418
+rxbb_eco2,synth_cells,14933
+rxbb_eco2,timed_endpoints,26149
+rxbb_eco2,wire_length_um,2.31697e+06
