@@ -86,7 +86,7 @@ step_beside eco2-drc-extra signoff run signoff/rxbb_eco2.toml --only drc -j 5 --
 # must fail the joint-reset sweep (R20-3) and release 2.1 the aimed reset case (R21-3), and the last stage
 # must pass the whole simulation.
 step_beside rate-mux-reset-case make rate-mux-reset-case SWITCH_JOBS=2
-step_beside rate-mux-r21-case make rate-mux-r21-case SWITCH_JOBS=2
+step_beside rate-mux-r21-case make rate-mux-r21-case SWITCH_BUILD=build/switch_r21 SWITCH_JOBS=2
 step_beside eco2-rate-mux-switch make rate-mux-switch SWITCH_DB=$eco/final.odb SWITCH_BUILD=$eco/switch SWITCH_JOBS=3
 step_beside eco2-antenna make rxbb-antenna ANTENNA_RXBB_GDS=$eco/final.gds ANTENNA_BUILD=$eco/antenna
 
