@@ -623,6 +623,43 @@ something has its own record.
      - 0 (main rules), 0, 0 and 0 (extra rules)
      - slice 280,454 (63.8%), top 451,982 (78.0%)
      - `Release 2.1: the rate mux's narrow-rate enable, an ECO in metal alone <rxbb_eco_2_1.rst>`_
+   * - Rate mux proof on releases 2.0, 2.1 and 2.2 and on two broken muxes (``make rate-mux-proof``)
+     - every order of events in four classes of input; 2.2 passes, 2.0 and 2.1 fail (2.1 with R21-3's sequence)
+     - not judged
+     - not judged
+     - not judged
+     - not placed
+     - not placed
+     - not recorded
+     - `Rate mux proof <rxbb_rate_mux_proof.rst>`_
+   * - ``rxbb_eco`` (release 2.1) switching simulation with the R21-3 case aimed at three corners
+     - the case passes at every corner (the select clears 0.63 to 2.02 ns after the interval), so
+       ``make rate-mux-r21-case`` fails
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not recorded
+     - `Joint reset at the start of narrow rate (R21-3) <rxbb_rate_mux_r21_case.rst>`_
+   * - ``rxbb_eco2`` in metal alone on release 2.1's top, first build (nets that gain pins routed again whole)
+     - ``--release``: FAIL on ``record`` alone; 8 masks changed (Via1, Metal2 to Metal5 and their vias)
+     - +0.634
+     - 0
+     - +0.133
+     - not judged
+     - 0 (main rules)
+     - 451,982 (78.0%)
+     - `Release 2.2: majority second stages in the rate mux, a second ECO in metal alone <rxbb_eco_2_2.rst>`_
+   * - ``rxbb_eco2`` with the two nets that gain pins extended, recorded run (every check but drc)
+     - SIGNOFF PARTIAL, 30 passed; frozen 14 of 14, 22 nets routed again, Via1, Metal2, Via2 and Metal3 changed
+     - +0.634
+     - 0
+     - +0.133
+     - not judged
+     - not run
+     - 451,982 (78.0%)
+     - `Release 2.2: majority second stages in the rate mux, a second ECO in metal alone <rxbb_eco_2_2.rst>`_
 
 ``signoff.csv`` beside this file is written by ``signoff run --record`` and holds the main figures of
 the last recorded sign-off run of each level.
