@@ -669,12 +669,14 @@ delays at three corners), and through the rate mux proof with a delay added on e
        constraints). The same path into ``fs2_stage2`` passes with +0.066 ns against a half period that has no
        meaning for it. The ECO stage's own timing summary shows no failing endpoint (worst slow setup +0.564 ns).
      - serious
-     - The 8.0 ns bound without clock latency and the hold false path take the data pins of both stages of each
-       side, with the comment above them changed to match, in a constraints change that the ECO's patch set
-       carries. The arrival of 3.56 ns from the select's clock pin is well inside that bound.
-     - Sign-off timing of the release 2.2 ECO in the full and narrow modes at the slow corner (not yet run). The
-       reviewer's timing run of the ECO stage's database, with its extracted wires and the mode constraints,
-       reports the path.
+     - The 8.0 ns bound without clock latency and the hold false path take the paths from the select and the other
+       side's stages into each second stage as well, with the rate mux proof as the reason, in a constraints change
+       that the second patch carries. Paths from a side's own stages keep both checks. The arrival of 3.56 ns from
+       the select's clock pin is well inside that bound.
+     - Sign-off of the release 2.2 ECO with the patched constraints: the select arrives about 3.5 ns after its clock
+       pin at the slow corner, inside the 8.0 ns bound, and the worst setup slack of narrow rate and shift is
+       +3.142 ns, at the full-rate gate's enable. Without the new bounds, flat timing fails at -8.203 ns in shift. The reviewer's timing run of the ECO
+       stage's first database, with its extracted wires and the mode constraints, reported the path.
    * - R22-2
      - With both patches, ``make rate-mux-reset`` fails in its length cases at the phases 0.0 and 12.0395 ns. After
        a joint reset of 40 ns from narrow rate, the receive FIFO's write side never takes the reset at 1 and at 5 of
