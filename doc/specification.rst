@@ -430,9 +430,10 @@ each side's stages change one bit at a time, and the mux reaches the selected ra
 select changing at any time. Releases 2.0 and 2.1 fail, the second with the sequence of R21-3. ``make rate-mux-skew``
 repeats the exploration with a delay of its own on every wire into a flop, so that the two stages of a side can take
 one changing want apart, and release 2.2 passes it too. Because either value that a stage takes from a changing
-select or a changing stage of the other side is safe, the paths into all four stages are bounded at 8 ns without
-clock latency for setup and carry no hold check, although the select's path into each side's stages lies inside
-one clock in that side's mode. Metastability that outlasts the time to the next event is not covered, and a second
+select or a changing stage of the other side is safe, the paths from the select and the other side's stages into
+all four stages are bounded at 8 ns without clock latency for setup and carry no hold check, although the select's
+path into each side's stages lies inside one clock in that side's mode. Paths from a side's own stages keep both
+checks. Metastability that outlasts the time to the next event is not covered, and a second
 stage that samples a changing want has less than a half period of ``clk_fs`` (4.006 ns) to settle before its latch
 closes.
 
