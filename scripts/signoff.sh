@@ -73,12 +73,8 @@ step eco2-masks make rxbb-eco-masks-all
 step rate-mux-proof make rate-mux-proof
 step rate-mux-skew make rate-mux-skew
 
-# the sign-off command with the release bars
-step slice-signoff signoff run signoff/corr_slice.toml --release -j 8
-step eco2-signoff signoff run signoff/rxbb_eco2.toml --release -j 8
-
 # The kit's extra DRC rules, which a release run leaves out over 10,000 cells, on each layout in a run of their
-# own beside the other steps
+# own, started first since they take longest, beside the other steps
 step_beside slice-drc-extra signoff run signoff/corr_slice.toml --only drc -j 3 --out build/signoff_extra/corr_slice
 step_beside eco2-drc-extra signoff run signoff/rxbb_eco2.toml --only drc -j 5 --out build/signoff_extra/rxbb_eco2
 
@@ -90,6 +86,10 @@ step_beside rate-mux-r21-case make rate-mux-r21-case SWITCH_BUILD=build/switch_r
 step_beside eco2-rate-mux-switch make rate-mux-switch SWITCH_DB=$eco/final.odb SWITCH_BUILD=$eco/switch SWITCH_JOBS=3
 step_beside eco2-antenna make rxbb-antenna ANTENNA_RXBB_GDS=$eco/final.gds ANTENNA_BUILD=$eco/antenna
 
+# the sign-off command with the release bars
+step slice-signoff signoff run signoff/corr_slice.toml --release -j 8
+step eco2-signoff signoff run signoff/rxbb_eco2.toml --release -j 8
+
 # the project's own checks on the slice, and on the last stage's database and patched sources
 step slice-floorplan make corr_slice-check-floorplan
 step slice-scan-shift make corr_slice-scan CORR_SLICE_SCAN_DB=build/corr_slice/final.odb
@@ -97,7 +97,7 @@ step delay-line-compare make delay-line-compare
 step antenna-cases make antenna-cases
 step slice-antenna make corr_slice-antenna
 step eco2-channels make rxbb-check-channels RXBB_CHECK_DEF=$eco/final.def \
-    RXBB_CHECK_SPARES_USED="$(sed -n 's/^ECO: .* is the spare \([^ ]*\) .*/\1/p' build/rxbb_eco*/1_edit.log)"
+    RXBB_CHECK_SPARES_USED="$(sed -n 's/^ECO: .* is the spare \([^ ]*\) .*/\1/p' build/rxbb_eco*/1_edit.log | tr '\n' ' ')"
 step eco2-flat-timing make flat-timing FLAT_BUILD=$eco/flat FLAT_TOP_NETLIST=$eco/final.v FLAT_TOP_SPEF=$eco/final.spef \
     FLAT_CONSTRAINTS=$eco/source/constraints
 step eco2-clock-insertion make clock-insertion FLAT_BUILD=$eco/flat FLAT_TOP_NETLIST=$eco/final.v \
