@@ -117,15 +117,79 @@ Nets with changed wiring: 22. The eight new nets, ``_12200_``, ``net13918``, ``n
 ``u_rate_mux.fs2_stage1`` are extended; ``net16198``, ``net18341`` and two spare ties are only cut at a lost pin.
 ``net16198`` keeps its upper-layer stub, as in release 2.1.
 
-SLACKS
+Slack from sign-off, release 2.1's release run of 744a4c2 against release 2.2's release run, in ns (setup at each corner, hold
+at the fast corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow, 2.1
+     - Setup slow, 2.2
+     - Setup typical, 2.1
+     - Setup typical, 2.2
+     - Setup fast, 2.1
+     - Setup fast, 2.2
+     - Hold fast, 2.1
+     - Hold fast, 2.2
+   * - full
+     - 0.6342
+     - 0.6342
+     - 1.8010
+     - 1.8008
+     - 2.4835
+     - 2.4834
+     - 0.1329
+     - 0.1329
+   * - narrow
+     - 3.2399
+     - 3.1423
+     - 3.4388
+     - 3.3825
+     - 3.5503
+     - 3.5172
+     - 0.1329
+     - 0.1329
+   * - shift
+     - 3.2399
+     - 3.1423
+     - 3.4388
+     - 3.3825
+     - 3.5503
+     - 3.5172
+     - 0.1329
+     - 0.1329
+
+The worst setup path of narrow rate and shift stays ``u_rate_mux.fs_stage2$_DFF_N_/Q`` to
+``u_rate_mux.u_gate_fs.u_cell/GATE``, and lost 98 ps at the slow corner, since that flop now also drives the new NAND2
+and NOR2.
 
 The new gates lie in both clock gates' enable paths. At their latches the setup slack is 3.142 ns (slow), 3.383 ns
 (typical) and 3.517 ns (fast) at ``u_gate_fs`` (release 2.1: 3.240 ns slow) and 6.905 ns (slow) and 7.274 ns (fast)
-at ``u_gate_fs2``, and the hold slack is at least 4.14 ns at both. The select reaches the second stages 3.47 ns
-inside the 8.0 ns bound at the slow corner. The two margins near the change were read again after the route: the
-narrowest pulse of the switching simulation and the worst strict antenna ratio, in the release run's figures below.
+at ``u_gate_fs2``, and the hold slack is at least 4.14 ns at both (the figures for ``u_gate_fs2`` and for hold come
+from a timing session on the stage's database with the mode constraints, the rest from sign-off). The select reaches
+the second stages about 3.5 ns after its clock pin at the slow corner, inside the 8.0 ns bound. The two margins near the change were read again after the route. The
+narrowest pulse at the tree root is 4.0029 ns at the typical corner (release 2.1: 4.0025 ns), and 4.0031 ns at the
+rate mux output at the fast corner. The worst strict antenna ratio is 199.9 of 200 on Metal4, away from the mux, as in
+release 2.1, and the worst on Metal2 is 169.1, near the want gates.
 
-SIGNOFF
+The whole sign-off with the release bars (``signoff run signoff/rxbb_eco2.toml --release -j 8``, in the release run)
+gave SIGNOFF PASS in 611 s, with 32 checks passed, among them::
+
+    PASS  equiv        6 of 6 items passed, 103 s
+    PASS  frozen       14 of 14 items passed, 206 s
+    PASS  routing      6 of 6 items passed, 332 s
+    PASS  lvs          12 of 12 items passed, 469 s
+    PASS  drc          3 of 3 items passed, 484 s
+    PASS  goals        8 of 8 items passed, 0 s
+            note: nets_rerouted = 22, with no bound
+    SIGNOFF PASS rxbb_eco2: 32 passed; not applicable: rebuilt, faults
+
+``equiv`` proves 3,592 registers' next states, 3,590 clocks and 3,590 resets, 34 outputs and 1,826 macro inputs equal
+to the patched netlist. ``frozen`` holds ``base_layers``, ``placement``, ``pins``, ``pin_order``, ``outline`` and
+``clock_tree`` and the layers Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 against release
+2.1's DEF, each with 0 changes. Cells added, removed, moved and resized are 0. The excepted endpoints are 2,607
+against 2,595 in release 2.1, from the bounds into the second stages, and the exceptions 46 against 34.
 
 Checks that fail on a bad input
 -------------------------------
