@@ -1,5 +1,5 @@
 Release 2.2: majority second stages in the rate mux, a second ECO in metal alone
-===============================================================================
+================================================================================
 
 Cause
 -----
