@@ -1620,7 +1620,7 @@ module rxbb_tb
     end
     case (test)
       "workload", "narrow", "commands", "estimate", "saturate", "backpressure", "reset_smp", "reset_sys",
-      "reset_min", "back_to_back", "reset_phase_smp", "reset_phase_sys": ;
+      "reset_min", "back_to_back", "stop_last_symbol", "reset_phase_smp", "reset_phase_sys": ;
       default: begin
         fail($sformatf("unknown test %s", test));
         finish_run();
