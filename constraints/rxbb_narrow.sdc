@@ -73,6 +73,19 @@ set_false_path -hold -from [get_clocks clk_fs2] -to [get_clocks clk_sys]
 
 # the rate select, clocked behind the mux, and the other side's enable reach each side's first
 # synchronizer stage asynchronously
+# The rate mux proof (make rate-mux-proof) shows that either value sampled is safe.
 set rate_sync [get_pins -of_objects [get_cells u_rate_mux*stage1*] -filter "direction == input && name == D"]
 set_max_delay 8.0 -ignore_clock_latency -to $rate_sync
 set_false_path -hold -to $rate_sync
+
+# Each side's second stage reads its want too, so the select and the other side's stages reach it
+# as they reach the first stage, with the same bound and no hold check. Paths from the side's own
+# stages keep both checks. The rate mux proof (make rate-mux-proof) shows that either value sampled is safe.
+set fs_second [get_pins -of_objects [get_cells u_rate_mux*fs_stage2*] -filter "direction == input && name == D"]
+set fs_other [get_pins -of_objects [get_cells {u_cfg_transfer*copy_rate* u_rate_mux*fs2_stage*}] -filter "name == CLK"]
+set_max_delay 8.0 -ignore_clock_latency -from $fs_other -to $fs_second
+set_false_path -hold -from $fs_other -to $fs_second
+set fs2_second [get_pins -of_objects [get_cells u_rate_mux*fs2_stage2*] -filter "direction == input && name == D"]
+set fs2_other [get_pins -of_objects [get_cells {u_cfg_transfer*copy_rate* u_rate_mux*fs_stage*}] -filter "name == CLK"]
+set_max_delay 8.0 -ignore_clock_latency -from $fs2_other -to $fs2_second
+set_false_path -hold -from $fs2_other -to $fs2_second

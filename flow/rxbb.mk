@@ -28,7 +28,7 @@ RXBB_PIN_TABLE := flow/rxbb_pins.csv
 # settings of the layout, by stage
 RXBB_FLOORPLAN := CORE_MARGIN=20 CHANNEL=40 MACRO_HALO=10 MACRO_SPACING=20 ADC_CORNER=450 TAP_GAP=40 \
     BAND_HEIGHT=400.68 PIN_TABLE=$(RXBB_PIN_TABLE) ROUTING_LAYERS=$(RXBB_ROUTING_LAYERS) \
-    CORNER_CELLS='u_rate_mux.* u_smp_scan_mux.* u_smp_rst_sync.* u_rate_rst_sync.* u_fs2_rst_sync.*' \
+    CORNER_CELLS='u_rate_mux.* u_smp_scan_mux.* u_smp_rst_sync.* u_rate_rst_sync.*' \
     CAPTURE_CELLS='u_core.u_frontend.captured*_P_' CAPTURE_WIDTH=300 CAPTURE_HEIGHT=60
 RXBB_SCAN := NONSCAN='u_rate_mux.* u_*_rst_sync.*'
 

@@ -14,24 +14,30 @@ module rate_clock_mux (
     wire fs2_gated;
     wire merged;
 
-    // only the narrow-rate side resets, because closing a gate never shortens a pulse and opening one could.
-    // the full-rate side follows the select, which resets with it, through the usual break-before-make sequence
+    wire fs_want;
+    wire fs2_want;
+
+    // No enable flop resets, and rst_n is not read. The joint reset clears the select, and each side then
+    // closes through its own stages, so every enable changes only at a falling edge of its own clock.
+
+    // wants
+    assign fs_want  = !select && !fs2_stage1 && !fs2_stage2;
+    assign fs2_want = select && !fs_stage1 && !fs_stage2;
+
+    // The second stage takes the majority of the first stage, itself and the want. Each side's pair then
+    // changes one bit at an edge (00, 10, 11, 01), so the other side never sees it pass through 00 between
+    // two busy values, and a start that meets the other side's first stage goes back from 10 to 00.
 
     // full-rate enable
     always @(negedge clk_fs) begin
-        fs_stage1 <= !select && !fs2_stage1 && !fs2_stage2;
-        fs_stage2 <= fs_stage1;
+        fs_stage1 <= fs_want;
+        fs_stage2 <= (fs_stage1 && fs_stage2) || (fs_stage1 && fs_want) || (fs_stage2 && fs_want);
     end
 
     // narrow-rate enable
-    always @(negedge clk_fs2 or negedge rst_n) begin
-        if (!rst_n) begin
-            fs2_stage1 <= 1'b0;
-            fs2_stage2 <= 1'b0;
-        end else begin
-            fs2_stage1 <= select && !fs_stage1 && !fs_stage2;
-            fs2_stage2 <= fs2_stage1;
-        end
+    always @(negedge clk_fs2) begin
+        fs2_stage1 <= fs2_want;
+        fs2_stage2 <= (fs2_stage1 && fs2_stage2) || (fs2_stage1 && fs2_want) || (fs2_stage2 && fs2_want);
     end
 
     // gates and merge

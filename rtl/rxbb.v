@@ -28,7 +28,6 @@ module rxbb #(
     wire         sample_clock;
     wire         system_clock;
     wire         rate_rst_n;
-    wire         fs2_rst_n;
     wire         smp_rst_n;
     wire         sys_rst_n;
     wire         both_rst_n;
@@ -83,7 +82,7 @@ module rxbb #(
     rate_clock_mux u_rate_mux (
         .clk_fs  (clk_fs),
         .clk_fs2 (clk_fs2),
-        .rst_n   (fs2_rst_n),
+        .rst_n   (rate_rst_n),
         .select  (copy[1]),
         .clk_out (rate_clock)
     );
@@ -125,14 +124,6 @@ module rxbb #(
         .rst_in_n  (both_rst_n),
         .scan_mode (scan_mode),
         .rst_out_n (rate_rst_n)
-    );
-
-    // the narrow-rate enable of the rate mux resets in the clock that clocks it, which the sample clock lags
-    reset_sync u_fs2_rst_sync (
-        .clk       (clk_fs2),
-        .rst_in_n  (both_rst_n),
-        .scan_mode (scan_mode),
-        .rst_out_n (fs2_rst_n)
     );
 
     reset_cross_sync u_smp_cross_rst_sync (

@@ -77,14 +77,15 @@ from = ["u_rx_fifo.gen_word[*].word", "u_cfg_transfer.snapshot", "u_est_transfer
 reason = "FIFO words written before the pointer that covers them, register copy data and the estimate read address held stable from the request until its acknowledge"
 
 # Each side of the rate mux samples the select and both stages of the other side in its first
-# stage, so that a select that reverses mid-switch cannot open both gates. The other side's stages
-# change only while this side's gate is closed.
+# stage, so that a select that reverses mid-switch cannot open both gates, and its second stage
+# reads the same want through the majority. The other side's stages change only while this side's
+# gate is closed.
 [[crossing]]
 scheme = "other"
 from = ["u_cfg_transfer.copy_rate", "u_rate_mux.fs_stage1", "u_rate_mux.fs_stage2", "u_rate_mux.fs2_stage1",
         "u_rate_mux.fs2_stage2"]
-to = ["u_rate_mux.fs_stage1", "u_rate_mux.fs2_stage1"]
-reason = "the glitch-free rate mux's break-before-make enables, which the switching simulation covers"
+to = ["u_rate_mux.fs_stage1", "u_rate_mux.fs2_stage1", "u_rate_mux.fs_stage2", "u_rate_mux.fs2_stage2"]
+reason = "the glitch-free rate mux's break-before-make enables; the rate mux proof (make rate-mux-proof) shows that either value sampled is safe"
 
 # both sample clocks run at the rate mux in every mode, the unselected one up to its closed gate
 [[timing.clock]]
