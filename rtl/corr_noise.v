@@ -1,6 +1,7 @@
 module corr_noise (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        start,
     input  wire        add,
     input  wire        close,
     input  wire [31:0] energy,
@@ -8,6 +9,8 @@ module corr_noise (
     output reg         noise_valid
 );
 
+    // A search stopped inside a block's last symbol never closes it, so every block's first symbol
+    // starts the sum again too.
     reg fresh;
 
     always @(posedge clk or negedge rst_n) begin
@@ -21,7 +24,7 @@ module corr_noise (
             end else if (add) begin
                 noise <= noise + {6'd0, energy};
             end
-            if (close) begin
+            if (start || close) begin
                 fresh <= 1'b1;
             end else if (add) begin
                 fresh <= 1'b0;
