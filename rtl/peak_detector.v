@@ -3,6 +3,7 @@ module peak_detector #(
 ) (
     input  wire                      clk,
     input  wire                      rst_n,
+    input  wire                      memory_rst_n,
     input  wire                      scan_en,
     input  wire                      result_enable,
     input  wire                      active,
@@ -387,19 +388,26 @@ module peak_detector #(
         end
     endgenerate
 
-    // pass-2 progress and tap memory writes
+    // pass-2 progress
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             group_count <= 7'd0;
-            tap_write <= 1'b0;
         end else if (flush || detect_now) begin
             group_count <= 7'd0;
+        end else if (group_pass2) begin
+            group_count <= group_count + 7'd1;
+        end
+    end
+
+    // The write enable drives the tap memory's enables and address select, so it takes the sample reset
+    // only at an edge. A clear between two edges could make the macro write at a mixed address.
+    always @(posedge clk or negedge memory_rst_n) begin
+        if (!memory_rst_n) begin
+            tap_write <= 1'b0;
+        end else if (flush || detect_now) begin
             tap_write <= 1'b0;
         end else begin
             tap_write <= group_pass2;
-            if (group_pass2) begin
-                group_count <= group_count + 7'd1;
-            end
         end
     end
 

@@ -3,6 +3,7 @@ module rx_core #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         memory_rst_n,
     input  wire         scan_en,
     input  wire [63:0]  adc_data,
     input  wire         cfg_rx_en,
@@ -133,6 +134,7 @@ module rx_core #(
     ) u_peak_detector (
         .clk              (clk),
         .rst_n            (rst_n),
+        .memory_rst_n     (memory_rst_n),
         .scan_en          (scan_en),
         .result_enable    (result_enable),
         .active           (~core_idle),

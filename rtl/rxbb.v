@@ -35,6 +35,7 @@ module rxbb #(
     wire         sys_cross_rst_n;
     wire         either_rst_n;
     wire         fifo_wr_rst_n;
+    wire         memory_rst_n;
     wire [98:0]  registers;
     wire [98:0]  copy;
     wire         copied_write;
@@ -154,6 +155,15 @@ module rxbb #(
         .rst_out_n   (fifo_wr_rst_n)
     );
 
+    // the tap memory's write enable takes the sample reset only at a sample edge
+    reset_cross_sync u_memory_rst_sync (
+        .clk         (sample_clock),
+        .rst_in_n    (1'b1),
+        .other_rst_n (rst_smp_n),
+        .scan_mode   (scan_mode),
+        .rst_out_n   (memory_rst_n)
+    );
+
     // system domain
     cmd_decoder u_cmd_decoder (
         .clk            (system_clock),
@@ -264,6 +274,7 @@ module rxbb #(
     ) u_core (
         .clk             (sample_clock),
         .rst_n           (smp_rst_n),
+        .memory_rst_n    (memory_rst_n),
         .scan_en         (scan_en),
         .adc_data        (adc_data),
         .cfg_rx_en       (copy[0]),
