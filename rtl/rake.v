@@ -3,6 +3,7 @@ module rake #(
 ) (
     input  wire                      clk,
     input  wire                      rst_n,
+    input  wire                      memory_rst_n,
     input  wire                      scan_en,
     input  wire [30:0]               cfg_code,
     input  wire [3:0]                cfg_soft_shift,
@@ -336,7 +337,6 @@ module rake #(
             done <= 1'b0;
             load_issue <= 1'b0;
             load_index <= 3'd0;
-            tap_req <= 1'b0;
         end else if (start | abort) begin
             busy <= start;
             waiting <= start;
@@ -351,7 +351,6 @@ module rake #(
             done <= 1'b0;
             load_issue <= start;
             load_index <= 3'd0;
-            tap_req <= 1'b0;
         end else begin
             // the read runs until done, the words of the last symbol follow it
             if (read_begin) begin
@@ -380,14 +379,24 @@ module rake #(
             end
 
             if (load_issue) begin
-                tap_req <= 1'b1;
                 load_issue <= 1'b0;
             end
             if (weight_arrived) begin
-                tap_req <= 1'b0;
                 load_index <= load_index + 3'd1;
                 load_issue <= (load_index != FINGERS - 1);
             end
+        end
+    end
+
+    // the weight request drives the tap memory's enables and address, so it takes the sample reset only at
+    // an edge
+    always @(posedge clk or negedge memory_rst_n) begin
+        if (!memory_rst_n) begin
+            tap_req <= 1'b0;
+        end else if (start | abort | weight_arrived) begin
+            tap_req <= 1'b0;
+        end else if (load_issue) begin
+            tap_req <= 1'b1;
         end
     end
 

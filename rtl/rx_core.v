@@ -178,20 +178,21 @@ module rx_core #(
     wire [63:0] estimate_rdata;
 
     tap_memory u_tap_memory (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .scan_en     (scan_en),
-        .wr_en       (tap_write),
-        .wr_addr     (tap_address),
-        .wr_data     (tap_data),
-        .rake_req    (rake_tap_req),
-        .rake_addr   (rake_tap_addr),
-        .rake_rvalid (rake_tap_rvalid),
-        .rake_rdata  (rake_tap_rdata),
-        .est_req     (estimate_req),
-        .est_addr    (estimate_addr),
-        .est_rvalid  (estimate_rvalid),
-        .est_rdata   (estimate_rdata)
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .memory_rst_n (memory_rst_n),
+        .scan_en      (scan_en),
+        .wr_en        (tap_write),
+        .wr_addr      (tap_address),
+        .wr_data      (tap_data),
+        .rake_req     (rake_tap_req),
+        .rake_addr    (rake_tap_addr),
+        .rake_rvalid  (rake_tap_rvalid),
+        .rake_rdata   (rake_tap_rdata),
+        .est_req      (estimate_req),
+        .est_addr     (estimate_addr),
+        .est_rvalid   (estimate_rvalid),
+        .est_rdata    (estimate_rdata)
     );
 
     // demodulator
@@ -203,6 +204,7 @@ module rx_core #(
     ) u_rake (
         .clk             (clk),
         .rst_n           (rst_n),
+        .memory_rst_n    (memory_rst_n),
         .scan_en         (scan_en),
         .cfg_code        (cfg_code),
         .cfg_soft_shift  (cfg_soft_shift),
@@ -235,6 +237,7 @@ module rx_core #(
     rx_word_merge u_word_merge (
         .clk                 (clk),
         .rst_n               (rst_n),
+        .memory_rst_n        (memory_rst_n),
         .scan_en             (scan_en),
         .detector_word_valid (detector_word_valid),
         .detector_word_data  (detector_word_data),

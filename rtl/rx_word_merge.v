@@ -1,6 +1,7 @@
 module rx_word_merge (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        memory_rst_n,
     input  wire        scan_en,
     input  wire        detector_word_valid,
     input  wire [31:0] detector_word_data,
@@ -76,8 +77,6 @@ module rx_word_merge (
             reading <= 1'b0;
             sending <= 1'b0;
             lane <= 2'd0;
-            tap_est_req <= 1'b0;
-            tap_est_addr <= 8'd0;
             est_done <= 1'b0;
         end else begin
             est_done <= estimate_write & (lane == 2'd3);
@@ -91,7 +90,6 @@ module rx_word_merge (
             if (reading) begin
                 if (tap_est_rvalid) begin
                     reading <= 1'b0;
-                    tap_est_req <= 1'b0;
                     sending <= est_req;
                     lane <= 2'd0;
                 end
@@ -106,9 +104,23 @@ module rx_word_merge (
                 end
             end else if (est_req && armed) begin
                 reading <= 1'b1;
-                tap_est_req <= 1'b1;
-                tap_est_addr <= est_addr;
             end
+        end
+    end
+
+    // the request and address drive the tap memory's enables and address, so they take the sample reset
+    // only at an edge
+    always @(posedge clk or negedge memory_rst_n) begin
+        if (!memory_rst_n) begin
+            tap_est_req <= 1'b0;
+            tap_est_addr <= 8'd0;
+        end else if (reading) begin
+            if (tap_est_rvalid) begin
+                tap_est_req <= 1'b0;
+            end
+        end else if (!sending && est_req && armed) begin
+            tap_est_req <= 1'b1;
+            tap_est_addr <= est_addr;
         end
     end
 

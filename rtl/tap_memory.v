@@ -1,6 +1,7 @@
 module tap_memory (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        memory_rst_n,
     input  wire        scan_en,
     input  wire        wr_en,
     input  wire [7:0]  wr_addr,
@@ -55,10 +56,19 @@ module tap_memory (
         .rd_data (read_data)
     );
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // the busy flags hold off the macro's enables, so they take the sample reset only at an edge
+    always @(posedge clk or negedge memory_rst_n) begin
+        if (!memory_rst_n) begin
             rake_busy <= 1'b0;
             est_busy <= 1'b0;
+        end else begin
+            rake_busy <= rake_grant | (rake_busy & rake_req);
+            est_busy <= est_grant | est_skip | (est_busy & est_req);
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             rake_read <= 1'b0;
             est_read <= 1'b0;
             est_blank <= 1'b0;
@@ -66,8 +76,6 @@ module tap_memory (
             est_rvalid <= 1'b0;
             est_blank_out <= 1'b0;
         end else begin
-            rake_busy <= rake_grant | (rake_busy & rake_req);
-            est_busy <= est_grant | est_skip | (est_busy & est_req);
             rake_read <= rake_grant;
             est_read <= est_grant | est_skip;
             est_blank <= est_skip;
