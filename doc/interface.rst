@@ -223,7 +223,7 @@ Tags 0 and 7 to 15 are never sent.
      - 23:12 zero; 11:0 the timeout in symbols
    * - 6
      - ``END``
-     - 23:8 zero; 7:0 receive words dropped since the detection, saturated at 255
+     - 23:8 zero; 7:0 receive words dropped since the detection, the ``DETECT`` word included, saturated at 255
    * - 7
      - ``ABORT``
      - zero
@@ -231,12 +231,14 @@ Tags 0 and 7 to 15 are never sent.
 The order of the words of one packet is ``DETECT``, ``ESTIMATE``, one ``FINGER`` word for each finger (finger 0
 first), ``SFD``, timestamp low, timestamp high, one soft symbol for each data symbol in order, and ``END``. A reception
 that finds no SFD sends ``SFD_TIMEOUT`` in place of everything from ``SFD`` on. Clearing ``RX_EN`` while the
-receiver is not idle, also while it searches, sends ``ABORT`` in place of the rest.
+receiver is not idle, also while it searches, sends ``ABORT`` in place of the rest. A clear accepted after the latest
+start given in Registers always sends it.
 
 Words from the receiver keep the order of their events. Estimate words of an ``EST_READ`` follow in lane order 0 to 3
 and are written into the receive FIFO in cycles when the receiver writes no word, so they may fall between the
-words of a packet. A register word goes into the output stage ahead of any word waiting in the receive FIFO. Beyond
-these rules the order of register words, estimate words and packet words is free.
+words of a packet. A register word goes into the output stage ahead of any word waiting in the receive FIFO from the
+edge after the one that accepts its ``READ``. Beyond these rules the order of register words, estimate words and
+packet words is free.
 
 The receive FIFO holds 16 words. When it is full, a soft symbol, timestamp or status word that the receiver produces
 is dropped and counted for the ``END`` word. Estimate words are never dropped; they wait for room.
@@ -358,15 +360,23 @@ unused address is ignored, and a read of an unused address returns 0.
 The code bit ``k`` is chip ``k`` of the preamble code. A 0 stands for +1 and a 1 for -1.
 
 The receiver takes a copy of every register but ``RX_EN`` only while it is idle, so a change never reaches a
-reception in progress. ``RX_EN`` itself is seen at once: clearing it stops a reception, which then sends ``ABORT``.
-Setting it starts the receiver only once the copy holds every write accepted before the write that set it.
+reception in progress. The receiver searches again after ``END`` without going idle, so a write made while ``RX_EN``
+is 1 reaches it only after ``RX_EN`` has been cleared and set again, or after ``rst_smp_n``. ``RX_EN`` itself is seen
+at once: clearing it stops a reception, which then sends ``ABORT``. Setting it starts the receiver only once the copy
+holds that write and every write accepted before it. Unless a new ``RATE`` is applied in that time, the receiver
+leaves idle by the third rising edge of the sample clock after the sixth rising edge of ``clk_sys`` that follows the
+edge accepting the setting write's data word, or after the eighth at narrow rate (180.3 ns and 256.4 ns at most),
+provided that no other write is accepted before then. A write accepted before then may or may not reach the
+reception, and one that does delays the start in the same way.
 
 Rate switching
 --------------
 
 The rate changes only while the receiver is idle. The MAC clears ``RX_EN``, writes ``RATE`` and sets ``RX_EN``
-again. While idle the receiver applies the new rate, which stops the sample clock for a few cycles of each ADC
-clock, and it starts no reception until 16 cycles of the new clock have passed. Both ADC clocks must run whenever
+again. While idle the receiver applies the new rate, which stops the sample clock, and it starts no reception until
+16 cycles of the new clock have passed. The longest time between two rising edges of the sample clock in a switch is
+44.1 ns from full to narrow rate and 28.1 ns from narrow to full rate. The word index counts captured words, so the
+stop moves it against time. Both ADC clocks must run whenever
 the block is out of reset. The sample clock never shows a high or low pulse shorter than 4.0 ns.
 
 This holds under every reset sequence. A reset of both domains, at any phase of either ADC clock and during any

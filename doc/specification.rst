@@ -301,7 +301,8 @@ energy, ties going to the lower ``u``, and finger 0 is the strongest. A finger's
 start. The symbol timing is the offset of finger 0.
 
 The tap memory writer stores the four rounded values of group ``u`` as tap memory word ``{b, u}``, lane ``p`` in bits
-``16p + 15`` to ``16p`` as ``{Q, I}``. The buffer ``b`` is 0 for the first estimate after a sample reset and alternates.
+``16p + 15`` to ``16p`` as ``{Q, I}``. The buffer ``b`` is 0 for the first estimate after a sample reset and alternates
+with each pass 2 that reaches its ``ESTIMATE`` word.
 Pass 2 ends with ``ESTIMATE`` and one ``FINGER`` word for each finger.
 
 Once an estimate is accepted, its weights, finger lags and symbol timing hold until the reception ends. No pass 1
@@ -323,7 +324,8 @@ words, inside the 512 it holds, and a read never meets the write address.
 
 A symbol is positive when ``v >= 0``. The SFD is found at the first symbol ``s >= 7`` whose sign and the seven before
 it equal ``SFD_PATTERN``, bit 7 the oldest. Symbols 0 to ``SFD_TIMEOUT - 1`` are searched, and without a match the
-reception ends with ``SFD_TIMEOUT``. After the SFD at symbol ``s_sfd`` the next ``PAYLOAD_LEN`` symbols are data
+reception ends with ``SFD_TIMEOUT``. With 0 no symbol is searched and ``s_last`` is -1, so the reception ends with
+``SFD_TIMEOUT`` at word time ``E_k + 324``. After the SFD at symbol ``s_sfd`` the next ``PAYLOAD_LEN`` symbols are data
 symbols, sent as soft symbols numbered from 0. Data and SFD symbols carry one BPSK bit, a 1 as the code and a 0 as its
 negation. Preamble symbols are the code.
 
