@@ -48,6 +48,7 @@ class Case:
         self.parameters = {}
         self.covers = ""
         self.testbench = []
+        self.own_readme = False
         self.last_data_word = 0
 
     # signal
@@ -428,8 +429,44 @@ def back_to_back():
     return case
 
 
+def stop_last_symbol():
+    case = Case("stop_last_symbol", 4200, "full")
+    case.covers = ("RX_EN cleared 60 words into the last symbol of a block of a search over strong noise (ABORT), "
+                   "then DET_FACTOR 100, RX_EN set again and a clean packet whose first block must detect on a noise "
+                   "sum of its own energies.")
+    case.own_readme = True
+    case.configure(0, {"BLOCK_N": 2, "DET_FACTOR": 255, "PAYLOAD_LEN": 8})
+    enable = enable_time(100)
+    case.write(enable, "CTRL", enable_word("full"))
+    start0 = model.first_block_start(enable)
+    start1 = model.next_block_start(model.block_end(start0, 2))
+    stop = start1 + 124 + 60
+    case.write(stop, "CTRL", enable_word("full", 0))
+    factor = 100
+    case.write(stop + 100, "DET_FACTOR", factor)
+    again = enable_time(stop + 150)
+    case.write(again, "CTRL", enable_word("full"))
+    case.noise(10, 35, 0, again)
+
+    start2 = model.first_block_start(again)
+    start = start_after(136, 0, start2 - 120 - 40)
+    end2 = model.block_end(start2, 2)
+    preamble = (end2 + 2 * 124 - start // 4) // 124 + 1
+    case.packet(start, preamble, random_bits(91, 8), [(0, 30, 0)])
+    case.stop = (start1, stop, start2, factor)
+    case.testbench.append(
+        "The search that starts at word %d has its blocks at S = %d and %d. The CTRL write at word %d clears RX_EN "
+        "60 words into the last symbol of the second block, so that block is never closed and the search sends "
+        "ABORT. Every energy of that symbol comes from noise of about 41 LSB rms in each component, and only the "
+        "energies of its own last symbol may enter the noise sum of a block. The packet is clean and its preamble "
+        "starts before the first block of the next search (S = %d), which must detect. Added to the stopped "
+        "block's energies, its noise sum would leave it undetected at DET_FACTOR %d."
+        % (enable, start0, start1, stop, start2, factor))
+    return case
+
+
 CASE_BUILDERS = [workload, narrow, commands, estimate, saturate, backpressure, reset_smp, reset_sys, reset_min,
-                 back_to_back]
+                 back_to_back, stop_last_symbol]
 
 
 # checks
@@ -509,6 +546,23 @@ def check_saturation(case, result):
         raise AssertionError("%s: the estimate does not show clipped values" % case.name)
 
 
+def check_stopped_search(case, result):
+    start1, stop, start2, factor = case.stop
+    if [packet["S_k"] for packet in result.packets] != [start2]:
+        raise AssertionError("%s: the only packet is not the one of the block at %d" % (case.name, start2))
+    if receive_words(result)[0] != model.status_word(model.EVENT_ABORT, 0):
+        raise AssertionError("%s: the stopped search does not send ABORT first" % case.name)
+    correlation = model.correlate(result.clean, DEFAULT_CODE)
+    sums = model.accumulate_block(correlation, start1, 2, 0)
+    last_symbol = start1 + model.SYMBOL_WORDS
+    left = sum(model.energy_of(sums[model.lag_group(word), phase])
+               for word in range(last_symbol, stop) for phase in range(4))
+    packet = result.packets[0]
+    if model.is_detected(packet["E_max"], packet["P"] + left, factor):
+        raise AssertionError("%s: the block at %d detects with the stopped block's energies" % (case.name, start2))
+    return packet["E_max"], packet["P"], left
+
+
 def check(case, words, result):
     if case.packets:
         check_payload(case, result)
@@ -518,6 +572,10 @@ def check(case, words, result):
                               "would detect if pass 1 ran during the payload." % block)
     if case.name == "saturate":
         check_saturation(case, result)
+    if case.name == "stop_last_symbol":
+        peak, noise, left = check_stopped_search(case, result)
+        case.testbench.append("The packet's block has E_max = %d and P = %d. The energies of the stopped symbol "
+                              "up to the CTRL write alone come to %d." % (peak, noise, left))
     if result.hazards:
         raise AssertionError("%s: %s" % (case.name, "; ".join(result.hazards)))
     for search in result.searches:
@@ -572,6 +630,57 @@ def symbol_word_time(packet, number):
     return packet["E_k"] + 200 + 124 * (packet["s_sfd"] + 1 + number + 2)
 
 
+CASE_HEADER = [
+    ".. list-table::",
+    "   :header-rows: 1",
+    "",
+    "   * - Case",
+    "     - Rate",
+    "     - Settings",
+    "     - Covers",
+]
+
+
+def case_row(case):
+    settings = ", ".join("%s %s" % (name, value) for name, value in case.parameters.items()
+                         if isinstance(value, int)) or "reset values"
+    return ["   * - ``%s``" % case.name, "     - %s" % case.rate, "     - %s" % settings, "     - %s" % case.covers]
+
+
+def case_section(case, words, result):
+    lines = ["``adc.hex`` holds %d words, ``commands.hex`` %d command words and ``expected.hex`` %d "
+             "receive words." % (len(words), sum(1 for item in case.program if item[0] == "cmd"),
+                                 len(result.receive))]
+    lines.append("")
+    for text in case.testbench:
+        lines += [text, ""]
+    if case.name == "backpressure":
+        packet = result.packets[0]
+        low = symbol_word_time(packet, 4)
+        high = symbol_word_time(packet, 36)
+        lines += ["The testbench holds rx_ready low from word %d to word %d, which covers soft symbols 4 "
+                  "to 35, and takes every word at once otherwise. The words it receives must be the "
+                  "expected words in order with some missing, and the ``END`` count must equal the "
+                  "number missing." % (low, high), ""]
+    if result.packets:
+        lines += [".. list-table::", "   :header-rows: 1", "",
+                  "   * - Packet", "     - S0", "     - E_k", "     - L", "     - w",
+                  "     - First path (u, p)", "     - Fingers", "     - s_sfd", "     - Timestamp",
+                  "     - End", "     - Sent"]
+        for number, packet in enumerate(result.packets):
+            first_u, first_lane = packet["first_path"]
+            lines += ["   * - %d" % (number + 1), "     - %d" % packet["S0"], "     - %d" % packet["E_k"],
+                      "     - %d" % packet["L"], "     - %d" % packet["w"],
+                      "     - %d, %d" % (first_u, first_lane),
+                      "     - %s" % ", ".join(str(offset) for offset in packet["fingers"]),
+                      "     - %s" % ("timeout" if packet["s_sfd"] is None else packet["s_sfd"]),
+                      "     - %s" % ("" if packet["timestamp"] is None else packet["timestamp"]),
+                      "     - %d" % packet["end"],
+                      "     - %s" % ("no, cut by the reset" if packet["cut"] else "yes")]
+        lines.append("")
+    return lines
+
+
 def readme(cases):
     lines = [
         "Test cases",
@@ -609,53 +718,26 @@ def readme(cases):
         "Cases",
         "-----",
         "",
-        ".. list-table::",
-        "   :header-rows: 1",
-        "",
-        "   * - Case",
-        "     - Rate",
-        "     - Settings",
-        "     - Covers",
     ]
+    lines += CASE_HEADER
     for case, words, result in cases:
-        settings = ", ".join("%s %s" % (name, value) for name, value in case.parameters.items()
-                             if isinstance(value, int)) or "reset values"
-        lines += ["   * - ``%s``" % case.name, "     - %s" % case.rate, "     - %s" % settings,
-                  "     - %s" % case.covers]
+        lines += case_row(case)
     lines.append("")
 
     for case, words, result in cases:
         lines += [case.name, "~" * len(case.name), ""]
-        lines.append("``adc.hex`` holds %d words, ``commands.hex`` %d command words and ``expected.hex`` %d "
-                     "receive words." % (len(words), sum(1 for item in case.program if item[0] == "cmd"),
-                                         len(result.receive)))
-        lines.append("")
-        for text in case.testbench:
-            lines += [text, ""]
-        if case.name == "backpressure":
-            packet = result.packets[0]
-            low = symbol_word_time(packet, 4)
-            high = symbol_word_time(packet, 36)
-            lines += ["The testbench holds rx_ready low from word %d to word %d, which covers soft symbols 4 "
-                      "to 35, and takes every word at once otherwise. The words it receives must be the "
-                      "expected words in order with some missing, and the ``END`` count must equal the "
-                      "number missing." % (low, high), ""]
-        if result.packets:
-            lines += [".. list-table::", "   :header-rows: 1", "",
-                      "   * - Packet", "     - S0", "     - E_k", "     - L", "     - w",
-                      "     - First path (u, p)", "     - Fingers", "     - s_sfd", "     - Timestamp",
-                      "     - End", "     - Sent"]
-            for number, packet in enumerate(result.packets):
-                first_u, first_lane = packet["first_path"]
-                lines += ["   * - %d" % (number + 1), "     - %d" % packet["S0"], "     - %d" % packet["E_k"],
-                          "     - %d" % packet["L"], "     - %d" % packet["w"],
-                          "     - %d, %d" % (first_u, first_lane),
-                          "     - %s" % ", ".join(str(offset) for offset in packet["fingers"]),
-                          "     - %s" % ("timeout" if packet["s_sfd"] is None else packet["s_sfd"]),
-                          "     - %s" % ("" if packet["timestamp"] is None else packet["timestamp"]),
-                          "     - %d" % packet["end"],
-                          "     - %s" % ("no, cut by the reset" if packet["cut"] else "yes")]
-            lines.append("")
+        lines += case_section(case, words, result)
+    return lines
+
+
+# a case with a README of its own, beside its files
+def case_readme(case, words, result):
+    lines = [case.name, "=" * len(case.name), "",
+             "The files of this case are written by ``model/gen_cases.py`` in the formats and under the rules of",
+             "the test cases' README in the folder above, and are read by the testbench run ``+test=%s``." % case.name,
+             ""]
+    lines += CASE_HEADER + case_row(case) + [""]
+    lines += case_section(case, words, result)
     return lines
 
 
@@ -667,7 +749,10 @@ def main():
         result = model.simulate(words, case.program, FINGERS)
         check(case, words, result)
         write_case(case, words, result)
-        built.append((case, words, result))
+        if case.own_readme:
+            write_lines(os.path.join(CASES, case.name, "README.rst"), case_readme(case, words, result))
+        else:
+            built.append((case, words, result))
         print("%s: %d words, %d commands, %d receive words, %d register words"
               % (case.name, len(words), sum(1 for item in case.program if item[0] == "cmd"),
                  len(result.receive), len(result.registers)))

@@ -161,6 +161,41 @@ def test_command_decoder():
     assert registers.read(0x40) == 0
 
 
+def pack_words(samples):
+    words = []
+    for word in samples:
+        value = 0
+        for phase in range(4):
+            value |= (int(word[phase, 0]) & 0xFF) << (16 * phase)
+            value |= (int(word[phase, 1]) & 0xFF) << (16 * phase + 8)
+        words.append(value)
+    return words
+
+
+def write_command(time, name, value):
+    header = 0x8000 | (model.OP_WRITE << 12) | model.ADDRESS[name]
+    return [("cmd", time, header), ("cmd", time, value)]
+
+
+def test_stopped_search_leaves_nothing():
+    samples = preamble_samples(4200, 4 * 1280 + 1, 10, 30, 0)
+    noise = np.random.default_rng(7).integers(-60, 61, size=(1150, 4, 2))
+    noisy = samples.copy()
+    noisy[:1150] += noise
+    settings = write_command(0, "BLOCK_N", 2) + write_command(0, "SFD_TIMEOUT", 8)
+    searched = settings + write_command(0, "DET_FACTOR", 255)
+    searched += write_command(132, "CTRL", 1) + write_command(976, "CTRL", 0)
+    searched += write_command(1076, "DET_FACTOR", 100) + write_command(1156, "CTRL", 1)
+    alone = settings + write_command(1076, "DET_FACTOR", 100)
+    alone += write_command(1156, "CTRL", 1)
+
+    stopped = model.simulate(pack_words(noisy), searched, 6, dc_enable=False)
+    fresh = model.simulate(pack_words(samples), alone, 6, dc_enable=False)
+    assert model.status_word(model.EVENT_ABORT, 0) == stopped.receive[0][1]
+    first = stopped.packets[0]
+    assert (first["S_k"], first["E_max"], first["P"]) == (1536, fresh.packets[0]["E_max"], fresh.packets[0]["P"])
+
+
 if __name__ == "__main__":
     failed = 0
     tests = [(name, item) for name, item in sorted(globals().items()) if name.startswith("test_")]

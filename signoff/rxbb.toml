@@ -59,6 +59,13 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a chain passes from the sample tree to the system tree"
 
+# design.json's bench list is full at the command's twelve runs, so the case of a search stopped in the last
+# symbol of a block runs as a bench of its own
+[[extra_bench]]
+top = "rxbb_tb"
+files = ["tb/rxbb_tb_pkg.sv", "tb/rxbb_tb.sv"]
+plusargs = ["+test=stop_last_symbol"]
+
 # crossings between the system and the sample domains, as the specification lists them
 [[crossing]]
 scheme = "synchroniser"
