@@ -34,26 +34,61 @@ proc source_edge_arrival {pin clock edge} {
     error "[get_full_name $pin]: report_arrival shows no $edge of $clock:\n$text"
 }
 
-# sinks of the tree: registers, memories, and anything else, which is listed
+# Memory clock pins by group, with the number of macros that the design places. Every one must be
+# a rising-edge sink of the tree, so that a macro that is renamed, taken off the tree or not read as
+# a memory fails the check instead of dropping out of the figures.
+set memory_groups [list "sample buffer" u_core.u_sample_buffer.* {A_CLK B_CLK} 4 \
+                       "tap memory" u_core.u_tap_memory.* {A_CLK} 1]
+foreach slice $slices {
+    lappend memory_groups "$slice accumulator" $slice/u_accumulator.* {A_CLK B_CLK} 1
+}
+set sink_misses {}
+set memory_pins {}
+foreach {group pattern pin_names count} $memory_groups {
+    foreach pin_name $pin_names {
+        set pins [get_pins -quiet $pattern/$pin_name]
+        if {[llength $pins] != $count} {
+            lappend sink_misses "$group with [llength $pins] $pin_name pins for $count macros"
+        }
+        foreach pin $pins { dict set memory_pins [get_full_name $pin] $group }
+    }
+}
+
+# sinks of the tree: registers, memories, and anything else, which fails
 set sinks {}
 set others {}
 foreach pin [get_fanout -from $mux_output -endpoints_only -flat] {
     set name [get_full_name $pin]
-    if {[get_property $pin is_port] || [dict exists $rising $name] == [dict exists $falling $name]} {
+    if {[get_property $pin is_port]} {
         lappend others $name
         continue
     }
     set view [get_property [get_cells -of_objects $pin] liberty_cell]
-    if {[get_property $view is_memory]} {
-        set kind memory
-    } elseif {[get_property $view is_sequential] && ![get_property $view is_clock_gate]} {
-        set kind register
-    } else {
+    if {[dict exists $memory_pins $name] || [get_property $view is_memory]} {
+        if {![dict exists $memory_pins $name]} {
+            lappend sink_misses "memory outside the named groups at $name"
+        }
+        if {![dict exists $rising $name] || [dict exists $falling $name]} {
+            lappend sink_misses "memory $name not clocked on the rising edge alone"
+            continue
+        }
+        dict set sinks $name [list $pin rise memory]
+        continue
+    }
+    if {[dict exists $rising $name] == [dict exists $falling $name]} {
         lappend others $name
         continue
     }
-    dict set sinks $name [list $pin [expr {[dict exists $rising $name] ? "rise" : "fall"}] $kind]
+    if {[get_property $view is_sequential] && ![get_property $view is_clock_gate]} {
+        dict set sinks $name [list $pin [expr {[dict exists $rising $name] ? "rise" : "fall"}] register]
+    } else {
+        lappend others $name
+    }
 }
+dict for {name group} $memory_pins {
+    if {![dict exists $sinks $name]} { lappend sink_misses "$group pin $name is no sink of the tree" }
+}
+if {[llength $others]} { lappend sink_misses "[llength $others] sinks neither register nor memory" }
 
 proc sink_latencies {sinks clock rise_time fall_time} {
     set found {register {} memory {}}
@@ -84,33 +119,42 @@ proc slice_entries {slices clock rise_time} {
 set late [sink_latencies $sinks $clock_name $rise_time $fall_time]
 set entries [slice_entries $slices $clock_name $rise_time]
 unset_timing_derate
-set nominal [dict get [sink_latencies $sinks $clock_name $rise_time $fall_time] register]
+set nominal [dict merge {*}[dict values [sink_latencies $sinks $clock_name $rise_time $fall_time]]]
 set latencies [dict get $late register]
 set memories [dict get $late memory]
 
-# latest, earliest and the spread, overall and by level
-set ranked [lsort -real -index 1 [lmap {name latency} $latencies { list $name $latency }]]
+# latest, earliest and the spread of every sink, overall and by level
+proc rank {latencies} {
+    return [lsort -real -index 1 [lmap {name latency} $latencies { list $name $latency }]]
+}
+set ranked [rank [dict merge $latencies $memories]]
 set levels {}
 foreach entry $ranked {
     lassign $entry name latency
     set where [level $name]
-    if {![dict exists $levels $where]} { dict set levels $where [list 0 $latency $name $latency $name] }
-    lassign [dict get $levels $where] count earliest earliest_pin latest latest_pin
-    dict set levels $where [list [incr count] $earliest $earliest_pin $latency $name]
+    if {![dict exists $levels $where]} { dict set levels $where [list 0 0 $latency $name $latency $name] }
+    lassign [dict get $levels $where] registers memory_count earliest earliest_pin latest latest_pin
+    if {[dict exists $memories $name]} { incr memory_count } else { incr registers }
+    dict set levels $where [list $registers $memory_count $earliest $earliest_pin $latency $name]
+}
+
+proc spread {ranked} {
+    set earliest [lindex $ranked 0 1]
+    set latest [lindex $ranked end 1]
+    return [list $latest [expr {$latest - $earliest}]]
 }
 
 set insertion_limit $::env(FLAT_INSERTION_LIMIT)
 set skew_limit $::env(FLAT_SKEW_LIMIT)
-set misses {}
-if {[llength $ranked]} {
+set misses $sink_misses
+if {[dict size $latencies]} {
     lassign [lindex $ranked 0] earliest_pin earliest
     lassign [lindex $ranked end] latest_pin latest
     set skew [expr {$latest - $earliest}]
     if {$latest > $insertion_limit} { lappend misses "insertion [format %.3f $latest] ns" }
     if {$skew > $skew_limit} { lappend misses "skew [format %.3f $skew] ns" }
-    set nominal_values [dict values $nominal]
-    set nominal_latest [tcl::mathfunc::max {*}$nominal_values]
-    set nominal_skew [expr {$nominal_latest - [tcl::mathfunc::min {*}$nominal_values]}]
+    lassign [spread [rank $latencies]] register_latest register_skew
+    lassign [spread [rank $nominal]] nominal_latest nominal_skew
 } else {
     lappend misses "no register behind the mux"
 }
@@ -125,48 +169,64 @@ puts $output "arrivals: late, with the derates of $::env(FLAT_SDC)"
 puts $output "top: $top_state"
 puts $output "slice: $::env(FLAT_SLICE_NETLIST) with $::env(FLAT_SLICE_SPEF)"
 puts $output "capacitance scale: $::env(FLAT_CAP_SCALE)"
-puts $output "registers: [dict size $latencies] flip-flops and latches, memories: [dict size $memories]"
+puts $output "counted sinks: [dict size $latencies] flip-flops and latches, and [dict size $memories] memory clock\
+    pins (A_CLK, B_CLK) at their rising edge"
 puts $output ""
 puts $output "summary"
-if {[llength $ranked]} {
+if {[dict size $latencies]} {
     puts $output [format "%-10s %8.3f ns  %-60s limit %.1f ns" insertion $latest $latest_pin $insertion_limit]
     puts $output [format "%-10s %8.3f ns  %s" earliest $earliest $earliest_pin]
     puts $output [format "%-10s %8.3f ns  %-60s limit %.1f ns" skew $skew "" $skew_limit]
+    puts $output [format "registers alone, without the memories: insertion %.3f ns, skew %.3f ns" \
+                      $register_latest $register_skew]
     puts $output [format "nominal, without derates: insertion %.3f ns, skew %.3f ns" $nominal_latest $nominal_skew]
 }
 puts $output "verdict clock $mode $corner ($::env(FLAT_STAGE) top): $verdict"
 puts $output ""
 
 puts $output "by level (ns)"
-puts $output [format "%-9s %9s %8s %9s %8s %8s  %s" level registers entry earliest latest spread "latest register"]
+puts $output [format "%-9s %9s %8s %8s %9s %8s %8s  %s" level registers memories entry earliest latest spread \
+                  "latest sink"]
 foreach where [list top {*}$slices] {
     if {![dict exists $levels $where]} {
-        puts $output [format "%-9s %9d" $where 0]
+        puts $output [format "%-9s %9d %8d" $where 0 0]
         continue
     }
-    lassign [dict get $levels $where] count earliest_level earliest_level_pin latest_level latest_level_pin
+    lassign [dict get $levels $where] registers memory_count earliest_level earliest_level_pin latest_level \
+        latest_level_pin
     set entry -
     if {[dict exists $entries $where] && [dict get $entries $where] ne ""} {
         set entry [format %.3f [dict get $entries $where]]
     }
-    puts $output [format "%-9s %9d %8s %9.3f %8.3f %8.3f  %s" $where $count $entry $earliest_level \
-                      $latest_level [expr {$latest_level - $earliest_level}] $latest_level_pin]
+    puts $output [format "%-9s %9d %8d %8s %9.3f %8.3f %8.3f  %s" $where $registers $memory_count $entry \
+                      $earliest_level $latest_level [expr {$latest_level - $earliest_level}] $latest_level_pin]
 }
 puts $output ""
 
-puts $output "memories (ns), not counted in the skew"
-dict for {name latency} $memories { puts $output [format "%8.3f  %s" $latency $name] }
+puts $output "memory clock pins, rising edge, counted (ns)"
+foreach name [lsort [dict keys [dict merge $memory_pins $memories]]] {
+    set latency [format %8s -]
+    if {[dict exists $memories $name]} { set latency [format %8.3f [dict get $memories $name]] }
+    set group "no group"
+    if {[dict exists $memory_pins $name]} { set group [dict get $memory_pins $name] }
+    puts $output [format "%s  %-20s %s" $latency $group $name]
+}
 puts $output ""
 
-puts $output "latest registers (ns)"
+puts $output "latest sinks (ns)"
 foreach entry [lreverse [lrange $ranked end-9 end]] { puts $output [format "%8.3f  %s" {*}[lreverse $entry]] }
 puts $output ""
-puts $output "earliest registers (ns)"
+puts $output "earliest sinks (ns)"
 foreach entry [lrange $ranked 0 9] { puts $output [format "%8.3f  %s" {*}[lreverse $entry]] }
 puts $output ""
 
+if {[llength $sink_misses]} {
+    puts $output "faults in the sink list"
+    foreach line $sink_misses { puts $output "  $line" }
+    puts $output ""
+}
 if {[llength $others]} {
-    puts $output "other pins behind the mux, not counted"
+    puts $output "other pins behind the mux, neither register nor memory"
     foreach name $others { puts $output "  $name" }
 }
 close $output

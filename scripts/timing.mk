@@ -98,6 +98,7 @@ $(FLAT_RUN)/%.clock.rpt: $(FLAT_RUN)/%.timing.rpt
 flat-timing: $(FLAT_TIMING_REPORTS)
 	@echo "flat timing on the $(FLAT_STAGE) top"; $(call flat_verdict,$^)
 
-# insertion and skew of the sample tree, slices included, in full and narrow at both corners
+# insertion and skew of the sample tree at its registers and memories, slices included, in full and
+# narrow at both corners
 clock-insertion: $(FLAT_CLOCK_REPORTS)
 	@echo "sample tree on the $(FLAT_STAGE) top"; $(call flat_verdict,$^)
