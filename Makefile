@@ -2,7 +2,6 @@
 include tools/tools.mk
 include flow/corr_slice.mk
 include flow/rxbb.mk
-include flow/rxbb_eco.mk
 include flow/rxbb_handoff.mk
 include scripts/timing.mk
 include scripts/path_classes.mk
@@ -13,6 +12,7 @@ include scripts/rate_mux_proof.mk
 include scripts/latency.mk
 include scripts/antenna.mk
 include scripts/delay_line.mk
+include scripts/bench.mk
 include scripts/records.mk
 
 .PHONY: ci cases signoff views
@@ -30,5 +30,5 @@ signoff:
 	scripts/signoff.sh
 
 # hand-off views: the slice's abstract and timing models, the top's GDS, LEF, Liberty, netlist, SPEF
-# and SDC, from the last ECO stage's database when eco/ holds a patch
-views: corr_slice-views $(RXBB_LAST_HANDOFF)
+# and SDC
+views: corr_slice-views rxbb-handoff

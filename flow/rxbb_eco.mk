@@ -1,3 +1,8 @@
+# The metal-only changes of releases 2.1 and 2.2 on release 2.0's routed top, with their mask lists, close
+# views and the failing cases of the switching simulation on those layouts. The Makefile no longer includes
+# this file: release 2.3 lays the top out again from sources that hold both changes, so these stages run
+# only at commit f7bb7b5, where rtl/ is release 2.0's and the patches in eco/ apply to it.
+
 # A file that is written only when its text changes, for a list or setting that a target follows.
 # Nothing is written before the build folder exists, so that it can still be made a link.
 rxbb_eco_record = $(if $(wildcard build/.),$(shell mkdir -p $(dir $(1)) && echo '$(2)' | cmp -s - $(1) \
@@ -225,3 +230,52 @@ rxbb-eco-masks-all:
 	cp build/rxbb_eco2/masks.log build/rxbb_eco2/masks_from_2_1.log
 	$(MAKE) rxbb-eco2-masks ECO_MASKS_FROM=$(RXBB_BUILD) ECO_FROZEN_MASKS=$(ECO_FROZEN_MASKS_BOTH)
 	cp build/rxbb_eco2/masks.log build/rxbb_eco2/masks_from_2_0.log
+
+# The failing cases of the switching simulation on the layouts of releases 2.0 and 2.1, which need those
+# layouts' databases
+.PHONY: rate-mux-reset-case rate-mux-r21-case
+
+# release 2.0's failing case: the switching simulation must fail, and its reset sweep must show timing-check
+# violations at the narrow-rate gate's latch in every run of corner and delay value
+rate-mux-reset-case:
+	mkdir -p $(SWITCH_BUILD)
+	! $(MAKE) --no-print-directory rate-mux-switch > $(SWITCH_BUILD)/reset_case.log 2>&1
+	grep -x 'reset sweep violations at $(SWITCH_SWEPT_LATCH) in $(words $(SWITCH_RUNS)) of $(words $(SWITCH_RUNS)) runs' \
+	    $(SWITCH_BUILD)/reset_case.log
+	grep -x 'RESET SWEEP FAIL' $(SWITCH_BUILD)/reset_case.log
+
+# release 2.1's failing case (R21-3): the narrow-rate start case alone on the first ECO stage's database must fail
+# in every run of corner and delay value
+SWITCH_START_DB ?= build/rxbb_eco/final.odb
+
+rate-mux-r21-case:
+	mkdir -p $(SWITCH_BUILD)
+	$(MAKE) --no-print-directory rate-mux-start SWITCH_DB=$(SWITCH_START_DB) SWITCH_BUILD=$(SWITCH_BUILD)/r21_case \
+	    > $(SWITCH_BUILD)/r21_case.log 2>&1; echo "exit status: $$?" >> $(SWITCH_BUILD)/r21_case.log
+	sed -n '/^narrow start case, times/,/^NARROW START CASE/p' $(SWITCH_BUILD)/r21_case.log
+	grep -x 'exit status: [1-9][0-9]*' $(SWITCH_BUILD)/r21_case.log
+	grep -x 'narrow start case failures in $(words $(SWITCH_RUNS)) of $(words $(SWITCH_RUNS)) runs' \
+	    $(SWITCH_BUILD)/r21_case.log
+	grep -x 'NARROW START CASE FAIL' $(SWITCH_BUILD)/r21_case.log
+
+# close views of each stage's changes
+.PHONY: rxbb-eco-picture rxbb-eco2-picture
+
+# A close view of an ECO stage's changed cells and wires, from its start's and its own GDS as they stand:
+# release 2.1 against 2.0, and release 2.2 against 2.1
+define eco_picture
+	@for input in $(1)/final.gds $(2)/final.gds $(2)/final.def $(2)/1_edit.changes; do \
+	    test -f $$input || { echo "$(3) is missing $$input"; exit 1; }; \
+	done
+	mkdir -p $(RECORDS_BUILD)
+	$(PYTHON_EXE) flow/rxbb_eco_picture.py --before $(1)/final.gds --after $(2)/final.gds \
+	    --def $(2)/final.def --changes $(2)/1_edit.changes --output $(3) \
+	    > $(RECORDS_BUILD)/$(notdir $(2))_picture.log 2>&1 || { tail -n 30 $(RECORDS_BUILD)/$(notdir $(2))_picture.log; exit 1; }
+	cat $(RECORDS_BUILD)/$(notdir $(2))_picture.log
+endef
+
+rxbb-eco-picture: flow/rxbb_eco_picture.py
+	$(call eco_picture,$(RXBB_BUILD),build/rxbb_eco,doc/rxbb_eco_close.png)
+
+rxbb-eco2-picture: flow/rxbb_eco_picture.py
+	$(call eco_picture,build/rxbb_eco,build/rxbb_eco2,doc/rxbb_eco2_close.png)

@@ -33,11 +33,11 @@ step cases-regenerate bash -c 'python3 model/gen_cases.py > build/ci/gen_cases.o
 step slice-function signoff run signoff/corr_slice.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_corr_slice
 step top-function signoff run signoff/rxbb.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_rxbb
 
-# the last ECO stage's patched sources: the bench, and the rate mux's power-up window
-step eco-function bash -c 'make rxbb-eco2-source && signoff run signoff/rxbb_eco2.toml --only lock,design,bench -j 8 --out build/ci/signoff_rxbb_eco2'
-step eco-power-up make -j 4 rate-mux-power-up-window
+# the bench case beyond the sign-off command's twelve runs, and the rate mux's power-up window
+step stop-last-symbol make bench-stop-last-symbol
+step rate-mux-power-up make -j 4 rate-mux-power-up-window
 
-# the rate mux's enables over every order of events, on each release and with skewed wires on the last
+# the rate mux's enables over every order of events, on each release and with skewed wires
 step rate-mux-proof make rate-mux-proof
 step rate-mux-skew make rate-mux-skew
 
@@ -60,8 +60,9 @@ step top-early make rxbb-early
 step top-channels make rxbb-check-channels
 step pins-moved make pins-moved-case
 
-# reset crossings: none unexplained on the top's netlist
+# reset crossings and the memories' control pins: none unexplained on either level's netlist
 step reset-crossings make reset-crossings
+step slice-reset-crossings make corr_slice-reset-crossings
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

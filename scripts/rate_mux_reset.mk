@@ -25,14 +25,17 @@ define rate_mux_reset_case
 	mv $@.part $@
 endef
 
-# the sources as the ECO patches them, and the frozen sources for comparison
-$(RATE_MUX_RESET_PATCHED)/sources.f: $(RXBB_LAST_SOURCE)/design.json $(RATE_MUX_RESET_BENCH)
-	mkdir -p $(@D)
-	printf '%s\n' +define+FUNCTIONAL $(RXBB_LAST_FILES) $(RATE_MUX_RESET_BENCH) $(CHECKS_MODELS) > $@
+# the sources, and for comparison the same sources with release 2.0's rate mux
+RATE_MUX_RESET_RELEASE_2_0 := tests/rate_mux/release_2_0/rate_clock_mux.v
 
-$(RATE_MUX_RESET_FROZEN)/sources.f: $(CHECKS_RTL) $(RATE_MUX_RESET_BENCH)
+$(RATE_MUX_RESET_PATCHED)/sources.f: design.json $(CHECKS_RTL) $(RATE_MUX_RESET_BENCH)
 	mkdir -p $(@D)
 	printf '%s\n' +define+FUNCTIONAL $(CHECKS_RTL) $(RATE_MUX_RESET_BENCH) $(CHECKS_MODELS) > $@
+
+$(RATE_MUX_RESET_FROZEN)/sources.f: design.json $(CHECKS_RTL) $(RATE_MUX_RESET_RELEASE_2_0) $(RATE_MUX_RESET_BENCH)
+	mkdir -p $(@D)
+	printf '%s\n' +define+FUNCTIONAL $(subst rtl/rate_clock_mux.v,$(RATE_MUX_RESET_RELEASE_2_0),$(CHECKS_RTL)) \
+	    $(RATE_MUX_RESET_BENCH) $(CHECKS_MODELS) > $@
 
 $(RATE_MUX_RESET_PATCHED)/%.log: $(RATE_MUX_RESET_PATCHED)/sources.f
 	$(rate_mux_reset_case)
@@ -63,7 +66,7 @@ $(RATE_MUX_RESET_FROZEN)/power_up/%.log: $(RATE_MUX_RESET_FROZEN)/sources.f
 	$(call rate_mux_power_up_case,judge_reset)
 
 # The interface's rule after power-up: whole pulses and known levels from 40 ns after both resets fall. The same
-# starts, judged only from there, must all pass on the patched sources.
+# starts, judged only from there, must all pass on the sources.
 $(RATE_MUX_RESET_PATCHED)/power_up_window/%.log: $(RATE_MUX_RESET_PATCHED)/sources.f
 	$(call rate_mux_power_up_case,judge_window)
 
@@ -113,36 +116,31 @@ $(RATE_MUX_RETURN)/%.log: $(RATE_MUX_RESET_PATCHED)/sources.f
 rate-mux-return: $(foreach phase,$(RATE_MUX_RESET_PHASES),$(RATE_MUX_RETURN)/$(phase).log)
 	grep -h 'joint resets from narrow' $^
 
-# The last release's mux with a delay on every wire into a flop, so that two flops may take one changing input
-# apart. The same mux with each second stage only following its first must fail.
+# The mux with a delay on every wire into a flop, so that two flops may take one changing input apart. The same
+# mux with each second stage only following its first must fail.
 RATE_MUX_SKEW_BUILD := build/rate_mux_skew
-RATE_MUX_SKEW_PATCHES := $(sort $(wildcard eco/*.patch))
 RATE_MUX_SKEW_RUN = python3 scripts/rate_mux_skew.py --stub rtl/clock_gate_latch.v rtl/clock_or2.v rtl/clock_buffer.v
 
-$(RATE_MUX_SKEW_BUILD)/last/rtl/rate_clock_mux.v: rtl/rate_clock_mux.v $(RATE_MUX_SKEW_PATCHES)
-	rm -rf $(RATE_MUX_SKEW_BUILD)/last
-	mkdir -p $(RATE_MUX_SKEW_BUILD)/last
-	cp -r rtl constraints $(RATE_MUX_SKEW_BUILD)/last
-	$(foreach patch,$(RATE_MUX_SKEW_PATCHES),patch -s -d $(RATE_MUX_SKEW_BUILD)/last -p1 < $(patch) &&) true
-
-$(RATE_MUX_SKEW_BUILD)/following/rate_clock_mux.v: $(RATE_MUX_SKEW_BUILD)/last/rtl/rate_clock_mux.v
+$(RATE_MUX_SKEW_BUILD)/following/rate_clock_mux.v: rtl/rate_clock_mux.v
 	mkdir -p $(@D)
 	sed -E 's/^( *)(fs2?)_stage2 <= .*;$$/\1\2_stage2 <= \2_stage1;/' $< > $@
 	test $$(diff $< $@ | grep -c '^>') -eq 2
 
 .PHONY: rate-mux-skew
 
-rate-mux-skew: $(RATE_MUX_SKEW_BUILD)/last/rtl/rate_clock_mux.v $(RATE_MUX_SKEW_BUILD)/following/rate_clock_mux.v \
+rate-mux-skew: rtl/rate_clock_mux.v $(RATE_MUX_SKEW_BUILD)/following/rate_clock_mux.v \
     scripts/rate_mux_skew.py scripts/rate_mux_proof.py
-	$(RATE_MUX_SKEW_RUN) --rtl $(RATE_MUX_SKEW_BUILD)/last/rtl/rate_clock_mux.v --report $(RATE_MUX_SKEW_BUILD)/last.rpt
+	mkdir -p $(RATE_MUX_SKEW_BUILD)
+	$(RATE_MUX_SKEW_RUN) --rtl rtl/rate_clock_mux.v --report $(RATE_MUX_SKEW_BUILD)/present.rpt
 	$(RATE_MUX_SKEW_RUN) --rtl $(RATE_MUX_SKEW_BUILD)/following/rate_clock_mux.v --expect fail \
 	    --report $(RATE_MUX_SKEW_BUILD)/following.rpt
 
 # Joint resets on the routed top with the delays of the switching simulation, swept across a clk_fs2 period in
-# narrow rate and across the last step of a switch to narrow rate. The routed netlist predates the patch, so
-# the second stage's clear is tied off in a copy of it, which is what the patch leaves of that pin. The frozen
-# netlist runs the same sweeps for comparison.
+# narrow rate and across the last step of a switch to narrow rate. For comparison the same sweeps run on the
+# switching simulation's netlist of release 2.0 when RATE_MUX_WINDOW_FROZEN_RUN names its folder (built at that
+# release's commit).
 RATE_MUX_WINDOW_RUN ?= $(SWITCH_RUN)
+RATE_MUX_WINDOW_FROZEN_RUN ?=
 RATE_MUX_WINDOW_CORNERS := slow typ fast
 RATE_MUX_WINDOW_PHASES := 0.0 3.9865
 RATE_MUX_WINDOW_SWEEPS := narrow_0.0_0.05_321 switch_-8.0_0.02_500
@@ -152,36 +150,35 @@ RATE_MUX_WINDOW_PATCHED := $(RATE_MUX_RESET_BUILD)/window
 RATE_MUX_WINDOW_FROZEN := $(RATE_MUX_RESET_BUILD)/window_frozen
 
 define rate_mux_window_list
-	@for input in $(RATE_MUX_WINDOW_RUN)/rxbb.v $(foreach corner,$(RATE_MUX_WINDOW_CORNERS),$(RATE_MUX_WINDOW_RUN)/rxbb_$(corner)_cells.sdf); do \
+	@test -n "$(1)" || { echo "rate-mux-window: no switching run folder given"; exit 1; }
+	@for input in $(1)/rxbb.v $(foreach corner,$(RATE_MUX_WINDOW_CORNERS),$(1)/rxbb_$(corner)_cells.sdf); do \
 	    test -f $$input || { echo "rate-mux-window: no $$input"; exit 1; }; \
 	done
 	mkdir -p $(@D)
+	cp $(1)/rxbb.v $(@D)/rxbb.v
 	printf '%s\n' $(SWITCH_MODELS) $(SWITCH_SLICE_RTL) $(@D)/rxbb.v $(RATE_MUX_WINDOW_BENCH) > $@
 endef
 
 $(RATE_MUX_WINDOW_PATCHED)/window.f: $(RATE_MUX_WINDOW_BENCH)
-	$(rate_mux_window_list)
-	sed '/u_rate_mux\.fs2_stage2\$$_DFF_NN0_ /s/\.RESET_B([^)]*)/.RESET_B(1'"'"'b1)/' $(RATE_MUX_WINDOW_RUN)/rxbb.v > $(@D)/rxbb.v
-	test $$(diff $(RATE_MUX_WINDOW_RUN)/rxbb.v $(@D)/rxbb.v | grep -c '^>') -eq 1
+	$(call rate_mux_window_list,$(RATE_MUX_WINDOW_RUN))
 
 $(RATE_MUX_WINDOW_FROZEN)/window.f: $(RATE_MUX_WINDOW_BENCH)
-	$(rate_mux_window_list)
-	cp $(RATE_MUX_WINDOW_RUN)/rxbb.v $(@D)/rxbb.v
+	$(call rate_mux_window_list,$(RATE_MUX_WINDOW_FROZEN_RUN))
 
-# one timed case from its log's name, CORNER_VALUE_PHASE_MODE_FROM_STEP_COUNT
+# one timed case from its log's name, CORNER_VALUE_PHASE_MODE_FROM_STEP_COUNT, with the delays of a run folder
 define rate_mux_window_case
 	set -- $(subst _, ,$*); \
-	$(call simulate_timed,$<,rate_mux_window_tb,+sdf=$(RATE_MUX_WINDOW_RUN)/rxbb_$$1_cells.sdf +label=$$1_$$2 \
+	$(call simulate_timed,$<,rate_mux_window_tb,+sdf=$(1)/rxbb_$$1_cells.sdf +label=$$1_$$2 \
 	    +phase=$$3 +mode=$$4 +from=$$5 +step=$$6 +count=$$7,$$2,$(basename $@).tchk) > $@.part 2>&1; \
 	grep -qx 'RATE MUX WINDOW PASS' $@.part && echo pass >> $@.part || echo fail >> $@.part
 	mv $@.part $@
 endef
 
 $(RATE_MUX_WINDOW_PATCHED)/%.log: $(RATE_MUX_WINDOW_PATCHED)/window.f
-	$(rate_mux_window_case)
+	$(call rate_mux_window_case,$(RATE_MUX_WINDOW_RUN))
 
 $(RATE_MUX_WINDOW_FROZEN)/%.log: $(RATE_MUX_WINDOW_FROZEN)/window.f
-	$(rate_mux_window_case)
+	$(call rate_mux_window_case,$(RATE_MUX_WINDOW_FROZEN_RUN))
 
 RATE_MUX_WINDOW_SUMMARY := 'joint resets,\|pulses under\|enable at its gate\|^pass$$\|^fail$$'
 

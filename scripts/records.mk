@@ -17,7 +17,7 @@ power_column = --column $(call power_label,$(1)) $(call power_commit,$(1)) \
 POWER_FROM ?= build
 POWER_LEVELS := corr_slice rxbb
 
-.PHONY: power-table power-keep rxbb-layout-picture rxbb-eco-picture rxbb-eco2-picture
+.PHONY: power-table power-keep rxbb-layout-picture
 
 power-table: scripts/power_table.py
 	python3 scripts/power_table.py $(foreach column,$(POWER_COLUMNS),$(call power_column,$(column))) \
@@ -56,25 +56,6 @@ rxbb-layout-picture: flow/rxbb_layout_picture.py
 	    --output $(LAYOUT_PICTURE) > $(RECORDS_BUILD)/layout_picture.log 2>&1 \
 	    || { tail -n 30 $(RECORDS_BUILD)/layout_picture.log; exit 1; }
 	cat $(RECORDS_BUILD)/layout_picture.log
-
-# A close view of an ECO stage's changed cells and wires, from its start's and its own GDS as they stand:
-# release 2.1 against 2.0, and release 2.2 against 2.1
-define eco_picture
-	@for input in $(1)/final.gds $(2)/final.gds $(2)/final.def $(2)/1_edit.changes; do \
-	    test -f $$input || { echo "$(3) is missing $$input"; exit 1; }; \
-	done
-	mkdir -p $(RECORDS_BUILD)
-	$(PYTHON_EXE) flow/rxbb_eco_picture.py --before $(1)/final.gds --after $(2)/final.gds \
-	    --def $(2)/final.def --changes $(2)/1_edit.changes --output $(3) \
-	    > $(RECORDS_BUILD)/$(notdir $(2))_picture.log 2>&1 || { tail -n 30 $(RECORDS_BUILD)/$(notdir $(2))_picture.log; exit 1; }
-	cat $(RECORDS_BUILD)/$(notdir $(2))_picture.log
-endef
-
-rxbb-eco-picture: flow/rxbb_eco_picture.py
-	$(call eco_picture,$(RXBB_BUILD),build/rxbb_eco,doc/rxbb_eco_close.png)
-
-rxbb-eco2-picture: flow/rxbb_eco_picture.py
-	$(call eco_picture,build/rxbb_eco,build/rxbb_eco2,doc/rxbb_eco2_close.png)
 
 # the placed slice with its cells coloured by function, and the congestion of its global route
 SLICE_PICTURE_DEF ?= $(CORR_SLICE_BUILD)/5_detail_place.def

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# Rebuilds both levels to GDS and each ECO stage on the top, runs the sign-off command and the project's
-# own checks on the slice and the last stage, and ends with one line of counts. Each result is kept under
-# build/signoff_run/.
+# Rebuilds both levels to GDS, runs the sign-off command and the project's own checks on each, and ends
+# with one line of counts. Each result is kept under build/signoff_run/. A failed step must stand in
+# signoff/pending under its own name.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -57,67 +57,52 @@ judge_beside() {
     done
 }
 
-# Layouts of the slice, of release 2.0's top and of each ECO stage on the stage before it. Release 2.1 is
-# the first stage and the start of release 2.2, the second. Earlier tops are signed off at their own commits,
-# so only the slice and the last stage get the sign-off command here.
+# layouts, views, hand-off and pictures of both levels
 step slice-build make corr_slice-gds corr_slice-views corr_slice-layout-picture
-step top-build make rxbb-gds rxbb-views rxbb-clocks rxbb-picture
-step eco-build make rxbb-eco-gds
-step eco2-build make rxbb-eco2-gds rxbb-eco2-handoff
-eco=build/rxbb_eco2
+step top-build make rxbb-gds rxbb-views rxbb-handoff rxbb-clocks rxbb-picture
 
-# the masks that each change touched, which must lie outside the frozen ones
-step eco2-masks make rxbb-eco-masks-all
+# The kit's extra DRC rules, which a release run leaves out over 10,000 cells, on each level's layout in a run
+# of their own, started first since they take longest, beside the other steps. The switching simulation and
+# the strict antenna check, the longest own checks, run beside too.
+step_beside slice-drc-extra signoff run signoff/corr_slice.toml --only drc -j 3 --out build/signoff_extra/corr_slice
+step_beside top-drc-extra signoff run signoff/rxbb.toml --only drc -j 5 --out build/signoff_extra/rxbb
+step_beside rate-mux-switch make rate-mux-switch SWITCH_JOBS=3
+step_beside top-antenna make rxbb-antenna ANTENNA_BUILD=build/antenna_top
 
-# the proof of the rate mux's enables on each release, the last one passing, and with skewed wires
+# the sign-off command with the release bars, slice first since the top's levels check reads its run
+step slice-signoff signoff run signoff/corr_slice.toml --release -j 8
+step top-signoff signoff run signoff/rxbb.toml --release -j 8
+
+# the project's own checks
+step stop-last-symbol make bench-stop-last-symbol
 step rate-mux-proof make rate-mux-proof
 step rate-mux-skew make rate-mux-skew
-
-# The kit's extra DRC rules, which a release run leaves out over 10,000 cells, on each layout in a run of their
-# own, started first since they take longest, beside the other steps
-step_beside slice-drc-extra signoff run signoff/corr_slice.toml --only drc -j 3 --out build/signoff_extra/corr_slice
-step_beside eco2-drc-extra signoff run signoff/rxbb_eco2.toml --only drc -j 5 --out build/signoff_extra/rxbb_eco2
-
-# The switching simulations and the strict antenna check, the longest own checks, also beside. Release 2.0
-# must fail the joint-reset sweep (R20-3) and release 2.1 the aimed reset case (R21-3), and the last stage
-# must pass the whole simulation.
-step_beside rate-mux-reset-case make rate-mux-reset-case SWITCH_JOBS=2
-step_beside rate-mux-r21-case make rate-mux-r21-case SWITCH_BUILD=build/switch_r21 SWITCH_JOBS=2
-step_beside eco2-rate-mux-switch make rate-mux-switch SWITCH_DB=$eco/final.odb SWITCH_BUILD=$eco/switch SWITCH_JOBS=3
-step_beside eco2-antenna make rxbb-antenna ANTENNA_RXBB_GDS=$eco/final.gds ANTENNA_BUILD=$eco/antenna
-
-# the sign-off command with the release bars
-step slice-signoff signoff run signoff/corr_slice.toml --release -j 8
-step eco2-signoff signoff run signoff/rxbb_eco2.toml --release -j 8
-
-# the project's own checks on the slice, and on the last stage's database and patched sources
 step slice-floorplan make corr_slice-check-floorplan
+step top-channels make rxbb-check-channels
+step flat-timing make flat-timing
+step clock-insertion make clock-insertion
 step slice-scan-shift make corr_slice-scan CORR_SLICE_SCAN_DB=build/corr_slice/final.odb
+step top-scan-shift make rxbb-scan RXBB_SCAN_DB=build/rxbb/final.odb CORR_SLICE_SCAN_DB=build/corr_slice/final.odb
+step four-state make four-state
+step latency make latency
 step delay-line-compare make delay-line-compare
+step netlist-four-state make rxbb-four-state RXBB_SCAN_DB=build/rxbb/final.odb CORR_SLICE_SCAN_DB=build/corr_slice/final.odb
 step antenna-cases make antenna-cases
 step slice-antenna make corr_slice-antenna
-step eco2-channels make rxbb-check-channels RXBB_CHECK_DEF=$eco/final.def \
-    RXBB_CHECK_SPARES_USED="$(sed -n 's/^ECO: .* is the spare \([^ ]*\) .*/\1/p' build/rxbb_eco*/1_edit.log | tr '\n' ' ')"
-step eco2-flat-timing make flat-timing FLAT_BUILD=$eco/flat FLAT_TOP_NETLIST=$eco/final.v FLAT_TOP_SPEF=$eco/final.spef \
-    FLAT_CONSTRAINTS=$eco/source/constraints
-step eco2-clock-insertion make clock-insertion FLAT_BUILD=$eco/flat FLAT_TOP_NETLIST=$eco/final.v \
-    FLAT_TOP_SPEF=$eco/final.spef FLAT_CONSTRAINTS=$eco/source/constraints
-step eco2-scan-shift make rxbb-scan RXBB_SCAN_DB=$eco/final.odb CORR_SLICE_SCAN_DB=build/corr_slice/final.odb \
-    CHECKS_BUILD=$eco/checks
-step eco2-four-state make rxbb-eco2-four-state
-step eco2-latency make rxbb-eco2-latency
-step eco2-netlist-four-state make rxbb-four-state RXBB_SCAN_DB=$eco/final.odb \
-    CORR_SLICE_SCAN_DB=build/corr_slice/final.odb CHECKS_BUILD=$eco/checks
-step eco2-reset-crossings make reset-crossings RESET_CROSSINGS_NETLIST=$eco/synth.v
-step eco2-reset-bounds make reset-bounds RESET_BOUNDS_RUN=build/signoff/rxbb_eco2
-step eco2-rate-mux-reset make -j 4 rate-mux-reset
-step eco2-rate-mux-power-up make -j 4 rate-mux-power-up-window
-step eco2-rate-mux-return make -j 4 rate-mux-return
+step reset-crossings make reset-crossings
+step slice-reset-crossings make corr_slice-reset-crossings
+step reset-bounds make reset-bounds
+step rate-mux-reset make -j 4 rate-mux-reset
+step rate-mux-power-up make -j 4 rate-mux-power-up-window
+step rate-mux-return make -j 4 rate-mux-return
 
 judge_beside
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
     echo "failed:$failures"
+    for name in $failures; do
+        grep -q "^$name[[:space:]]" signoff/pending || echo "$name is not in signoff/pending"
+    done
     exit 1
 fi

@@ -67,7 +67,7 @@ switch_lane = $(call simulate_timed,$(SWITCH_RUN)/switch.f,rate_mux_switch_tb,+s
 # a failing step shows the end of its log
 switch_log = > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
 
-.PHONY: rate-mux-switch rate-mux-reset-case rate-mux-start rate-mux-r21-case
+.PHONY: rate-mux-switch rate-mux-start
 
 # the top's database is used as it stands and never rebuilt from here: its netlist, delays and aiming figures
 define switch_prepare
@@ -95,15 +95,6 @@ rate-mux-switch: $(SWITCH_SCRIPT) scripts/rate_mux_switch.py $(SWITCH_BENCH)
 	python3 scripts/rate_mux_switch.py report --layout-log $(SWITCH_RUN)/layout.log --corners $(SWITCH_CORNERS) \
 	    --values $(SWITCH_VALUES) --lanes $(words $(SWITCH_LANES)) $(SWITCH_LOGS)
 
-# release 2.0's failing case: the switching simulation must fail, and its reset sweep must show timing-check
-# violations at the narrow-rate gate's latch in every run of corner and delay value
-rate-mux-reset-case:
-	mkdir -p $(SWITCH_BUILD)
-	! $(MAKE) --no-print-directory rate-mux-switch > $(SWITCH_BUILD)/reset_case.log 2>&1
-	grep -x 'reset sweep violations at $(SWITCH_SWEPT_LATCH) in $(words $(SWITCH_RUNS)) of $(words $(SWITCH_RUNS)) runs' \
-	    $(SWITCH_BUILD)/reset_case.log
-	grep -x 'RESET SWEEP FAIL' $(SWITCH_BUILD)/reset_case.log
-
 # the joint reset at the start of narrow rate alone, all its points in one run for each corner and delay value
 SWITCH_START_LOGS := $(foreach run,$(SWITCH_RUNS),$(SWITCH_RUN)/$(run)_0.log)
 
@@ -116,17 +107,3 @@ rate-mux-start: $(SWITCH_SCRIPT) scripts/rate_mux_switch.py $(SWITCH_BENCH)
 	for log in $(SWITCH_START_LOGS); do $(call switch_violations,$${log%.log}.tchk,$$log,$(SWITCH_LATCHES)); done
 	python3 scripts/rate_mux_switch.py report --start-only --layout-log $(SWITCH_RUN)/layout.log \
 	    --corners $(SWITCH_CORNERS) --values $(SWITCH_VALUES) --lanes 1 $(SWITCH_START_LOGS)
-
-# release 2.1's failing case (R21-3): the narrow-rate start case alone on the first ECO stage's database must fail
-# in every run of corner and delay value
-SWITCH_START_DB ?= build/rxbb_eco/final.odb
-
-rate-mux-r21-case:
-	mkdir -p $(SWITCH_BUILD)
-	$(MAKE) --no-print-directory rate-mux-start SWITCH_DB=$(SWITCH_START_DB) SWITCH_BUILD=$(SWITCH_BUILD)/r21_case \
-	    > $(SWITCH_BUILD)/r21_case.log 2>&1; echo "exit status: $$?" >> $(SWITCH_BUILD)/r21_case.log
-	sed -n '/^narrow start case, times/,/^NARROW START CASE/p' $(SWITCH_BUILD)/r21_case.log
-	grep -x 'exit status: [1-9][0-9]*' $(SWITCH_BUILD)/r21_case.log
-	grep -x 'narrow start case failures in $(words $(SWITCH_RUNS)) of $(words $(SWITCH_RUNS)) runs' \
-	    $(SWITCH_BUILD)/r21_case.log
-	grep -x 'NARROW START CASE FAIL' $(SWITCH_BUILD)/r21_case.log
