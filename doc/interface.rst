@@ -384,9 +384,7 @@ step of a switch, closes the narrow-rate gate at a falling edge of ``clk_fs2``, 
 and the full-rate clock returns through the same sequence as a switch, at most 52.1 ns after the resets fall. A joint
 reset during a switch can stop the sample clock for up to 56.1 ns. Two resets that meet only for a moment act in the
 same way. After power-up the sample clock is undefined, and can show short pulses, until both resets have been low
-together for 40 ns. Release 2.0 could cut a pulse in narrow rate when a reset of both domains reached the narrow-rate
-gate within its setup and hold window at a rising edge of ``clk_fs2``, and release 2.1 could open both gates for one
-pulse when that reset came just after a falling edge of ``clk_fs2`` in the last step of a switch to narrow rate.
+together for 40 ns.
 
 Resets
 ------
@@ -412,8 +410,11 @@ counted in that sense.
        ``cmd_ready`` falls. A receive word that enters the output stage at or before that edge is offered and stays
        until it is taken, and no word enters it after that edge until the release. The receive FIFO is emptied, its
        read side at that edge and its write side at the second or third sample clock edge after the fall. The
-       registers keep their values, and the receiver takes a new copy of them before it can start. The tap memory and the sample buffer
-       keep their contents, but the next estimate goes to tap memory buffer 0. The sample clock keeps its rate, and
+       registers keep their values, and the receiver takes a new copy of them before it can start. The tap memory keeps its contents, but
+       the next estimate goes to tap memory buffer 0. The sample buffer keeps its contents but for one word, which a
+       reset that falls within the macros' setup time before a sample edge can write at an address that mixes the
+       bits of the write index with those of its reset value. The receiver writes every word again before it reads
+       it. The sample clock keeps its rate, and
        the word index restarts at 0.
    * - ``rst_sys_n`` alone
      - Every register returns to its reset value at once, ``cmd_ready`` and ``rx_valid`` fall, ``rx_data`` clears,

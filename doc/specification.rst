@@ -157,7 +157,9 @@ is ``sat16(y >>> ACC_SHIFT)`` and no read is made. In the later symbols it is ``
 the value read, with saturation at -32768 and 32767 in each step.
 
 Energy is ``I*I + Q*Q`` of a 16-bit pair, an unsigned 32-bit number. In pass 1 the slice sends the energy of each sum it
-writes in the last symbol of a block, with its lag group, and adds it into its noise sum of 38 bits. In pass 2 it
+writes in the last symbol of a block, with its lag group, and adds it into its noise sum of 38 bits. The sum starts
+again with the first pass-1 energy after the first symbol of each block, so nothing of a block that a stop cut short
+counts in the next one. In pass 2 it
 reads a held buffer and sends the energy and the rounded value ``r = clip((a + 128) >>> 8, -127, 127)`` of each
 component. Rounding before clipping keeps a saturated sum from wrapping to -128. Results of both passes leave the
 slice 8 edges after the controls that asked for them were registered at its input. The noise sum is sent one edge
@@ -170,8 +172,10 @@ read needs no ``ctl_run`` of its own. While the slice is stopped its outputs hol
 carry a value only with ``eng_valid``, and ``eng_noise`` only with ``eng_noise_valid``.
 
 While ``rst_n`` is low the slice takes none of its controls, so it stays stopped, and every output holds from the
-first edge in reset until the first edge after the release, apart from the values that reset clears. The accumulator
-memory and the delay line keep their contents through a reset. The controls of each cycle stand alone: a cycle of a
+first edge in reset until the first edge after the release, apart from the values that reset clears. The delay line
+keeps its contents through a reset, and so does the accumulator memory, but for the word that is written at the edge
+where the reset arrives, which a reset inside the macro's setup window can leave unknown. The first symbol of every
+block writes its words without reading them, so no result depends on that word. The controls of each cycle stand alone: a cycle of a
 block without ``ctl_acc`` writes no sum and sends no energy, and may carry a pass-2 read of the other buffer.
 
 Slice ports
@@ -417,21 +421,18 @@ is low and closes at the rising edge, where the enable must be stable from its s
 at the falling edge meets that with a half period less its clock-to-output delay. After a joint reset in narrow rate
 the narrow-rate gate closes at the second falling edge of ``clk_fs2``, and the full-rate gate opens at most two periods
 of ``clk_fs2``, two of ``clk_fs`` and a half period after the select clears (52.1 ns, and 52.085 ns in simulation).
-A joint reset during a switch stops the sample clock for up to 56.1 ns. Release 2.0 cleared both narrow-rate stages at
-once, and a joint reset that reached the latch inside its window could leave a runt pulse on the whole sample tree
-(R20-3 in the design review). Release 2.1 cleared only the first stage, and a clear that landed just after a falling
-edge, while the second stage was taking a 1, could show the full-rate side both stages at 0 and open both gates for a
-pulse (R21-3). At power-up the stages hold unknown values until their clocks run with the select cleared, and while
+A joint reset during a switch stops the sample clock for up to 56.1 ns. At power-up the stages hold unknown values until their clocks run with the select cleared, and while
 both gates may be open the sample clock can show short pulses. It is defined with whole pulses from 40 ns after both
 resets fall (19.0 ns at most in simulation), long before the 210 ns release.
 
-``make rate-mux-proof`` explores the enables, read from the RTL of each release, over every order of clock edges,
-joint resets, select changes and output changes, with no clock making a second edge while an output change is
-pending. Release 2.2 passes: the gates are never open together, each enable changes only while its latch is open,
+``make rate-mux-proof`` explores the enables, read from the RTL, over every order of clock edges, joint resets,
+select changes and output changes, with no clock making a second edge while an output change is pending. The mux
+passes: the gates are never open together, each enable changes only while its latch is open,
 each side's stages change one bit at a time, and the mux reaches the selected rate after the last event, with the
-select changing at any time. Releases 2.0 and 2.1 fail, the second with the sequence of R21-3. ``make rate-mux-skew``
+select changing at any time. The muxes of releases 2.0 and 2.1, kept as test inputs, fail, the second with the
+sequence of R21-3 (design review). ``make rate-mux-skew``
 repeats the exploration with a delay of its own on every wire into a flop, so that the two stages of a side can take
-one changing want apart, and release 2.2 passes it too. Because either value that a stage takes from a changing
+one changing want apart, and the mux passes it too. Because either value that a stage takes from a changing
 select or a changing stage of the other side is safe, the paths from the select and the other side's stages into
 all four stages are bounded at 8 ns without clock latency for setup and carry no hold check, although the select's
 path into each side's stages lies inside one clock in that side's mode. Paths from a side's own stages keep both
@@ -478,6 +479,16 @@ Once the write side is in reset it takes no write at all, however late the recei
 cleared at once instead would move its word enables to word 0 while the receiver may still be writing, and could
 overwrite a word that the read side has yet to send.
 
+The tap memory's enables and address come only from registers that take ``rst_smp_n`` at a sample edge, through
+``u_memory_rst_sync``, which samples that reset like data and has no asynchronous clear, or from registers without a
+reset: the peak detector's write enable, the tap memory's busy flags, the RAKE's weight request and the estimate
+read's request and address in the word merge. A sample reset therefore never changes them between two edges, and the tap memory keeps every word that no
+write addressed. The sample buffer's ports and each accumulator's ports are driven by registers that the sample reset
+clears at once, and the table below gives the one word that each can lose. ``make reset-crossings`` on the top and
+``make corr_slice-reset-crossings`` on the slice trace every enable and address pin of the memories back through logic
+to its registers on the synthesized netlist, and fail on a register that a reset port clears at once unless the table
+gives its reason.
+
 Each pointer passes three stages into the other side, one more than the other side's reset. A pointer that moves or
 clears at a sample edge after ``rst_smp_n`` falls, the cut word's included, is launched after the fall, and reaches
 the read side's compare at the fourth ``clk_sys`` edge after it at the earliest. The read side has taken the reset by
@@ -492,8 +503,8 @@ four-phase handshake, which the acknowledge closes), and is cleared only by ``rs
 handshake resets with the FIFO's write side, so its words always find the FIFO running. A read whose fourth word has
 not entered the output stage when the read side takes ``rst_smp_n`` is made again in full after the release.
 
-The rate select and the narrow-rate synchronizer reset only when both resets are low, and the synchronizer of the
-FIFO's write side has no reset:
+The rate select resets only when both resets are low, the synchronizers of the FIFO's write side and of the tap
+memory's controls have no reset, and the last three rows drive the enables and addresses of memories:
 
 .. list-table:: Reset crossings
    :header-rows: 1
@@ -501,11 +512,10 @@ FIFO's write side has no reset:
    * - Registers
      - Reset
      - Reason
-   * - ``u_rate_rst_sync.*``, ``u_fs2_rst_sync.*``, ``u_cfg_transfer.copy_rate``, ``u_rate_mux.*``
+   * - ``u_rate_rst_sync.*``, ``u_cfg_transfer.copy_rate``, ``u_rate_mux.*``
      - ``rst_sys_n`` with ``rst_smp_n``
      - cleared only while both resets are low, so the sample domain is then in its own reset, and the rate mux
-       samples the select through its own stages. No flop of the rate mux has a clear (release 2.2), and
-       ``u_fs2_rst_sync`` stays in the layout with no load
+       samples the select through its own stages. No flop of the rate mux has a clear
    * - ``u_fifo_wr_rst_sync.*``
      - none
      - samples both reset ports, and is unknown after power-up until two edges of the sample clock, which runs during
@@ -513,6 +523,24 @@ FIFO's write side has no reset:
    * - ``u_rx_fifo`` write side, ``u_est_transfer`` sample side
      - ``u_fifo_wr_rst_sync``
      - cleared at a sample edge by either reset, so that the word enables never change between two edges
+   * - ``u_memory_rst_sync.*``
+     - none
+     - samples ``rst_smp_n``, and is unknown after power-up until two edges of the sample clock, which runs during
+       every reset
+   * - ``u_core.u_frontend.word_index*``, ``u_core.u_sequencer.core_idle``
+     - ``rst_smp_n``
+     - drive the sample buffer's write port. A reset inside the macros' setup window can write one word at an address
+       that mixes the write index with its reset value. After a reset the receiver writes every word of the buffer
+       before the RAKE reads it, since the RAKE reads only words of a block that was searched after the reset
+   * - ``u_core.u_rake.buf_rd_en``
+     - ``rst_smp_n``
+     - drives the sample buffer's read enables. A clear between two edges can cut a read, which writes no word, and
+       the RAKE is in reset with it
+   * - ``accumulate``, ``accumulate_3``, ``first``, ``pass2`` (slice)
+     - the slice's ``rst_n``
+     - drive the accumulator's enables and read address. A reset inside the macro's setup window can cut a read, which
+       writes no word, or leave the word being written unknown at its own address, which registers without a reset
+       hold. The first symbol of every block writes its words without reading them
 
 The minimum reset length follows from the longest sequence that a reset of one domain sets off. A port reset reaches
 each synchronizer that samples it within 8 ns, which takes it at the second edge of its clock after that, or at the
@@ -523,10 +551,10 @@ side leaves reset no earlier than one sample period after the release (8.0 ns), 
 for the read pointer to be 0 first. After ``rst_sys_n`` falls, the read pointer is 0 at once and the write side takes
 the reset by 40.1 ns. The read side leaves reset no earlier than one ``clk_sys`` period after the release (26.0 ns), so
 that reset must last about 19 ns. A rate switch already under way when a reset falls stops the sample clock for about
-50 ns, which delays the write side by as much. In release 2.1 the narrow-rate gate closes up to one period of
-``clk_fs2`` (16.0 ns) later after a joint reset, and in release 2.2 up to one more, which raises the need to about
-101 ns. Every other pipeline and handshake clears at once with its own domain's reset. The 210 ns of release 1.3
-leaves about 109 ns over that, and is kept.
+50 ns, which delays the write side by as much. After a joint reset the narrow-rate gate closes through its own
+stages, up to two periods of ``clk_fs2`` (32.1 ns) later than stages cleared at once would, which raises the need to
+about 101 ns. Every other pipeline and handshake clears at once with its own domain's reset, or at the next sample
+edge. The minimum of 210 ns leaves about 109 ns over that.
 
 Every crossing is a listed scheme:
 
@@ -814,7 +842,8 @@ Release 1.1 was frozen as of 1a0cc3e and release 1.2 as of 8562c85. The frozen o
 1.0 to 1.2 had the slice die of 912.87 x 608.58 um and the top die of 4,186.56 x 1,054.62 um. A later change to the RTL needs a reason from a report,
 a review or a failing test.
 
-Release 2.1 keeps release 2.0's RTL frozen in ``rtl/`` and carries its one change, to ``rate_clock_mux`` for R20-3,
-as ``eco/1_rate_mux_reset.patch``, which the ECO applies to a copy and makes in metal alone on release 2.0's layout.
-Release 2.2 adds ``eco/2_rate_mux_majority.patch`` for R21-3, which changes the rate mux and the constraints of its
-stages, and a second ECO stage makes it in metal alone on release 2.1's layout with spare cells.
+Release 2.3 lifts the freeze of release 2.0 for two receiver faults: the noise sum of a block that a stop cut short
+(``corr_noise``) and the tap memory's controls under ``rst_smp_n``. Its RTL holds the two changes to ``rate_clock_mux``
+that releases 2.1 and 2.2 made in metal alone (R20-3 and R21-3), and both levels are laid out again. The RTL of
+release 2.3 is frozen as of the commit that the README names for it. The patches in ``eco/`` and the ECO stages of
+releases 2.1 and 2.2 (``flow/rxbb_eco.mk``) stay in the tree, outside the build, and run at f7bb7b5.

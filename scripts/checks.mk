@@ -86,18 +86,28 @@ census: $(CORR_SLICE_BUILD)/final.odb $(RXBB_BUILD)/final.odb scripts/cell_censu
 	    grep '^census' $$db.census.log; \
 	done
 
-# Registers that a reset of the other clock domain clears between two edges of their own clock, on
-# a synthesized netlist. Each one must have its reason in the specification's reset section.
+# Registers that a reset of the other clock domain clears between two edges of their own clock, and
+# registers that a reset clears between two edges and that drive a memory's enable or address pins,
+# on a synthesized netlist. Each one must have its reason in the specification's reset section.
 RESET_CROSSINGS_NETLIST ?= $(RXBB_BUILD)/synth.v
 # The slice's view gives only its pins here, so the view of its placed database serves, which CI builds too.
-RESET_CROSSINGS_LIBS := $(filter-out %/corr_slice_typ.lib,$(RXBB_ECO_LIBS)) $(RXBB_VIEWS)/corr_slice_typ.lib
+RESET_CROSSINGS_LIBS := $(RXBB_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $(foreach memory,$(RXBB_MEMORIES),$(RXBB_SRAM)/lib/$(memory)_typ_1p20V_25C.lib) $(RXBB_VIEWS)/corr_slice_typ.lib
 
-.PHONY: reset-crossings
+# the slice on its own netlist, where rst_n is the sample reset
+CORR_SLICE_RESET_CROSSINGS_NETLIST ?= $(CORR_SLICE_BUILD)/synth.v
+
+.PHONY: reset-crossings corr_slice-reset-crossings
 
 reset-crossings: $(RESET_CROSSINGS_NETLIST) $(RXBB_VIEWS)/corr_slice_typ.lib scripts/reset_crossings.py \
     scripts/gate_netlist.py doc/specification.rst
 	python3 scripts/reset_crossings.py --netlist $< $(addprefix --lib ,$(RESET_CROSSINGS_LIBS)) \
 	    --reasons doc/specification.rst
+
+corr_slice-reset-crossings: $(CORR_SLICE_RESET_CROSSINGS_NETLIST) scripts/reset_crossings.py scripts/gate_netlist.py \
+    doc/specification.rst
+	python3 scripts/reset_crossings.py --netlist $< $(addprefix --lib ,$(CORR_SLICE_LIBS)) \
+	    --domain clk=sample --reset sample=rst_n --reasons doc/specification.rst
 
 # The slack of the 8 ns bounds from each reset port into the other domain's crossing-reset
 # synchronizer, in every mode at the slow and the fast corner, on a finished sign-off run of the top

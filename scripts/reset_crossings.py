@@ -9,6 +9,7 @@ from gate_netlist import NetlistError, Signatures, random_leaf, read_liberty, re
 DOMAINS = {"clk_sys": "system", "clk_fs": "sample", "clk_fs2": "sample", "clk_scan": "scan"}
 OWN_RESETS = {"system": "rst_sys_n", "sample": "rst_smp_n"}
 FUNCTIONAL = {"scan_mode": 0, "scan_en": 0}
+CONTROL_PIN = re.compile(r"[AB]_(?:MEN|WEN|REN|ADDR\[\d+\])")
 
 
 def pattern(name):
@@ -74,9 +75,34 @@ def reason_table(path):
     raise NetlistError(f"{path}: no table of registers and reasons in a reset section")
 
 
+def mapping(items, default):
+    if not items:
+        return dict(default)
+    found = {}
+    for item in items:
+        key, equals, value = item.partition("=")
+        if not equals or not key or not value:
+            raise NetlistError(f"expected NAME=VALUE, found {item!r}")
+        found[key] = value
+    return found
+
+
+def pin_summary(pins):
+    macros = {}
+    for macro, pin in pins:
+        macros.setdefault(macro, []).append(pattern(pin))
+    by_pins = {}
+    for macro, names in sorted(macros.items()):
+        ordered = tuple(sorted(set(names), key=lambda name: (name[0], "MWRA".index(name[2]))))
+        by_pins.setdefault(ordered, []).append(macro)
+    return "; ".join(f"{', '.join(names)} of {', '.join(found)}" for names, found in sorted(by_pins.items()))
+
+
 class Crossings:
-    def __init__(self, netlist):
+    def __init__(self, netlist, domains=None, own_resets=None):
         self.netlist = netlist
+        self.domains = domains or DOMAINS
+        self.own_resets = own_resets or OWN_RESETS
         self.values = Signatures(netlist, random_leaf(), fixed=FUNCTIONAL)
         self.values.all()
         self.arcs_found = {}
@@ -130,7 +156,7 @@ class Crossings:
         for pin in instance.cell.clock_pins:
             if pin in instance.pins:
                 ports |= self.trace(instance.pins[pin], self.clock_memo, self.clock_step)
-        names = sorted({DOMAINS.get(port, port) for port in ports})
+        names = sorted({self.domains.get(port, port) for port in ports})
         return "+".join(names) if names else "none"
 
     def resets(self, instance):
@@ -164,6 +190,59 @@ class Crossings:
                                 if output.name in other.pins and pin in self.arcs(other, output.name))
         return ends
 
+    def sources(self, net, memo):
+        net = self.netlist.aliases.get(net, net)
+        if net in memo:
+            if memo[net] is None:
+                raise NetlistError(f"{self.netlist.path}: combinational loop through {net}")
+            return memo[net]
+        memo[net] = None
+        found = set()
+        if self.netlist.ports.get(net) == "input":
+            if net not in FUNCTIONAL:
+                found.add(("port", net))
+        elif net in self.netlist.drivers:
+            instance, pin = self.netlist.drivers[net]
+            if instance.cell.sequential or instance.cell.macro:
+                found.add(("register", register_name(instance.name)))
+            else:
+                for name in self.arcs(instance, pin):
+                    if name in instance.pins:
+                        found |= self.sources(instance.pins[name], memo)
+        memo[net] = frozenset(found)
+        return memo[net]
+
+    def memory_listing(self, reset_ports):
+        memo = {}
+        reached = {}
+        memories = 0
+        for key, instance in sorted(self.registers.items()):
+            pins = sorted(pin for pin in instance.pins if CONTROL_PIN.fullmatch(pin))
+            if not instance.cell.macro or not pins:
+                continue
+            memories += 1
+            for pin in pins:
+                for source in self.sources(instance.pins[pin], memo):
+                    reached.setdefault(source, set()).add((key, pin))
+        if not memories:
+            raise NetlistError(f"{self.netlist.path}: no memory with MEN, WEN, REN or ADDR pins")
+
+        behaviour = {key: self.resets(instance) for key, instance in self.registers.items()}
+        reset_ports = set(reset_ports).union(*behaviour.values())
+        entries = []
+        blocks = set()
+        for (kind, name), pins in sorted(reached.items()):
+            if kind == "port":
+                if name in reset_ports:
+                    entries.append((f"port {name}", "", [name], pins))
+                continue
+            instance = self.registers[name]
+            if instance.cell.macro:
+                blocks.add(name)
+            elif behaviour[name]:
+                entries.append((name, self.domain(instance), sorted(behaviour[name]), pins))
+        return memories, entries, sorted(blocks)
+
     def listing(self):
         behaviour = {key: self.resets(instance) for key, instance in self.registers.items()}
         entries = []
@@ -171,7 +250,7 @@ class Crossings:
             if not behaviour[key]:
                 continue
             domain = self.domain(instance)
-            foreign = behaviour[key] - {OWN_RESETS.get(domain)}
+            foreign = behaviour[key] - {self.own_resets.get(domain)}
             if not foreign:
                 continue
             fed = set()
@@ -184,32 +263,54 @@ class Crossings:
         return entries
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Registers cleared or set by a reset of another domain.")
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--lib", action="append", required=True, help="Liberty file, repeatable")
-    parser.add_argument("--reasons", help="specification whose reset section gives the reasons")
-    arguments = parser.parse_args()
-    start = time.time()
-    try:
-        reasons = reason_table(arguments.reasons) if arguments.reasons else []
-        library = read_liberty(arguments.lib)
-        entries = Crossings(read_netlist(arguments.netlist, library)).listing()
-    except (NetlistError, OSError) as error:
-        print(f"reset_crossings: {error}", file=sys.stderr)
-        return 1
-
+def grouped(entries, reasons):
     groups = {}
-    for key, domain, foreign, fed in entries:
-        reason = next((row for row in reasons if any(item.fullmatch(key) for item in row[1])), None)
+    for key, domain, resets, fed in entries:
+        matching = (row for row in reasons if any(item.fullmatch(key) for item in row[1]))
+        reason = next(matching, None) if domain else None
         prefix, _, leaf = pattern(key).rpartition(".")
-        group = groups.setdefault((prefix, domain, tuple(foreign), reason[0] if reason else ""),
+        group = groups.setdefault((prefix, domain, tuple(resets), reason[0] if reason else ""),
                                   {"leaves": [], "count": 0, "fed": set(), "reason": reason})
         if leaf not in group["leaves"]:
             group["leaves"].append(leaf)
         group["count"] += 1
         group["fed"] |= fed
+    return groups
 
+
+def verdict(group):
+    if group["reason"]:
+        print(f"  explained ({group['reason'][0]}): {group['reason'][2]}")
+        return 0
+    print("  unexplained")
+    return group["count"]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Registers cleared or set by a reset of another domain, and "
+                                                 "registers cleared or set at once that drive a memory's controls.")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lib", action="append", required=True, help="Liberty file, repeatable")
+    parser.add_argument("--reasons", help="specification whose reset section gives the reasons")
+    parser.add_argument("--domain", action="append", metavar="CLOCK=DOMAIN",
+                        help="clock port and its domain, repeatable (default: the top's clocks)")
+    parser.add_argument("--reset", action="append", metavar="DOMAIN=PORT",
+                        help="domain and its own reset port, repeatable (default: the top's resets)")
+    arguments = parser.parse_args()
+    start = time.time()
+    try:
+        domains = mapping(arguments.domain, DOMAINS)
+        own_resets = mapping(arguments.reset, OWN_RESETS)
+        reasons = reason_table(arguments.reasons) if arguments.reasons else []
+        library = read_liberty(arguments.lib)
+        crossings = Crossings(read_netlist(arguments.netlist, library), domains, own_resets)
+        entries = crossings.listing()
+        memories, controls, blocks = crossings.memory_listing(own_resets.values())
+    except (NetlistError, OSError) as error:
+        print(f"reset_crossings: {error}", file=sys.stderr)
+        return 1
+
+    groups = grouped(entries, reasons)
     print(f"Reset crossings in {arguments.netlist} (scan_mode and scan_en held at 0)")
     unexplained = 0
     for (prefix, domain, foreign, _), group in sorted(groups.items()):
@@ -218,14 +319,35 @@ def main():
         print(f"\n{prefix + '.' if prefix else ''}{names} ({group['count']})")
         print(f"  {domain} domain, foreign reset {' and '.join(foreign)}")
         print(f"  feeds {summary(group['fed']) or 'only registers of the same reset behaviour'}")
-        if group["reason"]:
-            print(f"  explained ({group['reason'][0]}): {group['reason'][2]}")
-        else:
-            print("  unexplained")
-            unexplained += group["count"]
+        unexplained += verdict(group)
     print(f"\n{len(entries)} registers in {len(groups)} groups, {unexplained} unexplained, "
           f"{time.time() - start:.1f} s")
-    return 1 if unexplained else 0
+
+    # memory controls
+    groups = grouped(controls, reasons)
+    print(f"\nMemory controls in {arguments.netlist} (scan_mode and scan_en held at 0)")
+    print("Registers that a reset port clears or sets at once, and reset ports themselves, that reach a")
+    print("memory's MEN, WEN, REN or ADDR pins through logic alone. DIN and BM carry data and are left out.")
+    print("Clock pins are not traced, so a register behind a clock gate whose enable a reset clears at once")
+    print("is not listed.")
+    if blocks:
+        print(f"Outputs of {', '.join(blocks)} reach these pins too, and are not traced into.")
+    registers = 0
+    control_unexplained = 0
+    for (prefix, domain, resets, _), group in sorted(groups.items()):
+        leaves = group["leaves"]
+        names = leaves[0] if len(leaves) == 1 else "{" + ", ".join(leaves) + "}"
+        print(f"\n{prefix + '.' if prefix else ''}{names} ({group['count']})")
+        if domain:
+            registers += group["count"]
+            print(f"  {domain} domain, cleared or set at once by {' and '.join(resets)}")
+        else:
+            print("  reset port")
+        print(f"  reaches {pin_summary(group['fed'])}")
+        control_unexplained += verdict(group)
+    print(f"\n{registers} registers and {len(controls) - registers} reset ports in {len(groups)} groups reach the "
+          f"controls of {memories} memories, {control_unexplained} unexplained, {time.time() - start:.1f} s")
+    return 1 if unexplained or control_unexplained else 0
 
 
 if __name__ == "__main__":
