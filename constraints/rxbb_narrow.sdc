@@ -60,7 +60,7 @@ set_max_delay 8.0 -from $resets
 # Into the synchronizers that sample a reset port as data, the bound counts to the data pin with no
 # credit for the clock's latency, so that each takes the reset at the second or third edge after it.
 set reset_samplers [get_pins -of_objects [get_cells {u_smp_cross_rst_sync.stage1* u_sys_cross_rst_sync.stage1* \
-    u_fifo_wr_rst_sync.stage1*}] -filter "direction == input && name == D"]
+    u_fifo_wr_rst_sync.stage1* u_memory_rst_sync.stage1*}] -filter "direction == input && name == D"]
 set_max_delay 8.0 -ignore_clock_latency -from $resets -to $reset_samplers
 set_false_path -hold -from $resets
 

@@ -631,7 +631,7 @@ so that the system tree may capture it up to half a period early or late.
 Eighteen flops are kept out of the chains, so that shifting never disturbs the clock select or a reset: the four
 synchronizer flops of the rate mux (``u_rate_mux.fs_stage1``, ``fs_stage2``, ``fs2_stage1``, ``fs2_stage2``) and the
 two stages of each reset synchronizer (``u_smp_rst_sync``, ``u_sys_rst_sync``, ``u_rate_rst_sync``,
-``u_fs2_rst_sync``, ``u_smp_cross_rst_sync``, ``u_sys_cross_rst_sync``, ``u_fifo_wr_rst_sync``). The spare flops
+``u_smp_cross_rst_sync``, ``u_sys_cross_rst_sync``, ``u_fifo_wr_rst_sync``, ``u_memory_rst_sync``). The spare flops
 of both levels (Spare cells) are in no chain either.
 
 In functional mode ``scan_mode`` and ``scan_en`` must be low, and the constraints take ``clk_scan`` and ``scan_in`` as

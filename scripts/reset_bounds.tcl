@@ -12,6 +12,7 @@ set bounds {
     rst_sys_n u_smp_cross_rst_sync.stage1*
     rst_smp_n u_fifo_wr_rst_sync.stage1*
     rst_sys_n u_fifo_wr_rst_sync.stage1*
+    rst_smp_n u_memory_rst_sync.stage1*
 }
 foreach {port register} $bounds {
     set pins [get_pins -of_objects [get_cells $register] -filter "name == D"]
