@@ -766,3 +766,74 @@ joint reset or a reversed select can reach asynchronously, and a metastable full
 4.006 ns half period of ``clk_fs`` to settle before its latch closes. Four-state simulation from power-up leaves the
 rate mux output unknown until 52.1 ns at one phase, because the majority of unknown values stays unknown, although
 the two-state starts show whole pulses from 19.0 ns. Sign-off of the release 2.2 ECO was not run.
+
+Release 2.3 review
+------------------
+
+Release 2.3 mends two faults of the receiver in the RTL and lays both levels out again, with the rate mux of release
+2.2 now in ``rtl/``. R23-1 was found in a simulation of the RTL with a search stopped inside a block's last symbol,
+and R23-2 by reading the tap memory's control path against the interface manual's reset rules. A reviewer who took no
+part in the fixes then worked them through the RTL: stops at every step of a search, the new noise-sum restart against
+every pass-1 add, and sample resets forced at three phases during pass-2 writes, a RAKE weight load and estimate
+reads, with the tap memory's contents compared word by word. That gave R23-3 and R23-4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - R23-1
+     - Full rate, ``BLOCK_N`` 2, ``DET_FACTOR`` 255, noise of about 40 LSB a component. ``RX_EN`` is cleared 60
+       words into the last symbol of a search's second block, then ``DET_FACTOR`` 100 is written and ``RX_EN`` set
+       again, with a clean preamble over the new search's first block only. ``corr_noise`` started a new sum only
+       after a block's close, which a stopped block never sends, so the new block's ``P`` held the stopped block's
+       partial sum (5.4e7 in the bench case) and the preamble was not detected: the second block (S = 1816) was.
+       ``rst_sys_n`` at that point does the same.
+     - serious
+     - The noise sum also starts again at the first symbol of every block, which lies between a stopped block's
+       last add and the next block's first add because ``BLOCK_N`` is at least 2. The peak detector's maximum,
+       decision, first path and fingers already clear on ``ABORT``, and the accumulator's first symbol writes
+       without reading.
+     - The case ``stop_last_symbol`` (``make bench-stop-last-symbol`` and an extra bench of the top's sign-off
+       configuration): it failed on the RTL before the fix (``DETECT`` of S = 1816) and passes after it.
+   * - R23-2
+     - ``rst_smp_n`` falls inside the tap memory's setup window before a sample edge during pass 2. ``tap_write``,
+       cleared at once, drives ``A_MEN``, ``A_WEN`` and the select that moves ``A_ADDR`` from ``{b, u}`` to the
+       RAKE's or the estimate read's address, so the macro takes enables and an address that change together and
+       can write the pass-2 word into the other buffer, which holds the last complete estimate.
+     - serious
+     - Every register that reaches the tap memory's enables or address through logic takes ``rst_smp_n`` at a
+       sample edge through ``u_memory_rst_sync``. The sample buffer's and the accumulators' ports keep their
+       crossing, and the specification names the one word that each can lose, which the receiver writes again
+       before it reads it.
+     - ``make reset-crossings`` and ``make corr_slice-reset-crossings`` now trace the memories' enable and address
+       pins: release 2.0's netlist fails with 13 unexplained registers of the tap memory's controls, release 2.3's
+       passes.
+   * - R23-3
+     - The integration notes still list ``u_fs2_rst_sync``, which release 2.3 removes, among the flops kept out of
+       the chains, and leave out ``u_memory_rst_sync``. The netlist is right, since the flow keeps every
+       ``u_*_rst_sync`` out of the chains.
+     - minor
+     - The list is corrected.
+     - The top's scan shift simulation, and the list read against the floorplan's non-scan pattern.
+   * - R23-4
+     - ``u_memory_rst_sync.stage1`` samples ``rst_smp_n`` as data but was not among the reset samplers that the
+       mode constraints bound at 8 ns without clock latency, and ``make reset-bounds`` did not report it, so it
+       could take the reset a sample edge later than the specification states.
+     - minor
+     - The three mode constraint files and the bounds report include it.
+     - ``make reset-bounds`` in the release run, and sign-off's timing of every mode.
+
+The reviewer found the rest sound. The new restart never meets a pass-1 add or a block's close in any bench case
+(0 coincidences on all four slices in eight cases, a rate switch included), and a new search starts at least 140
+edges after a stop while at most 9 edges of adds are still in flight. In the forced sample resets only the word whose
+write was already under way changed, at its own address, every enable and busy flag was 0 once ``memory_rst_n`` had
+asserted, a cut ``EST_READ`` was made again in full, and a request raised in the two edges before ``memory_rst_n``
+asserts makes one read whose word is discarded. Not checked: timing of the paths from asynchronous clears to the
+memories' pins beyond sign-off, a stop at every word of the last symbol (one point simulated), and a sample reset
+during pass 2 at narrow rate. The locked bench never resets the sample domain while a pass-2 write or a weight load
+is at the tap memory; the forced resets above stand in for such a case.

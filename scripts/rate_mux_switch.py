@@ -71,7 +71,7 @@ def delay(text, source, what, index, rising):
 
 def route(source, design, start, rising, end, index, required=True):
     # the earliest arrival at the pin end of a change at the pin start, through wires and combinational cells.
-    # an output named Y inverts, as in the kit's names
+    # an output named Y inverts, and so does an input named with _N, as in the kit's names
     arcs, outputs, sequential, wires = design
     best = None
     paths = [(start, rising, 0.0, 0)]
@@ -87,7 +87,7 @@ def route(source, design, start, rising, end, index, required=True):
             if instance in sequential or depth >= 8:
                 continue
             for output, pair in outputs.get((instance, name), {}).items():
-                changed = sense != (output == "Y")
+                changed = sense != ((output == "Y") != name.endswith("_N"))
                 paths.append((f"{instance}/{output}", changed,
                               arrival + delay(pair, source, f"{instance} {name} {output}", index, changed), depth + 1))
     if best is None and required:

@@ -484,7 +484,7 @@ module rate_mux_switch_tb;
   // inside the block, with the last time each fell or rose
   wire latch_clock = dut.\u_rate_mux.u_gate_fs2.u_cell .CLK;
   wire latch_enable = dut.\u_rate_mux.u_gate_fs2.u_cell .GATE;
-  wire enable_clear = dut.\u_rate_mux.fs2_stage1$_DFF_NN0_ .RESET_B;
+  wire enable_clear = dut.\u_rate_mux.fs2_stage1$_DFF_N_ .RESET_B;
   wire joint_reset_n = dut.\u_rate_rst_sync.rst_in_n ;
 
   realtime clear_fell_at = -1.0;
@@ -500,8 +500,8 @@ module rate_mux_switch_tb;
   always @(posedge joint_reset_n) joint_rose_at = $realtime;
 
   // the select's clear at the narrow-rate first stage's D, and that stage's fall
-  wire     first_data = dut.\u_rate_mux.fs2_stage1$_DFF_NN0_ .D;
-  wire     first_clock = dut.\u_rate_mux.fs2_stage1$_DFF_NN0_ .CLK;
+  wire     first_data = dut.\u_rate_mux.fs2_stage1$_DFF_N_ .D;
+  wire     first_clock = dut.\u_rate_mux.fs2_stage1$_DFF_N_ .CLK;
   realtime data_fell_last = -1.0;
   realtime stage_fell_last = -1.0;
 
@@ -764,7 +764,7 @@ module rate_mux_switch_tb;
   // with its D and clock pins, each with its first change from case_from on
   wire first_stage = dut.\u_rate_mux.fs2_stage1 ;
   wire second_stage = dut.\u_rate_mux.fs2_stage2 ;
-  wire second_clock = dut.\u_rate_mux.fs2_stage2$_DFF_NN0_ .CLK;
+  wire second_clock = dut.\u_rate_mux.fs2_stage2$_DFF_N_ .CLK;
   wire select_copy = dut.\u_cfg_transfer.copy_rate ;
   wire sampled_stage = dut.\u_rate_mux.fs_stage1 ;
   wire sampled_data = dut.\u_rate_mux.fs_stage1$_DFF_N_ .D;

@@ -120,7 +120,7 @@ module rate_mux_window_tb;
   wire select = dut.\u_cfg_transfer.copy_rate ;
   wire fs_stage1_clock = dut.\u_rate_mux.fs_stage1$_DFF_N_ .CLK;
   wire fs_stage1_data = dut.\u_rate_mux.fs_stage1$_DFF_N_ .D;
-  wire fs2_stage2_clock = dut.\u_rate_mux.fs2_stage2$_DFF_NN0_ .CLK;
+  wire fs2_stage2_clock = dut.\u_rate_mux.fs2_stage2$_DFF_N_ .CLK;
 
   bit measuring;
 
