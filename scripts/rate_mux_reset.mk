@@ -66,7 +66,7 @@ $(RATE_MUX_RESET_FROZEN)/power_up/%.log: $(RATE_MUX_RESET_FROZEN)/sources.f
 	$(call rate_mux_power_up_case,judge_reset)
 
 # The interface's rule after power-up: whole pulses and known levels from 40 ns after both resets fall. The same
-# starts, judged only from there, must all pass on the sources.
+# starts, each judged from there, must all pass on the sources.
 $(RATE_MUX_RESET_PATCHED)/power_up_window/%.log: $(RATE_MUX_RESET_PATCHED)/sources.f
 	$(call rate_mux_power_up_case,judge_window)
 
@@ -80,7 +80,7 @@ rate_mux_power_up_count = @echo "$(1): $$(grep -lx fail $(2) | wc -l) of $(words
 RATE_MUX_POWER_UP_WINDOW_LOGS := $(foreach case,$(RATE_MUX_POWER_UP_CASES),$(RATE_MUX_RESET_PATCHED)/power_up_window/$(case).log)
 
 rate-mux-power-up-window: $(RATE_MUX_POWER_UP_WINDOW_LOGS)
-	@echo "$$(grep -l 'already low at the start' $^ | wc -l) of $(words $^) starts not judged"
+	@echo "$$(grep -l 'already low at the start' $^ | wc -l) of $(words $^) starts with the select's clear low at the start, judged all the same"
 	@echo "$$(grep -lx fail $^ | wc -l) of $(words $^) runs with a pulse under 4.0 ns or an unknown level later than 40 ns after the resets fell"
 	! grep -lx fail $^
 

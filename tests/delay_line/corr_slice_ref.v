@@ -250,6 +250,7 @@ module corr_slice_ref (
     corr_noise u_noise (
         .clk         (clk),
         .rst_n       (rst_n),
+        .start       (accumulate & first),
         .add         (eng_valid & ~eng_pass2),
         .close       (result_end[8]),
         .energy      (eng_energy),

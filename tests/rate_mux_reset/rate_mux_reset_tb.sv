@@ -506,9 +506,9 @@ module rate_mux_reset_tb;
   task automatic power_up_test();
     bit cleared;
     #(reset_at);
-    // a clear that is already low at time 0 never acts in a simulation, so such a start is reported and not judged
-    cleared = dut.fs2_rst_n === 1'b1;
-    $display("rate mux state %b, select %b before the resets, narrow-rate clear %s", mux_state, select,
+    // a clear that is already low at time 0 never acts in a simulation, so the strict judgement leaves such a start
+    cleared = dut.rate_rst_n === 1'b1;
+    $display("rate mux state %b, select %b before the resets, select clear %s", mux_state, select,
              cleared ? "high" : "already low at the start");
     set_mark();
     assert_resets(JOINT);
@@ -536,8 +536,8 @@ module rate_mux_reset_tb;
     end
     $display("from %0.1f ns after the resets fell: %0d pulses under 4.0 ns and %0d unknown levels at the rate mux output",
              POWER_UP_WINDOW, u_window_watch.short_pulses, u_window_watch.unknown_levels);
-    if ($test$plusargs("judge_window") && cleared
-        && (u_window_watch.short_pulses > 0 || u_window_watch.unknown_levels > 0)) begin
+    // the mux reads no clear, so every start is judged from the window on
+    if ($test$plusargs("judge_window") && (u_window_watch.short_pulses > 0 || u_window_watch.unknown_levels > 0)) begin
       report("pulse under 4.0 ns or unknown level at the rate mux output later than 40 ns after the power-up reset fell");
     end
     check_outcome(FULL, "power-up");
