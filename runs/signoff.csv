@@ -1,31 +1,31 @@
 name,figure,value
 corr_slice,bench_symbol_cycles,124
-corr_slice,cell_area_um2,280454
+corr_slice,cell_area_um2,280162
 corr_slice,core_area_um2,590634
 corr_slice,die_area_um2,604914
 corr_slice,excepted_endpoints,0
 corr_slice,exceptions,3
-corr_slice,hold_slack_ns,0.085938
+corr_slice,hold_slack_ns,0.091462
 corr_slice,period_ns,8.013
-corr_slice,power_mw,18.1096
-corr_slice,setup_slack_ns,1.01145
-corr_slice,synth_cells,10369
+corr_slice,power_mw,18.16
+corr_slice,setup_slack_ns,0.941009
+corr_slice,synth_cells,10372
 corr_slice,timed_endpoints,17406
-corr_slice,wire_length_um,742848
+corr_slice,wire_length_um,726116
 rxbb,bench_symbol_cycles,123.99
-rxbb,cell_area_um2,451982
+rxbb,cell_area_um2,452867
 rxbb,core_area_um2,4.29434e+06
 rxbb,die_area_um2,4.52601e+06
-rxbb,excepted_endpoints,2597
-rxbb,exceptions,34
-rxbb,hold_slack_ns,0.132875
+rxbb,excepted_endpoints,2602
+rxbb,exceptions,46
+rxbb,hold_slack_ns,0.101653
 rxbb,max_delays_ns,8
 rxbb,period_ns,8.013
-rxbb,power_mw,96.3786
-rxbb,setup_slack_ns,0.634175
-rxbb,synth_cells,14966
-rxbb,timed_endpoints,26154
-rxbb,wire_length_um,2.31591e+06
+rxbb,power_mw,96.4777
+rxbb,setup_slack_ns,0.928666
+rxbb,synth_cells,15016
+rxbb,timed_endpoints,26145
+rxbb,wire_length_um,2.3335e+06
 rxbb_eco,bench_symbol_cycles,123.99
 rxbb_eco,cell_area_um2,451982
 rxbb_eco,core_area_um2,4.29434e+06
