@@ -10,19 +10,18 @@ interface manual (Interface), and how the block is built in the specification.
 .. image:: rxbb_layout.png
    :width: 100%
 
-The hand-off is release 2.1, which is release 2.0's layout with one change made in metal alone (Metal-only
-changes). Release 2.0 built both levels in full from the merged RTL with release 1.3's flow, took each reset into the
-other domain at that domain's clock edges, so that the order of the receive FIFO's reset rests on clock edges and
-timed bounds alone (Resets), placed release 1.3's pins from committed pin tables, and added spare cells to both
-levels. Release 2.1 changes only the rate mux's narrow-rate enable, so that no reset can cut a pulse of the sample
-clock, on Metal2, Via2 and Metal3 of the top. The slice, the outline, the pins and every cell are release 2.0's.
+The hand-off is release 2.3, which lays out both levels in full from its own sources. Its rate mux builds each
+second stage of the enables as a majority and resets no enable flop, so that no reset can cut a pulse of the sample
+clock. The slice's noise sum starts again at the first symbol of every block, and the tap memory's enables and
+address take ``rst_smp_n`` only at a sample edge, through ``u_memory_rst_sync``. Each reset reaches the other domain
+at that domain's clock edges, so that the order of the receive FIFO's reset rests on clock edges and timed bounds
+alone (Resets). The outline and every pin are release 1.3's, and both levels hold spare cells for later changes in
+metal alone (Spare cells).
 
 Each figure below is given with the make target or sign-off check that produced it and the commit of the layout.
-Figures marked 4b29774 come from the ``make signoff`` run of release 2.0's commit and hold for release 2.1 unless a
-release 2.1 figure is given (744a4c2), from the ``make signoff`` run of that commit, which rebuilt release 2.0's
-layout identically and then made the change. Both runs were made on a clean clone with an empty build folder. A row
-whose source is ``make signoff`` comes from the sign-off command's run within it, and its check is named. Metal fill
-and density were not run on the block (Metal fill and density).
+Figures marked a328e8f come from the ``make signoff`` run of release 2.3's commit, which was made on a clean clone
+with an empty build folder. A row whose source is ``make signoff`` comes from the sign-off command's run within it,
+and its check is named. Metal fill and density were not run on the block (Metal fill and density).
 
 Outline and pins
 ----------------
@@ -35,17 +34,17 @@ Outline and pins
      - Source
    * - Outline
      - 4,186.56 x 1,081.08 um
-     - ``make rxbb-handoff`` (``rxbb.lef``), 4b29774
+     - ``make rxbb-final`` (``final.def``), a328e8f
    * - Core, from the outline
      - 20.16 um west and east, 22.68 um south and north
-     - ``make rxbb-final`` (``final.def``), 4b29774
+     - ``make rxbb-final`` (``final.def``), a328e8f
    * - Slices, placed R0 from west to east in phase order
      - 952.56 x 635.04 um each, 39.60 um apart
-     - ``make rxbb-final`` (``final.def``), 4b29774
+     - ``make rxbb-final`` (``final.def``), a328e8f
 
 All signal pins are rectangles of 0.20 x 0.72 um at the outline. Positions are measured along the edge from the
 southwest corner (south edge) or from the south edge (west and east edges). The pins are those of release 1.3 in
-name, edge, layer, position and size, so a chip built for release 1.3 or 1.4 takes release 2.0 without a change at
+name, edge, layer, position and size, so a chip built for release 1.3 or 1.4 takes release 2.3 without a change at
 the boundary. The floorplan places every signal pin from the pin table ``flow/rxbb_pins.csv``, which ``make
 pin-tables`` wrote from release 1.4's abstract, and the floorplan check (``make rxbb-check-channels``) fails on any
 pin, die or core that differs from the table. The pins within a range keep the order that release 1.3's pin placer
@@ -100,11 +99,12 @@ register.
 
 The switching simulation runs the whole routed netlist at each corner with its minimum and its maximum delays, and
 drives every rate switch through the command stream as the MAC does, in 24 phases of ``clk_fs2`` against
-``clk_fs``. Each corner and delay set makes 2,520 rate writes and 1,632 resets, among them a sweep of joint and
+``clk_fs``. Each corner and delay set makes 2,544 rate switches and 1,656 resets, among them a sweep of joint and
 overlapping resets aimed through the narrow-rate gate's setup and hold window, with timing checks at the two gates'
-latches. It judges the pulses at the rate mux output and at the tree root, with an exact 50% duty cycle at both pins, so any distortion of the duty cycle of
-``clk_fs`` at the pin is taken from the margin of the narrowest pulse over 4.0 ns. The pulse after the root buffer is
-not simulated, and a register's own minimum pulse width is timed by sign-off.
+latches. It judges the pulses at the rate mux output and at the tree root, with an exact 50% duty cycle at both
+pins, so any distortion of the duty cycle of ``clk_fs`` at the pin is taken from the margin of the narrowest pulse
+over 4.0 ns. The pulse after the root buffer is not simulated, and a register's own minimum pulse width is timed by
+sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -116,35 +116,35 @@ not simulated, and a register's own minimum pulse width is timed by sign-off.
      - Limit
      - Source
    * - narrowest pulse at the rate mux output, switches and resets included
-     - 4.0048 ns (high)
-     - 4.0061 ns (low)
+     - 4.0042 ns (high)
+     - 4.0064 ns (high and low)
      - 4.0032 ns (high)
      - 4.0 ns
-     - ``make rate-mux-switch`` on the ECO, 744a4c2
+     - ``make rate-mux-switch``, a328e8f
    * - narrowest pulse at the tree root, switches and resets included
-     - 4.0048 ns (high)
-     - 4.0025 ns (low)
-     - 4.0056 ns (high)
+     - 4.0040 ns (high)
+     - 4.0029 ns (low)
+     - 4.0054 ns (high)
      - 4.0 ns
-     - ``make rate-mux-switch`` on the ECO, 744a4c2
+     - ``make rate-mux-switch``, a328e8f
    * - longest switch, from the edge that takes the write to the first full period of the new rate
-     - 127.5 ns
-     - 126.3 ns
+     - 127.0 ns
+     - 126.2 ns
      - 126.2 ns
      -
-     - ``make rate-mux-switch`` on the ECO, 744a4c2
+     - ``make rate-mux-switch``, a328e8f
    * - timing-check violations at the gates' latches, joint-reset sweep included
      - 0
      - 0
      - 0
      - 0
-     - ``make rate-mux-switch`` on the ECO, 744a4c2 (release 2.0: 90, 65 and 51)
+     - ``make rate-mux-switch``, a328e8f
    * - clock slew at the register pins
      -
-     - 63.0 ps
+     - 70.7 ps
      -
      - 150 ps
-     - ``make signoff``, clocks, 4b29774
+     - ``make signoff``, clocks, a328e8f
 
 The ADC's data are timed at the block's pins against the edge at its clock pin, while the capture registers see that
 edge one insertion delay later. The chip aligns the ADC's word clock with the insertion of the sample tree below.
@@ -163,61 +163,61 @@ constraints' 5% derate. Skew is the spread of late arrivals across the same sink
    * - ``clk_fs``
      - full
      - slow
-     - 2.919
-     - 0.272
-     - ``make rxbb-clocks``, 4b29774
+     - 2.715
+     - 0.172
+     - ``make rxbb-clocks``, a328e8f
    * - ``clk_fs``
      - full
      - typical
-     - 1.901
-     - 0.179
-     - ``make rxbb-clocks``, 4b29774
+     - 1.794
+     - 0.123
+     - ``make rxbb-clocks``, a328e8f
    * - ``clk_fs``
      - full
      - fast
-     - 1.329
-     - 0.146
-     - ``make rxbb-clocks``, 4b29774
+     - 1.279
+     - 0.120
+     - ``make rxbb-clocks``, a328e8f
    * - ``clk_fs2``
      - narrow
      - slow
-     - 2.918
-     - 0.272
-     - ``make rxbb-clocks``, 4b29774
+     - 2.703
+     - 0.172
+     - ``make rxbb-clocks``, a328e8f
    * - ``clk_fs2``
      - narrow
      - typical
-     - 1.900
-     - 0.179
-     - ``make rxbb-clocks``, 4b29774
+     - 1.788
+     - 0.123
+     - ``make rxbb-clocks``, a328e8f
    * - ``clk_fs2``
      - narrow
      - fast
-     - 1.328
-     - 0.146
-     - ``make rxbb-clocks``, 4b29774
+     - 1.275
+     - 0.120
+     - ``make rxbb-clocks``, a328e8f
    * - ``clk_scan``
      - shift
      - slow
-     - 3.190
-     - 0.272
-     - ``make rxbb-clocks``, 4b29774
+     - 3.067
+     - 0.172
+     - ``make rxbb-clocks``, a328e8f
    * - ``clk_scan``
      - shift
      - typical
-     - 2.093
-     - 0.179
-     - ``make rxbb-clocks``, 4b29774
+     - 2.059
+     - 0.123
+     - ``make rxbb-clocks``, a328e8f
    * - ``clk_scan``
      - shift
      - fast
-     - 1.475
-     - 0.146
-     - ``make rxbb-clocks``, 4b29774
+     - 1.489
+     - 0.120
+     - ``make rxbb-clocks``, a328e8f
 
 These figures take each slice's own tree from its timing model. The flat check reads the slices' routed netlists
-and parasitics, with 12% more capacitance at the slow corner and 12% less at the fast one, counts registers only,
-and is the one held to the specification's 4.6 ns and 0.6 ns:
+and parasitics, with 12% more capacitance at the slow corner and 12% less at the fast one, counts the same registers
+and memories, and is the one held to the specification's 4.6 ns and 0.6 ns:
 
 .. list-table::
    :header-rows: 1
@@ -231,27 +231,27 @@ and is the one held to the specification's 4.6 ns and 0.6 ns:
    * - ``clk_fs``
      - full
      - slow
-     - 3.035
-     - 0.320
-     - ``make clock-insertion``, 4b29774
+     - 2.816
+     - 0.221
+     - ``make clock-insertion``, a328e8f
    * - ``clk_fs``
      - full
      - fast
-     - 1.277
-     - 0.158
-     - ``make clock-insertion``, 4b29774
+     - 1.241
+     - 0.154
+     - ``make clock-insertion``, a328e8f
    * - ``clk_fs2``
      - narrow
      - slow
-     - 3.034
-     - 0.320
-     - ``make clock-insertion``, 4b29774
+     - 2.804
+     - 0.221
+     - ``make clock-insertion``, a328e8f
    * - ``clk_fs2``
      - narrow
      - fast
-     - 1.277
-     - 0.158
-     - ``make clock-insertion``, 4b29774
+     - 1.237
+     - 0.154
+     - ``make clock-insertion``, a328e8f
 
 The MAC and scan port budgets count from the mean clock arrival at the block's registers, which sign-off measures.
 The spread is the largest distance of a port register's clock from that mean.
@@ -268,32 +268,32 @@ The spread is the largest distance of a port register's clock from that mean.
      - Source
    * - ``clk_fs``
      - full
-     - 2.887
-     - 1.866
-     - 1.291
-     - 0.040
-     - ``make signoff``, clocks, 4b29774
+     - 2.645
+     - 1.755
+     - 1.244
+     - 0.033
+     - ``make signoff``, clocks, a328e8f
    * - ``clk_fs2``
      - narrow
-     - 2.885
-     - 1.865
-     - 1.290
-     - 0.039
-     - ``make signoff``, clocks, 4b29774
+     - 2.636
+     - 1.750
+     - 1.240
+     - 0.033
+     - ``make signoff``, clocks, a328e8f
    * - ``clk_sys``
      - full, narrow
-     - 1.398
-     - 0.890
-     - 0.599
-     - 0.025
-     - ``make signoff``, clocks, 4b29774
+     - 1.159
+     - 0.738
+     - 0.497
+     - 0.019
+     - ``make signoff``, clocks, a328e8f
    * - ``clk_scan``
      - shift
-     - 3.260
-     - 2.102
-     - 1.456
-     - 0.160
-     - ``make signoff``, clocks, 4b29774
+     - 3.134
+     - 2.090
+     - 1.488
+     - 0.139
+     - ``make signoff``, clocks, a328e8f
 
 Port timing
 -----------
@@ -318,63 +318,63 @@ again after routing with 0.15 ns, in the flow's own timing.
      - full
      - 2.8 / 0.3
      - rising edge at ``clk_fs`` pin
-     - 1.729
-     - 0.774
-     - ``make signoff``, slack, 4b29774
+     - 1.996
+     - 0.623
+     - ``make signoff``, slack, a328e8f
    * - ``adc_data``
      - narrow
      - 5.6 / 0.3
      - rising edge at ``clk_fs2`` pin
-     - 6.701
-     - 0.774
-     - ``make signoff``, slack, 4b29774
+     - 6.960
+     - 0.626
+     - ``make signoff``, slack, a328e8f
    * - ``cmd_data``, ``cmd_valid``, ``rx_ready``
      - full, narrow
      - 13.0 / 0.0
      - mean ``clk_sys`` arrival
-     - 8.545
-     - 0.430
-     - ``make signoff``, slack, 4b29774
+     - 8.522
+     - 0.305
+     - ``make signoff``, slack, a328e8f
    * - ``cmd_ready``, ``rx_data``, ``rx_valid``
      - full, narrow
      - 11.7 / 0.0
      - mean ``clk_sys`` arrival
-     - 12.446
-     - 0.273
-     - ``make signoff``, slack, 4b29774
+     - 12.146
+     - 0.365
+     - ``make signoff``, slack, a328e8f
    * - ``scan_in``
      - shift
      - 10.0 / 0.0
      - mean ``clk_scan`` arrival
-     - 23.045
-     - 0.223
-     - ``make signoff``, slack, 4b29774
+     - 21.365
+     - 0.134
+     - ``make signoff``, slack, a328e8f
    * - ``scan_out``
      - shift
      - 10.0 / 0.0
      - mean ``clk_scan`` arrival
-     - 21.236
-     - 0.394
-     - ``make signoff``, slack, 4b29774
+     - 21.335
+     - 0.441
+     - ``make signoff``, slack, a328e8f
    * - functional ports
      - shift
      - 10.0 / 0.0
      - mean ``clk_scan`` arrival
-     - 22.474
-     - 0.289
-     - ``make signoff``, slack, 4b29774
+     - 22.988
+     - 0.242
+     - ``make signoff``, slack, a328e8f
    * - ``rst_smp_n``, ``rst_sys_n``
      - all
      - maximum delay 8.0
      - the pin, asynchronous
-     - 3.825
+     - 3.543
      - not timed
-     - ``make signoff``, slack, 4b29774
+     - ``make signoff``, slack, a328e8f
 
 Sign-off keeps only the worst path into each endpoint, so a port whose paths are never the worst into their endpoints
 is bounded by those endpoints' slack rather than listed. In full and narrow mode the setup of ``cmd_data[15]`` and
-the hold of ``cmd_data[15]`` and ``cmd_valid`` at the fast corner are such cases, and in shift mode the setup of
-``cmd_data[15]`` and ``rx_ready`` and the hold of ``cmd_valid`` (``make signoff``, slack, 4b29774). The setup of
+the hold of ``cmd_valid`` and ``rx_ready`` at the fast corner are such cases, and in shift mode the setup of
+``cmd_data[15]`` and ``rx_ready`` and the hold of ``cmd_valid`` (``make signoff``, slack, a328e8f). The setup of
 ``cmd_data[15]`` is therefore listed in no mode and is bounded only by the slack of the registers that it reaches.
 The slacks of such ports counted over every register that they reach were not measured.
 
@@ -455,31 +455,31 @@ smaller, and the sum of both levels bounds what it takes:
      - ``VSS``
      - Source
    * - drop in a slice
-     - 0.064%
-     - 0.059%
-     - ``make signoff``, ir (``corr_slice``), 4b29774
+     - 0.058%
+     - 0.061%
+     - ``make signoff``, ir (``corr_slice``), a328e8f
    * - drop in the top, with the slices as loads
-     - 0.093%
-     - 0.093%
-     - ``make signoff``, ir (``rxbb``), 4b29774
+     - 0.112%
+     - 0.094%
+     - ``make signoff``, ir (``rxbb``), a328e8f
    * - drop of the block, both levels
-     - 0.157%
-     - 0.152%
+     - 0.170%
+     - 0.155%
      - sum of the two rows above
    * - left to the chip of 3%
-     - 2.843%
-     - 2.848%
+     - 2.830%
+     - 2.845%
      - 3% less the row above
    * - power of the block, full-rate workload, typical corner
-     - 96.38 mW
+     - 96.48 mW
      -
-     - ``make signoff``, power (``rxbb``), 4b29774
+     - ``make signoff``, power (``rxbb``), a328e8f
    * - power of one slice, its own workload, typical corner
-     - 18.11 mW
+     - 18.16 mW
      -
-     - ``make signoff``, power (``corr_slice``), 4b29774
+     - ``make signoff``, power (``corr_slice``), a328e8f
 
-The top's power counts each slice with the 18.11 mW of its own workload run. Both figures are within the power
+The top's power counts each slice with the 18.16 mW of its own workload run. Both figures are within the power
 goals of the sign-off configurations, 115 mW for the block and 20 mW for a slice (Specification, Power).
 
 Resets
@@ -514,15 +514,14 @@ The order in which the two sides of the receive FIFO take a reset rests on clock
 each reset pin to the synchronizers that sample it. These bounds are maximum delays without clock latency, which
 sign-off times in every mode at the slow and fast corners. They are counted from the block's pins, so the chip's
 reset route adds nothing to them and needs no timing of its own beyond the minimum low time. The worst slack of
-these bounds is 5.251 ns (``make reset-bounds``, 4b29774).
+these bounds is 4.389 ns (``make reset-bounds``, a328e8f).
 
 A sample reset alone keeps the rate. A system reset alone returns ``RATE`` to full rate, which the receiver applies
 once it is idle. The rate mux itself is reset only while both resets are low together, and then returns to full rate
-through the same break-before-make sequence as a switch. From release 2.2 no enable flop of the mux resets, and the
-joint reset only clears the select, so the narrow-rate gate closes at the second falling edge of ``clk_fs2``, the last
-narrow-rate pulse is whole and the full-rate clock is back within 52.1 ns of the resets' fall. ``clk_fs2`` must
-therefore run during a reset, and after power-up the sample clock is undefined until both resets have been low for
-40 ns.
+through the same break-before-make sequence as a switch. No enable flop of the mux resets, and the joint reset only
+clears the select, so the narrow-rate gate closes at the second falling edge of ``clk_fs2``, the last narrow-rate
+pulse is whole and the full-rate clock is back within 52.1 ns of the resets' fall. ``clk_fs2`` must therefore run
+during a reset, and after power-up the sample clock is undefined until both resets have been low for 40 ns.
 
 The rate changes only while the receiver is idle:
 
@@ -555,67 +554,67 @@ after a lockup latch.
      - Source
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
-     - 446
+     - 447
      - ``u_slice0``, 0
      - 0
-     - 1,804
-     - ``make rxbb-scan``, 4b29774
+     - 1,805
+     - ``make rxbb-scan``, a328e8f
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
-     - 447
+     - 446
      - ``u_slice0``, 1
      - 0
-     - 1,805
-     - ``make rxbb-scan``, 4b29774
+     - 1,804
+     - ``make rxbb-scan``, a328e8f
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - 446
      - ``u_slice1``, 0
      - 0
      - 1,804
-     - ``make rxbb-scan``, 4b29774
+     - ``make rxbb-scan``, a328e8f
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - 447
      - ``u_slice1``, 1
      - 0
      - 1,805
-     - ``make rxbb-scan``, 4b29774
+     - ``make rxbb-scan``, a328e8f
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - 446
      - ``u_slice2``, 0
      - 0
      - 1,804
-     - ``make rxbb-scan``, 4b29774
+     - ``make rxbb-scan``, a328e8f
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
-     - 447
+     - 448
      - ``u_slice2``, 1
      - 0
-     - 1,805
-     - ``make rxbb-scan``, 4b29774
+     - 1,806
+     - ``make rxbb-scan``, a328e8f
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
-     - 446
+     - 445
      - ``u_slice3``, 0
      - 0
-     - 1,804
-     - ``make rxbb-scan``, 4b29774
+     - 1,803
+     - ``make rxbb-scan``, a328e8f
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - 141
      - ``u_slice3``, 1
      - 306, after ``scan_lockup_7``
      - 1,805
-     - ``make rxbb-scan``, 4b29774
+     - ``make rxbb-scan``, a328e8f
    * - all
      -
      - 3,266
      - 8 chains of 1,358
      - 306
      - 14,436, every scan flop
-     - ``make rxbb-scan``, 4b29774
+     - ``make rxbb-scan``, a328e8f
 
 ``scan_mode`` is static. High, it selects ``clk_scan`` in both scan muxes (the sample scan mux after the rate mux and
 the system scan mux at the root of the system tree), takes both reset pins past their synchronizers to every flop, so
@@ -623,7 +622,7 @@ that the tester controls each reset, and opens the scan output gates. ``scan_en`
 flop and the test enable of every clock gate (``sg13g2_slgcp_1``), so every gate is open in shift. Each slice has 126
 gates (its own clock gate, one for each of the 120 delay-line rows, one for each of the four bank input registers and
 one for the accumulator's read register), and the top has 71, among them one for the read register of each
-memory (routed netlists of both levels, ``make signoff``, 4b29774). What opens each gate is given in the
+memory (routed netlists of both levels, ``make signoff``, a328e8f). What opens each gate is given in the
 specification (Specification, Scan and clock gating). The lockup latch ``scan_lockup_7`` is an ``sg13g2_dllrq_1``
 clocked by the slice's clock pin, which holds the last bit of the sample tree through the high phase of ``clk_scan``
 so that the system tree may capture it up to half a period early or late.
@@ -641,100 +640,33 @@ running at the rate mux.
 Spare cells
 -----------
 
-From release 2.0 both levels hold spare cells for changes in metal alone inside the outline: 26 clusters in each
-slice and 70 in the top's band and in the pocket east of the slices, 2,262 cells in all. Each cluster holds two
-inverters, two nand2, two nor2, an a21oi, a mux2, a buffer and a reset flop with their tie cells, and every logic cell
-of the block has a cluster within 150 um (Specification, Spare cells). Their inputs are tied and their outputs open,
+Both levels hold spare cells for changes in metal alone inside the outline: 26 clusters in each slice and 70 in the
+top's band and in the pocket east of the slices, 2,262 cells in all. Each cluster holds two inverters, two nand2, two
+nor2, an a21oi, a mux2, a buffer and a reset flop with their tie cells, and every logic cell of the block has a
+cluster within 150 um (Specification, Spare cells). Their inputs are tied and their outputs open,
 so they load no net of the block, and the netlist and GDS carry them as cells with constant inputs and no loads.
 Their names start with ``spare_``, at the top and inside each slice (``u_slice2/spare_3_1_mux2_1_0``).
 
 The clock, data and reset pins of each spare flop are tied low, so the flops are no sinks of the block's trees and
 hold 0. Outside the chains the block then has the eighteen flops above and the 174 spare flops, and only the spare
-flops have no clock. A change that uses spares is made by the block's team on the block's own database, and the
-chip takes the new GDS and views, with the outline and pins unchanged.
+flops have no clock. A change that uses spares is made on the block's own database, and the chip takes the new GDS
+and views, with the outline and pins unchanged.
 
 Metal-only changes
 ------------------
 
-The block's ECO stage works in metal alone by default. It joins a new constant to an existing tie cell and a new gate
-to a free spare cell within 150 um, routes only the nets whose pins change, with every other wire held, and refuses a
-change that would add, remove, move or resize a cell. Sign-off holds the cells, fill, pins, outline, clock tree and
-every unchanged mask against the start layout.
+A later change that must keep the lower masks is made in metal alone on release 2.3's routed top, by an ECO stage of
+the form that ``flow/rxbb_eco.mk`` defines. The stage joins a new constant to an existing tie cell and a new gate to a
+free spare cell within 150 um, routes only the nets whose pins change (on Metal2 and Metal3 unless it names other
+layers), with every other wire held, and refuses a change that would add, remove, move or resize a cell. Any RTL or
+constraint change is a patch in ``eco/`` that make applies to a copy of the frozen sources. The stage's own sign-off
+configuration holds the cells, fill, pins, outline, clock tree and every unchanged mask against release 2.3's layout,
+and the chip then takes new masks for the changed layers only.
 
-Release 2.1 is such a change on release 2.0's top. One flop's reset pin (``u_rate_mux.fs2_stage2``) leaves the joint
-reset net for the tie cell beside it that already ties two flops of the rate mux, and two nets are routed again:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Release 2.1
-     - Source
-   * - masks changed
-     - Metal2, Via2, Metal3
-     - ``flow/rxbb_eco_masks.py`` on both GDS, 744a4c2
-   * - masks unchanged
-     - every layer below Metal1, Metal1, Via1, Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2
-     - ``make signoff``, frozen (base layers and ten named layers), 744a4c2
-   * - cells added, removed, moved or resized
-     - none
-     - ``make signoff``, frozen and goals, 744a4c2
-   * - nets routed again
-     - 2 (``net13918`` whole on Metal2 and Metal3, 55 um; ``net16198`` cut at the old pin)
-     - ``make signoff``, goals, 744a4c2
-   * - spare cells used
-     - none (one existing tie cell)
-     - the ECO edit's report
-   * - spare cells left
-     - all 2,262 (174 clusters)
-     - the ECO edit's report
-
-The chip takes new masks for Metal2, Via2 and Metal3 only. ``doc/rxbb_eco_close.png`` shows the changed cells and
-wires.
-
-Release 2.2 is a second such change, on release 2.1's top. Each second stage of the rate mux's enables takes the
-majority of its first stage, itself and its side's want, built from four spare cells a side (an inverter of the want
-gate's output, a NAND2 and a NOR2 of the two stages, and an AOI21), and the narrow-rate first stage's reset pin joins
-the same tie cell as in release 2.1. Two nets that gain pins keep all their wiring and get only a branch on Metal2 and
-Metal3, so the upper masks stay as they are:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Release 2.2 against 2.1
-     - Release 2.2 against 2.0
-     - Source
-   * - masks changed
-     - Via1, Metal2, Via2, Metal3
-     - Via1, Metal2, Via2, Metal3
-     - ``make rxbb-eco-masks-all`` on the GDS of each release
-   * - masks unchanged
-     - every layer below Metal1, Metal1, Via3 and above
-     - every layer below Metal1, Metal1, Via3 and above
-     - the same, with ``make signoff``'s frozen check
-   * - cells added, removed, moved or resized
-     - none
-     - none
-     - ``make signoff``, frozen and goals
-   * - nets routed again
-     - 22 (16 whole, 2 extended, 4 cut at a lost pin)
-     - the same 22, which hold release 2.1's two
-     - ``make signoff``, goals, and the ECO edit's report
-   * - spare cells used
-     - 8: ``spare_0_1_inv_2_0``, ``spare_0_1_nand2_2_0``, ``spare_0_1_nor2_2_0``, ``spare_0_1_a21oi_1_0`` (full-rate
-       side), ``spare_0_1_inv_2_1``, ``spare_0_1_nand2_2_1``, ``spare_0_1_nor2_2_1`` and ``spare_0_2_a21oi_1_0``
-       (narrow-rate side)
-     - the same
-     - the ECO edit's report
-   * - spare cells left
-     - 2,254 of 2,262 (cluster ``spare_0_1`` keeps its mux2, buffer and flop, ``spare_0_2`` all but its AOI21)
-     - the same
-     - the ECO edit's report
-
-The chip takes new masks for Via1, Metal2, Via2 and Metal3 against either release. The new Via1 cuts land on the spare
-cells' own input pins, so the Metal1 mask is unchanged. ``doc/rxbb_eco2_close.png`` shows the changed cells and
-wires near the mux, and the branches that run south to the two want gates leave its frame.
+Release 2.3 is a full layout of both levels. Against release 2.2's top, 18 of the 38 layers of the GDS differ, the
+front end and every metal and via up to TopMetal1 among them, and TopVia2 and TopMetal2 are unchanged
+(``flow/rxbb_eco_masks.py`` against release 2.0's GDS, from which release 2.2 differs only on Via1 to Metal3). It
+uses no spare cell, and all 2,262 (174 clusters) are free.
 
 Antennas
 --------
@@ -745,9 +677,9 @@ router sees the gates and drivers inside the slices. The gate area of each slice
 only on the layer that reaches the gate inside the slice, because sign-off's antenna check judges a wire into the pin
 on any layer against that gate. The router's repair judges each net in the order the layers are made, counts a
 driver's diffusion, adds jumpers to a higher layer, and places a diode (``sg13g2_antennanp``) only where a ratio is
-still broken, at global routing and again after the repair that follows detailed routing. It placed 6
-diodes at the top and 1 in the slice (routed netlists of both levels, 4b29774). Sign-off's
-antenna check found no net that breaks a rule at either level (``make signoff``, antenna, 4b29774).
+still broken, at global routing and again after the repair that follows detailed routing. It placed 8 diodes at
+the top and none in the slice (routed netlists of both levels, a328e8f). Sign-off's antenna check found no net that
+breaks a rule at either level (``make signoff``, antenna, a328e8f).
 
 For each input, ``rxbb.lef`` gives the gate area that the pin reaches inside the block and the largest cumulative
 ratio already built up inside, and for each output the diffusion area of its driver, so that the chip's router counts
@@ -764,56 +696,55 @@ its own wire against them. No input has a diode on its net inside the block.
    * - ``adc_data``
      - 0.109 to 0.181
      -
-     - 194.9, Metal5
-     - ``make rxbb-handoff`` (``rxbb.lef``), 4b29774
+     - 191.4, Metal5
+     - ``make rxbb-handoff`` (``rxbb.lef``), a328e8f
    * - ``clk_fs``, ``clk_fs2``
-     - 0.640, 0.853
+     - 0.640
      -
      - 12.7, Metal3
-     - ``make rxbb-handoff`` (``rxbb.lef``), 4b29774
+     - ``make rxbb-handoff`` (``rxbb.lef``), a328e8f
    * - ``clk_scan``
-     - 0.967
+     - 1.934
      -
-     - 67.6, Metal5
-     - ``make rxbb-handoff`` (``rxbb.lef``), 4b29774
+     - 169.9, TopMetal1
+     - ``make rxbb-handoff`` (``rxbb.lef``), a328e8f
    * - ``clk_sys``
      - 0.226
      -
-     - 80.0, TopMetal1
-     - ``make rxbb-handoff`` (``rxbb.lef``), 4b29774
+     - 161.4, Metal5
+     - ``make rxbb-handoff`` (``rxbb.lef``), a328e8f
    * - ``rst_smp_n``, ``rst_sys_n``
-     - 0.213, 0.213
+     - 0.181, 0.213
      -
-     - 150.0, TopMetal1
-     - ``make rxbb-handoff`` (``rxbb.lef``), 4b29774
+     - 40.6, TopMetal1
+     - ``make rxbb-handoff`` (``rxbb.lef``), a328e8f
    * - ``cmd_data``, ``cmd_valid``, ``rx_ready``
      - 0.109 to 0.181
      -
-     - 59.3, Metal3
-     - ``make rxbb-handoff`` (``rxbb.lef``), 4b29774
+     - 55.2, Metal3
+     - ``make rxbb-handoff`` (``rxbb.lef``), a328e8f
    * - ``scan_mode``, ``scan_en``, ``scan_in``
-     - 0.109 to 0.181
+     - 0.109 to 0.620
      -
-     - 185.9, TopMetal1
-     - ``make rxbb-handoff`` (``rxbb.lef``), 4b29774
+     - 189.6, TopMetal1
+     - ``make rxbb-handoff`` (``rxbb.lef``), a328e8f
    * - ``cmd_ready``, ``rx_data``, ``rx_valid``, ``scan_out``
      -
-     - 0.709
+     - 0.677 to 0.709
      -
-     - ``make rxbb-handoff`` (``rxbb.lef``), 4b29774
+     - ``make rxbb-handoff`` (``rxbb.lef``), a328e8f
 
 The 64 ADC capture flops are kept in a strip of 300 x 60 um along the south edge, above the ADC pins and below the
 cells of the ADC corner, because these pins have no diffusion behind them and a long wire from a pin breaks the
-ratio. The ADC inputs still reach 194.9 of the kit's limit of 200 without protection inside the block
-(``adc_data[8]``, Metal5). The chip must therefore count its own wire into each ADC input against the ratio
-that ``rxbb.lef`` gives, and either join the ADC's driver before that sum passes the limit or place a diode on the
-net at the chip level.
+ratio. Inside the block the ADC inputs reach a ratio of 191.4 (``adc_data[45]``, Metal5) without protection,
+against the kit's limit of 200. The chip must therefore count its own wire into each ADC input against the ratio that
+``rxbb.lef`` gives, and either join the ADC's driver before that sum passes the limit or place a diode on the net at
+the chip level.
 
 The strict check reads the merged GDS flat with the kit's antenna rules and limits, 200 for the cumulative metal
 ratio without protection and 20,000 with it. It judges each metal and via layer on the part of the net that is joined
 through that layer and those below, as the kit's layout rules require (section 7.1, Antenna Rules), and counts a
 contacted diffusion of more than 0.16 um2 (a driver's or a diode's) as protection only where it lies on that part.
-Both levels pass it.
 
 .. list-table::
    :header-rows: 1
@@ -826,19 +757,18 @@ Both levels pass it.
      - Source
    * - ``corr_slice``
      - 0
-     - 195.9, Metal3
-     - 427.0, Metal3 and Metal4 and Metal5 and TopMetal1 and TopMetal2
+     - 196.2, Metal4
+     - 431.0, Metal4 and Metal5 and TopMetal1 and TopMetal2
      - pass
-     - ``make corr_slice-antenna``, 4b29774
+     - ``make corr_slice-antenna``, a328e8f
    * - ``rxbb``, the slices included
      - 0
-     - 199.9, Metal4
-     - 1,790.4, Metal5 and TopMetal1 and TopMetal2
+     - 199.96, Metal4
+     - 1,676.0, Metal5 and TopMetal1 and TopMetal2
      - pass
-     - ``make rxbb-antenna``, 4b29774
+     - ``make rxbb-antenna``, a328e8f
 
-The via ratios stay far below their limits at both levels (at most 2.9 of 20 without protection and
-2.9 of 500 with it).
+The via ratios reach at most 3.7 of 20 without protection and 3.7 of 500 with it, at either level.
 
 DRC and LVS
 -----------
@@ -846,7 +776,8 @@ DRC and LVS
 Sign-off runs the kit's DRC deck and LVS on the merged GDS of each level, the slice first. A release run of
 sign-off leaves out the kit's extra DRC rules on a design of over 10,000 cells, so ``make signoff`` checks each
 level's layout once more in a run of sign-off's DRC alone, which takes the extra rules. No marker is expected from
-either. The top's runs take each slice as checked in its own run and the memories as the kit's black boxes.
+either. The top's release run takes each slice as checked in its own run, the top's extra-rule run checks the
+slices inside it too, and both take the memories as the kit's black boxes.
 
 .. list-table::
    :header-rows: 1
@@ -859,18 +790,13 @@ either. The top's runs take each slice as checked in its own run and the memorie
    * - ``corr_slice``
      - 0 markers, 590 rules
      - 0 markers, 862 rules
-     - clean, 33,696 instances and 13,588 nets compared
-     - ``make signoff``, drc and lvs, 4b29774
+     - clean, 33,083 instances and 13,356 nets compared
+     - ``make signoff``, drc and lvs, a328e8f
    * - ``rxbb``
      - 0 markers, 590 rules
      - 0 markers, 862 rules
-     - clean, 94,199 instances and 26,771 nets compared
-     - ``make signoff``, drc and lvs, 4b29774
-   * - ``rxbb``, release 2.1's ECO
-     - 0 markers, 590 rules
-     - 0 markers, 862 rules
-     - clean, 94,199 instances and 26,771 nets compared
-     - ``make signoff``, drc and lvs of ``rxbb_eco``, 744a4c2
+     - clean, 93,617 instances and 26,627 nets compared
+     - ``make signoff``, drc and lvs, a328e8f
 
 The kit's density rules are not part of either run (Metal fill and density).
 
@@ -878,7 +804,7 @@ Metal fill and density
 ----------------------
 
 The block is delivered without metal fill, and neither fill nor the kit's density rules were run at block level for
-release 2.0. Fill and density are the chip's. The kit judges density over the whole die and in windows of 800 x 800
+release 2.3. Fill and density are the chip's. The kit judges density over the whole die and in windows of 800 x 800
 um that cross the block's edges, so it can be met and checked only on the merged chip, and the chip fills the whole
 die, the block's outline included. Fill is needed inside the outline too: on the layout of commit 687a91e, the last
 one measured, every layer outside the memories lay below the kit's global minimum (Metal4 at 2.8% against 35%,
@@ -891,14 +817,10 @@ block's timing slack, so the chip's fill must keep the kit's fill spacing to sig
 Views
 -----
 
-``make views`` writes the views of release 2.0 from the top's final database to ``build/rxbb/handoff/`` (``make
+``make views`` writes the views of release 2.3 from the top's final database to ``build/rxbb/handoff/`` (``make
 rxbb-handoff``), with copies of the slice's abstract and timing models, and lists every file with its source and
 checksum in ``MANIFEST.rst``. A file of no hand-off rule in that folder stops the target. ``make corr_slice-views``
-writes the slice's own views to ``build/corr_slice/views/``. When ``eco/`` holds patches, ``make views`` takes the
-views from the last ECO stage's database instead, with that stage's constraints, and writes them to
-``build/rxbb_eco2/handoff/`` for release 2.2 (``make rxbb-eco2-handoff``). Release 2.2 holds both changes there
-(``eco/1_rate_mux_reset.patch`` and ``eco/2_rate_mux_majority.patch``), so its views are the second stage's. The
-views of releases 2.1 and 2.0 are built from their commits.
+writes the slice's own views to ``build/corr_slice/views/``.
 
 .. list-table::
    :header-rows: 1
@@ -951,9 +873,8 @@ each SDC holds for its own corner only. The full and narrow models carry the ADC
 inputs against ``clk_scan``. The resets are bounded by ``set_max_delay`` alone and have no arc.
 
 Each SDC and model was read with the netlist and the SPEF of its corner in a fresh timing session, which checks that
-every port of the mode has its arc and times the block once more. Every check passed on release 2.0's views
-(``make rxbb-handoff``, 4b29774), and on release 2.1's (``make rxbb-eco-handoff``, 744a4c2) with the same figures
-but the narrow and shift setup slack at the slow corner, 3.237 ns, the typical 3.438 ns and the fast 3.550 ns:
+every port of the mode has its arc and times the block once more. On release 2.3's views (``make rxbb-handoff``,
+a328e8f) the checks gave a pass in each of the nine sessions and these slacks:
 
 .. list-table::
    :header-rows: 1
@@ -966,26 +887,26 @@ but the narrow and shift setup slack at the slow corner, 3.237 ns, the typical 3
      - Hold slack, typical (ns)
      - Hold slack, fast (ns)
    * - full
-     - 0.583
-     - 1.761
-     - 2.457
-     - 0.471
-     - 0.269
-     - 0.147
+     - 0.926
+     - 2.192
+     - 2.732
+     - 0.440
+     - 0.281
+     - 0.166
    * - narrow
-     - 3.240
-     - 3.439
-     - 3.551
-     - 0.471
-     - 0.269
-     - 0.147
+     - 3.183
+     - 3.407
+     - 3.536
+     - 0.440
+     - 0.281
+     - 0.166
    * - shift
-     - 3.240
-     - 3.439
-     - 3.551
-     - 0.472
-     - 0.269
-     - 0.147
+     - 3.183
+     - 3.407
+     - 3.536
+     - 0.440
+     - 0.281
+     - 0.166
 
 Estimates
 ---------
@@ -994,14 +915,14 @@ These figures rest on an abstract or a model of a slice, and are estimates:
 
 - The top's sign-off timing, its port slacks and the top's timing models take each slice from its timing model, not
   flat. The flat checks (``make flat-timing``, ``make clock-insertion``) confirm them at the slow and fast corners.
-  The flat worst setup slack is 0.404 ns (full mode, slow corner), and the worst hold slack is 0.084 ns
-  (full and narrow modes, fast corner).
+  The flat worst setup slack is 0.858 ns (full mode, slow corner), and the worst hold slack is 0.109 ns, in every
+  mode at the fast corner (``make flat-timing``, a328e8f).
 - The insertion and skew from ``make rxbb-clocks`` take each slice's own tree from its timing model, at every
   corner. At the typical corner no flat figure exists.
-- The top's static drop and power count each slice with the 18.11 mW of its own workload run (Supplies), and the
+- The top's static drop and power count each slice with the 18.16 mW of its own workload run (Supplies), and the
   activity comes from a simulation without cell delays, so glitch power is left out.
-- The top's DRC and LVS take each slice as checked in its own run, and the memories as the kit's black boxes (DRC
-  and LVS).
+- The top's main-rule DRC and LVS take each slice as checked in its own run, and every DRC run takes the memories as
+  the kit's black boxes (DRC and LVS).
 - The switching simulation runs the slices as their RTL, and judges the sample clock up to the tree root only.
 
 Every memory has the kit's slow, typical and fast timing models, so no figure rests on a typical-only SRAM model.
