@@ -815,10 +815,10 @@ of the delay line need the 4-to-1 select and 124 clock gates that the moving lin
 outline of release 1.1, so its slice started at 56.8%. Release 1.3 redraws the slice at 52.1% of that netlist, at
 952.56 x 635.04 um, and the top around it.
 
-Release 2.0 keeps both outlines and the slice's RTL. The slice synthesizes to 10,369 cells and starts at 52.1%, and
-the top synthesizes to 14,966 cells (3,590 registers). Without buffers and ties, the synthesized netlists of both
-levels hold 55,323 cells. With the buffers, the clock trees and the spare cells, the block places 79,571 cells,
-13,419 in each slice and 25,895 in the top (``make signoff`` run of 4b29774).
+Release 2.3 keeps both outlines. The slice synthesizes to 10,372 cells and starts at 52.1%, and the top synthesizes
+to 15,016 cells (3,590 registers). Without buffers and ties, the synthesized netlists of both levels hold 54,985
+cells. With the buffers, the clock trees and the spare cells, the block places 78,497 cells, 13,186 in each slice and
+25,753 in the top (``make signoff`` run of a328e8f).
 
 Power
 -----
@@ -828,8 +828,8 @@ layout with extracted parasitics, each slice counted with its own run. Release 1
 slice went to the moving delay line. Release 1.2 writes each word once, clocks the memories' read registers only
 after a read and gates the sequencer's block bounds and the estimate word. ``runs/power_by_unit.rst`` gives each
 unit's share per step. The block's bound is 115 mW and the slice's 20 mW, both goals of the sign-off configurations.
-Release 2.0 draws 96.38 mW for the block and 18.11 mW for a slice on its own workload (``make signoff`` run of
-4b29774).
+Release 2.3 draws 96.48 mW for the block and 18.16 mW for a slice on its own workload (``make signoff`` run of
+a328e8f).
 
 RTL freeze
 ----------
