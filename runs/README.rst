@@ -660,6 +660,42 @@ something has its own record.
      - not run
      - 451,982 (78.0%)
      - `Release 2.2: majority second stages in the rate mux, a second ECO in metal alone <rxbb_eco_2_2.rst>`_
+   * - ``corr_slice`` release 2.3, the noise sum's restart, laid out again with release 2.0's flow
+     - sign-off PASS (recorded run), 29 passed
+     - +0.941
+     - 0
+     - +0.091
+     - 1 track
+     - 0
+     - 280,162 (64%)
+     - `Release 2.3: two receiver faults mended in the RTL, both levels laid out again <rxbb_release_2_3.rst>`_
+   * - ``rxbb`` release 2.3, first sign-off run of the new layout
+     - sign-off ERROR on ``lvs`` (the slice's run was being recorded again beside it); extra-rule DRC stopped
+     - +0.929
+     - 0
+     - +0.102
+     - 2 tracks
+     - not complete
+     - 452,867 (78.0%)
+     - `Release 2.3: two receiver faults mended in the RTL, both levels laid out again <rxbb_release_2_3.rst>`_
+   * - ``rxbb`` release 2.3, recorded run (every check but drc)
+     - SIGNOFF PARTIAL, 29 passed
+     - +0.929
+     - 0
+     - +0.102
+     - 2 tracks
+     - not run
+     - 452,867 (78.0%)
+     - `Release 2.3: two receiver faults mended in the RTL, both levels laid out again <rxbb_release_2_3.rst>`_
+   * - ``make signoff`` of a328e8f, release 2.3
+     - SIGNOFF PASS at both levels with ``--release``, 29 of 29 steps
+     - +0.929
+     - 0
+     - +0.102
+     - 2 tracks
+     - 0, extra rules included
+     - 452,867 (78.0%)
+     - `Release 2.3: two receiver faults mended in the RTL, both levels laid out again <rxbb_release_2_3.rst>`_
 
 ``signoff.csv`` beside this file is written by ``signoff run --record`` and holds the main figures of
 the last recorded sign-off run of each level.
