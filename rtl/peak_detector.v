@@ -55,14 +55,24 @@ module peak_detector #(
     reg [31:0]  band_q;
     reg [151:0] band_noise;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // The tap memory's write enable and address registers sample the band flags, the pass-2 progress,
+    // the buffer select and the product state, so all of these take the sample reset only at an edge.
+    // A clear between two edges could let the macro take a write enable from before the reset with an
+    // address from after it, in the buffer that holds the last whole estimate.
+    always @(posedge clk or negedge memory_rst_n) begin
+        if (!memory_rst_n) begin
             band_valid <= 4'd0;
             band_pass2 <= 4'd0;
-            band_noise_valid <= 4'd0;
         end else begin
             band_valid <= eng_valid;
             band_pass2 <= eng_pass2;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            band_noise_valid <= 4'd0;
+        end else begin
             band_noise_valid <= eng_noise_valid;
         end
     end
@@ -218,8 +228,8 @@ module peak_detector #(
     wire decide = (product_state == PRODUCT_DECIDE);
     wire detect_now = decide & ({7'd0, maximum_energy, 9'd0} > product);
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk or negedge memory_rst_n) begin
+        if (!memory_rst_n) begin
             product_state <= PRODUCT_IDLE;
             product_step <= 2'd0;
         end else if (flush) begin
@@ -389,8 +399,8 @@ module peak_detector #(
     endgenerate
 
     // pass-2 progress
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk or negedge memory_rst_n) begin
+        if (!memory_rst_n) begin
             group_count <= 7'd0;
         end else if (flush || detect_now) begin
             group_count <= 7'd0;
@@ -399,8 +409,6 @@ module peak_detector #(
         end
     end
 
-    // The write enable drives the tap memory's enables and address select, so it takes the sample reset
-    // only at an edge. A clear between two edges could make the macro write at a mixed address.
     always @(posedge clk or negedge memory_rst_n) begin
         if (!memory_rst_n) begin
             tap_write <= 1'b0;
@@ -415,6 +423,14 @@ module peak_detector #(
         tap_address <= {buffer_select, group_count};
         tap_data <= {band_q[31:24], band_i[31:24], band_q[23:16], band_i[23:16],
                      band_q[15:8], band_i[15:8], band_q[7:0], band_i[7:0]};
+    end
+
+    always @(posedge clk or negedge memory_rst_n) begin
+        if (!memory_rst_n) begin
+            buffer_select <= 1'b0;
+        end else if (ranking_last && !flush && !detect_now) begin
+            buffer_select <= ~buffer_select;
+        end
     end
 
     // detect, estimate and finger words
@@ -443,7 +459,6 @@ module peak_detector #(
             emit_count <= 3'd0;
             estimate_done <= 1'b0;
             estimate_buffer <= 1'b0;
-            buffer_select <= 1'b0;
         end else if (flush) begin
             word_valid <= 1'b0;
             emitting <= 1'b0;
@@ -456,7 +471,6 @@ module peak_detector #(
             end else if (ranking_last) begin
                 word_data <= {4'd4, 4'd2, buffer_select, window_start, first_path_u, first_path_p, 7'd0};
                 estimate_buffer <= buffer_select;
-                buffer_select <= ~buffer_select;
                 emitting <= 1'b1;
                 emit_count <= 3'd0;
             end else if (emitting) begin

@@ -57,6 +57,7 @@ module rx_core #(
 
     // sequencer and distribution
     wire        result_enable;
+    wire        detector_active;
     wire        abort;
     wire [14:0] block_first_word;
     wire        decision_valid;
@@ -72,6 +73,7 @@ module rx_core #(
     rx_sequencer u_sequencer (
         .clk              (clk),
         .rst_n            (rst_n),
+        .memory_rst_n     (memory_rst_n),
         .scan_en          (scan_en),
         .cfg_rx_en        (cfg_rx_en),
         .cfg_rate         (cfg_rate),
@@ -83,6 +85,7 @@ module rx_core #(
         .sample_word      (sample_word),
         .word_index       (word_index),
         .core_idle        (core_idle),
+        .detector_active  (detector_active),
         .slice_smp        (slice_smp),
         .slice_code       (slice_code),
         .slice_shift      (slice_shift),
@@ -137,7 +140,7 @@ module rx_core #(
         .memory_rst_n     (memory_rst_n),
         .scan_en          (scan_en),
         .result_enable    (result_enable),
-        .active           (~core_idle),
+        .active           (detector_active),
         .flush            (abort),
         .det_factor       (cfg_det_factor),
         .fp_factor        (cfg_fp_factor),

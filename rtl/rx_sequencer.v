@@ -1,6 +1,7 @@
 module rx_sequencer (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        memory_rst_n,
     input  wire        scan_en,
     input  wire        cfg_rx_en,
     input  wire        cfg_rate,
@@ -12,6 +13,7 @@ module rx_sequencer (
     input  wire [63:0] sample_word,
     input  wire [39:0] word_index,
     output reg         core_idle,
+    output reg         detector_active,
     output wire [63:0] slice_smp,
     output reg  [30:0] slice_code,
     output reg  [2:0]  slice_shift,
@@ -217,7 +219,6 @@ module rx_sequencer (
             symbols_left <= 7'd0;
             warm_count <= 7'd0;
             core_idle <= 1'b1;
-            abort <= 1'b0;
         end else begin
             state <= next_state;
             run <= next_run;
@@ -235,6 +236,18 @@ module rx_sequencer (
             symbols_left <= next_symbols_left;
             warm_count <= next_warm_count;
             core_idle <= (next_state == IDLE);
+        end
+    end
+
+    // The peak detector's write enable and address registers sample these, so they take the sample
+    // reset only at an edge. A clear between two edges could let the tap memory take a write enable
+    // from before the reset with an address from after it.
+    always @(posedge clk or negedge memory_rst_n) begin
+        if (!memory_rst_n) begin
+            detector_active <= 1'b0;
+            abort <= 1'b0;
+        end else begin
+            detector_active <= (next_state != IDLE);
             abort <= (state != IDLE) & ~rx_en_live;
         end
     end
