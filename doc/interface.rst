@@ -410,11 +410,12 @@ counted in that sense.
        ``cmd_ready`` falls. A receive word that enters the output stage at or before that edge is offered and stays
        until it is taken, and no word enters it after that edge until the release. The receive FIFO is emptied, its
        read side at that edge and its write side at the second or third sample clock edge after the fall. The
-       registers keep their values, and the receiver takes a new copy of them before it can start. The tap memory keeps its contents, but
-       the next estimate goes to tap memory buffer 0. The sample buffer keeps its contents but for one word, which a
-       reset that falls within the macros' setup time before a sample edge can write at an address that mixes the
-       bits of the write index with those of its reset value. The receiver writes every word again before it reads
-       it. The sample clock keeps its rate, and
+       registers keep their values, and the receiver takes a new copy of them before it can start. The tap memory keeps its contents, but for
+       up to two words of the buffer that a pass 2 cut by the reset was writing, which can take other data, and the
+       next estimate goes to tap memory buffer 0. The sample buffer keeps its contents but for up to one word in each
+       bank: a reset that falls within the macros' setup time before a sample edge can cut the word being written
+       and write one at an address that mixes the bits of the write index with those of its reset value. The
+       receiver writes every word again before it reads it. The sample clock keeps its rate, and
        the word index restarts at 0.
    * - ``rst_sys_n`` alone
      - Every register returns to its reset value at once, ``cmd_ready`` and ``rx_valid`` fall, ``rx_data`` clears,

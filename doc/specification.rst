@@ -481,13 +481,29 @@ overwrite a word that the read side has yet to send.
 
 The tap memory's enables and address come only from registers that take ``rst_smp_n`` at a sample edge, through
 ``u_memory_rst_sync``, which samples that reset like data and has no asynchronous clear, or from registers without a
-reset: the peak detector's write enable, the tap memory's busy flags, the RAKE's weight request and the estimate
-read's request and address in the word merge. A sample reset therefore never changes them between two edges, and the tap memory keeps every word that no
-write addressed. The sample buffer's ports and each accumulator's ports are driven by registers that the sample reset
-clears at once, and the table below gives the one word that each can lose. ``make reset-crossings`` on the top and
-``make corr_slice-reset-crossings`` on the slice trace every enable and address pin of the memories back through logic
-to its registers on the synthesized netlist, and fail on a register that a reset port clears at once unless the table
-gives its reason.
+reset: the peak detector's write enable and address, the tap memory's busy flags, the RAKE's weight request and
+address, and the estimate read's request and address in the word merge. Every register that the write enable and the
+write address sample takes the sample reset at an edge in the same way: the band flags, the pass-2 count, the buffer
+select and the product state in the peak detector, and ``abort`` and ``detector_active`` in the sequencer
+(``detector_active`` is ``~core_idle`` outside reset, and stands in for it because ``core_idle`` clears the sample
+buffer's write enable at once). A sample reset therefore changes neither the write enable nor the address between
+two edges, nor anything that they sample, so the macro takes each write's enable and address from the same side of
+the reset. Until ``u_memory_rst_sync`` asserts, a cut pass 2 can go on writing its own buffer at the next words of
+its count, and the gate of the address register's clock, whose enable clears at once, can stop the address and the
+data at the word just written, which is then written again. No other word changes, so the buffer that holds the last
+whole estimate keeps every word.
+
+The read requests and addresses sample registers that the sample reset, or the system reset for the estimate read's
+address, clears at once. They drive reads alone, because the tap memory's address follows them only while the write
+enable is low, so such a clear can cut or misdirect a read but writes no word. The sample buffer's ports and each
+accumulator's ports are driven by registers that the sample reset clears at once, and the first table below gives
+the word that each can lose.
+
+``make reset-crossings`` on the top and ``make corr_slice-reset-crossings`` on the slice trace every enable and
+address pin of the memories back through logic to its registers on the synthesized netlist, and follow each of those
+registers that has no clear or takes the reset at an edge back to the registers at its data inputs. They fail on a
+register that a reset port clears at once unless the first table gives its reason for a register at the pins, or the
+second for a register one step back.
 
 Each pointer passes three stages into the other side, one more than the other side's reset. A pointer that moves or
 clears at a sample edge after ``rst_smp_n`` falls, the cut word's included, is launched after the fall, and reaches
@@ -529,9 +545,10 @@ memory's controls have no reset, and the last three rows drive the enables and a
        every reset
    * - ``u_core.u_frontend.word_index*``, ``u_core.u_sequencer.core_idle``
      - ``rst_smp_n``
-     - drive the sample buffer's write port. A reset inside the macros' setup window can write one word at an address
-       that mixes the write index with its reset value. After a reset the receiver writes every word of the buffer
-       before the RAKE reads it, since the RAKE reads only words of a block that was searched after the reset
+     - drive the sample buffer's write port. A reset inside the macros' setup window can lose one word in each bank,
+       the word being written and one at an address that mixes the write index with its reset value. After a reset
+       the receiver writes every word of the buffer before the RAKE reads it, since the RAKE reads only words of a
+       block that was searched after the reset
    * - ``u_core.u_rake.buf_rd_en``
      - ``rst_smp_n``
      - drives the sample buffer's read enables. A clear between two edges can cut a read, which writes no word, and
@@ -541,6 +558,30 @@ memory's controls have no reset, and the last three rows drive the enables and a
      - drive the accumulator's enables and read address. A reset inside the macro's setup window can cut a read, which
        writes no word, or leave the word being written unknown at its own address, which registers without a reset
        hold. The first symbol of every block writes its words without reading them
+
+The second table gives the registers that a reset clears at once and that registers at the memories' pins sample:
+
+.. list-table:: Registers sampled at memory controls
+   :header-rows: 1
+
+   * - Registers
+     - Reset
+     - Reason
+   * - ``u_core.u_rake.load_index*``, ``u_core.u_rake.load_issue``, ``u_core.u_rake.buf_rd_en``,
+       ``u_core.u_sequencer.rake_start``, ``u_core.u_tap_memory.rake_rvalid``
+     - ``rst_smp_n``
+     - sampled by the RAKE's weight request and address and by its sample buffer read index, which drive reads
+       alone. A clear between two edges can cut or misdirect a read, which writes no word, and the RAKE is in reset
+       with them
+   * - ``u_core.u_word_merge.armed``, ``u_core.u_word_merge.reading``, ``u_core.u_word_merge.sending``,
+       ``u_core.u_tap_memory.est_rvalid``
+     - ``rst_smp_n``
+     - sampled by the estimate read's request and address, which drive a read alone. A clear between two edges can
+       cut or misdirect that read, which writes no word, and a cut read is made again in full after the release
+   * - ``u_est_transfer.address*``
+     - ``rst_sys_n``
+     - sampled by the estimate read's address when the request arrives. A clear between two edges can misdirect that
+       read, which writes no word, and the receive FIFO drops its words because it is emptied by the same reset
 
 The minimum reset length follows from the longest sequence that a reset of one domain sets off. A port reset reaches
 each synchronizer that samples it within 8 ns, which takes it at the second edge of its clock after that, or at the

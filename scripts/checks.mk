@@ -86,9 +86,10 @@ census: $(CORR_SLICE_BUILD)/final.odb $(RXBB_BUILD)/final.odb scripts/cell_censu
 	    grep '^census' $$db.census.log; \
 	done
 
-# Registers that a reset of the other clock domain clears between two edges of their own clock, and
-# registers that a reset clears between two edges and that drive a memory's enable or address pins,
-# on a synthesized netlist. Each one must have its reason in the specification's reset section.
+# Registers that a reset of the other clock domain clears between two edges of their own clock,
+# registers that a reset clears between two edges and that drive a memory's enable or address pins, and
+# those that the other registers at these pins sample, on a synthesized netlist. Each one must have its
+# reason in the specification's reset section.
 RESET_CROSSINGS_NETLIST ?= $(RXBB_BUILD)/synth.v
 # The slice's view gives only its pins here, so the view of its placed database serves, which CI builds too.
 RESET_CROSSINGS_LIBS := $(RXBB_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \

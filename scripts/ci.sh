@@ -60,7 +60,8 @@ step top-early make rxbb-early
 step top-channels make rxbb-check-channels
 step pins-moved make pins-moved-case
 
-# reset crossings and the memories' control pins: none unexplained on either level's netlist
+# reset crossings, the memories' control pins and what their registers sample: none unexplained on either
+# level's netlist
 step reset-crossings make reset-crossings
 step slice-reset-crossings make corr_slice-reset-crossings
 

@@ -9,6 +9,7 @@ from gate_netlist import NetlistError, Signatures, random_leaf, read_liberty, re
 DOMAINS = {"clk_sys": "system", "clk_fs": "sample", "clk_fs2": "sample", "clk_scan": "scan"}
 OWN_RESETS = {"system": "rst_sys_n", "sample": "rst_smp_n"}
 FUNCTIONAL = {"scan_mode": 0, "scan_en": 0}
+SAMPLED_TABLE = "Registers sampled at memory controls"
 CONTROL_PIN = re.compile(r"[AB]_(?:MEN|WEN|REN|ADDR\[\d+\])")
 
 
@@ -27,7 +28,7 @@ def summary(names):
     return ", ".join(ports + found)
 
 
-def reason_table(path):
+def reason_table(path, title):
     with open(path) as stream:
         lines = stream.read().splitlines()
     underlines = []
@@ -41,7 +42,7 @@ def reason_table(path):
             level = underlines.index(following[0])
             headings = headings[:level] + [line.strip()]
             continue
-        if not line.startswith(".. list-table::") or not any("reset" in title.lower() for title in headings):
+        if line.strip() != f".. list-table:: {title}" or not any("reset" in heading.lower() for heading in headings):
             continue
         rows = []
         for body in lines[number + 1:]:
@@ -72,7 +73,7 @@ def reason_table(path):
                                for item in patterns]
                 found.append((", ".join(patterns), expressions, row[reason]))
             return found
-    raise NetlistError(f"{path}: no table of registers and reasons in a reset section")
+    raise NetlistError(f"{path}: no table '{title}' of registers and reasons in a reset section")
 
 
 def mapping(items, default):
@@ -229,19 +230,47 @@ class Crossings:
 
         behaviour = {key: self.resets(instance) for key, instance in self.registers.items()}
         reset_ports = set(reset_ports).union(*behaviour.values())
-        entries = []
-        blocks = set()
-        for (kind, name), pins in sorted(reached.items()):
-            if kind == "port":
-                if name in reset_ports:
-                    entries.append((f"port {name}", "", [name], pins))
+
+        # a register without a clear of its own, or cleared at an edge, is followed to what it samples
+        sampled = {}
+        samplers = {}
+        for (kind, name), pins in reached.items():
+            instance = self.registers[name] if kind == "register" else None
+            if instance is None or instance.cell.macro or behaviour[name]:
                 continue
-            instance = self.registers[name]
-            if instance.cell.macro:
-                blocks.add(name)
-            elif behaviour[name]:
-                entries.append((name, self.domain(instance), sorted(behaviour[name]), pins))
-        return memories, entries, sorted(blocks)
+            for source in self.samples(instance, memo):
+                sampled.setdefault(source, set()).update(pins)
+                samplers.setdefault(source, set()).add(name)
+
+        found = []
+        blocks = set()
+        for listing in (reached, sampled):
+            entries = []
+            for (kind, name), pins in sorted(listing.items()):
+                if kind == "port":
+                    if name in reset_ports:
+                        entries.append((f"port {name}", "", [name], pins))
+                    continue
+                instance = self.registers[name]
+                if instance.cell.macro:
+                    blocks.add(name)
+                elif behaviour[name]:
+                    entries.append((name, self.domain(instance), sorted(behaviour[name]), pins))
+            found.append(entries)
+        by_name = {(f"port {name}" if kind == "port" else name): names for (kind, name), names in samplers.items()}
+        return memories, found[0], found[1], by_name, sorted(blocks)
+
+    def samples(self, instance, memo):
+        data = instance.cell.next_state
+        if data is None:
+            raise NetlistError(f"{self.netlist.path}: no next-state function to follow for {instance.name} "
+                               f"({instance.cell.name})")
+        found = set()
+        for pin in sorted(data.variables):
+            if pin in instance.pins and pin not in instance.cell.clock_pins | instance.cell.async_pins \
+                    and self.values.sensitive(instance, data, pin):
+                found |= self.sources(instance.pins[pin], memo)
+        return found
 
     def listing(self):
         behaviour = {key: self.resets(instance) for key, instance in self.registers.items()}
@@ -263,18 +292,19 @@ class Crossings:
         return entries
 
 
-def grouped(entries, reasons):
+def grouped(entries, reasons, samplers=None):
     groups = {}
     for key, domain, resets, fed in entries:
         matching = (row for row in reasons if any(item.fullmatch(key) for item in row[1]))
         reason = next(matching, None) if domain else None
         prefix, _, leaf = pattern(key).rpartition(".")
         group = groups.setdefault((prefix, domain, tuple(resets), reason[0] if reason else ""),
-                                  {"leaves": [], "count": 0, "fed": set(), "reason": reason})
+                                  {"leaves": [], "count": 0, "fed": set(), "reason": reason, "samplers": set()})
         if leaf not in group["leaves"]:
             group["leaves"].append(leaf)
         group["count"] += 1
         group["fed"] |= fed
+        group["samplers"] |= {pattern(name) for name in (samplers or {}).get(key, ())}
     return groups
 
 
@@ -287,8 +317,9 @@ def verdict(group):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Registers cleared or set by a reset of another domain, and "
-                                                 "registers cleared or set at once that drive a memory's controls.")
+    parser = argparse.ArgumentParser(description="Registers cleared or set by a reset of another domain, "
+                                                 "registers cleared or set at once that drive a memory's controls, "
+                                                 "and those that the other registers at a memory's controls sample.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lib", action="append", required=True, help="Liberty file, repeatable")
     parser.add_argument("--reasons", help="specification whose reset section gives the reasons")
@@ -301,11 +332,12 @@ def main():
     try:
         domains = mapping(arguments.domain, DOMAINS)
         own_resets = mapping(arguments.reset, OWN_RESETS)
-        reasons = reason_table(arguments.reasons) if arguments.reasons else []
+        reasons = reason_table(arguments.reasons, "Reset crossings") if arguments.reasons else []
+        sampled_reasons = reason_table(arguments.reasons, SAMPLED_TABLE) if arguments.reasons else []
         library = read_liberty(arguments.lib)
         crossings = Crossings(read_netlist(arguments.netlist, library), domains, own_resets)
         entries = crossings.listing()
-        memories, controls, blocks = crossings.memory_listing(own_resets.values())
+        memories, controls, sampled, samplers, blocks = crossings.memory_listing(own_resets.values())
     except (NetlistError, OSError) as error:
         print(f"reset_crossings: {error}", file=sys.stderr)
         return 1
@@ -347,7 +379,30 @@ def main():
         control_unexplained += verdict(group)
     print(f"\n{registers} registers and {len(controls) - registers} reset ports in {len(groups)} groups reach the "
           f"controls of {memories} memories, {control_unexplained} unexplained, {time.time() - start:.1f} s")
-    return 1 if unexplained or control_unexplained else 0
+
+    # what the other registers at those pins sample
+    groups = grouped(sampled, sampled_reasons, samplers)
+    print(f"\nRegisters sampled by memory controls in {arguments.netlist} (scan_mode and scan_en held at 0)")
+    print("Registers that a reset port clears or sets at once, and reset ports themselves, at the data inputs")
+    print("of a register that reaches a memory's MEN, WEN, REN or ADDR pins through logic alone and has no")
+    print("clear of its own or takes the reset only at an edge. Clock pins are not traced here either.")
+    registers = 0
+    sampled_unexplained = 0
+    for (prefix, domain, resets, _), group in sorted(groups.items()):
+        leaves = group["leaves"]
+        names = leaves[0] if len(leaves) == 1 else "{" + ", ".join(leaves) + "}"
+        print(f"\n{prefix + '.' if prefix else ''}{names} ({group['count']})")
+        if domain:
+            registers += group["count"]
+            print(f"  {domain} domain, cleared or set at once by {' and '.join(resets)}")
+        else:
+            print("  reset port")
+        print(f"  sampled by {', '.join(sorted(group['samplers']))}")
+        print(f"  which reach {pin_summary(group['fed'])}")
+        sampled_unexplained += verdict(group)
+    print(f"\n{registers} registers and {len(sampled) - registers} reset ports in {len(groups)} groups are sampled by "
+          f"memory controls, {sampled_unexplained} unexplained, {time.time() - start:.1f} s")
+    return 1 if unexplained or control_unexplained or sampled_unexplained else 0
 
 
 if __name__ == "__main__":
