@@ -363,11 +363,13 @@ The receiver takes a copy of every register but ``RX_EN`` only while it is idle,
 reception in progress. The receiver searches again after ``END`` without going idle, so a write made while ``RX_EN``
 is 1 reaches it only after ``RX_EN`` has been cleared and set again, or after ``rst_smp_n``. ``RX_EN`` itself is seen
 at once: clearing it stops a reception, which then sends ``ABORT``. Setting it starts the receiver only once the copy
-holds that write and every write accepted before it. Unless a new ``RATE`` is applied in that time, the receiver
-leaves idle by the third rising edge of the sample clock after the sixth rising edge of ``clk_sys`` that follows the
-edge accepting the setting write's data word, or after the eighth at narrow rate (180.3 ns and 256.4 ns at most),
-provided that no other write is accepted before then. A write accepted before then may or may not reach the
-reception, and one that does delays the start in the same way.
+holds that write and every write accepted before it. The receiver then leaves idle by the fourth rising edge of the
+sample clock after the tenth rising edge of ``clk_sys`` that follows the edge accepting the setting write's data
+word, or after the twelfth at narrow rate (292.5 ns and 376.6 ns at most), and, where the copy applies a new
+``RATE``, within 542.9 ns from full to narrow rate or 440.7 ns from narrow to full rate, provided that no other write
+is accepted before then. These counts allow each synchronizer on the way one edge more than its two stages, because
+a change can reach it just after the edge that would otherwise take it. A write accepted before then may or may not
+reach the reception, and one that does delays the start in the same way.
 
 Rate switching
 --------------
