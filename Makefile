@@ -13,6 +13,7 @@ include scripts/latency.mk
 include scripts/antenna.mk
 include scripts/delay_line.mk
 include scripts/bench.mk
+include scripts/tap_memory_reset.mk
 include scripts/records.mk
 
 .PHONY: ci cases signoff views

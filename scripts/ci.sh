@@ -65,6 +65,10 @@ step pins-moved make pins-moved-case
 step reset-crossings make reset-crossings
 step slice-reset-crossings make corr_slice-reset-crossings
 
+# a sample reset near an edge during pass 2, with the clears at once delayed block by block: the tap memory
+# writes nothing outside the cut pass's buffer
+step tap-memory-reset make tap-memory-reset
+
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
     echo "failed:$failures"

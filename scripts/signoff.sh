@@ -91,6 +91,7 @@ step antenna-cases make antenna-cases
 step slice-antenna make corr_slice-antenna
 step reset-crossings make reset-crossings
 step slice-reset-crossings make corr_slice-reset-crossings
+step tap-memory-reset make tap-memory-reset
 step reset-bounds make reset-bounds
 step rate-mux-reset make -j 4 rate-mux-reset
 step rate-mux-power-up make -j 4 rate-mux-power-up-window
