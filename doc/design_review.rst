@@ -837,3 +837,68 @@ asserts makes one read whose word is discarded. Not checked: timing of the paths
 memories' pins beyond sign-off, a stop at every word of the last symbol (one point simulated), and a sample reset
 during pass 2 at narrow rate. The locked bench never resets the sample domain while a pass-2 write or a weight load
 is at the tap memory; the forced resets above stand in for such a case.
+
+Release 2.4 review
+------------------
+
+Release 2.4 mends R24-1 in the RTL and lays the top out again. The case was found in a simulation of the RTL in
+which the sample reset's clear reached the sequencer and the peak detector's band registers 0.3 ns after the pass-2
+count and the buffer select. A reviewer who took no part in the mend then worked it through a copy of the RTL in
+which every block cleared at once by ``rst_smp_n`` takes its own delayed clear, with about 4,000 forced resets, and
+that gave R24-2 to R24-4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - R24-1
+     - Full rate, ``BLOCK_N`` 2, ``PAYLOAD_LEN`` 2. The first estimate is in buffer 0 and the second packet's pass 2
+       writes buffer 1. ``rst_smp_n`` falls 50 to 250 ps before a sample edge while u is 10 to 110, and its clear
+       reaches the sequencer and the band registers 0.3 ns after ``buffer_select`` and ``group_count``. At that edge
+       ``tap_write`` keeps the 1 from before the reset while ``tap_address`` takes the cleared bits, and at the next
+       edge the macro writes address 0x00, so ``EST_READ`` of 0x00 returns 0 where the first estimate wrote
+       0x0001000000000000.
+     - serious
+     - Every register that the write enable and the write address sample takes ``rst_smp_n`` at a sample edge
+       through ``u_memory_rst_sync``: the band flags, the pass-2 count, the buffer select and the product state, and
+       in the sequencer ``abort`` and a new ``detector_active``, which equals ``~core_idle`` outside reset so that
+       ``core_idle`` keeps its clear at once for the sample buffer.
+     - ``make reset-crossings`` now follows the registers at the memories' pins back to what they sample: release
+       2.3's netlist fails with 20 unexplained, release 2.4's passes. ``make tap-memory-reset`` runs the case with
+       delayed clears: it fails on release 2.3's RTL and passes on 2.4's.
+   * - R24-2
+     - No check of the project failed on release 2.3: the bench passed 18 of 18 and the reset-crossing trace stopped
+       at the first register behind each memory pin.
+     - minor
+     - The two checks named for R24-1, each seen to fail on release 2.3.
+     - ``make reset-crossings``, ``make tap-memory-reset``, both in CI and in ``make signoff``.
+   * - R24-3
+     - ``back_to_back``, ``rst_smp_n`` falls just before the second packet's first pass-2 write. ``band_valid`` and
+       ``tap_write`` run on until ``memory_rst_n`` asserts, while the result clock's gate, whose enable clears at
+       once, stops ``tap_address`` and ``tap_data``, so the macro writes 0 to word 0x80 of the cut pass's own buffer.
+       The interface manual said that the tap memory keeps its contents.
+     - minor
+     - The interface manual and the specification state that a cut pass 2 can still write up to two words of its own
+       buffer, with other data, and that the buffer holding the last whole estimate keeps every word.
+     - ``make tap-memory-reset`` judges every write after the fall and the other buffer's words.
+   * - R24-4
+     - A bank-0 write with the reset inside the macros' setup window: ``word_index`` resets with its bank bit at 1,
+       so bank 0 can lose the word being written and bank 1 can take one at a mixed address. The specification and
+       the interface manual said that the sample buffer loses one word.
+     - minor
+     - Both now say up to one word in each bank. The receiver writes every word again before it reads it.
+     - Documents alone; derived edge by edge, not simulated.
+
+The reviewer found the rest sound. With every clear at once delayed by 0 to 20 ns, falls from 20 ps to 8 ns before a
+sample edge, ``memory_rst_n`` and the core's reset released an edge apart, each reset alone and both together, at full
+rate and in a narrow-rate pass 2, and triggers on pass-2 writes, the start of pass 2, weight loads and estimate reads,
+no write reached the buffer other than the cut pass's. ``detector_active`` equalled ``~core_idle`` at about a million
+edges with both resets high in all thirteen bench tests, and ``buffer_select`` toggles on the same condition as
+before. Reads can never write, because only ``tap_write`` drives the write enable and the write address has priority.
+Not checked: timing of the new clears beyond sign-off, the real macros' behaviour under a setup violation, skew
+between flops of one always block, metastability, resets shorter than 210 ns and scan mode.
