@@ -13,19 +13,19 @@ corr_slice,synth_cells,10372
 corr_slice,timed_endpoints,17406
 corr_slice,wire_length_um,726116
 rxbb,bench_symbol_cycles,123.99
-rxbb,cell_area_um2,452867
+rxbb,cell_area_um2,453720
 rxbb,core_area_um2,4.29434e+06
 rxbb,die_area_um2,4.52601e+06
-rxbb,excepted_endpoints,2602
+rxbb,excepted_endpoints,2604
 rxbb,exceptions,46
-rxbb,hold_slack_ns,0.101653
+rxbb,hold_slack_ns,0.122516
 rxbb,max_delays_ns,8
 rxbb,period_ns,8.013
-rxbb,power_mw,96.4777
-rxbb,setup_slack_ns,0.928666
-rxbb,synth_cells,15016
-rxbb,timed_endpoints,26145
-rxbb,wire_length_um,2.3335e+06
+rxbb,power_mw,96.4445
+rxbb,setup_slack_ns,0.908699
+rxbb,synth_cells,14978
+rxbb,timed_endpoints,26154
+rxbb,wire_length_um,2.34999e+06
 rxbb_eco,bench_symbol_cycles,123.99
 rxbb_eco,cell_area_um2,451982
 rxbb_eco,core_area_um2,4.29434e+06
