@@ -856,10 +856,10 @@ of the delay line need the 4-to-1 select and 124 clock gates that the moving lin
 outline of release 1.1, so its slice started at 56.8%. Release 1.3 redraws the slice at 52.1% of that netlist, at
 952.56 x 635.04 um, and the top around it.
 
-Release 2.3 keeps both outlines. The slice synthesizes to 10,372 cells and starts at 52.1%, and the top synthesizes
-to 15,016 cells (3,590 registers). Without buffers and ties, the synthesized netlists of both levels hold 54,985
-cells. With the buffers, the clock trees and the spare cells, the block places 78,497 cells, 13,186 in each slice and
-25,753 in the top (``make signoff`` run of a328e8f).
+Release 2.4 keeps both outlines. The slice synthesizes to 10,372 cells and starts at 52.1%, and the top synthesizes
+to 14,978 cells (3,591 registers). Without buffers and ties, the synthesized netlists of both levels hold 54,936
+cells. With the buffers, the clock trees and the spare cells, the block places 78,702 cells, 13,186 in each slice and
+25,958 in the top (``make signoff`` run of ceb4631).
 
 Power
 -----
@@ -869,8 +869,8 @@ layout with extracted parasitics, each slice counted with its own run. Release 1
 slice went to the moving delay line. Release 1.2 writes each word once, clocks the memories' read registers only
 after a read and gates the sequencer's block bounds and the estimate word. ``runs/power_by_unit.rst`` gives each
 unit's share per step. The block's bound is 115 mW and the slice's 20 mW, both goals of the sign-off configurations.
-Release 2.3 draws 96.48 mW for the block and 18.16 mW for a slice on its own workload (``make signoff`` run of
-a328e8f).
+Release 2.4 draws 96.44 mW for the block and 18.16 mW for a slice on its own workload (``make signoff`` run of
+ceb4631).
 
 RTL freeze
 ----------
@@ -888,3 +888,7 @@ Release 2.3 lifts the freeze of release 2.0 for two receiver faults: the noise s
 that releases 2.1 and 2.2 made in metal alone (R20-3 and R21-3), and both levels are laid out again. The RTL of
 release 2.3 is frozen as of the commit that the README names for it. The patches in ``eco/`` and the ECO stages of
 releases 2.1 and 2.2 (``flow/rxbb_eco.mk``) stay in the tree, outside the build, and run at f7bb7b5.
+
+Release 2.4 lifts the freeze of release 2.3 for the registers that the tap memory's write enable and address sample,
+which now take ``rst_smp_n`` at a sample edge (R24-1). The slice's RTL is unchanged, and the top is laid out again.
+The RTL of release 2.4 is frozen as of the commit that the README names for it.
