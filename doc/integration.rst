@@ -10,16 +10,18 @@ interface manual (Interface), and how the block is built in the specification.
 .. image:: rxbb_layout.png
    :width: 100%
 
-The hand-off is release 2.3, which lays out both levels in full from its own sources. Its rate mux builds each
+The hand-off is release 2.4, which lays out both levels in full from its own sources. Its rate mux builds each
 second stage of the enables as a majority and resets no enable flop, so that no reset can cut a pulse of the sample
-clock. The slice's noise sum starts again at the first symbol of every block, and the tap memory's enables and
-address take ``rst_smp_n`` only at a sample edge, through ``u_memory_rst_sync``. Each reset reaches the other domain
+clock. The slice's noise sum starts again at the first symbol of every block. The tap memory's enables and address,
+and every register that its write enable and address sample, take ``rst_smp_n`` only at a sample edge, through
+``u_memory_rst_sync``, so that a sample reset never writes the buffer that holds the last whole estimate. The slice
+is built from the same sources as in release 2.3. Each reset reaches the other domain
 at that domain's clock edges, so that the order of the receive FIFO's reset rests on clock edges and timed bounds
 alone (Resets). The outline and every pin are release 1.3's, and both levels hold spare cells for later changes in
 metal alone (Spare cells).
 
 Each figure below is given with the make target or sign-off check that produced it and the commit of the layout.
-Figures marked a328e8f come from the ``make signoff`` run of release 2.3's commit, which was made on a clean clone
+Figures marked ceb4631 come from the ``make signoff`` run of release 2.4's commit, which was made on a clean clone
 with an empty build folder. A row whose source is ``make signoff`` comes from the sign-off command's run within it,
 and its check is named. Metal fill and density were not run on the block (Metal fill and density).
 
@@ -34,17 +36,17 @@ Outline and pins
      - Source
    * - Outline
      - 4,186.56 x 1,081.08 um
-     - ``make rxbb-final`` (``final.def``), a328e8f
+     - ``make rxbb-final`` (``final.def``), ceb4631
    * - Core, from the outline
      - 20.16 um west and east, 22.68 um south and north
-     - ``make rxbb-final`` (``final.def``), a328e8f
+     - ``make rxbb-final`` (``final.def``), ceb4631
    * - Slices, placed R0 from west to east in phase order
      - 952.56 x 635.04 um each, 39.60 um apart
-     - ``make rxbb-final`` (``final.def``), a328e8f
+     - ``make rxbb-final`` (``final.def``), ceb4631
 
 All signal pins are rectangles of 0.20 x 0.72 um at the outline. Positions are measured along the edge from the
 southwest corner (south edge) or from the south edge (west and east edges). The pins are those of release 1.3 in
-name, edge, layer, position and size, so a chip built for release 1.3 or 1.4 takes release 2.3 without a change at
+name, edge, layer, position and size, so a chip built for release 1.3 or 1.4 takes release 2.4 without a change at
 the boundary. The floorplan places every signal pin from the pin table ``flow/rxbb_pins.csv``, which ``make
 pin-tables`` wrote from release 1.4's abstract, and the floorplan check (``make rxbb-check-channels``) fails on any
 pin, die or core that differs from the table. The pins within a range keep the order that release 1.3's pin placer
@@ -116,35 +118,35 @@ sign-off.
      - Limit
      - Source
    * - narrowest pulse at the rate mux output, switches and resets included
-     - 4.0042 ns (high)
-     - 4.0064 ns (high and low)
-     - 4.0032 ns (high)
+     - 4.0047 ns (high)
+     - 4.0063 ns (low)
+     - 4.0033 ns (high)
      - 4.0 ns
-     - ``make rate-mux-switch``, a328e8f
+     - ``make rate-mux-switch``, ceb4631
    * - narrowest pulse at the tree root, switches and resets included
-     - 4.0040 ns (high)
-     - 4.0029 ns (low)
-     - 4.0054 ns (high)
+     - 4.0047 ns (high)
+     - 4.0027 ns (low)
+     - 4.0056 ns (high)
      - 4.0 ns
-     - ``make rate-mux-switch``, a328e8f
+     - ``make rate-mux-switch``, ceb4631
    * - longest switch, from the edge that takes the write to the first full period of the new rate
-     - 127.0 ns
-     - 126.2 ns
+     - 126.8 ns
+     - 125.8 ns
      - 126.2 ns
      -
-     - ``make rate-mux-switch``, a328e8f
+     - ``make rate-mux-switch``, ceb4631
    * - timing-check violations at the gates' latches, joint-reset sweep included
      - 0
      - 0
      - 0
      - 0
-     - ``make rate-mux-switch``, a328e8f
+     - ``make rate-mux-switch``, ceb4631
    * - clock slew at the register pins
      -
-     - 70.7 ps
+     - 68.0 ps
      -
      - 150 ps
-     - ``make signoff``, clocks, a328e8f
+     - ``make signoff``, clocks, ceb4631
 
 The ADC's data are timed at the block's pins against the edge at its clock pin, while the capture registers see that
 edge one insertion delay later. The chip aligns the ADC's word clock with the insertion of the sample tree below.
@@ -163,57 +165,57 @@ constraints' 5% derate. Skew is the spread of late arrivals across the same sink
    * - ``clk_fs``
      - full
      - slow
-     - 2.715
-     - 0.172
-     - ``make rxbb-clocks``, a328e8f
+     - 2.841
+     - 0.364
+     - ``make rxbb-clocks``, ceb4631
    * - ``clk_fs``
      - full
      - typical
-     - 1.794
-     - 0.123
-     - ``make rxbb-clocks``, a328e8f
+     - 1.847
+     - 0.240
+     - ``make rxbb-clocks``, ceb4631
    * - ``clk_fs``
      - full
      - fast
-     - 1.279
-     - 0.120
-     - ``make rxbb-clocks``, a328e8f
+     - 1.292
+     - 0.193
+     - ``make rxbb-clocks``, ceb4631
    * - ``clk_fs2``
      - narrow
      - slow
-     - 2.703
-     - 0.172
-     - ``make rxbb-clocks``, a328e8f
+     - 2.831
+     - 0.364
+     - ``make rxbb-clocks``, ceb4631
    * - ``clk_fs2``
      - narrow
      - typical
-     - 1.788
-     - 0.123
-     - ``make rxbb-clocks``, a328e8f
+     - 1.841
+     - 0.240
+     - ``make rxbb-clocks``, ceb4631
    * - ``clk_fs2``
      - narrow
      - fast
-     - 1.275
-     - 0.120
-     - ``make rxbb-clocks``, a328e8f
+     - 1.288
+     - 0.193
+     - ``make rxbb-clocks``, ceb4631
    * - ``clk_scan``
      - shift
      - slow
-     - 3.067
-     - 0.172
-     - ``make rxbb-clocks``, a328e8f
+     - 3.154
+     - 0.364
+     - ``make rxbb-clocks``, ceb4631
    * - ``clk_scan``
      - shift
      - typical
-     - 2.059
-     - 0.123
-     - ``make rxbb-clocks``, a328e8f
+     - 2.075
+     - 0.240
+     - ``make rxbb-clocks``, ceb4631
    * - ``clk_scan``
      - shift
      - fast
-     - 1.489
-     - 0.120
-     - ``make rxbb-clocks``, a328e8f
+     - 1.472
+     - 0.193
+     - ``make rxbb-clocks``, ceb4631
 
 These figures take each slice's own tree from its timing model. The flat check reads the slices' routed netlists
 and parasitics, with 12% more capacitance at the slow corner and 12% less at the fast one, counts the same registers
@@ -231,27 +233,27 @@ and memories, and is the one held to the specification's 4.6 ns and 0.6 ns:
    * - ``clk_fs``
      - full
      - slow
-     - 2.816
-     - 0.221
-     - ``make clock-insertion``, a328e8f
+     - 2.965
+     - 0.390
+     - ``make clock-insertion``, ceb4631
    * - ``clk_fs``
      - full
      - fast
-     - 1.241
-     - 0.154
-     - ``make clock-insertion``, a328e8f
+     - 1.246
+     - 0.193
+     - ``make clock-insertion``, ceb4631
    * - ``clk_fs2``
      - narrow
      - slow
-     - 2.804
-     - 0.221
-     - ``make clock-insertion``, a328e8f
+     - 2.955
+     - 0.390
+     - ``make clock-insertion``, ceb4631
    * - ``clk_fs2``
      - narrow
      - fast
-     - 1.237
-     - 0.154
-     - ``make clock-insertion``, a328e8f
+     - 1.243
+     - 0.193
+     - ``make clock-insertion``, ceb4631
 
 The MAC and scan port budgets count from the mean clock arrival at the block's registers, which sign-off measures.
 The spread is the largest distance of a port register's clock from that mean.
@@ -268,32 +270,32 @@ The spread is the largest distance of a port register's clock from that mean.
      - Source
    * - ``clk_fs``
      - full
-     - 2.645
-     - 1.755
-     - 1.244
-     - 0.033
-     - ``make signoff``, clocks, a328e8f
+     - 2.795
+     - 1.802
+     - 1.251
+     - 0.055
+     - ``make signoff``, clocks, ceb4631
    * - ``clk_fs2``
      - narrow
-     - 2.636
-     - 1.750
-     - 1.240
-     - 0.033
-     - ``make signoff``, clocks, a328e8f
+     - 2.787
+     - 1.797
+     - 1.248
+     - 0.055
+     - ``make signoff``, clocks, ceb4631
    * - ``clk_sys``
      - full, narrow
-     - 1.159
-     - 0.738
-     - 0.497
-     - 0.019
-     - ``make signoff``, clocks, a328e8f
+     - 1.286
+     - 0.815
+     - 0.544
+     - 0.024
+     - ``make signoff``, clocks, ceb4631
    * - ``clk_scan``
      - shift
-     - 3.134
-     - 2.090
-     - 1.488
-     - 0.139
-     - ``make signoff``, clocks, a328e8f
+     - 3.220
+     - 2.081
+     - 1.451
+     - 0.175
+     - ``make signoff``, clocks, ceb4631
 
 Port timing
 -----------
@@ -318,65 +320,65 @@ again after routing with 0.15 ns, in the flow's own timing.
      - full
      - 2.8 / 0.3
      - rising edge at ``clk_fs`` pin
-     - 1.996
-     - 0.623
-     - ``make signoff``, slack, a328e8f
+     - 1.938
+     - 0.692
+     - ``make signoff``, slack, ceb4631
    * - ``adc_data``
      - narrow
      - 5.6 / 0.3
      - rising edge at ``clk_fs2`` pin
-     - 6.960
-     - 0.626
-     - ``make signoff``, slack, a328e8f
+     - 6.904
+     - 0.695
+     - ``make signoff``, slack, ceb4631
    * - ``cmd_data``, ``cmd_valid``, ``rx_ready``
      - full, narrow
      - 13.0 / 0.0
      - mean ``clk_sys`` arrival
-     - 8.522
-     - 0.305
-     - ``make signoff``, slack, a328e8f
+     - 8.565
+     - 0.353
+     - ``make signoff``, slack, ceb4631
    * - ``cmd_ready``, ``rx_data``, ``rx_valid``
      - full, narrow
      - 11.7 / 0.0
      - mean ``clk_sys`` arrival
-     - 12.146
-     - 0.365
-     - ``make signoff``, slack, a328e8f
+     - 12.183
+     - 0.329
+     - ``make signoff``, slack, ceb4631
    * - ``scan_in``
      - shift
      - 10.0 / 0.0
      - mean ``clk_scan`` arrival
-     - 21.365
-     - 0.134
-     - ``make signoff``, slack, a328e8f
+     - 21.476
+     - 0.208
+     - ``make signoff``, slack, ceb4631
    * - ``scan_out``
      - shift
      - 10.0 / 0.0
      - mean ``clk_scan`` arrival
-     - 21.335
-     - 0.441
-     - ``make signoff``, slack, a328e8f
+     - 21.769
+     - 0.359
+     - ``make signoff``, slack, ceb4631
    * - functional ports
      - shift
      - 10.0 / 0.0
      - mean ``clk_scan`` arrival
-     - 22.988
-     - 0.242
-     - ``make signoff``, slack, a328e8f
+     - 22.781
+     - 0.241
+     - ``make signoff``, slack, ceb4631
    * - ``rst_smp_n``, ``rst_sys_n``
      - all
      - maximum delay 8.0
      - the pin, asynchronous
-     - 3.543
+     - 3.347
      - not timed
-     - ``make signoff``, slack, a328e8f
+     - ``make signoff``, slack, ceb4631
 
 Sign-off keeps only the worst path into each endpoint, so a port whose paths are never the worst into their endpoints
 is bounded by those endpoints' slack rather than listed. In full and narrow mode the setup of ``cmd_data[15]`` and
-the hold of ``cmd_valid`` and ``rx_ready`` at the fast corner are such cases, and in shift mode the setup of
-``cmd_data[15]`` and ``rx_ready`` and the hold of ``cmd_valid`` (``make signoff``, slack, a328e8f). The setup of
-``cmd_data[15]`` is therefore listed in no mode and is bounded only by the slack of the registers that it reaches.
-The slacks of such ports counted over every register that they reach were not measured.
+the hold of ``cmd_data[15]`` and ``cmd_valid`` at the fast corner are such cases, and in shift mode the setup of
+``cmd_data[15]`` and ``rx_ready`` (``make signoff``, slack, ceb4631). The setup of ``cmd_data[15]`` is therefore
+listed in no mode and is bounded only by the slack of the registers that it reaches. The slacks of such ports counted
+over every register that they reach were not measured.
 
 The ADC delays are counted at the pins, so the chip must bring ``adc_data`` and its word clock to the block's pins
 with no more skew between them than the slack above. The data may become valid later than the maximum delay by the
@@ -457,27 +459,27 @@ smaller, and the sum of both levels bounds what it takes:
    * - drop in a slice
      - 0.058%
      - 0.061%
-     - ``make signoff``, ir (``corr_slice``), a328e8f
+     - ``make signoff``, ir (``corr_slice``), ceb4631
    * - drop in the top, with the slices as loads
-     - 0.112%
      - 0.094%
-     - ``make signoff``, ir (``rxbb``), a328e8f
+     - 0.093%
+     - ``make signoff``, ir (``rxbb``), ceb4631
    * - drop of the block, both levels
-     - 0.170%
-     - 0.155%
+     - 0.152%
+     - 0.154%
      - sum of the two rows above
    * - left to the chip of 3%
-     - 2.830%
-     - 2.845%
+     - 2.848%
+     - 2.846%
      - 3% less the row above
    * - power of the block, full-rate workload, typical corner
-     - 96.48 mW
+     - 96.44 mW
      -
-     - ``make signoff``, power (``rxbb``), a328e8f
+     - ``make signoff``, power (``rxbb``), ceb4631
    * - power of one slice, its own workload, typical corner
      - 18.16 mW
      -
-     - ``make signoff``, power (``corr_slice``), a328e8f
+     - ``make signoff``, power (``corr_slice``), ceb4631
 
 The top's power counts each slice with the 18.16 mW of its own workload run. Both figures are within the power
 goals of the sign-off configurations, 115 mW for the block and 20 mW for a slice (Specification, Power).
@@ -514,7 +516,7 @@ The order in which the two sides of the receive FIFO take a reset rests on clock
 each reset pin to the synchronizers that sample it. These bounds are maximum delays without clock latency, which
 sign-off times in every mode at the slow and fast corners. They are counted from the block's pins, so the chip's
 reset route adds nothing to them and needs no timing of its own beyond the minimum low time. The worst slack of
-these bounds is 4.389 ns (``make reset-bounds``, a328e8f).
+these bounds is 4.623 ns (``make reset-bounds``, ceb4631).
 
 A sample reset alone keeps the rate. A system reset alone returns ``RATE`` to full rate, which the receiver applies
 once it is idle. The rate mux itself is reset only while both resets are low together, and then returns to full rate
@@ -554,67 +556,67 @@ after a lockup latch.
      - Source
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
-     - 447
+     - 446
      - ``u_slice0``, 0
      - 0
-     - 1,805
-     - ``make rxbb-scan``, a328e8f
+     - 1,804
+     - ``make rxbb-scan``, ceb4631
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
-     - 446
+     - 447
      - ``u_slice0``, 1
      - 0
-     - 1,804
-     - ``make rxbb-scan``, a328e8f
+     - 1,805
+     - ``make rxbb-scan``, ceb4631
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - 446
      - ``u_slice1``, 0
      - 0
      - 1,804
-     - ``make rxbb-scan``, a328e8f
+     - ``make rxbb-scan``, ceb4631
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - 447
      - ``u_slice1``, 1
      - 0
      - 1,805
-     - ``make rxbb-scan``, a328e8f
+     - ``make rxbb-scan``, ceb4631
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
-     - 446
+     - 447
      - ``u_slice2``, 0
      - 0
-     - 1,804
-     - ``make rxbb-scan``, a328e8f
+     - 1,805
+     - ``make rxbb-scan``, ceb4631
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
-     - 448
+     - 446
      - ``u_slice2``, 1
      - 0
-     - 1,806
-     - ``make rxbb-scan``, a328e8f
+     - 1,804
+     - ``make rxbb-scan``, ceb4631
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
-     - 445
+     - 447
      - ``u_slice3``, 0
      - 0
-     - 1,803
-     - ``make rxbb-scan``, a328e8f
+     - 1,805
+     - ``make rxbb-scan``, ceb4631
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - 141
      - ``u_slice3``, 1
      - 306, after ``scan_lockup_7``
      - 1,805
-     - ``make rxbb-scan``, a328e8f
+     - ``make rxbb-scan``, ceb4631
    * - all
      -
-     - 3,266
+     - 3,267
      - 8 chains of 1,358
      - 306
-     - 14,436, every scan flop
-     - ``make rxbb-scan``, a328e8f
+     - 14,437, every scan flop
+     - ``make rxbb-scan``, ceb4631
 
 ``scan_mode`` is static. High, it selects ``clk_scan`` in both scan muxes (the sample scan mux after the rate mux and
 the system scan mux at the root of the system tree), takes both reset pins past their synchronizers to every flop, so
@@ -622,7 +624,7 @@ that the tester controls each reset, and opens the scan output gates. ``scan_en`
 flop and the test enable of every clock gate (``sg13g2_slgcp_1``), so every gate is open in shift. Each slice has 126
 gates (its own clock gate, one for each of the 120 delay-line rows, one for each of the four bank input registers and
 one for the accumulator's read register), and the top has 71, among them one for the read register of each
-memory (routed netlists of both levels, ``make signoff``, a328e8f). What opens each gate is given in the
+memory (routed netlists of both levels, ``make signoff``, ceb4631). What opens each gate is given in the
 specification (Specification, Scan and clock gating). The lockup latch ``scan_lockup_7`` is an ``sg13g2_dllrq_1``
 clocked by the slice's clock pin, which holds the last bit of the sample tree through the high phase of ``clk_scan``
 so that the system tree may capture it up to half a period early or late.
@@ -655,18 +657,18 @@ and views, with the outline and pins unchanged.
 Metal-only changes
 ------------------
 
-A later change that must keep the lower masks is made in metal alone on release 2.3's routed top, by an ECO stage of
+A later change that must keep the lower masks is made in metal alone on release 2.4's routed top, by an ECO stage of
 the form that ``flow/rxbb_eco.mk`` defines. The stage joins a new constant to an existing tie cell and a new gate to a
 free spare cell within 150 um, routes only the nets whose pins change (on Metal2 and Metal3 unless it names other
 layers), with every other wire held, and refuses a change that would add, remove, move or resize a cell. Any RTL or
 constraint change is a patch in ``eco/`` that make applies to a copy of the frozen sources. The stage's own sign-off
-configuration holds the cells, fill, pins, outline, clock tree and every unchanged mask against release 2.3's layout,
+configuration holds the cells, fill, pins, outline, clock tree and every unchanged mask against release 2.4's layout,
 and the chip then takes new masks for the changed layers only.
 
-Release 2.3 is a full layout of both levels. Against release 2.2's top, 18 of the 38 layers of the GDS differ, the
-front end and every metal and via up to TopMetal1 among them, and TopVia2 and TopMetal2 are unchanged
-(``flow/rxbb_eco_masks.py`` against release 2.0's GDS, from which release 2.2 differs only on Via1 to Metal3). It
-uses no spare cell, and all 2,262 (174 clusters) are free.
+Release 2.4 is a full layout of both levels, and its slice is placed and routed as in release 2.3. Against release
+2.3's top, 18 of the 38 layers of the GDS differ, the front end and every metal and via up to TopMetal1 among them,
+and TopVia2 and TopMetal2 are unchanged (``flow/rxbb_eco_masks.py`` against release 2.3's GDS). It uses no spare
+cell, and all 2,262 (174 clusters) are free.
 
 Antennas
 --------
@@ -677,9 +679,9 @@ router sees the gates and drivers inside the slices. The gate area of each slice
 only on the layer that reaches the gate inside the slice, because sign-off's antenna check judges a wire into the pin
 on any layer against that gate. The router's repair judges each net in the order the layers are made, counts a
 driver's diffusion, adds jumpers to a higher layer, and places a diode (``sg13g2_antennanp``) only where a ratio is
-still broken, at global routing and again after the repair that follows detailed routing. It placed 8 diodes at
-the top and none in the slice (routed netlists of both levels, a328e8f). Sign-off's antenna check found no net that
-breaks a rule at either level (``make signoff``, antenna, a328e8f).
+still broken, at global routing and again after the repair that follows detailed routing. It placed 7 diodes at
+the top and none in the slice (routed netlists of both levels, ceb4631). Sign-off's antenna check found no net that
+breaks a rule at either level (``make signoff``, antenna, ceb4631).
 
 For each input, ``rxbb.lef`` gives the gate area that the pin reaches inside the block and the largest cumulative
 ratio already built up inside, and for each output the diffusion area of its driver, so that the chip's router counts
@@ -696,47 +698,47 @@ its own wire against them. No input has a diode on its net inside the block.
    * - ``adc_data``
      - 0.109 to 0.181
      -
-     - 191.4, Metal5
-     - ``make rxbb-handoff`` (``rxbb.lef``), a328e8f
+     - 199.9, Metal5
+     - ``make rxbb-handoff`` (``rxbb.lef``), ceb4631
    * - ``clk_fs``, ``clk_fs2``
      - 0.640
      -
      - 12.7, Metal3
-     - ``make rxbb-handoff`` (``rxbb.lef``), a328e8f
+     - ``make rxbb-handoff`` (``rxbb.lef``), ceb4631
    * - ``clk_scan``
-     - 1.934
+     - 0.967
      -
-     - 169.9, TopMetal1
-     - ``make rxbb-handoff`` (``rxbb.lef``), a328e8f
+     - 67.9, Metal5
+     - ``make rxbb-handoff`` (``rxbb.lef``), ceb4631
    * - ``clk_sys``
      - 0.226
      -
-     - 161.4, Metal5
-     - ``make rxbb-handoff`` (``rxbb.lef``), a328e8f
+     - 63.2, TopMetal1
+     - ``make rxbb-handoff`` (``rxbb.lef``), ceb4631
    * - ``rst_smp_n``, ``rst_sys_n``
-     - 0.181, 0.213
+     - 0.725, 0.213
      -
-     - 40.6, TopMetal1
-     - ``make rxbb-handoff`` (``rxbb.lef``), a328e8f
+     - 20.7, Metal3
+     - ``make rxbb-handoff`` (``rxbb.lef``), ceb4631
    * - ``cmd_data``, ``cmd_valid``, ``rx_ready``
      - 0.109 to 0.181
      -
-     - 55.2, Metal3
-     - ``make rxbb-handoff`` (``rxbb.lef``), a328e8f
+     - 57.4, Metal3
+     - ``make rxbb-handoff`` (``rxbb.lef``), ceb4631
    * - ``scan_mode``, ``scan_en``, ``scan_in``
-     - 0.109 to 0.620
+     - 0.109 to 0.181
      -
-     - 189.6, TopMetal1
-     - ``make rxbb-handoff`` (``rxbb.lef``), a328e8f
+     - 187.3, TopMetal1
+     - ``make rxbb-handoff`` (``rxbb.lef``), ceb4631
    * - ``cmd_ready``, ``rx_data``, ``rx_valid``, ``scan_out``
      -
-     - 0.677 to 0.709
+     - 0.632 to 0.709
      -
-     - ``make rxbb-handoff`` (``rxbb.lef``), a328e8f
+     - ``make rxbb-handoff`` (``rxbb.lef``), ceb4631
 
 The 64 ADC capture flops are kept in a strip of 300 x 60 um along the south edge, above the ADC pins and below the
 cells of the ADC corner, because these pins have no diffusion behind them and a long wire from a pin breaks the
-ratio. Inside the block the ADC inputs reach a ratio of 191.4 (``adc_data[45]``, Metal5) without protection,
+ratio. Inside the block the ADC inputs reach a ratio of 199.9 (``adc_data[37]``, Metal5) without protection,
 against the kit's limit of 200. The chip must therefore count its own wire into each ADC input against the ratio that
 ``rxbb.lef`` gives, and either join the ADC's driver before that sum passes the limit or place a diode on the net at
 the chip level.
@@ -760,15 +762,15 @@ contacted diffusion of more than 0.16 um2 (a driver's or a diode's) as protectio
      - 196.2, Metal4
      - 431.0, Metal4 and Metal5 and TopMetal1 and TopMetal2
      - pass
-     - ``make corr_slice-antenna``, a328e8f
+     - ``make corr_slice-antenna``, ceb4631
    * - ``rxbb``, the slices included
      - 0
-     - 199.96, Metal4
-     - 1,676.0, Metal5 and TopMetal1 and TopMetal2
+     - 199.92, Metal5 and TopMetal1 and TopMetal2
+     - 1,782.1, Metal5 and TopMetal1 and TopMetal2
      - pass
-     - ``make rxbb-antenna``, a328e8f
+     - ``make rxbb-antenna``, ceb4631
 
-The via ratios reach at most 3.7 of 20 without protection and 3.7 of 500 with it, at either level.
+The via ratios reach at most 2.9 of 20 without protection and 2.9 of 500 with it, at either level.
 
 DRC and LVS
 -----------
@@ -791,12 +793,12 @@ slices inside it too, and both take the memories as the kit's black boxes.
      - 0 markers, 590 rules
      - 0 markers, 862 rules
      - clean, 33,083 instances and 13,356 nets compared
-     - ``make signoff``, drc and lvs, a328e8f
+     - ``make signoff``, drc and lvs, ceb4631
    * - ``rxbb``
      - 0 markers, 590 rules
      - 0 markers, 862 rules
-     - clean, 93,617 instances and 26,627 nets compared
-     - ``make signoff``, drc and lvs, a328e8f
+     - clean, 93,952 instances and 26,833 nets compared
+     - ``make signoff``, drc and lvs, ceb4631
 
 The kit's density rules are not part of either run (Metal fill and density).
 
@@ -804,7 +806,7 @@ Metal fill and density
 ----------------------
 
 The block is delivered without metal fill, and neither fill nor the kit's density rules were run at block level for
-release 2.3. Fill and density are the chip's. The kit judges density over the whole die and in windows of 800 x 800
+release 2.4. Fill and density are the chip's. The kit judges density over the whole die and in windows of 800 x 800
 um that cross the block's edges, so it can be met and checked only on the merged chip, and the chip fills the whole
 die, the block's outline included. Fill is needed inside the outline too: on the layout of commit 687a91e, the last
 one measured, every layer outside the memories lay below the kit's global minimum (Metal4 at 2.8% against 35%,
@@ -817,7 +819,7 @@ block's timing slack, so the chip's fill must keep the kit's fill spacing to sig
 Views
 -----
 
-``make views`` writes the views of release 2.3 from the top's final database to ``build/rxbb/handoff/`` (``make
+``make views`` writes the views of release 2.4 from the top's final database to ``build/rxbb/handoff/`` (``make
 rxbb-handoff``), with copies of the slice's abstract and timing models, and lists every file with its source and
 checksum in ``MANIFEST.rst``. A file of no hand-off rule in that folder stops the target. ``make corr_slice-views``
 writes the slice's own views to ``build/corr_slice/views/``.
@@ -873,8 +875,8 @@ each SDC holds for its own corner only. The full and narrow models carry the ADC
 inputs against ``clk_scan``. The resets are bounded by ``set_max_delay`` alone and have no arc.
 
 Each SDC and model was read with the netlist and the SPEF of its corner in a fresh timing session, which checks that
-every port of the mode has its arc and times the block once more. On release 2.3's views (``make rxbb-handoff``,
-a328e8f) the checks gave a pass in each of the nine sessions and these slacks:
+every port of the mode has its arc and times the block once more. On release 2.4's views (``make rxbb-handoff``,
+ceb4631) the checks gave a pass in each of the nine sessions and these slacks:
 
 .. list-table::
    :header-rows: 1
@@ -887,26 +889,26 @@ a328e8f) the checks gave a pass in each of the nine sessions and these slacks:
      - Hold slack, typical (ns)
      - Hold slack, fast (ns)
    * - full
-     - 0.926
-     - 2.192
-     - 2.732
-     - 0.440
-     - 0.281
-     - 0.166
+     - 1.010
+     - 2.262
+     - 2.766
+     - 0.403
+     - 0.262
+     - 0.151
    * - narrow
-     - 3.183
-     - 3.407
-     - 3.536
-     - 0.440
-     - 0.281
-     - 0.166
+     - 3.259
+     - 3.450
+     - 3.557
+     - 0.403
+     - 0.262
+     - 0.151
    * - shift
-     - 3.183
-     - 3.407
-     - 3.536
-     - 0.440
-     - 0.281
-     - 0.166
+     - 3.259
+     - 3.450
+     - 3.557
+     - 0.403
+     - 0.262
+     - 0.151
 
 Estimates
 ---------
@@ -916,7 +918,7 @@ These figures rest on an abstract or a model of a slice, and are estimates:
 - The top's sign-off timing, its port slacks and the top's timing models take each slice from its timing model, not
   flat. The flat checks (``make flat-timing``, ``make clock-insertion``) confirm them at the slow and fast corners.
   The flat worst setup slack is 0.858 ns (full mode, slow corner), and the worst hold slack is 0.109 ns, in every
-  mode at the fast corner (``make flat-timing``, a328e8f).
+  mode at the fast corner (``make flat-timing``, ceb4631).
 - The insertion and skew from ``make rxbb-clocks`` take each slice's own tree from its timing model, at every
   corner. At the typical corner no flat figure exists.
 - The top's static drop and power count each slice with the 18.16 mW of its own workload run (Supplies), and the
