@@ -696,6 +696,33 @@ something has its own record.
      - 0, extra rules included
      - 452,867 (78.0%)
      - `Release 2.3: two receiver faults mended in the RTL, both levels laid out again <rxbb_release_2_3.rst>`_
+   * - ``rxbb`` release 2.4, first sign-off run of the new top
+     - SIGNOFF FAIL on ``record`` alone (2,604 excepted endpoints against 2,602 recorded), 30 passed
+     - +0.909
+     - 0
+     - +0.123
+     - 1 track
+     - 0
+     - 453,720 (78.0%)
+     - `Release 2.4: the tap memory's write pair from one side of a sample reset, the top laid out again <rxbb_release_2_4.rst>`_
+   * - ``rxbb`` release 2.4, recorded run (every check but drc)
+     - SIGNOFF PARTIAL, 29 passed
+     - +0.909
+     - 0
+     - +0.123
+     - 1 track
+     - not run
+     - 453,720 (78.0%)
+     - `Release 2.4: the tap memory's write pair from one side of a sample reset, the top laid out again <rxbb_release_2_4.rst>`_
+   * - ``make signoff`` of ceb4631, release 2.4
+     - SIGNOFF PASS at both levels with ``--release``, 30 of 30 steps
+     - +0.909
+     - 0
+     - +0.123
+     - 1 track
+     - 0, extra rules included
+     - 453,720 (78.0%)
+     - `Release 2.4: the tap memory's write pair from one side of a sample reset, the top laid out again <rxbb_release_2_4.rst>`_
 
 ``signoff.csv`` beside this file is written by ``signoff run --record`` and holds the main figures of
 the last recorded sign-off run of each level.
